@@ -1,6 +1,6 @@
-=====================================
+======================================
 Harmotome-RXBF interface specification
-=====================================
+======================================
 
 This document states what is seen at the ports of ``rxbf_top`` and of its
 partition ``rxbf_group``, fully enough to verify the design from it. Where
@@ -108,9 +108,10 @@ Table contents are kept across both resets; they are unknown until written.
 A word is transferred at a rising edge of ``clk_seq`` where ``cmd_valid`` and
 ``cmd_ready`` are both high. ``cmd_ready`` comes from a register; it may be
 low at any time, and the sender keeps ``cmd_valid`` and ``cmd_data`` until the
-transfer. ``cmd_ready`` is low while either reset is active and until the
-restart that follows it ends (section 7); otherwise it is low only while the
-command queue (16 words plus one staging register) is full.
+transfer. ``cmd_ready`` is low while ``rst_seq_n`` is low, from at most three
+``clk_seq`` cycles after ``rst_core_n`` falls while it is low, and until the
+restart that follows either reset ends (section 7); otherwise it is low only
+while the command queue (16 words plus one staging register) is full.
 
 4.2 Packets
 -----------
@@ -306,12 +307,18 @@ synchronizers.
   transferred in those cycles are dropped. The ``clk_seq`` side keeps
   counting packet framing across the reset: after ``cmd_ready`` rises again,
   words that complete the packet interrupted by the reset are accepted and
-  dropped, and the next header starts normal decoding. The first strobe that
-  comes 8 or more cycles after ``rst_core_n`` rises is sample 0; one in the 8
-  cycles before may or may not be taken.
+  dropped, and the next header starts normal decoding. The interrupted packet
+  is the one in progress, by the port's own count of transfers, after the last
+  transfer before ``cmd_ready`` falls. The first strobe that
+  comes 12 or more cycles after ``rst_core_n`` rises is sample 0; one in the 12
+  cycles before may or may not be taken, but the top and all four partitions
+  always take the same first strobe (their sample counts leave reset in the
+  same cycle).
 * ``rst_seq_n`` alone: clears the ``clk_seq`` domain, the command queue and
-  any partial packet in the decoder (no table or coefficient word of it is
-  written). The sender restarts on a header. A running or pending line, the
+  any partial packet in the decoder: every packet whose last word the decoder
+  has not read when the queue is flushed, a packet whose header waits in the
+  decoder included, is not carried out (no table or coefficient word of it is
+  written, no line of it runs). The sender restarts on a header. A running or pending line, the
   output queue and the beam port go on undisturbed.
 * ``cmd_ready`` rises only when both domains are out of reset and the queue
   has been restarted; the first word transferred then is taken as the rest of
@@ -332,8 +339,10 @@ chains are stitched after placement.
 9. Partition boundary (rxbf_group)
 ==================================
 
-Every partition output leaves a register and every input except ``afe_*``
-enters a register. The top owns the wires between; it may add equal register
+Every partition output leaves a register and every input enters a register
+at the pins (``afe_*`` too: 33 pin flops without enable, section 2 of the
+specification); ``afe_*`` differ only in their budget, which is the top's
+input delay (470 ps) rather than a partition port budget. The top owns the wires between; it may add equal register
 stages to all four partitions.
 
 ========================  =====  ===============================================

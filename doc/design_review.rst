@@ -1,0 +1,260 @@
+==============================
+Harmotome-RXBF design review
+==============================
+
+The plan (``doc/specification.rst``) was reviewed before design work,
+independently of its writing, from the *Harmotome-RXBF requirements* and the
+plan alone. Concrete cases were worked through the plan and its budgets were
+recomputed; only faults that could be shown with a failing case were kept.
+The plan was then fixed. A second review of the fixed plan gave findings
+DR-13 to DR-18.
+
+Severity: *high*, wrong output or lost data in normal use, or a target that
+cannot be met; *medium*, wrong behaviour at a limit, an error or a mode
+change, or a budget without margin.
+
+Covering runs are bench runs of ``tb/rxbf_tb.sv`` (``+test=NAME``), unit tests
+in ``tests/unit_group/`` and ``tests/unit_top/``, and flow and sign-off runs
+whose reports are kept in ``runs/``. Each covering test must fail when its
+fix is taken out.
+
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - ``beam_ready`` only entered a flop while every output left a flop, so
+       the block saw ready a cycle late: with ready 0, 1, 1 a sample was
+       taken twice; with ready 1, 0 a sample was lost with the queue not
+       full.
+     - ``beam_ready`` drives the output register's load enable through one
+       gate level; a staging register lets the queue pop on a registered
+       ready; the path has its own 299 ps budget, placed at the pins.
+     - ``+test=backpressure``: the port checker (each sample taken exactly
+       once, held while ready is low) under ready high, alternating, 0, 1, 1,
+       1, 0 and random; flat timing report, ``afe_*`` and ``beam_ready`` paths
+       (``runs/``).
+   * - DR-2
+     - high
+     - A ``LINE`` waited for the previous line's last output to enter the
+       queue: a 2 us ``beam_ready`` stall started the next line 133 frames
+       late and moved every focus law by about 1.5 mm, with no recovery.
+     - A line's origin is the frame in which the decoder takes its header;
+       read points count from it; a ``LINE`` waits only for the partitions;
+       back-pressure only drops samples.
+     - ``+test=backpressure``: two lines, the same but for a long stall
+       around the first line's end; the second line's output matches the
+       model in both.
+   * - DR-3
+     - high
+     - Both ``LINE`` and ``BANK_SWAP`` chose the active coefficient bank: a
+       ``COEF_WR`` during a line could rewrite the bank it read (16 new taps
+       with 48 old); after drops, ``BANK_SWAP`` waited for outputs that never
+       came.
+     - One mechanism: ``BANK_SWAP`` applies to lines taken after it; a line
+       keeps its bank to its last output; ``COEF_WR`` writes the other bank
+       and waits while a line still in the pipeline uses it. ``LINE`` has no
+       bank field.
+     - ``+test=commands``: ``COEF_WR`` during a running line, before and after
+       ``BANK_SWAP``, filter output compared bit for bit;
+       ``+test=backpressure``: ``BANK_SWAP`` after a line with drops, and the
+       next ``LINE`` runs.
+   * - DR-4
+     - high
+     - A core reset alone in mid-packet left the sender in mid-packet; its
+       next payload word (for example ``0x7FFF8000``) was parsed as a header:
+       false table writes, a false line, or up to 255 words skipped.
+     - Packet framing is also counted on the ``clk_seq`` side; after a core
+       reset the rest of the interrupted packet is accepted and dropped;
+       queued packets are lost (``doc/interface.rst`` section 7).
+     - ``+test=reset_core``: core reset at every payload position of each
+       opcode with the sender going on, then a ``LINE``; no SRAM write from
+       the broken packet, and only the later line runs.
+   * - DR-5
+     - high
+     - A line-start preload of six 8-sample blocks cannot give a read point
+       off a block boundary: lag 413 from write point 1,000 read 3 samples
+       early on every beam (7 of the 8 alignments wrong).
+     - The preload reads up to 7 blocks and drops the ``r mod 8`` samples
+       before the read point.
+     - ``+test=delays``: an impulse on one channel with lags covering every
+       value of ``(O - lag) mod 8``; group sums bit-exact against the model.
+   * - DR-6
+     - high
+     - IR split 0.8% partition, 1.6% top: at 2.97 W/mm2 over the partitions
+       a known ASAP7 grid scales to 0.37% and 2.4%, so the top failed its
+       share while the partition's was unused.
+     - Locked split 0.5% partition, 1.9% top (2.4% at the virus power = 3% at
+       1.25 times it). Bumps in alternate VDD and VSS columns so that each M9
+       strap runs under same-net bumps 50 um apart; wide M8 and M9 straps,
+       dense M7, source points across each pad.
+     - IR analysis of the first floorplan's grid, with bump source points
+       and each partition at its estimated power, before placement is tuned
+       (``runs/``); then ``signoff`` power and ir at both levels with each
+       workload.
+   * - DR-7
+     - medium
+     - A 16-bit rate with 16 fraction bits cannot hold 1.0: ``0xFFFF`` from
+       phase 0 gives no carry in the first frame, so rate-1.0 channels,
+       the virus included, repeat a sample.
+     - 17-bit rate; table 0 then uses 208 of its 256 bits.
+     - ``+test=virus`` asserts one shift per channel per frame; a
+       ``chan_delay`` unit test in ``tests/unit_group/``: rate 1.0 for 2,048
+       frames gives 2,048 shifts.
+   * - DR-8
+     - medium
+     - The sizing said 6 to 12 beams, but the beam-history memories give
+       8 samples a cycle, so the filter stops at 8 (9 beams need 576 of 512
+       multiply cycles). Placed cells also exceed synthesized ones: about 5
+       hold buffers on each of the 3,848 SRAM inputs, and scan hold, put
+       113,000 synthesized cells at about 138,000 placed.
+     - ``NB`` 6 to 8 only; SRAM input hold repaired with the kit's delay
+       cells (about 1.5 cells an input); cells counted at the first synthesis
+       and after the first hold repair, ``NB`` set to come nearest 113,000
+       placed, or the planned size corrected with figures.
+     - Cell counts recorded in ``doc/specification.rst`` section 19;
+       ``+test=traffic``: outputs per 64 cycles with ready high, and
+       sign-off's goal ``bench_beam_msps`` of at least 16.6.
+   * - DR-9
+     - medium
+     - ``afe_strobe`` as the load enable of 128 capture flops over about
+       290 um of top wire needed about 497 ps against the 441 ps left by the
+       470 ps input delay.
+     - Each partition registers ``afe_data`` and ``afe_strobe`` every cycle in
+       33 pin flops and loads the sample from the registered strobe a cycle
+       later.
+     - Flat timing report, ``afe_*`` and ``beam_ready`` paths (``runs/``),
+       placed and routed, at SS, into the pin flops of ``u_group0`` and
+       ``u_group3``.
+   * - DR-10
+     - medium
+     - History, CIC and beam history were not cleared: a ``LINE`` right after
+       a reset read never-written history (X in four-state simulation, kept
+       for ever by the CIC integrators), and each later line's first 63
+       filter outputs mixed in the previous line.
+     - A written-depth counter makes never-written history read as zeros;
+       the CIC state is cleared at each line start; filter taps older than
+       the line's first sample read as zero.
+     - ``+test=first_line``: four-state run, reset, a ``LINE`` in the first
+       cycle ``cmd_ready`` is high, no X on ``beam_data`` over two lines; two
+       lines with different data, the second line's first outputs against
+       the model.
+   * - DR-11
+     - medium
+     - Table extremes: lag 0 read 2,048-sample-old data, lag 2,047 read
+       overwritten slots, rate 0 over a long zone wrapped the 11-bit read
+       pointer, offset codes 41 to 63 addressed bits beyond the 48-bit
+       register.
+     - Lag codes clamped to a legal range (23 to 2,000 in the first fix,
+       80 to 2,000 after DR-13); a delay above 2,000 forces a shift; offset
+       codes above 40 taken as 40.
+     - ``+test=delays``: lags 0, 22, 23, 79, 80, 2,000, 2,001, 2,047; offsets
+       40, 41, 63; rate 0 for 2,100 frames; the partition's read-ahead
+       assertion.
+   * - DR-12
+     - medium
+     - The requirements' virus (alternating bits on every channel) gives
+       four ones in every 8-sample window, so every boxcar level is 0: the
+       multipliers, CIC and filter stay quiet, and the virus under-loads the
+       multiply array beside the output port.
+     - The virus stays the sign-off workload as the requirements define it;
+       a second workload, ``+test=virus_swing`` (levels swinging -8 to +8 at
+       rate 1.0), is analysed the same way and its drop reported against the
+       same limit.
+     - ``signoff`` power and ir at both levels with ``+test=virus`` and
+       ``+test=virus_swing``; both figures in the README.
+
+Checked and found to hold: the 16-cycle frame at 66.4 MS/s; history
+capacity and bandwidth; focus-table word use and read timing; the lane
+count; the arithmetic widths of 17, 19 and 25 bits and the CIC output shift
+of 9; the filter rate at 8 beams; the 27 SRAMs; the partition side of about
+136 um at 54%; the north region's room for the 46.8 um coefficient SRAM; pin
+counts per edge; SRAM clock to output of 218 ps plus 50 ps setup; the 2.8 ns
+command budget; 100 ps skew reachable by balancing; 32% SLVT plausible at
+941 ps.
+
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - DR-13
+     - high
+     - The legal lag range 23 to 2,000 let a channel need samples not yet
+       written: its register holds ``r`` to ``r+47`` and the prefetch the next
+       16, so at lag 23 the newest sample needed is ``O + f + 41``.
+     - Lag codes clamped to 80 to 2,000 (``doc/interface.rst`` section 3),
+       with the history bound of section 5.2. At lag 80 and rate 1.0 the
+       delay is 79 and the newest sample needed is ``O + f - 16``, a whole
+       block older than the staging word.
+     - ``+test=delays`` with lag codes 0, 22, 23, 79 and 80; the partition's
+       read-ahead assertion.
+   * - DR-14
+     - high
+     - The output queue kept a fixed ``NB`` entries for ``beam_last``
+       samples, enough for one line end: under a stall that spans two line
+       ends the second line's ``beam_last`` samples found no entry and were
+       lost.
+     - Reservation per line: at a line's first sample ``NB`` free entries
+       are reserved for its ``beam_last`` samples, or the whole line is
+       dropped (``doc/interface.rst`` section 6.3).
+     - ``+test=backpressure``: a full stall across two line ends, drops
+       reproduced by the model's drop rule.
+   * - DR-15
+     - high
+     - A core reset that lowered ``cmd_ready`` asynchronously could do so in
+       the sender's setup window, so sender and block could disagree on a
+       word and lose packet framing.
+     - ``cmd_ready`` falls from a ``clk_seq`` flop after the core-reset request
+       is synchronized (within three ``clk_seq`` cycles); framing counts port
+       handshakes and is not cleared by the core reset
+       (``doc/interface.rst`` section 7).
+     - ``+test=reset_core``; the ``cmd_cdc`` unit test in
+       ``tests/unit_top/``.
+   * - DR-16
+     - medium
+     - The 299 ps beam output budget was read as leaving out the clock
+       insertion delay; counted inside it, the budget could not be met.
+     - No change to the budget. Port budgets count from the mean clock
+       arrival at the registers (the locked limits' convention,
+       ``at_mean_arrival`` in the SDC), so insertion delay is not in it; the
+       output registers are clocked within 30 ps of the mean arrival, which
+       sign-off's clocks check enforces. The ``clk_core`` pin stays where the
+       floorplan puts it.
+     - Flat timing report, ``afe_*`` and ``beam_ready`` paths (``runs/``), at
+       SS from ``beam_ready`` and from the output flops; ``signoff`` clocks
+       check at the top.
+   * - DR-17
+     - high
+     - A ``clk_seq`` reset could make the core pop a stale command word: the
+       write pointer's bits and the reset hold-off crossed through separate
+       synchronizers, so the core could see the pointer jump.
+     - The core never sees a write-pointer jump; it pops nothing until the
+       queue is restarted on both sides (scheme in ``rtl/top/cmd_cdc.v``,
+       ``doc/specification.rst`` section 12).
+     - The ``cmd_cdc`` unit test in ``tests/unit_top/``; ``+test=reset_seq``.
+   * - DR-18
+     - medium
+     - The compression filter's scaling and overflow were not defined, so
+       the outputs at full-scale coefficients were not specified.
+     - Q1.15 coefficients, 38-bit sum, rounded half up by 15 bits, saturated
+       to 16 bits (``doc/interface.rst`` section 6.1).
+     - ``+test=overflow``: saturation at both signs.
