@@ -1,0 +1,114 @@
+# Unit test of the partition rxbf_group (rtl/group/).
+#
+# tb_group.sv drives the partition's ports as the top does (strobes, ctl_*
+# frames, table-write beats) and compares grp_* frame by frame with the group
+# sums of model/rxbf_model.py (group_sums), which gen_group_vectors.py writes
+# as hex vectors at test time. Everything built goes to build/unit_group/.
+#
+#   make -C tests/unit_group              the legal cases in Verilator
+#   make -C tests/unit_group poppy        the legal cases in poppy sim (four states)
+#   make -C tests/unit_group asserts      two illegal schedules: each must stop on
+#                                         the RTL assertion that guards it
+#   make -C tests/unit_group nb6          the legal cases at NUM_BEAMS = 6 (also nb7),
+#                                         from a copy of the header in build/
+#   make -C tests/unit_group SEED=5       another draw of the random case
+#
+# A case passes only if its log ends with UNIT_GROUP PASS; a missing log, a
+# failed build or a crash fails it.
+
+ROOT    := $(abspath ../..)
+BUILD   := $(ROOT)/build/unit_group
+PYTHON  ?= python3
+export PYTHONDONTWRITEBYTECODE := 1
+SEED    ?= 1
+CASES   := random impulse extremes rate0 reset
+ILLEGAL := illegal_bound illegal_early_run
+
+RTL     := $(wildcard $(ROOT)/rtl/group/*.v)
+MODELS  := $(ROOT)/models/fakeram_256x64.v $(ROOT)/models/fakeram7_64x256.v
+BENCH   := $(ROOT)/tests/unit_group/tb_group.sv
+GEN     := $(ROOT)/tests/unit_group/gen_group_vectors.py
+GEN_DEP := $(GEN) $(ROOT)/model/rxbf_model.py $(ROOT)/rtl/rxbf_defs.vh
+
+VL_FLAGS := --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTH -Wno-UNUSED \
+            --top-module tb_group
+
+.PHONY: all verilator poppy asserts clean
+.SECONDARY:
+.SECONDEXPANSION:
+
+# The variant folder (nb_def or nbN) of a stem such as nb_def/random.
+variant = $(word 1,$(subst /, ,$(1)))
+
+all: verilator
+
+verilator: $(foreach c,$(CASES),$(BUILD)/nb_def/$(c).vl.pass)
+	@echo "unit_group: all Verilator cases passed"
+
+poppy: $(foreach c,$(CASES),$(BUILD)/nb_def/$(c).poppy.pass)
+	@echo "unit_group: all poppy cases passed"
+
+asserts: $(foreach c,$(ILLEGAL),$(BUILD)/nb_def/$(c).assert.pass)
+	@echo "unit_group: both assertions fired"
+
+nb%: $(foreach c,random impulse extremes,$(BUILD)/nb%/$(c).vl.pass)
+	@echo "unit_group: NUM_BEAMS $* cases passed"
+
+# ------------------------------------------------------------ headers
+# nb_def uses rtl/rxbf_defs.vh; nbN a copy with NUM_BEAMS = N.
+$(BUILD)/nb_def/inc/.stamp:
+	mkdir -p $(dir $@)
+	touch $@
+
+$(BUILD)/nb%/inc/.stamp: $(ROOT)/rtl/rxbf_defs.vh
+	mkdir -p $(dir $@)
+	sed 's/^`define RXBF_NUM_BEAMS .*/`define RXBF_NUM_BEAMS        $*/' $< > $(dir $@)rxbf_defs.vh
+	grep -q '^`define RXBF_NUM_BEAMS        $*$$' $(dir $@)rxbf_defs.vh
+	touch $@
+
+nb_of = $(patsubst nb%,%,$(filter-out nb_def,$(1)))
+
+# ------------------------------------------------------------ vectors
+$(BUILD)/%/stim.hex: $(GEN_DEP)
+	$(PYTHON) $(GEN) $(notdir $*) --out $(dir $@) --seed $(SEED) \
+	    $(if $(call nb_of,$(call variant,$*)),--nb $(call nb_of,$(call variant,$*)))
+
+# ------------------------------------------------------------ Verilator
+$(BUILD)/%/vl/tb_group: $(BUILD)/%/inc/.stamp $(RTL) $(MODELS) $(BENCH)
+	verilator $(VL_FLAGS) -I$(BUILD)/$*/inc -I$(ROOT)/rtl -I$(ROOT)/models \
+	    --Mdir $(BUILD)/$*/vl -o tb_group $(BENCH) $(RTL) $(MODELS) \
+	    > $(BUILD)/$*/vl.build.log 2>&1 || (tail -20 $(BUILD)/$*/vl.build.log; exit 1)
+
+$(BUILD)/%.vl.pass: $(BUILD)/%/stim.hex $(BUILD)/$$(call variant,$$*)/vl/tb_group
+	rm -f $@
+	$(BUILD)/$(call variant,$*)/vl/tb_group +dir=$(BUILD)/$* +case=$(notdir $*) \
+	    > $(BUILD)/$*.vl.log 2>&1 || true
+	@grep -E "UNIT_GROUP|ERROR|Error" $(BUILD)/$*.vl.log | head -5
+	@grep -q "UNIT_GROUP PASS" $(BUILD)/$*.vl.log
+	touch $@
+
+# ------------------------------------------------------------ poppy (four states)
+$(BUILD)/%.poppy.pass: $(BUILD)/%/stim.hex $(BUILD)/nb_def/inc/.stamp $(RTL) $(MODELS) $(BENCH)
+	rm -f $@
+	cd $(ROOT) && poppy sim -I$(BUILD)/$(call variant,$*)/inc -I$(ROOT)/rtl -I$(ROOT)/models \
+	    --top tb_group --seed $(SEED) --threads 4 $(BENCH) $(RTL) $(MODELS) \
+	    +dir=$(BUILD)/$* +case=$(notdir $*) > $(BUILD)/$*.poppy.log 2>&1 || true
+	@grep -E "UNIT_GROUP|ERROR|FATAL" $(BUILD)/$*.poppy.log | head -5
+	@grep -q "UNIT_GROUP PASS" $(BUILD)/$*.poppy.log
+	touch $@
+
+# ------------------------------------------------------------ assertions
+# Each illegal schedule must stop on its own assertion (and must not pass).
+ASSERT_illegal_bound      := reads block .* outside the history
+ASSERT_illegal_early_run  := run frame before the preload is complete
+
+$(BUILD)/nb_def/%.assert.pass: $(BUILD)/nb_def/%/stim.hex $(BUILD)/nb_def/vl/tb_group
+	rm -f $@
+	$(BUILD)/nb_def/vl/tb_group +dir=$(BUILD)/nb_def/$* +case=$* > $(BUILD)/nb_def/$*.assert.log 2>&1 || true
+	@! grep -q "UNIT_GROUP PASS" $(BUILD)/nb_def/$*.assert.log
+	@grep -E "$(ASSERT_$*)" $(BUILD)/nb_def/$*.assert.log | head -1
+	@grep -q -E "$(ASSERT_$*)" $(BUILD)/nb_def/$*.assert.log
+	touch $@
+
+clean:
+	rm -rf $(BUILD)
