@@ -3,12 +3,18 @@
 Implements doc/interface.rst, sections 3 to 6: focus-table decoding, the
 per-channel delay law, windows, boxcar and apodization, group sums, the
 four-group add, the CIC decimator, the compression filter, output rounding
-and order, and the output-queue drop rule. It works per frame and knows no
-clock cycle; the testbench supplies what only the hardware's timing decides
-(the origin within its one-frame window).
+and order, the output-queue drop rule and the command encodings of section 4.
+It works per frame and knows no clock cycle; the testbench supplies what only
+the hardware's timing decides (the origin within its one-frame window).
+
+group_sums is the plain statement of section 5.1; group_sums_array computes
+the same sums with NumPy over a whole line and is what the case generator
+uses (tests/gen_cases.py checks the two against each other on every run).
 
 Used by tests/gen_cases.py to write the expected outputs of every bench run.
 """
+
+import numpy as np
 
 NUM_BEAMS = 8            # rtl/rxbf_defs.vh, RXBF_NUM_BEAMS
 CHANNELS = 128
@@ -192,9 +198,14 @@ def fir(u, coefs, bounds):
 def line_outputs(x, origin, length, bounds, tables, coefs, nb=NUM_BEAMS):
     """Samples of one line in port order: (data, beam, last) tuples.
 
-    coefs[zone][tap] is the line's bank (signed 16-bit integers).
+    coefs[zone][tap] is the line's bank (signed 16-bit integers). x is either
+    a function x(c, n) or a NumPy array of samples [n][c] (see
+    group_sums_array).
     """
-    gs = group_sums(x, origin, length, bounds, tables, nb)
+    if isinstance(x, np.ndarray):
+        gs = group_sums_array(x, origin, length, bounds, tables, nb)[0].tolist()
+    else:
+        gs = group_sums(x, origin, length, bounds, tables, nb)
     ys = beam_sums(gs, nb)
     per_beam = [fir(cic(ys[b]), coefs, bounds) for b in range(nb)]
     k_out = len(per_beam[0])
@@ -205,50 +216,195 @@ def line_outputs(x, origin, length, bounds, tables, coefs, nb=NUM_BEAMS):
     return samples
 
 
+# ---------------------------------------------------------------- fast sums
+
+def line_params(tables, bounds, frames, nb=NUM_BEAMS):
+    """Per-channel codes of a line as arrays (section 3).
+
+    Returns (lag[c], rate[c][z], weight[c][z], offset[c][z][b]) for the zones
+    that the line's frames use; entries of other zones are zero. The lag is
+    read from table 0 of zone 0 whatever zones the line uses.
+    """
+    used = sorted({zone_of(f, bounds) for f in range(frames)})
+    lag = np.zeros(CHANNELS, dtype=np.int64)
+    rate = np.zeros((CHANNELS, 8), dtype=np.int64)
+    weight = np.zeros((CHANNELS, 8), dtype=np.int64)
+    offset = np.zeros((CHANNELS, 8, nb), dtype=np.int64)
+    for c in range(CHANNELS):
+        g, lc = divmod(c, CH_PER_GROUP)
+        quad, j = divmod(lc, 4)
+        w0 = tables[g][0][quad]              # zone 0, table 0: the lag
+        if w0 is None:
+            raise ValueError("focus word g%d zone 0 quad %d used before written" % (g, quad))
+        lag[c] = min(max(field(w0, 96 + 28 * j + 17, 11), LAG_MIN), LAG_MAX)
+        for z in used:
+            r, _, w, offs = channel_params(tables, g, lc, z, nb)
+            rate[c, z] = r
+            weight[c, z] = w
+            offset[c, z, :] = offs
+    return lag, rate, weight, offset
+
+
+def read_points(origin, frames, zones, lag, rate):
+    """Read point of every channel after each frame's shift (section 5.1).
+
+    zones[f] is the zone of line frame f. Returns (read[f][c], largest delay
+    O + f - r over the line).
+    """
+    read = origin - lag.copy()
+    phase = np.zeros(CHANNELS, dtype=np.int64)
+    points = np.zeros((frames, CHANNELS), dtype=np.int64)
+    largest = 0
+    for f in range(frames):
+        s = phase + rate[:, zones[f]]
+        phase = s & 0xFFFF
+        delay = origin + f - read
+        read = read + ((s >= RATE_ONE) | (delay > LAG_MAX))
+        points[f] = read
+        largest = max(largest, int((origin + f - read).max()))
+    return points, largest
+
+
+def group_sums_array(xbits, origin, length, bounds, tables, nb=NUM_BEAMS):
+    """Group sums of one line, as group_sums gives them, computed with NumPy.
+
+    xbits[n][c] holds x_c[n] for the samples n = 0 .. len(xbits)-1 of the
+    line's reset period; samples before 0 read as 0. Returns (sums[g][b][f] as
+    an integer array, the largest delay O + f - r_c of the line, the smallest
+    sample index read, the largest sample index read).
+    """
+    _, frames = line_frames(length)
+    zones = [zone_of(f, bounds) for f in range(frames)]
+    lag, rate, weight, offset = line_params(tables, bounds, frames, nb)
+    points, largest = read_points(origin, frames, zones, lag, rate)
+    zidx = np.array(zones, dtype=np.int64)
+    # base[f][c][b]: first sample of beam b's window for channel c in frame f
+    base = points[:, :, None] + offset[np.arange(CHANNELS)[None, :], zidx[:, None], :]
+    lowest = int(base.min())
+    highest = int(base.max()) + 7
+    if highest >= len(xbits):
+        raise ValueError("line at origin %d reads sample %d, beyond the %d samples given"
+                         % (origin, highest, len(xbits)))
+    start = min(lowest, 0)
+    padded = np.zeros((highest + 2 - start, CHANNELS), dtype=np.int64)
+    if highest >= 0:
+        padded[-start: highest + 1 - start] = np.asarray(xbits[0: highest + 1], dtype=np.int64)
+    prefix = np.zeros((padded.shape[0] + 1, CHANNELS), dtype=np.int64)
+    prefix[1:] = np.cumsum(padded, axis=0)
+    chan = np.arange(CHANNELS)[None, :, None]
+    ones = prefix[base - start + 8, chan] - prefix[base - start, chan]
+    level = 2 * ones - 8
+    w = weight[np.arange(CHANNELS)[None, :], zidx[:, None]]
+    products = level * w[:, :, None]
+    sums = products.reshape(frames, GROUPS, CH_PER_GROUP, nb).sum(axis=2)
+    return np.transpose(sums, (1, 2, 0)), largest, lowest, highest
+
+
+# ---------------------------------------------------------------- commands
+
+def header(opcode, length, fields=0):
+    """Header word of a packet (section 4.2)."""
+    return ((opcode & 0xFF) << 24) | ((length & 0xFF) << 16) | (fields & 0xFFFF)
+
+
+def line_packet(length, bounds):
+    """LINE packet: header and four payload words; bounds are B1 to B7."""
+    b = list(bounds)
+    if len(b) != 7:
+        raise ValueError("a LINE has seven zone boundaries")
+    pay = [(b[0] << 16) | length, (b[2] << 16) | b[1], (b[4] << 16) | b[3], (b[6] << 16) | b[5]]
+    return [header(OP_LINE, 4)] + [w & 0xFFFFFFFF for w in pay]
+
+
+def focus_packet(mask, table, address, word):
+    """FOCUS_WR packet writing a 256-bit word into table `table` at `address`."""
+    fields = (mask & 0xF) | ((table & 1) << 4) | ((address & 0x3F) << 8)
+    return [header(OP_FOCUS_WR, 8, fields)] + [(word >> (32 * i)) & 0xFFFFFFFF for i in range(8)]
+
+
+def coef_packet(zone, tap_group, taps):
+    """COEF_WR packet for one zone and tap group; taps[64] are the zone's coefficients."""
+    fields = ((zone & 7) << 2) | (tap_group & 3)
+    pay = []
+    for i in range(8):
+        lo = taps[8 * i + 2 * tap_group] & 0xFFFF
+        hi = taps[8 * i + 2 * tap_group + 1] & 0xFFFF
+        pay.append((hi << 16) | lo)
+    return [header(OP_COEF_WR, 8, fields)] + pay
+
+
+def swap_packet():
+    return [header(OP_BANK_SWAP, 0)]
+
+
 # ---------------------------------------------------------------- drops
 
-def apply_drops(lines, taken, nb=NUM_BEAMS, depth=OUT_DEPTH):
-    """Drop rule of section 6.3 under a full stall.
+def apply_drops(lines, stalls=(), nb=NUM_BEAMS, depth=OUT_DEPTH):
+    """Samples that the port offers, by the drop rule of section 6.3.
 
-    lines: list of per-line sample lists, in the order they are computed.
-    taken: how many samples the port takes before the stall that covers all
-    of these lines' computation (0 for a stall from before the first).
-    Returns the samples the port offers after the stall, in order: the two
-    registers ahead of the queue are filled first, then the queue.
+    lines: per-line sample lists, in the order the design computes them.
+    stalls: full stalls, each (taken, last_line). A stall starts once the port
+    has taken `taken` samples in all (counted over the kept samples of these
+    lines) with the queue and both registers empty; beam_ready then stays low
+    until every sample of line `last_line` has been computed, and rises before
+    the next line's first sample is computed, so that the queue and registers
+    drain before it. Outside stalls beam_ready is taken to keep the queue
+    empty (each sample leaves before the next is computed).
+
+    Rule, per computed sample: a line's first sample reserves NB entries if
+    NB entries are free beyond those already reserved, else the whole line is
+    dropped; then a sample that is not a beam_last sample enters the queue if
+    an entry is free beyond the reserved ones, and a beam_last sample enters
+    its reserved entry. A sample leaves the queue for the staging and output
+    registers as soon as they are free, so a stall holds 2 + depth samples.
+
+    Returns the kept samples of each line, in order.
     """
-    held = []
-    reserved = 0
-    queued = 0
-    registers = 2
-    offered = []
-    for samples in lines:
-        kept_line = None
+    stalls = sorted(stalls)
+    kept_lines = []
+    kept_total = 0
+    reserved = 0       # reserved entries not yet filled by their beam_last sample
+    queued = 0         # occupied queue entries
+    registers = 0      # staging and output registers in use
+    stall = None       # index into stalls of the stall in force
+    nxt = 0            # next stall to start
+    for index, samples in enumerate(lines):
+        kept = []
+        line_kept = None
         for data, beam, last in samples:
-            if taken > 0:
-                offered.append((data, beam, last))
-                taken -= 1
-                continue
-            if kept_line is None:
-                if registers > 0 and queued == 0:
-                    kept_line = depth - queued - reserved >= nb
-                else:
-                    kept_line = depth - queued - reserved >= nb
-                if kept_line:
+            if stall is None and nxt < len(stalls) and kept_total >= stalls[nxt][0]:
+                if kept_total != stalls[nxt][0]:
+                    raise ValueError("stall %d starts after %d taken samples, but %d were kept"
+                                     % (nxt, stalls[nxt][0], kept_total))
+                if stalls[nxt][1] < index:
+                    raise ValueError("stall %d ends before its line" % nxt)
+                stall = nxt
+                nxt += 1
+            if line_kept is None:
+                line_kept = depth - queued - reserved >= nb
+                if line_kept:
                     reserved += nb
-            if not kept_line:
+            if not line_kept:
                 continue
             if last:
                 reserved -= 1
-                if registers > 0 and queued == 0:
-                    registers -= 1
+                enters = True
+            else:
+                enters = depth - queued - reserved >= 1
+            if not enters:
+                continue
+            kept.append((data, beam, last))
+            kept_total += 1
+            if stall is not None:
+                if registers < 2 and queued == 0:
+                    registers += 1
                 else:
                     queued += 1
-                held.append((data, beam, last))
-            else:
-                if registers > 0 and queued == 0:
-                    registers -= 1
-                    held.append((data, beam, last))
-                elif depth - queued - reserved >= 1:
-                    queued += 1
-                    held.append((data, beam, last))
-    return offered + held
+        kept_lines.append(kept)
+        if stall is not None and stalls[stall][1] == index:
+            stall = None
+            queued = 0
+            registers = 0
+    if stall is not None or nxt < len(stalls):
+        raise ValueError("a stall is left open or never starts")
+    return kept_lines

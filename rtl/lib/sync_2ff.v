@@ -1,0 +1,35 @@
+// Two-flop synchronizer. Carries a level, or a Gray-coded pointer that
+// changes by at most one bit between two edges of this clock, from another
+// clock domain into the domain of clk. Only crossing synchronizers and reset
+// synchronizers have asynchronous resets in this design.
+//
+// rst_n clears both stages asynchronously to RESET_VALUE. An instance that
+// must follow its source through the reset of its own domain ties rst_n high.
+`include "rxbf_defs.vh"
+
+module sync_2ff #(
+    parameter             WIDTH       = 1,
+    parameter [WIDTH-1:0] RESET_VALUE = {WIDTH{1'b0}}
+) (
+    input  wire             clk,
+    input  wire             rst_n,
+    input  wire [WIDTH-1:0] d,
+    output wire [WIDTH-1:0] q
+);
+
+    reg [WIDTH-1:0] stage1;
+    reg [WIDTH-1:0] stage2;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage1 <= RESET_VALUE;
+            stage2 <= RESET_VALUE;
+        end else begin
+            stage1 <= d;
+            stage2 <= stage1;
+        end
+    end
+
+    assign q = stage2;
+
+endmodule
