@@ -1,0 +1,185 @@
+# Harmotome-RXBF: what every laypnr stage of the flow shares.
+#
+# Each stage is one laypnr session, run from the repository's root:
+#   laypnr -exit flow/<stage>.tcl
+# with these environment variables (the Makefile sets them):
+#   RXBF_LEVEL    rxbf_group or rxbf_top
+#   RXBF_BUILD    the level's build folder, such as build/rxbf_group
+#   RXBF_NETLIST  the synthesized netlist (read by the floorplan stage only)
+#   RXBF_BLOCK    the partition's build folder, holding its abstract and
+#                 timing views (top level only)
+# A stage reads the database that the stage before it wrote into RXBF_BUILD
+# and writes its own, so that the flow restarts from the stage that changed.
+
+source [file join [file dirname [info script]] kit.tcl]
+
+proc rxbf_env {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "the environment variable $name is not set (run the stages through the Makefile)"
+    }
+    return $::env($name)
+}
+
+set level [rxbf_env RXBF_LEVEL]
+if {$level ni {rxbf_group rxbf_top}} {
+    error "RXBF_LEVEL is rxbf_group or rxbf_top, not $level"
+}
+# Threads: RXBF_THREADS (the Makefile's THREADS, 4 by default), at most 4.
+if {[info exists ::env(RXBF_THREADS)]} {
+    set_thread_count [expr {min(4, $::env(RXBF_THREADS))}]
+}
+
+set build_dir [rxbf_env RXBF_BUILD]
+file mkdir $build_dir
+set report_dir [file join $build_dir reports]
+file mkdir $report_dir
+
+# Flavours that the flow may place. RVT first: flip-flops, clock buffers and
+# taps come from it.
+set flow_vts {RVT LVT}
+if {[info exists ::env(RXBF_VTS)]} {
+    set flow_vts $::env(RXBF_VTS)
+}
+set macros $kit_level_macros($level)
+
+# The partition as a hardened block of the top: its abstract and its views.
+proc block_lef {} {
+    return [file join [rxbf_env RXBF_BLOCK] rxbf_group.lef]
+}
+proc block_lib {corner} {
+    return [file join [rxbf_env RXBF_BLOCK] rxbf_group_${corner}.lib]
+}
+
+# Technology, cell and macro views. With corners {slow fast} setup is timed
+# at SS and hold at FF in the same session; a single corner is used where a
+# view is written from the session.
+proc read_views {corners} {
+    global flow_vts macros level
+    read_lef [kit_tech_lef]
+    foreach lef [kit_cell_lefs $flow_vts] {
+        read_lef $lef
+    }
+    foreach lef [kit_macro_lefs $macros] {
+        read_lef $lef
+    }
+    if {$level eq "rxbf_top"} {
+        read_lef [block_lef]
+    }
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        set libs [concat [kit_cell_libs $corner $flow_vts] [kit_macro_libs $macros]]
+        if {$level eq "rxbf_top"} {
+            lappend libs [block_lib $corner]
+        }
+        foreach lib $libs {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $lib
+            } else {
+                read_liberty $lib
+            }
+        }
+    }
+}
+
+# Wire values: the kit's per-layer table and its extraction rules, so that
+# estimates foretell extraction layer by layer (long nets on the upper
+# layers) rather than one average wire.
+proc set_wire_values {} {
+    global kit_dir
+    source [file join $kit_dir setRC.tcl]
+    set_extraction_rules_file [file join $kit_dir rcx_patterns.rules]
+}
+
+# Reads the level's constraints of one mode (impl for the flow).
+proc read_constraints {mode} {
+    global level
+    read_sdc constraints/${level}_${mode}.sdc
+}
+
+# Opens the database that an earlier stage wrote, with views and constraints.
+proc open_stage {odb {corners {slow fast}} {mode impl}} {
+    global kit_dont_use
+    read_views $corners
+    read_db $odb
+    read_constraints $mode
+    set_wire_values
+    set_dont_use $kit_dont_use
+}
+
+# Routing layers: the partition routes M2 to M6 (M1 holds the cells' pins
+# and rails); the top routes M2 to M7.
+proc set_level_routing_layers {} {
+    global level
+    if {$level eq "rxbf_group"} {
+        set_routing_layers -signal M2-M6 -clock M4-M6
+    } else {
+        set_routing_layers -signal M2-M7 -clock M4-M7
+    }
+}
+
+# Database units per micron, and conversions.
+proc dbu {} {
+    return [[ord::get_db_block] getDbUnitsPerMicron]
+}
+proc um2dbu {um} {
+    return [expr {round($um * [dbu])}]
+}
+proc dbu2um {d} {
+    return [expr {double($d) / [dbu]}]
+}
+
+# Writes a summary line to stdout and to the stage's report.
+proc stage_note {stage text} {
+    global report_dir
+    puts "RXBF $stage: $text"
+    set f [open [file join $report_dir $stage.txt] a]
+    puts $f $text
+    close $f
+}
+
+proc stage_begin {stage} {
+    global report_dir
+    file delete -force [file join $report_dir $stage.txt]
+    set ::stage_start [clock milliseconds]
+}
+
+proc stage_end {stage} {
+    set seconds [expr {([clock milliseconds] - $::stage_start) / 1000.0}]
+    stage_note $stage [format "run time %.1f s" $seconds]
+}
+
+# Counts of standard cells and macros, and utilization of the core by both.
+proc design_area_summary {} {
+    set block [ord::get_db_block]
+    set std_area 0.0
+    set std_count 0
+    set macro_area 0.0
+    set macro_count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[dbu2um [$master getWidth]] * [dbu2um [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+            incr macro_count
+        } else {
+            set std_area [expr {$std_area + $area}]
+            incr std_count
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[dbu2um [$core dx]] * [dbu2um [$core dy]]}]
+    return [dict create std_count $std_count std_area $std_area macro_count $macro_count \
+                macro_area $macro_area core_area $core_area \
+                utilization [expr {($std_area + $macro_area) / $core_area}] \
+                cell_density [expr {$std_area / ($core_area - $macro_area)}]]
+}
+
+# One line on cells, macros and utilization.
+proc area_note {area} {
+    return [format "cells %d (%.1f um2), macros %d (%.1f um2), core %.1f um2, utilization (cells + macros) / core %.1f%%, cells over the room macros leave %.1f%%" \
+        [dict get $area std_count] [dict get $area std_area] [dict get $area macro_count] \
+        [dict get $area macro_area] [dict get $area core_area] [expr {100 * [dict get $area utilization]}] \
+        [expr {100 * [dict get $area cell_density]}]]
+}

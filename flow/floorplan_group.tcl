@@ -1,0 +1,133 @@
+# Harmotome-RXBF partition floorplan (rxbf_group), from its data flow.
+#
+# Sourced by flow/floorplan.tcl with the netlist linked. Sets the die, places
+# the six SRAMs and the pins.
+#
+#   north edge: tbl_*  ctl_*  clk_core rst_core_n  grp_*    scan pairs spread
+#   +-------------------------------------------------------------------+
+#   |  rows: pin registers of tbl_*, ctl_*, grp_*                        |
+#   |                 +-----------++-----------+                        |
+#   |           pins <| focus     || focus     |> pins                  |
+#   | +-------+       | table 0   || table 1   |             +-------+ |
+#   | | hist 1|>      |   (R0)    ||   (MY)    |            <| hist 3| |
+#   | |  (MY) |       +-----------++-----------+             |  (R0) | |
+#   | +-------+    lanes: window select, boxcar, weights,    +-------+ |
+#   | +-------+    group sums; channel registers and         +-------+ |
+#   | | hist 0|>   prefetch beside the history pins         <| hist 2| |
+#   | |  (MY) |                                              |  (R0) | |
+#   | +-------+   staging of the history writes              +-------+ |
+#   +-------------------------------------------------------------------+
+#   south edge: afe_data[0..15]   afe_strobe   afe_data[16..31]
+#
+# History SRAM k holds channels 8k to 8k+7: the two columns stand along the
+# west and east edges from the south edge up, pins facing inward, so that the
+# staging registers that write them and the channel registers that read them
+# sit between the columns next to the AFE pins of their channels. The two
+# focus tables stand back to back at the north centre, pins facing the two
+# lane halves (table 0, beams 0 to 3: west; table 1, beams 4 to 7: east).
+# A band of rows above them holds the registers of the north-edge pins.
+
+# Starting utilization: (standard cells + macros) / core, near square.
+set utilization 0.54
+# Margin from the core to the die, on the rows' and sites' grids.
+set core_margin 1.08
+# Rows between the focus tables and the north edge of the core.
+set north_band 6.48
+# Gap between the two SRAMs of a history column.
+set column_gap 2.16
+# Halos: rows stop 2.16 um beside each SRAM (room for the pin fan-out; the
+# other vertical sides meet the core edge or the other table) and 1.08 um
+# above and below it.
+set halo_x 2.16
+set halo_y 1.08
+
+# --- Die size from the synthesized netlist ---------------------------------
+set area [design_area_summary]
+set total [expr {[dict get $area std_area] + [dict get $area macro_area]}]
+set side [expr {sqrt($total / $utilization)}]
+set core_w [snap_up $side $grid_x]
+set core_h [snap_up $side $grid_y]
+set die_w [expr {$core_w + 2 * $core_margin}]
+set die_h [expr {$core_h + 2 * $core_margin}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_w $die_h] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_w}] [expr {$core_margin + $core_h}]]
+source [file join $kit_dir openRoad make_tracks.tcl]
+puts [format "RXBF floorplan: rxbf_group die %.3f x %.3f um, core %.3f x %.3f um; cells %.1f um2, macros %.1f um2" \
+          $die_w $die_h $core_w $core_h [dict get $area std_area] [dict get $area macro_area]]
+
+set core_lx $core_margin
+set core_ly $core_margin
+set core_ux [expr {$core_margin + $core_w}]
+set core_uy [expr {$core_margin + $core_h}]
+set cx [expr {$die_w / 2.0}]
+
+# --- Macros ------------------------------------------------------------------
+set history [instances_of_master fakeram_256x64]
+set tables [instances_of_master fakeram7_64x256]
+if {[llength $history] != 4 || [llength $tables] != 2} {
+    error "rxbf_group needs 4 fakeram_256x64 and 2 fakeram7_64x256, found [llength $history] and [llength $tables]"
+}
+lassign [master_size_um fakeram_256x64] hist_w hist_h
+lassign [master_size_um fakeram7_64x256] tbl_w tbl_h
+
+# History SRAMs 0 and 1 (channels 0 to 15): west column, pins facing east (MY).
+# History SRAMs 2 and 3 (channels 16 to 31): east column, pins facing west (R0).
+set west_x $core_lx
+set east_x [snap_down [expr {$core_ux - $hist_w}] $grid_x]
+set low_y $core_ly
+set high_y [snap_up [expr {$core_ly + $hist_h + $column_gap}] $grid_y]
+place_block [lindex $history 0] $west_x $low_y MY
+place_block [lindex $history 1] $west_x $high_y MY
+place_block [lindex $history 2] $east_x $low_y R0
+place_block [lindex $history 3] $east_x $high_y R0
+
+# Focus tables back to back at the north centre: table 0 west with its pins
+# facing west (R0), table 1 east with its pins facing east (MY).
+set tbl_y [snap_down [expr {$core_uy - $north_band - $tbl_h}] $grid_y]
+set tbl0_x [snap_near [expr {$cx - $tbl_w}] $grid_x]
+set tbl1_x [expr {$tbl0_x + $tbl_w}]
+set tbl1_x [snap_up $tbl1_x $grid_x]
+place_block [lindex $tables 0] $tbl0_x $tbl_y R0
+place_block [lindex $tables 1] $tbl1_x $tbl_y MY
+if {$tbl0_x < $west_x + $hist_w + $halo_x + 2.0 || $tbl1_x + $tbl_w > $east_x - $halo_x - 2.0} {
+    error "rxbf_group: the focus tables do not fit between the history columns"
+}
+if {$tbl_y < $high_y + $hist_h + $halo_y} {
+    puts "RXBF floorplan: note: the focus tables reach down beside the upper history SRAMs"
+}
+
+# --- Pins --------------------------------------------------------------------
+# South edge (M5): the AFE bits of the west columns' channels (0 to 15) over
+# the west half, those of the east columns' channels (16 to 31) over the east
+# half, the strobe in the centre.
+set south_from [expr {$west_x + $hist_w + 4.0}]
+set south_to [expr {$east_x - 4.0}]
+set south [concat \
+    [spread [bus_bits afe_data 16] $south_from [expr {$cx - 2.0}]] \
+    [list [list afe_strobe $cx]] \
+    [spread [lrange [bus_bits afe_data 32] 16 end] [expr {$cx + 2.0}] $south_to]]
+place_edge_pins south M5 $south
+
+# North edge (M5): the table-write port over table 0's west half, the line
+# controls over table 0's east half, clock and reset at the centre (the top's
+# clock enters each partition there), the group sums over table 1, the scan
+# chains in pairs at the centres of their eight vertical stripes (the chains
+# are stitched by stripe, flow/scan_stitch.tcl).
+set tbl_ports [concat tbl_valid tbl_table [bus_bits tbl_addr 6] [bus_bits tbl_beat 3] [bus_bits tbl_data 32]]
+set ctl_ports [concat ctl_start ctl_run [bus_bits ctl_zone 3] [bus_bits ctl_origin 11]]
+set grp_ports [concat grp_valid [bus_bits grp_beam 4] [bus_bits grp_sum 17]]
+set north [concat \
+    [spread $tbl_ports [expr {$tbl0_x + 1.0}] [expr {$cx - 12.0}]] \
+    [spread $ctl_ports [expr {$cx - 10.0}] [expr {$cx - 2.0}]] \
+    [list [list clk_core $cx] [list rst_core_n [expr {$cx + 1.0}]]] \
+    [spread $grp_ports [expr {$cx + 3.0}] [expr {$tbl1_x + $tbl_w - 1.0}]] \
+    [list [list scan_en [expr {$cx - 0.5}]] [list test_mode [expr {$cx + 0.5}]]]]
+set chains 8
+for {set i 0} {$i < $chains} {incr i} {
+    set stripe_centre [expr {$core_lx + ($i + 0.5) * $core_w / $chains}]
+    lappend north [list "scan_in\[$i\]" [expr {$stripe_centre - 0.3}]]
+    lappend north [list "scan_out\[$i\]" [expr {$stripe_centre + 0.3}]]
+}
+place_edge_pins north M5 $north
+check_all_pins_placed

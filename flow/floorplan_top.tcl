@@ -1,0 +1,159 @@
+# Harmotome-RXBF top floorplan (rxbf_top), from its data flow.
+#
+# Sourced by flow/floorplan.tcl with the netlist linked. The partition is a
+# hardened block (its abstract, RXBF_BLOCK/rxbf_group.lef, gives its size and
+# pins). Layout, west to east:
+#
+#   north edge:                      beam_* (centre)
+#   +--------------------------------------------------------------------+
+#   |cmd_cdc  cmd_decode     line_seq   out_stage |bh0|  |bh1| MACs |coef||
+# w |(clk_seq)               beam_adder           |MY |  |MY |      |R0  || e
+# e |                        cic_dec                                       || a
+# s |  +----------+  +----------+  +----------+  +----------+              || s
+# t |  | u_group0 |  | u_group1 |  | u_group2 |  | u_group3 |              || t
+#   |  |   (R0)   |  |   (R0)   |  |   (R0)   |  |   (R0)   |              ||
+#   |  +----------+  +----------+  +----------+  +----------+              ||
+#   +--------------------------------------------------------------------+
+#   south edge: afe_data under each partition's AFE pins; clk_core,
+#               rst_core_n and afe_strobe in the centre channel
+#
+# The top is a 3:1 rectangle. Its width is four partitions, three channels of
+# 10.8 um and margins of 4.32 um; the partitions stand 4.32 um above the south
+# edge (a strip for the AFE wires and the strobe's buffers). The north region
+# above them holds the top's logic and its three SRAMs. SRAM pins all face the
+# FIR's MAC array: the coefficient SRAM (fakeram7_64x256, R0, pins west) east
+# of it, the two beam-history SRAMs (fakeregfile_128x64, MY, pins east) west
+# of it, with a channel of rows between the two for the first one's pins.
+# The output stage and the beam pins stand at the north centre, west of the
+# history SRAMs' backs, away from all SRAM pins. The command interface is at
+# the west end by its pins; the scan and test ports are on the east edge.
+
+set margin 4.32
+set channel 10.8
+set core_margin 1.08
+# Rows stop this far beside a macro or partition (pin fan-out) and above and below it.
+set halo_x 1.08
+set halo_y 1.08
+# Channel of rows between the two beam-history SRAMs.
+set history_gap 4.32
+
+set groups [instances_of_master rxbf_group]
+if {[llength $groups] != 4} {
+    error "rxbf_top needs 4 rxbf_group instances, found [llength $groups]"
+}
+set coefs [instances_of_master fakeram7_64x256]
+set histories [instances_of_master fakeregfile_128x64]
+if {[llength $coefs] != 1 || [llength $histories] != 2} {
+    error "rxbf_top needs 1 fakeram7_64x256 and 2 fakeregfile_128x64, found [llength $coefs] and [llength $histories]"
+}
+lassign [master_size_um rxbf_group] part_w part_h
+lassign [master_size_um fakeram7_64x256] coef_w coef_h
+lassign [master_size_um fakeregfile_128x64] hist_w hist_h
+
+# --- Die -----------------------------------------------------------------------
+set die_w [snap_up [expr {2 * $margin + 4 * $part_w + 3 * $channel}] $grid_x]
+set die_h [snap_up [expr {$die_w / 3.0}] $grid_y]
+set north_y0 [expr {$margin + $part_h + $halo_y}]
+set north_y1 [expr {$die_h - $core_margin}]
+if {$north_y1 - $north_y0 < $coef_h + 2 * $halo_y} {
+    error [format "rxbf_top: the north region (%.2f um) cannot hold the %.2f um coefficient SRAM" [expr {$north_y1 - $north_y0}] $coef_h]
+}
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_w $die_h] \
+    -core_area [list $core_margin $core_margin [expr {$die_w - $core_margin}] [expr {$die_h - $core_margin}]]
+source [file join $kit_dir openRoad make_tracks.tcl]
+puts [format "RXBF floorplan: rxbf_top die %.3f x %.3f um (%.2f:1), partitions %.3f x %.3f um, north region %.2f um tall" \
+          $die_w $die_h [expr {$die_w / $die_h}] $part_w $part_h [expr {$north_y1 - $north_y0}]]
+set cx [expr {$die_w / 2.0}]
+
+# --- Partitions: a row along the south edge, west to east u_group0..3 ----------
+set part_x {}
+for {set g 0} {$g < 4} {incr g} {
+    set x [snap_near [expr {$margin + $g * ($part_w + $channel)}] $grid_x]
+    lappend part_x $x
+    place_block [lindex $groups $g] $x $margin R0
+}
+
+# --- SRAMs of the FIR, east of centre -------------------------------------------
+# From west to east: room for the output stage at the centre (out_room), the
+# two beam-history SRAMs with the channel between them, the MAC array
+# (mac_width), the coefficient SRAM; all three at the north edge.
+set out_room 40.0
+set mac_width 40.0
+set hist0_x [snap_up [expr {$cx + $out_room}] $grid_x]
+set hist1_x [snap_up [expr {$hist0_x + $hist_w + $history_gap}] $grid_x]
+set coef_x [snap_up [expr {$hist1_x + $hist_w + $mac_width}] $grid_x]
+set hist_y [snap_down [expr {$north_y1 - $hist_h}] $grid_y]
+set coef_y [snap_down [expr {$north_y1 - $coef_h}] $grid_y]
+if {$coef_x + $coef_w > $die_w - $core_margin} {
+    error "rxbf_top: the FIR's SRAMs do not fit east of the centre"
+}
+place_block [lindex $histories 0] $hist0_x $hist_y MY
+place_block [lindex $histories 1] $hist1_x $hist_y MY
+place_block [lindex $coefs 0] $coef_x $coef_y R0
+
+# --- Regions for the units that the plan places -----------------------------------
+# The command interface at the west end by its pins, so that the clk_seq tree
+# stays there; the output register and its staging register at the beam pins
+# (the beam_ready path has 299 ps inside the block); the CIC in the south part
+# of the region east of the centre, under the beam-history SRAMs, between the
+# beam adder and the MAC array. Only registers are held; their logic follows.
+set north_box_y0 [expr {$north_y0 + $halo_y}]
+fence_registers command [list $core_margin $north_box_y0 [expr {$core_margin + 50.0}] $north_y1] \
+    {u_cmd_cdc.* u_cmd_decode.*}
+fence_registers output [list [expr {$cx - 20.0}] [expr {$north_y1 - 14.0}] [expr {$cx + 20.0}] $north_y1] \
+    {u_out_stage.beam_* u_out_stage.stg_* u_out_stage.ready_q* u_out_stage.valid_q*}
+fence_registers cic [list $cx $north_box_y0 $coef_x [expr {$hist_y - $halo_y}]] \
+    {u_cic_dec.*}
+
+# --- Pins ------------------------------------------------------------------------
+# South edge (M5): each AFE bit straight under the partition pin that takes it.
+set block [ord::get_db_block]
+set part_master [[ord::get_db] findMaster rxbf_group]
+proc master_pin_x {master pin} {
+    set mterm [$master findMTerm $pin]
+    if {$mterm eq "NULL"} { error "rxbf_group has no pin $pin" }
+    set box [$mterm getBBox]
+    return [dbu2um [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+set south {}
+for {set g 0} {$g < 4} {incr g} {
+    for {set i 0} {$i < 32} {incr i} {
+        set x [expr {[lindex $part_x $g] + [master_pin_x $part_master "afe_data\[$i\]"]}]
+        lappend south [list "afe_data\[[expr {32 * $g + $i}]\]" $x]
+    }
+}
+# The centre channel (between u_group1 and u_group2): the core clock and reset
+# (the clock tree starts there and reaches all four partitions and the north
+# region alike) and the AFE strobe, which reaches the four partitions' pins.
+set centre_channel [expr {[lindex $part_x 1] + $part_w + $channel / 2.0}]
+lappend south [list clk_core [expr {$centre_channel - 2.0}]]
+lappend south [list rst_core_n [expr {$centre_channel}]]
+lappend south [list afe_strobe [expr {$centre_channel + 2.0}]]
+place_edge_pins south M5 $south
+
+# North edge (M5): the beam output stream at the centre, beside the output stage.
+set beam_ports [concat [bus_bits beam_data 16] [bus_bits beam_index 4] beam_last beam_valid beam_ready]
+place_edge_pins north M5 [spread $beam_ports [expr {$cx - 6.0}] [expr {$cx + 6.0}]]
+
+# West edge (M4): the command stream, its clock and reset, in the north region
+# by the command FIFO.
+set cmd_ports [concat clk_seq rst_seq_n cmd_valid cmd_ready [bus_bits cmd_data 32]]
+place_edge_pins west M4 [spread $cmd_ports [expr {$north_y0 + 4.0}] [expr {$north_y1 - 4.0}]]
+
+# East edge (M4): scan and test ports. The top's own chains (32 to 39) in the
+# north region, by the logic that they stitch; the partitions' chains (0 to 31)
+# lower down, towards u_group3, whence the wires run to each partition.
+set east {}
+set top_chain_ports {}
+for {set k 32} {$k < 40} {incr k} {
+    lappend top_chain_ports "scan_in\[$k\]" "scan_out\[$k\]"
+}
+set east [concat $east [spread [concat scan_en test_mode $top_chain_ports] [expr {$north_y0 + 4.0}] [expr {$north_y1 - 4.0}]]]
+set part_chain_ports {}
+for {set k 0} {$k < 32} {incr k} {
+    lappend part_chain_ports "scan_in\[$k\]" "scan_out\[$k\]"
+}
+set east [concat $east [spread $part_chain_ports [expr {$margin + 10.0}] [expr {$north_y0 - 6.0}]]]
+place_edge_pins east M4 $east
+check_all_pins_placed

@@ -1,0 +1,174 @@
+# Harmotome-RXBF: early static IR-drop estimate of a level's power grid.
+#
+#   RXBF_IR_ODB  the placed database to analyse (the first placement, before
+#                the placement is tuned)
+# Writes RXBF_BUILD/reports/ir_<net>.csv (voltage of each instance pin) and
+# RXBF_BUILD/reports/ir.txt.
+#
+# The workload is the plan's estimate at the power virus, at TT (0.7 V):
+# about 55 mW a partition and 35 mW for the top's own logic, SRAMs included,
+# with the SRAMs at the requirements' figures (2.5 mW per 256x64, 4 mW per
+# 64x256, 3 mW per 128x64). The standard cells' share is reached by scaling
+# one switching activity for all nets, so the power spreads with the cells'
+# loads; this is an estimate, not the virus run (that is sign-off's).
+#
+# Sources:
+#  rxbf_group  the top's M7 straps, which cross the partition's M6 supply
+#              straps every top_m7_pitch um (flow/pdn_top.tcl): a source
+#              point at each crossing. The partition's limit, 0.5%, counts
+#              from its pins; the top's 1.9% counts down to them.
+#  rxbf_top    the bump array: bumps at 50 um in both directions, VDD and VSS
+#              in alternate columns; each bump feeds the M9 strap under it
+#              by source points across its 16 um pad. Each partition draws
+#              its estimated 55 mW through its M6 pins.
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] floorplan_util.tcl]
+stage_begin ir
+
+set odb [rxbf_env RXBF_IR_ODB]
+read_views {typical}
+read_db $odb
+read_constraints func
+set_wire_values
+set volts 0.70
+if {$level eq "rxbf_top"} {
+    # M8 and M9 carry no resistance in the kit's LEF; these are the kit's
+    # extraction rules' figures (ohm per square).
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set sram_mw [dict create fakeram_256x64 2.5 fakeram7_64x256 4.0 fakeregfile_128x64 3.0]
+if {$level eq "rxbf_group"} {
+    set target_mw 55.0
+} else {
+    set target_mw 35.0
+    set block_mw 55.0
+}
+
+# Fixed powers: SRAMs (and partitions at the top).
+set fixed_mw 0.0
+set fixed_insts {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $sram_mw $master]} {
+        set mw [dict get $sram_mw $master]
+    } elseif {$master eq "rxbf_group"} {
+        set mw $block_mw
+    } else {
+        continue
+    }
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$mw / 1000.0}]
+    lappend fixed_insts $inst
+    if {$master ne "rxbf_group"} {
+        set fixed_mw [expr {$fixed_mw + $mw}]
+    }
+}
+
+# Standard-cell power at two activities; power is linear in activity.
+proc cell_power_mw {activity fixed_insts} {
+    set_power_activity -global -activity $activity
+    set_power_activity -input -activity $activity
+    # design_power: total, then sequential, combinational, clock, macro and
+    # pad, each as internal, switching, leakage and total.
+    set groups [sta::design_power [sta::cmd_scene]]
+    return [expr {1000.0 * ([lindex $groups 7] + [lindex $groups 11] + [lindex $groups 15])}]
+}
+set p1 [cell_power_mw 0.1 $fixed_insts]
+set p2 [cell_power_mw 0.2 $fixed_insts]
+set per_activity [expr {($p2 - $p1) / 0.1}]
+set static [expr {$p1 - 0.1 * $per_activity}]
+set cells_mw [expr {$target_mw - $fixed_mw}]
+set activity [expr {($cells_mw - $static) / $per_activity}]
+if {$activity <= 0} {
+    error "ir: the cells' leakage alone ($static mW) exceeds their share ($cells_mw mW)"
+}
+set p [cell_power_mw $activity $fixed_insts]
+stage_note ir [format "workload: %.1f mW of cells at activity %.3f (%.2f mW of it independent of activity), %.1f mW of SRAMs, %.1f mW in all" \
+    $p $activity $static $fixed_mw [expr {$p + $fixed_mw}]]
+
+# Source points.
+set die [$block getDieArea]
+set die_ux [dbu2um [$die xMax]]
+set die_uy [dbu2um [$die yMax]]
+proc strap_boxes {net layer} {
+    set boxes {}
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} continue
+            if {[[$sbox getTechLayer] getName] ne $layer} continue
+            lappend boxes [list [dbu2um [$sbox xMin]] [dbu2um [$sbox yMin]] [dbu2um [$sbox xMax]] [dbu2um [$sbox yMax]]]
+        }
+    }
+    return $boxes
+}
+
+proc write_sources {file points volts} {
+    set f [open $file w]
+    foreach p $points {
+        lassign $p x y size
+        puts $f [format "%.3f, %.3f, %.3f, %.3f" $x $y $size $volts]
+    }
+    close $f
+}
+
+foreach net {VDD VSS} {
+    set v [expr {$net eq "VDD" ? $volts : 0.0}]
+    set points {}
+    if {$level eq "rxbf_group"} {
+        # The top's M7 straps cross each M6 strap of the net every top_m7_pitch.
+        foreach box [strap_boxes $net M6] {
+            lassign $box x0 y0 x1 y1
+            set y [expr {($y0 + $y1) / 2}]
+            for {set x [expr {$x0 + $top_m7_pitch / 2}]} {$x < $x1} {set x [expr {$x + $top_m7_pitch}]} {
+                lappend points [list $x $y 0.3]
+            }
+        }
+    } else {
+        source [file join [file dirname [info script]] bumps.tcl]
+        foreach bump [bump_sites $net] {
+            lassign $bump bx by
+            foreach box [strap_boxes $net M9] {
+                lassign $box x0 y0 x1 y1
+                if {$x1 < $bx - $bump_pad / 2 || $x0 > $bx + $bump_pad / 2} continue
+                set x [expr {($x0 + $x1) / 2}]
+                for {set y [expr {$by - $bump_pad / 2}]} {$y <= $by + $bump_pad / 2} {set y [expr {$y + 2.0}]} {
+                    if {$y >= $y0 && $y <= $y1} {
+                        lappend points [list $x $y 1.0]
+                    }
+                }
+            }
+        }
+    }
+    if {[llength $points] == 0} {
+        error "ir: no source points for $net"
+    }
+    set vsrc [file join $report_dir ir_${net}_sources.csv]
+    write_sources $vsrc $points $v
+    set_pdnsim_net_voltage -net $net -voltage $v
+    analyze_power_grid -net $net -vsrc $vsrc -voltage_file [file join $report_dir ir_${net}.csv]
+    # The worst drop, from the written voltages.
+    set worst 0.0
+    set sum 0.0
+    set count 0
+    set f [open [file join $report_dir ir_${net}.csv]]
+    while {[gets $f line] >= 0} {
+        set fields [split $line ,]
+        set value [lindex $fields end]
+        if {![string is double -strict $value]} continue
+        set drop [expr {abs($value - $v)}]
+        set worst [expr {max($worst, $drop)}]
+        set sum [expr {$sum + $drop}]
+        incr count
+    }
+    close $f
+    if {$count == 0} {
+        error "ir: no voltages were written for $net"
+    }
+    stage_note ir [format "%s: %d source points, worst static drop %.2f mV (%.3f%% of %.2f V), mean %.2f mV over %d pins" \
+        $net [llength $points] [expr {1000 * $worst}] [expr {100 * $worst / $volts}] $volts [expr {1000 * $sum / $count}] $count]
+}
+stage_end ir

@@ -1,0 +1,97 @@
+# Harmotome-RXBF top power grid (rxbf_top).
+#
+# Sourced by flow/pdn.tcl. One supply pair, VDD and VSS:
+#  - north region and channels: as in the partitions, M1 and M2 rails, M5 and
+#    M6 straps (a pair every 4.32 um), the SRAMs' M4 supply bars joined from
+#    the M5 straps that cross them;
+#  - M7 straps over the whole die, a pair every top_m7_pitch um, 0.544 um
+#    wide: they cross the partitions' M6 supply pins and join them (the
+#    partitions end at M6);
+#  - M8 straps (horizontal), 1.6 um wide, a pair every 10 um, five pairs to a
+#    bump row;
+#  - M9 straps (vertical) under the bump columns of the same net
+#    (flow/bumps.tcl): under each 16 um pad, four straps of 1.6 um, so
+#    that the bump feeds M9 across its width; VDD and VSS columns alternate;
+#  - supply pins on M9, where the bumps land.
+# Vias between M6 and M7, M7 and M8, M8 and M9 are spaced as the kit's rules
+# need (cut pitches 0.078, 0.080 and 0.114 um).
+
+source [file join [file dirname [info script]] bumps.tcl]
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_lx [dbu2um [$core xMin]]
+set core_ly [dbu2um [$core yMin]]
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$top_m7_pitch / 2 - 0.544}] \
+    -pitch $top_m7_pitch -offset 1.35 -extend_to_core_ring
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+
+# M9 under the bump columns: VDD columns every 100 um from the first, VSS
+# columns 50 um after each.
+set m9_width 1.6
+set m9_step 4.0
+set m9_count 4
+set first_column [lindex [bump_columns] 0]
+lassign $first_column first_x first_net
+if {$first_net ne "VDD"} { error "pdn_top: the first bump column is expected to be VDD" }
+for {set j 0} {$j < $m9_count} {incr j} {
+    set centre [expr {$first_x + ($j - ($m9_count - 1) / 2.0) * $m9_step}]
+    # pdngen's offset places the strap's centre, from the core's edge.
+    set offset [expr {$centre - $core_lx}]
+    add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] \
+        -offset $offset -nets VDD
+    add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] \
+        -offset [expr {$offset + $bump_pitch}] -nets VSS
+}
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.080
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# The partitions: their M6 supply pins joined from the M7 straps that cross them.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {rxbf_group} -grid_over_boundary
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# The SRAMs: vias from the crossing M5 straps to their M4 supply bars.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.* fakeregfile.*} -halo {1.08 1.08}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+# Check that each M9 strap set stands under its bump column.
+foreach column [bump_columns] {
+    lassign $column x net
+    set found 0
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} continue
+            set centre [dbu2um [expr {([$sbox xMin] + [$sbox xMax]) / 2}]]
+            if {abs($centre - $x) <= $bump_pad / 2} { incr found }
+        }
+    }
+    if {$found < $m9_count} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} continue
+                puts [format "M9 %s %.3f %.3f" $net [dbu2um [$sbox xMin]] [dbu2um [$sbox xMax]]]
+            }
+        }
+        error [format "pdn_top: %d M9 straps of %s under the bump column at x = %.2f um, expected %d" $found $net $x $m9_count]
+    }
+}
+puts [format "RXBF pdn: %d bump columns (%s first), %d rows; M7 pairs every %.2f um" \
+          [llength [bump_columns]] $first_net [llength [bump_rows]] $top_m7_pitch]
