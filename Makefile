@@ -204,3 +204,10 @@ placed: group top
 # Further targets (bench, clock tree, routing, sign-off, hand-off views)
 # follow below.
 # ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Tests (README: the project's test command)
+# ---------------------------------------------------------------------------
+.PHONY: test
+test:
+	THREADS=$(THREADS) scripts/run_tests.sh

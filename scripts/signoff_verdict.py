@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+"""Reads a signoff report.json and exits 0 only if its verdict is PASS, or
+PARTIAL with every check that ran passed (or N/A). Anything else, a missing
+file or an unreadable report included, exits 1 with the reason.
+
+    python3 scripts/signoff_verdict.py build/so_function_top/report.json
+    python3 scripts/signoff_verdict.py --self-test
+"""
+import json
+import sys
+
+
+def judge(report):
+    verdict = report.get("verdict")
+    checks = report.get("checks")
+    if not isinstance(checks, dict) or not checks:
+        return False, "no checks in the report"
+    bad = [name for name, c in checks.items()
+           if not isinstance(c, dict) or c.get("status") not in ("pass", "n/a", "na")]
+    if verdict == "PASS":
+        return not bad, "PASS" if not bad else "PASS with failed checks %s" % bad
+    if verdict == "PARTIAL":
+        if bad:
+            return False, "PARTIAL with failed checks: %s" % ", ".join(bad)
+        return True, "PARTIAL, %d checks passed" % len(checks)
+    return False, "verdict %s; failed checks: %s" % (verdict, ", ".join(bad))
+
+
+def self_test():
+    good = {"verdict": "PARTIAL", "checks": {"bench": {"status": "pass"}}}
+    cases = [
+        (good, True),
+        ({"verdict": "PARTIAL", "checks": {"bench": {"status": "fail"}}}, False),
+        ({"verdict": "FAIL", "checks": {"bench": {"status": "fail"}}}, False),
+        ({"verdict": "PARTIAL", "checks": {}}, False),
+        ({"verdict": "OPEN", "checks": {"bench": {"status": "pass"}}}, False),
+    ]
+    for report, expect in cases:
+        ok, why = judge(report)
+        if ok != expect:
+            print("self-test failed on %r: %s" % (report, why))
+            return 1
+    print("self-test passed: %d cases" % len(cases))
+    return 0
+
+
+def main(argv):
+    if len(argv) == 2 and argv[1] == "--self-test":
+        return self_test()
+    if len(argv) != 2:
+        print(__doc__)
+        return 1
+    try:
+        with open(argv[1]) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as err:
+        print("cannot read %s: %s" % (argv[1], err))
+        return 1
+    ok, why = judge(report)
+    print("%s: %s" % (argv[1], why))
+    return 0 if ok else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
