@@ -17,8 +17,9 @@
 // samples 0, 1, 2, ... (section 2). cmd_cdc holds the restart scheme of the
 // command queue.
 //
-// Scan (section 8): the chains are stitched after placement; scan_out is
-// tied low here, and the partitions' scan outputs are left open.
+// Scan (section 8): chains 0 to 31 run through the partitions (scan_in and
+// scan_out 8g to 8g+7 at u_group<g>); the top's own chains 32 to 39 are
+// stitched after placement, and their scan_out bits are tied low here.
 `include "rxbf_defs.vh"
 
 module rxbf_top (
@@ -235,7 +236,7 @@ module rxbf_top (
         .scan_en    (scan_en),
         .test_mode  (test_mode),
         .scan_in    (scan_in[7:0]),
-        .scan_out   ()
+        .scan_out   (scan_out[7:0])
     );
 
     rxbf_group u_group1 (
@@ -258,7 +259,7 @@ module rxbf_top (
         .scan_en    (scan_en),
         .test_mode  (test_mode),
         .scan_in    (scan_in[15:8]),
-        .scan_out   ()
+        .scan_out   (scan_out[15:8])
     );
 
     rxbf_group u_group2 (
@@ -281,7 +282,7 @@ module rxbf_top (
         .scan_en    (scan_en),
         .test_mode  (test_mode),
         .scan_in    (scan_in[23:16]),
-        .scan_out   ()
+        .scan_out   (scan_out[23:16])
     );
 
     rxbf_group u_group3 (
@@ -304,7 +305,7 @@ module rxbf_top (
         .scan_en    (scan_en),
         .test_mode  (test_mode),
         .scan_in    (scan_in[31:24]),
-        .scan_out   ()
+        .scan_out   (scan_out[31:24])
     );
 
     // ------------------------------------------------------------------
@@ -431,7 +432,9 @@ module rxbf_top (
         .beam_ready (beam_ready)
     );
 
-    assign scan_out = 40'd0;
+    // Chains 32 to 39 are the top's own, stitched after placement; in the
+    // RTL their outputs are tied low. Chains 0 to 31 are the partitions'.
+    assign scan_out[39:32] = 8'd0;
 
     // The four partitions present their sums in the same cycles.
     always @(posedge clk_core) begin
