@@ -2,7 +2,7 @@
 #
 #   make synth        gate netlists of both levels (gatesyn)
 #   make placed       both levels through placement repair (laypnr stages)
-#   make group        the partition through placement, with its views for the top
+#   make group        the partition through its final layout, with its views for the top
 #   make top          the top through placement (needs the partition's views)
 #   make ir_early     static IR estimate of each level's first grid
 #   make pictures     runs/<level>_placed.png
@@ -132,19 +132,28 @@ $(BUILD)/%/6_placed.def: $(BUILD)/%/6_placed.odb
 # ---------------------------------------------------------------------------
 # The partition's views for the top: abstract and one timing model a corner
 # ---------------------------------------------------------------------------
-$(BUILD)/rxbf_group/views.stamp: $(BUILD)/rxbf_group/6_placed.odb FORCE
-	@$(STAMP) $@ $(FLOW_COMMON) $(SDC_rxbf_group) flow/abstract.tcl $(BUILD)/rxbf_group/6_placed.odb
+# Taken from the final layout (11_eco, the last stage of the partition's back
+# end below) unless GROUP_VIEWS_FROM names an earlier stage's database, such
+# as 6_placed or 7_cts, for a top that starts before the partition is routed.
+GROUP_VIEWS_FROM ?= 11_eco
+GROUP_VIEW_DB := $(BUILD)/rxbf_group/$(GROUP_VIEWS_FROM).odb
+
+$(BUILD)/rxbf_group/views.stamp: $(GROUP_VIEW_DB) FORCE
+	@$(STAMP) $@ $(FLOW_COMMON) $(SDC_rxbf_group) flow/abstract.tcl $(GROUP_VIEW_DB)
 
 $(BUILD)/rxbf_group/rxbf_group_%.lib: $(BUILD)/rxbf_group/views.stamp
 	@mkdir -p $(BUILD)/rxbf_group/logs
-	@echo "rxbf_group: timing view, corner $*"
+	@echo "rxbf_group: timing view, corner $*, from $(GROUP_VIEWS_FROM)"
 	RXBF_LEVEL=rxbf_group RXBF_BUILD=$(BUILD)/rxbf_group RXBF_CORNER=$* \
-		RXBF_ABSTRACT_ODB=$(BUILD)/rxbf_group/6_placed.odb \
+		RXBF_ABSTRACT_ODB=$(GROUP_VIEW_DB) \
 		$(LAYPNR) -exit flow/abstract.tcl > $(BUILD)/rxbf_group/logs/abstract_$*.log 2>&1 \
 		|| { tail -30 $(BUILD)/rxbf_group/logs/abstract_$*.log; exit 1; }
 
-# The abstract is written in the slow corner's session.
-$(BUILD)/rxbf_group/rxbf_group.lef: $(BUILD)/rxbf_group/rxbf_group_slow.lib
+# The abstract and the netlist are written in the slow corner's session, the
+# SPEF in each corner's (from a routed database).
+$(BUILD)/rxbf_group/rxbf_group.lef $(BUILD)/rxbf_group/rxbf_group_final.v: $(BUILD)/rxbf_group/rxbf_group_slow.lib
+	@test -f $@
+$(BUILD)/rxbf_group/rxbf_group_%.spef: $(BUILD)/rxbf_group/rxbf_group_%.lib
 	@test -f $@
 
 # ---------------------------------------------------------------------------
@@ -211,3 +220,202 @@ placed: group top
 .PHONY: test
 test:
 	THREADS=$(THREADS) scripts/run_tests.sh
+
+# ---------------------------------------------------------------------------
+# The partition from the clock tree to its hand-off (rxbf_group)
+# ---------------------------------------------------------------------------
+#   make group_routed     stages 7_cts to 11_eco, final.def and final.gds
+#   make group_handoff    GDS, LEF, Liberty and SPEF a corner, netlist, SDC
+#   make signoff_group    sign-off's whole run on the final layout, and its
+#                         excerpt runs/rxbf_group_signoff.txt
+#   make group_measures   clock tree, threshold flavours and utilization of
+#                         the final layout (build/rxbf_group/reports/)
+#   make runs/rxbf_group_routed.png
+# Each stage reads the database of the stage before it:
+#   7_cts     clock tree, setup and hold repair        flow/cts_group.tcl
+#   8_grt     global route, repair on its wires        flow/route_global_group.tcl
+#   9_route   detailed route, repair on extracted wires flow/route_detail_group.tcl
+#   10_final  filler cells in every row gap            flow/fill_group.tcl
+#   11_eco    the last repairs on the filled layout;   flow/eco_group.tcl
+#             writes final.def
+GROUP_STAGES := 7_cts 8_grt 9_route 10_final 11_eco
+GROUP_COMMON := flow/post_cts_group.tcl
+GROUP_SCRIPTS_7_cts := flow/cts_group.tcl $(GROUP_COMMON)
+GROUP_SCRIPTS_8_grt := flow/route_global_group.tcl $(GROUP_COMMON)
+GROUP_SCRIPTS_9_route := flow/route_detail_group.tcl $(GROUP_COMMON)
+GROUP_SCRIPTS_10_final := flow/fill_group.tcl $(GROUP_COMMON)
+GROUP_SCRIPTS_11_eco := flow/eco_group.tcl $(GROUP_COMMON)
+GROUP_PREVIOUS_7_cts := 6_placed
+GROUP_PREVIOUS_8_grt := 7_cts
+GROUP_PREVIOUS_9_route := 8_grt
+GROUP_PREVIOUS_10_final := 9_route
+GROUP_PREVIOUS_11_eco := 10_final
+GROUP := $(BUILD)/rxbf_group
+
+$(foreach s,$(GROUP_STAGES),$(eval $(call stage_rules,rxbf_group,$(s),$(GROUP_SCRIPTS_$(s)),$(GROUP)/$(GROUP_PREVIOUS_$(s)).odb)))
+
+# The final layout as sign-off reads it ([files] def in signoff/rxbf_group.toml).
+$(GROUP)/final.def: $(GROUP)/11_eco.odb
+	@test -f $@
+
+# GDS: the kit's cell layouts streamed in place; the SRAMs have none.
+$(GROUP)/gds.stamp: $(GROUP)/11_eco.odb FORCE
+	@$(STAMP) $@ $(FLOW_COMMON) flow/gds_group.tcl $(GROUP)/11_eco.odb
+
+$(GROUP)/final.gds: $(GROUP)/gds.stamp
+	@echo "rxbf_group: GDS"
+	RXBF_LEVEL=rxbf_group RXBF_BUILD=$(GROUP) \
+		$(LAYPNR) -exit flow/gds_group.tcl > $(GROUP)/logs/gds.log 2>&1 \
+		|| { tail -30 $(GROUP)/logs/gds.log; exit 1; }
+
+.PHONY: group_routed
+group_routed: $(GROUP)/final.def $(GROUP)/final.gds
+
+# Constraints of each mode as the timer holds them on the final layout.
+$(GROUP)/rxbf_group_%.sdc: $(GROUP)/11_eco.odb flow/views_sdc_group.tcl $(FLOW_COMMON) $(SDC_rxbf_group)
+	@echo "rxbf_group: constraints, mode $*"
+	RXBF_LEVEL=rxbf_group RXBF_BUILD=$(GROUP) RXBF_MODE=$* \
+		$(LAYPNR) -exit flow/views_sdc_group.tcl > $(GROUP)/logs/sdc_$*.log 2>&1 \
+		|| { tail -30 $(GROUP)/logs/sdc_$*.log; exit 1; }
+
+# The hand-off views of the partition (doc/integration.rst section 1).
+GROUP_HANDOFF := $(GROUP)/final.gds $(GROUP)/rxbf_group.lef $(GROUP)/rxbf_group_final.v \
+	$(foreach c,slow typical fast,$(GROUP)/rxbf_group_$(c).lib $(GROUP)/rxbf_group_$(c).spef) \
+	$(foreach m,func shift capture,$(GROUP)/rxbf_group_$(m).sdc)
+
+.PHONY: group_handoff
+group_handoff: $(GROUP_HANDOFF)
+	@ls -l $^
+
+# Picture of the routed partition (openroad: read_def, save_image).
+runs/rxbf_group_routed.png: $(GROUP)/final.def flow/picture_routed_group.tcl
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen RXBF_DEF=$< RXBF_PNG=$@ \
+		$(OPENROAD) -no_splash -exit flow/picture_routed_group.tcl > $(GROUP)/logs/picture_routed.log 2>&1 \
+		|| { tail -20 $(GROUP)/logs/picture_routed.log; exit 1; }
+
+# sign-off's whole run on the final layout (long: about half an hour), and
+# its excerpt: verdict, failing items, slacks, power, IR (runs/).
+.PHONY: signoff_group
+signoff_group: $(GROUP)/final.def $(GROUP)/final.gds
+	$(SIGNOFF) run signoff/rxbf_group.toml -j $(THREADS) --out $(BUILD)/so_group_full \
+		|| echo "sign-off of rxbf_group did not pass: see runs/rxbf_group_signoff.txt"
+	$(PYTHON) scripts/signoff_excerpt.py $(BUILD)/so_group_full/report.json build/so_group_full \
+		> runs/rxbf_group_signoff.txt
+	@cat runs/rxbf_group_signoff.txt
+
+# The project's own measures of the final layout.
+.PHONY: group_measures
+group_measures: $(GROUP)/reports/clock_tree_slow.txt $(GROUP)/reports/clock_tree_fast.txt \
+		$(GROUP)/reports/vt_share.txt $(GROUP)/reports/utilization.txt
+	@cat $^
+
+$(GROUP)/reports/clock_tree_%.txt: $(GROUP)/11_eco.odb scripts/clock_tree.tcl
+	RXBF_LEVEL=rxbf_group RXBF_BUILD=$(GROUP) RXBF_CORNER=$* RXBF_MEASURE_DB=$< RXBF_MEASURE_OUT=$@ \
+		$(LAYPNR) -exit scripts/clock_tree.tcl > $(GROUP)/logs/clock_tree_$*.log 2>&1 \
+		|| { tail -20 $(GROUP)/logs/clock_tree_$*.log; exit 1; }
+
+$(GROUP)/reports/vt_share.txt: $(GROUP)/final.def scripts/vt_share.py
+	$(PYTHON) scripts/vt_share.py $< > $@
+
+$(GROUP)/reports/utilization.txt: $(GROUP)/final.def scripts/utilization.py
+	$(PYTHON) scripts/utilization.py $< $(FLOW_HOME)/platforms/asap7/lef > $@
+
+# ---------------------------------------------------------------------------
+# The top from the clock tree to its final layout (rxbf_top)
+# ---------------------------------------------------------------------------
+#   make top_routed       stages 7_cts to 10_final: final.def, final.gds,
+#                         final.v and final.spef in build/rxbf_top/
+#   make top_skew         clk_core skew across the hierarchy and insertion
+#                         delay, one report a corner (flow/skew.tcl)
+#   make flat_timing      timing of the whole design, flat, at SS and FF in
+#                         the func mode (scripts/flat_timing.tcl)
+#   make signoff_top_timing  sign-off's slack, electrical and clocks checks
+#                         of the final top (not its whole run)
+#   make runs/rxbf_top_routed.png
+# Each stage reads the database of the stage before it:
+#   7_cts     clock trees, setup and hold repair        flow/cts_top.tcl
+#   8_route   global route, repair on its wires,        flow/route_top.tcl
+#             detailed route
+#   9_eco     repair of what is left on the extracted   flow/eco_top.tcl
+#             routed wires
+#   10_final  fillers; final database, DEF, netlist,    flow/gds_top.tcl
+#             GDS and SPEF
+# The stages read the partition's views (BLOCK_VIEWS); when the partition's
+# flow writes them from a later database, the top's stages from 7_cts on run
+# again. The final GDS takes in the partition's GDS once it exists.
+TOP := $(BUILD)/rxbf_top
+TOP_STAGES := 7_cts 8_route 9_eco 10_final
+TOP_COMMON := flow/skew_util.tcl flow/post_cts_top.tcl
+TOP_SCRIPTS_7_cts := flow/cts_top.tcl $(TOP_COMMON)
+TOP_SCRIPTS_8_route := flow/route_top.tcl $(TOP_COMMON)
+TOP_SCRIPTS_9_eco := flow/eco_top.tcl $(TOP_COMMON)
+TOP_SCRIPTS_10_final := flow/gds_top.tcl $(TOP_COMMON)
+TOP_PREVIOUS_7_cts := 6_placed
+TOP_PREVIOUS_8_route := 7_cts
+TOP_PREVIOUS_9_eco := 8_route
+TOP_PREVIOUS_10_final := 9_eco
+
+# The partition's final GDS is merged into the top's once it exists. It
+# enters the final stage through a stamp of its content only, never as a
+# target: the top's targets do not run the partition's back end.
+TOP_PART_GDS = $(wildcard $(BUILD)/rxbf_group/final.gds)
+TOP_EXTRA_10_final := $(TOP)/part_gds.stamp
+$(TOP)/part_gds.stamp: FORCE
+	@$(STAMP) $@ $(TOP_PART_GDS) -- $(if $(TOP_PART_GDS),merged,absent)
+
+$(foreach s,$(TOP_STAGES),$(eval $(call stage_rules,rxbf_top,$(s),$(TOP_SCRIPTS_$(s)),$(TOP)/$(TOP_PREVIOUS_$(s)).odb $(BLOCK_VIEWS) $(TOP_EXTRA_$(s)))))
+
+# The files of the final stage.
+$(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef: $(TOP)/10_final.odb
+	@test -f $@
+
+.PHONY: top_routed
+top_routed: $(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef
+
+# Picture of the routed top (openroad: read_def, save_image).
+runs/rxbf_top_routed.png: $(TOP)/final.def flow/picture.tcl $(BLOCK_VIEWS)
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen RXBF_LEVEL=rxbf_top RXBF_DEF=$< RXBF_PNG=$@ RXBF_BLOCK=$(BUILD)/rxbf_group \
+		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(TOP)/logs/picture_routed.log 2>&1 \
+		|| { tail -20 $(TOP)/logs/picture_routed.log; exit 1; }
+
+# sign-off's slack, electrical and clocks checks of the final top.
+.PHONY: signoff_top_timing
+signoff_top_timing: $(TOP)/final.def $(TOP)/final.gds
+	$(SIGNOFF) run signoff/rxbf_top.toml -j $(THREADS) --only slack,electrical,clocks --out $(BUILD)/so_top_timing
+
+# clk_core skew across the hierarchy and insertion delay, a corner a session.
+# With the partition's final netlist and its SPEF of the corner (written with
+# its views: rxbf_group_final.v, rxbf_group_CORNER.spef) the partitions'
+# registers are timed flat; without them the script takes the partition's
+# insertion from its Liberty view, and its report says so. The target fails
+# where the skew passes 100 ps. The partition's files are read as they are:
+# these targets do not run the partition's flow.
+FLAT_GROUP_NETLIST ?= $(BUILD)/rxbf_group/rxbf_group_final.v
+FLAT_GROUP_SPEF_DIR ?= $(BUILD)/rxbf_group
+FLAT_ENV = RXBF_LEVEL=rxbf_top RXBF_BUILD=$(TOP) RXBF_BLOCK=$(BUILD)/rxbf_group \
+	RXBF_TOP_NETLIST=$(TOP)/final.v RXBF_TOP_SPEF=$(TOP)/final.spef \
+	RXBF_GROUP_NETLIST=$(FLAT_GROUP_NETLIST) RXBF_GROUP_SPEF=$(FLAT_GROUP_SPEF_DIR)/rxbf_group_$*.spef
+
+$(TOP)/reports/skew_%.txt: $(TOP)/final.v $(TOP)/final.spef flow/skew.tcl flow/skew_util.tcl flow/skew_flat.tcl flow/kit.tcl FORCE
+	$(FLAT_ENV) RXBF_CORNER=$* RXBF_OUT=$@ $(LAYPNR) -exit flow/skew.tcl > $(TOP)/logs/skew_$*.log 2>&1 \
+		|| { tail -20 $(TOP)/logs/skew_$*.log; exit 1; }
+	@cat $@
+
+.PHONY: top_skew
+top_skew: $(TOP)/reports/skew_slow.txt $(TOP)/reports/skew_fast.txt
+
+# Timing of the whole design, flat (the partitions' netlist and SPEF under
+# each instance), at SS and FF in the func mode: the worst paths, those
+# across the partitions' boundaries, and the afe_strobe and beam_ready paths.
+# The target fails where the partition's netlist or SPEF is missing, or
+# where setup at SS or hold fails.
+$(BUILD)/flat/flat_timing_%.txt: $(TOP)/final.v $(TOP)/final.spef scripts/flat_timing.tcl flow/skew_util.tcl flow/skew_flat.tcl flow/kit.tcl FORCE
+	@mkdir -p $(BUILD)/flat
+	$(FLAT_ENV) RXBF_CORNER=$* RXBF_OUT=$@ $(LAYPNR) -exit scripts/flat_timing.tcl > $(BUILD)/flat/flat_timing_$*.log 2>&1 \
+		|| { tail -20 $(BUILD)/flat/flat_timing_$*.log; exit 1; }
+	@cat $@
+
+.PHONY: flat_timing
+flat_timing: $(BUILD)/flat/flat_timing_slow.txt $(BUILD)/flat/flat_timing_fast.txt

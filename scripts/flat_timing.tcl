@@ -1,0 +1,142 @@
+# Harmotome-RXBF: timing of the whole design, flat, at one corner, in the
+# func mode (doc/specification.rst section 17: setup and hold at SS, hold at
+# FF, with each partition's SPEF).
+#
+#   RXBF_LEVEL=rxbf_top RXBF_BUILD=build/rxbf_top RXBF_BLOCK=build/rxbf_group \
+#   RXBF_TOP_NETLIST=build/rxbf_top/final.v RXBF_TOP_SPEF=build/rxbf_top/final.spef \
+#   RXBF_GROUP_NETLIST=build/rxbf_group/final.v RXBF_GROUP_SPEF=build/rxbf_group/final.spef \
+#   RXBF_CORNER=slow RXBF_OUT=FILE  laypnr -exit scripts/flat_timing.tcl
+#
+# Reads each level's final netlist, links rxbf_top with the partition's
+# netlist under u_group0 to u_group3, reads the top's SPEF and the
+# partition's SPEF once for each instance (read_spef -path), and the top's
+# func constraints with the clock tree built (flow/skew_flat.tcl,
+# link_whole_design). The partitions' own constraints are not read: their
+# registers are timed by the top's clocks through their own trees.
+#
+# Written to RXBF_OUT: a summary (worst slack and total negative slack of
+# setup and hold, with the count of failing endpoints), then the paths:
+#   - the worst setup and hold paths of the whole design;
+#   - the worst paths across each partition's boundary, in and out;
+#   - afe_strobe and afe_data into the pin registers of u_group0 (west end)
+#     and u_group3 (east end), the farthest from the centre pins;
+#   - beam_ready into the output registers.
+# The script stops with an error (laypnr exits non-zero) where the
+# partition's netlist or SPEF, or the top's, is missing or unreadable, where
+# a path group finds no path, or, after writing the report, where setup
+# (at SS) or hold fails.
+
+source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] .. flow skew_util.tcl]
+source [file join [file dirname [info script]] .. flow skew_flat.tcl]
+set corner [rxbf_env RXBF_CORNER]
+if {$corner ni {slow typical fast}} {
+    error "flat_timing.tcl: RXBF_CORNER is slow, typical or fast, not $corner"
+}
+set out_file [rxbf_env RXBF_OUT]
+if {[whole_design_mode] ne "flat"} {
+    error "flat_timing.tcl: the partition's final netlist or SPEF is missing ($::env(RXBF_GROUP_NETLIST), $::env(RXBF_GROUP_SPEF)): flat timing needs both"
+}
+set parts [link_whole_design flat $corner]
+
+# The paths of a report_checks call, as text; an error where it finds none.
+proc paths_text {title args} {
+    with_output_to_variable text [list report_checks {*}$args -format full_clock_expanded -digits 1 -fields {fanout capacitance slew}]
+    if {![regexp {slack \((MET|VIOLATED)\)} $text]} {
+        error "flat_timing.tcl: no path for '$title' (report_checks $args)"
+    }
+    return "=== $title\n$text\n"
+}
+
+# Worst slack of the paths of a report_checks call.
+proc paths_slack {args} {
+    with_output_to_variable text [list report_checks {*}$args -format end -digits 3]
+    set worst ""
+    foreach line [split $text "\n"] {
+        # An end line: pin (cell or port direction), required, arrival, slack.
+        if {[regexp {^\s*(\S+)\s+\(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> end required arrival slack]} {
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    if {$worst eq ""} {
+        error "flat_timing.tcl: no path read from report_checks $args"
+    }
+    return $worst
+}
+
+set summary {}
+set sections {}
+lappend summary [format "%-58s %10s %12s %8s" "paths" "worst ps" "total neg ps" "failing"]
+foreach {side label} {max setup min hold} {
+    set wns [worst_slack -$side]
+    set tns [total_negative_slack -$side]
+    with_output_to_variable ends [list report_checks -path_delay $side -group_path_count 100000 -slack_max 0 -format end -digits 1]
+    set failing [regexp -all -line {\(VIOLATED\)} $ends]
+    lappend summary [format "%-58s %10.1f %12.1f %8d" "whole design, $label" $wns $tns $failing]
+    lappend sections [paths_text "whole design, worst $label paths" -path_delay $side -group_path_count 5]
+}
+
+# Across each partition's boundary: paths through its inputs (into it) and
+# through its outputs (out of it).
+foreach part $parts {
+    set ins [get_pins $part/* -filter "direction == input"]
+    set outs [get_pins $part/* -filter "direction == output"]
+    foreach {side label} {max setup min hold} {
+        foreach {pins way} [list $ins "into" $outs "out of"] {
+            set title "$way $part, $label"
+            set slack [paths_slack -path_delay $side -through $pins -group_path_count 1]
+            lappend summary [format "%-58s %10.1f" $title $slack]
+            if {$side eq "max" || $part in {u_group0 u_group3}} {
+                lappend sections [paths_text $title -path_delay $side -through $pins -group_path_count 2]
+            }
+        }
+    }
+}
+
+# The AFE inputs into the pin registers of the partitions at either end.
+foreach part {u_group0 u_group3} {
+    foreach {side label} {max setup min hold} {
+        set title "afe_strobe into $part, $label"
+        set slack [paths_slack -path_delay $side -from [get_ports afe_strobe] -through [get_pins $part/afe_strobe]]
+        lappend summary [format "%-58s %10.1f" $title $slack]
+        lappend sections [paths_text $title -path_delay $side -from [get_ports afe_strobe] -through [get_pins $part/afe_strobe]]
+        set title "afe_data into $part, $label"
+        set slack [paths_slack -path_delay $side -from [get_ports afe_data*] -through [get_pins $part/afe_data*] -group_path_count 1]
+        lappend summary [format "%-58s %10.1f" $title $slack]
+        lappend sections [paths_text $title -path_delay $side -from [get_ports afe_data*] -through [get_pins $part/afe_data*]]
+    }
+}
+
+# beam_ready into the output registers.
+foreach {side label} {max setup min hold} {
+    set title "beam_ready, $label"
+    set slack [paths_slack -path_delay $side -from [get_ports beam_ready] -group_path_count 1]
+    lappend summary [format "%-58s %10.1f" $title $slack]
+    lappend sections [paths_text $title -path_delay $side -from [get_ports beam_ready] -group_path_count 3]
+}
+
+set setup_wns [worst_slack -max]
+set hold_wns [worst_slack -min]
+set f [open $out_file w]
+puts $f "Flat timing of the whole design, $corner corner, func mode (constraints/rxbf_top_func.sdc)"
+puts $f "top: $::env(RXBF_TOP_NETLIST), $::env(RXBF_TOP_SPEF)"
+puts $f "partition under [join $parts {, }]: $::env(RXBF_GROUP_NETLIST), $::env(RXBF_GROUP_SPEF)"
+puts $f ""
+puts $f [join $summary "\n"]
+puts $f ""
+puts $f [join $sections "\n"]
+close $f
+puts "RXBF flat_timing: wrote $out_file"
+
+set failed {}
+if {$corner eq "slow" && $setup_wns < 0} {
+    lappend failed [format "setup %.1f ps" $setup_wns]
+}
+if {$hold_wns < 0} {
+    lappend failed [format "hold %.1f ps" $hold_wns]
+}
+if {[llength $failed]} {
+    error "flat_timing.tcl: the whole design fails at $corner: [join $failed {, }] ($out_file)"
+}
