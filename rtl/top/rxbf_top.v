@@ -436,9 +436,11 @@ module rxbf_top (
     // RTL their outputs are tied low. Chains 0 to 31 are the partitions'.
     assign scan_out[39:32] = 8'd0;
 
-    // The four partitions present their sums in the same cycles.
+    // The four partitions present their sums in the same cycles. Checked
+    // once the reset pin is high and the top's reset has been released, so
+    // that a start from an unknown state is not judged before reset acts.
     always @(posedge clk_core) begin
-        if (rst_core_q_n) begin
+        if (rst_core_n && rst_core_q_n) begin
             assert (grp_valid == {4{grp_valid[0]}});
             assert (!grp_valid[0] || (grp_beam == {4{grp_beam[3:0]}}));
         end
