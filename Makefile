@@ -227,7 +227,7 @@ test:
 #   make group_routed     stages 7_cts to 11_eco, final.def and final.gds
 #   make group_handoff    GDS, LEF, Liberty and SPEF a corner, netlist, SDC
 #   make signoff_group    sign-off's whole run on the final layout, and its
-#                         excerpt runs/rxbf_group_signoff.txt
+#                         excerpt (build/so_group_full/excerpt.txt)
 #   make group_measures   clock tree, threshold flavours and utilization of
 #                         the final layout (build/rxbf_group/reports/)
 #   make runs/rxbf_group_routed.png
@@ -258,9 +258,10 @@ $(foreach s,$(GROUP_STAGES),$(eval $(call stage_rules,rxbf_group,$(s),$(GROUP_SC
 $(GROUP)/final.def: $(GROUP)/11_eco.odb
 	@test -f $@
 
-# GDS: the kit's cell layouts streamed in place; the SRAMs have none.
-$(GROUP)/gds.stamp: $(GROUP)/11_eco.odb FORCE
-	@$(STAMP) $@ $(FLOW_COMMON) flow/gds_group.tcl $(GROUP)/11_eco.odb
+# GDS, streamed by KLayout from final.def with the kit's cell layouts read in
+# place; the SRAMs have none.
+$(GROUP)/gds.stamp: $(GROUP)/final.def FORCE
+	@$(STAMP) $@ $(FLOW_COMMON) flow/gds_group.tcl $(GROUP)/final.def
 
 $(GROUP)/final.gds: $(GROUP)/gds.stamp
 	@echo "rxbf_group: GDS"
@@ -294,15 +295,16 @@ runs/rxbf_group_routed.png: $(GROUP)/final.def flow/picture_routed_group.tcl
 		$(OPENROAD) -no_splash -exit flow/picture_routed_group.tcl > $(GROUP)/logs/picture_routed.log 2>&1 \
 		|| { tail -20 $(GROUP)/logs/picture_routed.log; exit 1; }
 
-# sign-off's whole run on the final layout (long: about half an hour), and
-# its excerpt: verdict, failing items, slacks, power, IR (runs/).
+# sign-off's whole run on the final layout (long: about 20 minutes), and its
+# excerpt: verdict, failing items, slacks, power, IR. The excerpt of the
+# recorded run, with the causes of what failed, is runs/rxbf_group_signoff.txt.
 .PHONY: signoff_group
 signoff_group: $(GROUP)/final.def $(GROUP)/final.gds
 	$(SIGNOFF) run signoff/rxbf_group.toml -j $(THREADS) --out $(BUILD)/so_group_full \
-		|| echo "sign-off of rxbf_group did not pass: see runs/rxbf_group_signoff.txt"
+		|| echo "sign-off of rxbf_group did not pass"
 	$(PYTHON) scripts/signoff_excerpt.py $(BUILD)/so_group_full/report.json build/so_group_full \
-		> runs/rxbf_group_signoff.txt
-	@cat runs/rxbf_group_signoff.txt
+		> $(BUILD)/so_group_full/excerpt.txt
+	@cat $(BUILD)/so_group_full/excerpt.txt
 
 # The project's own measures of the final layout.
 .PHONY: group_measures
@@ -315,7 +317,8 @@ $(GROUP)/reports/clock_tree_%.txt: $(GROUP)/11_eco.odb scripts/clock_tree.tcl
 		$(LAYPNR) -exit scripts/clock_tree.tcl > $(GROUP)/logs/clock_tree_$*.log 2>&1 \
 		|| { tail -20 $(GROUP)/logs/clock_tree_$*.log; exit 1; }
 
-$(GROUP)/reports/vt_share.txt: $(GROUP)/final.def scripts/vt_share.py
+# Flavour shares of the final netlist, whose filler and tap cells are left out.
+$(GROUP)/reports/vt_share.txt: $(GROUP)/rxbf_group_final.v scripts/vt_share.py
 	$(PYTHON) scripts/vt_share.py $< > $@
 
 $(GROUP)/reports/utilization.txt: $(GROUP)/final.def scripts/utilization.py

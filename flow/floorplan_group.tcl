@@ -75,8 +75,12 @@ lassign [master_size_um fakeram7_64x256] tbl_w tbl_h
 # History SRAMs 2 and 3 (channels 16 to 31): east column, pins facing west (R0).
 set west_x $core_lx
 set east_x [snap_down [expr {$core_ux - $hist_w}] $grid_x]
-set low_y $core_ly
-set high_y [snap_up [expr {$core_ly + $hist_h + $column_gap}] $grid_y]
+# Both rows of the columns stand on the 2.160 um grid counted from the die's
+# origin, where the SRAMs' M4 pins meet the M4 tracks: the core's edge
+# (1.080 um) is half an M4 pitch off them, and the router then finds no
+# access to any pin of the lower SRAMs.
+set low_y [snap_up $core_ly $grid_y]
+set high_y [snap_up [expr {$low_y + $hist_h + $column_gap}] $grid_y]
 place_block [lindex $history 0] $west_x $low_y MY
 place_block [lindex $history 1] $west_x $high_y MY
 place_block [lindex $history 2] $east_x $low_y R0
@@ -86,8 +90,10 @@ place_block [lindex $history 3] $east_x $high_y R0
 # facing west (R0), table 1 east with its pins facing east (MY).
 set tbl_y [snap_down [expr {$core_uy - $north_band - $tbl_h}] $grid_y]
 set tbl0_x [snap_near [expr {$cx - $tbl_w}] $grid_x]
-set tbl1_x [expr {$tbl0_x + $tbl_w}]
-set tbl1_x [snap_up $tbl1_x $grid_x]
+# Table 1 stands at least 0.1 um clear of table 0 (the next grid step): their
+# obstructions fill M1 to M4 to the macros' edges, and the 14 nm left when
+# the abutting position alone is snapped up breaks the metal spacing rules.
+set tbl1_x [snap_up [expr {$tbl0_x + $tbl_w + 0.1}] $grid_x]
 place_block [lindex $tables 0] $tbl0_x $tbl_y R0
 place_block [lindex $tables 1] $tbl1_x $tbl_y MY
 if {$tbl0_x < $west_x + $hist_w + $halo_x + 2.0 || $tbl1_x + $tbl_w > $east_x - $halo_x - 2.0} {
