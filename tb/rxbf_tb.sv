@@ -724,8 +724,11 @@ module rxbf_tb;
     end
     // spacing with beam_ready high (interface 6.2)
     if (fld(line_mem[L], 9) / 2 % 2 == 1) begin
-      if (ci > 0 && e - prev_take_edge != 8) begin
-        fail($sformatf("line %0d sample %0d: %0d cycles after the previous one, not 8", L, ci, e - prev_take_edge));
+      // beams of one k leave 8 cycles apart; beam 0 of the next k follows
+      // 64 cycles after beam 0 of this one, so 64 - 8 (NB - 1) after beam NB-1
+      if (ci > 0 && e - prev_take_edge != ((ci % NB == 0) ? (64 - 8 * (NB - 1)) : 8)) begin
+        fail($sformatf("line %0d sample %0d: %0d cycles after the previous one, not %0d", L, ci, e - prev_take_edge,
+                       (ci % NB == 0) ? (64 - 8 * (NB - 1)) : 8));
       end
       if (s[19:16] < NB) begin
         if (ci < NB) begin

@@ -114,8 +114,9 @@ module tb_comp_fir;
                              $signed(expv[n_out][15:0]), expv[n_out][19:16], expv[n_out][20], expv[n_out][21]);
                     errors = errors + 1;
                 end
-                // Outputs of one k and of consecutive k leave 8 cycles apart.
-                if (!expv[n_out][21] && (cycle - last_out_cycle != 8)) begin
+                // Outputs of one k leave 8 cycles apart; beam 0 of the next k
+                // follows 64 - 8 (NB - 1) cycles after beam NB-1 of this one.
+                if (!expv[n_out][21] && (cycle - last_out_cycle != ((expv[n_out][19:16] == 0) ? (64 - 8 * (NB - 1)) : 8))) begin
                     $display("ERROR fir: output %0d came %0d cycles after the previous one", n_out, cycle - last_out_cycle);
                     errors = errors + 1;
                 end
