@@ -24,10 +24,11 @@
 #     requires. The longest such top wire runs from the die centre to the
 #     north edge of u_group0 or u_group3, about 250 um. The partition keeps
 #     941 - 518 - 30 = 393 ps for pin-to-register or register-to-pin.
-#   * afe_*: the top's port has 470 ps outside; the strobe then crosses up to
-#     290 um of top wire to the farthest partition (the data bits lie under
-#     their partition). 470 + 290 = 760 ps leaves 151 ps for the pin register's
-#     wire and setup inside.
+#   * afe_*: the top's port has 470 ps outside. The strobe then crosses up to
+#     290 um of top wire to the farthest partition: 470 + 290 = 760 ps, which
+#     leaves 151 ps for the pin register's wire and setup inside. Each data bit
+#     lies under its partition: its top path is the port buffer and about
+#     10 um of wire, allowed 120 ps, so 470 + 120 = 590 ps for afe_data.
 #   * scan_in, scan_out, scan_en: the top's port takes 40% of the period (the
 #     locked limits), then up to 530 um of top wire from the east edge to
 #     u_group0, allowed 280 ps.
@@ -98,6 +99,7 @@ set core_edge [at_mean_arrival clk_core]
 
 set boundary_share 0.55
 set strobe_wire 290.0
+set afe_bit_wire 120.0
 set scan_wire 280.0
 if {$rxbf_mode eq "shift"} {
     set afe_outside [expr {0.40 * $core_period}]
@@ -111,7 +113,8 @@ set_input_delay {*}$core_edge -min 0 $registered_inputs
 set_output_delay {*}$core_edge -max [expr {$boundary_share * $core_period}] [get_ports grp_*]
 set_output_delay {*}$core_edge -min 0 [get_ports grp_*]
 
-set_input_delay {*}$core_edge -max [expr {$afe_outside + $strobe_wire}] [get_ports afe_*]
+set_input_delay {*}$core_edge -max [expr {$afe_outside + $strobe_wire}] [get_ports afe_strobe]
+set_input_delay {*}$core_edge -max [expr {$afe_outside + $afe_bit_wire}] [get_ports {afe_data[*]}]
 set_input_delay {*}$core_edge -min 0 [get_ports afe_*]
 
 set_input_delay {*}$core_edge -max [expr {0.40 * $core_period + $scan_wire}] [get_ports {scan_in[*]}]

@@ -14,9 +14,22 @@ uses (tests/gen_cases.py checks the two against each other on every run).
 Used by tests/gen_cases.py to write the expected outputs of every bench run.
 """
 
+import re
+from pathlib import Path
+
 import numpy as np
 
-NUM_BEAMS = 8            # rtl/rxbf_defs.vh, RXBF_NUM_BEAMS
+
+def _num_beams():
+    """NUM_BEAMS as rtl/rxbf_defs.vh, its one definition, sets it."""
+    header = Path(__file__).resolve().parents[1] / "rtl" / "rxbf_defs.vh"
+    match = re.search(r"`define\s+RXBF_NUM_BEAMS\s+(\d+)", header.read_text())
+    if match is None:
+        raise RuntimeError("RXBF_NUM_BEAMS not found in %s" % header)
+    return int(match[1])
+
+
+NUM_BEAMS = _num_beams()
 CHANNELS = 128
 GROUPS = 4
 CH_PER_GROUP = 32

@@ -4,7 +4,10 @@
 `ifndef RXBF_DEFS_VH
 `define RXBF_DEFS_VH
 
-`define RXBF_NUM_BEAMS        8
+// 7: the size rule of doc/specification.rst, section 19 (cells counted at the
+// first synthesis and after the first hold repair; 7 comes nearest the
+// planned 113,000 placed cells).
+`define RXBF_NUM_BEAMS        7
 // Lanes per partition: two channels a slot, each for every beam.
 `define RXBF_LANES            (2 * `RXBF_NUM_BEAMS)
 // Beams whose offsets live in focus table 0; the rest are in table 1.

@@ -50,3 +50,53 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 workload = "test=$workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# Port budgets of the partition: the project's own (the locked limits give
+# none), derived from the top floorplan in constraints/rxbf_group.sdc.
+# The first entry that matches a port binds; "*" last gives driver and load.
+[[timing.port]]                    # strobe: 470 ps at the top's port + 290 ps of top wire
+name = ["afe_strobe"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.760]
+
+[[timing.port]]                    # AFE bits, under their partition: 470 ps + 120 ps of port buffer and wire
+name = ["afe_data*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.590]
+
+[[timing.port]]                    # shift: 40% of 10 ns at the top's port, the same top wires
+name = ["afe_strobe"]
+modes = ["shift"]
+input_ns = [0.0, 4.290]
+
+[[timing.port]]
+name = ["afe_data*"]
+modes = ["shift"]
+input_ns = [0.0, 4.120]
+
+[[timing.port]]                    # registered boundary ports: 55% of the period for the top's wires
+name = ["rst_core_n", "ctl_*", "tbl_*", "grp_*"]
+input_pct = [0, 55]
+output_pct = [0, 55]
+
+[[timing.port]]                    # scan ports: 40% at the top's port + 280 ps of top wire
+name = ["scan_*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.6564]
+output_ns = [0.0, 0.6564]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.280]
+output_ns = [0.0, 4.280]
+
+[[timing.port]]                    # every port: driven as at the top, 5 fF loads
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is a port of every level (doc/interface.rst section 9) so that test control reaches each partition alike; the partition has no reset synchronizer or other test logic that reads it, its reset comes synchronized from the top"
