@@ -422,3 +422,17 @@ $(BUILD)/flat/flat_timing_%.txt: $(TOP)/final.v $(TOP)/final.spef scripts/flat_t
 
 .PHONY: flat_timing
 flat_timing: $(BUILD)/flat/flat_timing_slow.txt $(BUILD)/flat/flat_timing_fast.txt
+
+# ---------------------------------------------------------------------------
+# Every result from committed files: both layouts, the hand-off views, the
+# project's own measurements, the pictures and the whole sign-off of each
+# level (the partition first: the top's levels check reads its run). A level
+# that is not signed off is reported by signoff's last line and the build
+# goes on, so that every result is made.
+# ---------------------------------------------------------------------------
+.PHONY: results
+results:
+	$(MAKE) group_routed group_handoff group_measures runs/rxbf_group_routed.png THREADS=$(THREADS)
+	$(SIGNOFF) run signoff/rxbf_group.toml -j $(THREADS) || echo "rxbf_group: not signed off"
+	$(MAKE) top_routed top_skew flat_timing runs/rxbf_top_routed.png THREADS=$(THREADS)
+	$(SIGNOFF) run signoff/rxbf_top.toml -j $(THREADS) || echo "rxbf_top: not signed off"
