@@ -7,7 +7,7 @@
 #   signoff run signoff/rxbf_top.toml -D workload=virus_swing --out build/so_top_swing
 #                                                             the same with levels swinging -8 to +8
 #   signoff run signoff/rxbf_top.toml --only design,bench     function only, from the sources
-include = "signoff/rxbf_top.limits.toml"
+include = ["signoff/rxbf_top.limits.toml", "signoff/rxbf_top_sources.toml"]
 design = "design.json"
 
 [vars]
