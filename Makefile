@@ -436,3 +436,25 @@ results:
 	$(SIGNOFF) run signoff/rxbf_group.toml -j $(THREADS) || echo "rxbf_group: not signed off"
 	$(MAKE) top_routed top_skew flat_timing runs/rxbf_top_routed.png THREADS=$(THREADS)
 	$(SIGNOFF) run signoff/rxbf_top.toml -j $(THREADS) || echo "rxbf_top: not signed off"
+
+# The top's bump feed points for signoff's IR check, generated from the
+# project's own IR stage (scripts/bump_sources.py); committed, and remade
+# whenever the top's floorplan moves the bump array.
+signoff/rxbf_top_sources.toml: $(BUILD)/rxbf_top/reports/ir.txt scripts/bump_sources.py
+	$(PYTHON) scripts/bump_sources.py $(BUILD)/rxbf_top/reports $@
+
+# ---------------------------------------------------------------------------
+# Scan chain flush test of the final netlists of both levels (tests/scan/)
+# ---------------------------------------------------------------------------
+# Traces every chain in build/rxbf_group/rxbf_group_final.v and
+# build/rxbf_top/final.v (with the partition's netlist under u_group0 to
+# u_group3): lengths against the stitching step's lists
+# (build/<level>/reports/scan_chains.txt), at most 800 flops, one clock a
+# chain, polarity; then shifts a pseudo-random pattern through every chain in
+# Verilator and checks that each scan_out shows it after exactly the chain's
+# length. Reads the netlists as they are (it does not build them) and fails
+# when one is missing. About 4 minutes, most of it Verilator's build of the
+# top's bench.
+.PHONY: scan_flush
+scan_flush:
+	$(PYTHON) tests/scan/scan_flush.py rxbf_group rxbf_top --threads $(THREADS)

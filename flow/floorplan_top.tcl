@@ -18,7 +18,8 @@
 #               rst_core_n and afe_strobe in the centre channel
 #
 # The top is a 3:1 rectangle. Its width is four partitions, three channels of
-# 10.8 um and margins of 4.32 um; the partitions stand 4.32 um above the south
+# 10.8 um and west and east margins of at least 4.32 um (wider where the bump
+# array needs it, below); the partitions stand 4.32 um above the south
 # edge (a strip for the AFE wires and the strobe's buffers). The north region
 # above them holds the top's logic and its three SRAMs. SRAM pins all face the
 # FIR's MAC array: the coefficient SRAM (fakeram7_64x256, R0, pins west) east
@@ -51,7 +52,19 @@ lassign [master_size_um fakeram7_64x256] coef_w coef_h
 lassign [master_size_um fakeregfile_128x64] hist_w hist_h
 
 # --- Die -----------------------------------------------------------------------
-set die_w [snap_up [expr {2 * $margin + 4 * $part_w + 3 * $channel}] $grid_x]
+# The width is also made to hold an even number of bump columns, so that VDD
+# and VSS get the same number of columns and every partition has bumps of
+# both nets at most 50 um away (flow/bumps.tcl: 2k columns at the bump pitch
+# need (2k - 1) pitches plus one pad, each pad at least half its width inside
+# the die). The extra width goes to the west and east margins alike.
+source [file join [file dirname [info script]] bumps.tcl]
+set row_w [expr {4 * $part_w + 3 * $channel}]
+set die_w [snap_up [expr {2 * $margin + $row_w}] $grid_x]
+set bump_columns_fit [expr {int(floor(($die_w - $bump_pad) / $bump_pitch)) + 1}]
+if {$bump_columns_fit % 2 == 1} {
+    set die_w [snap_up [expr {$bump_columns_fit * $bump_pitch + $bump_pad}] $grid_x]
+}
+set side_margin [expr {($die_w - $row_w) / 2.0}]
 set die_h [snap_up [expr {$die_w / 3.0}] $grid_y]
 set north_y0 [expr {$margin + $part_h + $halo_y}]
 set north_y1 [expr {$die_h - $core_margin}]
@@ -69,7 +82,7 @@ set cx [expr {$die_w / 2.0}]
 # --- Partitions: a row along the south edge, west to east u_group0..3 ----------
 set part_x {}
 for {set g 0} {$g < 4} {incr g} {
-    set x [snap_near [expr {$margin + $g * ($part_w + $channel)}] $grid_x]
+    set x [snap_near [expr {$side_margin + $g * ($part_w + $channel)}] $grid_x]
     lappend part_x $x
     place_block [lindex $groups $g] $x $margin R0
 }
