@@ -14,9 +14,21 @@ cannot be met; *medium*, wrong behaviour at a limit, an error or a mode
 change, or a budget without margin.
 
 Covering runs are bench runs of ``tb/rxbf_tb.sv`` (``+test=NAME``), unit tests
-in ``tests/unit_group/`` and ``tests/unit_top/``, and flow and sign-off runs
-whose reports are kept in ``runs/``. Each covering test must fail when its
-fix is taken out.
+in ``tests/unit_group/`` (``tb_group.sv``, cases ``random``, ``impulse``,
+``extremes``, ``rate0``, ``reset`` and the assertion cases) and
+``tests/unit_top/`` (``tb_cic_dec``, ``tb_comp_fir``, ``tb_out_stage``,
+``tb_cmd_decode``, ``tb_cmd_cdc``), the project's measurement targets
+(``make flat_timing``: ``scripts/flat_timing.tcl``; ``make top_skew``:
+``flow/skew.tcl``; ``make ir_early``: ``flow/ir.tcl``) and sign-off's checks.
+The partition's whole sign-off run is excerpted in
+``runs/rxbf_group_signoff.txt``. Figures from the layouts built at ``NB`` = 8,
+before the size rule set ``NB`` = 7, are marked *NB = 8 layout*; the
+others come from the ``NB`` = 7 layouts and runs. The unit tests and the
+chip bench (through the partition's sign-off) have run at ``NB`` = 7
+(``doc/specification.rst`` section 18). A covering test is meant to fail when
+its fix is taken out; that has not been shown row by row. Sign-off's mutants
+check, which asks the benches to catch most of a set of RTL mutants, passed
+at the partition (``NB`` = 7).
 
 
 First review
@@ -41,9 +53,12 @@ First review
        gate level; a staging register lets the queue pop on a registered
        ready; the path has its own 299 ps budget, placed at the pins.
      - ``+test=backpressure``: the port checker (each sample taken exactly
-       once, held while ready is low) under ready high, alternating, 0, 1, 1,
-       1, 0 and random; flat timing report, ``afe_*`` and ``beam_ready`` paths
-       (``runs/``).
+       once, held while ready is low) under ready alternating, 0, 1, 1,
+       single-cycle pulses and random; ``tb_out_stage`` (5 ready patterns, 5
+       stall cases); ``make flat_timing``: ``beam_ready`` setup +32.0 ps
+       (SS), hold +29.8 ps (FF) at ``NB`` = 7 (+45.6 and +28.5 ps in the
+       *NB = 8 layout*); sign-off's slack and clocks checks of the top
+       passed (``make signoff_top_timing``, *NB = 8 layout*).
    * - DR-2
      - high
      - A ``LINE`` waited for the previous line's last output to enter the
@@ -52,9 +67,9 @@ First review
      - A line's origin is the frame in which the decoder takes its header;
        read points count from it; a ``LINE`` waits only for the partitions;
        back-pressure only drops samples.
-     - ``+test=backpressure``: two lines, the same but for a long stall
-       around the first line's end; the second line's output matches the
-       model in both.
+     - ``+test=backpressure``: a long stall around a line's end with the
+       next header arriving during it; every kept sample of the later line
+       matches the model for its origin.
    * - DR-3
      - high
      - Both ``LINE`` and ``BANK_SWAP`` chose the active coefficient bank: a
@@ -65,10 +80,10 @@ First review
        keeps its bank to its last output; ``COEF_WR`` writes the other bank
        and waits while a line still in the pipeline uses it. ``LINE`` has no
        bank field.
-     - ``+test=commands``: ``COEF_WR`` during a running line, before and after
-       ``BANK_SWAP``, filter output compared bit for bit;
-       ``+test=backpressure``: ``BANK_SWAP`` after a line with drops, and the
-       next ``LINE`` runs.
+     - ``+test=commands``: ``COEF_WR`` before and after ``BANK_SWAP`` during
+       a running line, filter output compared bit for bit; ``BANK_SWAP``
+       after a line with drops, and the next ``LINE`` runs;
+       ``tb_cmd_decode`` (6 directed cases).
    * - DR-4
      - high
      - A core reset alone in mid-packet left the sender in mid-packet; its
@@ -78,8 +93,10 @@ First review
        reset the rest of the interrupted packet is accepted and dropped;
        queued packets are lost (``doc/interface.rst`` section 7).
      - ``+test=reset_core``: core reset at every payload position of each
-       opcode with the sender going on, then a ``LINE``; no SRAM write from
-       the broken packet, and only the later line runs.
+       opcode with the sender going on, then a ``LINE``, and a second reset
+       during the restart; only the later line runs. ``tb_cmd_cdc``: after
+       each core reset the words that complete the packet in progress are
+       dropped and the next header is received.
    * - DR-5
      - high
      - A line-start preload of six 8-sample blocks cannot give a read point
@@ -87,8 +104,10 @@ First review
        early on every beam (7 of the 8 alignments wrong).
      - The preload reads up to 7 blocks and drops the ``r mod 8`` samples
        before the read point.
-     - ``+test=delays``: an impulse on one channel with lags covering every
-       value of ``(O - lag) mod 8``; group sums bit-exact against the model.
+     - ``+test=delays``: impulses through lags covering every value of
+       ``(O - lag) mod 8``, outputs against the model; the partition's unit
+       test, case ``impulse``: eight lines, every value of ``r mod 8`` on an
+       odd and an even channel, group sums bit for bit.
    * - DR-6
      - high
      - IR split 0.8% partition, 1.6% top: at 2.97 W/mm2 over the partitions
@@ -98,19 +117,25 @@ First review
        1.25 times it). Bumps in alternate VDD and VSS columns so that each M9
        strap runs under same-net bumps 50 um apart; wide M8 and M9 straps,
        dense M7, source points across each pad.
-     - IR analysis of the first floorplan's grid, with bump source points
-       and each partition at its estimated power, before placement is tuned
-       (``runs/``); then ``signoff`` power and ir at both levels with each
-       workload.
+     - ``make ir_early`` on the first placement, with bump source points and
+       each partition at 55 mW: partition 0.385% (VDD) and 0.235% (VSS)
+       against 0.5%, top 1.261% and 1.279% against 1.9% (*NB = 8 layout*).
+       Sign-off's power and ir of the partition with ``+test=virus``:
+       48.8 mW, 0.188%, passed at ``NB`` = 7 (49.0 mW, 0.206% in the *NB = 8
+       layout*). The top's sign-off ir and both levels with
+       ``+test=virus_swing``: to be measured.
    * - DR-7
      - medium
      - A 16-bit rate with 16 fraction bits cannot hold 1.0: ``0xFFFF`` from
        phase 0 gives no carry in the first frame, so rate-1.0 channels,
        the virus included, repeat a sample.
      - 17-bit rate; table 0 then uses 208 of its 256 bits.
-     - ``+test=virus`` asserts one shift per channel per frame; a
-       ``chan_delay`` unit test in ``tests/unit_group/``: rate 1.0 for 2,048
-       frames gives 2,048 shifts.
+     - ``+test=delays``: channels at rate 1.0 for a line of 2,100 frames
+       (2,048 and more shifts) and rate codes ``0xFFFF``, ``0x10001`` and
+       ``0x1FFFF``, outputs against the model, which takes ``0x10000`` as
+       1.0; the partition's unit test, case ``extremes`` (rates 0, ``0xFFFF``,
+       1.0 and codes above it). ``+test=virus`` cannot show a missing shift:
+       its alternating bits give level 0 at every window position.
    * - DR-8
      - medium
      - The sizing said 6 to 12 beams, but the beam-history memories give
@@ -122,9 +147,17 @@ First review
        cells (about 1.5 cells an input); cells counted at the first synthesis
        and after the first hold repair, ``NB`` set to come nearest 113,000
        placed, or the planned size corrected with figures.
-     - Cell counts recorded in ``doc/specification.rst`` section 19;
-       ``+test=traffic``: outputs per 64 cycles with ready high, and
-       sign-off's goal ``bench_beam_msps`` of at least 16.6.
+     - Counts in ``doc/specification.rst`` section 19. At ``NB`` = 8: first
+       synthesis 104,840 cells (4 x 20,975 + 20,940); 22,984 standard cells
+       in a partition after its first hold repair (724 HB delay cells);
+       117,667 placed (4 x 23,210 + 24,827), 4.1% over 113,000. Trial
+       synthesis at ``NB`` = 7 and 6 with the ratios measured at 8 gives
+       about 114,070 and 111,116 placed (estimates), so ``NB`` = 7. The
+       ``NB`` = 7 layouts place 114,511 cells (4 x 22,576 + 24,207), 1.3%
+       over 113,000 (sign-off counts the same 22,576 in a partition; the
+       top's count by sign-off is to be measured). Throughput: the bench's
+       ``FIGURE beam_msps`` 16.605 at ``NB`` = 7 and 16.6047 at ``NB`` = 8
+       (goal at least 16.6).
    * - DR-9
      - medium
      - ``afe_strobe`` as the load enable of 128 capture flops over about
@@ -133,9 +166,14 @@ First review
      - Each partition registers ``afe_data`` and ``afe_strobe`` every cycle in
        33 pin flops and loads the sample from the registered strobe a cycle
        later.
-     - Flat timing report, ``afe_*`` and ``beam_ready`` paths (``runs/``),
-       placed and routed, at SS, into the pin flops of ``u_group0`` and
-       ``u_group3``.
+     - ``make flat_timing`` on the routed layouts, at SS: ``afe_strobe``
+       setup into the pin flops of ``u_group0`` and ``u_group3`` +132.4 and
+       +146.4 ps, ``afe_data`` +139.1 and +146.9 ps at ``NB`` = 7 (+118.3,
+       +133.5, +170.7 and +175.6 ps in the *NB = 8 layout*); the
+       partition's sign-off with its ``afe_*`` budgets (760 ps strobe,
+       590 ps data): worst setup +9.2 ps (SS), on ``afe_strobe`` into its pin
+       register, at ``NB`` = 7 (+4.3 ps setup and +3.8 ps hold on the
+       ``afe_*`` inputs in the *NB = 8 layout*).
    * - DR-10
      - medium
      - History, CIC and beam history were not cleared: a ``LINE`` right after
@@ -145,10 +183,13 @@ First review
      - A written-depth counter makes never-written history read as zeros;
        the CIC state is cleared at each line start; filter taps older than
        the line's first sample read as zero.
-     - ``+test=first_line``: four-state run, reset, a ``LINE`` in the first
-       cycle ``cmd_ready`` is high, no X on ``beam_data`` over two lines; two
-       lines with different data, the second line's first outputs against
-       the model.
+     - ``+test=first_line``: a ``LINE`` transferred in the first cycle
+       ``cmd_ready`` is high after a reset, and a second line, outputs
+       against the model; the bench's X checks on the beam port (in
+       four-state simulation only); the partition's unit test, case
+       ``reset``;
+       ``tb_comp_fir`` (4 lines, taps older than a line's first sample read
+       as zero).
    * - DR-11
      - medium
      - Table extremes: lag 0 read 2,048-sample-old data, lag 2,047 read
@@ -159,8 +200,11 @@ First review
        80 to 2,000 after DR-13); a delay above 2,000 forces a shift; offset
        codes above 40 taken as 40.
      - ``+test=delays``: lags 0, 22, 23, 79, 80, 2,000, 2,001, 2,047; offsets
-       40, 41, 63; rate 0 for 2,100 frames; the partition's read-ahead
-       assertion.
+       40, 41, 63; rate 0 for 2,100 frames; the partition's unit test, cases
+       ``extremes`` and ``rate0``; the partition's assertions (read-ahead,
+       history bound); the unit test's assertion cases (``make -C
+       tests/unit_group asserts``) check that the history-bound and
+       early-run assertions stop an illegal schedule.
    * - DR-12
      - medium
      - The requirements' virus (alternating bits on every channel) gives
@@ -171,8 +215,9 @@ First review
        a second workload, ``+test=virus_swing`` (levels swinging -8 to +8 at
        rate 1.0), is analysed the same way and its drop reported against the
        same limit.
-     - ``signoff`` power and ir at both levels with ``+test=virus`` and
-       ``+test=virus_swing``; both figures in the README.
+     - ``signoff`` power and ir with ``+test=virus`` at the partition:
+       passed (``NB`` = 7 and *NB = 8 layout*). ``+test=virus_swing`` at
+       both levels and ``+test=virus`` at the top: to be measured.
 
 Checked and found to hold: the 16-cycle frame at 66.4 MS/s; history
 capacity and bandwidth; focus-table word use and read timing; the lane
@@ -206,7 +251,8 @@ Second review
        delay is 79 and the newest sample needed is ``O + f - 16``, a whole
        block older than the staging word.
      - ``+test=delays`` with lag codes 0, 22, 23, 79 and 80; the partition's
-       read-ahead assertion.
+       unit test, case ``extremes`` (lags 0, 79, 80, 2,000, 2,047); the
+       partition's read-ahead assertion.
    * - DR-14
      - high
      - The output queue kept a fixed ``NB`` entries for ``beam_last``
@@ -216,8 +262,9 @@ Second review
      - Reservation per line: at a line's first sample ``NB`` free entries
        are reserved for its ``beam_last`` samples, or the whole line is
        dropped (``doc/interface.rst`` section 6.3).
-     - ``+test=backpressure``: a full stall across two line ends, drops
-       reproduced by the model's drop rule.
+     - ``+test=backpressure``: full stalls across two line ends, at the
+       boundary of ``NB`` free entries and one above it, drops reproduced by
+       the model's drop rule; ``tb_out_stage`` (5 stall cases).
    * - DR-15
      - high
      - A core reset that lowered ``cmd_ready`` asynchronously could do so in
@@ -227,8 +274,11 @@ Second review
        is synchronized (within three ``clk_seq`` cycles); framing counts port
        handshakes and is not cleared by the core reset
        (``doc/interface.rst`` section 7).
-     - ``+test=reset_core``; the ``cmd_cdc`` unit test in
-       ``tests/unit_top/``.
+     - ``+test=reset_core`` (the bench checks ``cmd_ready`` low from the
+       fourth ``clk_seq`` edge after the assertion); ``tb_cmd_cdc``: core
+       resets at random phases and widths, one shorter than a ``clk_seq``
+       cycle, and 20 ps before a ``clk_seq`` edge while the sender streams;
+       ``cmd_ready`` changes only at ``clk_seq`` edges.
    * - DR-16
      - medium
      - The 299 ps beam output budget was read as leaving out the clock
@@ -239,9 +289,11 @@ Second review
        output registers are clocked within 30 ps of the mean arrival, which
        sign-off's clocks check enforces. The ``clk_core`` pin stays where the
        floorplan puts it.
-     - Flat timing report, ``afe_*`` and ``beam_ready`` paths (``runs/``), at
-       SS from ``beam_ready`` and from the output flops; ``signoff`` clocks
-       check at the top.
+     - ``make flat_timing``: ``beam_ready`` setup +32.0 ps (SS) at
+       ``NB`` = 7; ``make top_skew``: the top's registers on port paths
+       within 15.0 ps (SS) and 8.2 ps (FF) of the mean at ``NB`` = 7, limit
+       30 ps; sign-off's clocks check at the top: 13.6 ps (*NB = 8
+       layout*).
    * - DR-17
      - high
      - A ``clk_seq`` reset could make the core pop a stale command word: the
@@ -250,11 +302,18 @@ Second review
      - The core never sees a write-pointer jump; it pops nothing until the
        queue is restarted on both sides (scheme in ``rtl/top/cmd_cdc.v``,
        ``doc/specification.rst`` section 12).
-     - The ``cmd_cdc`` unit test in ``tests/unit_top/``; ``+test=reset_seq``.
+     - ``tb_cmd_cdc``: seq resets at random phases and 20 ps after a
+       ``clk_seq`` edge that wrote the FIFO, both resets overlapping; a
+       monitor checks that, while the core side is open, the synchronized
+       write pointer moves by at most one Gray step a cycle; the expected
+       stream lets the receiver take queued words only at the first three
+       ``clk_core`` edges after a seq reset, then none until the restart;
+       ``+test=reset_seq``.
    * - DR-18
      - medium
      - The compression filter's scaling and overflow were not defined, so
        the outputs at full-scale coefficients were not specified.
      - Q1.15 coefficients, 38-bit sum, rounded half up by 15 bits, saturated
        to 16 bits (``doc/interface.rst`` section 6.1).
-     - ``+test=overflow``: saturation at both signs.
+     - ``+test=overflow``: saturation at both signs, CIC full scale;
+       ``tb_comp_fir``.

@@ -4,8 +4,10 @@ Harmotome-RXBF integration notes
 
 These notes are for chip integration of ``rxbf_top``. The ports and their
 behaviour are specified in ``doc/interface.rst``; the architecture,
-floorplan, clocking and power grid in ``doc/specification.rst``. Figures not
-measured yet are written *to be measured*.
+floorplan, clocking and power grid in ``doc/specification.rst``. The design
+has ``NUM_BEAMS`` = 7 (``doc/specification.rst`` section 19). Figures not
+measured yet are written *to be measured*; figures from the layouts built
+earlier at ``NUM_BEAMS`` = 8 are marked *NB = 8 layout*.
 
 .. contents::
    :local:
@@ -17,84 +19,154 @@ measured yet are written *to be measured*.
 
 The hand-off asked for in *Harmotome-RXBF requirements*, section Hand-off,
 is the partition abstract and GDS, the top GDS, netlists, per-rail virus IR
-maps and timing reports. The Makefile also builds the Liberty, SPEF and SDC
-views. All are built from the repository's own checkout with the installed
-tools, from the same final routed databases as sign-off.
+maps and timing reports. The Makefile also builds the partition's Liberty,
+SPEF and SDC views. All are built from the repository's own checkout with
+the installed tools, from the same final routed databases as sign-off.
+
+Targets:
+
+* ``make group_routed group_handoff``: the partition's final layout and its
+  views, in ``build/rxbf_group/``;
+* ``make top_routed``: the top's final layout and files, in
+  ``build/rxbf_top/`` (it reads the partition's views and, once it exists,
+  the partition's GDS);
+* ``make signoff_group``: sign-off's whole run of the partition, in
+  ``build/so_group_full/``; ``signoff run signoff/rxbf_top.toml`` for the
+  top;
+* ``make top_skew flat_timing``: the project's clock and flat timing
+  reports of the whole design.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 22 50
+   :widths: 16 42 42
 
    * - view
-     - level
-     - notes
+     - ``rxbf_group``
+     - ``rxbf_top``
    * - GDS
-     - ``rxbf_top``, ``rxbf_group``
-     - The top's GDS contains the four partitions. The kit's SRAM macros
-       have no layout: they appear as cells of their names with no shapes, to
-       be replaced by the memories' layouts at chip assembly.
+     - ``build/rxbf_group/final.gds``, streamed by KLayout from
+       ``final.def`` with the kit's cell layouts
+     - ``build/rxbf_top/final.gds``, with the partition's GDS merged under
+       ``u_group0`` to ``u_group3``
    * - LEF abstract
-     - ``rxbf_group``, ``rxbf_top``
-     - Outline, pins, obstructions and supply pins (M6 for the partition,
-       M9 for the top).
+     - ``build/rxbf_group/rxbf_group.lef``: outline, pins, obstructions,
+       supply pins on M6
+     - no target yet
    * - Liberty, per corner
-     - ``rxbf_group``, ``rxbf_top``
-     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C); each corner
-       written in a session of its own, from an SDC without
-       ``set_driving_cell``. The SRAMs inside use the kit's single timing view
-       at every corner.
+     - ``build/rxbf_group/rxbf_group_slow.lib``, ``_typical.lib``,
+       ``_fast.lib``: SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V,
+       0 C), each written in a session of its own from the final database,
+       from an SDC without ``set_driving_cell``; the clock pin carries the
+       partition's insertion delay
+     - no target yet
    * - netlist
-     - ``rxbf_group``, ``rxbf_top``
-     - Final routed netlists, scan stitched; the top's netlist instantiates
-       the partitions ``u_group0`` to ``u_group3``.
+     - ``build/rxbf_group/rxbf_group_final.v``: final, scan stitched, no
+       filler or tap cells
+     - ``build/rxbf_top/final.v``: final, scan stitched; instantiates the
+       partitions ``u_group0`` to ``u_group3`` and the SRAMs as cells. As
+       built it also lists the filler, decap and tap cells
    * - SPEF
-     - ``rxbf_group``, ``rxbf_top``
-     - The kit has one RC set, so one SPEF per level serves every corner.
-       For flat timing the partition's SPEF is read once per instance.
+     - ``build/rxbf_group/rxbf_group_slow.spef``, ``_typical.spef``,
+       ``_fast.spef``, one written in each corner's session; the kit has
+       one RC set, so their parasitics are the same
+     - ``build/rxbf_top/final.spef`` (one RC set, every corner); the
+       partitions are instances, so flat timing reads the partition's SPEF
+       once per instance
    * - SDC, per mode
-     - ``rxbf_top``, ``rxbf_group``
-     - ``func``, ``shift``, ``capture``. Port budgets count from the mean clock
-       arrival at the registers.
+     - ``build/rxbf_group/rxbf_group_func.sdc``, ``_shift.sdc``,
+       ``_capture.sdc``: the constraints as the timer holds them on the
+       final layout
+     - the source constraints ``constraints/rxbf_top_func.sdc``,
+       ``_shift.sdc``, ``_capture.sdc`` (with ``constraints/rxbf_top.sdc``);
+       they read the installed sign-off tool's ``sdc.tcl`` for the mean
+       clock arrival. No written view yet
    * - timing reports
-     - both levels and flat
-     - Setup and hold per mode and corner; flat timing of the whole design,
-       with the ``afe_*`` and ``beam_ready`` paths.
+     - ``build/rxbf_group/reports/<stage>_setup_paths.txt`` and
+       ``_hold_paths.txt`` for every stage from ``6_placed`` to ``11_eco``;
+       sign-off's timing in its run folder
+     - ``build/rxbf_top/reports/10_final_<mode>_setup_paths.txt``,
+       ``_hold_paths.txt`` and ``_limits.txt`` per mode;
+       ``build/flat/flat_timing_slow.txt`` and ``_fast.txt`` (the whole
+       design, flat); ``build/rxbf_top/reports/skew_slow.txt`` and
+       ``_fast.txt``
    * - IR maps
-     - both levels
-     - Static drop per rail (VDD, VSS) at the power of ``+test=virus`` and of
-       ``+test=virus_swing``.
+     - sign-off's per-rail maps ``ir/VDD.voltage.csv`` and
+       ``ir/VSS.voltage.csv`` in its run folder (``build/signoff/rxbf_group/``
+       for ``signoff run signoff/rxbf_group.toml`` and ``make results``;
+       ``build/so_group_full/`` for ``make signoff_group``), at the power of
+       ``+test=virus``; the early
+       estimates ``build/rxbf_group/reports/ir_VDD.csv`` and ``ir_VSS.csv``
+       (``make ir_early``)
+     - the same from the top's sign-off run: to be measured; early
+       estimates in ``build/rxbf_top/reports/``
 
-To be completed when the Makefile's hand-off target is written: the target
-name and the path of each file under ``build/``.
+The kit's SRAM macros have no layout: in both GDS files they are cells of
+their names with no shapes, to be replaced by the memories' layouts at chip
+assembly. The top's LEF abstract and Liberty views and a written top SDC are
+not built by the Makefile yet.
 
-Measured results (cells, area, slack, skew, power, drop): to be measured;
-the README's table of targets against measured results gives them.
+Measured results: ``doc/specification.rst`` sections 15.2, 17 and 19, and
+the README's table of targets against measured results. At
+``NUM_BEAMS`` = 7 the layouts of both levels exist; the partition's
+sign-off passes every check but the record of the run, and the top's
+sign-off is to be measured.
 
 
 2. Outline and pins
 ===================
 
-A 3:1 rectangle, estimate 600 um x 200 um (to be measured). Signals are
-routed on M1 to M7; M8 and M9 carry only the block's power grid.
+Outlines as built:
 
-=========  ==================================================================
-edge       ports
-=========  ==================================================================
-south      ``afe_data[127:0]``, channels ``32g`` to ``32g+31`` under partition
-           ``u_group<g>`` (``u_group0`` west); ``afe_strobe``, ``clk_core`` and
-           ``rst_core_n`` in the centre channel between ``u_group1`` and
-           ``u_group2``
-west       ``cmd_data[31:0]``, ``cmd_valid``, ``cmd_ready``, ``clk_seq``,
-           ``rst_seq_n``
-north      ``beam_data[15:0]``, ``beam_index[3:0]``, ``beam_last``,
-           ``beam_valid``, ``beam_ready``, at the centre
-east       ``scan_in[39:0]``, ``scan_out[39:0]``, ``scan_en``, ``test_mode``
-=========  ==================================================================
+==============  ===========================  ================================
+level           ``NUM_BEAMS`` = 7            *NB = 8 layout*
+==============  ===========================  ================================
+``rxbf_top``    564.624 x 190.080 um         566.352 x 190.080 um (2.98:1)
+                (2.97:1)
+``rxbf_group``  130.896 x 131.760 um         131.328 x 131.760 um
+==============  ===========================  ================================
+
+Signals are routed on M2 to M7 (M1 for the cells' pin access); M8 and M9
+carry only the block's power grid. The partitions stand in a row 4.32 um
+above the south edge, in orientation R0, ``u_group0`` at the west.
+
+Pins of ``rxbf_top`` at ``NUM_BEAMS`` = 7, placed by
+``flow/floorplan_top.tcl``; positions are the pin centres along the edge,
+from ``build/rxbf_top/final.def``:
+
+=========  =====  ==================================================================
+edge       layer  ports
+=========  =====  ==================================================================
+south      M5     ``afe_data[127:0]`` from x = 26.1 to 538.1 um, channels ``32g``
+                  to ``32g+31`` straight under partition ``u_group<g>``'s
+                  ``afe_data`` pins; in the centre channel between ``u_group1``
+                  and ``u_group2``: ``clk_core`` at x = 280.332 um,
+                  ``rst_core_n`` at 282.300 um, ``afe_strobe`` at 284.316 um
+west       M4     ``clk_seq`` at y = 141.180 um, ``rst_seq_n`` 142.428 um,
+                  ``cmd_valid`` 143.676 um, ``cmd_ready`` 144.924 um,
+                  ``cmd_data[31:0]`` from 146.172 to 185.004 um
+north      M5     ``beam_data[15:0]``, ``beam_index[3:0]``, ``beam_last``,
+                  ``beam_valid``, ``beam_ready`` from x = 276.3 to 288.3 um
+east       M4     ``scan_en`` at y = 141.180 um, ``test_mode`` 143.724 um, the
+                  top's chains (``scan_in``, ``scan_out`` 32 to 39) from
+                  146.3 to 185.0 um; the partitions' chains (0 to 31) from
+                  14.3 to 131.1 um
+=========  =====  ==================================================================
+
+In the *NB = 8 layout* the south-edge positions were wider apart with the
+wider partitions (``afe_data`` 26.1 to 539.9 um, ``clk_core`` at
+281.196 um) and the beam pins stood at 277.2 to 289.2 um; the west and east
+positions were the same.
+
+Partition pins (``flow/floorplan_group.tcl``, all on M5), at
+``NUM_BEAMS`` = 7: south edge ``afe_data[31:0]`` from x = 21.8 to 108.7 um
+in channel order, ``afe_strobe`` at 65.436 um; north edge ``tbl_*`` from
+33.4 to 53.4 um, ``ctl_*`` from 55.5 to 63.5 um, ``scan_en`` 64.956 um,
+``clk_core`` 65.436 um, ``test_mode`` 65.964 um, ``rst_core_n`` 66.444 um,
+``grp_*`` from 68.5 to 98.4 um, and the eight scan pairs from 8.8 to
+122.1 um.
 
 The AFE deserializer sits by the south edge; the image processor is across
 the die from the north edge.
-
-To be completed from the pin-placement script: pin layers and coordinates.
 
 
 3. Clocks
@@ -111,10 +183,18 @@ clock          period           notes
 * Uncertainty budgeted inside the block: setup 30 ps, hold 10 ps.
 * Every port, the clocks included, is timed with a ``BUFx4_ASAP7_75t_R``
   driver and a 5 fF load; the ``beam_*`` ports with 10 fF.
-* Clock insertion delay from the ``clk_core`` and ``clk_seq`` pins to the
-  registers: to be measured. Port timing counts from the mean arrival at the
-  registers, whose spread on port paths is held within 30 ps.
-* No clock leaves the block; the block divides no clock.
+* Clock insertion delay from the pins to the registers, on extracted wires
+  (stage ``10_final`` of the top, ``NUM_BEAMS`` = 7): ``clk_core``, mean
+  420.3 ps at SS (389.9 to 456.5 ps at the top's registers) and 239.4 ps at
+  FF; the partitions' register means -24.4 to +2.8 ps (SS) from the top's
+  (``make top_skew``: skew across the hierarchy 66.6 ps at SS, 37.9 ps at
+  FF); ``clk_seq``, mean 158.0 ps at SS and 88.6 ps at FF. In the *NB = 8
+  layout* sign-off's clocks check gave a mean arrival of 376 ps at SS and a
+  skew of 34.0 ps. Port timing counts from the mean arrival at the
+  registers, whose spread on port paths is held within 30 ps (15.0 ps at
+  SS, ``NUM_BEAMS`` = 7).
+* No clock leaves the block; the block divides no clock and has no clock
+  gate.
 
 
 4. Port timing required outside
@@ -145,13 +225,18 @@ ports                  requirement
   (``clk_seq``): 15 ns at 200 MHz, 30 ns in scan shift (10 ns period).
   Both clocks run while either reset is asserted and released, since each
   reset also crosses into the other domain.
+* At power-up both resets are asserted together for at least 3 ``clk_seq``
+  cycles with ``clk_seq`` running: the command queue's write pointer is
+  cleared only while both are asserted (``doc/specification.rst``
+  section 12).
 * Either reset may be applied alone; what each one clears and what goes on is
   in ``doc/interface.rst`` section 7. Both together are a full reset.
-* After ``rst_core_n`` rises, the first strobe 8 or more ``clk_core`` cycles
-  later is sample 0.
+* After ``rst_core_n`` rises, the first strobe 12 or more ``clk_core``
+  cycles later is sample 0.
 * ``cmd_ready`` is low while either reset is in effect and until the command
-  queue has restarted; ``beam_valid`` is low from the assertion of
-  ``rst_core_n``.
+  queue has restarted: the unit test of the queue sees it high 9 to 10
+  ``clk_seq`` cycles after the release of either reset. ``beam_valid`` is
+  low from the assertion of ``rst_core_n``.
 * In functional use ``scan_en`` and ``test_mode`` are held low. With
   ``test_mode`` high the reset synchronizers are bypassed and the resets act
   directly from the pins.
@@ -175,23 +260,28 @@ short:
   (alone or with ``rst_core_n``) the sender starts again with a header.
 * Line pacing. A line's origin is the frame in which its header is taken,
   within one frame of the transfer when the block is idle. Send each
-  ``LINE`` at its transmit event; a ``LINE`` sent while the previous line is
-  still running starts later than its origin, and its lags plus that
-  difference must stay within the history (``doc/specification.rst``
-  section 10).
+  ``LINE`` at its transmit event, and its four payload words right after the
+  header: the line's first run frame waits for them. A ``LINE`` sent while
+  the previous line is still running starts later than its origin, and its
+  lags plus that difference must stay within the history
+  (``doc/specification.rst`` section 10).
 * Focus tables and coefficient banks are unknown after power-up and are
   kept across both resets: write them before the first ``LINE`` that uses
-  them.
+  them. At ``NUM_BEAMS`` = 7 focus table 0 holds the offsets of beams 0 to 2
+  and table 1 those of beams 3 to 6 (``doc/interface.rst`` section 3).
 
 
 7. Beam output
 ==============
 
-valid/ready on ``clk_core``; one sample every 8 cycles with ``beam_ready``
-high (a beam every 64 cycles, 16.6 MS/s per beam at ``NB`` = 8). While
-``beam_valid`` is high and ``beam_ready`` low nothing at the port changes. The
-AFE cannot be stalled: when ``beam_ready`` stays low until the 32-entry queue
-is full, samples and then whole lines are dropped by the rule of
+valid/ready on ``clk_core``; with ``beam_ready`` high the 7 samples of one
+``k`` leave 8 cycles apart and each beam gives one sample every 64 cycles
+(16.6 MS/s per beam; 7 samples in every 64 cycles, 116.2 MS/s on the port).
+A line's first sample leaves in frame cycle 7 of the 16th frame after its
+start frame (``doc/specification.rst`` section 5.4). While ``beam_valid`` is
+high and ``beam_ready`` low nothing at the port changes. The AFE cannot be
+stalled: when ``beam_ready`` stays low until the 32-entry queue is full,
+samples and then whole lines are dropped by the rule of
 ``doc/interface.rst`` section 6.3. The receiver should hold ``beam_ready``
 high in normal use.
 
@@ -204,34 +294,50 @@ high in normal use.
 * 40 mux-D chains of at most 800 flops: chains 0 to 31 in the partitions
   (``8g`` to ``8g+7`` in ``u_group<g>``), chain 32 on ``clk_seq``, chains 33
   to 39 on ``clk_core``. No chain mixes clocks.
+* Chain lengths at ``NUM_BEAMS`` = 7: chains 0 to 31, 632 or 633 flops each;
+  chain 32, 567; chains 33 to 39, 639 or 640. Each level's stitching step
+  writes its chains, flops in shift order from ``scan_in`` to ``scan_out``,
+  to ``build/rxbf_group/reports/scan_chains.txt`` and
+  ``build/rxbf_top/reports/scan_chains.txt``.
 * The scan flops (``SDFH``) shift through their inverting output, so each
-  chain inverts at every flop; the parity of each chain follows from its
-  length.
+  chain inverts at every flop: a chain of odd length inverts the pattern, one
+  of even length does not.
 * ``shift``: ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 10 ns.
   ``capture``: ``scan_en`` = 0, ``test_mode`` = 1, functional periods.
-* Reset and crossing synchronizers are not on the chains.
-* Chain lengths and order: to be measured; to be completed with the file
-  that the stitching step writes. Test patterns are not produced by this
-  block's flow.
+* Reset and crossing synchronizers, ``cmd_ready`` and ``beam_valid`` (38
+  flops of the top) are not on the chains.
+* Test patterns are not produced by this block's flow, and no chain flush
+  test has been run on the netlists yet.
 
 
 9. Power
 ========
 
 * Supply nets ``VDD`` and ``VSS``; one power domain, no power switches.
-* Bump array at 50 um pitch in both directions, ``VDD`` and ``VSS`` in
-  alternate columns. The block's M9 straps run vertically under the bump
-  columns, each under same-net bumps; M8 straps run horizontally. The chip's
-  bump map must place each bump over an M9 strap of its own net. Estimate at
-  600 um x 200 um: 12 columns of 4 bumps. To be completed from the power-grid
-  script: the x position of the first column and the strap widths.
-* Below M8 the top's grid is M7 straps over the whole die, joined to the
-  partitions' M6 supply pins.
-* Power at the virus workload, TT: estimate 255 mW (55 mW a partition, 35 mW
-  top, about 364 mA at 0.70 V); measured: to be measured, for
-  ``+test=virus`` and ``+test=virus_swing``.
+* Bump array at 50 um pitch in both directions, centred on the die, ``VDD``
+  and ``VSS`` in alternate columns, ``VDD`` at the west (``flow/bumps.tcl``).
+  At ``NUM_BEAMS`` = 7 (564.624 um wide): 11 columns at x = 32.312 + 50i um
+  (``VDD`` for even i) and 4 rows at y = 20.04 + 50j um, 24 ``VDD`` and 20
+  ``VSS`` bumps. The *NB = 8 layout* (566.352 um wide) had 12 columns from
+  x = 8.176 um, 24 of each. The chip's bump map must place each bump over the
+  M9 straps of its own net.
+* The block's M9 straps (supply pins) run vertically under the bump
+  columns: four straps 1.6 um wide at a 4 um step under each 16 um pad. M8
+  straps, 1.6 um wide, run horizontally, a ``VDD`` and ``VSS`` pair every
+  10 um. Below them the top's M7 straps, 0.544 um wide, a pair every 5.4 um
+  over the whole die, join the partitions' M6 supply pins.
+* Power at the virus workload: estimate 255 mW at TT (55 mW a partition,
+  35 mW top, about 364 mA at 0.70 V). Measured by sign-off on the partition
+  with ``+test=virus``: 48.8 mW, 36.1 mW of it in its six SRAMs
+  (``NUM_BEAMS`` = 7; 49.0 mW in the *NB = 8 layout*). The top's power and
+  ``+test=virus_swing``: to be measured.
 * IR: the block holds 1.9% at the top plus 0.5% in each partition, 2.4% of
   the supply at the virus power per rail, which is 3% at 1.25 times it. The
   drop in the package and bumps is outside this figure. SRAM power is taken
   as 2.5 mW per ``fakeram_256x64``, 4 mW per ``fakeram7_64x256`` and 3 mW per
-  ``fakeregfile_128x64``. Measured drop: to be measured.
+  ``fakeregfile_128x64``. Measured drop: partition 0.188% by sign-off
+  (``NUM_BEAMS`` = 7; 0.206% in the *NB = 8 layout*); the top's early
+  estimate 1.261% (``VDD``) and 1.279% (``VSS``) on its first placement
+  (*NB = 8 layout*, 12 bump columns); the top's sign-off drop is to be
+  measured, with 20 ``VSS`` bumps at ``NUM_BEAMS`` = 7 where the early
+  estimate had 24.

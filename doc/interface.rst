@@ -9,9 +9,11 @@ says that the order is free. Section numbers are cited by the testbench
 (``tb/rxbf_tb.sv``) and by the reference model (``model/rxbf_model.py``),
 which implements sections 3 to 6 bit for bit.
 
-``NB`` stands for ``NUM_BEAMS`` (``rtl/rxbf_defs.vh``), 8 in this design; the
-design supports 6 to 8. Numbers are decimal unless written ``0x``. Signed
-values are two's complement. ``>>`` on a signed value is an arithmetic shift.
+``NB`` stands for ``NUM_BEAMS`` (``rtl/rxbf_defs.vh``), 7 in this design
+(set by the size rule of ``doc/specification.rst`` section 19); the design
+supports 6 to 8, and every rule below holds for each of them. Numbers are
+decimal unless written ``0x``. Signed values are two's complement. ``>>`` on
+a signed value is an arithmetic shift.
 
 1. Ports of rxbf_top
 ====================
@@ -19,9 +21,9 @@ values are two's complement. ``>>`` on a signed value is an arithmetic shift.
 ========================  =====  ==========  =========================================
 port                      dir    clock       meaning
 ========================  =====  ==========  =========================================
-``clk_core``              in     --          1.0625 GHz core clock (941 ps)
+``clk_core``              in     none        1.0625 GHz core clock (941 ps)
 ``rst_core_n``            in     async       core-domain reset, active low (section 7)
-``clk_seq``               in     --          200 MHz command clock, asynchronous to
+``clk_seq``               in     none        200 MHz command clock, asynchronous to
                                              ``clk_core``
 ``rst_seq_n``             in     async       command-domain reset, active low
 ``afe_data[127:0]``       in     clk_core    one bit per channel; channel ``c`` is bit
@@ -39,10 +41,10 @@ port                      dir    clock       meaning
 ``beam_valid``            out    clk_core    sample offered
 ``beam_ready``            in     clk_core    sample taken when high with
                                              ``beam_valid`` at a rising edge
-``scan_en``               in     --          scan shift enable (test only)
-``test_mode``             in     --          test mode: bypasses reset synchronizers
-``scan_in[39:0]``         in     --          scan chain inputs (section 8)
-``scan_out[39:0]``        out    --          scan chain outputs
+``scan_en``               in     none        scan shift enable (test only)
+``test_mode``             in     none        test mode: bypasses reset synchronizers
+``scan_in[39:0]``         in     none        scan chain inputs (section 8)
+``scan_out[39:0]``        out    none        scan chain outputs
 ========================  =====  ==========  =========================================
 
 In functional use ``scan_en`` and ``test_mode`` are held low.
@@ -70,7 +72,8 @@ Each partition holds its own two focus tables, each 64 words of 256 bits. A
 word is addressed by ``{zone[2:0], quad[2:0]}`` (address = ``8*zone + quad``)
 and holds the parameters of one focal zone for the four partition channels
 ``4*quad`` to ``4*quad+3`` (global channel ``32g + 4*quad + j``, ``j`` = 0 to
-3). Let ``H = NB/2`` (4 at NB = 8). Bit fields, with ``j`` the channel in the
+3). Let ``H = NB/2``, rounded down (3 at NB = 7: table 0 holds beams 0 to 2,
+table 1 beams 3 to 6). Bit fields, with ``j`` the channel in the
 quad and ``b`` the beam index within the table:
 
 Table 0 (beams 0 to H-1):
@@ -111,7 +114,9 @@ low at any time, and the sender keeps ``cmd_valid`` and ``cmd_data`` until the
 transfer. ``cmd_ready`` is low while ``rst_seq_n`` is low, from at most three
 ``clk_seq`` cycles after ``rst_core_n`` falls while it is low, and until the
 restart that follows either reset ends (section 7); otherwise it is low only
-while the command queue (16 words plus one staging register) is full.
+while the command queue (16 words plus one staging register) is full, and
+for the two or three ``clk_seq`` cycles after a word leaves a full queue in
+which the block learns of the free entry.
 
 4.2 Packets
 -----------
@@ -234,7 +239,14 @@ preload completes, and ``4K`` run frames ``S+9`` to ``S+8+4K``. The
 partitions compute line frame ``f`` in frame ``S+10+f`` and present its group
 sums in frame ``S+11+f`` (section 9). The next line's start frame is
 ``S+10+4K`` at the earliest, so one idle frame separates the last run frame
-from the next start.
+from the next start. The run frames begin in frame ``S+9`` if the decoder
+has read the ``LINE`` packet's last payload word at least five
+``clk_core`` cycles before frame cycle 0 of frame ``S+9``; otherwise (a
+sender that pauses inside the packet) they begin in the first frame whose
+cycle 0 comes at least five cycles after that read, and every frame above
+from ``S+9`` on moves by the same number of frames. The outputs do not
+change, but the bound of section 5.2 then counts from the moved run
+frames.
 
 6. Output
 =========
@@ -263,7 +275,8 @@ A line gives ``K * NB`` samples, in the order ``k = 0 .. K-1``, and within each
 ``k`` beams ``0 .. NB-1``. ``beam_last`` is high on the ``k = K-1`` sample of
 every beam. Lines leave in the order of their origins. With ``beam_ready``
 held high, a beam's samples leave 64 cycles apart, and the ``NB`` samples of
-one ``k`` leave 8 cycles apart.
+one ``k`` leave 8 cycles apart (at NB = 7 no sample is offered in the
+remaining 8 of every 64 cycles).
 
 6.3 Port and back-pressure
 --------------------------
@@ -365,7 +378,7 @@ port                      dir    meaning
 ``grp_beam[3:0]``         out    its beam
 ``grp_sum[16:0]``         out    the group sum ``G_{g,b}(f)``, signed
 ``scan_en``               in     scan shift enable
-``test_mode``             in     test mode
+``test_mode``             in     test mode (not read by the partition)
 ``scan_in[7:0]``          in     scan chain inputs
 ``scan_out[7:0]``         out    scan chain outputs
 ========================  =====  ===============================================
@@ -382,7 +395,8 @@ Run frames: for each frame in which the partition samples ``ctl_run`` high
 (frame ``m``), it computes the line's next frame in frame ``m+1`` and presents
 its ``NB`` group sums in frame ``m+2``: ``grp_valid`` high for ``NB``
 consecutive cycles with ``grp_beam`` 0 to ``NB-1``, all four partitions in the
-same cycles. The top takes ``grp_*`` whenever ``grp_valid`` is high.
+same cycles (in this design frame cycles 7 to ``6+NB``). The top takes
+``grp_*`` whenever ``grp_valid`` is high.
 
 Table writes: the top sends the eight beats of a ``FOCUS_WR`` as eight
 ``tbl_valid`` cycles, beat 0 first, each with the same ``tbl_table`` and

@@ -24,9 +24,11 @@ Documents cited:
   Sigma-delta Beamformers for Ultrasound Application*.
 
 ``NB`` stands for ``NUM_BEAMS``. Figures marked *estimate* come from the plan
-and are replaced by measured ones; figures marked *to be measured* have no
-value yet. A paragraph marked *To be completed* is filled in from the file it
-names.
+or from a calculation on measured figures; figures marked *to be measured*
+have no value yet. Each measured figure names the run that gave it. The
+layouts were first built at ``NB`` = 8, before the size rule of section 19
+set ``NB`` = 7; figures from those runs are marked *NB = 8 layout*. Frame
+cycles, register stages and latencies are those of the RTL in ``rtl/``.
 
 .. contents::
    :local:
@@ -70,13 +72,16 @@ level              contents
 =========
 
 The only sizing parameter is ``NUM_BEAMS``, defined once as
-``RXBF_NUM_BEAMS`` in ``rtl/rxbf_defs.vh`` and read by every module. It is 8
-in this design. The partitions are instantiated with no parameter override.
+``RXBF_NUM_BEAMS`` in ``rtl/rxbf_defs.vh`` and read by every module, by the
+reference model and by the benches. It is 7 in this design, set by the size
+rule of section 19. The partitions are instantiated with no parameter
+override.
 
-* Lanes per partition: ``2 * NB`` (16 at ``NB`` = 8), two channels a slot for
-  every beam.
-* Beams whose offsets are in focus table 0: ``H = NB/2``; the others are in
-  table 1.
+* Lanes per partition: ``2 * NB`` (14 at ``NB`` = 7), two channels a slot for
+  every beam: each partition selects 14 eight-bit windows a cycle, where the
+  requirements (Known risks) count 16 at their planned 8 beams.
+* Beams whose offsets are in focus table 0: ``H = NB/2``, rounded down (3 at
+  ``NB`` = 7: beams 0 to 2); table 1 holds beams ``H`` to ``NB-1`` (3 to 6).
 * Beam index: 4 bits.
 
 The design supports ``NB`` from 6 to 8. The requirements accept 6 to 12, but
@@ -85,6 +90,13 @@ a cycle, which is exactly 8 beams of 64-tap outputs every 64 cycles; 9 beams
 would need 576 multiply cycles of the 512 available, so above 8 the memory
 set would have to change. ``NB`` is set within 6 to 8 from the cell counts of
 section 19.
+
+At ``NB`` = 7 each beam still gives one output sample every 64 cycles
+(16.6 MS/s per beam, the throughput goal); the filter's multiply array is
+busy 56 of every 64 cycles, and the beam port carries 7 samples in every 64
+cycles instead of 8. The requirements (Function) note that the output rate
+scales with the beam count: the port's total rate is 116.2 MS/s at
+``NB`` = 7 against 132.8 MS/s at 8.
 
 
 3. Levels, clocks, modes and corners
@@ -105,9 +117,12 @@ modes            ``func``; ``shift`` (``scan_en`` = 1, ``test_mode`` = 1, both
                  functional periods: at-speed launch and capture)
 corners          ASAP7 SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C);
                  setup and hold at every corner; 5% OCV derates, early and late,
-                 on cells and nets
-routing layers   partition M1 to M6 (supply pins on M6); top signals M1 to M7,
-                 power on M8 and M9
+                 on cells and nets; the kit's SRAM timing views are typical
+                 only and are used at every corner with 10% early and late
+                 derates
+routing layers   partition: signals M2 to M6, clock nets M4 to M6, M1 for
+                 the cells' pin access, supply pins on M6; top: signals M2
+                 to M7, clock nets M4 to M7, power only on M8 and M9
 ===============  ===============================================================
 
 
@@ -116,8 +131,9 @@ routing layers   partition M1 to M6 (supply pins on M6); top signals M1 to M7,
 
 Per frame of 16 ``clk_core`` cycles each partition writes one new bit per
 channel into its history and produces ``NB`` group sums. The top adds the
-four group sums of each beam, decimates by four and filters; one output
-sample leaves every 8 cycles (one per beam every 64 cycles).
+four group sums of each beam, decimates by four and filters; in every 64
+cycles ``NB`` output samples leave, 8 cycles apart (one per beam every 64
+cycles).
 
 ::
 
@@ -155,45 +171,88 @@ pin-registered strobe is high, the cycle after the strobe at the port
 5.2 Partition schedule
 ----------------------
 
-* Capture. The pin flops take the strobe and the 32 data bits at the end of
-  the cycle in which the port strobe is high; the sample register loads from
-  the pin flops at the end of frame cycle 0.
-* History write. Each history SRAM receives one 64-bit word every 8 frames,
-  from its staging word, in one fixed cycle of the frame after the word is
-  complete. A write and a read never share a cycle on one SRAM; the write
-  wins and the read waits.
-* Refill reads. In the other cycles each history SRAM serves refill reads of
-  its 8 channels in round-robin order, at most one a cycle. At rate 1.0 a
-  channel consumes one 8-sample block every 8 frames, so the average demand
-  is one read a frame per SRAM against at least 15 free cycles.
-* Control. The partition samples ``ctl_*`` in its frame cycle 8 (the top
-  changes them only at the end of its frame cycle 0). A frame in which
-  ``ctl_run`` is sampled high (frame ``m``) is computed in frame ``m+1`` and
-  its group sums leave in frame ``m+2``.
-* Slots. In the compute frame, slot ``t`` (0 to 15) serves channels ``2t`` and
-  ``2t+1`` for all beams, one slot a cycle.
-* Table reads. A focus-table word holds one zone for a quad of four channels,
-  which is two slots. The word of quad ``q`` is read from both tables two
-  cycles before slot ``2q``, so each table is read every second cycle, and
-  the word is registered beside its lane half. The address ``{zone, quad}``
-  is known from the sampled ``ctl_zone`` a frame ahead.
-* Group sums. After slot 15 the ``NB`` sums leave on ``grp_*``, one beam a
-  cycle, in the same cycles in all four partitions.
+Frame cycles below are the partition's: cycle 0 is the cycle in which its
+pin register of ``afe_strobe`` (``u_afe.strobe_q``) is high. The top counts
+its frame cycles from its own pin register of the strobe, so both levels
+are in the same frame cycle in every clock cycle.
 
-To be completed: the frame cycle of slot 0, of the history write and of the
-``grp_valid`` cycles, from ``rtl/group/``.
+* Capture. The 33 pin flops take the strobe and the 32 data bits at the end
+  of every cycle. At the end of frame cycle 0 the sample in the pin flops
+  enters the staging word of ``hist_write`` at slot ``n mod 8``.
+* History write. In frame cycle 1 of every eighth frame (frame ``n`` for
+  each sample ``n`` with ``n mod 8 = 7``) all four history SRAMs write their
+  staging words at address ``(n >> 3) mod 256``. The fetch unit's read
+  counter stands still in that cycle, so a write and a read never share a
+  cycle on one SRAM; the read waits.
+* Refill reads. In every other cycle a counter steps over the channels 0 to
+  7 of all four SRAMs in lock step, and each SRAM reads the next block of
+  that channel if its second prefetch block is empty. At rate 1.0 a channel
+  consumes one 8-sample block every 8 frames, so the average demand is one
+  read a frame per SRAM against at least 15 free cycles; a block is refilled
+  within nine cycles of being emptied.
+* Control. The partition's ``ctl_*`` pin registers load in frame cycle 8
+  (the top changes ``ctl_*`` only at the end of its frame cycle 0). A frame
+  in which ``ctl_run`` is sampled high (frame ``m``) is computed in frame
+  ``m+1`` and its group sums leave in frame ``m+2``.
+* Compute frame ``m+1``, for a run or a start sampled in frame ``m``:
+
+  - frame cycle 0: the table-read enable and the zone register load (zone 0
+    for a start);
+  - frame cycles 1, 3, 5, ..., 15: both focus tables read the word of quad
+    ``(fc - 1) / 2``, address ``{zone, quad}``; the next cycle the used
+    fields enter the word registers beside the lane halves, which hold them
+    for the quad's two slots;
+  - frame cycle 2: the slot controls load (run, start, origin);
+  - frame cycles 3 to 18: stage S1 of slots 0 to 15, one slot a cycle (slot
+    0 in frame cycle 3; slots 13 to 15 fall in cycles 0 to 2 of frame
+    ``m+2``). Slot ``t`` serves channels ``2t`` and ``2t+1`` for all beams;
+  - S2, S3 and S4 of slot ``t`` follow in frame cycles ``4+t``, ``5+t`` and
+    ``6+t``; the sums are complete in S4 of slot 15, frame cycle 5 of frame
+    ``m+2``.
+
+  The word of quad ``q`` is read in frame cycle ``2q+1``, two cycles before
+  the S1 stage of slot ``2q``.
+* Group sums. At the end of frame cycle 5 of frame ``m+2`` the ``NB`` sums
+  enter an output bank; ``grp_valid`` is high in frame cycles 7 to ``6+NB``
+  (7 to 13 at ``NB`` = 7), beam ``b`` in cycle ``7+b``, from flops at the
+  pins, in the same cycles in all four partitions.
+* Line start. For ``ctl_start`` sampled in frame ``S``, run refills stop in
+  frame cycle 0 of frame ``S+1``; the S1 stages of frame ``S+1`` set each
+  channel's phase to 0, its delay to the clamped lag and its read point
+  ``r = O - lag``; the preload reads start in frame cycle 3 of frame ``S+2``
+  (64 reads per SRAM, one a cycle, pausing in the history write cycle) and
+  end in frame ``S+6``, four frames before the first run frame is computed
+  in frame ``S+10``.
 
 5.3 Line schedule
 -----------------
 
+The top's line sequencer (``line_seq``) makes every frame-level decision in
+its frame cycle 0 and loads it into the ``ctl_*`` registers at the end of
+that cycle; the registers drive the four partitions directly, so all four
+see the same values in the same cycles. The decoder takes a ``LINE`` header
+only in frame cycles 1 to 15, so the origin ``O`` is the number of the frame
+in which the header is taken.
+
 A line with start frame ``S`` (``doc/interface.rst`` section 5.3) has
 
-* frame ``S``: start; each channel's read point ``r = O - lag`` is set and
-  the history preload begins;
+* frame ``S``: start (``ctl_start`` high); the partitions set each channel's
+  read point ``r = O - lag`` in frame ``S+1`` and preload the history from
+  frame ``S+2``;
 * frames ``S+1`` to ``S+8``: idle, the preload completes;
-* frames ``S+9`` to ``S+8+4K``: run frames; line frame ``f`` is computed in
-  frame ``S+10+f`` and its group sums leave in frame ``S+11+f``;
+* frames ``S+9`` to ``S+8+4K``: run frames (``ctl_run`` high); line frame
+  ``f`` is computed in frame ``S+10+f`` and its group sums leave in frame
+  ``S+11+f``;
 * the next line starts in frame ``S+10+4K`` at the earliest.
+
+The first run frame also waits for the line's four payload words: the line
+sequencer copies the descriptor (length and zone boundaries) the cycle after
+the decoder has read the last payload word, and issues a run frame only in a
+frame cycle 0 at least three cycles after the copy, five cycles after the
+read. A sender that pauses inside a ``LINE`` packet beyond frame ``S+8``
+therefore lengthens the idle frames (``doc/interface.rst`` section 5.3); the
+outputs do not change (read points count from the origin), but the history
+bound of section 10 then counts from the delayed first run frame.
 
 A new line in the partitions and the CIC and filter tail of the previous line
 overlap by design.
@@ -204,26 +263,57 @@ overlap by design.
 Every stage is planned for about 600 ps of cell delay at SS, so that a stage
 meets 941 ps with the flop, wire and uncertainty terms.
 
-Partition, per slot:
+Partition, per slot (registers at the end of each stage):
 
-1. Phase add and shift (``chan_delay``): the 17-bit rate is added to the
-   16-bit phase; the carry, or the delay bound of section 10, shifts the
-   48-bit channel register by one sample in the same cycle. This update is
-   one cycle by architecture (*Harmotome-RXBF requirements*, Known risks): the
-   carry decides that cycle's shift.
-2. Select by 8 (``window_sel``): a 15-bit slice at ``8 * (offset >> 3)``.
-3. Select by 1: 8 bits at ``offset mod 8``. A register between stages 2 and 3
-   is added only if placed timing needs it.
-4. Popcount, boxcar level and weight product (``boxcar_apod``).
-5. Accumulation of the two lane products of each beam (``group_sum``).
+1. S1 (``chan_delay``, ``window_sel``): each side's phase and delay for the
+   slot's channel come from the head of a ring of 16 registers; the clamped
+   17-bit rate is added to the 16-bit phase, and the carry, or a delay above
+   2,000, decides the shift; the updated phase and delay enter the ring's
+   tail. In the same cycle each lane selects 16 bits of ``{next sample,
+   channel register}`` at ``8 * (offset >> 3)``, without waiting for the
+   shift decision. Registered: the shift decisions, the next samples, the
+   16-bit segments and the low offset bits. This is the one-cycle delay
+   update of the requirements (Known risks): the carry decides that slot's
+   shift.
+2. S2 (``chan_delay``, ``window_sel``, ``boxcar_apod``): the shift is applied
+   to the slot's two 48-bit channel registers; each lane selects 9 bits of
+   its segment at ``offset mod 8``, then 8 of them by the shift decision, and
+   counts the ones: ``u = p - 4`` is registered.
+3. S3 (``boxcar_apod``): ``u`` times the channel's 8-bit signed weight, an
+   11-bit product, registered.
+4. S4 (``group_sum``): each beam's accumulator adds the products of its two
+   lanes, starting afresh in slot 0.
 
-Top: the beam adder, the CIC integrators and combs (pipelined over the
-beams, which arrive one a cycle), the compression filter
-(coefficient and beam-history reads, a two-stage multiplier, adder tree,
-accumulator, rounding and saturation) and the output stage.
+After S4 of slot 15: the output bank (one register stage), the output
+counter and the ``grp_*`` pin flops.
 
-To be completed: the register stages of each unit and the latency from a
-line's first run frame to its first output sample, from the RTL.
+Top, from the partitions' ``grp_*`` to the ``beam_*`` pins:
+
+* ``beam_adder``: three register stages: the ``grp_*`` wires of the four
+  partitions, two partial sums, the 19-bit beam sum ``Y``. ``Y_b`` reaches
+  the CIC in frame cycle ``10+b`` of the frame in which the partitions
+  present the group sums.
+* ``cic_dec``: seven stages, one 25-bit addition or subtraction each:
+  ``i1``, ``i2``, ``i3`` every frame; ``c1``, ``c2``, ``c3`` and the rounded
+  output ``u`` in frames with ``f mod 4 = 3``. ``u_b(k)`` leaves 7 cycles
+  after ``Y_b``, in frame cycle ``1+b`` of the next frame.
+* ``comp_fir``: the sequencer starts on ``u_0(k)``; then the SRAM access
+  registers (the macros' inputs), the SRAM read, the operand registers, two
+  multiplier stages, three adder-tree stages, the accumulator over the
+  output's 8 cycles, the rounding register and the saturated output
+  register. ``y_b(k)`` leaves ``19 + 8b`` cycles after ``u_0(k)`` arrives.
+* ``out_stage``: queue entry, staging register, output register: a sample
+  is offered 3 cycles after it leaves the filter, with ``beam_ready`` high
+  and the queue empty.
+
+Latency. With ``beam_ready`` high and the queue empty, the sample ``y_b(k)``
+of a line with start frame ``S`` is offered in frame ``S+16+4k``, frame
+cycle ``7+8b`` (cycles past 15 fall in the following frames): the line's
+first sample (``k`` = 0, beam 0) leaves 7 frames and 7 cycles after the
+start of its first run frame ``S+9``, 263 cycles after the start of frame
+``S``. The chip bench's ``+test=first_line`` run at ``NB`` = 8 (sign-off's bench
+check of the top) shows the first sample of both of its lines in frame cycle
+7 of frame ``S+16``.
 
 
 6. Partition units (rxbf_group)
@@ -233,61 +323,84 @@ line's first run frame to its first output sample, from the RTL.
 ---------------
 
 Registers ``afe_data[31:0]`` and ``afe_strobe`` every cycle in flops at the
-pins (33 flops, no enable), and loads the 32-bit sample register from them
-one cycle later when the registered strobe is set. The strobe thus reaches
-one flop per partition within the 441 ps left by the input delay
-(section 16). The registered strobe starts the partition's frame-cycle
-counter. The sample count starts at 0 with the first strobe after the core
-reset.
+pins (33 flops, no enable, no reset). The strobe thus reaches one flop per
+partition within the time left by the input delay (section 16). The
+registered strobe starts the partition's frame-cycle counter (cycle 0 is the
+cycle in which it is high) and advances the sample count, an 11-bit count of
+the samples taken since the core reset, modulo 2,048, with a flag that rises
+once 2,048 samples have been taken. The first strobe after the core reset is
+sample 0.
 
 6.2 hist_write
 --------------
 
 Per history SRAM ``k`` (channels ``8k`` to ``8k+7``) a staging word of
-8 channels x 8 samples (64 flops). Each frame the new sample's 8 bits enter
-the word at position ``n mod 8``; when the eighth sample is in, the word is
-written at address ``(n >> 3) mod 256``. The bit order within the word is the
-RTL's.
+8 channels x 8 samples (64 flops), which is also the sample register: at the
+end of frame cycle 0 the new sample's 32 bits enter the four words at slot
+``s = n mod 8``, bit ``8 * ch + s`` for channel ``8k + ch``. After slot 7 the
+four words are written in frame cycle 1 at address ``(n >> 3) mod 256``;
+slot 0 is next loaded 15 cycles later, so the word is stable for the write.
 
 6.3 hist_mem
 ------------
 
 Four ``fakeram_256x64`` behind one wrapper. SRAM ``k`` holds channels ``8k``
 to ``8k+7``. Address = sample block (sample index / 8, modulo 256); word =
-8 channels x 8 samples; 2,048 samples per channel. A read's data are used
-only in the cycle after an enabled read (the macro's output is unknown
-otherwise).
+8 channels x 8 samples; 2,048 samples per channel. A write wins over a read
+in the same cycle; the fetch unit never asks for one then (an assertion
+checks it). A read's data are used only in the cycle after an enabled read
+(the macro's output is unknown otherwise).
 
 6.4 hist_fetch
 --------------
 
-Per channel an 11-bit read pointer (the next block to fetch) and a 16-bit
-prefetch buffer of two 8-sample blocks, refilled by reads scheduled
-round-robin over the 8 channels of each SRAM.
+Per channel an 8-bit block pointer (the next block to read), a 3-bit index
+(the position of the next sample in block A) and a prefetch of two 8-sample
+blocks, A and B; pointer and index together are the channel's 11-bit read
+pointer. Reads are scheduled in lock step on the four SRAMs: a counter steps
+over the channels 0 to 7 of every SRAM, one a cycle, and stands still in the
+history write cycle.
 
-* Preload. At a line's start each channel register is loaded from read point
-  ``r = O - lag``: ``ceil((r mod 8 + 48) / 8)`` blocks, up to 7, dropping the
-  ``r mod 8`` samples before ``r``; then the prefetch buffer is filled. The
-  preload ends within the eight idle frames.
-* Written depth. A counter of samples written since the core reset,
-  saturating at 2,048, makes reads of never-written slots return zeros, so
-  the first line after a reset is defined (samples ``n < 0`` read as 0,
+* Preload. In its start slot each channel's pointer and index are set from
+  the read point ``r = O - lag``. Then 64 reads per SRAM, eight steps of its
+  eight channels, fill every channel: step 0 reads block ``r >> 3`` into A;
+  steps 1 to 6 each read the next block, and the eight samples that start at
+  the index in ``{new block, A}`` enter the channel register from the top
+  (the first ``r mod 8`` samples of the first block are thereby dropped),
+  the new block going into A; step 7 reads the next block into B. The
+  channel register then holds samples ``r`` to ``r+47``, A the block of
+  sample ``r+48`` and B the block after it. The preload runs from frame
+  cycle 3 of frame ``S+2`` to frame ``S+6`` (section 5.2).
+* Run. The next sample of the slot's channels (A at the index) goes to the
+  window in S1; a shift, applied in S2, advances the index; when it passes 7,
+  B moves into A, and B is refilled when the counter next reaches the
+  channel (within nine cycles; the next move is eight frames away at the
+  earliest).
+* Written depth. The sample count and its flag (section 6.1) make reads of
+  blocks not written since the core reset return zeros, so the first line
+  after a reset is defined (samples ``n < 0`` read as 0,
   ``doc/interface.rst`` section 2).
-* Read-ahead assertion. An assertion fails if a preload or refill read
-  addresses a block that is not yet written. With lags clamped to 80 or more
-  it cannot fail (section 10); it guards the clamp.
+* Assertions. A read that addresses the block being staged or the one after
+  it (a sample not yet written, or one 2,048 or more samples old) fails an
+  assertion; with lags clamped to 80 or more it cannot happen (section 10),
+  and the assertion guards the clamp. Others check that B is full when A
+  needs it and that a run frame finds the preload complete.
 
 6.5 chan_delay
 --------------
 
-Per channel a 16-bit phase accumulator and a 48-bit channel register holding
-samples ``r`` to ``r+47``, ``r`` the oldest. In the channel's slot the 17-bit
-zone rate is added to the phase (16 fraction bits and a units bit, so 1.0 =
-``0x10000`` is exact; codes above 1.0 are taken as 1.0). A carry, or a delay
-``O + f - r`` above 2,000, shifts the register by one sample in the same
-cycle, the new sample coming from the prefetch buffer; otherwise the sample
-is repeated. At the start the phase is 0 (``doc/interface.rst``
-section 5.1).
+Per channel a 16-bit phase and an 11-bit delay ``d = O + f - r``, kept for
+each side (even and odd channels) in a ring of 16 registers of 27 bits that
+moves one place a cycle, so that a channel's state is at the head in its
+slot; and a 48-bit channel register holding samples ``r`` to ``r+47``, ``r``
+the oldest. In the channel's slot (S1) the 17-bit zone rate is added to the
+phase (16 fraction bits and a units bit, so 1.0 = ``0x10000`` is exact;
+codes above 1.0 are taken as 1.0). A carry, or a delay above 2,000, shifts
+the register by one sample in S2, the new sample coming from the prefetch;
+otherwise the sample is repeated and the delay grows by one. In the start
+slots the phase is set to 0 and the delay to the clamped lag
+(``doc/interface.rst`` section 5.1). An assertion checks the history bound
+of section 10 in every run slot.
 
 6.6 focus_tbl
 -------------
@@ -297,38 +410,52 @@ channels (two slots); 8 zones x 8 quads = 64 words in each table.
 
 * Table 0 (west): offsets of beams 0 to ``H-1`` (6 bits each) and, per
   channel, its rate (17 bits) and initial lag (11 bits, used in zone 0); at
-  ``NB`` = 8 it uses 4 x 4 x 6 + 4 x 28 = 208 bits.
+  ``NB`` = 7 it uses 4 x 3 x 6 + 4 x 28 = 184 bits (208 at ``NB`` = 8).
 * Table 1 (east): offsets of beams ``H`` to ``NB-1`` and the 8-bit signed
-  weights; 128 bits at ``NB`` = 8.
+  weights; 4 x 4 x 6 + 4 x 8 = 128 bits at ``NB`` = 7.
 
-The field positions are those of ``doc/interface.rst`` section 3. Codes are
-taken there too: rate above ``0x10000`` as ``0x10000``, lag below 80 as 80
-and above 2,000 as 2,000, offset above 40 as 40. Writes arrive on ``tbl_*`` as
-eight 32-bit beats; the partition assembles the 256-bit word and writes it
-after beat 7. The top sends writes only while no line is pending or running
-in the partitions, so a write and a table read never meet.
+The field positions are those of ``doc/interface.rst`` section 3 (offset
+fields stay 24 bits apart per channel whatever ``NB`` is). Codes are taken
+there too: rate above ``0x10000`` as ``0x10000``, lag below 80 as 80 and
+above 2,000 as 2,000, offset above 40 as 40; the users of each field clamp
+it. Writes arrive on ``tbl_*`` as eight 32-bit beats into pin registers;
+beats 0 to 5 and the low half of beat 6 are kept (bits 0 to 207, the only
+ones ever used), and the word is written after beat 7 with bits 208 to 255
+as zero. The top sends writes only while no line is pending or running in
+the partitions, so a write and a table read never meet (an assertion checks
+it).
 
 6.7 window_sel
 --------------
 
-``2 * NB`` lanes. In slot ``t`` each lane takes 8 bits of its channel's
-register (channel ``2t`` or ``2t+1``) at the lane's 6-bit offset, 0 to 40. The
-west half of the lanes serves beams 0 to ``H-1``, the east half the others.
-Two stages: select by 8, then by 1 (section 5.4).
+``2 * NB`` lanes. Lane ``l = side * NB + b`` serves beam ``b`` on the even
+(side 0) or odd (side 1) channel of the slot, taking 8 bits at the lane's
+offset, clamped to 0 to 40, from the channel register after the frame's
+shift. Two stages (section 5.4): in S1 a 16-bit segment of ``{next sample,
+register before the shift}`` at ``8 * (offset >> 3)``; in S2 9 of those bits
+at ``offset mod 8``, then 8 of them by the shift decision. Beams 0 to ``H-1``
+take their offsets from table 0's word registers, beams ``H`` to ``NB-1``
+from table 1's.
 
 6.8 boxcar_apod
 ---------------
 
 Per lane, the popcount ``p`` (0 to 8) of the 8 bits gives the boxcar level
-``2p - 8`` (-8 to +8), which is multiplied by the channel's 8-bit signed
-weight: a 12-bit signed product (-1,024 to +1,024).
+``2p - 8`` (-8 to +8). The RTL keeps half the level, ``u = p - 4`` (-4 to
++4, registered in S2), and multiplies it by the channel's 8-bit signed weight
+in S3: an 11-bit signed product (-512 to +512). The factor 2 is applied at
+the port (section 6.9). The weights of the slot's two channels come from
+table 1's word register in S1 and are delayed to S3.
 
 6.9 group_sum
 -------------
 
-Per beam a 17-bit accumulator adds its two lane products each slot. After
-slot 15 the ``NB`` group sums (-32,768 to +32,768) leave on ``grp_*``, one beam
-a cycle, from flops at the pins.
+Per beam a 16-bit accumulator adds its two lanes' products each slot (S4),
+starting afresh in slot 0: the sum of ``u * w`` over 32 channels lies in
+-16,384 to +16,384. After slot 15 the ``NB`` sums enter an output bank and
+leave on ``grp_*``, one beam a cycle, from flops at the pins; ``grp_sum`` is
+``{sum, 0}``, the group sum ``G = sum of w * (2p - 8)`` in 17 bits (-32,768
+to +32,768).
 
 
 7. Top units (rxbf_top)
@@ -337,22 +464,40 @@ a cycle, from flops at the pins.
 7.1 Reset synchronizers
 -----------------------
 
-One two-flop reset synchronizer per domain, behind a wrapper: ``rst_core_n``
-in ``clk_core``, ``rst_seq_n`` in ``clk_seq``. Each asserts asynchronously and
-releases on the second clock edge; ``test_mode`` selects the raw reset pin
-instead (a bypass mux in the wrapper). The synchronized core reset drives the
-top's core registers and, through equal register stages, the four partitions'
-``rst_core_n`` pins. The cross-domain reset hold-offs of section 11 are
-separate two-flop synchronizers.
+Reset synchronizers are instances of one wrapper, ``rst_sync`` (two flops
+with an asynchronous clear; the output asserts with its input and releases on
+the second clock edge after it; ``test_mode`` selects the input instead):
+
+* ``u_rst_core`` in ``clk_core``: the synchronized core reset. It goes to the
+  four partitions' ``rst_core_n`` pins, where each partition registers it
+  twice and uses it as a synchronous reset; it also clears ``beam_valid``
+  asynchronously (section 7.8).
+* ``u_rst_core_top`` in ``clk_core``: the same reset delayed by two more
+  flops (asserted with it, released two cycles later), which the top's own
+  core logic uses as a synchronous reset. The top and the partitions thus
+  leave reset in the same cycle and count the same strobes as samples 0, 1,
+  2, ... Its ``test_mode`` input is tied low: in test its input is already
+  the pin.
+* ``u_rst_seq`` in ``clk_seq``: the synchronized seq reset.
+* ``u_cmd_cdc.u_core_rst_seq`` in ``clk_seq``: the core reset pin caught in
+  the ``clk_seq`` domain (section 12).
+
+The cross-domain signals of ``cmd_cdc`` are separate two-flop synchronizers
+(section 11).
 
 7.2 cmd_cdc
 -----------
 
-A ``clk_seq`` skid (staging) register at the ``cmd_*`` port and a 16-word
-asynchronous FIFO into ``clk_core``: Gray-coded write and read pointers, each crossing
-through a two-flop synchronizer wrapper; the FIFO words are read in
-``clk_core`` under the synchronized write pointer. ``cmd_ready`` comes from a
-``clk_seq`` flop. The ``clk_seq`` side also tracks packet framing from the
+A ``clk_seq`` staging register behind the registered ``cmd_ready`` and a
+16-word FIFO of flip-flops (16 x 32) into ``clk_core``: 5-bit Gray-coded
+write and read pointers, each crossing through a two-flop synchronizer
+wrapper (``sync_2ff``); the head word is read in ``clk_core`` straight from
+the FIFO flops under the synchronized write pointer. ``cmd_ready`` comes from
+a ``clk_seq`` flop and is low only while the staging register and all 16
+words are held, or while the queue is not open (section 12). The synchronized
+read pointer only lags, so the FIFO looks at least as full as it is, and
+``cmd_ready`` rises again two to three ``clk_seq`` cycles after a word
+leaves a full queue. The ``clk_seq`` side also counts packet framing from the
 port handshakes (section 12). Queue capacity: 16 words plus the staging
 register (``doc/interface.rst`` section 4.1).
 
@@ -360,101 +505,142 @@ register (``doc/interface.rst`` section 4.1).
 --------------
 
 The packet parser in ``clk_core`` (``doc/interface.rst`` section 4). It reads
-one word a cycle when not waiting. A header gives opcode (bits 31:24) and
-``len`` (bits 23:16); a packet whose opcode or ``len`` is not one of
-``LINE``/4, ``FOCUS_WR``/8, ``COEF_WR``/8, ``BANK_SWAP``/0 is skipped by its
-``len``. A packet that waits holds its header and reads no payload until the
-wait ends; meanwhile the words stay in the queue and ``cmd_ready`` falls once
-the queue is full.
+at most one word a cycle, from the head of the queue. A header gives opcode
+(bits 31:24) and ``len`` (bits 23:16); a packet whose opcode or ``len`` is
+not one of ``LINE``/4, ``FOCUS_WR``/8, ``COEF_WR``/8, ``BANK_SWAP``/0 is
+read and dropped whole. A header that waits stays at the head of the queue
+and no payload is read until the wait ends; meanwhile the words stay in the
+queue and ``cmd_ready`` falls once the queue is full.
 
-* ``LINE``: waits while a line is pending; its origin ``O`` is the frame in
-  which the header is taken; its coefficient bank is the active bank then.
-  The payload (length and seven zone boundaries) goes to ``line_seq``.
+* ``LINE``: waits while a line is pending, in frame cycle 0, before the
+  first strobe after the core reset, and while the previous ``LINE``'s
+  payload has not yet been copied by ``line_seq`` (one cycle at most). Its
+  origin ``O`` is the frame in which the header is taken; its coefficient
+  bank is the active bank then. The payload (length and seven zone
+  boundaries) goes to ``line_seq``.
 * ``FOCUS_WR``: waits until no line is pending or running in the partitions,
-  then sends the eight payload words as ``tbl_*`` beats to every partition
-  of the group mask.
+  then sends the eight payload words as ``tbl_*`` beats, one a cycle as they
+  are read, through one register in ``line_seq``, to every partition of the
+  group mask.
 * ``COEF_WR``: waits while a line taken earlier that uses the shadow bank has
-  outputs still to compute; then writes the assembled 256-bit word into the
-  shadow bank of the coefficient SRAM, in a cycle that the filter does not
-  read.
+  outputs still to compute; then assembles the eight payload words and writes
+  the 256-bit word into the shadow bank of the coefficient SRAM in a cycle
+  that the filter does not read (at most two cycles later).
 * ``BANK_SWAP``: swaps the active and shadow banks at once. After a core
   reset the active bank is bank 0.
+
+Two 2-bit counters hold, per bank, the lines taken whose outputs are not all
+computed (at most three: one in the filter, one in the partitions, one
+pending); a line counts from its header until the filter reports its last
+output, or until a seq reset cancels its incomplete packet. When the queue
+closes after a seq reset (``rd_abort``), a partial packet is dropped: a
+partial ``LINE`` is cancelled in ``line_seq``, a partial ``FOCUS_WR`` has sent
+fewer than eight beats (a partition writes only after beat 7), a partial
+``COEF_WR`` writes nothing; a complete ``COEF_WR`` that waits for its SRAM
+cycle is still written.
 
 7.4 line_seq
 ------------
 
-The line sequencer: the frame counter from the pin-registered strobe, the
-sample count, the pending and running line, the start frame
-``S = max(O + 1, S' + 10 + 4K')``, the zone of each line frame (the number of
-boundaries ``B_i <= f``) and of each decimated sample (the zone of frame
-``4k``). It drives ``ctl_start``, ``ctl_run``, ``ctl_zone`` and ``ctl_origin`` to
-all four partitions with equal pipeline depth, so that the partitions
-compute the same frame in the same cycles. It also tracks each line through
-the top's pipeline: its bank, its CIC clear, the filter's line-start tap
-mask, its ``beam_last`` samples and the "outputs still to compute" status
-that ``COEF_WR`` waits on.
+The line sequencer: the frame counter from its own pin register of the
+strobe, the pending and running line, the start frame
+``S = max(O + 1, S' + 10 + 4K')`` (states: no line, start and preload, run,
+and the idle frame after the last run frame), the zone of each line frame
+(the number of boundaries ``B_i <= f``, over two cycles) and of each
+decimated sample (the zone of frame ``4k``). It drives ``ctl_start``,
+``ctl_run``, ``ctl_zone`` and ``ctl_origin`` from one set of registers to all
+four partitions, and the table beats through one register, so the partitions
+compute the same frame and write the same table word in the same cycles. It
+pushes a tag for every run frame (first frame, comb frame, ``k``, last
+``k``, zone of ``4k``, bank) into a four-entry queue, from which the beam
+adder takes one with the first group sum of each burst, two frames later.
 
 7.5 beam_adder
 --------------
 
-Adds the four aligned group sums of each beam: 19 bits, one beam a cycle.
+Adds the four aligned group sums of each beam: 19 bits, one beam a cycle, in
+three register stages (section 5.4). The valid and beam of ``u_group0`` stand
+for all four; an assertion checks that the four partitions present their
+sums in the same cycles.
 
 7.6 cic_dec
 -----------
 
 Third-order CIC decimator, decimation 4. Per beam six 25-bit state registers
-(``i1``, ``i2``, ``i3``, ``d1``, ``d2``, ``d3``), cleared at each line start.
-One integrator update per beam per frame; the combs run when
-``f mod 4 = 3``. The integrator and comb chains are pipelined over the
-beams, which arrive one a cycle. Output
-``u = (c3 + 256) >> 9``: 16 bits, full scale +-2^23 maps to +-16,384
-(``doc/interface.rst`` section 6.1).
+(``i1``, ``i2``, ``i3``, ``d1``, ``d2``, ``d3``), each a ring of ``NB``
+registers that turns by one place each time its stage takes a beam, so that
+each beam finds its state at the head. The state has no reset: in a line's
+first frame the integrators take 0 in place of their state, and at its first
+comb (``k`` = 0) the combs take 0 for ``d1``, ``d2``, ``d3``, which is the
+clearing at each line start of ``doc/interface.rst`` section 6.1. One
+integrator update per beam per frame; the combs run when ``f mod 4 = 3``.
+Output ``u = (c3 + 256) >> 9``, formed as ``c3[24:9] + c3[8]``: 16 bits, full
+scale +-2^23 maps to +-16,384. Seven register stages (section 5.4).
 
 7.7 comp_fir
 ------------
 
 The 64-tap compression filter: 8 multiply-accumulate units of 16 x 16 bits.
-Each output takes 8 cycles; in cycle ``j`` (0 to 7) the units take taps
+The arrival of ``u_0(k)`` starts a sequence of ``8 * NB`` cycles (56 at
+``NB`` = 7, of the 64 between two values of ``k``): beam ``b`` takes cycles
+``8b`` to ``8b+7``, and in its cycle ``j`` (0 to 7) the units take taps
 ``j, j+8, ..., j+56`` against samples ``u(k-j), u(k-j-8), ..., u(k-j-56)``.
 One output per beam every 64 cycles; the ``NB`` outputs of one ``k`` leave
 8 cycles apart.
 
-* Coefficients: one ``fakeram7_64x256``; word address
-  ``{bank, zone[2:0], tap_group[1:0]}``; a word holds the 16 taps ``j`` with
-  ``j mod 8`` in ``{2t, 2t+1}`` (tap group ``t``), which are two cycles' taps,
-  so the SRAM is read every second cycle and ``COEF_WR`` writes in the free
-  cycles.
-* Beam history: two ``fakeregfile_128x64`` (one read and one write port, bit
-  write mask), together a 64-sample circular buffer per beam. Address
-  ``{beam, slot mod 8}``; each word holds four 16-bit samples; one read of
-  each a cycle gives the 8 samples of a cycle. A new sample is written with a
-  16-bit mask.
+* Coefficients: one ``fakeram7_64x256`` behind the wrapper ``sram_64x256_sp``;
+  word address ``{bank, zone[2:0], tap_group[1:0]}``; a word holds the 16
+  taps ``j`` with ``j mod 8`` in ``{2t, 2t+1}`` (tap group ``t``), which are
+  two cycles' taps, so the SRAM is read in the even cycles of the sequence
+  (the odd half is kept in a register) and ``COEF_WR`` writes in an odd
+  cycle, or in any cycle while no sequence runs.
+* Beam history: two ``fakeregfile_128x64`` behind the wrapper
+  ``regfile_128x64_1r1w`` (one read and one write port, bit write mask),
+  together a 64-sample circular buffer per beam. Address
+  ``{beam, k mod 8}``; lane ``(k mod 64) / 8`` of the word (lanes 0 to 3 in
+  the first register file, 4 to 7 in the second) holds ``u_b(k)``; one read
+  of each a cycle gives the 8 samples of a cycle. A new sample is written with
+  a 16-bit mask.
 * Taps older than the line's first sample read as zero, so a line never
   mixes in the previous one.
-* Datapath: two-stage multiplier, adder tree, 38-bit accumulator, rounding and
-  saturation to 16 bits (section 9).
+* Datapath: operand registers, a two-stage multiplier (``fir_mul``: two
+  partial products on the halves of the coefficient, then their sum; the
+  first stage is the deepest of the top, about 505 ps at SS when synthesized
+  for speed), three adder-tree stages, a 38-bit accumulator, rounding and
+  saturation to 16 bits (section 9). The filter reports a line's last output
+  to the decoder's bank accounting.
 
 7.8 out_stage
 -------------
 
 A 32-entry output queue of 21-bit entries (``beam_data``, ``beam_index``,
-``beam_last``), a staging register and an output register at the north pins;
-``beam_data[15:0]``, ``beam_index[3:0]``, ``beam_last`` and ``beam_valid`` leave
-from its 22 flops. ``beam_ready`` drives the output register's load enable
-(load when not valid or ready) through one gate level; the staging register
-lets the queue pop on a registered ready. When a line's first sample is
-computed, ``NB`` free entries are reserved for its ``beam_last`` samples, or
-the whole line is dropped; other samples enter only beyond the reserved
-entries (the drop rule of ``doc/interface.rst`` section 6.3).
+``beam_last``) in flip-flops, a staging register and an output register at
+the north pins; ``beam_data[15:0]``, ``beam_index[3:0]``, ``beam_last`` and
+``beam_valid`` leave from its 22 flops. ``beam_ready`` drives the output
+register's load enable (load when not valid or ready) through one gate
+level; the staging register lets the queue pop on a registered ready. With
+``beam_ready`` high a sample moves from the queue to the pins in three
+cycles. When a line's first sample is computed, ``NB`` free entries are
+reserved for its ``beam_last`` samples, or the whole line is dropped; other
+samples enter only beyond the reserved entries (the drop rule of
+``doc/interface.rst`` section 6.3). ``beam_valid`` is cleared asynchronously
+by the synchronized core reset (``u_rst_core``), so it is low from the
+assertion of ``rst_core_n``; that reset is released two cycles before the
+top's own core reset, while the staging register is still empty.
 
 
 8. SRAMs
 ========
 
-27 SRAMs: 4 x 4 + 4 x 2 + 1 + 2. All are kit macros, instantiated only
-inside wrapper modules, with simulation models in ``models/``. Sizes, pins
-and timing are from the kit's LEF and Liberty; the Liberty gives one view
-per macro (clock to output 218 ps, setup and hold 50 ps).
+27 SRAMs: 4 x 4 + 4 x 2 + 1 + 2. All are kit macros, with simulation models
+in ``models/``. Sizes, pins and timing are from the kit's LEF and Liberty;
+the Liberty gives one view per macro (clock to output 218 ps, setup and hold
+50 ps). The top's three are instantiated only in the wrappers
+``rtl/lib/sram_64x256_sp.v`` and ``rtl/lib/regfile_128x64_1r1w.v``. In the
+partition the four history SRAMs are instantiated in ``hist_mem``, which
+holds only them, their shared address select and an assertion; the two
+focus tables are instantiated in ``focus_tbl`` itself, beside its write
+assembly and word registers, not in a wrapper of their own.
 
 .. list-table::
    :header-rows: 1
@@ -484,7 +670,8 @@ per macro (clock to output 218 ps, setup and hold 50 ps).
    * - ``fakeregfile_128x64``
      - 2
      - top: beam history
-     - 64 of 128 words x 64 bits: address ``{beam, slot mod 8}``
+     - ``8 * NB`` of 128 words (56 at ``NB`` = 7) x 64 bits: address
+       ``{beam, k mod 8}``
      - 8.36 x 33.60
 
 All signal pins are on M4, on the macro's west edge in orientation R0; the
@@ -506,9 +693,12 @@ phase                      16 bits    fraction, wraps
 lag                        11 bits    clamped to 80 .. 2,000
 offset                     6 bits     clamped to 0 .. 40
 weight                     8 bits     signed, -128 .. 127
-boxcar level               5 bits     ``2p - 8``, -8 .. +8
-lane product               12 bits    -1,024 .. +1,024
-group sum                  17 bits    -32,768 .. +32,768
+boxcar level               5 bits     ``2p - 8``, -8 .. +8; the RTL carries
+                                      ``u = p - 4`` (4 bits, -4 .. +4)
+lane product               11 bits    ``u * w``, -512 .. +512 (half of
+                                      ``(2p - 8) * w``)
+group sum                  17 bits    -32,768 .. +32,768: a 16-bit sum of
+                                      ``u * w`` sent as ``{sum, 0}``
 beam sum                   19 bits    -131,072 .. +131,072
 CIC state                  25 bits    wraps; ``|c3| <= 2^23``
 CIC output ``u``           16 bits    ``(c3 + 256) >> 9``: round half up,
@@ -586,40 +776,47 @@ Offsets. Codes above 40 are taken as 40; the window ``r + off`` to
 Clock structure:
 
 * ``clk_core``: one tree at the top, from the ``clk_core`` pin on the south
-  edge in the centre channel, feeds the top's registers, the top's SRAMs (on
-  the register tree, not a separate macro tree) and the four partitions'
-  clock pins. Each partition builds its own tree. The top's tree reaches
-  each partition's clock pin earlier than the top's own registers by that
-  partition's insertion delay, so that ``clk_core`` skew across the
-  hierarchy stays within 100 ps (measured by the project's flat timing,
-  section 17).
+  edge in the centre channel, feeds the top's registers, the top's three
+  SRAMs (on the register tree, not a separate macro tree) and the four
+  partitions' clock pins. Each partition builds its own tree. The top's tree
+  reaches each partition's clock pin earlier than the top's own registers by
+  the insertion delay that the partition's Liberty view gives, so that the
+  partitions' registers are clocked with the top's and ``clk_core`` skew
+  across the hierarchy stays within 100 ps (measured by the project's
+  scripts, section 17; the back end is in section 14.3).
 * ``clk_seq``: its own tree at the west end, for ``cmd_cdc`` and the
-  ``clk_seq`` reset synchronizer.
+  ``clk_seq`` reset synchronizers, whose registers the floorplan holds in a
+  region by the command pins.
 * Port registers: the registers on port paths (the AFE pin flops in all four
   partitions, the 22 output flops, the ``cmd_*`` flops) are clocked within
   30 ps of their clock's mean arrival (section 16).
-* Clock gates, where the RTL uses them, are ICG cells behind a wrapper with
-  ``scan_en`` on the test pin (``SE``).
+* The RTL has no clock gates.
 * No divided clocks, no generated clocks, no clock muxes.
 
-Crossings. The only signals between ``clk_seq`` and ``clk_core`` are:
+Crossings. The only signals between ``clk_seq`` and ``clk_core`` are those of
+``cmd_cdc``, each through a ``sync_2ff`` wrapper (two flops) unless stated:
 
-* the command FIFO's Gray write pointer (into ``clk_core``) and Gray read
-  pointer (into ``clk_seq``);
-* the cross-domain reset hold-offs: the core-reset request into ``clk_seq``
-  and the seq-reset request into ``clk_core``;
-* the status that lets ``cmd_ready`` rise (the core side out of reset and the
-  queue restarted), into ``clk_seq``;
+* the FIFO's 5-bit Gray write pointer into ``clk_core`` (``u_sync_wptr``) and
+  5-bit Gray read pointer into ``clk_seq`` (``u_sync_rptr``);
+* the core reset into ``clk_seq``: the ``rst_core_n`` pin clears a reset
+  synchronizer in ``clk_seq`` (``u_core_rst_seq``, which also stretches a
+  pulse shorter than a ``clk_seq`` cycle), whose output passes through
+  ``u_sync_core_up``;
+* the synchronized seq reset into ``clk_core`` (``u_sync_seq_up``);
+* the restart handshake of section 12: ``seq_req`` into ``clk_core``
+  (``u_sync_seq_req``) and ``core_ack`` into ``clk_seq``
+  (``u_sync_core_ack``);
 * the FIFO words, read in ``clk_core`` under the synchronized write pointer.
 
-Each control signal crosses through a two-flop synchronizer wrapper whose
-first stage takes one foreign signal and feeds only the second. The FIFO
-words are qualified data. There are no multicycle paths. In the SDC each
-crossing path has a ``set_max_delay -ignore_clock_latency`` bound of one
-``clk_core`` period, with ``set_false_path -hold``, so the bits of a Gray
-pointer arrive within one ``clk_core`` period of each other, less than either
-destination period. The sign-off
-configuration lists each crossing with its scheme.
+Each synchronizer's first stage takes one foreign signal and feeds only the
+second. The FIFO words are qualified data. There are no multicycle paths. In
+the SDC each crossing path has a ``set_max_delay -ignore_clock_latency`` bound
+of the shorter clock period of the mode (941 ps in ``func`` and ``capture``),
+with ``set_false_path -hold``, so the bits of a Gray pointer arrive within
+one ``clk_core`` period of each other, less than either destination period.
+Sign-off's crossings check asks each crossing to be listed with its scheme in
+the configuration; ``signoff/rxbf_top.toml`` does not list them yet, and the
+top's crossings check has not been run.
 
 
 12. Resets
@@ -631,7 +828,8 @@ What each reset does is specified in ``doc/interface.rst`` section 7:
   running or pending line, the output queue, the CIC and filter state, the
   decoder's partial packet and every queued command word. ``beam_valid`` is
   low from the assertion. The written-sample count restarts. The first
-  strobe 8 or more cycles after the release is sample 0.
+  strobe 12 or more cycles after the release is sample 0; the top and all
+  four partitions always take the same first strobe.
 * ``rst_seq_n`` alone clears the ``clk_seq`` domain, the command queue and any
   partial packet in the decoder; no table or coefficient word of it is
   written. A running or pending line, the output queue and the beam port go
@@ -639,8 +837,14 @@ What each reset does is specified in ``doc/interface.rst`` section 7:
 * No port accepts a transfer while the logic behind it is in reset.
 * Table and coefficient SRAM contents are kept across both resets.
 
-Flops: data-path flops have a synchronous reset or none; only the reset
-synchronizers and the crossing synchronizers have asynchronous resets.
+Flops: data-path flops have a synchronous reset or none. Asynchronous resets
+are used only by the reset synchronizers, the crossing synchronizers and two
+functional flops whose outputs ``doc/interface.rst`` section 7 wants low from
+a reset's assertion: ``cmd_ready`` (``u_cmd_cdc.cmd_ready_q``, cleared by the
+synchronized seq reset) and ``beam_valid`` (``u_out_stage.beam_valid``,
+cleared by the synchronized core reset). At the top these are 36 flops: 8 in
+the four reset synchronizers, 26 in the five crossing synchronizers with a
+reset, and those two; all are off the scan chains (section 13).
 
 Two hazards of a reset of one domain alone set the structure of ``cmd_cdc``:
 
@@ -648,112 +852,266 @@ Core reset and ``cmd_ready``. If a core reset lowered ``cmd_ready``
 asynchronously, the fall could come inside the sender's setup window, and
 the sender and the block could disagree on whether a word was transferred;
 packet framing would then be lost. So ``cmd_ready`` falls only from a
-``clk_seq`` flop, after the core-reset request has crossed a two-flop
-synchronizer: within three ``clk_seq`` cycles of the assertion. Words
-transferred in those cycles are dropped. Framing is counted on the
-``clk_seq`` side from the port handshakes (a header's ``len`` sets the count
-of payload words to follow) and is not cleared by the core reset. When
-``cmd_ready`` rises again, the words that complete the interrupted packet are
-accepted and dropped on the ``clk_seq`` side, and the next word enters the
-queue as a header.
+``clk_seq`` flop: the ``rst_core_n`` pin clears ``u_core_rst_seq``
+asynchronously, ``u_sync_core_up`` carries that to the ``clk_seq`` logic, and
+``cmd_ready`` falls at the third ``clk_seq`` edge after the assertion (the
+fourth if the assertion falls inside the first synchronizer stage's setup
+window). Words transferred up to that edge are dropped, flushed by the core
+side or from the staging register. Framing is counted on the ``clk_seq``
+side from the port handshakes (a header's ``len`` sets the count of payload
+words to follow) and is not cleared by the core reset. When ``cmd_ready``
+rises again, the words that complete the interrupted packet are accepted and
+dropped on the ``clk_seq`` side, and the next word enters the queue as a
+header.
 
-Seq reset and the write pointer. A ``clk_seq`` reset returns the FIFO's write
-pointer to zero. The bits of a Gray pointer crossing through separate
-synchronizer flops are coherent only when the pointer moves one step at a
-time; a jump seen bit by bit can show the core a pointer ahead of its read
-pointer, and the core would pop a stale word. Fixed facts: the core never
-sees a write-pointer jump; it pops no word from the assertion of
-``rst_seq_n`` until the queue has been restarted on both sides; the queued
-words and any partial packet in the decoder are discarded; ``cmd_ready``
-rises only when both domains are out of reset and the restart is complete.
+Seq reset and the write pointer. The bits of a Gray pointer crossing through
+separate synchronizer flops are coherent only when the pointer moves one
+step at a time; a jump seen bit by bit can show the core a pointer ahead of
+its read pointer, and the core would pop a stale word. So the seq reset does
+not touch the write pointer or the FIFO words: they are outside it, and the
+core never sees the write pointer jump.
 
-To be completed from ``rtl/top/cmd_cdc.v``: the order of the seq-reset
-hold-off, the pointer reset on each side and the restart status, with the
-number of cycles of each clock from the release of ``rst_seq_n`` to the rise
-of ``cmd_ready``.
+The restart scheme of ``rtl/top/cmd_cdc.v``. The queue is open only after a
+handshake between the two sides, and each side closes it on its own:
+
+* ``seq_req`` (a ``clk_seq`` flop) is high while the ``clk_seq`` side is in
+  its request or open state. The ``clk_seq`` side leaves its closed state for
+  the request state only when it is out of reset, sees the core out of reset
+  (``u_sync_core_up``) and sees ``core_ack`` low; it opens only when it then
+  sees ``core_ack`` high; it closes when it sees the core in reset or
+  ``core_ack`` low. ``cmd_ready`` is loaded from the next state: high only in
+  the open state with room in the queue.
+* ``core_ack`` (a ``clk_core`` flop) is high while the core side reads the
+  queue. After the core reset, or after closing, the core side raises
+  ``core_ack`` only after it has seen ``seq_req`` low and then high again,
+  with the seq reset released. It closes at once when it sees ``seq_req``
+  low or the synchronized seq reset (``u_sync_seq_up``), which is faster
+  than ``seq_req``; closing raises ``rd_abort`` for one cycle, and the
+  decoder drops its partial packet.
+* While ``core_ack`` is low the core side reads nothing and copies the
+  synchronized write pointer into its read pointer every cycle, so whatever
+  the queue held is dropped. The core reset clears the read pointer, which
+  is then set to the write pointer in the same way.
+* The synchronizers of ``seq_req`` (in ``clk_core``) and ``core_ack`` (in
+  ``clk_seq``) reset to high, never to the value that would let their side
+  go on: after its own reset each side waits for the other side's real
+  level.
+* The write pointer is cleared only while the ``clk_seq`` side is in reset
+  and sees the core in reset, that is when both resets are asserted
+  together; the core side is then closed and stays closed until ``seq_req``
+  rises, at least one ``clk_seq`` cycle after the last clear. A power-up
+  reset therefore asserts both resets together for at least three
+  ``clk_seq`` cycles with ``clk_seq`` running (``doc/integration.rst``
+  section 5).
+
+Order after a seq reset alone: the synchronized seq reset asserts with the
+pin and clears ``cmd_ready`` at once; at the next ``clk_seq`` edge the
+``clk_seq`` side returns to its closed state and drops the staging word and
+the framing count (``seq_req`` falls); in ``clk_core``
+``u_sync_seq_up`` closes the queue two or three ``clk_core`` edges after the
+assertion, so the decoder may still take queued words at the first two or
+three ``clk_core`` edges after it (a packet that such a word completes is
+carried out). After the release: two ``clk_seq`` edges in the reset
+synchronizer, two more before the ``clk_seq`` side sees ``core_ack`` low,
+then ``seq_req`` rises; the core side sees it two or three ``clk_core``
+edges later and raises ``core_ack`` at the next edge, within the same
+``clk_seq`` cycle; after two ``clk_seq`` edges the ``clk_seq`` side sees
+``core_ack`` high, and at the following edge it opens and ``cmd_ready``
+rises. After a core reset alone the chain is the same from the point where
+the ``clk_seq`` side sees the core out of reset (two edges in
+``u_core_rst_seq``, two in ``u_sync_core_up``). The ``cmd_cdc`` unit test
+(``tests/unit_top/tb_cmd_cdc.sv``) finds ``cmd_ready`` high 9 to 10
+``clk_seq`` edges after the release of either reset pin, counting to the
+first edge at which it samples ``cmd_ready`` high (Verilator: 20 core and 22
+seq resets; poppy: 21 and 23; runs at ``NB`` = 7).
 
 Tests: each reset alone, in mid-traffic, and with an access in the first
 cycle after it ends (``+test=reset_core``, ``+test=reset_seq``,
-``+test=first_line``, and the ``cmd_cdc`` unit test in ``tests/unit_top/``).
+``+test=first_line``, and the ``cmd_cdc`` unit test in ``tests/unit_top/``,
+which also checks that the core never sees the synchronized write pointer
+move by more than one Gray step a cycle while it reads).
 
 
 13. Scan and test
 =================
 
 * Mux-D scan flops (ASAP7 ``SDFH``, output ``QN``, so the chains invert at
-  each flop). Flops are swapped to ``SDFH`` by an odb script after the
-  floorplan and stitched by location after the first global placement.
+  each flop). Synthesis maps the registers to plain flops; stage
+  ``3_scan_swap`` (``flow/scan_swap.tcl``) replaces every plain flop of the
+  kit by its scan twin of the same drive and threshold flavour, keeping its
+  name, place and connections, after the floorplan and power grid; stage
+  ``5_scan_stitch`` (``flow/scan_stitch.tcl``) stitches the chains by
+  location after the first global placement.
 * 40 chains of at most 800 flops: chains 0 to 31 are the partitions'
   (``8g`` to ``8g+7`` in ``u_group<g>``), chain 32 is the top's ``clk_seq``
   chain, chains 33 to 39 the top's ``clk_core`` chains
-  (``doc/interface.rst`` section 8).
-* A chain never mixes clocks and never ends on a synchronizer's first stage.
-  Reset and crossing synchronizers keep their asynchronous resets and stay
-  off the chains; every other functional flop is scannable.
-* ``scan_en`` drives the scan-enable of every scan flop and the test pin of
-  every clock gate, through a buffer tree. ``test_mode`` bypasses the reset
-  synchronizers, so the resets are controlled from the pins in test.
+  (``doc/interface.rst`` section 8). The flops of a clock are cut into as
+  many stripes as it has chains, across the edge that holds the scan pins
+  (the partition's north edge, the top's east edge), with equal counts; each
+  chain runs away from the edge through one half of its stripe and back
+  through the other.
+* A chain never mixes clocks. Off the chains stay the flops with an
+  asynchronous reset, which have no scan twin in the kit (``DFFASRHQN``),
+  and every flop inside a synchronizer wrapper (instances ``u_sync_*``,
+  ``u_rst_*``, ``u_core_rst_seq``): at the top 38 flops, the 36 of section
+  12 (reset and crossing synchronizers, ``cmd_ready`` and ``beam_valid``)
+  and the two flops of ``u_sync_core_up``, whose reset is tied off. Every
+  other functional flop is on a chain. The partition has no such flop.
+* ``scan_en`` drives the scan-enable of every scan flop, through buffers.
+  The RTL has no clock gates. ``test_mode`` bypasses the top's reset
+  synchronizers, so the resets are controlled from the pins in test; the
+  partition does not read ``test_mode`` (its reset comes synchronized from
+  the top).
 * In the RTL the scan outputs are tied low; the chains exist only after
-  stitching.
-* Flop counts per chain: to be measured.
+  stitching. Each level's stitching step writes its chains, flops in shift
+  order from ``scan_in`` to ``scan_out``, to
+  ``build/<level>/reports/scan_chains.txt``.
+
+Flops per chain, from the stitching step (``logs/5_scan_stitch.log``):
+
+=====================  ===========================  ===========================
+chains                 flops at ``NB`` = 7          flops at ``NB`` = 8
+=====================  ===========================  ===========================
+0 to 7 of a partition  632 or 633 (5,062 in all)    5,186 in all
+32 (``clk_seq``)       567                          567
+33 to 39               639 or 640 (4,475 in all)    660 or 661 (4,625 in all)
+=====================  ===========================  ===========================
+
+At the top 5,042 of its 5,080 registers are on chains at ``NB`` = 7 (5,192
+of 5,230 at ``NB`` = 8); every register of a partition is on a chain. Chain
+32 holds the ``clk_seq`` side of ``cmd_cdc``, whose size does not depend on
+``NB``.
+
+No chain flush or shift test has been run on the netlists yet: the benches
+hold ``scan_en`` low, and no test pattern is produced by this flow.
 
 
 14. Floorplan
 =============
 
-The floorplan follows the data flow; the scripts place macros and pins by
-query from these rules. Dimensions marked *estimate* are set by the first
-floorplan.
+The floorplan follows the data flow; the scripts
+(``flow/floorplan_group.tcl``, ``flow/floorplan_top.tcl``, common procedures
+in ``flow/floorplan_util.tcl``) find the macros and partitions by their
+masters and place them and the pins by these rules. Dimensions marked
+*estimate* are the plan's; the built ones follow.
 
 14.1 Partition (rxbf_group)
 ---------------------------
 
-* Near-square, side ``s`` from 54% starting utilization ((standard cells +
-  macros) / core area, at the floorplan). Estimate ``s`` = 136 um: core
-  18,496 um2, macros 5,921 um2 (32%), about 4,070 um2 left for standard cells
-  at 54%.
-* History SRAMs in two columns of two (2 x 42.0 = 84.0 um tall) along the
-  west and east core edges from the south edge up, pins facing inward: the
-  west column (SRAMs 0 and 1, channels 0 to 15) in MY, the east column
-  (SRAMs 2 and 3, channels 16 to 31) in R0. Between them, about 102.6 um wide:
-  staging words, prefetch buffers, channel registers and accumulators.
-* The two focus tables back to back at the north centre (2 x 33.25 = 66.5 um
-  wide, 46.8 um tall), pins facing the two lane halves: table 0 in R0 (pins
-  west, beams 0 to ``H-1``), table 1 in MY (pins east, beams ``H`` to
-  ``NB-1``). The lane halves, the window selects and the weight products sit
-  under them; the adder tree between the halves.
-* Pins: ``afe_*`` on the south edge, ``afe_data`` in channel order from west
-  to east (channels 0 to 15 near the west history column, 16 to 31 near the
-  east one) with ``afe_strobe`` at the centre; ``grp_*``, ``ctl_*``,
-  ``tbl_*``, ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``,
-  ``scan_in[7:0]`` and ``scan_out[7:0]`` on the north edge (101 pins), with a
-  band of rows above the focus tables for the pin registers.
-* Routing M1 to M6.
+* Near-square, side from 54% starting utilization ((standard cells +
+  macros) / core, at the floorplan), snapped to the placement grid, with a
+  1.08 um margin from core to die. Estimate ``s`` = 136 um. Built: die
+  130.896 x 131.760 um, core 128.736 x 129.600 um (16,684 um2) at ``NB`` = 7,
+  53.7% at the floorplan with macros of 5,921 um2 (35% of the core); die
+  131.328 x 131.760 um at ``NB`` = 8.
+* History SRAMs in two columns of two (2 x 42.0 um tall, 2.16 um apart)
+  along the west and east core edges from the south edge up, pins facing
+  inward: the west column (SRAMs 0 and 1, channels 0 to 15) in MY at x =
+  1.08 um, the east column (SRAMs 2 and 3, channels 16 to 31) in R0 at the
+  east core edge; rows at y = 2.16 and 47.52 um, on the 2.16 um grid where
+  the SRAMs' M4 pins meet the M4 tracks. Between them: staging words,
+  prefetch buffers, channel registers and accumulators.
+* The two focus tables back to back at the north centre (2 x 33.25 um wide,
+  46.8 um tall, at least 0.1 um apart), 6.48 um below the core's north edge,
+  pins facing the two lane halves: table 0 in R0 (pins west, beams 0 to
+  ``H-1``), table 1 in MY (pins east, beams ``H`` to ``NB-1``). At ``NB`` = 7
+  they stand at y = 75.6 um, x = 32.400 and 66.096 um, and reach down beside
+  the upper history SRAMs. The lane halves, window selects and weight
+  products sit under them; the adder tree between the halves. The band of
+  rows above them holds the pin registers of the north edge.
+* Rows stop 2.16 um beside each SRAM (room for the pin fan-out) and 1.08 um
+  above and below it.
+* Pins, all on M5: ``afe_data`` on the south edge in channel order from west
+  to east (channels 0 to 15 over the west half, 16 to 31 over the east half,
+  between the history columns) with ``afe_strobe`` at the centre; on the
+  north edge (101 pins) the table-write port (``tbl_*``) over table 0's west
+  half, the line controls (``ctl_*``) west of the centre, ``clk_core`` at the
+  centre with ``rst_core_n``, ``scan_en`` and ``test_mode`` beside it, the
+  group sums (``grp_*``) over table 1, and ``scan_in[i]``/``scan_out[i]`` in
+  pairs at the centres of the eight vertical stripes of the chains.
+* Routing: signals M2 to M6, clock nets M4 to M6, M1 for pin access.
 
 14.2 Top (rxbf_top)
 -------------------
 
-* A 3:1 rectangle: width ``W = 4s + 3c`` plus west and east margins, height
-  ``W / 3``, with channels ``c`` of at most 12 um. Estimate at ``s`` = 136 um,
-  ``c`` = 12 um and 10 um margins: 600 um x 200 um.
-* The four partitions, in one orientation, in a row along the south edge,
-  about 5 um above it: the strip holds the top's AFE escape wires and the
-  ``afe_strobe`` buffers. The channels between partitions are plain channels.
-* North region (estimate 200 - 5 - 136 = 59 um tall), from west to east:
-  ``cmd_cdc`` and ``cmd_decode`` at the west end by the command pins;
-  ``line_seq`` and ``beam_adder`` at the centre; ``out_stage`` on the north edge
-  at the centre; east of centre ``cic_dec`` in the south part of the region,
-  beside ``beam_adder``, the ``comp_fir`` multiply array on the north side next
-  to ``out_stage``, and east of the array the coefficient SRAM (33.25 x
-  46.8 um, which with halos sets the least height of the region) and the two
-  beam-history SRAMs, in R0 with their pins facing west toward the multiply
-  array and away from ``out_stage``.
-* Pins: ``afe_data`` on the south edge under their partition's ``afe_data``
-  pins; ``afe_strobe``, ``clk_core`` and ``rst_core_n`` on the south edge in the
-  centre channel (between ``u_group1`` and ``u_group2``); ``beam_*`` on the
-  north edge at the centre; ``cmd_*``, ``clk_seq`` and ``rst_seq_n`` on the
-  west edge; ``scan_*`` and ``test_mode`` on the east edge.
-* Routing M1 to M7; M8 and M9 carry only power.
+* A 3:1 rectangle: width = four partitions, three channels of 10.8 um and
+  margins of 4.32 um, snapped to the grid; height = width / 3, snapped.
+  Estimate 600 um x 200 um. Built: die 564.624 x 190.080 um (2.97:1) at
+  ``NB`` = 7; 566.352 x 190.080 um (2.98:1) in the *NB = 8 layout*.
+* The four partitions, R0, in a row 4.32 um above the south edge (x = 4.320,
+  146.016, 287.712 and 429.408 um at ``NB`` = 7): the strip below them holds
+  the top's AFE wires and strobe buffers. The channels between partitions
+  are plain channels.
+* North region (51.84 um tall, estimate 59 um), from west to east: a region
+  that holds the registers of ``cmd_cdc`` and ``cmd_decode`` (50 um wide,
+  1,027 registers) at the west end by the command pins, with
+  the ``clk_seq`` tree; ``line_seq`` and ``beam_adder`` at the centre; a
+  region of 40 x 14 um at the north centre for the output and staging
+  registers of ``out_stage`` (47 registers), beside the beam pins; east of
+  the centre, 40 um from it, the two beam-history SRAMs (MY, pins east,
+  4.32 um apart, at the north edge), then 40 um for the filter's multiply
+  array, then the coefficient SRAM (R0, pins west, at the north edge): all
+  SRAM pins face the multiply array, and the output stage is behind the
+  history SRAMs' backs. A region under the beam-history SRAMs, between the
+  centre and the coefficient SRAM, holds the CIC registers (1,279 at
+  ``NB`` = 7, 1,429 at 8). The regions hold registers only; their logic
+  follows them. At ``NB`` = 7 the beam-history SRAMs stand at x = 322.704
+  and 335.664 um, y = 153.36 um, and the coefficient SRAM at x = 384.048 um,
+  y = 140.4 um.
+* Pins: ``afe_data`` on the south edge (M5), each bit straight under its
+  partition's ``afe_data`` pin; ``clk_core``, ``rst_core_n`` and
+  ``afe_strobe`` on the south edge (M5) in the centre channel between
+  ``u_group1`` and ``u_group2``, 2 um apart; ``beam_*`` on the north edge
+  (M5) within 6 um of the centre; ``cmd_*``, ``clk_seq`` and ``rst_seq_n`` on
+  the west edge (M4) along the north region; ``scan_en``, ``test_mode`` and
+  the top's chains 32 to 39 on the east edge (M4) along the north region,
+  the partitions' chains 0 to 31 lower down on the east edge.
+* Routing: signals M2 to M7, clock nets M4 to M7, M1 for pin access; M8 and
+  M9 carry only power.
+
+14.3 Back end
+-------------
+
+Stages run in ``laypnr`` from the repository's Tcl scripts (``flow/``), each
+from the database of the stage before; the Makefile's header lists them.
+Both levels: synthesis by ``gatesyn`` (``flow/synth.tcl``, SS libraries,
+RVT and LVT), floorplan, power grid, scan swap, global placement, scan
+stitch, placement repair (stages 1 to 6).
+
+Partition (``make group_routed``):
+
+* ``7_cts`` (``flow/cts_group.tcl``): a buffer at every switching port; the
+  clock tree from LVT buffers of drive 8 to 16 with a ``BUFx24`` root, a
+  20 ps skew bound, clock wires estimated on M5, every clock net at twice
+  the layer's width and spacing; each SRAM's clock pin on a leaf buffer of
+  the register tree, which the stage checks corner by corner; setup repair,
+  then hold repair with the kit's HB delay cells, and wider setup and hold
+  windows for the registers behind input ports where the repair leaves them
+  too narrow.
+* ``8_grt``: global route (signals M2 to M6, clock M4 to M6, capacity held
+  back on M2 0.5, M3 0.3, M4 0.2) and repair on its wires; ``9_route``:
+  detailed route and repair on extracted wires; ``10_final``: filler cells
+  in every row gap (no decap); ``11_eco``: the last repairs on the filled
+  layout and ``final.def``. Then the GDS (KLayout, from ``final.def``) and
+  the views (``flow/abstract.tcl``, ``flow/views_sdc_group.tcl``).
+
+Top (``make top_routed``):
+
+* ``7_cts`` (``flow/cts_top.tcl``): a ``BUFx4`` at every port that meets a
+  cell other than a buffer (207 ports at ``NB`` = 7); the
+  ``clk_core`` and ``clk_seq`` trees from RVT buffers of drive 4 to 24
+  (``BUFx24`` root), a 30 ps skew bound and a 60 ps slew bound, the tree
+  balancing each partition's clock pin with the insertion delay of the
+  partition's Liberty view; the SRAMs' clock pins taken off the net while
+  the tree is built and then hung on it, each SRAM behind a buffer fed from
+  the same net as its nearest leaf buffer; setup and hold repair.
+* ``8_route``: global route (a quarter of each layer's tracks held back),
+  repair on its wires, detailed route on M2 to M7; ``9_eco``: repair of the
+  limits, setup and hold on extracted wires in sign-off's three modes at
+  once; ``10_final``: filler and decap cells, the final database, DEF,
+  netlist, GDS (with the partitions' GDS) and SPEF.
+
+Measured figures of the layouts are in section 17.
 
 
 15. Power grid and IR
@@ -762,19 +1120,33 @@ floorplan.
 15.1 Grid
 ---------
 
-Partition: M1 and M2 rails along the rows; M5 (vertical) and M6
-(horizontal) straps; supply pins on M6. Straps are densest over the
-focus-table pin edges and the lane logic, where the virus power peaks. The
-SRAMs' M4 supply pins are reached by M5 straps over them. Top supply layer
-M6.
+Partition (``flow/pdn_group.tcl``): M1 and M2 rails along the rows; M5
+(vertical, 0.120 um) and M6 (horizontal, 0.288 um) straps, a VDD and VSS
+pair every 4.32 um over the whole core; a second set of pairs half way
+between, so one pair every 2.16 um, where the virus power peaks: M5 over the
+column between the history SRAM columns (channel registers, window
+selection, boxcar and weights, the focus tables' pin edges) and M6 from the
+top of the lower history SRAMs to the north edge (the lanes and the focus
+tables' pin edges). The SRAMs' M4 supply bars are joined by vias from the M5
+straps that cross them. The M6 straps run to the die edge and are the
+partition's supply pins; the partition ends at M6.
 
-Top: the same grid in the north region and the channels; M7 straps over the
-whole die join the partitions' M6 pins; M8 (horizontal) and M9 (vertical)
-straps are aligned to a bump array at 50 um pitch in both directions, VDD
-and VSS in alternate columns, so that each M9 strap runs under a column of
-same-net bumps 50 um apart. Each bump is a set of source points on the M9
-straps under its pad. Estimate at 600 um x 200 um: 12 columns of 4 bumps,
-24 VDD and 24 VSS.
+Top (``flow/pdn_top.tcl``, ``flow/bumps.tcl``): the partition's M1, M2, M5
+and M6 grid in the north region and the channels; M7 straps 0.544 um wide, a
+pair every 5.4 um over the whole die, joining the partitions' M6 pins where
+they cross them; M8 straps (horizontal) 1.6 um wide, a pair every 10 um;
+M9 straps (vertical) under the bump columns, four of 1.6 um at a 4 um step
+under each 16 um pad, so that each bump feeds M9 across its width; supply
+pins on M9. Bumps stand at 50 um in both directions, centred on the die and
+at least half a pad inside its edges, VDD and VSS in alternate columns (VDD
+first, at the west), so that each M9 strap set runs under a column of
+same-net bumps 50 um apart. Each bump is a set of source points across its
+pad in the IR analysis. Estimate at 600 um x 200 um: 12 columns of 4 bumps,
+24 VDD and 24 VSS. The number of columns follows the die width ``W``
+(``floor((W - 16) / 50) + 1``). Built at ``NB`` = 7 (564.624 um wide): 11
+columns at x = 32.312 + 50i um (i = 0 to 10, VDD for even i) and 4 rows at
+y = 20.04 + 50j um: 24 VDD and 20 VSS bumps. The *NB = 8 layout* (566.352 um
+wide) had 12 columns at x = 8.176 + 50i um, 24 VDD and 24 VSS bumps.
 
 15.2 IR budget
 --------------
@@ -805,17 +1177,58 @@ SRAM power for IR (*Harmotome-RXBF requirements*, Floorplan and power):
 ``fakeregfile_128x64``.
 
 Power estimate at the virus workload, TT: about 55 mW a partition, 35 mW
-top, 255 mW in all (about 364 mA at 0.70 V). Measured: to be measured.
+top, 255 mW in all (about 364 mA at 0.70 V).
+
+Measured:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - analysis
+     - result
+   * - early estimate, partition (``make ir_early``, ``flow/ir.tcl``, first
+       placement, sources at the top's M7 straps)
+     - worst static drop 0.385% VDD, 0.235% VSS against 0.5%, at the
+       estimated 55 mW (*NB = 8 layout*)
+   * - early estimate, top (bump sources, each partition drawing 55 mW
+       through its pins)
+     - 1.261% VDD, 1.279% VSS against 1.9%, the top's logic at the
+       estimated 35 mW (*NB = 8 layout*)
+   * - sign-off, partition (``signoff run signoff/rxbf_group.toml``,
+       ``+test=virus``, instance ``u_group0``)
+     - ``NB`` = 7: power 48.8 mW (36.1 mW of it in the SRAMs); static drop
+       0.188% (1.31 mV) against 0.5%: PASS. *NB = 8 layout*: 49.0 mW,
+       0.206% (1.44 mV): PASS
+   * - sign-off, top, ``+test=virus``
+     - to be measured
+   * - both levels, ``+test=virus_swing``
+     - to be measured
+
+Sign-off's IR check of the top takes its supply sources from
+``signoff/rxbf_top_sources.toml``, which ``scripts/bump_sources.py`` writes
+from the source points of the early IR stage (``flow/ir.tcl``,
+``build/rxbf_top/reports/ir_VDD_sources.csv`` and ``ir_VSS_sources.csv``):
+points on the M9 straps under each bump pad. The file as committed holds the
+bump array of the *NB = 8 layout* (first ``VDD`` column at x = 8.176 um, 12
+columns); for the ``NB`` = 7 layout (first column at x = 32.312 um, 11
+columns) it has to be written again from an early IR run of that layout
+before the top's sign-off.
 
 15.3 Workloads
 --------------
 
 * ``+test=virus``, the sign-off workload as the requirements define it: every
   channel toggles every sample (rate 1.0, so every window shifts), full-scale
-  weights and coefficients of alternating sign, all ``NB`` beams, a zone
-  change on each line, ``beam_ready`` high. Its alternating bits give exactly
-  four ones in every 8-sample window, so every boxcar level is 0 and the
-  arithmetic after the boxcar is quiet.
+  weights and coefficients of alternating sign, all beams, a zone change on
+  each line, ``beam_ready`` high. Its alternating bits give exactly four ones
+  in every 8-sample window, so every boxcar level is 0 and the arithmetic
+  after the boxcar is quiet.
+* The requirements' virus uses "all eight beams", their planned count. The
+  size rule of section 19 set ``NB`` = 7, so the design has seven beams and
+  the bench's virus uses all seven: every beam that the design forms, one
+  less than the requirements' text. The power, and so the IR drop, of the
+  virus is that of seven beams' lanes, sums and filter cycles.
 * ``+test=virus_swing``: rate 1.0, channels in runs of 8 ones and 8 zeros,
   inverted where the weight is negative, so levels swing -8 to +8 and the
   multipliers, CIC and filter toggle. Analysed the same way; its drop is
@@ -843,9 +1256,10 @@ path                          budget
                               block: flop to pin, and ``beam_ready`` through one
                               gate to the 22 output flops' load enable
 partition boundary            outputs leave flops and inputs enter flops;
-                              the partition's port budgets give the top at
-                              least half a period (470 ps) for each wire;
-                              ``afe_*`` have the AFE budget above
+                              the partition's port budgets
+                              (``constraints/rxbf_group.sdc``) give the top
+                              at least half a period for each wire: see
+                              the table below
 SRAM access                   clock to output 218 ps, setup 50 ps, hold 50 ps
 crossings                     ``set_max_delay`` one ``clk_core`` period, no hold
 ============================  =================================================
@@ -857,11 +1271,49 @@ paths must be clocked within 30 ps of the mean arrival, which sign-off's
 clocks check enforces at the top and the project's flat timing checks across
 the partitions. The ``clk_core`` pin stays where the floorplan puts it.
 
+Partition port budgets, counted outside the partition from the mean clock
+arrival at its registers (``constraints/rxbf_group.sdc``, and the same
+figures in ``[[timing.port]]`` of ``signoff/rxbf_group.toml``), ``func`` and
+``capture`` modes:
+
+=============================  ============================================
+ports                          outside the partition
+=============================  ============================================
+``ctl_*``, ``tbl_*``,          55% of the period, 517.6 ps: the top's wires
+``rst_core_n`` in; ``grp_*``   (the longest, from the die centre to the
+out                            north edge of ``u_group0`` or ``u_group3``,
+                               about 250 um); 393 ps are left inside for
+                               pin to register or register to pin
+``afe_strobe`` in              760 ps: the top's 470 ps input delay and
+                               290 ps of top wire to the farthest
+                               partition; 151 ps left inside
+``afe_data`` in                590 ps: 470 ps and 120 ps for the port buffer
+                               and about 10 um of wire (each bit lies under
+                               its partition)
+``scan_in``, ``scan_out``      40% of the period at the top's port and
+                               280 ps of top wire from the east edge to
+                               ``u_group0``: 656.4 ps
+=============================  ============================================
+
+In ``shift`` (10 ns) the same top wires are added to 40% of the period:
+4.29 ns for ``afe_strobe``, 4.12 ns for ``afe_data``, 4.28 ns for the scan
+ports and ``scan_en``.
+
 Hold into the SRAM inputs (50 ps at every corner) is repaired with the kit's
-HB delay cells, about 1.5 cells an input.
+HB delay cells; the plan allowed about 1.5 cells an input (824 inputs in a
+partition, 552 at the top). Measured counts of HB cells, all hold repairs
+included: partition, after the first hold repair, 724 (*NB = 8 layout*) and
+676 (``NB`` = 7), in the final layout 978 (``NB`` = 7); top, after the first
+hold repair 421 (*NB = 8 layout*) and 269 (``NB`` = 7), in the final layout
+948 (*NB = 8 layout*) and 720 (``NB`` = 7).
 
 SLVT is at most 32% of the cells of each level; RVT is the default, LVT the
-next choice.
+next choice. Synthesis uses RVT and LVT only, and the flow adds LVT clock
+buffers in the partition; no level has an SLVT cell. ``scripts/vt_share.py``
+on the final netlists: partition 91.9% RVT, 8.1% LVT (*NB = 8 layout*,
+23,210 cells) and 94.1% RVT, 5.9% LVT (``NB`` = 7, 22,576 cells); the top's
+final netlist (*NB = 8 layout*) has no SLVT cell (the script's count of it
+includes the filler, decap and tap cells).
 
 Constraints are written per mode (``func``, ``shift``, ``capture``) and level;
 the shift mode times every port at 40% of the 10 ns period.
@@ -905,7 +1357,104 @@ flat timing                    setup and hold at SS, hold at FF, of the whole
 =============================  =================================================
 
 Each of these scripts fails when it cannot run or cannot read its report.
-Measured values: to be measured.
+
+Measured values, on the final layouts at ``NB`` = 7 and, where the run has
+not been repeated, on the *NB = 8 layouts*. The partition's sign-off at
+``NB`` = 7 is ``signoff run signoff/rxbf_group.toml`` on the ``NB`` = 7
+layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 32 32 16
+
+   * - figure
+     - ``NB`` = 7
+     - *NB = 8 layout*
+     - run
+   * - partition, whole sign-off
+     - verdict FAIL on one check only, record: ``runs/signoff.csv`` has no
+       row for ``rxbf_group`` (a run with ``--record`` writes it); the 27
+       other checks that apply passed, structure and sdc included
+     - verdict FAIL on three checks, every other check passed: structure
+       (``test_mode`` unread and not then listed), sdc (no port budgets in
+       the configuration then) and record (no row in ``runs/signoff.csv``).
+       The configuration now lists ``test_mode`` under ``[[allow]]`` and the
+       port budgets under ``[[timing.port]]``; with those entries the sdc
+       check passed 29 of 29 items on the same layout
+     - ``signoff run signoff/rxbf_group.toml``; excerpt in
+       ``runs/rxbf_group_signoff.txt``
+   * - partition timing
+     - sign-off: setup +9.2 ps (SS, ``afe_strobe`` into its pin register),
+       hold +6.0 ps (FF, ``tbl_data[31]`` into its pin register); clock
+       latency 188.7 ps, skew 10.5 ps, port registers 4.1 ps off the mean.
+       The flow's figures on the same layout (stage ``11_eco``): setup
+       +8.6 ps (SS), hold +6.7 ps (FF)
+     - sign-off: setup +4.3 ps (SS), hold +3.8 ps (FF), both on the
+       ``afe_*`` inputs; register-to-register setup +48 ps (SS); clock
+       latency 173.5 ps, skew 11.1 ps, port registers 6.2 ps off the mean
+     - ``make group_routed``; sign-off
+   * - partition size
+     - 22,576 placed cells; utilization 57.2%; 0 router violations
+     - 23,210 placed cells; utilization 57.6%; 0 router violations
+     - ``scripts/utilization.py``; sign-off
+   * - partition clock tree (extracted wires)
+     - SS: insertion 185.1 / 188.7 / 191.9 ps (least / mean / greatest) at
+       5,062 registers, skew 6.8 ps, port registers within 2.6 ps of the
+       mean, SRAM clock pins +0.7 to +4.7 ps from it; FF: 112.3 / 117.4 /
+       122.1 ps, skew 9.7 ps, port registers within 3.5 ps
+     - SS: 169.7 / 175.0 / 179.6 ps, skew 9.9 ps, port registers within
+       4.9 ps, SRAM clock pins -3.7 to +1.9 ps; FF: 100.8 / 105.9 /
+       111.5 ps, skew 10.7 ps, port registers within 5.6 ps
+     - ``make group_measures`` (``scripts/clock_tree.tcl``)
+   * - top timing
+     - flow, on extracted wires in ``func``, ``shift`` and ``capture``:
+       setup +21.1 ps (SS), hold +26.6 ps (SS) and +11.0 ps (FF); 0 limit
+       violations, 0 router violations (stage ``10_final``)
+     - sign-off's slack, electrical and clocks checks, all passed: setup
+       +40.5 ps (SS), hold +10.3 ps (FF); clock latency 376 ps, skew
+       34.0 ps, registers on port paths 13.6 ps from the mean
+     - ``make top_routed``; ``make signoff_top_timing``
+   * - top, whole sign-off
+     - to be measured
+     - not run
+     -
+   * - ``clk_core`` skew across the hierarchy (limit 100 ps)
+     - 66.6 ps (SS), 37.9 ps (FF). The top's 4,497 registers: mean
+       420.3 ps, 389.9 to 456.5 ps (SS); the partitions' register means
+       -24.4 to +2.8 ps (SS) and +6.8 to +18.7 ps (FF) from the top's; the
+       top's port registers within 15.0 ps (SS) and 8.2 ps (FF) of its
+       mean; the top's SRAM clock pins up to +36.2 ps from it (SS, stage
+       ``10_final``)
+     - 40.1 ps (SS), 38.3 ps (FF); partitions' means -7.1 to +2.1 ps (SS)
+       and +1.9 to +13.2 ps (FF); port registers within 9.3 ps (SS) and
+       12.1 ps (FF)
+     - ``make top_skew`` (``flow/skew.tcl``, partitions flat)
+   * - flat timing, ``func``
+     - SS: setup +21.1 ps, hold +25.8 ps; FF: hold +6.7 ps.
+       ``afe_strobe`` setup into ``u_group0`` / ``u_group3`` +132.4 /
+       +146.4 ps, ``afe_data`` +139.1 / +146.9 ps (SS); ``beam_ready``
+       setup +32.0 ps (SS), hold +29.8 ps (FF); paths into and out of the
+       partitions: worst setup +30.0 ps (into ``u_group0``, SS), worst hold
+       +14.6 ps (into ``u_group3``, FF)
+     - SS: setup +32.2 ps, hold +28.8 ps; FF: hold +7.6 ps.
+       ``afe_strobe`` +118.3 / +133.5 ps, ``afe_data`` +170.7 / +175.6 ps;
+       ``beam_ready`` setup +45.6 ps (SS), hold +28.5 ps (FF); worst setup
+       into a partition +40.0 ps (``u_group0``)
+     - ``make flat_timing`` (``scripts/flat_timing.tcl``)
+   * - utilization of the partition
+     - 53.7% at the floorplan, 57.2% placed
+     - 57.6% placed
+     - stage ``1_floorplan``; ``scripts/utilization.py``
+   * - SLVT share
+     - 0% at both levels (section 16)
+     - 0%
+     - ``scripts/vt_share.py``
+
+The top's ``clk_core`` registers spread over 66.6 ps at SS in the ``NB`` = 7
+layout, against 40.1 ps in the *NB = 8 layout*: within the 100 ps limit, but
+more than the tree's 30 ps bound. The flow's own reports show it growing
+from 26.2 ps after the tree and its repair (stage ``7_cts``, estimated
+wires) to 66.9 ps on the routed and extracted wires (stage ``9_eco``).
 
 
 18. Verification
@@ -917,7 +1466,29 @@ are named ``+test=NAME``: ``virus``, ``virus_swing``, ``traffic`` (with
 ``+seed=1`` and ``+seed=2``), ``backpressure``, ``commands``, ``reset_core``,
 ``reset_seq``, ``delays``, ``overflow``, ``first_line``. Unit tests are in
 ``tests/unit_group/`` and ``tests/unit_top/``. ``doc/design_review.rst`` names
-the run that covers each review finding.
+the run that covers each review finding. ``make test`` (``scripts/run_tests.sh``)
+runs the case check, both unit tests in Verilator and poppy, ``signoff lock``,
+sign-off's design, bench, coverage and mutants checks at both levels and its
+early checks on the placed databases.
+
+Runs and results so far:
+
+* ``NB`` = 7: the generated cases (``tests/gen_cases.py``) are written for
+  seven beams; the partition's unit test passes its five cases in Verilator
+  (random, impulse, extremes, rate 0, reset: 4,592, 3,584, 3,668, 15,400 and
+  3,185 group sums compared); the top's unit tests pass in Verilator and
+  poppy (``tb_cic_dec`` 539 outputs, ``tb_comp_fir`` 588 outputs of 4
+  lines, ``tb_out_stage`` 5 ready patterns and 5 stall cases,
+  ``tb_cmd_decode`` 6 directed cases, ``tb_cmd_cdc`` 3,202 and 3,386
+  transfers with 42 and 44 resets). The partition's sign-off at ``NB`` = 7
+  passed its bench check (14 of 14 items: every bench run passes with the
+  partitions in the top, ``FIGURE beam_msps`` 16.605), coverage, mutants
+  (2 of 2) and gate-level simulation (22 of 22). The partition's unit test
+  in poppy and its assertion cases at ``NB`` = 7 are to be run.
+* ``NB`` = 8: sign-off's bench check of the top passed 15 of 15 items, all
+  eleven bench runs ending ``BENCH PASS``, with ``FIGURE beam_msps``
+  16.6047 (goal at least 16.6); the partition's whole sign-off run passed
+  bench (14 of 14), coverage, mutants and gate-level simulation (22 of 22).
 
 
 19. Size and NUM_BEAMS
@@ -928,16 +1499,92 @@ repair; ``NB`` is then set within 6 to 8 to come nearest 113,000 placed cells.
 If the design is still off, the planned size is corrected with figures,
 never padded or cut.
 
-Estimates from the plan:
+Counts at ``NB`` = 8, the plan's beam count. Synthesis counts are
+``gatesyn``'s (``flow/synth.tcl``, SS); the others are standard cells of the
+layout, with tap, filler and decap cells left out unless stated.
 
-=====================  ============  ================  =====================
-level                  estimate      first synthesis   after first hold
-                                                       repair
-=====================  ============  ================  =====================
-``rxbf_group`` (each)  24,000        to be measured    to be measured
-``rxbf_top`` (own)     17,000        to be measured    to be measured
-whole design, placed   113,000       to be measured    to be measured
-=====================  ============  ================  =====================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - level
+     - plan estimate
+     - first synthesis
+     - after the first hold repair (stage ``7_cts``)
+     - final layout, placed cells
+   * - ``rxbf_group`` (each)
+     - 24,000
+     - 20,975 (5,186 registers)
+     - 22,984, of them 724 HB delay cells; 25,072 with the 2,088 taps
+     - 23,210 (sign-off's placed cells)
+   * - ``rxbf_top`` (own)
+     - 17,000
+     - 20,940 (5,230 registers); 20,814 after the scan outputs were joined
+       to the partitions
+     - 24,271, of them 421 HB delay cells
+     - 24,827; 33,658 with the 8,831 taps
+   * - whole design
+     - 113,000
+     - 104,840 (4 x 20,975 + 20,940)
+     - 116,207 (4 x 22,984 + 24,271)
+     - 117,667 (4 x 23,210 + 24,827), 4.1% over 113,000
+
+Choice of ``NB``. The same synthesis script was run with a copy of the header
+at ``NB`` = 7 and 6 (trial synthesis). With the placed-to-synthesized ratios
+measured at ``NB`` = 8 (partition 23,210 / 20,975 = 1.1065, top 24,827 /
+20,814 = 1.193), the placed sizes are:
+
+=======  ==================  ===============  ============================
+``NB``   ``rxbf_group``      ``rxbf_top``     whole design, placed
+         synthesized         synthesized
+=======  ==================  ===============  ============================
+8        20,975              20,814           117,667 (measured), +4.1%
+7        20,255              20,470           about 114,070 (estimate),
+                                              +0.9%
+6        19,658              20,210           about 111,116 (estimate),
+                                              -1.7%
+=======  ==================  ===============  ============================
+
+``NB`` = 7 comes nearest 113,000. It is within the requirements' accepted 6
+to 12 and the plan's 6 to 8; the output rate per beam is unchanged (one
+sample per beam every 64 cycles, 16.6 MS/s) and the filter's multiply array
+is busy 56 of every 64 cycles. ``rtl/rxbf_defs.vh`` sets 7; the model, the
+generated cases and the benches follow the header.
+
+Counts at ``NB`` = 7, the design as now sized:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - level
+     - synthesis
+     - after the first hold repair
+     - final layout, placed cells
+     - sign-off's placed cells
+   * - ``rxbf_group`` (each)
+     - 20,281 (5,062 registers)
+     - 22,268, of them 676 HB delay cells; 24,356 with the 2,088 taps
+     - 22,576, of them 978 HB delay cells and 143 clock buffers; 24,664
+       with the taps
+     - 22,576
+   * - ``rxbf_top`` (own)
+     - 20,470 (5,080 registers)
+     - 23,626, of them 269 HB delay cells
+     - 24,207, of them 720 HB delay cells and 169 clock buffers; 33,038
+       with the 8,831 taps
+     - to be measured
+   * - whole design
+     - 101,594 (4 x 20,281 + 20,470)
+     - 112,698 (4 x 22,268 + 23,626)
+     - 114,511 (4 x 22,576 + 24,207), 1.3% over 113,000
+     - to be measured
+
+The figures come from the runs at ``NB`` = 7 (``make group_routed
+group_handoff`` and ``make top_routed``: logs ``synth.log``, ``7_cts.log``
+and ``11_eco.log`` or ``10_final.log``; ``scripts/utilization.py`` on the
+partition's ``final.def`` counts the same 22,576). The estimate of 114,070
+before the runs was 0.4% under the measured 114,511.
 
 The locked limits give ``cells`` = 48,000 for ``rxbf_group`` and 34,000 for
 ``rxbf_top``; sign-off's size check allows 1.5 times that in the synthesized
@@ -979,6 +1626,9 @@ kit's LEF views:
 
 That is 824 inputs in each partition (4 x 74 + 2 x 264) and 552 at the top
 (264 + 2 x 144). The plan's figure of 3,848 holds. At about 1.5 delay cells an
-input, hold repair adds about 5,800 cells (estimate).
+input, hold repair adds about 5,800 cells (estimate). Measured at ``NB`` = 8,
+the first hold repair added 3,317 HB delay cells (724 in each partition and
+421 at the top), all hold paths included; the final layouts hold 948 at the
+top (*NB = 8 layout*) and 978 in each partition (``NB`` = 7).
 
-Chosen ``NB``: 8, until the counts above are measured.
+Chosen ``NB``: 7.
