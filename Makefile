@@ -456,5 +456,5 @@ signoff/rxbf_top_sources.toml: $(BUILD)/rxbf_top/reports/ir.txt scripts/bump_sou
 # when one is missing. About 4 minutes, most of it Verilator's build of the
 # top's bench.
 .PHONY: scan_flush
-scan_flush:
+scan_flush: group_handoff top_routed
 	$(PYTHON) tests/scan/scan_flush.py rxbf_group rxbf_top --threads $(THREADS)

@@ -7,6 +7,8 @@
 #   lock       signoff's comparison of the locked limits
 #   function_* signoff --only design,bench,coverage,mutants at each level
 #   early_*    signoff --early at each level, on the placed database
+#   scan_flush the scan chains of both final netlists flushed and traced
+#              (builds both layouts first)
 # Each step passes only on its own success; the last line counts them.
 set -u
 cd "$(dirname "$0")/.."
@@ -49,6 +51,7 @@ step function_group signoff_step build/so_function_group signoff/rxbf_group.toml
 step function_top   signoff_step build/so_function_top signoff/rxbf_top.toml --only design,bench,coverage,mutants
 step early_group make early-rxbf_group THREADS="$THREADS"
 step early_top   make early-rxbf_top THREADS="$THREADS"
+step scan_flush make scan_flush THREADS="$THREADS"
 
 [ -z "$failures" ] || echo "failed steps:$failures"
 echo "$passed passed, $failed failed"
