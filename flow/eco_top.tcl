@@ -42,7 +42,11 @@ set_mode [lindex $modes 0]
 stage_note $stage "slew limit of the session: $eco_max_slew ps; [limit_violations] slew, capacitance or fanout violations under it"
 
 set route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
-repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin $hold_margin \
+# A setup margin of 10 ps: the routed top with the north region's denser
+# M5 and M6 straps came out of a margin-free ECO at -1.7 ps on the long
+# scan_in[0] wire from the east edge to u_group0, within the 10 ps by which
+# the session's extraction and sign-off's may differ.
+repair_routed_timing -rounds 4 -setup_margin 10 -hold_margin $hold_margin \
     -route_args $route_args -skip_antennas
 update_parasitics extraction
 stage_note $stage "after the ECO: [scenes_note]"

@@ -50,6 +50,17 @@ module chan_delay (
     output wire [48:0] ext_o
 );
 
+    // The assertions below are judged only once the reset has acted: a
+    // simulation from an unknown start state holds meaningless values until
+    // then. This register feeds nothing but assertions.
+    reg chk_q = 1'b0;
+
+    always @(posedge clk) begin
+        if (srst) begin
+            chk_q <= 1'b1;
+        end
+    end
+
     genvar sd;
     genvar c;
 
@@ -107,7 +118,7 @@ module chan_delay (
             // The line's delays stay inside the history (section 5.2):
             // (S - O) + (O + f - r) <= 2024 after the frame's shift.
             always @(posedge clk) begin
-                if (!srst && (s1_run === 1'b1)) begin
+                if (chk_q && !srst && (s1_run === 1'b1)) begin
                     assert (({1'b0, s1_sd} + {1'b0, dly} - {11'd0, shift}) <= 12'd2024)
                         else $error("chan_delay: delay %0d with start %0d frames after the origin is outside the history", dly - shift, s1_sd);
                 end
@@ -158,7 +169,7 @@ module chan_delay (
             assign ch_all[48 * c +: 48] = ch_q;
 
             always @(posedge clk) begin
-                if (!srst && (sh_c === 1'b1)) begin
+                if (chk_q && !srst && (sh_c === 1'b1)) begin
                     assert (ld8[c] !== 1'b1)
                         else $error("chan_delay: channel %0d shifts during its preload", c);
                 end

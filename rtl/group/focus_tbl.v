@@ -36,6 +36,17 @@ module focus_tbl (
     output wire [7:0]                      w_o
 );
 
+    // The assertions below are judged only once the reset has acted: a
+    // simulation from an unknown start state holds meaningless values until
+    // then. This register feeds nothing but assertions.
+    reg chk_q = 1'b0;
+
+    always @(posedge clk) begin
+        if (srst) begin
+            chk_q <= 1'b1;
+        end
+    end
+
     localparam integer NB = `RXBF_NUM_BEAMS;
     localparam integer H = `RXBF_BEAMS_T0;
 
@@ -131,7 +142,7 @@ module focus_tbl (
 
     // Table writes never meet a line's reads (section 9).
     always @(posedge clk) begin
-        if (!srst && (tr_rd === 1'b1)) begin
+        if (chk_q && !srst && (tr_rd === 1'b1)) begin
             assert (wr_last !== 1'b1)
                 else $error("focus_tbl: table write during a line's table read");
         end

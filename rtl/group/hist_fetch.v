@@ -59,6 +59,17 @@ module hist_fetch (
     output wire [31:0]  ld8_data
 );
 
+    // The assertions below are judged only once the reset has acted: a
+    // simulation from an unknown start state holds meaningless values until
+    // then. This register feeds nothing but assertions.
+    reg chk_q = 1'b0;
+
+    always @(posedge clk) begin
+        if (srst) begin
+            chk_q <= 1'b1;
+        end
+    end
+
     localparam [1:0] FILL_A = 2'd0;
     localparam [1:0] FILL_SHIFT = 2'd1;
     localparam [1:0] FILL_B = 2'd2;
@@ -196,7 +207,7 @@ module hist_fetch (
             // that would be a sample not yet written, or one 2048 or more
             // samples old (interface specification, section 5.2).
             always @(posedge clk) begin
-                if (!srst && (rd_en[k] === 1'b1)) begin
+                if (chk_q && !srst && (rd_en[k] === 1'b1)) begin
                     assert ((fp_sel != blk_cnt) && (fp_sel != (blk_cnt + 8'd1)))
                         else $error("hist_fetch: SRAM %0d reads block %0d outside the history (next block to write %0d)", k, fp_sel, blk_cnt);
                 end
@@ -280,7 +291,7 @@ module hist_fetch (
             assign ld8[c] = fhit && (f_mode == FILL_SHIFT);
 
             always @(posedge clk) begin
-                if (!srst) begin
+                if (chk_q && !srst) begin
                     if (wrap_c === 1'b1) begin
                         assert (bvalid_q === 1'b1)
                             else $error("hist_fetch: channel %0d needs prefetch block B before it is refilled", c);
@@ -318,7 +329,7 @@ module hist_fetch (
     // A run frame must find the preload complete (interface specification,
     // section 5.3: the preload completes in the eight idle frames).
     always @(posedge clk) begin
-        if (!srst && (s1_run === 1'b1)) begin
+        if (chk_q && !srst && (s1_run === 1'b1)) begin
             assert ((fetch_en === 1'b1) && (pl_act === 1'b0))
                 else $error("hist_fetch: run frame before the preload is complete");
         end

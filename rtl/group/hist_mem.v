@@ -9,6 +9,7 @@
 
 module hist_mem (
     input  wire         clk,
+    input  wire         srst,
     input  wire         wr_en,
     input  wire [7:0]   wr_addr,
     input  wire [255:0] wr_data,
@@ -16,6 +17,17 @@ module hist_mem (
     input  wire [31:0]  rd_addr,
     output wire [255:0] rd_data
 );
+
+    // The assertions below are judged only once the reset has acted: a
+    // simulation from an unknown start state holds meaningless values until
+    // then. This register feeds nothing but assertions.
+    reg chk_q = 1'b0;
+
+    always @(posedge clk) begin
+        if (srst) begin
+            chk_q <= 1'b1;
+        end
+    end
 
     genvar k;
 
@@ -38,7 +50,7 @@ module hist_mem (
 
             // The fetch unit holds its reads off the write cycle.
             always @(posedge clk) begin
-                if (wr_en === 1'b1) begin
+                if (chk_q && !srst && (wr_en === 1'b1)) begin
                     assert (rd_en[k] !== 1'b1)
                         else $error("hist_mem: read and write of SRAM %0d in one cycle", k);
                 end

@@ -119,6 +119,7 @@ module rxbf_group (
 
     hist_mem u_hmem (
         .clk     (clk_core),
+        .srst    (srst),
         .wr_en   (wr_en),
         .wr_addr (wr_addr),
         .wr_data (wr_data),
