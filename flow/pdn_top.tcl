@@ -1,10 +1,9 @@
 # Harmotome-RXBF top power grid (rxbf_top).
 #
 # Sourced by flow/pdn.tcl. One supply pair, VDD and VSS:
-#  - north region and channels: M1 and M2 rails, M5 straps (a pair every
-#    2.16 um, twice the partitions' density, below) and M6 straps (a pair
-#    every 4.32 um), the SRAMs' M4 supply bars joined from the M5 straps
-#    that cross them;
+#  - north region and channels: M1 and M2 rails, M5 and M6 straps (a pair
+#    every 2.16 um, twice the partitions' density, below), the SRAMs' M4
+#    supply bars joined from the M5 straps that cross them;
 #  - M7 straps over the whole die, a pair every top_m7_pitch um, 0.544 um
 #    wide: they cross the partitions' M6 supply pins and join them (the
 #    partitions end at M6);
@@ -32,17 +31,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-# M5 pairs every 2.16 um, twice the partitions' density: the north region
-# holds the compression filter's MAC array and its three SRAMs, about two
-# thirds of the top's own power in some 80 x 45 um, and with M5 at 4.32 um
+# M5 and M6 pairs every 2.16 um, twice the partitions' density: the north
+# region holds the compression filter's MAC array and its three SRAMs, about
+# two thirds of the top's own power in some 80 x 45 um. With both at 4.32 um
 # the virus workload's static drop there read 2.66% (VDD) against the top's
-# 1.9%. The denser vertical M5 straps halve the run of the thin M1 and M2
-# rails between via stacks and double the crossings over the SRAMs' M4
-# supply bars. M6 (horizontal) keeps 4.32 um: at 2.16 um its straps took the
-# tracks of the long east-west wires from the scan ports on the east edge
-# to u_group0, which then missed setup by 1.4 ps.
+# 1.9%; M5 alone at 2.16 um, 2.30%; both at 2.16 um, 1.85%. The denser
+# straps halve the run of the thin M1 and M2 rails between via stacks and
+# double the crossings over the SRAMs' M4 supply bars. Their cost: the M6
+# straps take horizontal tracks from the long wires between the scan ports on
+# the east edge and u_group0 (scan_in[0] missed setup by 1.4 ps in the func
+# and capture modes in that layout).
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 1.08
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$top_m7_pitch / 2 - 0.544}] \
     -pitch $top_m7_pitch -offset 1.35 -extend_to_core_ring
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
@@ -76,7 +76,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {rxbf_group} -grid_over_boundary
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
-# The SRAMs: vias from the crossing M5 straps to their M4 supply bars.
+# The SRAMs: vias from the crossing M5 straps to their M4 supply bars. (A
+# mesh of its own over each SRAM, M5 and M6 every 1.08 um, was tried and read
+# a higher drop at the beam-history register files, 2.50% against 2.30%.)
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.* fakeregfile.*} -halo {1.08 1.08}
 add_pdn_connect -grid sram -layers {M4 M5}
 
