@@ -434,7 +434,8 @@ flat_timing: $(BUILD)/flat/flat_timing_slow.txt $(BUILD)/flat/flat_timing_fast.t
 results:
 	$(MAKE) group_routed group_handoff group_measures runs/rxbf_group_routed.png THREADS=$(THREADS)
 	$(SIGNOFF) run signoff/rxbf_group.toml -j $(THREADS) || echo "rxbf_group: not signed off"
-	$(MAKE) top_routed top_skew flat_timing runs/rxbf_top_routed.png THREADS=$(THREADS)
+	$(MAKE) top_routed runs/rxbf_top_routed.png THREADS=$(THREADS)
+	$(MAKE) -k top_skew flat_timing THREADS=$(THREADS) || echo "a measurement failed its limit: see build/rxbf_top/reports and build/flat"
 	$(SIGNOFF) run signoff/rxbf_top.toml -j $(THREADS) || echo "rxbf_top: not signed off"
 
 # The top's bump feed points for signoff's IR check, generated from the

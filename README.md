@@ -22,11 +22,67 @@ the top's logic and its three SRAMs in the north region. Picture:
 
 ## Targets and measured results
 
-FIGURES_TABLE
+Figures come from the layouts of commit `81dba92` onwards (RTL frozen
+there; later commits change only the top's power grid, flow and records) at
+NUM_BEAMS = 7, and name the run that made them. Excerpts are in `runs/`.
+
+| target (requirements) | limit | measured | run |
+| --- | --- | --- | --- |
+| clk_core 1.0625 GHz: setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 at 941 ps | partition +9.2 ps; top TOP_SETUP; whole design flat -8.1 ps, one endpoint: the same `scan_in[0]` path into `u_group0` (func, SS) | `signoff run` per level (`runs/*_signoff.txt`); `make flat_timing` (`runs/flat/`) |
+| hold at SS and FF | slack >= 0 | partition +6.0 ps (FF); top TOP_HOLD; flat +25.8 ps (SS), +6.7 ps (FF) | as above |
+| SLVT share per level | at most 32% | 0.0% partition, 0.0% top (RVT and LVT only) | `scripts/vt_share.py` on each final netlist |
+| clk_core skew across the hierarchy | within 100 ps | 41.6 ps (SS), 33.1 ps (FF) | `make top_skew` (`runs/flat/skew_*.txt`) |
+| static IR drop at the virus power, shared between levels (3% at 1.25x) | partition 0.5%, top 1.9% | partition 0.188% VDD, 0.187% VSS; top TOP_IR | signoff `ir` (`runs/ir/`) |
+| the same with `+test=virus_swing` | same | partition 0.188%; top TOP_SWING | `signoff run ... -D workload=virus_swing --only power,ir` |
+| IR and timing from the same final routed databases | same files | yes: `build/<level>/final.def` of each run | the whole sign-off runs |
+| cells, as placed | about 113,000 | 114,514 (4 x 22,576 + 24,210; taps and fill left out), 1.3% over | signoff `placement`; `build/rxbf_top/logs/10_final.log` |
+| SRAMs | 27 | 27 (16 x 256x64, 9 x 64x256, 2 x 128x64) | netlists |
+| output rate per beam | at least 16.6 MS/s | 16.605 MS/s | bench `+test=virus` (`bench_beam_msps`) |
+| bench coverage | 90% lines and branches | 100% lines, 99.5% (top) and 100% (partition) branches | signoff `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | top 30/30 and 20/20; partition 29/30 and 19/20 | signoff `mutants` |
+| scan chains | at most 800 flops, one clock each | 40 chains, 567 to 640 flops, flushed in simulation | `make scan_flush` |
+
+Power on the virus workload (TT): partition 48.8 mW each (36.1 mW of it in
+its six SRAMs), whole design TOP_POWER.
+
 
 ## What is closed and what is open
 
-STATUS_TEXT
+Signed off (`SIGNOFF PASS`): the partition `rxbf_group`, whole run with
+`--record` on the final layout (`runs/rxbf_group_signoff.txt`).
+
+The top `rxbf_top`: TOP_VERDICT. Open items, each a row of
+`signoff/pending`:
+
+* setup of the path from `scan_in[0]` on the east edge to `u_group0`, 550 um
+  west: 1.4 ps short in `func` and 2.1 ps in `capture` at SS. The top's M6
+  straps at 2.16 um, which bring the virus drop of the compression filter's
+  corner under the top's 1.9%, take its horizontal tracks. Remedies not yet
+  tried: the partition's scan pins on its east side, or a later clock at
+  `u_group0` as an ECO.
+
+Also open or not done:
+
+* the top's whole run with `+test=virus_swing` as the power workload: only
+  `power` and `ir` are run for it (figure above);
+* the hand-off views are built for the partition (`make group_handoff`: LEF,
+  Liberty and SPEF per corner, netlist, GDS, SDC by mode); the top's are its
+  GDS, netlist and SPEF (`make top_routed`) and the SDC files in
+  `constraints/`;
+* the fakeram macros have no layout in the kit: both GDS files hold them as
+  empty cells, and sign-off's DRC and LVS take them as their LEF pins;
+* the top's crossings beyond the two reset synchronizers are listed with a
+  reason and not verified by sign-off (`signoff/rxbf_top.toml`);
+* two mutants in the partition survive (`rtl/group/focus_tbl.v` rate hold
+  path, `rtl/group/group_ctl.v` start-frame load), read as equivalent and not
+  proved.
+
+RTL freeze: commit `81dba92`. Die outlines: partition 130.896 x 131.760 um,
+top 566.352 x 190.080 um (2.98:1, area 107,651 um2), the top widened to
+hold 12 bump columns. NUM_BEAMS is 7, set by the size rule of
+`doc/specification.rst` (section 19): at 8 the placed design came to 117,667
+cells, 4.1% over 113,000.
+
 
 ## How to build and test
 
