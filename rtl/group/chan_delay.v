@@ -26,6 +26,7 @@
 module chan_delay (
     input  wire        clk,
     input  wire        srst,
+    input  wire        rst_pin_n,
     input  wire [15:0] sl1,
     input  wire [15:0] sl2,
     input  wire        s1_run,
@@ -52,7 +53,10 @@ module chan_delay (
 
     // The assertions below are judged only once the reset has acted: a
     // simulation from an unknown start state holds meaningless values until
-    // then. This register feeds nothing but assertions.
+    // then. chk_q is set by the first synchronous reset and the reset pin
+    // rst_pin_n (the partition's rst_core_n, ahead of its two pin registers)
+    // closes the cycles in which a start state of all ones looks like a
+    // finished reset. Both feed nothing but assertions.
     reg chk_q = 1'b0;
 
     always @(posedge clk) begin
@@ -118,7 +122,7 @@ module chan_delay (
             // The line's delays stay inside the history (section 5.2):
             // (S - O) + (O + f - r) <= 2024 after the frame's shift.
             always @(posedge clk) begin
-                if (chk_q && !srst && (s1_run === 1'b1)) begin
+                if (chk_q && rst_pin_n && !srst && (s1_run === 1'b1)) begin
                     assert (({1'b0, s1_sd} + {1'b0, dly} - {11'd0, shift}) <= 12'd2024)
                         else $error("chan_delay: delay %0d with start %0d frames after the origin is outside the history", dly - shift, s1_sd);
                 end
@@ -169,7 +173,7 @@ module chan_delay (
             assign ch_all[48 * c +: 48] = ch_q;
 
             always @(posedge clk) begin
-                if (chk_q && !srst && (sh_c === 1'b1)) begin
+                if (chk_q && rst_pin_n && !srst && (sh_c === 1'b1)) begin
                     assert (ld8[c] !== 1'b1)
                         else $error("chan_delay: channel %0d shifts during its preload", c);
                 end

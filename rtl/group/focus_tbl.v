@@ -18,6 +18,7 @@
 module focus_tbl (
     input  wire                            clk,
     input  wire                            srst,
+    input  wire                            rst_pin_n,
     input  wire                            tbl_valid,
     input  wire                            tbl_table,
     input  wire [5:0]                      tbl_addr,
@@ -38,7 +39,10 @@ module focus_tbl (
 
     // The assertions below are judged only once the reset has acted: a
     // simulation from an unknown start state holds meaningless values until
-    // then. This register feeds nothing but assertions.
+    // then. chk_q is set by the first synchronous reset and the reset pin
+    // rst_pin_n (the partition's rst_core_n, ahead of its two pin registers)
+    // closes the cycles in which a start state of all ones looks like a
+    // finished reset. Both feed nothing but assertions.
     reg chk_q = 1'b0;
 
     always @(posedge clk) begin
@@ -142,7 +146,7 @@ module focus_tbl (
 
     // Table writes never meet a line's reads (section 9).
     always @(posedge clk) begin
-        if (chk_q && !srst && (tr_rd === 1'b1)) begin
+        if (chk_q && rst_pin_n && !srst && (tr_rd === 1'b1)) begin
             assert (wr_last !== 1'b1)
                 else $error("focus_tbl: table write during a line's table read");
         end

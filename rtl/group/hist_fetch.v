@@ -36,6 +36,7 @@
 module hist_fetch (
     input  wire         clk,
     input  wire         srst,
+    input  wire         rst_pin_n,
     input  wire         wr_en,
     input  wire [7:0]   blk_cnt,
     input  wire         hist_full,
@@ -61,7 +62,10 @@ module hist_fetch (
 
     // The assertions below are judged only once the reset has acted: a
     // simulation from an unknown start state holds meaningless values until
-    // then. This register feeds nothing but assertions.
+    // then. chk_q is set by the first synchronous reset and the reset pin
+    // rst_pin_n (the partition's rst_core_n, ahead of its two pin registers)
+    // closes the cycles in which a start state of all ones looks like a
+    // finished reset. Both feed nothing but assertions.
     reg chk_q = 1'b0;
 
     always @(posedge clk) begin
@@ -207,7 +211,7 @@ module hist_fetch (
             // that would be a sample not yet written, or one 2048 or more
             // samples old (interface specification, section 5.2).
             always @(posedge clk) begin
-                if (chk_q && !srst && (rd_en[k] === 1'b1)) begin
+                if (chk_q && rst_pin_n && !srst && (rd_en[k] === 1'b1)) begin
                     assert ((fp_sel != blk_cnt) && (fp_sel != (blk_cnt + 8'd1)))
                         else $error("hist_fetch: SRAM %0d reads block %0d outside the history (next block to write %0d)", k, fp_sel, blk_cnt);
                 end
@@ -291,7 +295,7 @@ module hist_fetch (
             assign ld8[c] = fhit && (f_mode == FILL_SHIFT);
 
             always @(posedge clk) begin
-                if (chk_q && !srst) begin
+                if (chk_q && rst_pin_n && !srst) begin
                     if (wrap_c === 1'b1) begin
                         assert (bvalid_q === 1'b1)
                             else $error("hist_fetch: channel %0d needs prefetch block B before it is refilled", c);
@@ -329,7 +333,7 @@ module hist_fetch (
     // A run frame must find the preload complete (interface specification,
     // section 5.3: the preload completes in the eight idle frames).
     always @(posedge clk) begin
-        if (chk_q && !srst && (s1_run === 1'b1)) begin
+        if (chk_q && rst_pin_n && !srst && (s1_run === 1'b1)) begin
             assert ((fetch_en === 1'b1) && (pl_act === 1'b0))
                 else $error("hist_fetch: run frame before the preload is complete");
         end

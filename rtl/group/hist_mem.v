@@ -10,6 +10,7 @@
 module hist_mem (
     input  wire         clk,
     input  wire         srst,
+    input  wire         rst_pin_n,
     input  wire         wr_en,
     input  wire [7:0]   wr_addr,
     input  wire [255:0] wr_data,
@@ -20,7 +21,10 @@ module hist_mem (
 
     // The assertions below are judged only once the reset has acted: a
     // simulation from an unknown start state holds meaningless values until
-    // then. This register feeds nothing but assertions.
+    // then. chk_q is set by the first synchronous reset and the reset pin
+    // rst_pin_n (the partition's rst_core_n, ahead of its two pin registers)
+    // closes the cycles in which a start state of all ones looks like a
+    // finished reset. Both feed nothing but assertions.
     reg chk_q = 1'b0;
 
     always @(posedge clk) begin
@@ -50,7 +54,7 @@ module hist_mem (
 
             // The fetch unit holds its reads off the write cycle.
             always @(posedge clk) begin
-                if (chk_q && !srst && (wr_en === 1'b1)) begin
+                if (chk_q && rst_pin_n && !srst && (wr_en === 1'b1)) begin
                     assert (rd_en[k] !== 1'b1)
                         else $error("hist_mem: read and write of SRAM %0d in one cycle", k);
                 end

@@ -120,6 +120,7 @@ module rxbf_group (
     hist_mem u_hmem (
         .clk     (clk_core),
         .srst    (srst),
+        .rst_pin_n (rst_core_n),
         .wr_en   (wr_en),
         .wr_addr (wr_addr),
         .wr_data (wr_data),
@@ -145,6 +146,7 @@ module rxbf_group (
     hist_fetch u_fetch (
         .clk       (clk_core),
         .srst      (srst),
+        .rst_pin_n (rst_core_n),
         .wr_en     (wr_en),
         .blk_cnt   (smp_cnt[10:3]),
         .hist_full (hist_full),
@@ -180,6 +182,7 @@ module rxbf_group (
     chan_delay u_delay (
         .clk      (clk_core),
         .srst     (srst),
+        .rst_pin_n (rst_core_n),
         .sl1      (sl1),
         .sl2      (sl2),
         .s1_run   (s1_run),
@@ -207,6 +210,7 @@ module rxbf_group (
     focus_tbl u_tbl (
         .clk       (clk_core),
         .srst      (srst),
+        .rst_pin_n (rst_core_n),
         .tbl_valid (tbl_valid),
         .tbl_table (tbl_table),
         .tbl_addr  (tbl_addr),
