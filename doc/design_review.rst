@@ -20,15 +20,16 @@ in ``tests/unit_group/`` (``tb_group.sv``, cases ``random``, ``impulse``,
 ``tb_cmd_decode``, ``tb_cmd_cdc``), the project's measurement targets
 (``make flat_timing``: ``scripts/flat_timing.tcl``; ``make top_skew``:
 ``flow/skew.tcl``; ``make ir_early``: ``flow/ir.tcl``) and sign-off's checks.
-The partition's whole sign-off run is excerpted in
-``runs/rxbf_group_signoff.txt``. Figures from the layouts built at ``NB`` = 8,
-before the size rule set ``NB`` = 7, are marked *NB = 8 layout*; the
-others come from the ``NB`` = 7 layouts and runs. The unit tests and the
-chip bench (through the partition's sign-off) have run at ``NB`` = 7
+The partition's whole sign-off run (verdict PASS) is excerpted in
+``runs/rxbf_group_signoff.txt``; the top's has no verdict yet
+(``doc/specification.rst`` section 17). Figures from the layouts built at
+``NB`` = 8, before the size rule set ``NB`` = 7, are marked *NB = 8 layout*;
+the others come from the final ``NB`` = 7 layouts and runs. The unit tests and
+the chip bench (through the partition's sign-off) have run at ``NB`` = 7
 (``doc/specification.rst`` section 18). A covering test is meant to fail when
 its fix is taken out; that has not been shown row by row. Sign-off's mutants
-check, which asks the benches to catch most of a set of RTL mutants, passed
-at the partition (``NB`` = 7).
+check, which asks the benches to catch most of a set of RTL mutants, passed at
+both levels (the top's in ``build/so_top_record3.log``).
 
 
 First review
@@ -55,10 +56,11 @@ First review
      - ``+test=backpressure``: the port checker (each sample taken exactly
        once, held while ready is low) under ready alternating, 0, 1, 1,
        single-cycle pulses and random; ``tb_out_stage`` (5 ready patterns, 5
-       stall cases); ``make flat_timing``: ``beam_ready`` setup +32.0 ps
-       (SS), hold +29.8 ps (FF) at ``NB`` = 7 (+45.6 and +28.5 ps in the
-       *NB = 8 layout*); sign-off's slack and clocks checks of the top
-       passed (``make signoff_top_timing``, *NB = 8 layout*).
+       stall cases); ``make flat_timing``: ``beam_ready`` setup +37.3 ps
+       and hold +26.9 ps at SS (``runs/flat/flat_timing_slow_summary.txt``;
+       FF to be measured); sign-off's clocks check of the top passed (24 of
+       24 items) and its slack check found no ``beam_ready`` path short
+       (``build/so_top_record3.log``).
    * - DR-2
      - high
      - A ``LINE`` waited for the previous line's last output to enter the
@@ -119,11 +121,24 @@ First review
        dense M7, source points across each pad.
      - ``make ir_early`` on the first placement, with bump source points and
        each partition at 55 mW: partition 0.385% (VDD) and 0.235% (VSS)
-       against 0.5%, top 1.261% and 1.279% against 1.9% (*NB = 8 layout*).
-       Sign-off's power and ir of the partition with ``+test=virus``:
-       48.8 mW, 0.188%, passed at ``NB`` = 7 (49.0 mW, 0.206% in the *NB = 8
-       layout*). The top's sign-off ir and both levels with
-       ``+test=virus_swing``: to be measured.
+       against 0.5% (*NB = 8 layout*); top 1.201% and 1.087% against 1.9%
+       with 12 bump columns, on the grid before the final one
+       (``build/rxbf_top/reports/ir.txt``). Sign-off's power and ir of the
+       partition: ``+test=virus`` 48.77 mW, 0.188% (VDD) and 0.187% (VSS),
+       passed (``runs/rxbf_group_signoff.txt``); ``+test=virus_swing``
+       46.60 mW, 0.188% and 0.187%, passed
+       (``build/so_group_swing/report.json``). At the top a die with 11
+       bump columns gave ``VSS`` 5 columns and an early estimate of 2.269%
+       (``build/make_ir_top.log``); the die is now widened to an even count.
+       Sign-off's drop at the top, at the beam-history SRAMs against 1.9%:
+       with M5 and M6 every 4.32 um in the north region 2.66% (VDD)
+       (``build/so_top_record.log``), with M5 every 2.16 um 2.30%
+       (``build/so_top_ir2.log``); with both every 2.16 um, the final
+       grid, 1.92% (VDD) and 1.77% (VSS) with ``+test=virus``
+       (``build/so_top_record3.log``) and 1.979% (VDD) and 1.815% (VSS)
+       with ``+test=virus_swing`` (``build/so_top_swing/report.json``):
+       failed on VDD, open. The early estimate (1.201% on the grid before
+       the final one) does not foresee that drop.
    * - DR-7
      - medium
      - A 16-bit rate with 16 fraction bits cannot hold 1.0: ``0xFFFF`` from
@@ -153,11 +168,10 @@ First review
        117,667 placed (4 x 23,210 + 24,827), 4.1% over 113,000. Trial
        synthesis at ``NB`` = 7 and 6 with the ratios measured at 8 gives
        about 114,070 and 111,116 placed (estimates), so ``NB`` = 7. The
-       ``NB`` = 7 layouts place 114,511 cells (4 x 22,576 + 24,207), 1.3%
+       ``NB`` = 7 layouts place 114,514 cells (4 x 22,576 + 24,210), 1.3%
        over 113,000 (sign-off counts the same 22,576 in a partition; the
-       top's count by sign-off is to be measured). Throughput: the bench's
-       ``FIGURE beam_msps`` 16.605 at ``NB`` = 7 and 16.6047 at ``NB`` = 8
-       (goal at least 16.6).
+       top's count by sign-off: to be measured). Throughput: the bench's
+       ``FIGURE beam_msps`` 16.6047 at ``NB`` = 7 (goal at least 16.6).
    * - DR-9
      - medium
      - ``afe_strobe`` as the load enable of 128 capture flops over about
@@ -167,13 +181,11 @@ First review
        33 pin flops and loads the sample from the registered strobe a cycle
        later.
      - ``make flat_timing`` on the routed layouts, at SS: ``afe_strobe``
-       setup into the pin flops of ``u_group0`` and ``u_group3`` +132.4 and
-       +146.4 ps, ``afe_data`` +139.1 and +146.9 ps at ``NB`` = 7 (+118.3,
-       +133.5, +170.7 and +175.6 ps in the *NB = 8 layout*); the
-       partition's sign-off with its ``afe_*`` budgets (760 ps strobe,
-       590 ps data): worst setup +9.2 ps (SS), on ``afe_strobe`` into its pin
-       register, at ``NB`` = 7 (+4.3 ps setup and +3.8 ps hold on the
-       ``afe_*`` inputs in the *NB = 8 layout*).
+       setup into the pin flops of ``u_group0`` and ``u_group3`` +134.4 and
+       +146.7 ps, ``afe_data`` +138.4 and +150.9 ps
+       (``runs/flat/flat_timing_slow_summary.txt``); the partition's
+       sign-off with its ``afe_*`` budgets (760 ps strobe, 590 ps data):
+       worst setup +9.2 ps (SS), on ``afe_strobe`` into its pin register.
    * - DR-10
      - medium
      - History, CIC and beam history were not cleared: a ``LINE`` right after
@@ -204,7 +216,14 @@ First review
        ``extremes`` and ``rate0``; the partition's assertions (read-ahead,
        history bound); the unit test's assertion cases (``make -C
        tests/unit_group asserts``) check that the history-bound and
-       early-run assertions stop an illegal schedule.
+       early-run assertions stop an illegal schedule. The assertions are
+       held off until the partition's reset has acted: by a register set
+       by the first synchronous reset and by the partition's reset pin,
+       which closes the cycles in which an all-ones start looks like a
+       finished reset. Before the pin was added, sign-off's gate-level
+       simulation of the top failed from that start at ``hist_fetch``'s
+       prefetch assertion (``build/so_top_record3.log``); its result with
+       the pin is to be measured (``doc/specification.rst`` section 6).
    * - DR-12
      - medium
      - The requirements' virus (alternating bits on every channel) gives
@@ -215,9 +234,14 @@ First review
        a second workload, ``+test=virus_swing`` (levels swinging -8 to +8 at
        rate 1.0), is analysed the same way and its drop reported against the
        same limit.
-     - ``signoff`` power and ir with ``+test=virus`` at the partition:
-       passed (``NB`` = 7 and *NB = 8 layout*). ``+test=virus_swing`` at
-       both levels and ``+test=virus`` at the top: to be measured.
+     - ``signoff`` power and ir at the partition: ``+test=virus`` 48.77 mW,
+       ``+test=virus_swing`` 46.60 mW, drop 0.188% under both, passed
+       (DR-6). At the top, ``+test=virus``: about 231 mW, drop 1.92% (VDD)
+       against 1.9%, failed, and 1.77% (VSS) (``build/so_top_record3.log``);
+       ``+test=virus_swing`` (``signoff run signoff/rxbf_top.toml -D
+       workload=virus_swing``, power and ir): 233.31 mW, drop 1.979% (VDD)
+       against 1.9%, failed, and 1.815% (VSS)
+       (``build/so_top_swing/report.json``).
 
 Checked and found to hold: the 16-cycle frame at 66.4 MS/s; history
 capacity and bandwidth; focus-table word use and read timing; the lane
@@ -289,11 +313,11 @@ Second review
        output registers are clocked within 30 ps of the mean arrival, which
        sign-off's clocks check enforces. The ``clk_core`` pin stays where the
        floorplan puts it.
-     - ``make flat_timing``: ``beam_ready`` setup +32.0 ps (SS) at
-       ``NB`` = 7; ``make top_skew``: the top's registers on port paths
-       within 15.0 ps (SS) and 8.2 ps (FF) of the mean at ``NB`` = 7, limit
-       30 ps; sign-off's clocks check at the top: 13.6 ps (*NB = 8
-       layout*).
+     - ``make flat_timing``: ``beam_ready`` setup +37.3 ps (SS);
+       ``make top_skew``: the top's registers on port paths within 9.7 ps
+       (SS) and 8.4 ps (FF) of the mean, limit 30 ps (``runs/flat/``);
+       sign-off's clocks check at the top: passed, 24 of 24 items
+       (``build/so_top_record3.log``).
    * - DR-17
      - high
      - A ``clk_seq`` reset could make the core pop a stale command word: the

@@ -6,8 +6,9 @@ These notes are for chip integration of ``rxbf_top``. The ports and their
 behaviour are specified in ``doc/interface.rst``; the architecture,
 floorplan, clocking and power grid in ``doc/specification.rst``. The design
 has ``NUM_BEAMS`` = 7 (``doc/specification.rst`` section 19). Figures not
-measured yet are written *to be measured*; figures from the layouts built
-earlier at ``NUM_BEAMS`` = 8 are marked *NB = 8 layout*.
+measured yet are written *to be measured*; measured figures are those of
+the final layouts at ``NUM_BEAMS`` = 7 and name the run or file they come
+from.
 
 .. contents::
    :local:
@@ -97,8 +98,9 @@ Targets:
        ``+test=virus``; the early
        estimates ``build/rxbf_group/reports/ir_VDD.csv`` and ``ir_VSS.csv``
        (``make ir_early``)
-     - the same from the top's sign-off run: to be measured; early
-       estimates in ``build/rxbf_top/reports/``
+     - the same from the top's sign-off run (``build/signoff/rxbf_top/``
+       for ``signoff run signoff/rxbf_top.toml``); early estimates in
+       ``build/rxbf_top/reports/``
 
 The kit's SRAM macros have no layout: in both GDS files they are cells of
 their names with no shapes, to be replaced by the memories' layouts at chip
@@ -106,56 +108,58 @@ assembly. The top's LEF abstract and Liberty views and a written top SDC are
 not built by the Makefile yet.
 
 Measured results: ``doc/specification.rst`` sections 15.2, 17 and 19, and
-the README's table of targets against measured results. At
-``NUM_BEAMS`` = 7 the layouts of both levels exist; the partition's
-sign-off passes every check but the record of the run, and the top's
-sign-off is to be measured.
+the README's table of targets against measured results. The partition is
+signed off: verdict PASS (``runs/rxbf_group_signoff.txt``), on the RTL
+before the last change to its assertions, which leaves the netlist as it
+was; its run on the final RTL is to be measured. The top is not signed off:
+on its final layout sign-off reads the ``VDD`` drop, five slews and the
+``scan_in[0]`` setup path outside their limits, open items listed in
+``signoff/pending``; its verdict is to be measured
+(``doc/specification.rst`` section 17).
 
 
 2. Outline and pins
 ===================
 
-Outlines as built:
+Outlines as built (``NUM_BEAMS`` = 7):
 
-==============  ===========================  ================================
-level           ``NUM_BEAMS`` = 7            *NB = 8 layout*
-==============  ===========================  ================================
-``rxbf_top``    564.624 x 190.080 um         566.352 x 190.080 um (2.98:1)
-                (2.97:1)
-``rxbf_group``  130.896 x 131.760 um         131.328 x 131.760 um
-==============  ===========================  ================================
+==============  ================================================
+level           outline
+==============  ================================================
+``rxbf_top``    566.352 x 190.080 um (2.98:1)
+``rxbf_group``  130.896 x 131.760 um
+==============  ================================================
+
+The top's width holds an even number of bump columns (section 9): the four
+partitions and three channels with 4.32 um margins would make it
+564.624 um, which holds only 11; the west and east margins are widened
+alike to 5.184 um.
 
 Signals are routed on M2 to M7 (M1 for the cells' pin access); M8 and M9
 carry only the block's power grid. The partitions stand in a row 4.32 um
 above the south edge, in orientation R0, ``u_group0`` at the west.
 
-Pins of ``rxbf_top`` at ``NUM_BEAMS`` = 7, placed by
-``flow/floorplan_top.tcl``; positions are the pin centres along the edge,
-from ``build/rxbf_top/final.def``:
+Pins of ``rxbf_top``, placed by ``flow/floorplan_top.tcl``; positions are
+the pin placements along the edge in ``build/rxbf_top/final.def``:
 
 =========  =====  ==================================================================
 edge       layer  ports
 =========  =====  ==================================================================
-south      M5     ``afe_data[127:0]`` from x = 26.1 to 538.1 um, channels ``32g``
+south      M5     ``afe_data[127:0]`` from x = 27.0 to 539.0 um, channels ``32g``
                   to ``32g+31`` straight under partition ``u_group<g>``'s
                   ``afe_data`` pins; in the centre channel between ``u_group1``
-                  and ``u_group2``: ``clk_core`` at x = 280.332 um,
-                  ``rst_core_n`` at 282.300 um, ``afe_strobe`` at 284.316 um
+                  and ``u_group2``: ``clk_core`` at x = 281.196 um,
+                  ``rst_core_n`` at 283.164 um, ``afe_strobe`` at 285.180 um
 west       M4     ``clk_seq`` at y = 141.180 um, ``rst_seq_n`` 142.428 um,
                   ``cmd_valid`` 143.676 um, ``cmd_ready`` 144.924 um,
                   ``cmd_data[31:0]`` from 146.172 to 185.004 um
 north      M5     ``beam_data[15:0]``, ``beam_index[3:0]``, ``beam_last``,
-                  ``beam_valid``, ``beam_ready`` from x = 276.3 to 288.3 um
+                  ``beam_valid``, ``beam_ready`` from x = 277.2 to 289.2 um
 east       M4     ``scan_en`` at y = 141.180 um, ``test_mode`` 143.724 um, the
                   top's chains (``scan_in``, ``scan_out`` 32 to 39) from
                   146.3 to 185.0 um; the partitions' chains (0 to 31) from
                   14.3 to 131.1 um
 =========  =====  ==================================================================
-
-In the *NB = 8 layout* the south-edge positions were wider apart with the
-wider partitions (``afe_data`` 26.1 to 539.9 um, ``clk_core`` at
-281.196 um) and the beam pins stood at 277.2 to 289.2 um; the west and east
-positions were the same.
 
 Partition pins (``flow/floorplan_group.tcl``, all on M5), at
 ``NUM_BEAMS`` = 7: south edge ``afe_data[31:0]`` from x = 21.8 to 108.7 um
@@ -184,15 +188,15 @@ clock          period           notes
 * Every port, the clocks included, is timed with a ``BUFx4_ASAP7_75t_R``
   driver and a 5 fF load; the ``beam_*`` ports with 10 fF.
 * Clock insertion delay from the pins to the registers, on extracted wires
-  (stage ``10_final`` of the top, ``NUM_BEAMS`` = 7): ``clk_core``, mean
-  420.3 ps at SS (389.9 to 456.5 ps at the top's registers) and 239.4 ps at
-  FF; the partitions' register means -24.4 to +2.8 ps (SS) from the top's
-  (``make top_skew``: skew across the hierarchy 66.6 ps at SS, 37.9 ps at
-  FF); ``clk_seq``, mean 158.0 ps at SS and 88.6 ps at FF. In the *NB = 8
-  layout* sign-off's clocks check gave a mean arrival of 376 ps at SS and a
-  skew of 34.0 ps. Port timing counts from the mean arrival at the
-  registers, whose spread on port paths is held within 30 ps (15.0 ps at
-  SS, ``NUM_BEAMS`` = 7).
+  (``build/rxbf_top/logs/10_final.log`` and ``make top_skew``,
+  ``runs/flat/skew_slow.txt`` and ``skew_fast.txt``): ``clk_core``, mean
+  436.7 ps at SS (421.5 to 452.1 ps at the top's registers) and 250.7 ps at
+  FF; the partitions' register means -22.5 to +1.1 ps (SS) and +4.6 to
+  +16.2 ps (FF) from the top's; skew across the hierarchy 41.6 ps at SS and
+  33.1 ps at FF, against 100 ps; ``clk_seq``, mean 147.8 ps at SS and
+  81.8 ps at FF. Port timing counts from the mean arrival at the
+  registers, whose spread on port paths is held within 30 ps (9.7 ps at
+  SS and 8.4 ps at FF).
 * No clock leaves the block; the block divides no clock and has no clock
   gate.
 
@@ -294,8 +298,10 @@ high in normal use.
 * 40 mux-D chains of at most 800 flops: chains 0 to 31 in the partitions
   (``8g`` to ``8g+7`` in ``u_group<g>``), chain 32 on ``clk_seq``, chains 33
   to 39 on ``clk_core``. No chain mixes clocks.
-* Chain lengths at ``NUM_BEAMS`` = 7: chains 0 to 31, 632 or 633 flops each;
-  chain 32, 567; chains 33 to 39, 639 or 640. Each level's stitching step
+* Chain lengths: in each partition 632 flops in its chains 0 and 4 and 633
+  in the other six (chains ``8g`` and ``8g+4`` of ``u_group<g>`` hold 632);
+  chain 32, 567; chains 33 to 35, 37 and 38, 639; chains 36 and 39, 640.
+  Each level's stitching step
   writes its chains, flops in shift order from ``scan_in`` to ``scan_out``,
   to ``build/rxbf_group/reports/scan_chains.txt`` and
   ``build/rxbf_top/reports/scan_chains.txt``.
@@ -306,8 +312,18 @@ high in normal use.
   ``capture``: ``scan_en`` = 0, ``test_mode`` = 1, functional periods.
 * Reset and crossing synchronizers, ``cmd_ready`` and ``beam_valid`` (38
   flops of the top) are not on the chains.
-* Test patterns are not produced by this block's flow, and no chain flush
-  test has been run on the netlists yet.
+* Chain flush test (``make scan_flush``, ``tests/scan/``): every chain is
+  traced through the final netlist (the top's with the partition's netlist
+  under each instance) against the stitching step's list, and a
+  pseudo-random stream shifted through all 40 chains in Verilator appears
+  at each ``scan_out`` after exactly the chain's length, with the polarity
+  of the chain's length. It passes on the partition's final netlist and on
+  the top's netlist of a layout before the final power grid, whose
+  stitching gave the same chains; the flush of the top's final
+  netlist is to be repeated (``doc/specification.rst`` section 13). The
+  test was seen to fail on a cut chain, two swapped flops and a flop moved
+  to the other clock.
+* Test patterns for faults are not produced by this block's flow.
 
 
 9. Power
@@ -315,29 +331,34 @@ high in normal use.
 
 * Supply nets ``VDD`` and ``VSS``; one power domain, no power switches.
 * Bump array at 50 um pitch in both directions, centred on the die, ``VDD``
-  and ``VSS`` in alternate columns, ``VDD`` at the west (``flow/bumps.tcl``).
-  At ``NUM_BEAMS`` = 7 (564.624 um wide): 11 columns at x = 32.312 + 50i um
-  (``VDD`` for even i) and 4 rows at y = 20.04 + 50j um, 24 ``VDD`` and 20
-  ``VSS`` bumps. The *NB = 8 layout* (566.352 um wide) had 12 columns from
-  x = 8.176 um, 24 of each. The chip's bump map must place each bump over the
-  M9 straps of its own net.
+  and ``VSS`` in alternate columns, ``VDD`` at the west (``flow/bumps.tcl``):
+  12 columns at x = 8.176 + 50i um (``VDD`` for even i) and 4 rows at
+  y = 20.04 + 50j um, 24 ``VDD`` and 24 ``VSS`` bumps, 16 um pads. The chip's
+  bump map must place each bump over the M9 straps of its own net.
 * The block's M9 straps (supply pins) run vertically under the bump
   columns: four straps 1.6 um wide at a 4 um step under each 16 um pad. M8
   straps, 1.6 um wide, run horizontally, a ``VDD`` and ``VSS`` pair every
   10 um. Below them the top's M7 straps, 0.544 um wide, a pair every 5.4 um
-  over the whole die, join the partitions' M6 supply pins.
+  over the whole die, join the partitions' M6 supply pins. In the north
+  region and the channels the top has M5 and M6 straps, a pair of each
+  every 2.16 um, over M1 and M2 rails
+  (``doc/specification.rst`` section 15.1).
 * Power at the virus workload: estimate 255 mW at TT (55 mW a partition,
   35 mW top, about 364 mA at 0.70 V). Measured by sign-off on the partition
-  with ``+test=virus``: 48.8 mW, 36.1 mW of it in its six SRAMs
-  (``NUM_BEAMS`` = 7; 49.0 mW in the *NB = 8 layout*). The top's power and
-  ``+test=virus_swing``: to be measured.
+  with ``+test=virus``: 48.77 mW, 36.07 mW of it in its six SRAMs; with
+  ``+test=virus_swing``: 46.60 mW. The whole block, sign-off's power check
+  of the top with each partition counted at its own 48.77 mW:
+  about 231 mW with ``+test=virus``; 233.31 mW (333 mA at 0.70 V) with
+  ``+test=virus_swing`` (``build/so_top_swing/report.json``).
 * IR: the block holds 1.9% at the top plus 0.5% in each partition, 2.4% of
   the supply at the virus power per rail, which is 3% at 1.25 times it. The
   drop in the package and bumps is outside this figure. SRAM power is taken
   as 2.5 mW per ``fakeram_256x64``, 4 mW per ``fakeram7_64x256`` and 3 mW per
-  ``fakeregfile_128x64``. Measured drop: partition 0.188% by sign-off
-  (``NUM_BEAMS`` = 7; 0.206% in the *NB = 8 layout*); the top's early
-  estimate 1.261% (``VDD``) and 1.279% (``VSS``) on its first placement
-  (*NB = 8 layout*, 12 bump columns); the top's sign-off drop is to be
-  measured, with 20 ``VSS`` bumps at ``NUM_BEAMS`` = 7 where the early
-  estimate had 24.
+  ``fakeregfile_128x64``. Measured drop: partition 0.188% (``VDD``) and
+  0.187% (``VSS``) by sign-off under both workloads. Top, by sign-off:
+  1.92% (``VDD``) and 1.77% (``VSS``) with ``+test=virus``
+  (``build/so_top_record3.log``), 1.979% (``VDD``) and 1.815% (``VSS``)
+  with ``+test=virus_swing`` (``build/so_top_swing/report.json``), worst
+  by the compression filter's beam-history SRAMs: ``VDD`` is above the
+  top's 1.9% under both workloads. The top's grid there is not finished
+  (``doc/specification.rst`` section 15).

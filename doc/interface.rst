@@ -353,10 +353,11 @@ chains are stitched after placement.
 ==================================
 
 Every partition output leaves a register and every input enters a register
-at the pins (``afe_*`` too: 33 pin flops without enable, section 2 of the
-specification); ``afe_*`` differ only in their budget, which is the top's
-input delay (470 ps) rather than a partition port budget. The top owns the wires between; it may add equal register
-stages to all four partitions.
+at the pins (``afe_*`` too: 33 pin flops without enable,
+``doc/specification.rst`` section 6.1); ``afe_*`` differ only in their
+budget, which is the top's input delay (470 ps) rather than a partition port
+budget. The top owns the wires between; it may add equal register stages to
+all four partitions.
 
 ========================  =====  ===============================================
 port                      dir    meaning

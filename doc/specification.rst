@@ -319,6 +319,21 @@ check of the top) shows the first sample of both of its lines in frame cycle
 6. Partition units (rxbf_group)
 ===============================
 
+The RTL assertions of ``hist_mem``, ``hist_fetch``, ``chan_delay`` and
+``focus_tbl`` (sections 6.3 to 6.6) are judged only once the partition's
+reset has acted, so that a simulation from an unknown start state does not
+fire them on meaningless values. Each of these units has a register
+(``chk_q``, declared 0) that its first synchronous reset ``srst`` sets, and
+takes the partition's ``rst_core_n`` pin, ahead of its two pin registers, as
+``rst_pin_n``: an assertion is judged only while ``chk_q`` is set,
+``rst_pin_n`` is high and ``srst`` is low. The pin closes the cycles in which
+a start state of all ones, with ``chk_q`` already 1, looks like a finished
+reset; from such a start sign-off's gate-level simulation of the top fired
+``hist_fetch``'s prefetch assertion before the reset while only ``chk_q``
+held them off. Register and pin feed nothing but assertions: synthesis
+removes the register, and the partition's netlist is the same with or
+without them.
+
 6.1 afe_capture
 ---------------
 
@@ -815,8 +830,12 @@ of the shorter clock period of the mode (941 ps in ``func`` and ``capture``),
 with ``set_false_path -hold``, so the bits of a Gray pointer arrive within
 one ``clk_core`` period of each other, less than either destination period.
 Sign-off's crossings check asks each crossing to be listed with its scheme in
-the configuration; ``signoff/rxbf_top.toml`` does not list them yet, and the
-top's crossings check has not been run.
+the configuration. ``signoff/rxbf_top.toml`` lists them under
+``[[crossing]]``: the Gray pointers, the restart request and acknowledge and
+the synchronized seq reset as synchronizer crossings, the FIFO words as
+qualified data, each reset pin as a reset crossing through its reset
+synchronizers, and what lies beyond the reset synchronizers with its reason.
+The check's result is in section 17.
 
 
 12. Resets
@@ -967,23 +986,39 @@ move by more than one Gray step a cycle while it reads).
   order from ``scan_in`` to ``scan_out``, to
   ``build/<level>/reports/scan_chains.txt``.
 
-Flops per chain, from the stitching step (``logs/5_scan_stitch.log``):
+Flops per chain, from the stitching step
+(``build/<level>/reports/5_scan_stitch.txt``):
 
-=====================  ===========================  ===========================
-chains                 flops at ``NB`` = 7          flops at ``NB`` = 8
-=====================  ===========================  ===========================
-0 to 7 of a partition  632 or 633 (5,062 in all)    5,186 in all
-32 (``clk_seq``)       567                          567
-33 to 39               639 or 640 (4,475 in all)    660 or 661 (4,625 in all)
-=====================  ===========================  ===========================
+=====================  ===================================================
+chains                 flops
+=====================  ===================================================
+0 to 7 of a partition  632 (chains 0 and 4) or 633 (5,062 in all)
+32 (``clk_seq``)       567
+33 to 39               639, 640 in chains 36 and 39 (4,475 in all)
+=====================  ===================================================
 
-At the top 5,042 of its 5,080 registers are on chains at ``NB`` = 7 (5,192
-of 5,230 at ``NB`` = 8); every register of a partition is on a chain. Chain
-32 holds the ``clk_seq`` side of ``cmd_cdc``, whose size does not depend on
-``NB``.
+At the top 5,042 of its 5,080 registers are on chains; every register of a
+partition is on a chain. Chain 32 holds the ``clk_seq`` side of
+``cmd_cdc``, whose size does not depend on ``NB``.
 
-No chain flush or shift test has been run on the netlists yet: the benches
-hold ``scan_en`` low, and no test pattern is produced by this flow.
+The chain flush test (``make scan_flush``, ``tests/scan/scan_flush.py``)
+reads the final netlists of both levels (the top's with the partition's
+netlist under ``u_group0`` to ``u_group3``). It traces every chain through
+the gates and checks its length and order against the stitching step's list,
+at most 800 flops, one clock and the polarity; then it shifts a pseudo-random
+stream through all chains in Verilator, with cell models built from the
+kit's Liberty, and checks that each ``scan_out`` shows it after exactly the
+chain's length. Both levels pass: the partition's 8 chains (632 flops in
+chains 0 and 4, 633 in the others), and at the top all 40 chains, 25,290
+flops: chains 0 to 31 as in the partition, chain 32 (``clk_seq``) 567,
+chains 33 to 35, 37 and 38 639, chains 36 and 39 640
+(``build/scan_flush/make_scan_flush.log``). The test was seen to fail on a
+cut chain, on two swapped flops and on a flop moved to the other clock
+(``tests/scan/break_chain.py``, logs in ``build/scan_flush/broken/``). The
+top's netlist it read is that of a layout before the final power grid
+(section 15.1); the final layout's stitching step gives the same chain
+lengths, and the flush of its netlist is to be repeated. No test
+pattern for faults is produced by this flow.
 
 
 14. Floorplan
@@ -1035,11 +1070,16 @@ masters and place them and the pins by these rules. Dimensions marked
 -------------------
 
 * A 3:1 rectangle: width = four partitions, three channels of 10.8 um and
-  margins of 4.32 um, snapped to the grid; height = width / 3, snapped.
-  Estimate 600 um x 200 um. Built: die 564.624 x 190.080 um (2.97:1) at
-  ``NB`` = 7; 566.352 x 190.080 um (2.98:1) in the *NB = 8 layout*.
-* The four partitions, R0, in a row 4.32 um above the south edge (x = 4.320,
-  146.016, 287.712 and 429.408 um at ``NB`` = 7): the strip below them holds
+  west and east margins of at least 4.32 um, snapped to the grid, and wide
+  enough for an even number of bump columns (section 15.1); height = width /
+  3, snapped. Estimate 600 um x 200 um. Built: die 566.352 x 190.080 um
+  (2.98:1). With 4.32 um margins the row of partitions gave a die 564.624 um
+  wide, which holds 11 bump columns: 6 ``VDD`` and only 5 ``VSS``, and the
+  early IR estimate read 2.27% on ``VSS`` against the top's 1.9%. The
+  floorplan (``flow/floorplan_top.tcl``) therefore widens the west and east
+  margins alike until 12 columns fit.
+* The four partitions, R0, in a row 4.32 um above the south edge (x = 5.184,
+  146.880, 288.576 and 430.272 um): the strip below them holds
   the top's AFE wires and strobe buffers. The channels between partitions
   are plain channels.
 * North region (51.84 um tall, estimate 59 um), from west to east: a region
@@ -1055,9 +1095,9 @@ masters and place them and the pins by these rules. Dimensions marked
   history SRAMs' backs. A region under the beam-history SRAMs, between the
   centre and the coefficient SRAM, holds the CIC registers (1,279 at
   ``NB`` = 7, 1,429 at 8). The regions hold registers only; their logic
-  follows them. At ``NB`` = 7 the beam-history SRAMs stand at x = 322.704
-  and 335.664 um, y = 153.36 um, and the coefficient SRAM at x = 384.048 um,
-  y = 140.4 um.
+  follows them. The beam-history SRAMs stand at x = 323.568 and
+  336.528 um, y = 153.36 um, and the coefficient SRAM at x = 384.912 um,
+  y = 140.4 um (``build/rxbf_top/logs/1_floorplan.log``).
 * Pins: ``afe_data`` on the south edge (M5), each bit straight under its
   partition's ``afe_data`` pin; ``clk_core``, ``rst_core_n`` and
   ``afe_strobe`` on the south edge (M5) in the centre channel between
@@ -1098,7 +1138,7 @@ Partition (``make group_routed``):
 Top (``make top_routed``):
 
 * ``7_cts`` (``flow/cts_top.tcl``): a ``BUFx4`` at every port that meets a
-  cell other than a buffer (207 ports at ``NB`` = 7); the
+  cell other than a buffer (207 ports); the
   ``clk_core`` and ``clk_seq`` trees from RVT buffers of drive 4 to 24
   (``BUFx24`` root), a 30 ps skew bound and a 60 ps slew bound, the tree
   balancing each partition's clock pin with the insertion delay of the
@@ -1106,9 +1146,11 @@ Top (``make top_routed``):
   the tree is built and then hung on it, each SRAM behind a buffer fed from
   the same net as its nearest leaf buffer; setup and hold repair.
 * ``8_route``: global route (a quarter of each layer's tracks held back),
-  repair on its wires, detailed route on M2 to M7; ``9_eco``: repair of the
-  limits, setup and hold on extracted wires in sign-off's three modes at
-  once; ``10_final``: filler and decap cells, the final database, DEF,
+  repair on its wires, detailed route on M2 to M7; ``9_eco``
+  (``flow/eco_top.tcl``): repair of the limits, setup and hold on extracted
+  wires in sign-off's three modes at once, aiming for 10 ps of setup margin,
+  the amount by which the session's extraction and sign-off's may differ;
+  ``10_final``: filler and decap cells, the final database, DEF,
   netlist, GDS (with the partitions' GDS) and SPEF.
 
 Measured figures of the layouts are in section 17.
@@ -1131,22 +1173,45 @@ tables' pin edges). The SRAMs' M4 supply bars are joined by vias from the M5
 straps that cross them. The M6 straps run to the die edge and are the
 partition's supply pins; the partition ends at M6.
 
-Top (``flow/pdn_top.tcl``, ``flow/bumps.tcl``): the partition's M1, M2, M5
-and M6 grid in the north region and the channels; M7 straps 0.544 um wide, a
-pair every 5.4 um over the whole die, joining the partitions' M6 pins where
-they cross them; M8 straps (horizontal) 1.6 um wide, a pair every 10 um;
-M9 straps (vertical) under the bump columns, four of 1.6 um at a 4 um step
-under each 16 um pad, so that each bump feeds M9 across its width; supply
-pins on M9. Bumps stand at 50 um in both directions, centred on the die and
-at least half a pad inside its edges, VDD and VSS in alternate columns (VDD
-first, at the west), so that each M9 strap set runs under a column of
-same-net bumps 50 um apart. Each bump is a set of source points across its
-pad in the IR analysis. Estimate at 600 um x 200 um: 12 columns of 4 bumps,
-24 VDD and 24 VSS. The number of columns follows the die width ``W``
-(``floor((W - 16) / 50) + 1``). Built at ``NB`` = 7 (564.624 um wide): 11
-columns at x = 32.312 + 50i um (i = 0 to 10, VDD for even i) and 4 rows at
-y = 20.04 + 50j um: 24 VDD and 20 VSS bumps. The *NB = 8 layout* (566.352 um
-wide) had 12 columns at x = 8.176 + 50i um, 24 VDD and 24 VSS bumps.
+Top (``flow/pdn_top.tcl``, ``flow/bumps.tcl``): in the north region and the
+channels, M1 and M2 rails and M5 (vertical, 0.120 um) and M6 (horizontal,
+0.288 um) straps, a pair of each every 2.16 um, twice the partition's base
+density, the SRAMs' M4 supply bars joined from the M5 straps that cross them.
+
+Over the whole die, M7 straps 0.544 um wide, a pair every 5.4 um, joining the
+partitions' M6 pins where they cross them; M8 straps (horizontal) 1.6 um wide,
+a pair every 10 um; M9 straps (vertical) under the bump columns, four of 1.6
+um at a 4 um step under each 16 um pad, so that each bump feeds M9 across its
+width; supply pins on M9. Bumps stand at 50 um in both directions, centred on
+the die and at least half a pad inside its edges, VDD and VSS in alternate
+columns (VDD first, at the west), so that each M9 strap set runs under a
+column of same-net bumps 50 um apart. Each bump is a set of source points
+across its pad in the IR analysis. Estimate at 600 um x 200 um: 12 columns of
+4 bumps, 24 VDD and 24 VSS. The number of columns follows the die width ``W``
+(``floor((W - 16) / 50) + 1``); the floorplan makes it even (section 14.2), so
+that ``VDD`` and ``VSS`` have as many columns and every partition has bumps of
+both nets within 50 um. Built (566.352 um wide): 12 columns at x = 8.176 + 50i
+um (i = 0 to 11, ``VDD`` for even i) and 4 rows at y = 20.04 + 50j um: 24
+``VDD`` and 24 ``VSS`` bumps (``build/rxbf_top/logs/2_pdn.log``: 12 bump
+columns, 4 rows). At 564.624 um the die held 11 columns, 6 ``VDD`` and 5
+``VSS``, and the early IR estimate read 1.051% (``VDD``) and 2.269% (``VSS``)
+against 1.9% (``build/make_ir_top.log``).
+
+The north region holds the compression filter's multiply array and its three
+SRAMs, about two thirds of the top's own power in some 80 x 45 um. Sign-off's
+virus drop there, against the top's 1.9%: with M5 and M6 every 4.32 um, 2.66%
+(``VDD``) and 2.47% (``VSS``) at the beam-history SRAMs
+(``build/so_top_record.log``); with M5 alone every 2.16 um, 2.30% and 2.20%
+(``build/so_top_ir2.log``); with both every 2.16 um, the final grid, the
+figures of section 15.2. A mesh of its own over each SRAM (M5 and M6 every
+1.08 um) read 2.50% and was dropped (``build/so_top_ir3.log``). A run that
+read 1.85% on an earlier build of the final grid (``build/so_top_ir.log``)
+counted the partitions without their power (36.18 mW in all against about 231
+mW) and is not a measure of the grid. The cost of the dense M6: its straps
+take horizontal tracks from the long wires between the scan ports on the east
+edge and ``u_group0``, and the ``scan_in[0]`` path into ``u_group0`` misses
+setup at SS (section 17).
+
 
 15.2 IR budget
 --------------
@@ -1191,29 +1256,56 @@ Measured:
        placement, sources at the top's M7 straps)
      - worst static drop 0.385% VDD, 0.235% VSS against 0.5%, at the
        estimated 55 mW (*NB = 8 layout*)
-   * - early estimate, top (bump sources, each partition drawing 55 mW
-       through its pins)
-     - 1.261% VDD, 1.279% VSS against 1.9%, the top's logic at the
-       estimated 35 mW (*NB = 8 layout*)
+   * - early estimate, top (``make ir_early``, bump sources, each
+       partition drawing 55 mW through its pins, first placement)
+     - 1.201% VDD, 1.087% VSS against 1.9%, the top's logic at the
+       estimated 35 mW, with 12 bump columns and M5 every 2.16 um, M6 every
+       4.32 um in the north region (``build/rxbf_top/reports/ir.txt``); with
+       M5 every 4.32 um: 1.238% and 1.173% (``build/make_ir_top2.log``);
+       with 11 bump columns: 1.051% and 2.269% (``build/make_ir_top.log``).
+       Not run on the final grid. The estimate does not foresee the
+       sign-off drop at the beam-history SRAMs
    * - sign-off, partition (``signoff run signoff/rxbf_group.toml``,
        ``+test=virus``, instance ``u_group0``)
-     - ``NB`` = 7: power 48.8 mW (36.1 mW of it in the SRAMs); static drop
-       0.188% (1.31 mV) against 0.5%: PASS. *NB = 8 layout*: 49.0 mW,
-       0.206% (1.44 mV): PASS
-   * - sign-off, top, ``+test=virus``
-     - to be measured
-   * - both levels, ``+test=virus_swing``
-     - to be measured
+     - power 48.77 mW (36.07 mW of it in the six SRAMs); static drop
+       0.188% VDD and 0.187% VSS (1.31 mV) against 0.5%, worst at history
+       SRAM 2: PASS (``runs/rxbf_group_signoff.txt``; maps
+       ``runs/ir/rxbf_group_virus_VDD.png`` and ``_VSS.png``)
+   * - sign-off, partition, ``+test=virus_swing`` (the same configuration
+       with ``-D workload=virus_swing``, power and ir checks)
+     - power 46.60 mW (36.06 mW in the SRAMs); static drop 0.188% VDD and
+       0.187% VSS against 0.5%: PASS (``build/so_group_swing/report.json``)
+   * - sign-off, top, ``+test=virus`` (``signoff run
+       signoff/rxbf_top.toml``, the whole run stopped before its drc check,
+       section 17)
+     - power about 231 mW (2.31e-01 W in the run's ir log), the whole block
+       with each partition counted at its own run's 48.77 mW. Static drop
+       1.92% VDD against 1.9%: FAIL, at a leaf clock buffer by the
+       beam-history SRAMs (333.9, 173.1 um), listed as open in
+       ``signoff/pending``; 1.77% VSS: pass (``build/so_top_record3.log``)
+   * - sign-off, top, ``+test=virus_swing`` (``signoff run
+       signoff/rxbf_top.toml -D workload=virus_swing``, power and ir checks)
+     - power 233.31 mW, the whole block: 220.09 mW of it in the macros, the
+       four partitions each counted at its own virus run's 48.77 mW and the
+       three SRAMs. Static drop 1.979% VDD against 1.9%: FAIL, at a leaf
+       clock buffer by the beam-history SRAMs (333.9, 173.1 um); 1.815% VSS:
+       pass (``build/so_top_swing/report.json``)
+
+The partition's worst drop is the same under both workloads: it lies at a
+history SRAM, whose power is the fixed figure of the SRAM power list above
+whatever the run. Its logic draws less under ``+test=virus_swing``
+(sequential 6.31 against 7.20 mW, combinational 1.30 against 2.57 mW): each
+channel's bit changes once in 8 samples there, against every sample in the
+virus, so the history, the channel registers and the window selection
+toggle less, while the levels and products swing.
 
 Sign-off's IR check of the top takes its supply sources from
 ``signoff/rxbf_top_sources.toml``, which ``scripts/bump_sources.py`` writes
 from the source points of the early IR stage (``flow/ir.tcl``,
 ``build/rxbf_top/reports/ir_VDD_sources.csv`` and ``ir_VSS_sources.csv``):
-points on the M9 straps under each bump pad. The file as committed holds the
-bump array of the *NB = 8 layout* (first ``VDD`` column at x = 8.176 um, 12
-columns); for the ``NB`` = 7 layout (first column at x = 32.312 um, 11
-columns) it has to be written again from an early IR run of that layout
-before the top's sign-off.
+points on the M9 straps under each bump pad, 864 per net. The committed file
+holds the built array (first ``VDD`` column at x = 8.176 um, 12 columns);
+it is written again whenever the floorplan moves the bump array.
 
 15.3 Workloads
 --------------
@@ -1302,18 +1394,17 @@ ports and ``scan_en``.
 Hold into the SRAM inputs (50 ps at every corner) is repaired with the kit's
 HB delay cells; the plan allowed about 1.5 cells an input (824 inputs in a
 partition, 552 at the top). Measured counts of HB cells, all hold repairs
-included: partition, after the first hold repair, 724 (*NB = 8 layout*) and
-676 (``NB`` = 7), in the final layout 978 (``NB`` = 7); top, after the first
-hold repair 421 (*NB = 8 layout*) and 269 (``NB`` = 7), in the final layout
-948 (*NB = 8 layout*) and 720 (``NB`` = 7).
+included: partition, after the first hold repair 676, in the final layout
+978 (``build/rxbf_group/reports/7_cts.txt`` and ``11_eco.txt``); top, after
+the first hold repair 233, in the final layout 687
+(``build/rxbf_top/reports/7_cts.txt``, ``build/rxbf_top/logs/10_final.log``).
 
 SLVT is at most 32% of the cells of each level; RVT is the default, LVT the
 next choice. Synthesis uses RVT and LVT only, and the flow adds LVT clock
 buffers in the partition; no level has an SLVT cell. ``scripts/vt_share.py``
-on the final netlists: partition 91.9% RVT, 8.1% LVT (*NB = 8 layout*,
-23,210 cells) and 94.1% RVT, 5.9% LVT (``NB`` = 7, 22,576 cells); the top's
-final netlist (*NB = 8 layout*) has no SLVT cell (the script's count of it
-includes the filler, decap and tap cells).
+on the final netlists: partition 94.1% RVT, 5.9% LVT (22,576 cells); top
+84.8% RVT, 15.2% LVT, 0 SLVT of 148,182 cells, a count that includes the
+filler, decap and tap cells listed in ``build/rxbf_top/final.v``.
 
 Constraints are written per mode (``func``, ``shift``, ``capture``) and level;
 the shift mode times every port at 40% of the 10 ns period.
@@ -1358,103 +1449,114 @@ flat timing                    setup and hold at SS, hold at FF, of the whole
 
 Each of these scripts fails when it cannot run or cannot read its report.
 
-Measured values, on the final layouts at ``NB`` = 7 and, where the run has
-not been repeated, on the *NB = 8 layouts*. The partition's sign-off at
-``NB`` = 7 is ``signoff run signoff/rxbf_group.toml`` on the ``NB`` = 7
-layout:
+Measured values, on the final layouts (``NB`` = 7):
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 32 32 16
+   :widths: 22 58 20
 
    * - figure
-     - ``NB`` = 7
-     - *NB = 8 layout*
+     - value
      - run
    * - partition, whole sign-off
-     - verdict FAIL on one check only, record: ``runs/signoff.csv`` has no
-       row for ``rxbf_group`` (a run with ``--record`` writes it); the 27
-       other checks that apply passed, structure and sdc included
-     - verdict FAIL on three checks, every other check passed: structure
-       (``test_mode`` unread and not then listed), sdc (no port budgets in
-       the configuration then) and record (no row in ``runs/signoff.csv``).
-       The configuration now lists ``test_mode`` under ``[[allow]]`` and the
-       port budgets under ``[[timing.port]]``; with those entries the sdc
-       check passed 29 of 29 items on the same layout
-     - ``signoff run signoff/rxbf_group.toml``; excerpt in
+     - verdict PASS: 27 checks passed, lock, design, bench, coverage,
+       mutants, gate-level simulation, size, equivalence, structure,
+       crossings, grid, routing, power, ir, drc, lvs, slack, clocks and sdc
+       among them; no item failed. The run read the RTL before the
+       reset-pin hold-off of section 6, which changes assertions only (the
+       netlist is the same); the run on the final RTL is to be measured
+     - ``signoff run signoff/rxbf_group.toml --record``; excerpt in
        ``runs/rxbf_group_signoff.txt``
    * - partition timing
-     - sign-off: setup +9.2 ps (SS, ``afe_strobe`` into its pin register),
-       hold +6.0 ps (FF, ``tbl_data[31]`` into its pin register); clock
-       latency 188.7 ps, skew 10.5 ps, port registers 4.1 ps off the mean.
-       The flow's figures on the same layout (stage ``11_eco``): setup
-       +8.6 ps (SS), hold +6.7 ps (FF)
-     - sign-off: setup +4.3 ps (SS), hold +3.8 ps (FF), both on the
-       ``afe_*`` inputs; register-to-register setup +48 ps (SS); clock
-       latency 173.5 ps, skew 11.1 ps, port registers 6.2 ps off the mean
-     - ``make group_routed``; sign-off
+     - sign-off: setup +9.2 ps (SS), hold +6.0 ps (FF), over ``func``,
+       ``shift`` and ``capture`` at SS, TT and FF; clock latency 188.7 ps,
+       skew 10.5 ps, port registers 4.1 ps off the mean. The flow on the
+       same layout (stage ``11_eco``): setup +8.6 ps (SS), hold +6.7 ps (FF)
+     - sign-off; ``make group_routed``
    * - partition size
      - 22,576 placed cells; utilization 57.2%; 0 router violations
-     - 23,210 placed cells; utilization 57.6%; 0 router violations
-     - ``scripts/utilization.py``; sign-off
+     - sign-off; ``scripts/utilization.py``
    * - partition clock tree (extracted wires)
      - SS: insertion 185.1 / 188.7 / 191.9 ps (least / mean / greatest) at
        5,062 registers, skew 6.8 ps, port registers within 2.6 ps of the
        mean, SRAM clock pins +0.7 to +4.7 ps from it; FF: 112.3 / 117.4 /
        122.1 ps, skew 9.7 ps, port registers within 3.5 ps
-     - SS: 169.7 / 175.0 / 179.6 ps, skew 9.9 ps, port registers within
-       4.9 ps, SRAM clock pins -3.7 to +1.9 ps; FF: 100.8 / 105.9 /
-       111.5 ps, skew 10.7 ps, port registers within 5.6 ps
      - ``make group_measures`` (``scripts/clock_tree.tcl``)
-   * - top timing
-     - flow, on extracted wires in ``func``, ``shift`` and ``capture``:
-       setup +21.1 ps (SS), hold +26.6 ps (SS) and +11.0 ps (FF); 0 limit
-       violations, 0 router violations (stage ``10_final``)
-     - sign-off's slack, electrical and clocks checks, all passed: setup
-       +40.5 ps (SS), hold +10.3 ps (FF); clock latency 376 ps, skew
-       34.0 ps, registers on port paths 13.6 ps from the mean
-     - ``make top_routed``; ``make signoff_top_timing``
+   * - top timing, flow
+     - on extracted wires in ``func``, ``shift`` and ``capture``: setup
+       -1.4 ps (SS, ``func``) and -2.1 ps (SS, ``capture``), one path:
+       ``scan_in[0]`` into ``u_group0``, counted through the partition's
+       Liberty view; hold +31.5 ps (SS) and +6.7 ps (FF); 0 slew,
+       capacitance or fanout violations, 0 router violations
+     - ``make top_routed`` (``build/rxbf_top/logs/10_final.log``)
+   * - top size
+     - 24,210 standard cells (208 clock buffers, 687 HB delay cells);
+       33,041 with the 8,831 taps; utilization (cells and macros over the
+       core) 70.9%
+     - ``build/rxbf_top/logs/10_final.log``
    * - top, whole sign-off
-     - to be measured
-     - not run
-     -
+     - to be measured: the verdict of a whole run on the final layout and
+       RTL. The last run that got far, on the final layout with the RTL
+       before the reset-pin hold-off of section 6, was stopped before its
+       drc and levels checks (``build/so_top_record3.log``). It passed lock,
+       design, bench (15 of 15), size, structure, placement, equivalence,
+       grid, parasitics, corners, crossings (10 of 10), coverage, rtl,
+       power, macros, routing, lvs, constrained, exceptions, clocks (24 of
+       24), sdc (30 of 30) and mutants. Not passed: slack, 70 of 72 (setup
+       -8.2 ps at SS in ``func`` and ``capture``, ``scan_in[0]`` into
+       ``u_group0``); electrical (5 pins with a slew up to 0.341 ns against
+       0.32 ns at SS); ir (1.92% on ``VDD`` against 1.9%), these three
+       listed as open in ``signoff/pending``; gate-level simulation, 0 of 22,
+       from the all-ones start (section 6), which the reset-pin hold-off
+       addresses (to be measured)
+     - ``signoff run signoff/rxbf_top.toml``
    * - ``clk_core`` skew across the hierarchy (limit 100 ps)
-     - 66.6 ps (SS), 37.9 ps (FF). The top's 4,497 registers: mean
-       420.3 ps, 389.9 to 456.5 ps (SS); the partitions' register means
-       -24.4 to +2.8 ps (SS) and +6.8 to +18.7 ps (FF) from the top's; the
-       top's port registers within 15.0 ps (SS) and 8.2 ps (FF) of its
-       mean; the top's SRAM clock pins up to +36.2 ps from it (SS, stage
+     - 41.6 ps (SS), 33.1 ps (FF). The top's 4,497 registers: mean
+       436.7 ps, 421.5 to 452.1 ps (SS); the partitions' register means
+       -22.5 to +1.1 ps (SS) and +4.6 to +16.2 ps (FF) from the top's; the
+       top's port registers within 9.7 ps (SS) and 8.4 ps (FF) of its
+       mean; the top's SRAM clock pins up to +15.8 ps from it (SS, stage
        ``10_final``)
-     - 40.1 ps (SS), 38.3 ps (FF); partitions' means -7.1 to +2.1 ps (SS)
-       and +1.9 to +13.2 ps (FF); port registers within 9.3 ps (SS) and
-       12.1 ps (FF)
-     - ``make top_skew`` (``flow/skew.tcl``, partitions flat)
+     - ``make top_skew`` (``flow/skew.tcl``, partitions flat):
+       ``runs/flat/skew_slow.txt``, ``skew_fast.txt``
    * - flat timing, ``func``
-     - SS: setup +21.1 ps, hold +25.8 ps; FF: hold +6.7 ps.
-       ``afe_strobe`` setup into ``u_group0`` / ``u_group3`` +132.4 /
-       +146.4 ps, ``afe_data`` +139.1 / +146.9 ps (SS); ``beam_ready``
-       setup +32.0 ps (SS), hold +29.8 ps (FF); paths into and out of the
-       partitions: worst setup +30.0 ps (into ``u_group0``, SS), worst hold
-       +14.6 ps (into ``u_group3``, FF)
-     - SS: setup +32.2 ps, hold +28.8 ps; FF: hold +7.6 ps.
-       ``afe_strobe`` +118.3 / +133.5 ps, ``afe_data`` +170.7 / +175.6 ps;
-       ``beam_ready`` setup +45.6 ps (SS), hold +28.5 ps (FF); worst setup
-       into a partition +40.0 ps (``u_group0``)
-     - ``make flat_timing`` (``scripts/flat_timing.tcl``)
+     - SS: setup -8.1 ps at one endpoint, ``scan_in[0]`` into the first
+       scan flop of ``u_group0`` (the path of the top timing row, here
+       through the partition's netlist and SPEF); hold +25.8 ps.
+       ``afe_strobe`` setup into ``u_group0`` / ``u_group3`` +134.4 /
+       +146.7 ps, ``afe_data`` +138.4 / +150.9 ps; ``beam_ready`` setup
+       +37.3 ps, hold +26.9 ps; other paths into and out of the
+       partitions: worst setup +21.4 ps (out of ``u_group1``), worst hold
+       +51.5 ps (into ``u_group2``).
+       FF: to be measured (``make flat_timing`` stops at the SS failure)
+     - ``make flat_timing`` (``scripts/flat_timing.tcl``):
+       ``runs/flat/flat_timing_slow_summary.txt``
    * - utilization of the partition
      - 53.7% at the floorplan, 57.2% placed
-     - 57.6% placed
      - stage ``1_floorplan``; ``scripts/utilization.py``
    * - SLVT share
      - 0% at both levels (section 16)
-     - 0%
      - ``scripts/vt_share.py``
 
-The top's ``clk_core`` registers spread over 66.6 ps at SS in the ``NB`` = 7
-layout, against 40.1 ps in the *NB = 8 layout*: within the 100 ps limit, but
-more than the tree's 30 ps bound. The flow's own reports show it growing
-from 26.2 ps after the tree and its repair (stage ``7_cts``, estimated
-wires) to 66.9 ps on the routed and extracted wires (stage ``9_eco``).
+The whole run of the top on the layout before the north region's denser M5
+(``build/so_top_record.log``) passed 26 checks and failed three: ir
+(2.66%), gate-level simulation (the partition's assertions fired from
+random and all-ones starts before the reset; section 6 describes the
+hold-off added since) and levels (the partition's RTL had changed since its
+recorded sign-off).
+
+The top's ``clk_core`` registers spread over 30.7 ps at SS, within the
+100 ps limit and just over the tree's 30 ps bound. The flow's own reports
+show it growing from 12.5 ps after the tree and its repair (stage
+``7_cts``, estimated wires) to 30.8 ps on the routed and extracted wires
+(stage ``9_eco``). Across the hierarchy the spread is 41.6 ps at SS, from
+the registers of ``u_group1`` to the top's
+(``runs/flat/skew_slow.txt``).
+
+The ``scan_in[0]`` path is the price of the dense M6 of section 15.1: it
+runs about 550 um from the scan ports on the east edge to ``u_group0``,
+against the 280 ps of top wire in the partition's scan port budget (section
+16). It is listed as open in ``signoff/pending``.
 
 
 18. Verification
@@ -1467,29 +1569,34 @@ are named ``+test=NAME``: ``virus``, ``virus_swing``, ``traffic`` (with
 ``reset_seq``, ``delays``, ``overflow``, ``first_line``. Unit tests are in
 ``tests/unit_group/`` and ``tests/unit_top/``. ``doc/design_review.rst`` names
 the run that covers each review finding. ``make test`` (``scripts/run_tests.sh``)
-runs the case check, both unit tests in Verilator and poppy, ``signoff lock``,
-sign-off's design, bench, coverage and mutants checks at both levels and its
-early checks on the placed databases.
+runs the case check, both unit tests in Verilator and poppy and the
+partition's assertion cases, ``signoff lock``, sign-off's design, bench,
+coverage and mutants checks at both levels, its early checks on the placed
+databases and the scan chain flush test of both final netlists (section
+13).
 
-Runs and results so far:
+Runs and results (all at ``NB`` = 7):
 
-* ``NB`` = 7: the generated cases (``tests/gen_cases.py``) are written for
-  seven beams; the partition's unit test passes its five cases in Verilator
+* The generated cases (``tests/gen_cases.py``) are written for seven beams.
+* The partition's unit test passes its five cases in Verilator and in poppy
   (random, impulse, extremes, rate 0, reset: 4,592, 3,584, 3,668, 15,400 and
-  3,185 group sums compared); the top's unit tests pass in Verilator and
-  poppy (``tb_cic_dec`` 539 outputs, ``tb_comp_fir`` 588 outputs of 4
-  lines, ``tb_out_stage`` 5 ready patterns and 5 stall cases,
-  ``tb_cmd_decode`` 6 directed cases, ``tb_cmd_cdc`` 3,202 and 3,386
-  transfers with 42 and 44 resets). The partition's sign-off at ``NB`` = 7
-  passed its bench check (14 of 14 items: every bench run passes with the
-  partitions in the top, ``FIGURE beam_msps`` 16.605), coverage, mutants
-  (2 of 2) and gate-level simulation (22 of 22). The partition's unit test
-  in poppy and its assertion cases at ``NB`` = 7 are to be run.
-* ``NB`` = 8: sign-off's bench check of the top passed 15 of 15 items, all
-  eleven bench runs ending ``BENCH PASS``, with ``FIGURE beam_msps``
-  16.6047 (goal at least 16.6); the partition's whole sign-off run passed
-  bench (14 of 14), coverage, mutants and gate-level simulation (22 of 22).
-
+  3,185 group sums compared), and both assertion cases stop their illegal
+  schedule: the history-bound case at ``hist_fetch``'s read check, the
+  early-run case at its preload check (``make -C tests/unit_group all
+  asserts`` on the final RTL, ``build/ug_chk2.log``; the poppy cases ran on
+  the RTL before the reset-pin hold-off of section 6, ``build/ug_chk.log``).
+* The top's unit tests pass in Verilator and poppy (``tb_cic_dec`` 539
+  outputs, ``tb_comp_fir`` 588 outputs of 4 lines, ``tb_out_stage`` 5 ready
+  patterns and 5 stall cases, ``tb_cmd_decode`` 6 directed cases,
+  ``tb_cmd_cdc`` 3,202 and 3,386 transfers with 42 and 44 resets).
+* The partition's whole sign-off passed its bench check (14 of 14 items:
+  all eleven bench runs of the chip bench end ``BENCH PASS`` with the
+  partitions in the top, ``FIGURE beam_msps`` 16.6047 against at least
+  16.6), coverage, mutants (2 of 2) and gate-level simulation (22 of 22)
+  (``runs/rxbf_group_signoff.txt``), on the RTL before the reset-pin
+  hold-off.
+* The scan chain flush test passes at both levels (section 13).
+* The top's whole sign-off: section 17.
 
 19. Size and NUM_BEAMS
 ======================
@@ -1570,21 +1677,21 @@ Counts at ``NB`` = 7, the design as now sized:
      - 22,576
    * - ``rxbf_top`` (own)
      - 20,470 (5,080 registers)
-     - 23,626, of them 269 HB delay cells
-     - 24,207, of them 720 HB delay cells and 169 clock buffers; 33,038
+     - 23,477, of them 233 HB delay cells
+     - 24,210, of them 687 HB delay cells and 208 clock buffers; 33,041
        with the 8,831 taps
      - to be measured
    * - whole design
      - 101,594 (4 x 20,281 + 20,470)
-     - 112,698 (4 x 22,268 + 23,626)
-     - 114,511 (4 x 22,576 + 24,207), 1.3% over 113,000
+     - 112,549 (4 x 22,268 + 23,477)
+     - 114,514 (4 x 22,576 + 24,210), 1.3% over 113,000
      - to be measured
 
-The figures come from the runs at ``NB`` = 7 (``make group_routed
-group_handoff`` and ``make top_routed``: logs ``synth.log``, ``7_cts.log``
+The figures come from the final runs (``make group_routed group_handoff``
+and ``make top_routed``: ``build/<level>/logs/synth.log``, ``7_cts.log``
 and ``11_eco.log`` or ``10_final.log``; ``scripts/utilization.py`` on the
 partition's ``final.def`` counts the same 22,576). The estimate of 114,070
-before the runs was 0.4% under the measured 114,511.
+before the runs was 0.4% under the measured 114,514.
 
 The locked limits give ``cells`` = 48,000 for ``rxbf_group`` and 34,000 for
 ``rxbf_top``; sign-off's size check allows 1.5 times that in the synthesized
@@ -1628,7 +1735,8 @@ That is 824 inputs in each partition (4 x 74 + 2 x 264) and 552 at the top
 (264 + 2 x 144). The plan's figure of 3,848 holds. At about 1.5 delay cells an
 input, hold repair adds about 5,800 cells (estimate). Measured at ``NB`` = 8,
 the first hold repair added 3,317 HB delay cells (724 in each partition and
-421 at the top), all hold paths included; the final layouts hold 948 at the
-top (*NB = 8 layout*) and 978 in each partition (``NB`` = 7).
+421 at the top), all hold paths included. At ``NB`` = 7 the first hold
+repair added 676 in each partition and 233 at the top, and the final
+layouts hold 978 in each partition and 687 at the top.
 
 Chosen ``NB``: 7.

@@ -44,7 +44,8 @@ stage_note $stage "slew limit of the session: $eco_max_slew ps; [limit_violation
 set route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 # A setup margin of 10 ps: the routed top with the north region's denser
 # M5 and M6 straps came out of a margin-free ECO at -1.7 ps on the long
-# scan_in[0] wire from the east edge to u_group0, within the 10 ps by which
+# scan_in[0] wire from the east edge to u_group0 (1.4 ps in the final layout),
+# within the 10 ps by which
 # the session's extraction and sign-off's may differ.
 repair_routed_timing -rounds 4 -setup_margin 10 -hold_margin $hold_margin \
     -route_args $route_args -skip_antennas

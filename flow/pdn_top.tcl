@@ -35,12 +35,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # region holds the compression filter's MAC array and its three SRAMs, about
 # two thirds of the top's own power in some 80 x 45 um. With both at 4.32 um
 # the virus workload's static drop there read 2.66% (VDD) against the top's
-# 1.9%; M5 alone at 2.16 um, 2.30%; both at 2.16 um, 1.85%. The denser
+# 1.9%; M5 alone at 2.16 um, 2.30%; both at 2.16 um, 1.92% (still over:
+# an open item). The denser
 # straps halve the run of the thin M1 and M2 rails between via stacks and
 # double the crossings over the SRAMs' M4 supply bars. Their cost: the M6
 # straps take horizontal tracks from the long wires between the scan ports on
 # the east edge and u_group0 (scan_in[0] missed setup by 1.4 ps in the func
-# and capture modes in that layout).
+# and capture modes by the flow's extraction, 8.2 ps by sign-off's).
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$top_m7_pitch / 2 - 0.544}] \

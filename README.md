@@ -22,9 +22,9 @@ the top's logic and its three SRAMs in the north region. Picture:
 
 ## Targets and measured results
 
-Figures come from the layouts of commit `81dba92` onwards (RTL frozen
-there; later commits change only the top's power grid, flow and records) at
-NUM_BEAMS = 7, and name the run that made them. Excerpts are in `runs/`.
+Figures come from the final layouts of this commit's flow at NUM_BEAMS = 7
+(RTL frozen at commit `edf6de4`; the partition's netlist and layout are the same
+as at `81dba92`), and name the run that made them. Excerpts are in `runs/`.
 
 | target (requirements) | limit | measured | run |
 | --- | --- | --- | --- |
@@ -54,12 +54,18 @@ Signed off (`SIGNOFF PASS`): the partition `rxbf_group`, whole run with
 The top `rxbf_top`: TOP_VERDICT. Open items, each a row of
 `signoff/pending`:
 
+* static VDD drop at the virus power: 1.92% against the top's 1.9%, in the
+  compression filter's corner of the north region, with the M5 and M6
+  straps there already every 2.16 um (2.66% with both at 4.32 um). Not yet
+  tried: a third bump row's worth of M8 over that corner, or moving the MAC
+  array and its SRAMs under a bump column;
 * setup of the path from `scan_in[0]` on the east edge to `u_group0`, 550 um
-  west: 1.4 ps short in `func` and 2.1 ps in `capture` at SS. The top's M6
-  straps at 2.16 um, which bring the virus drop of the compression filter's
-  corner under the top's 1.9%, take its horizontal tracks. Remedies not yet
+  west: 8.2 ps short at SS in `func` and `capture` by sign-off (1.4 ps by the
+  flow's own extraction, 8.1 ps in flat timing). The M6 straps at 2.16 um take its horizontal tracks. Not yet
   tried: the partition's scan pins on its east side, or a later clock at
-  `u_group0` as an ECO.
+  `u_group0` as an ECO;
+* slew on 5 pins of long north-region nets: up to 0.341 ns against 0.32 at
+  SS, where sign-off's extraction reads about 1.5 times the flow's slew.
 
 Also open or not done:
 
@@ -77,7 +83,8 @@ Also open or not done:
   path, `rtl/group/group_ctl.v` start-frame load), read as equivalent and not
   proved.
 
-RTL freeze: commit `81dba92`. Die outlines: partition 130.896 x 131.760 um,
+RTL freeze: commit `edf6de4` (its last RTL change only holds the partition's
+simulation assertions off until reset; the netlists did not change). Die outlines: partition 130.896 x 131.760 um,
 top 566.352 x 190.080 um (2.98:1, area 107,651 um2), the top widened to
 hold 12 bump columns. NUM_BEAMS is 7, set by the size rule of
 `doc/specification.rst` (section 19): at 8 the placed design came to 117,667
