@@ -3,7 +3,7 @@
 Harmotome-RXBF is the receive beamformer of a deep-penetration ultrasound
 scanner chip, in the ASAP7 kit at 1.0625 GHz (`clk_core`, 941 ps). It takes
 128 one-bit sigma-delta channels at 66.4 MS/s, keeps 2,048 samples of each in
-SRAM history, and forms NUM_BEAMS parallel receive beams a transmit with a
+SRAM history, and forms NUM_BEAMS (7) parallel receive beams a transmit with a
 zone-indexed delay law, an eight-tap boxcar and apodization per channel. Four
 32-channel partitions (`rxbf_group`, hardened, `u_group0` to `u_group3`) form
 the group sums; the top (`rxbf_top`) adds them, decimates by four in a
@@ -28,12 +28,12 @@ as at `81dba92`), and name the run that made them. Excerpts are in `runs/`.
 
 | target (requirements) | limit | measured | run |
 | --- | --- | --- | --- |
-| clk_core 1.0625 GHz: setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 at 941 ps | partition +9.2 ps; top TOP_SETUP; whole design flat -8.1 ps, one endpoint: the same `scan_in[0]` path into `u_group0` (func, SS) | `signoff run` per level (`runs/*_signoff.txt`); `make flat_timing` (`runs/flat/`) |
-| hold at SS and FF | slack >= 0 | partition +6.0 ps (FF); top TOP_HOLD; flat +25.8 ps (SS), +6.7 ps (FF) | as above |
+| clk_core 1.0625 GHz: setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 at 941 ps | partition +9.2 ps; top -8.2 ps on one endpoint, `scan_in[0]` into `u_group0` in `func` and `capture` (open), every other path met; whole design flat -8.1 ps, one endpoint: the same `scan_in[0]` path into `u_group0` (func, SS) | `signoff run` per level (`runs/*_signoff.txt`); `make flat_timing` (`runs/flat/`) |
+| hold at SS and FF | slack >= 0 | partition +6.0 ps (FF); top +5.8 ps (FF); flat +25.8 ps (SS), +6.7 ps (FF) | as above |
 | SLVT share per level | at most 32% | 0.0% partition, 0.0% top (RVT and LVT only) | `scripts/vt_share.py` on each final netlist |
 | clk_core skew across the hierarchy | within 100 ps | 41.6 ps (SS), 33.1 ps (FF) | `make top_skew` (`runs/flat/skew_*.txt`) |
-| static IR drop at the virus power, shared between levels (3% at 1.25x) | partition 0.5%, top 1.9% | partition 0.188% VDD, 0.187% VSS; top TOP_IR | signoff `ir` (`runs/ir/`) |
-| the same with `+test=virus_swing` | same | partition 0.188%; top TOP_SWING | `signoff run ... -D workload=virus_swing --only power,ir` |
+| static IR drop at the virus power, shared between levels (3% at 1.25x) | partition 0.5%, top 1.9% | partition 0.188% VDD, 0.187% VSS; top 1.92% VDD (open), 1.78% VSS | signoff `power,ir` (`build/so_top_ir_final`; maps in `runs/ir/`) |
+| the same with `+test=virus_swing` | same | partition 0.188%; top 1.98% VDD, 1.82% VSS (both 0.19% in the partition) | `signoff run ... -D workload=virus_swing --only power,ir` |
 | IR and timing from the same final routed databases | same files | yes: `build/<level>/final.def` of each run | the whole sign-off runs |
 | cells, as placed | about 113,000 | 114,514 (4 x 22,576 + 24,210; taps and fill left out), 1.3% over | signoff `placement`; `build/rxbf_top/logs/10_final.log` |
 | SRAMs | 27 | 27 (16 x 256x64, 9 x 64x256, 2 x 128x64) | netlists |
@@ -43,7 +43,8 @@ as at `81dba92`), and name the run that made them. Excerpts are in `runs/`.
 | scan chains | at most 800 flops, one clock each | 40 chains, 567 to 640 flops, flushed in simulation | `make scan_flush` |
 
 Power on the virus workload (TT): partition 48.8 mW each (36.1 mW of it in
-its six SRAMs), whole design TOP_POWER.
+its six SRAMs), whole design 231.3 mW on `+test=virus` and 233.3 mW on `+test=virus_swing`
+(top's `power` check with each partition counted at its own run's power).
 
 
 ## What is closed and what is open
@@ -51,13 +52,20 @@ its six SRAMs), whole design TOP_POWER.
 Signed off (`SIGNOFF PASS`): the partition `rxbf_group`, whole run with
 `--record` on the final layout (`runs/rxbf_group_signoff.txt`).
 
-The top `rxbf_top`: TOP_VERDICT. Open items, each a row of
-`signoff/pending`:
+The top `rxbf_top`: not signed off. Its whole run (`runs/rxbf_top_signoff.txt`,
+`build/signoff/rxbf_top`) passed 25 checks, drc and lvs among them, with
+`slack` and `electrical` open on the rows below; its `levels` and `ir`
+checks failed only because the partition's own run was being redone at the
+same time (the run's excerpt says how), and a later run of `levels`,
+`power` and `ir` is appended to the excerpt. The recorded top figures in
+`runs/signoff.csv` come from that whole run; its `power_mw` (36.2 mW) leaves
+the partitions out, so the next whole run of the top records again. Open
+items, each a row of `signoff/pending`:
 
 * static VDD drop at the virus power: 1.92% against the top's 1.9%, in the
   compression filter's corner of the north region, with the M5 and M6
   straps there already every 2.16 um (2.66% with both at 4.32 um). Not yet
-  tried: a third bump row's worth of M8 over that corner, or moving the MAC
+  tried: wider or denser M8 straps over that corner, or moving the MAC
   array and its SRAMs under a bump column;
 * setup of the path from `scan_in[0]` on the east edge to `u_group0`, 550 um
   west: 8.2 ps short at SS in `func` and `capture` by sign-off (1.4 ps by the
