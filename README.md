@@ -57,7 +57,8 @@ The top `rxbf_top`: not signed off. Its whole run (`runs/rxbf_top_signoff.txt`,
 `slack` and `electrical` open on the rows below; its `levels` and `ir`
 checks failed only because the partition's own run was being redone at the
 same time (the run's excerpt says how), and a later run of `levels`,
-`power` and `ir` is appended to the excerpt. The recorded top figures in
+`power` and `ir` (appended to the excerpt) passes `levels` and leaves `ir`
+open on its row. The recorded top figures in
 `runs/signoff.csv` come from that whole run; its `power_mw` (36.2 mW) leaves
 the partitions out, so the next whole run of the top records again. Open
 items, each a row of `signoff/pending`:
