@@ -30,3 +30,7 @@ top_supply_layer = "M6"            # M7 and above belong to the top
 [power]                            # SRAM power for the IR analysis, from the requirements
 macro_mw.fakeram_256x64 = 2.5      # history SRAM, 256x64
 macro_mw.fakeram7_64x256 = 4.0     # focus table, 64x256
+
+[[goal]]                           # outline at RTL freeze: 130.896 x 131.760 um, 54% starting utilization
+figure = "die_area_um2"
+max = 17247

@@ -76,3 +76,7 @@ macro_mw.fakeregfile_128x64 = 3.0  # beam history, 128x64 1R1W
 [[goal]]                           # throughput: 1.0625 GHz / 64 cycles per beam sample = 16.6 MS/s per beam
 figure = "bench_beam_msps"
 min = 16.6
+
+[[goal]]                           # outline at RTL freeze: 566.352 x 190.080 um, 3:1, partitions in a row on the south edge
+figure = "die_area_um2"
+max = 107653
