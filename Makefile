@@ -1,25 +1,6 @@
-# Harmotome-RXBF: build of the implementation, from the repository's root.
-#
-#   make synth        gate netlists of both levels (gatesyn)
-#   make placed       both levels through placement repair (laypnr stages)
-#   make group        the partition through its final layout, with its views for the top
-#   make top          the top through placement (needs the partition's views)
-#   make ir_early     static IR estimate of each level's first grid
-#   make pictures     runs/<level>_placed.png
-#   make early        sign-off's early run of each level (constraints, taps)
-#   make vt_share     threshold-flavour share of each level's placed cells
-#   make <level>-<stage>  one stage of one level, such as rxbf_group-2_pdn
-#
-# A target is redone when the content of one of its inputs changes: each
-# stage has a stamp (build/<level>/<stage>.stamp) that holds a hash of its
-# scripts, constraints and input database, rewritten only when that hash
-# changes (scripts/hash_stamp.py). Touching a file without changing it
-# redoes nothing. Each stage writes build/<level>/<stage>.odb and its log
-# into build/<level>/logs/; a stage restarts from the database before it.
-#
-# Tools: gatesyn, laypnr and openroad from PATH; the ASAP7 kit from
-# $(FLOW_HOME)/platforms/asap7, read in place. Runs use at most
-# $(THREADS) threads.
+# ============================================================================
+# Makefile: Harmotome-RXBF build, layout, tests and sign-off
+# ============================================================================
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -33,8 +14,7 @@ export RXBF_THREADS := $(THREADS)
 PYTHON ?= python3
 BUILD := build
 STAMP := $(PYTHON) scripts/hash_stamp.py
-LAYPNR ?= laypnr
-GATESYN ?= gatesyn
+include tools/tools.mk
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
@@ -56,7 +36,7 @@ SOURCES_rxbf_top := $(RTL_LIB) $(RTL_GROUP) $(RTL_TOP)
 SDC_rxbf_group := constraints/rxbf_group.sdc $(foreach m,func shift capture impl,constraints/rxbf_group_$(m).sdc)
 SDC_rxbf_top := constraints/rxbf_top.sdc $(foreach m,func shift capture impl,constraints/rxbf_top_$(m).sdc)
 
-FLOW_COMMON := flow/kit.tcl flow/common.tcl
+FLOW_COMMON := flow/kit.tcl flow/common.tcl tools/pnr_hooks.tcl
 SCRIPTS_1_floorplan = flow/floorplan.tcl flow/floorplan_util.tcl flow/floorplan_$(1:rxbf_%=%).tcl
 SCRIPTS_2_pdn = flow/pdn.tcl flow/floorplan_util.tcl flow/pdn_$(1:rxbf_%=%).tcl $(if $(filter rxbf_top,$(1)),flow/bumps.tcl)
 SCRIPTS_3_scan_swap = flow/scan_swap.tcl
@@ -83,12 +63,12 @@ FORCE:
 # ---------------------------------------------------------------------------
 define synth_rules
 $(BUILD)/$(1)/synth/synth.stamp: FORCE
-	@$$(STAMP) $$@ flow/synth.tcl flow/kit.tcl $$(SDC_$(1)) $(RTL_HEADER) $$(SOURCES_$(1))
+	@$$(STAMP) $$@ tools/synth.tcl flow/kit.tcl $$(SDC_$(1)) $(RTL_HEADER) $$(SOURCES_$(1))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/synth.stamp
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "synthesis of $(1)"
-	$$(GATESYN) flow/synth.tcl $(1) $(BUILD)/$(1)/synth $$(SOURCES_$(1)) > $(BUILD)/$(1)/logs/synth.log 2>&1 \
+	$$(SYNTH_RUN) $(1) $(BUILD)/$(1)/synth $$(SOURCES_$(1)) > $(BUILD)/$(1)/logs/synth.log 2>&1 \
 		|| { tail -20 $(BUILD)/$(1)/logs/synth.log; exit 1; }
 	@grep -E "FLOW-040|FLOW-042" $(BUILD)/$(1)/logs/synth.log || true
 
@@ -113,7 +93,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@echo "$(1): stage $(2)"
 	RXBF_LEVEL=$(1) RXBF_BUILD=$(BUILD)/$(1) RXBF_BLOCK=$(BUILD)/rxbf_group \
 		RXBF_NETLIST=$(BUILD)/$(1)/synth/$(1).v \
-		$$(LAYPNR) -exit flow/$(notdir $(firstword $(3))) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+		$$(PNR_RUN) flow/$(notdir $(firstword $(3))) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 		|| { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 	@grep "^RXBF" $(BUILD)/$(1)/logs/$(2).log | grep -v "run time" || true
 
@@ -146,7 +126,7 @@ $(BUILD)/rxbf_group/rxbf_group_%.lib: $(BUILD)/rxbf_group/views.stamp
 	@echo "rxbf_group: timing view, corner $*, from $(GROUP_VIEWS_FROM)"
 	RXBF_LEVEL=rxbf_group RXBF_BUILD=$(BUILD)/rxbf_group RXBF_CORNER=$* \
 		RXBF_ABSTRACT_ODB=$(GROUP_VIEW_DB) \
-		$(LAYPNR) -exit flow/abstract.tcl > $(BUILD)/rxbf_group/logs/abstract_$*.log 2>&1 \
+		$(PNR_RUN) flow/abstract.tcl > $(BUILD)/rxbf_group/logs/abstract_$*.log 2>&1 \
 		|| { tail -30 $(BUILD)/rxbf_group/logs/abstract_$*.log; exit 1; }
 
 # The abstract and the netlist are written in the slow corner's session, the
@@ -167,7 +147,7 @@ $(BUILD)/$(1)/reports/ir.txt: $(BUILD)/$(1)/ir_early.stamp
 	@echo "$(1): early IR estimate"
 	RXBF_LEVEL=$(1) RXBF_BUILD=$(BUILD)/$(1) RXBF_BLOCK=$(BUILD)/rxbf_group \
 		RXBF_IR_ODB=$(BUILD)/$(1)/6_placed.odb \
-		$$(LAYPNR) -exit flow/ir.tcl > $(BUILD)/$(1)/logs/ir.log 2>&1 \
+		$$(PNR_RUN) flow/ir.tcl > $(BUILD)/$(1)/logs/ir.log 2>&1 \
 		|| { tail -30 $(BUILD)/$(1)/logs/ir.log; exit 1; }
 	@cat $$@
 endef
@@ -266,7 +246,7 @@ $(GROUP)/gds.stamp: $(GROUP)/final.def FORCE
 $(GROUP)/final.gds: $(GROUP)/gds.stamp
 	@echo "rxbf_group: GDS"
 	RXBF_LEVEL=rxbf_group RXBF_BUILD=$(GROUP) \
-		$(LAYPNR) -exit flow/gds_group.tcl > $(GROUP)/logs/gds.log 2>&1 \
+		$(PNR_RUN) flow/gds_group.tcl > $(GROUP)/logs/gds.log 2>&1 \
 		|| { tail -30 $(GROUP)/logs/gds.log; exit 1; }
 
 .PHONY: group_routed
@@ -276,7 +256,7 @@ group_routed: $(GROUP)/final.def $(GROUP)/final.gds
 $(GROUP)/rxbf_group_%.sdc: $(GROUP)/11_eco.odb flow/views_sdc_group.tcl $(FLOW_COMMON) $(SDC_rxbf_group)
 	@echo "rxbf_group: constraints, mode $*"
 	RXBF_LEVEL=rxbf_group RXBF_BUILD=$(GROUP) RXBF_MODE=$* \
-		$(LAYPNR) -exit flow/views_sdc_group.tcl > $(GROUP)/logs/sdc_$*.log 2>&1 \
+		$(PNR_RUN) flow/views_sdc_group.tcl > $(GROUP)/logs/sdc_$*.log 2>&1 \
 		|| { tail -30 $(GROUP)/logs/sdc_$*.log; exit 1; }
 
 # The hand-off views of the partition (doc/integration.rst section 1).
@@ -314,7 +294,7 @@ group_measures: $(GROUP)/reports/clock_tree_slow.txt $(GROUP)/reports/clock_tree
 
 $(GROUP)/reports/clock_tree_%.txt: $(GROUP)/11_eco.odb scripts/clock_tree.tcl
 	RXBF_LEVEL=rxbf_group RXBF_BUILD=$(GROUP) RXBF_CORNER=$* RXBF_MEASURE_DB=$< RXBF_MEASURE_OUT=$@ \
-		$(LAYPNR) -exit scripts/clock_tree.tcl > $(GROUP)/logs/clock_tree_$*.log 2>&1 \
+		$(PNR_RUN) scripts/clock_tree.tcl > $(GROUP)/logs/clock_tree_$*.log 2>&1 \
 		|| { tail -20 $(GROUP)/logs/clock_tree_$*.log; exit 1; }
 
 # Flavour shares of the final netlist, whose filler and tap cells are left out.
@@ -402,7 +382,7 @@ FLAT_ENV = RXBF_LEVEL=rxbf_top RXBF_BUILD=$(TOP) RXBF_BLOCK=$(BUILD)/rxbf_group 
 	RXBF_GROUP_NETLIST=$(FLAT_GROUP_NETLIST) RXBF_GROUP_SPEF=$(FLAT_GROUP_SPEF_DIR)/rxbf_group_$*.spef
 
 $(TOP)/reports/skew_%.txt: $(TOP)/final.v $(TOP)/final.spef flow/skew.tcl flow/skew_util.tcl flow/skew_flat.tcl flow/kit.tcl FORCE
-	$(FLAT_ENV) RXBF_CORNER=$* RXBF_OUT=$@ $(LAYPNR) -exit flow/skew.tcl > $(TOP)/logs/skew_$*.log 2>&1 \
+	$(FLAT_ENV) RXBF_CORNER=$* RXBF_OUT=$@ $(PNR_RUN) flow/skew.tcl > $(TOP)/logs/skew_$*.log 2>&1 \
 		|| { tail -20 $(TOP)/logs/skew_$*.log; exit 1; }
 	@cat $@
 
@@ -416,7 +396,7 @@ top_skew: $(TOP)/reports/skew_slow.txt $(TOP)/reports/skew_fast.txt
 # where setup at SS or hold fails.
 $(BUILD)/flat/flat_timing_%.txt: $(TOP)/final.v $(TOP)/final.spef scripts/flat_timing.tcl flow/skew_util.tcl flow/skew_flat.tcl flow/kit.tcl FORCE
 	@mkdir -p $(BUILD)/flat
-	$(FLAT_ENV) RXBF_CORNER=$* RXBF_OUT=$@ $(LAYPNR) -exit scripts/flat_timing.tcl > $(BUILD)/flat/flat_timing_$*.log 2>&1 \
+	$(FLAT_ENV) RXBF_CORNER=$* RXBF_OUT=$@ $(PNR_RUN) scripts/flat_timing.tcl > $(BUILD)/flat/flat_timing_$*.log 2>&1 \
 		|| { tail -20 $(BUILD)/flat/flat_timing_$*.log; exit 1; }
 	@cat $@
 

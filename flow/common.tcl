@@ -1,7 +1,7 @@
-# Harmotome-RXBF: what every laypnr stage of the flow shares.
+# Harmotome-RXBF: what every layout stage of the flow shares.
 #
-# Each stage is one laypnr session, run from the repository's root:
-#   laypnr -exit flow/<stage>.tcl
+# Each stage is one session of the place-and-route tool, run from the repository's root:
+#   make <level>-<stage>
 # with these environment variables (the Makefile sets them):
 #   RXBF_LEVEL    rxbf_group or rxbf_top
 #   RXBF_BUILD    the level's build folder, such as build/rxbf_group
@@ -12,6 +12,7 @@
 # and writes its own, so that the flow restarts from the stage that changed.
 
 source [file join [file dirname [info script]] kit.tcl]
+source tools/pnr_hooks.tcl
 
 proc rxbf_env {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -89,7 +90,7 @@ proc read_views {corners} {
 proc set_wire_values {} {
     global kit_dir
     source [file join $kit_dir setRC.tcl]
-    set_extraction_rules_file [file join $kit_dir rcx_patterns.rules]
+    pnr_extraction_rules [file join $kit_dir rcx_patterns.rules]
 }
 
 # Reads the level's constraints of one mode (impl for the flow).

@@ -29,7 +29,7 @@
 # from the first flavour), with a skew limit of 30 ps: the bound that the
 # registers on port paths must keep from the mean arrival, and a small share
 # of the 100 ps cross-hierarchy budget. Once the SRAM buffers hang on it, the
-# tree is evened out again by skew alone (repair_clock_tree -no_timing).
+# tree is evened out again by skew alone (skew repair with data paths ignored).
 #
 # Then, as the sign-off convention asks (port budgets count from the mean
 # clock arrival): ::clock_tree_built is set, the constraints are read again
@@ -61,9 +61,9 @@ set_level_routing_layers
 set block [ord::get_db_block]
 
 # Repairs here buffer only for timing and the limits: the cures against
-# crosstalk that laypnr applies to resets, block inputs and wires over
+# crosstalk that the repair applies to resets, block inputs and wires over
 # hardened blocks are off (at a top they flood the channels with buffers).
-set_signoff_parts -noise_cures 0
+pnr_noise_cures_off
 
 # Clock wires are estimated on M5, the middle of the tree's layers (M4 to M7),
 # rather than with the kit's average clock wire (51 ohm/um, a lower layer's).
@@ -297,7 +297,7 @@ stage_note $stage "flow session exceptions: [flow_session_exceptions]"
 # evened out by skew alone (no data paths): the buffers added after the
 # tree builder load their parents' nets, and its limit of 30 ps is kept.
 write_arrivals [file join $report_dir 7_cts_arrivals_tree.txt]
-repair_clock_tree -max_skew $max_skew -no_timing
+pnr_even_clock_tree $max_skew
 estimate_parasitics -placement
 stage_note $stage "after the tree, evened out: [cell_note [cell_counts]]"
 

@@ -10,7 +10,7 @@
 #   limits     slew, capacitance and fanout (Liberty's and the SDC's)
 #   routing    markers of the router's rule check, and opens in the wiring
 # If any timing or limit class fails, the fillers are taken out and
-# repair_routed_timing repairs setup (margin 0), hold (margin as in the
+# the routed repair fixes setup (margin 0), hold (margin as in the
 # other stages) and the limits on extracted wires, routes the changed nets
 # again in each round and keeps only the rounds that gain. Registers behind
 # input ports whose hold slack is under the margin (the afe_* inputs' window
@@ -47,7 +47,7 @@ proc violation_classes {} {
                 hold_endpoints [expr {[failing_endpoints min fast] + [failing_endpoints min slow]}] \
                 limits [limit_violations] \
                 routing [count_drc_markers $drc_file] \
-                wiring [check_wiring]]
+                wiring [pnr_wiring_faults]]
 }
 
 proc failing_endpoints {side corner} {
@@ -81,8 +81,8 @@ set changed [expr {$timing_classes > 0 || $narrow > 0}]
 if {$changed} {
     remove_fillers
     if {$timing_classes > 0} {
-        stage_note $stage "repair: repair_routed_timing on extracted wires"
-        repair_routed_timing -setup_margin 0 -hold_margin $hold_margin -route_args $route_args
+        stage_note $stage "repair on extracted wires"
+        pnr_repair_routed -setup_margin 0 -hold_margin $hold_margin -route_args $route_args
         update_parasitics extraction
     }
     # Registers behind input ports whose hold is under the margin: the chain

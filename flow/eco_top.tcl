@@ -7,7 +7,7 @@
 # is where the checks that only those modes make are met (the reset ports'
 # removal in shift, where the tester drives them; the test bypasses in
 # capture). Repaired are the limits (slew, capacitance, fanout), setup and
-# hold: repair_routed_timing changes cells, routes the touched nets again
+# hold: the routed repair changes cells, routes the touched nets again
 # (incremental global and detailed route), extracts again and takes a round
 # back if it made timing worse; at most three rounds. The stage then checks
 # the routing afresh and stops if a violation or an open is left.
@@ -30,7 +30,7 @@ stage_note $stage "routed, extracted, before the ECO: [scenes_note]"
 
 # Slew limit of this session: 200 ps on every pin, below the libraries' 320.
 # On long resistive nets sign-off's timer reads slews up to about 1.55 times
-# laypnr's (a 170 um net on M2 and M3 read 212 ps here and 330 ps there), so
+# the flow's (a 170 um net on M2 and M3 read 212 ps here and 330 ps there), so
 # the nets above 200 ps here are repaired too (278 of them in the first run,
 # most behind the HB delay cells of hold repair).
 set eco_max_slew 200
@@ -47,7 +47,7 @@ set route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 # scan_in[0] wire from the east edge to u_group0 (1.4 ps in the final layout),
 # within the 10 ps by which
 # the session's extraction and sign-off's may differ.
-repair_routed_timing -rounds 4 -setup_margin 10 -hold_margin $hold_margin \
+pnr_repair_routed -rounds 4 -setup_margin 10 -hold_margin $hold_margin \
     -route_args $route_args -skip_antennas
 update_parasitics extraction
 stage_note $stage "after the ECO: [scenes_note]"
@@ -56,8 +56,8 @@ stage_note $stage "after the ECO: [cell_note [cell_counts]]"
 set drc_report [file join $report_dir 9_eco_drc.rpt]
 detailed_route -check_only -output_drc $drc_report
 set violations [drc_count $drc_report]
-set faults [check_wiring]
-stage_note $stage "router's violations after the ECO: $violations; check_wiring: $faults faults"
+set faults [pnr_wiring_faults]
+stage_note $stage "router's violations after the ECO: $violations; wiring check: $faults faults"
 write_mode_reports $stage $modes
 write_arrivals [file join $report_dir 9_eco_arrivals.txt]
 note_file $stage [file join $report_dir 9_eco_arrivals.txt]

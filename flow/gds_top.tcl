@@ -57,8 +57,8 @@ stage_note $stage "after the fillers: [cell_note [cell_counts]]"
 set drc_report [file join $report_dir 10_final_drc.rpt]
 detailed_route -check_only -output_drc $drc_report
 set violations [drc_count $drc_report]
-set faults [check_wiring]
-stage_note $stage "router's checker on the filled layout: $violations violations; check_wiring: $faults faults"
+set faults [pnr_wiring_faults]
+stage_note $stage "router's checker on the filled layout: $violations violations; wiring check: $faults faults"
 if {$violations > 0 || $faults > 0} {
     error "$stage: $violations routing violations and $faults wiring faults on the filled layout (reports/10_final_drc.rpt)"
 }
@@ -86,8 +86,7 @@ foreach f $cell_gds {
         error "$stage: missing cell layout $f"
     }
 }
-write_gds -tech [file join $kit_dir KLayout asap7.lyt] -cells $cell_gds -allow_empty $empty \
-    [file join $build_dir final.gds]
+pnr_write_gds [file join $kit_dir KLayout asap7.lyt] $cell_gds $empty [file join $build_dir final.gds]
 
 # --- Extraction and the final timing ------------------------------------------------------
 # The SPEF is read before the constraints (at_mean_arrival in the SDC counts

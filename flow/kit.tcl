@@ -1,7 +1,7 @@
 # Harmotome-RXBF: the ASAP7 kit files that synthesis and the layout stages read.
 #
 # Everything is read in place from the installed kit ($FLOW_HOME/platforms/asap7);
-# nothing is copied. Sourced by gatesyn (flow/synth.tcl) and by laypnr
+# nothing is copied. Sourced by synthesis and by the layout stages
 # (flow/common.tcl).
 #
 # Corners: SS (0.63 V, 100 C) for setup, FF (0.77 V, 25 C) for hold, TT for

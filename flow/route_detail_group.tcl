@@ -11,7 +11,7 @@
 #
 # Then the wires are extracted with the kit's rules, the constraints are read
 # again on them (the port budgets count from the registers' mean arrival on
-# the routed clock tree), and repair_routed_timing repairs setup, hold,
+# the routed clock tree), and the routed repair fixes setup, hold,
 # slew and capacitance on the extracted wires, routing the changed nets
 # again after each round and keeping only the rounds that gain. The stage
 # stops if violations of the router's rules or opens in the wiring remain.
@@ -50,7 +50,7 @@ read_constraints impl
 update_parasitics extraction
 stage_note $stage "on extracted wires, after detailed routing: [timing_note]"
 
-repair_routed_timing -setup_margin 0 -hold_margin $hold_margin -route_args $route_args
+pnr_repair_routed -setup_margin 0 -hold_margin $hold_margin -route_args $route_args
 update_parasitics extraction
 stage_note $stage "on extracted wires, after repair: [timing_note]"
 
@@ -60,7 +60,7 @@ set check_file [file join $report_dir ${stage}_drc_check.rpt]
 file delete -force $check_file
 drt::check_drc -output_file $check_file
 set markers [count_drc_markers $check_file]
-set faults [check_wiring]
+set faults [pnr_wiring_faults]
 stage_note $stage "router rule violations: $markers; wiring faults (opens, dead ends, rings): $faults"
 if {$markers > 0 || $faults > 0} {
     error "$stage: $markers rule violations and $faults wiring faults remain (reports/${stage}_drc.rpt)"

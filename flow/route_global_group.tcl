@@ -9,7 +9,7 @@
 # adjustment 9% of M2, 18% of M3, 19% of M4, 10% of M5, 16% of M6; with the
 # adjustments below 19%, 27%, 26%, 10% and 16% of what is left) and leave
 # no overflow. The router's look at the detailed routes to come
-# (check_routability) finds the tightest places at the pin edges of the two
+# (the routability check) finds the tightest places at the pin edges of the two
 # focus tables, whose 520 signal pins each lie on M4 along one edge, where
 # their fan-out meets the cells' own pin access on M2 and M3. Its figure for
 # them moves by tens of per cent with small changes of the adjustments
@@ -34,7 +34,7 @@
 # Writes RXBF_BUILD/8_grt.odb (with the routes), the guides
 # RXBF_BUILD/8_grt.guide and reports:
 #   reports/8_grt.txt              summary
-#   reports/8_grt_congestion.rpt   crowded places as check_routability sees them
+#   reports/8_grt_congestion.rpt   crowded places as the routability check sees them
 #   reports/8_grt_setup_paths.txt, 8_grt_hold_paths.txt, 8_grt_limits.txt
 
 source [file join [file dirname [info script]] common.tcl]
@@ -47,8 +47,8 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4 0.2
 
-if {![check_routability -report_file [file join $report_dir ${stage}_congestion.rpt]]} {
-    error "$stage: check_routability finds that the placement will not route (reports/${stage}_congestion.rpt)"
+if {![pnr_routable [file join $report_dir ${stage}_congestion.rpt]]} {
+    error "$stage: the routability check finds that the placement will not route (reports/${stage}_congestion.rpt)"
 }
 
 global_route -verbose

@@ -15,7 +15,7 @@
 #     the global routes of the changed nets again (incremental).
 #  3. Detailed route on the same layers; its violations are written to
 #     reports/8_route_drc.rpt, counted after a fresh check, and the stage
-#     stops if any is left or check_wiring finds an open.
+#     stops if any is left or the wiring check finds an open.
 #
 # Writes RXBF_BUILD/8_grt.odb (after step 2, for the record) and
 # RXBF_BUILD/8_route.odb, and reports:
@@ -75,8 +75,8 @@ set drc_report [file join $report_dir 8_route_drc.rpt]
 detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 detailed_route -check_only -output_drc $drc_report
 set violations [drc_count $drc_report]
-set faults [check_wiring]
-stage_note $stage "detailed route: $violations violations (reports/8_route_drc.rpt); check_wiring: $faults opens, dead ends, rings or joints"
+set faults [pnr_wiring_faults]
+stage_note $stage "detailed route: $violations violations (reports/8_route_drc.rpt); wiring check: $faults opens, dead ends, rings or joints"
 if {$violations > 0 || $faults > 0} {
     write_db [file join $build_dir 8_route_failed.odb]
     error "$stage: $violations routing violations and $faults wiring faults left; the database is in 8_route_failed.odb"

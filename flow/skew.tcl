@@ -5,7 +5,7 @@
 #   RXBF_LEVEL=rxbf_top RXBF_BUILD=build/rxbf_top RXBF_BLOCK=build/rxbf_group \
 #   RXBF_TOP_NETLIST=build/rxbf_top/final.v RXBF_TOP_SPEF=build/rxbf_top/final.spef \
 #   RXBF_GROUP_NETLIST=build/rxbf_group/final.v RXBF_GROUP_SPEF=build/rxbf_group/final.spef \
-#   RXBF_CORNER=slow RXBF_OUT=FILE  laypnr -exit flow/skew.tcl
+#   RXBF_CORNER=slow RXBF_OUT=FILE  make top_skew
 #
 # With the partition's final netlist and SPEF the whole design is read flat
 # (skew_flat.tcl, link_whole_design) and every clk_core register is timed:
@@ -23,7 +23,7 @@
 #   the skew across the hierarchy: greatest less least arrival over all
 #   registers of both levels, against the 100 ps limit; the registers on
 #   the top's port paths, their farthest from the top's mean (30 ps).
-# The script stops with an error, and laypnr exits non-zero, where an input
+# The script stops with an error, and the session exits non-zero, where an input
 # is missing or unreadable, no register is timed, an arrival cannot be read,
 # or the skew passes 100 ps (after writing the report).
 

@@ -1,4 +1,4 @@
-# Harmotome-RXBF: the whole design in one laypnr session, for the clock skew
+# Harmotome-RXBF: the whole design in one place-and-route session, for the clock skew
 # across the hierarchy (flow/skew.tcl) and the flat timing
 # (scripts/flat_timing.tcl). Sourced after flow/common.tcl and
 # flow/skew_util.tcl.

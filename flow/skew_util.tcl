@@ -1,6 +1,6 @@
 # Harmotome-RXBF: clock arrival measurement shared by the top's clock-tree
 # stage (flow/cts_top.tcl), its later stages and the cross-hierarchy skew
-# script (flow/skew.tcl). Sourced into a laypnr session that has a design
+# script (flow/skew.tcl). Sourced into a place-and-route session that has a design
 # linked, its constraints read and its clocks propagated.
 #
 # Arrivals are those of the clock's rising edge at a pin, midway between the

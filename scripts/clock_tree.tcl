@@ -3,7 +3,7 @@
 #
 #   RXBF_LEVEL=rxbf_group RXBF_BUILD=build/rxbf_group RXBF_CORNER=slow \
 #   RXBF_MEASURE_DB=build/rxbf_group/11_eco.odb RXBF_MEASURE_OUT=FILE \
-#       laypnr -exit scripts/clock_tree.tcl
+#       make group_measures
 #
 # RXBF_MEASURE_DB is a database with a built clock tree. If it is routed,
 # its wires are extracted with the kit's rules; otherwise the wires are
@@ -16,7 +16,7 @@
 #   registers, insertion delay min / mean / max, skew (max - min),
 #   the SRAM clock pins' latencies against the registers' mean,
 #   the registers on port paths: their largest distance from the mean.
-# The script stops with an error (and laypnr exits non-zero) where there is
+# The script stops with an error (and the session exits non-zero) where there is
 # nothing to measure: no such database, no clock tree (an ideal clock or a
 # net without buffers), no register, or an arrival it cannot read.
 

@@ -5,7 +5,7 @@
 #   RXBF_LEVEL=rxbf_top RXBF_BUILD=build/rxbf_top RXBF_BLOCK=build/rxbf_group \
 #   RXBF_TOP_NETLIST=build/rxbf_top/final.v RXBF_TOP_SPEF=build/rxbf_top/final.spef \
 #   RXBF_GROUP_NETLIST=build/rxbf_group/final.v RXBF_GROUP_SPEF=build/rxbf_group/final.spef \
-#   RXBF_CORNER=slow RXBF_OUT=FILE  laypnr -exit scripts/flat_timing.tcl
+#   RXBF_CORNER=slow RXBF_OUT=FILE  make flat_timing
 #
 # Reads each level's final netlist, links rxbf_top with the partition's
 # netlist under u_group0 to u_group3, reads the top's SPEF and the
@@ -21,7 +21,7 @@
 #   - afe_strobe and afe_data into the pin registers of u_group0 (west end)
 #     and u_group3 (east end), the farthest from the centre pins;
 #   - beam_ready into the output registers.
-# The script stops with an error (laypnr exits non-zero) where the
+# The script stops with an error (the session exits non-zero) where the
 # partition's netlist or SPEF, or the top's, is missing or unreadable, where
 # a path group finds no path, or, after writing the report, where setup
 # (at SS) or hold fails.

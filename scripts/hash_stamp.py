@@ -1,18 +1,33 @@
 #!/usr/bin/env python3
-"""Content-hash stamp for the Makefile.
+# ----------------------------------------------------------------------------
+# hash_stamp.py: content stamp of a build stage's inputs
+# ----------------------------------------------------------------------------
+"""Usage: hash_stamp.py STAMP INPUT... [-- WORD...]
 
-    hash_stamp.py STAMP INPUT... [-- WORD...]
-
-Hashes the contents of the INPUT files (in the order given, with their
-names) and the WORDs after '--' (settings that are not files), and writes the
-hash to STAMP only if it differs from the hash already there. Make compares
-the stamp's time with its target's, so a target is rebuilt when the content
-of an input changes, not when a file is only touched. A missing input is an
-error.
+The stamp is rewritten only when the hash of the inputs (and of the words
+after '--') differs from the one it holds, so make redoes a stage when the
+content of an input changes and not when a file is only touched.
 """
 import hashlib
 import pathlib
 import sys
+
+# Comment and blank lines of scripts and constraints are left out of the
+# hash: they do not change what the tools run, so a comment edit redoes no
+# stage. Only whole-line comments are dropped.
+SCRIPT_SUFFIXES = {".tcl", ".sdc", ".mk"}
+
+
+def content(path):
+    data = path.read_bytes()
+    if path.suffix not in SCRIPT_SUFFIXES:
+        return data
+    lines = []
+    for line in data.decode().splitlines():
+        text = line.strip()
+        if text and not text.startswith("#"):
+            lines.append(line.rstrip())
+    return "\n".join(lines).encode()
 
 
 def main(argv):
@@ -32,9 +47,7 @@ def main(argv):
             print(f"hash_stamp.py: input {name} does not exist", file=sys.stderr)
             return 1
         digest.update(name.encode() + b"\0")
-        with path.open("rb") as handle:
-            for block in iter(lambda: handle.read(1 << 20), b""):
-                digest.update(block)
+        digest.update(content(path))
         digest.update(b"\0")
     for word in words:
         digest.update(b"word\0" + word.encode() + b"\0")
