@@ -1,0 +1,78 @@
+=========================================================
+Run edf6de4: top sign-off stopped, reset pin hold-off
+=========================================================
+
+1. Run and cause
+================
+
+The second whole run of the top ran on the final layout (M5 and M6 every
+2.16 um in the north region) with the RTL of 81dba92, and was stopped before
+its drc and levels checks. It passed 22 checks, bench (15 of 15), crossings
+(10 of 10), clocks (24 of 24) and sdc (30 of 30) among them. Four did not
+pass:
+
+* gate-level simulation, 0 of 22 items, from the all-ones start state, at
+  the prefetch assertion of ``hist_fetch``;
+* slack, 70 of 72 items, with ``scan_in[0]`` into ``u_group0`` 8.2 ps short
+  at SS in ``func`` and ``capture``;
+* electrical, with 5 pins of long north-region nets at a slew up to
+  0.341 ns against 0.32 ns at SS;
+* ir, with 1.92% on ``VDD`` against 1.9% and 1.77% on ``VSS``, the whole
+  block drawing about 231 mW.
+
+The hold-off of 81dba92 judges a partition's assertions only once a
+register set by its first synchronous reset reads 1. From a start of all
+ones that register is already 1, and in the cycle where the reset pipeline,
+still holding ones, looks released, ``hist_fetch`` judged its prefetch on
+meaningless values.
+
+
+2. Fix
+======
+
+Commit edf6de4 also holds the assertions off while the partition's reset
+pin (``rst_core_n``, ahead of its two pin registers) is low, which closes
+that cycle. The assertions are otherwise unchanged, and the partition's
+netlist is the same. The slack, electrical and ir misses had no fix and
+entered ``signoff/pending`` as open items.
+
+
+3. Report lines
+===============
+
+No line of this run's report was committed. Its misses entered
+``signoff/pending`` in edf6de4 as below, and its other figures were written
+into ``doc/specification.rst`` section 17 in 3746757.
+
+::
+
+  rxbf_top:electrical:slew/func/SS     5 pins up to 0.341 ns against 0.32 at SS, on long nets in the north region whose slew sign-off's extraction reads about 1.5 times the flow's; the ECO's 200 ps session limit did not reach them; open, not a tool fault
+  rxbf_top:ir:drop/VDD    1.92% against the top's 1.9% at the virus power, at the compression filter's corner of the north region (13.5 mV at 333.9, 173.1 um); M5 and M6 there already stand every 2.16 um; open, not a tool fault
+
+
+4. Before and after
+===================
+
+The table sets this run against the top's whole run on the final RTL
+(``top_signoff.rst``).
+
+=======================  ======================  ======================
+check                    edf6de4                 71b6997
+=======================  ======================  ======================
+gate-level simulation    0 of 22                 22 of 22, PASS
+drc                      not run                 3 of 3, PASS
+levels                   not run                 FAIL, see 82807ce
+slack                    70 of 72, -8.2 ps       70 of 72, -8.2 ps
+electrical               5 pins, 0.341 ns        16 of 19, 0.3407 ns
+ir, ``VDD``              1.92%                   1.92% (82807ce)
+checks passed            22                      25
+=======================  ======================  ======================
+
+
+5. Failed or not checked
+========================
+
+The run's report was not kept, so its hold slack, router violations and
+cell area are not recorded. Its ``VSS`` drop was written as 1.77% without
+more digits, and the later power and ir run kept in ``runs/ir/`` reads
+1.775%.
