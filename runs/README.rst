@@ -1,0 +1,313 @@
+===========================
+Harmotome-RXBF runs
+===========================
+
+1. Runs
+=======
+
+Every run whose figures were committed is listed below, named by the commit
+that recorded its figures and added at the end in commit order, with setup
+slack (WNS, TNS) at SS and hold slack at FF unless marked, the router's
+violations as the DRC count and the standard cells' area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 9 22 7 6 7 7 6 7 14
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS, ps
+     - TNS, ps
+     - hold, ps
+     - overflow
+     - DRC count
+     - area, um2
+     - record
+   * - flow to placement
+     - 49b10ce
+     - rxbf_group
+     - placement at NB 8, ideal clocks
+     - +59.6
+     - 0
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - none
+   * - flow to placement
+     - 49b10ce
+     - rxbf_top
+     - placement at NB 8, ideal clocks
+     - +39.3
+     - 0
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - none
+   * - flow to routing, sign-off slack, electrical and clocks
+     - 05bca4a
+     - rxbf_top
+     - routed at NB 8, the three checks passed
+     - +40.5
+     - 0
+     - +10.3
+     - not recorded
+     - 0
+     - not recorded
+     - none
+   * - whole sign-off
+     - f652d47
+     - rxbf_group
+     - every check at NB 8, FAIL on structure, sdc and record
+     - +4.3
+     - 0
+     - +3.8
+     - not recorded
+     - 0
+     - 3,656.6
+     - ``records/group_first_signoff.rst``
+   * - trial synthesis
+     - 9479a62
+     - whole design
+     - synthesis at NB 7 and 6, NB set to 7
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``records/num_beams_sizing.rst``
+   * - flow to routing, early IR
+     - 4135328
+     - rxbf_top
+     - routed at NB 7 on 12 bump columns, early IR 1.24% (VDD)
+     - +27.0
+     - 0
+     - +10.6
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``records/top_bump_columns.rst``
+   * - flow to routing, early IR
+     - ae871ac
+     - rxbf_top
+     - routed at NB 7 on 11 bump columns, early IR 2.269% (VSS)
+     - +21.1
+     - 0
+     - +11.0
+     - not recorded
+     - 0
+     - not recorded
+     - ``records/top_bump_columns.rst``
+   * - whole sign-off
+     - ae871ac
+     - rxbf_group
+     - every check at NB 7, FAIL on record only
+     - +9.2
+     - 0
+     - +6.0
+     - not recorded
+     - 0
+     - not recorded
+     - ``records/group_signoff_pass.rst``
+   * - whole sign-off with record
+     - 6735b1d
+     - rxbf_group
+     - every check, PASS
+     - +9.2
+     - 0
+     - +6.0
+     - not recorded
+     - 0
+     - 3,557.5
+     - ``records/group_signoff_pass.rst``
+   * - whole sign-off
+     - 81dba92
+     - rxbf_top
+     - every check, FAIL on ir (2.66% VDD), gate-level simulation and levels
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``records/top_first_signoff.rst``
+   * - flow to routing
+     - 81dba92
+     - rxbf_top
+     - routed with M5 and M6 at 2.16 um, ECO without setup margin
+     - -1.7
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``records/top_grid_ir.rst``
+   * - whole sign-off with record
+     - a2db4fd
+     - rxbf_group
+     - every check on the RTL of 81dba92, PASS
+     - +9.2
+     - 0
+     - +6.0
+     - not recorded
+     - 0
+     - 3,557.5
+     - ``records/group_signoff_pass.rst``
+   * - flat timing and skew
+     - a2db4fd
+     - whole design
+     - SS and FF, top with M5 at 2.16 um
+     - +27.6
+     - 0
+     - +6.7
+     - not run
+     - not run
+     - not run
+     - ``flat/`` as of a2db4fd
+   * - sign-off power and ir
+     - fc087b4
+     - rxbf_top
+     - M5 at 2.16 um, 2.30% (VDD), failed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``records/top_grid_ir.rst``
+   * - sign-off power and ir
+     - fc087b4
+     - rxbf_top
+     - mesh over each SRAM, 2.50% (VDD), dropped
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``records/top_grid_ir.rst``
+   * - flow to routing
+     - fc087b4
+     - rxbf_top
+     - routed with M5 and M6 at 2.16 um, the final grid
+     - -1.4
+     - not recorded
+     - +6.7
+     - not recorded
+     - 0
+     - not recorded
+     - ``records/top_grid_ir.rst``
+   * - sign-off power and ir
+     - fc087b4
+     - rxbf_top
+     - final grid, partitions without power, 1.85% (VDD), not a measure
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``records/top_grid_ir.rst``
+   * - flat timing and skew
+     - 432c672
+     - whole design
+     - SS, final layouts
+     - -8.1
+     - -8.1
+     - +25.8 (SS)
+     - not run
+     - not run
+     - not run
+     - ``flat/flat_timing_slow_summary.txt``
+   * - whole sign-off
+     - edf6de4
+     - rxbf_top
+     - stopped before drc and levels, gate-level simulation 0 of 22
+     - -8.2
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``records/top_reset_pin.rst``
+   * - flat timing
+     - 3746757
+     - whole design
+     - FF, final layouts
+     - +150.9 (FF)
+     - 0
+     - +6.7
+     - not run
+     - not run
+     - not run
+     - ``flat/flat_timing_fast_summary.txt``
+   * - sign-off power and ir
+     - 3746757
+     - rxbf_group
+     - ``+test=virus_swing``, 0.188% (VDD), passed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``records/group_signoff_pass.rst``
+   * - sign-off power and ir
+     - 3746757
+     - rxbf_top
+     - ``+test=virus_swing``, 1.979% (VDD), failed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``records/top_grid_ir.rst``
+   * - whole sign-off with record
+     - 71b6997
+     - rxbf_group
+     - every check on the final RTL, PASS
+     - +9.2
+     - 0
+     - +6.0
+     - not recorded
+     - 0
+     - 3,557.5
+     - ``records/group_signoff_pass.rst``
+   * - whole sign-off with record
+     - 71b6997
+     - rxbf_top
+     - every check, FAIL, slack and electrical open, levels and ir without the partition's run
+     - -8.2
+     - -8.2
+     - +5.8
+     - not recorded
+     - 0
+     - 3,817.1
+     - ``records/top_signoff.rst``
+   * - sign-off power and ir
+     - 71b6997
+     - rxbf_top
+     - partitions at their own power, 1.922% (VDD), failed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``records/top_signoff.rst``
+   * - sign-off levels, power and ir
+     - 82807ce
+     - rxbf_top
+     - levels passed, ir open at 1.9217% (VDD)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``records/top_signoff.rst``
