@@ -91,6 +91,28 @@ violations as the DRC count and the standard cells' area.
      - not recorded
      - not recorded
      - ``records/top_bump_columns.rst``
+   * - early IR estimate
+     - ae871ac
+     - rxbf_group
+     - first placement at NB 8, 0.385% (VDD) against 0.5%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - none
+   * - early IR estimate
+     - ae871ac
+     - rxbf_top
+     - first placement at NB 8, 12 bump columns, 1.279% (VSS)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``records/top_bump_columns.rst``
    * - flow to routing, early IR
      - ae871ac
      - rxbf_top
@@ -171,7 +193,7 @@ violations as the DRC count and the standard cells' area.
    * - sign-off power and ir
      - fc087b4
      - rxbf_top
-     - M5 at 2.16 um, 2.30% (VDD), failed
+     - M5 at 2.16 um, 2.30% (VDD), over 1.9%
      - not run
      - not run
      - not run
@@ -292,7 +314,7 @@ violations as the DRC count and the standard cells' area.
    * - sign-off power and ir
      - 71b6997
      - rxbf_top
-     - partitions at their own power, 1.922% (VDD), failed
+     - partitions at their own power, 1.922% (VDD), over 1.9%
      - not run
      - not run
      - not run
