@@ -20,16 +20,19 @@ in ``tests/unit_group/`` (``tb_group.sv``, cases ``random``, ``impulse``,
 ``tb_cmd_decode``, ``tb_cmd_cdc``), the project's measurement targets
 (``make flat_timing``: ``scripts/flat_timing.tcl``; ``make top_skew``:
 ``flow/skew.tcl``; ``make ir_early``: ``flow/ir.tcl``) and sign-off's checks.
-The partition's whole sign-off run (verdict PASS) is excerpted in
-``runs/rxbf_group_signoff.txt``; the top's has no verdict yet
-(``doc/specification.rst`` section 17). Figures from the layouts built at
-``NB`` = 8, before the size rule set ``NB`` = 7, are marked *NB = 8 layout*;
-the others come from the final ``NB`` = 7 layouts and runs. The unit tests and
-the chip bench (through the partition's sign-off) have run at ``NB`` = 7
-(``doc/specification.rst`` section 18). A covering test is meant to fail when
-its fix is taken out; that has not been shown row by row. Sign-off's mutants
-check, which asks the benches to catch most of a set of RTL mutants, passed at
-both levels (the top's in ``build/so_top_record3.log``).
+Every run cited is listed in ``runs/README.rst`` and named by the commit that
+recorded its figures, and the runs that decided something have a record in
+``runs/records/``. The partition's whole sign-off (verdict PASS) is excerpted
+in ``runs/rxbf_group_signoff.txt`` and the top's (verdict FAIL, with slack
+and electrical open) in ``runs/rxbf_top_signoff.txt``. Figures from the
+layouts built at ``NB`` = 8, before the size rule set ``NB`` = 7, are marked
+*NB = 8 layout*, and the others come from the final ``NB`` = 7 layouts and
+runs. The chip bench has run at ``NB`` = 7 in both whole runs (bench 14 of
+14 and 15 of 15 items). The unit tests' runs at ``NB`` = 7 were not kept as
+records. A covering test is meant to fail when its fix is taken out, which
+has not been shown row by row. Sign-off's mutants check, which asks the
+benches to catch most of a set of RTL mutants, passed at both levels in the
+same whole runs.
 
 
 First review
@@ -57,10 +60,12 @@ First review
        once, held while ready is low) under ready alternating, 0, 1, 1,
        single-cycle pulses and random; ``tb_out_stage`` (5 ready patterns, 5
        stall cases); ``make flat_timing``: ``beam_ready`` setup +37.3 ps
-       and hold +26.9 ps at SS (``runs/flat/flat_timing_slow_summary.txt``;
-       FF to be measured); sign-off's clocks check of the top passed (24 of
-       24 items) and its slack check found no ``beam_ready`` path short
-       (``build/so_top_record3.log``).
+       and hold +26.9 ps at SS (``runs/flat/flat_timing_slow_summary.txt``),
+       setup +150.9 ps and hold +13.1 ps at FF
+       (``runs/flat/flat_timing_fast_summary.txt``); the top's whole
+       sign-off: clocks passed (24 of 24 items), and slack found no
+       ``beam_ready`` path short, its one failing endpoint being
+       ``scan_in[0]`` (``runs/rxbf_top_signoff.txt``).
    * - DR-2
      - high
      - A ``LINE`` waited for the previous line's last output to enter the
@@ -121,24 +126,26 @@ First review
        dense M7, source points across each pad.
      - ``make ir_early`` on the first placement, with bump source points and
        each partition at 55 mW: partition 0.385% (VDD) and 0.235% (VSS)
-       against 0.5% (*NB = 8 layout*); top 1.201% and 1.087% against 1.9%
-       with 12 bump columns, on the grid before the final one
-       (``build/rxbf_top/reports/ir.txt``). Sign-off's power and ir of the
-       partition: ``+test=virus`` 48.77 mW, 0.188% (VDD) and 0.187% (VSS),
-       passed (``runs/rxbf_group_signoff.txt``); ``+test=virus_swing``
-       46.60 mW, 0.188% and 0.187%, passed
-       (``build/so_group_swing/report.json``). At the top a die with 11
-       bump columns gave ``VSS`` 5 columns and an early estimate of 2.269%
-       (``build/make_ir_top.log``); the die is now widened to an even count.
-       Sign-off's drop at the top, at the beam-history SRAMs against 1.9%:
-       with M5 and M6 every 4.32 um in the north region 2.66% (VDD)
-       (``build/so_top_record.log``), with M5 every 2.16 um 2.30%
-       (``build/so_top_ir2.log``); with both every 2.16 um, the final
-       grid, 1.92% (VDD) and 1.77% (VSS) with ``+test=virus``
-       (``build/so_top_record3.log``) and 1.979% (VDD) and 1.815% (VSS)
-       with ``+test=virus_swing`` (``build/so_top_swing/report.json``):
-       failed on VDD, open. The early estimate (1.201% on the grid before
-       the final one) does not foresee that drop.
+       against 0.5% (*NB = 8 layout*, no record of it was kept); top
+       against 1.9%, 2.269% (VSS) on a die of 11 bump columns, 1.238% and
+       1.173% once widened to 12, and 1.201% and 1.087% with M5 every
+       2.16 um (``runs/records/top_bump_columns.rst``). Sign-off's power and
+       ir of the partition: ``+test=virus`` 48.77 mW, 0.188% (VDD) and
+       0.187% (VSS), passed (``runs/rxbf_group_signoff.txt``,
+       ``runs/ir/rxbf_group_virus_VDD.txt`` and ``_VSS.txt``);
+       ``+test=virus_swing`` 46.60 mW, 0.188% and 0.187%, passed
+       (``runs/ir/rxbf_group_virus_swing_VDD.txt`` and ``_VSS.txt``, the
+       power in ``runs/records/group_signoff_pass.rst``). Sign-off's drop at
+       the top, at the compression filter's corner of the north region
+       against 1.9%: with M5 and M6 every 4.32 um 2.66% (VDD)
+       (``runs/records/top_first_signoff.rst``); with M5 every 2.16 um
+       2.30%; with both every 2.16 um, the final grid, 1.922% (VDD) and
+       1.775% (VSS) with ``+test=virus`` and 1.979% (VDD) and 1.815% (VSS)
+       with ``+test=virus_swing`` (``runs/records/top_grid_ir.rst``,
+       ``runs/ir/rxbf_top_virus_VDD.txt``, ``_VSS.txt``,
+       ``_swing_VDD.txt`` and ``_swing_VSS.txt``,
+       ``runs/rxbf_top_signoff.txt``): failed on VDD, open. The early
+       estimate does not foresee that drop.
    * - DR-7
      - medium
      - A 16-bit rate with 16 fraction bits cannot hold 1.0: ``0xFFFF`` from
@@ -162,16 +169,17 @@ First review
        cells (about 1.5 cells an input); cells counted at the first synthesis
        and after the first hold repair, ``NB`` set to come nearest 113,000
        placed, or the planned size corrected with figures.
-     - Counts in ``doc/specification.rst`` section 19. At ``NB`` = 8: first
+     - Counts in ``runs/records/num_beams_sizing.rst``. At ``NB`` = 8: first
        synthesis 104,840 cells (4 x 20,975 + 20,940); 22,984 standard cells
        in a partition after its first hold repair (724 HB delay cells);
        117,667 placed (4 x 23,210 + 24,827), 4.1% over 113,000. Trial
        synthesis at ``NB`` = 7 and 6 with the ratios measured at 8 gives
        about 114,070 and 111,116 placed (estimates), so ``NB`` = 7. The
        ``NB`` = 7 layouts place 114,514 cells (4 x 22,576 + 24,210), 1.3%
-       over 113,000 (sign-off counts the same 22,576 in a partition; the
-       top's count by sign-off: to be measured). Throughput: the bench's
-       ``FIGURE beam_msps`` 16.6047 at ``NB`` = 7 (goal at least 16.6).
+       over 113,000, the counts of sign-off at both levels
+       (``runs/rxbf_group_signoff.txt``, ``runs/rxbf_top_signoff.txt``).
+       Throughput: the bench's ``FIGURE beam_msps`` 16.6047 at ``NB`` = 7
+       (goal at least 16.6; ``bench_beam_msps`` in ``runs/signoff.csv``).
    * - DR-9
      - medium
      - ``afe_strobe`` as the load enable of 128 capture flops over about
@@ -185,7 +193,9 @@ First review
        +146.7 ps, ``afe_data`` +138.4 and +150.9 ps
        (``runs/flat/flat_timing_slow_summary.txt``); the partition's
        sign-off with its ``afe_*`` budgets (760 ps strobe, 590 ps data):
-       worst setup +9.2 ps (SS), on ``afe_strobe`` into its pin register.
+       worst setup +9.2 ps (SS) (``runs/rxbf_group_signoff.txt``), on
+       ``afe_strobe`` into its pin register
+       (``runs/records/group_signoff_pass.rst``).
    * - DR-10
      - medium
      - History, CIC and beam history were not cleared: a ``LINE`` right after
@@ -222,8 +232,9 @@ First review
        which closes the cycles in which an all-ones start looks like a
        finished reset. Before the pin was added, sign-off's gate-level
        simulation of the top failed from that start at ``hist_fetch``'s
-       prefetch assertion (``build/so_top_record3.log``); its result with
-       the pin is to be measured (``doc/specification.rst`` section 6).
+       prefetch assertion, 0 of 22 items
+       (``runs/records/top_reset_pin.rst``); with the pin it passed 22 of
+       22 items in the top's whole run (``runs/rxbf_top_signoff.txt``).
    * - DR-12
      - medium
      - The requirements' virus (alternating bits on every channel) gives
@@ -236,12 +247,15 @@ First review
        same limit.
      - ``signoff`` power and ir at the partition: ``+test=virus`` 48.77 mW,
        ``+test=virus_swing`` 46.60 mW, drop 0.188% under both, passed
-       (DR-6). At the top, ``+test=virus``: about 231 mW, drop 1.92% (VDD)
-       against 1.9%, failed, and 1.77% (VSS) (``build/so_top_record3.log``);
+       (DR-6). At the top, ``+test=virus``: 231.3 mW, drop 1.922% (VDD)
+       against 1.9%, failed, and 1.775% (VSS)
+       (``runs/records/top_signoff.rst``, ``runs/ir/rxbf_top_virus_VDD.txt``
+       and ``_VSS.txt``);
        ``+test=virus_swing`` (``signoff run signoff/rxbf_top.toml -D
        workload=virus_swing``, power and ir): 233.31 mW, drop 1.979% (VDD)
        against 1.9%, failed, and 1.815% (VSS)
-       (``build/so_top_swing/report.json``).
+       (``runs/records/top_grid_ir.rst``,
+       ``runs/ir/rxbf_top_virus_swing_VDD.txt`` and ``_VSS.txt``).
 
 Checked and found to hold: the 16-cycle frame at 66.4 MS/s; history
 capacity and bandwidth; focus-table word use and read timing; the lane
@@ -316,8 +330,8 @@ Second review
      - ``make flat_timing``: ``beam_ready`` setup +37.3 ps (SS);
        ``make top_skew``: the top's registers on port paths within 9.7 ps
        (SS) and 8.4 ps (FF) of the mean, limit 30 ps (``runs/flat/``);
-       sign-off's clocks check at the top: passed, 24 of 24 items
-       (``build/so_top_record3.log``).
+       sign-off's clocks check at the top: passed, 24 of 24 items, port
+       registers 8.4 ps off the mean (``runs/rxbf_top_signoff.txt``).
    * - DR-17
      - high
      - A ``clk_seq`` reset could make the core pop a stale command word: the
@@ -341,3 +355,4 @@ Second review
        to 16 bits (``doc/interface.rst`` section 6.1).
      - ``+test=overflow``: saturation at both signs, CIC full scale;
        ``tb_comp_fir``.
+
