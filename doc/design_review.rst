@@ -7,11 +7,13 @@ independently of its writing, from the *Harmotome-RXBF requirements* and the
 plan alone. Concrete cases were worked through the plan and its budgets were
 recomputed; only faults that could be shown with a failing case were kept.
 The plan was then fixed. A second review of the fixed plan gave findings
-DR-13 to DR-18.
+DR-13 to DR-18. Findings DR-22 and DR-23 concern the evidence of this table
+and the records of runs.
 
 Severity: *high*, wrong output or lost data in normal use, or a target that
 cannot be met; *medium*, wrong behaviour at a limit, an error or a mode
-change, or a budget without margin.
+change, or a budget without margin; *low*, evidence or records that cannot
+be checked from the repository, with the design unaffected.
 
 Covering runs are bench runs of ``tb/rxbf_tb.sv`` (``+test=NAME``), unit tests
 in ``tests/unit_group/`` (``tb_group.sv``, cases ``random``, ``impulse``,
@@ -356,3 +358,54 @@ Second review
      - ``+test=overflow``: saturation at both signs, CIC full scale;
        ``tb_comp_fir``.
 
+
+Evidence and records
+====================
+
+Findings DR-22 and DR-23 concern the evidence cited in the tables above and
+the records kept in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - DR-22
+     - low
+     - The covered-by column cited seven build logs and reports outside the
+       checkout, one log in five rows, and none of them could be opened from
+       the repository. Some rows had also fallen behind the committed
+       excerpts. DR-8 and DR-11 gave the top's sign-off cell count and its
+       gate-level simulation with the reset pin as to be measured, and DR-1
+       the flat timing at FF, while ``runs/rxbf_top_signoff.txt`` and
+       ``runs/flat/flat_timing_fast_summary.txt`` held them.
+     - Every citation names a committed excerpt in ``runs/``, a record in
+       ``runs/records/`` or a committed test. Runs whose report was not
+       kept got a record with figures taken from committed files, and where
+       no record was kept the row says so (the partition's early IR
+       estimate at ``NB`` = 8, the unit tests' runs).
+     - The covered-by column of DR-1 to DR-18, each citation a file under
+       ``runs/`` or ``tests/`` or a bench run of ``tb/rxbf_tb.sv``;
+       ``runs/README.rst``. No check in CI holds the table to this.
+   * - DR-23
+     - low
+     - ``runs/`` held the sign-off excerpts, the flat timing summaries and
+       the IR maps, but no table of runs and no record of a run. The move
+       from ``NB`` = 8 to 7, the top's grid trials and the top's first whole
+       run could be traced only through commit messages and the
+       specification's text, and the 1.85% drop committed in fc087b4, from
+       a run without the partitions' power, was set right only in prose.
+     - ``runs/README.rst`` holds one table of the runs in commit order (stage
+       reached, WNS, TNS, hold, overflow, DRC count, area and record), and
+       every later run is added at its end. Each run that decided
+       something, failed ones included, has a record in ``runs/records/``
+       with cause and fix, report lines, a before-and-after table and what
+       failed or went unchecked. Figures come only from committed files and
+       read not recorded elsewhere.
+     - ``runs/README.rst`` and the eight records in ``runs/records/``. The
+       global route's overflow was never recorded, so that column reads not
+       recorded or not run in every row.
