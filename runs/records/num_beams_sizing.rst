@@ -9,9 +9,10 @@ The requirements plan eight beams and about 113,000 placed cells. The size
 rule of ``doc/specification.rst`` (section 19) counts cells at the first
 synthesis and after the first hold repair, and sets ``NUM_BEAMS`` within 6
 to 8 to come nearest 113,000 placed cells. The layouts at ``NUM_BEAMS`` = 8
-(the partition of f652d47, the top of 05bca4a) placed 117,667 cells, 4.1%
-over. Synthesis had given 104,840, and the placed-to-synthesized ratio came
-to 1.1065 in the partition and 1.193 at the top.
+placed 117,667 cells, 4.1% over (the partition's count is that of its
+sign-off run, ``group_first_signoff.rst``). Synthesis had given 104,840, and
+the placed-to-synthesized ratio came to 1.1065 in the partition and 1.193 at
+the top.
 
 
 2. Fix

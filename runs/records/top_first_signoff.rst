@@ -54,7 +54,7 @@ The table follows the three failed checks through the later runs of the
 top.
 
 =======================  ===============  ===================  ===================
-check                    81dba92          next run             final state
+check                    81dba92          later runs           final state
 =======================  ===============  ===================  ===================
 ir, ``VDD``              2.66%, FAIL      2.30% with M5 at     1.922%, open
                                           2.16 um (fc087b4)    (71b6997)
@@ -72,6 +72,6 @@ checks passed            26               22 (edf6de4)         25 (71b6997)
 
 The slack, electrical and power figures of this run were not recorded, nor
 whether its ir check counted the partitions at their own power. The
-hold-off of 81dba92 did not cover a start of all ones, which the next whole
+hold-off of 81dba92 did not cover a start of all ones, which a later whole
 run found (``top_reset_pin.rst``). The router's violations and the global
 route's overflow were not recorded.

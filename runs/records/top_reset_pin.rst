@@ -5,7 +5,7 @@ Run edf6de4: top sign-off stopped, reset pin hold-off
 1. Run and cause
 ================
 
-The second whole run of the top ran on the final layout (M5 and M6 every
+A later whole run of the top ran on the final layout (M5 and M6 every
 2.16 um in the north region) with the RTL of 81dba92, and was stopped before
 its drc and levels checks. It passed 22 checks, bench (15 of 15), crossings
 (10 of 10), clocks (24 of 24) and sdc (30 of 30) among them. Four did not
@@ -33,8 +33,9 @@ meaningless values.
 Commit edf6de4 also holds the assertions off while the partition's reset
 pin (``rst_core_n``, ahead of its two pin registers) is low, which closes
 that cycle. The assertions are otherwise unchanged, and the partition's
-netlist is the same. The slack, electrical and ir misses had no fix and
-entered ``signoff/pending`` as open items.
+netlist is the same. The electrical and ir misses had no fix and entered
+``signoff/pending`` as open items in edf6de4. The slack row, there since
+fc087b4 with the flow's 1.4 ps, took sign-off's 8.2 ps in 3746757.
 
 
 3. Report lines
