@@ -13,7 +13,7 @@ THREADS ?= 4
 export RXBF_THREADS := $(THREADS)
 PYTHON ?= python3
 BUILD := build
-STAMP := $(PYTHON) scripts/hash_stamp.py
+STAMP := STAMP_BUILD=$(BUILD) $(PYTHON) scripts/hash_stamp.py
 include tools/tools.mk
 OPENROAD ?= openroad
 SIGNOFF ?= signoff

@@ -4,7 +4,7 @@
 # hardened block (its abstract, RXBF_BLOCK/rxbf_group.lef, gives its size and
 # pins). Layout, west to east:
 #
-#   north edge:                      beam_* (centre)
+#   north edge:  scan ports of chains 0-31 above each partition, beam_* (centre)
 #   +--------------------------------------------------------------------+
 #   |cmd_cdc  cmd_decode     line_seq   out_stage |bh0|  |bh1| MACs |coef||
 # w |(clk_seq)               beam_adder           |MY |  |MY |      |R0  || e
@@ -27,7 +27,9 @@
 # of it, with a channel of rows between the two for the first one's pins.
 # The output stage and the beam pins stand at the north centre, west of the
 # history SRAMs' backs, away from all SRAM pins. The command interface is at
-# the west end by its pins; the scan and test ports are on the east edge.
+# the west end by its pins. Each partition's scan ports stand on the north
+# edge above its scan pins; scan enable, test mode and the top's own chains
+# are on the east edge.
 
 set margin 4.32
 set channel 10.8
@@ -154,19 +156,74 @@ place_edge_pins north M5 [spread $beam_ports [expr {$cx - 6.0}] [expr {$cx + 6.0
 set cmd_ports [concat clk_seq rst_seq_n cmd_valid cmd_ready [bus_bits cmd_data 32]]
 place_edge_pins west M4 [spread $cmd_ports [expr {$north_y0 + 4.0}] [expr {$north_y1 - 4.0}]]
 
-# East edge (M4): scan and test ports. The top's own chains (32 to 39) in the
-# north region, by the logic that they stitch; the partitions' chains (0 to 31)
-# lower down, towards u_group3, whence the wires run to each partition.
-set east {}
+# East edge (M4): scan enable, test mode and the top's own chains (32 to
+# 39), in the north region by the logic that they stitch.
 set top_chain_ports {}
 for {set k 32} {$k < 40} {incr k} {
     lappend top_chain_ports "scan_in\[$k\]" "scan_out\[$k\]"
 }
-set east [concat $east [spread [concat scan_en test_mode $top_chain_ports] [expr {$north_y0 + 4.0}] [expr {$north_y1 - 4.0}]]]
-set part_chain_ports {}
-for {set k 0} {$k < 32} {incr k} {
-    lappend part_chain_ports "scan_in\[$k\]" "scan_out\[$k\]"
+place_edge_pins east M4 [spread [concat scan_en test_mode $top_chain_ports] [expr {$north_y0 + 4.0}] [expr {$north_y1 - 4.0}]]
+
+# North edge (M5): each partition's chains (8g to 8g + 7 for u_group<g>)
+# straight above the partition's own scan pins, which lie on its north side,
+# so that each scan wire crosses only the north region (about 54 um). Ports
+# that would land over an SRAM or among the beam ports move to the nearest
+# free stretch of the edge, in a row away from it.
+set edge_pitch 0.576
+set blocked [list [list [expr {$cx - 7.0}] [expr {$cx + 7.0}]]]
+foreach inst [concat $histories $coefs] {
+    set box [$inst getBBox]
+    lappend blocked [list [expr {[dbu2um [$box xMin]] - $halo_x}] [expr {[dbu2um [$box xMax]] + $halo_x}]]
 }
-set east [concat $east [spread $part_chain_ports [expr {$margin + 10.0}] [expr {$north_y0 - 6.0}]]]
-place_edge_pins east M4 $east
+# Spans closer than a few um (the channel between the two beam-history
+# SRAMs) count as one.
+set merged {}
+foreach span [lsort -real -index 0 $blocked] {
+    lassign $span x0 x1
+    if {[llength $merged] > 0 && $x0 - [lindex $merged end 1] < 6.0} {
+        lset merged end 1 [expr {max($x1, [lindex $merged end 1])}]
+    } else {
+        lappend merged $span
+    }
+}
+set blocked $merged
+set north_scan {}
+set moved [dict create]
+for {set g 0} {$g < 4} {incr g} {
+    for {set j 0} {$j < 8} {incr j} {
+        set k [expr {8 * $g + $j}]
+        foreach kind {scan_in scan_out} {
+            set x [expr {[lindex $part_x $g] + [master_pin_x $part_master "$kind\[$j\]"]}]
+            set port "$kind\[$k\]"
+            set free 1
+            foreach span $blocked {
+                lassign $span x0 x1
+                if {$x > $x0 && $x < $x1} {
+                    set free 0
+                    set side [expr {$x - $x0 < $x1 - $x ? "west" : "east"}]
+                    dict lappend moved [list $x0 $x1 $side] $port
+                }
+            }
+            if {$free} {
+                lappend north_scan [list $port $x]
+            }
+        }
+    }
+}
+dict for {key ports} $moved {
+    lassign $key x0 x1 side
+    set n 0
+    foreach port $ports {
+        if {$side eq "west"} {
+            lappend north_scan [list $port [expr {$x0 - $n * $edge_pitch}]]
+        } else {
+            lappend north_scan [list $port [expr {$x1 + $n * $edge_pitch}]]
+        }
+        incr n
+    }
+}
+place_edge_pins north M5 $north_scan
+foreach pair [lsort -real -index 1 $north_scan] {
+    puts [format "RXBF floorplan: north edge %-13s x %.3f um" [lindex $pair 0] [lindex $pair 1]]
+}
 check_all_pins_placed

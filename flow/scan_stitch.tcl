@@ -4,7 +4,8 @@
 # global placement, and joins them into chains (doc/interface.rst section 8):
 #   rxbf_group  chains 0 to 7, all on clk_core; scan pins on the north edge
 #   rxbf_top    chain 32 on clk_seq, chains 33 to 39 on clk_core; scan pins
-#               on the east edge (chains 0 to 31 pass through to the partitions)
+#               on the east edge (chains 0 to 31 pass through to the
+#               partitions, their ports on the north edge above each one)
 # A chain never mixes clocks (so it needs no lock-up latch) and holds at most
 # 800 flops. Writes RXBF_BUILD/5_scan_stitch.odb and
 # RXBF_BUILD/reports/scan_chains.txt (each chain's flops in shift order,

@@ -9,6 +9,7 @@ after '--') differs from the one it holds, so make redoes a stage when the
 content of an input changes and not when a file is only touched.
 """
 import hashlib
+import os
 import pathlib
 import sys
 
@@ -30,6 +31,15 @@ def content(path):
     return "\n".join(lines).encode()
 
 
+def stamp_name(name):
+    """The input's name with the build folder written as BUILD, so that a
+    copy of a level in another build folder keeps its stamps."""
+    build = os.environ.get("STAMP_BUILD", "")
+    if build and name.startswith(build.rstrip("/") + "/"):
+        return "BUILD/" + name[len(build.rstrip("/")) + 1:]
+    return name
+
+
 def main(argv):
     if len(argv) < 2:
         print(__doc__, file=sys.stderr)
@@ -46,7 +56,7 @@ def main(argv):
         if not path.is_file():
             print(f"hash_stamp.py: input {name} does not exist", file=sys.stderr)
             return 1
-        digest.update(name.encode() + b"\0")
+        digest.update(stamp_name(name).encode() + b"\0")
         digest.update(content(path))
         digest.update(b"\0")
     for word in words:
