@@ -12,11 +12,12 @@ design = "design.json"
 
 [vars]
 workload = "virus"                 # bench run whose activity gives power: virus or virus_swing
+layout = "build/rxbf_top"          # the top's build folder; a trial layout elsewhere by -D layout=...
 
 [files]
-synth = "build/rxbf_top/synth/rxbf_top.v"
-def = "build/rxbf_top/final.def"
-gds = "build/rxbf_top/final.gds"
+synth = "$layout/synth/rxbf_top.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]                           # functional: scan_en = 0, test_mode = 0
 name = "func"
