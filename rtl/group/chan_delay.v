@@ -56,8 +56,10 @@ module chan_delay (
     // then. chk_q is set by the first synchronous reset and the reset pin
     // rst_pin_n (the partition's rst_core_n, ahead of its two pin registers)
     // closes the cycles in which a start state of all ones looks like a
-    // finished reset. Both feed nothing but assertions.
-    reg chk_q = 1'b0;
+    // finished reset. Both feed nothing but assertions. Synthesis drops
+    // start values, so chk_q is cleared by an initial block beside the
+    // first assertion, in a region that only simulation reads.
+    reg chk_q;
 
     always @(posedge clk) begin
         if (srst) begin
@@ -119,6 +121,13 @@ module chan_delay (
             assign shift_s[sd] = shift;
             assign r_s[11 * sd +: 11] = s1_org - lag_cl;
 
+`ifndef SYNTHESIS
+            if (sd == 0) begin : g_hold_off
+                initial begin
+                    chk_q = 1'b0;
+                end
+            end
+
             // The line's delays stay inside the history (section 5.2):
             // (S - O) + (O + f - r) <= 2024 after the frame's shift.
             always @(posedge clk) begin
@@ -127,6 +136,7 @@ module chan_delay (
                         else $error("chan_delay: delay %0d with start %0d frames after the origin is outside the history", dly - shift, s1_sd);
                 end
             end
+`endif
         end
     endgenerate
 

@@ -42,8 +42,10 @@ module focus_tbl (
     // then. chk_q is set by the first synchronous reset and the reset pin
     // rst_pin_n (the partition's rst_core_n, ahead of its two pin registers)
     // closes the cycles in which a start state of all ones looks like a
-    // finished reset. Both feed nothing but assertions.
-    reg chk_q = 1'b0;
+    // finished reset. Both feed nothing but assertions. Synthesis drops
+    // start values, so chk_q is cleared by an initial block beside the
+    // assertion, in a region that only simulation reads.
+    reg chk_q;
 
     always @(posedge clk) begin
         if (srst) begin
@@ -144,6 +146,11 @@ module focus_tbl (
         end
     end
 
+`ifndef SYNTHESIS
+    initial begin
+        chk_q = 1'b0;
+    end
+
     // Table writes never meet a line's reads (section 9).
     always @(posedge clk) begin
         if (chk_q && rst_pin_n && !srst && (tr_rd === 1'b1)) begin
@@ -151,6 +158,7 @@ module focus_tbl (
                 else $error("focus_tbl: table write during a line's table read");
         end
     end
+`endif
 
     // ------------------------------------------------------------ word registers
     wire [67:0] rate_all;
