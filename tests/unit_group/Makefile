@@ -7,8 +7,8 @@
 #
 #   make -C tests/unit_group              the legal cases in Verilator
 #   make -C tests/unit_group poppy        the legal cases in poppy sim (four states)
-#   make -C tests/unit_group asserts      two illegal schedules: each must stop on
-#                                         the RTL assertion that guards it
+#   make -C tests/unit_group asserts      three illegal schedules: each must fire
+#                                         every RTL assertion listed for it
 #   make -C tests/unit_group nb6          the legal cases at NUM_BEAMS = 6 (also nb7),
 #                                         from a copy of the header in build/
 #   make -C tests/unit_group SEED=5       another draw of the random case
@@ -22,7 +22,7 @@ PYTHON  ?= python3
 export PYTHONDONTWRITEBYTECODE := 1
 SEED    ?= 1
 CASES   := random impulse extremes rate0 reset
-ILLEGAL := illegal_bound illegal_early_run
+ILLEGAL := illegal_bound illegal_early_run illegal_table_write
 
 RTL     := $(wildcard $(ROOT)/rtl/group/*.v)
 MODELS  := $(ROOT)/models/fakeram_256x64.v $(ROOT)/models/fakeram7_64x256.v
@@ -49,7 +49,7 @@ poppy: $(foreach c,$(CASES),$(BUILD)/nb_def/$(c).poppy.pass)
 	@echo "unit_group: all poppy cases passed"
 
 asserts: $(foreach c,$(ILLEGAL),$(BUILD)/nb_def/$(c).assert.pass)
-	@echo "unit_group: both assertions fired"
+	@echo "unit_group: every listed assertion fired"
 
 nb%: $(foreach c,random impulse extremes,$(BUILD)/nb%/$(c).vl.pass)
 	@echo "unit_group: NUM_BEAMS $* cases passed"
@@ -98,16 +98,23 @@ $(BUILD)/%.poppy.pass: $(BUILD)/%/stim.hex $(BUILD)/nb_def/inc/.stamp $(RTL) $(M
 	touch $@
 
 # ------------------------------------------------------------ assertions
-# Each illegal schedule must stop on its own assertion (and must not pass).
-ASSERT_illegal_bound      := reads block .* outside the history
-ASSERT_illegal_early_run  := run frame before the preload is complete
+# Each illegal schedule must fire every assertion listed for it (patterns
+# separated by ;). The run goes on after a failed assertion, so that one
+# firing first does not hide the others, and the bench's own verdict is not
+# read.
+ASSERT_illegal_bound        := reads block .* outside the history;chan_delay: delay .* outside the history
+ASSERT_illegal_early_run    := run frame before the preload is complete;chan_delay: channel .* shifts during its preload
+ASSERT_illegal_table_write  := focus_tbl: table write during a line's table read
 
 $(BUILD)/nb_def/%.assert.pass: $(BUILD)/nb_def/%/stim.hex $(BUILD)/nb_def/vl/tb_group
 	rm -f $@
-	$(BUILD)/nb_def/vl/tb_group +dir=$(BUILD)/nb_def/$* +case=$* > $(BUILD)/nb_def/$*.assert.log 2>&1 || true
-	@! grep -q "UNIT_GROUP PASS" $(BUILD)/nb_def/$*.assert.log
-	@grep -E "$(ASSERT_$*)" $(BUILD)/nb_def/$*.assert.log | head -1
-	@grep -q -E "$(ASSERT_$*)" $(BUILD)/nb_def/$*.assert.log
+	$(BUILD)/nb_def/vl/tb_group +dir=$(BUILD)/nb_def/$* +case=$* +verilator+error+limit+100000 \
+	    > $(BUILD)/nb_def/$*.assert.log 2>&1 || true
+	@printf '%s\n' "$(ASSERT_$*)" | tr ';' '\n' | while read -r p; do \
+	    n=$$(grep -c -E "$$p" $(BUILD)/nb_def/$*.assert.log); \
+	    echo "$*: $$n failures of: $$p"; \
+	    [ "$$n" -gt 0 ] || exit 1; \
+	done
 	touch $@
 
 clean:

@@ -391,6 +391,18 @@ def case_illegal_early_run(nb, seed):
     return c
 
 
+def case_illegal_table_write(nb, seed):
+    """Not a legal use: a table write in a run frame of a line (section 9 allows
+    them only outside lines). The table-write assertion must fire."""
+    c = Case(nb, seed, 400)
+    rng = c.rng
+    rec = c.write_all(2, lambda t, a: random_word(rng, nb, t))
+    start = rec + 1
+    c.line(rec, start, 40)
+    c.writes[start + 12] = (0, 5, random_word(rng, nb, 0))
+    return c
+
+
 CASES = {
     "random": case_random,
     "impulse": case_impulse,
@@ -399,6 +411,7 @@ CASES = {
     "reset": case_reset,
     "illegal_bound": case_illegal_bound,
     "illegal_early_run": case_illegal_early_run,
+    "illegal_table_write": case_illegal_table_write,
 }
 
 
