@@ -195,11 +195,69 @@ placed: group top
 # ---------------------------------------------------------------------------
 
 # ---------------------------------------------------------------------------
-# Tests (README: the project's test command)
+# Tests and CI (README: the project's test command)
 # ---------------------------------------------------------------------------
 .PHONY: test
 test:
 	THREADS=$(THREADS) scripts/run_tests.sh
+
+# CI places the partition only, through 6_placed, where the chains are stitched.
+CI_LEVEL := rxbf_group
+CI := $(BUILD)/$(CI_LEVEL)
+CI_MODES := impl func shift capture
+
+# Constraints of every mode, placement and supplies of the placed partition,
+# and the stage logs free of SDC lines that name nothing.
+.PHONY: ci_flow
+ci_flow: $(CI)/6_placed.def
+	@status=0; \
+	for mode in $(CI_MODES); do \
+		RXBF_LEVEL=$(CI_LEVEL) RXBF_BUILD=$(CI) RXBF_MODE=$$mode RXBF_CHECK_ODB=$(CI)/6_placed.odb \
+			$(PNR_RUN) scripts/ci_flow_checks.tcl > $(CI)/logs/ci_flow_$$mode.log 2>&1 || status=1; \
+		grep -E "^(PASS|FAIL|Warning)" $(CI)/logs/ci_flow_$$mode.log || true; \
+	done; \
+	$(TOOL_LOG_FAULTS) $(CI)/logs/synth.log $(foreach s,$(STAGES),$(CI)/logs/$(s).log) \
+		$(foreach m,$(CI_MODES),$(CI)/logs/ci_flow_$(m).log) || status=1; \
+	exit $$status
+
+# The placed netlist proved equal to the RTL, scan_en held low.
+$(CI)/6_placed.v: $(CI)/6_placed.odb scripts/write_netlist.tcl
+	RXBF_LEVEL=$(CI_LEVEL) RXBF_BUILD=$(CI) RXBF_NETLIST_ODB=$< RXBF_NETLIST_OUT=$@ \
+		$(PNR_RUN) scripts/write_netlist.tcl > $(CI)/logs/netlist.log 2>&1 \
+		|| { tail -20 $(CI)/logs/netlist.log; exit 1; }
+
+.PHONY: ci_equiv
+ci_equiv: $(CI)/6_placed.v
+	EQUIV_RUN="$(EQUIV_RUN)" $(EQUIV_PROVE) $(CI_LEVEL) $(CI)/synth $< $(CI)/equiv \
+		$(SOURCES_$(CI_LEVEL)) --clock clk_core --threads $(THREADS)
+
+# Floorplan and scan targets of a placed level, and the check's own test on a
+# spoiled copy of the partition.
+floorplan_check-%: $(BUILD)/%/6_placed.odb
+	RXBF_LEVEL=$* RXBF_BUILD=$(BUILD)/$* RXBF_BLOCK=$(BUILD)/rxbf_group RXBF_CHECK_ODB=$< \
+		$(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/$*/logs/floorplan_check.log 2>&1 \
+		|| { grep -E "^FAIL|Error" $(BUILD)/$*/logs/floorplan_check.log; exit 1; }
+	@grep -E "^FAIL|passed" $(BUILD)/$*/logs/floorplan_check.log
+
+.PHONY: floorplan_check_test
+floorplan_check_test: $(CI)/6_placed.odb
+	PNR_RUN="$(PNR_RUN)" tests/floorplan/run.sh $(CI) $<
+
+# sign-off's early run of a level that CI does not place, from its netlist.
+early_synth-%:
+	$(MAKE) $(BUILD)/$*/synth/$*.v
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $(BUILD)/$*/synth/$*.v --out $(BUILD)/so_early_synth_$*
+	$(PYTHON) scripts/signoff_verdict.py $(BUILD)/so_early_synth_$*/report.json
+
+# Four-state reset test of the top's RTL: cmd_ready and beam_valid known
+# after each reset.
+.PHONY: reset_x
+reset_x:
+	@mkdir -p $(BUILD)/reset_x
+	THREADS=$(THREADS) $(SIM_FOUR_STATE) tb_reset_x 1 +incdir+rtl +timescale+1ns/100fs \
+		models/*.v $(SOURCES_rxbf_top) tests/reset_x/tb_reset_x.sv > $(BUILD)/reset_x/sim.log 2>&1 \
+		|| { tail -20 $(BUILD)/reset_x/sim.log; exit 1; }
+	@grep "^RESET_X PASS" $(BUILD)/reset_x/sim.log
 
 # ---------------------------------------------------------------------------
 # The partition from the clock tree to its hand-off (rxbf_group)
@@ -439,3 +497,58 @@ signoff/rxbf_top_sources.toml: $(BUILD)/rxbf_top/reports/ir.txt scripts/bump_sou
 .PHONY: scan_flush
 scan_flush: group_handoff top_routed
 	$(PYTHON) tests/scan/scan_flush.py rxbf_group rxbf_top --threads $(THREADS)
+
+# ---------------------------------------------------------------------------
+# Sign-off: every level rebuilt to GDS, the sign-off command, the project's
+# own scripts
+# ---------------------------------------------------------------------------
+# Every step runs, even after one has failed; the failed ones are listed at
+# the end and fail the target. Only SIGNOFF PASS passes a whole run. The
+# partition's run comes first, because the top's levels check reads it, and
+# each whole run runs alone.
+SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+SUPPLY_V := 0.7
+
+# Placed cells of a final layout: taps, fillers, decaps and macros left out.
+PLACED_CELLS = awk '/^COMPONENTS/ {on = 1; next} /^END COMPONENTS/ {on = 0} \
+	on && $$1 == "-" && $$3 !~ /^(TAPCELL|FILLER|DECAP|fakeram|fakeregfile|rxbf_group)/ {count++} \
+	END {print count + 0}'
+
+.PHONY: signoff cell_count
+signoff:
+	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
+	$(MAKE) group_routed group_handoff || echo "partition layout" >> $(SIGNOFF_FAILED)
+	$(MAKE) top_routed || echo "top layout" >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/rxbf_group.toml -j $(THREADS) --record || true; \
+		$(PYTHON) scripts/signoff_verdict.py --signed-off $(BUILD)/signoff/rxbf_group/report.json \
+		|| echo "sign-off of rxbf_group" >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/rxbf_top.toml -j $(THREADS) --record || true; \
+		$(PYTHON) scripts/signoff_verdict.py --signed-off $(BUILD)/signoff/rxbf_top/report.json \
+		|| echo "sign-off of rxbf_top" >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/rxbf_top.toml -j $(THREADS) -D workload=virus_swing --out $(BUILD)/so_top_swing || true; \
+		$(PYTHON) scripts/signoff_verdict.py --signed-off $(BUILD)/so_top_swing/report.json \
+		|| echo "sign-off of rxbf_top on virus_swing" >> $(SIGNOFF_FAILED)
+	$(MAKE) scan_flush || echo "scan flush" >> $(SIGNOFF_FAILED)
+	$(MAKE) reset_x || echo "four-state reset" >> $(SIGNOFF_FAILED)
+	$(MAKE) flat_timing || echo "flat timing" >> $(SIGNOFF_FAILED)
+	$(MAKE) top_skew || echo "skew across the hierarchy" >> $(SIGNOFF_FAILED)
+	$(MAKE) floorplan_check-rxbf_group floorplan_check-rxbf_top || echo "floorplan check" >> $(SIGNOFF_FAILED)
+	$(PYTHON) scripts/vt_share.py $(GROUP)/rxbf_group_final.v || echo "SLVT share of rxbf_group" >> $(SIGNOFF_FAILED)
+	$(PYTHON) scripts/vt_share.py $(TOP)/final.v || echo "SLVT share of rxbf_top" >> $(SIGNOFF_FAILED)
+	$(PYTHON) scripts/utilization.py $(GROUP)/final.def $(KIT_LEF) || echo "utilization" >> $(SIGNOFF_FAILED)
+	$(MAKE) cell_count || echo "placed cell count" >> $(SIGNOFF_FAILED)
+	@mkdir -p runs/ir
+	for net in VDD VSS; do \
+		$(PYTHON) scripts/ir_map.py $(BUILD)/signoff/rxbf_group/ir $$net $(SUPPLY_V) 0.5 runs/ir/rxbf_group_virus_$$net \
+		&& $(PYTHON) scripts/ir_map.py $(BUILD)/signoff/rxbf_top/ir $$net $(SUPPLY_V) 1.9 runs/ir/rxbf_top_virus_$$net \
+		&& $(PYTHON) scripts/ir_map.py $(BUILD)/so_top_swing/ir $$net $(SUPPLY_V) 1.9 runs/ir/rxbf_top_virus_swing_$$net \
+		|| echo "IR map of $$net" >> $(SIGNOFF_FAILED); \
+	done
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
+	@echo "make signoff: every step passed"
+
+cell_count: $(GROUP)/final.def $(TOP)/final.def
+	@group=$$($(PLACED_CELLS) $(GROUP)/final.def); top=$$($(PLACED_CELLS) $(TOP)/final.def); \
+	test "$$group" -gt 0 && test "$$top" -gt 0; \
+	echo "placed cells: $$((4 * group + top)) (4 x $$group + $$top)"

@@ -1,16 +1,18 @@
 #!/usr/bin/env python3
 """Reads a signoff report.json and exits 0 only if its verdict is PASS, or
-PARTIAL with every check that ran passed (or N/A). Anything else, a missing
-file or an unreadable report included, exits 1 with the reason.
+PARTIAL with every check that ran passed (or N/A). With --signed-off only
+PASS will do. Anything else, a missing file or an unreadable report
+included, exits 1 with the reason.
 
     python3 scripts/signoff_verdict.py build/so_function_top/report.json
+    python3 scripts/signoff_verdict.py --signed-off build/signoff/rxbf_top/report.json
     python3 scripts/signoff_verdict.py --self-test
 """
 import json
 import sys
 
 
-def judge(report):
+def judge(report, signed_off=False):
     verdict = report.get("verdict")
     checks = report.get("checks")
     if not isinstance(checks, dict) or not checks:
@@ -19,10 +21,12 @@ def judge(report):
            if not isinstance(c, dict) or c.get("status") not in ("pass", "n/a", "na")]
     if verdict == "PASS":
         return not bad, "PASS" if not bad else "PASS with failed checks %s" % bad
-    if verdict == "PARTIAL":
+    if verdict == "PARTIAL" and not signed_off:
         if bad:
             return False, "PARTIAL with failed checks: %s" % ", ".join(bad)
         return True, "PARTIAL, %d checks passed" % len(checks)
+    if not bad:
+        return False, "verdict %s, not PASS" % verdict
     return False, "verdict %s; failed checks: %s" % (verdict, ", ".join(bad))
 
 
@@ -35,29 +39,38 @@ def self_test():
         ({"verdict": "PARTIAL", "checks": {}}, False),
         ({"verdict": "OPEN", "checks": {"bench": {"status": "pass"}}}, False),
     ]
+    cases += [
+        ({"verdict": "PASS", "checks": {"bench": {"status": "pass"}}}, True),
+        ({"verdict": "OPEN", "checks": {"bench": {"status": "fail"}}}, False),
+    ]
     for report, expect in cases:
         ok, why = judge(report)
         if ok != expect:
             print("self-test failed on %r: %s" % (report, why))
             return 1
-    print("self-test passed: %d cases" % len(cases))
+    if judge(good, signed_off=True)[0]:
+        print("self-test failed: PARTIAL taken as signed off")
+        return 1
+    print("self-test passed: %d cases" % (len(cases) + 1))
     return 0
 
 
 def main(argv):
     if len(argv) == 2 and argv[1] == "--self-test":
         return self_test()
-    if len(argv) != 2:
+    signed_off = len(argv) == 3 and argv[1] == "--signed-off"
+    if len(argv) != 2 and not signed_off:
         print(__doc__)
         return 1
+    path = argv[-1]
     try:
-        with open(argv[1]) as handle:
+        with open(path) as handle:
             report = json.load(handle)
     except (OSError, ValueError) as err:
-        print("cannot read %s: %s" % (argv[1], err))
+        print("cannot read %s: %s" % (path, err))
         return 1
-    ok, why = judge(report)
-    print("%s: %s" % (argv[1], why))
+    ok, why = judge(report, signed_off)
+    print("%s: %s" % (path, why))
     return 0 if ok else 1
 
 

@@ -1,6 +1,6 @@
 """Reader of the flow's structural Verilog netlists (scan flush test).
 
-Reads the gate-level netlists that laypnr writes (build/rxbf_group/
+Reads the gate-level netlists that the router writes (build/rxbf_group/
 rxbf_group_final.v, build/rxbf_top/final.v): modules with port and wire
 declarations, cell instances with named connections, and assign statements
 between nets. A connection is an identifier, a bit or part select, a

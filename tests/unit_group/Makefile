@@ -6,7 +6,7 @@
 # as hex vectors at test time. Everything built goes to build/unit_group/.
 #
 #   make -C tests/unit_group              the legal cases in Verilator
-#   make -C tests/unit_group poppy        the legal cases in poppy sim (four states)
+#   make -C tests/unit_group four_state   the legal cases in the four-state simulator
 #   make -C tests/unit_group asserts      three illegal schedules: each must fire
 #                                         every RTL assertion listed for it
 #   make -C tests/unit_group nb6          the legal cases at NUM_BEAMS = 6 (also nb7),
@@ -17,6 +17,7 @@
 # failed build or a crash fails it.
 
 ROOT    := $(abspath ../..)
+include $(ROOT)/tools/tools.mk
 BUILD   := $(ROOT)/build/unit_group
 PYTHON  ?= python3
 export PYTHONDONTWRITEBYTECODE := 1
@@ -33,7 +34,7 @@ GEN_DEP := $(GEN) $(ROOT)/model/rxbf_model.py $(ROOT)/rtl/rxbf_defs.vh
 VL_FLAGS := --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTH -Wno-UNUSED \
             --top-module tb_group
 
-.PHONY: all verilator poppy asserts clean
+.PHONY: all verilator four_state asserts clean
 .SECONDARY:
 .SECONDEXPANSION:
 
@@ -45,8 +46,8 @@ all: verilator
 verilator: $(foreach c,$(CASES),$(BUILD)/nb_def/$(c).vl.pass)
 	@echo "unit_group: all Verilator cases passed"
 
-poppy: $(foreach c,$(CASES),$(BUILD)/nb_def/$(c).poppy.pass)
-	@echo "unit_group: all poppy cases passed"
+four_state: $(foreach c,$(CASES),$(BUILD)/nb_def/$(c).four_state.pass)
+	@echo "unit_group: all four-state cases passed"
 
 asserts: $(foreach c,$(ILLEGAL),$(BUILD)/nb_def/$(c).assert.pass)
 	@echo "unit_group: every listed assertion fired"
@@ -87,14 +88,15 @@ $(BUILD)/%.vl.pass: $(BUILD)/%/stim.hex $(BUILD)/$$(call variant,$$*)/vl/tb_grou
 	@grep -q "UNIT_GROUP PASS" $(BUILD)/$*.vl.log
 	touch $@
 
-# ------------------------------------------------------------ poppy (four states)
-$(BUILD)/%.poppy.pass: $(BUILD)/%/stim.hex $(BUILD)/nb_def/inc/.stamp $(RTL) $(MODELS) $(BENCH)
+# ------------------------------------------------------------ four states
+$(BUILD)/%.four_state.pass: $(BUILD)/%/stim.hex $(BUILD)/nb_def/inc/.stamp $(RTL) $(MODELS) $(BENCH)
 	rm -f $@
-	cd $(ROOT) && poppy sim -I$(BUILD)/$(call variant,$*)/inc -I$(ROOT)/rtl -I$(ROOT)/models \
-	    --top tb_group --seed $(SEED) --threads 4 $(BENCH) $(RTL) $(MODELS) \
-	    +dir=$(BUILD)/$* +case=$(notdir $*) > $(BUILD)/$*.poppy.log 2>&1 || true
-	@grep -E "UNIT_GROUP|ERROR|FATAL" $(BUILD)/$*.poppy.log | head -5
-	@grep -q "UNIT_GROUP PASS" $(BUILD)/$*.poppy.log
+	cd $(ROOT) && THREADS=4 $(SIM_FOUR_STATE) tb_group $(SEED) \
+	    +incdir+$(BUILD)/$(call variant,$*)/inc +incdir+$(ROOT)/rtl +incdir+$(ROOT)/models \
+	    $(BENCH) $(RTL) $(MODELS) \
+	    +dir=$(BUILD)/$* +case=$(notdir $*) > $(BUILD)/$*.four_state.log 2>&1 || true
+	@grep -E "UNIT_GROUP|ERROR|FATAL" $(BUILD)/$*.four_state.log | head -5
+	@grep -q "UNIT_GROUP PASS" $(BUILD)/$*.four_state.log
 	touch $@
 
 # ------------------------------------------------------------ assertions

@@ -1,7 +1,7 @@
 #!/bin/sh
 # Unit tests of the top's units (rtl/top, rtl/lib).
 #
-#   tests/unit_top/run.sh [verilator|poppy|all] [bench ...]
+#   tests/unit_top/run.sh [verilator|four_state|all] [bench ...]
 #
 # Runs from the repository root. Vectors are written by gen_vectors.py from
 # model/rxbf_model.py into build/unit_top/vec; the simulators build into
@@ -35,7 +35,7 @@ files_of() {
 
 status=0
 summary=""
-for sim in verilator poppy; do
+for sim in verilator four_state; do
     [ "$SIMS" = all ] || [ "$SIMS" = "$sim" ] || continue
     for tb in $BENCHES; do
         files=$(files_of "$tb")
@@ -53,8 +53,8 @@ for sim in verilator poppy; do
                     $files "tests/unit_top/$tb.sv" > "$dir/build.log" 2>&1 \
                     && "$dir/obj/V$tb" +vec="$VEC" > "$log" 2>&1
                 ;;
-            poppy)
-                poppy sim -I rtl -I "$VEC" --top "$tb" --seed 1 --threads 4 \
+            four_state)
+                THREADS=4 tools/sim.sh "$tb" 1 +incdir+rtl +incdir+"$VEC" \
                     $files "tests/unit_top/$tb.sv" +vec="$VEC" > "$log" 2>&1
                 ;;
         esac
