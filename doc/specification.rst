@@ -942,7 +942,7 @@ the ``clk_seq`` side sees the core out of reset (two edges in
 (``tests/unit_top/tb_cmd_cdc.sv``) finds ``cmd_ready`` high 9 to 10
 ``clk_seq`` edges after the release of either reset pin, counting to the
 first edge at which it samples ``cmd_ready`` high (Verilator: 20 core and 22
-seq resets; poppy: 21 and 23; runs at ``NB`` = 7).
+seq resets; four-state simulator: 21 and 23; runs at ``NB`` = 7).
 
 Tests: each reset alone, in mid-traffic, and with an access in the first
 cycle after it ends (``+test=reset_core``, ``+test=reset_seq``,
@@ -1112,9 +1112,9 @@ masters and place them and the pins by these rules. Dimensions marked
 14.3 Back end
 -------------
 
-Stages run in ``laypnr`` from the repository's Tcl scripts (``flow/``), each
+Stages run in the router from the repository's Tcl scripts (``flow/``), each
 from the database of the stage before; the Makefile's header lists them.
-Both levels: synthesis by ``gatesyn`` (``flow/synth.tcl``, SS libraries,
+Both levels: synthesis (``tools/synth.tcl``, SS libraries,
 RVT and LVT), floorplan, power grid, scan swap, global placement, scan
 stitch, placement repair (stages 1 to 6).
 
@@ -1569,23 +1569,32 @@ are named ``+test=NAME``: ``virus``, ``virus_swing``, ``traffic`` (with
 ``reset_seq``, ``delays``, ``overflow``, ``first_line``. Unit tests are in
 ``tests/unit_group/`` and ``tests/unit_top/``. ``doc/design_review.rst`` names
 the run that covers each review finding. ``make test`` (``scripts/run_tests.sh``)
-runs the case check, both unit tests in Verilator and poppy and the
-partition's assertion cases, ``signoff lock``, sign-off's design, bench,
-coverage and mutants checks at both levels, its early checks on the placed
-databases and the scan chain flush test of both final netlists (section
-13).
+runs the case check, both unit tests in Verilator and in the four-state
+simulator and the partition's assertion cases, sign-off's lock, design,
+bench, coverage and mutants checks at both levels, and the partition's flow
+through placement (``6_placed``). The placed partition is held to its
+constraints in every mode, to a legal placement of its cells and macros and
+to connected supplies (``scripts/ci_flow_checks.tcl``), and to the floorplan
+and scan targets of sections 13 and 14 (``scripts/check_floorplan.tcl``,
+which ``tests/floorplan/run.sh`` sees fail on a spoiled copy); its netlist
+is checked against the RTL by the equivalence checker. Sign-off's early
+checks then run on the placed partition and on the top's synthesized
+netlist, and the four-state reset test (``tests/reset_x/``) on the top's
+RTL. The scan chain flush test of both final netlists (section 13) runs in
+``make signoff``.
 
 Runs and results (all at ``NB`` = 7):
 
 * The generated cases (``tests/gen_cases.py``) are written for seven beams.
-* The partition's unit test passes its five cases in Verilator and in poppy
+* The partition's unit test passes its five cases in Verilator and in the
+  four-state simulator
   (random, impulse, extremes, rate 0, reset: 4,592, 3,584, 3,668, 15,400 and
   3,185 group sums compared), and both assertion cases stop their illegal
   schedule: the history-bound case at ``hist_fetch``'s read check, the
   early-run case at its preload check (``make -C tests/unit_group all
-  asserts`` on the final RTL, ``build/ug_chk2.log``; the poppy cases ran on
+  asserts`` on the final RTL, ``build/ug_chk2.log``; the four-state cases ran on
   the RTL before the reset-pin hold-off of section 6, ``build/ug_chk.log``).
-* The top's unit tests pass in Verilator and poppy (``tb_cic_dec`` 539
+* The top's unit tests pass in Verilator and in the four-state simulator (``tb_cic_dec`` 539
   outputs, ``tb_comp_fir`` 588 outputs of 4 lines, ``tb_out_stage`` 5 ready
   patterns and 5 stall cases, ``tb_cmd_decode`` 6 directed cases,
   ``tb_cmd_cdc`` 3,202 and 3,386 transfers with 42 and 44 resets).
@@ -1607,7 +1616,7 @@ If the design is still off, the planned size is corrected with figures,
 never padded or cut.
 
 Counts at ``NB`` = 8, the plan's beam count. Synthesis counts are
-``gatesyn``'s (``flow/synth.tcl``, SS); the others are standard cells of the
+those of synthesis (``tools/synth.tcl``, SS); the others are standard cells of the
 layout, with tap, filler and decap cells left out unless stated.
 
 .. list-table::

@@ -68,9 +68,9 @@
 //       --top-module rxbf_tb -Irtl --Mdir build/tb/obj -j 4 -o bench \
 //       models/*.v rtl/lib/*.v rtl/group/*.v rtl/top/*.v tb/rxbf_tb.sv
 //   $ build/tb/obj/bench +test=virus +period_ns=0.941
-// Four-state:
-//   $ poppy sim models/*.v rtl/lib/*.v rtl/group/*.v rtl/top/*.v tb/rxbf_tb.sv \
-//       -Irtl --top rxbf_tb --timescale 1ns/100fs +test=virus +period_ns=0.941
+// Four-state, through the simulator's wrapper in tools/:
+//   $ tools/sim.sh rxbf_tb 1 +incdir+rtl +timescale+1ns/100fs models/*.v rtl/lib/*.v \
+//       rtl/group/*.v rtl/top/*.v tb/rxbf_tb.sv +test=virus +period_ns=0.941
 
 `timescale 1ns/100fs
 
