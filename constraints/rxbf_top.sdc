@@ -6,7 +6,7 @@
 #   func     functional use: scan_en = 0, test_mode = 0
 #   shift    scan shift at 100 MHz on both clock ports: scan_en = 1, test_mode = 1
 #   capture  at-speed capture at the functional periods: scan_en = 0, test_mode = 1
-#   impl     the physical flow's mode: func with scan_en left free, so that
+#   impl     the physical flow's mode: func with scan_en and test_mode left free, so that
 #            placement and repair also see the scan-shift paths (their hold in
 #            particular); sign-off times the three modes above.
 # Figures follow doc/interface.rst sections 1, 7 and 8 and the locked limits
@@ -53,9 +53,11 @@ if {$rxbf_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$rxbf_mode eq "impl"} {
-    # Test bypasses are off during the flow; scan_en stays free so that the
-    # scan-shift paths are placed and repaired together with the functional ones.
-    set_case_analysis 0 [get_ports test_mode]
+    # scan_en and test_mode stay free in the flow. The scan-shift paths are
+    # then placed and repaired with the functional ones, and the nets behind
+    # test_mode get their slew and load repaired. Every sign-off mode holds
+    # test_mode constant, and the flow's timer reports no slew on a constant
+    # net while sign-off's still checks it.
 } elseif {$rxbf_mode eq "shift"} {
     # Scan shift: the chains are selected and the reset synchronizers are bypassed.
     set_case_analysis 1 [get_ports scan_en]

@@ -29,10 +29,9 @@ stage_note $stage "flow session exceptions: [open_signoff_modes [file join $buil
 stage_note $stage "routed, extracted, before the ECO: [scenes_note]"
 
 # Slew limit of this session: 200 ps on every pin, below the libraries' 320.
-# On long resistive nets sign-off's timer reads slews up to about 1.55 times
-# the flow's (a 170 um net on M2 and M3 read 212 ps here and 330 ps there), so
-# the nets above 200 ps here are repaired too (278 of them in the first run,
-# most behind the HB delay cells of hold repair).
+# On 633 pins above 150 ps sign-off's timer read 0.86 to 1.09 times this
+# session's slew (median 0.97); the margin is kept for the long nets that
+# the ECO reroutes.
 set eco_max_slew 200
 foreach mode $modes {
     set_mode $mode
@@ -42,14 +41,19 @@ set_mode [lindex $modes 0]
 stage_note $stage "slew limit of the session: $eco_max_slew ps; [limit_violations] slew, capacitance or fanout violations under it"
 
 set route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
-# A setup margin of 10 ps: the routed top with the north region's denser
-# M5 and M6 straps came out of a margin-free ECO at -1.7 ps on the long
-# scan_in[0] wire from the east edge to u_group0 (1.4 ps in the final layout),
-# within the 10 ps by which
-# the session's extraction and sign-off's may differ.
+# Setup is repaired with 10 ps of margin, the most by which this session's
+# slack and sign-off's have differed on a routed top.
+# The nets behind test_mode are constant in every mode, and the timer
+# reports no slew on them, so the func mode lets test_mode go free during the
+# repair. Sign-off checks their slew and load in every mode.
+set_mode func
+unset_case_analysis [get_ports test_mode]
+stage_note $stage "test_mode free in func: [limit_violations] slew, capacitance or fanout violations"
 pnr_repair_routed -rounds 4 -setup_margin 10 -hold_margin $hold_margin \
     -route_args $route_args -skip_antennas
 update_parasitics extraction
+stage_note $stage "test_mode free in func, after the ECO: [limit_violations] slew, capacitance or fanout violations"
+set_case_analysis 0 [get_ports test_mode]
 stage_note $stage "after the ECO: [scenes_note]"
 stage_note $stage "after the ECO: [cell_note [cell_counts]]"
 
