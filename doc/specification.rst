@@ -1035,7 +1035,11 @@ masters and place them and the pins by these rules. Dimensions marked
 
 * Near-square, side from 54% starting utilization ((standard cells +
   macros) / core, at the floorplan), snapped to the placement grid, with a
-  1.08 um margin from core to die. Estimate ``s`` = 136 um. Built: die
+  1.08 um margin from core to die. Estimate ``s`` = 136 um. At ``NB`` = 7
+  synthesis gives 2,970.6 um2 of cells and the six SRAMs take 5,921.2 um2
+  (four of 16.72 x 42.0 um, two of 33.25 x 46.8 um), so the side is
+  sqrt((2,970.6 + 5,921.2) / 0.54) = 128.3 um, snapped up to the 0.432 um
+  grid across and the 2.16 um grid up (stage ``1_floorplan``). Built: die
   130.896 x 131.760 um, core 128.736 x 129.600 um (16,684 um2) at ``NB`` = 7,
   53.7% at the floorplan with macros of 5,921 um2 (35% of the core); die
   131.328 x 131.760 um at ``NB`` = 8.
@@ -1077,7 +1081,16 @@ masters and place them and the pins by these rules. Dimensions marked
   wide, which holds 11 bump columns: 6 ``VDD`` and only 5 ``VSS``, and the
   early IR estimate read 2.27% on ``VSS`` against the top's 1.9%. The
   floorplan (``flow/floorplan_top.tcl``) therefore widens the west and east
-  margins alike until 12 columns fit.
+  margins alike until 12 columns fit. Twelve columns need 11 x 50 + 16 =
+  566 um, 566.352 um on the 0.432 um grid, so each margin is 5.184 um. The
+  height, 566.352 / 3 = 188.784 um, is snapped up to 190.080 um on the
+  2.16 um grid. Above the partitions (4.32 + 131.76 um and a 1.08 um halo)
+  and below the 1.08 um core margin this leaves a north region of 51.84 um,
+  which holds the 46.8 um coefficient SRAM with its 1.08 um halos (48.96 um).
+  The top's size is set by the partitions and the bumps rather than by its
+  own logic. Its cells and taps (4,075 um2) take 11.7% of the core that the
+  partitions and SRAMs (71,105 um2) leave, and the core is 70.9% full
+  (stage ``10_final``).
 * The four partitions, R0, in a row 4.32 um above the south edge (x = 5.184,
   146.880, 288.576 and 430.272 um): the strip below them holds
   the top's AFE wires and strobe buffers. The channels between partitions
@@ -1229,6 +1242,13 @@ top           1.9%             13.3 mV
 sum           2.4%             16.8 mV (21.0 mV = 3% at
                                1.25 x power)
 ============  ===============  ==========================
+
+The top takes the larger share because its grid carries the current of the
+whole block, from the bumps down to every partition's pins, while a
+partition's grid carries only its own over 131 um. At the virus power that
+sign-off measured (231.3 mW in all, 48.77 mW a partition, below) that is
+about 330 mA at the top, some 14 mA through each of the 24 ``VDD`` bumps,
+against about 70 mA in each partition.
 
 A known ASAP7 grid (1.3% at the top and 0.2% in a block at 1.6 W/mm2 with
 50 um bumps) scales at the plan's 2.97 W/mm2 over the partitions to 2.4% and
