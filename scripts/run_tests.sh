@@ -30,6 +30,34 @@ step() {
     fi
 }
 
+# A step in the background, judged by finish_background
+background_step() {
+    local name=$1
+    shift
+    echo "== $name (in the background): $*"
+    ( start=$SECONDS; "$@" > "$LOGS/$name.log" 2>&1; echo "$? $((SECONDS - start))" > "$LOGS/$name.status" ) &
+    background="$background $name:$!"
+}
+
+finish_background() {
+    local entry name code seconds
+    for entry in $background; do
+        name=${entry%%:*}
+        wait "${entry#*:}"
+        read -r code seconds < "$LOGS/$name.status" || code=1
+        if [ "$code" = 0 ]; then
+            echo "   pass ($name, $seconds s)"
+            passed=$((passed + 1))
+        else
+            echo "   FAIL ($name): last lines of $LOGS/$name.log"
+            tail -25 "$LOGS/$name.log" | sed 's/^/   | /'
+            failed=$((failed + 1))
+            failures="$failures $name"
+        fi
+    done
+}
+background=""
+
 # A run limited by --only or --early ends PARTIAL at best, so its report is
 # read: every check that ran must have passed.
 signoff_step() {
@@ -39,14 +67,15 @@ signoff_step() {
     python3 scripts/signoff_verdict.py "$out/report.json"
 }
 
-# Generated cases and unit tests
+# Generated cases and unit tests; the top's mutants take longest, so its
+# function checks run beside the other steps.
 step cases      bash -c 'python3 tests/gen_cases.py && git diff --exit-code --stat -- tests/cases'
+background_step function_top signoff_step build/so_function_top signoff/rxbf_top.toml --only lock,design,bench,coverage,mutants
 step unit_group make -C tests/unit_group all four_state asserts
 step unit_top   tests/unit_top/run.sh all
 
-# Function at both levels
+# Function of the partition
 step function_group signoff_step build/so_function_group signoff/rxbf_group.toml --only lock,design,bench,coverage,mutants
-step function_top   signoff_step build/so_function_top signoff/rxbf_top.toml --only lock,design,bench,coverage,mutants
 
 # The partition through placement
 step flow           make ci_flow THREADS="$THREADS"
@@ -54,12 +83,23 @@ step floorplan      make floorplan_check-rxbf_group THREADS="$THREADS"
 step floorplan_test make floorplan_check_test THREADS="$THREADS"
 step equivalence    make ci_equiv THREADS="$THREADS"
 
-# Early sign-off: the partition as placed, the top as synthesized
+# Early sign-off: the partition as placed, the top as synthesized. Where the
+# partition has no views yet, as on a clean checkout, the top reads views of
+# the placed partition; views of a routed partition are kept.
+early_top() {
+    if [ ! -f build/rxbf_group/rxbf_group_slow.lib ]; then
+        make GROUP_VIEWS_FROM=6_placed THREADS="$THREADS" build/rxbf_group/rxbf_group.lef \
+            build/rxbf_group/rxbf_group_{slow,typical,fast}.lib || return 1
+    fi
+    make early_synth-rxbf_top THREADS="$THREADS"
+}
 step early_group signoff_step build/so_early_group signoff/rxbf_group.toml --early build/rxbf_group/6_placed.def
-step early_top   make early_synth-rxbf_top THREADS="$THREADS"
+step early_top   early_top
 
 # Four-state reset
 step reset_x make reset_x THREADS="$THREADS"
+
+finish_background
 
 [ -z "$failures" ] || echo "failed steps:$failures"
 echo "$passed passed, $failed failed"
