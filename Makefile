@@ -552,3 +552,5 @@ cell_count: $(GROUP)/final.def $(TOP)/final.def
 	@group=$$($(PLACED_CELLS) $(GROUP)/final.def); top=$$($(PLACED_CELLS) $(TOP)/final.def); \
 	test "$$group" -gt 0 && test "$$top" -gt 0; \
 	echo "placed cells: $$((4 * group + top)) (4 x $$group + $$top)"
+
+include handoff.mk

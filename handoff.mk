@@ -1,0 +1,158 @@
+# ============================================================================
+# handoff.mk: hand-off views of both levels (make handoff)
+# ============================================================================
+
+# Nothing here runs a layout stage: the final databases and the partition's
+# views are read as they are, through stamps of their content, and a missing
+# one stops the build with the make target that writes it.
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/ho_work
+HANDOFF_GROUP ?= $(BUILD)/rxbf_group
+HANDOFF_TOP ?= $(BUILD)/rxbf_top
+HANDOFF_GROUP_DB := $(HANDOFF_GROUP)/11_eco.odb
+HANDOFF_TOP_DB := $(HANDOFF_TOP)/10_final.odb
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift capture
+HANDOFF_GROUP_LIBS := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_GROUP)/rxbf_group_$(c).lib)
+
+# Sign-off runs whose ir/ folders give the maps
+HANDOFF_IR_GROUP ?= $(BUILD)/signoff/rxbf_group
+HANDOFF_IR_TOP ?= $(BUILD)/signoff/rxbf_top
+HANDOFF_IR_GROUP_SWING ?= $(BUILD)/so_group_swing
+HANDOFF_IR_TOP_SWING ?= $(BUILD)/so_top_swing
+
+HANDOFF_ENV = RXBF_BUILD=$(HANDOFF_WORK)/$(1) RXBF_BLOCK=$(HANDOFF_GROUP) RXBF_LEVEL=$(1)
+
+# ---------------------------------------------------------------------------
+# Partition: copies of its views
+# ---------------------------------------------------------------------------
+# $(1) file in the hand-off, $(2) its source, $(3) the target that makes it
+define handoff_copy
+$(1): FORCE
+	@test -f $(2) || { echo "handoff: $(2) is missing ($(3) writes it)"; exit 1; }
+	@mkdir -p $$(@D)
+	@cmp -s $(2) $$@ || cp $(2) $$@
+
+HANDOFF_FILES += $(1)
+endef
+
+HANDOFF_GROUP_COPIES := rxbf_group.gds=final.gds rxbf_group.v=rxbf_group_final.v rxbf_group.lef=rxbf_group.lef \
+	$(foreach c,$(HANDOFF_CORNERS),rxbf_group_$(c).lib=rxbf_group_$(c).lib rxbf_group_$(c).spef=rxbf_group_$(c).spef) \
+	$(foreach m,$(HANDOFF_MODES),rxbf_group_$(m).sdc=rxbf_group_$(m).sdc)
+$(foreach pair,$(HANDOFF_GROUP_COPIES),$(eval $(call handoff_copy,$(HANDOFF)/rxbf_group/$(word 1,$(subst =, ,$(pair))),$(HANDOFF_GROUP)/$(word 2,$(subst =, ,$(pair))),make group_handoff)))
+
+# ---------------------------------------------------------------------------
+# Top: GDS and netlist of its final stage, views written from its database
+# ---------------------------------------------------------------------------
+$(eval $(call handoff_copy,$(HANDOFF)/rxbf_top/rxbf_top.gds,$(HANDOFF_TOP)/final.gds,make top_routed))
+$(eval $(call handoff_copy,$(HANDOFF)/rxbf_top/rxbf_top.v,$(HANDOFF_TOP)/final.v,make top_routed))
+
+$(HANDOFF_WORK)/top_views.stamp: FORCE
+	@test -f $(HANDOFF_TOP_DB) || { echo "handoff: $(HANDOFF_TOP_DB) is missing (make top_routed writes it)"; exit 1; }
+	@$(STAMP) $@ $(FLOW_COMMON) $(SDC_rxbf_top) flow/abstract_top.tcl flow/views_sdc_top.tcl \
+		$(HANDOFF_TOP_DB) $(HANDOFF_GROUP)/rxbf_group.lef $(HANDOFF_GROUP_LIBS)
+
+# One corner a session (flow/abstract_top.tcl).
+$(HANDOFF)/rxbf_top/rxbf_top_%.lib: $(HANDOFF_WORK)/top_views.stamp
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@echo "handoff: rxbf_top views, corner $*"
+	$(call HANDOFF_ENV,rxbf_top) RXBF_CORNER=$* RXBF_VIEWS_ODB=$(HANDOFF_TOP_DB) RXBF_VIEWS_OUT=$(@D) \
+		$(PNR_RUN) flow/abstract_top.tcl > $(HANDOFF_WORK)/logs/abstract_top_$*.log 2>&1 \
+		|| { tail -30 $(HANDOFF_WORK)/logs/abstract_top_$*.log; exit 1; }
+
+$(HANDOFF)/rxbf_top/rxbf_top.lef: $(HANDOFF)/rxbf_top/rxbf_top_slow.lib
+	@test -f $@
+$(HANDOFF)/rxbf_top/rxbf_top_%.spef: $(HANDOFF)/rxbf_top/rxbf_top_%.lib
+	@test -f $@
+
+$(HANDOFF)/rxbf_top/rxbf_top_%.sdc: $(HANDOFF_WORK)/top_views.stamp
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@echo "handoff: rxbf_top constraints, mode $*"
+	$(call HANDOFF_ENV,rxbf_top) RXBF_MODE=$* RXBF_VIEWS_ODB=$(HANDOFF_TOP_DB) RXBF_VIEWS_OUT=$(@D) \
+		$(PNR_RUN) flow/views_sdc_top.tcl > $(HANDOFF_WORK)/logs/sdc_top_$*.log 2>&1 \
+		|| { tail -30 $(HANDOFF_WORK)/logs/sdc_top_$*.log; exit 1; }
+
+HANDOFF_FILES += $(HANDOFF)/rxbf_top/rxbf_top.lef \
+	$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/rxbf_top/rxbf_top_$(c).lib $(HANDOFF)/rxbf_top/rxbf_top_$(c).spef) \
+	$(foreach m,$(HANDOFF_MODES),$(HANDOFF)/rxbf_top/rxbf_top_$(m).sdc)
+
+# ---------------------------------------------------------------------------
+# Timing reports: each level alone, and the whole design flat
+# ---------------------------------------------------------------------------
+$(HANDOFF_WORK)/timing.stamp: FORCE
+	@test -f $(HANDOFF_GROUP_DB) || { echo "handoff: $(HANDOFF_GROUP_DB) is missing (make group_routed writes it)"; exit 1; }
+	@test -f $(HANDOFF_TOP_DB) || { echo "handoff: $(HANDOFF_TOP_DB) is missing (make top_routed writes it)"; exit 1; }
+	@$(STAMP) $@ $(FLOW_COMMON) $(SDC_rxbf_group) $(SDC_rxbf_top) scripts/level_timing.tcl \
+		$(HANDOFF_GROUP_DB) $(HANDOFF_TOP_DB) $(HANDOFF_GROUP)/rxbf_group.lef $(HANDOFF_GROUP_LIBS)
+
+# $(1) level, $(2) its final database, $(3) mode, $(4) corner
+define handoff_timing
+$(HANDOFF)/timing/$(1)_$(3)_$(4).txt: $(HANDOFF_WORK)/timing.stamp
+	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs
+	$(call HANDOFF_ENV,$(1)) RXBF_MODE=$(3) RXBF_CORNER=$(4) RXBF_TIMING_ODB=$(2) RXBF_OUT=$$@ \
+		$(PNR_RUN) scripts/level_timing.tcl > $(HANDOFF_WORK)/logs/timing_$(1)_$(3)_$(4).log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/logs/timing_$(1)_$(3)_$(4).log; exit 1; }
+
+HANDOFF_FILES += $(HANDOFF)/timing/$(1)_$(3)_$(4).txt
+endef
+$(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_timing,rxbf_group,$(HANDOFF_GROUP_DB),$(m),$(c)))\
+	$(eval $(call handoff_timing,rxbf_top,$(HANDOFF_TOP_DB),$(m),$(c)))))
+
+$(HANDOFF_WORK)/flat.stamp: FORCE
+	@$(STAMP) $@ $(FLOW_COMMON) $(SDC_rxbf_top) scripts/flat_timing.tcl flow/skew_util.tcl flow/skew_flat.tcl \
+		$(HANDOFF_TOP)/final.v $(HANDOFF_TOP)/final.spef $(HANDOFF_GROUP)/rxbf_group_final.v \
+		$(foreach c,slow fast,$(HANDOFF_GROUP)/rxbf_group_$(c).spef) $(HANDOFF_GROUP)/rxbf_group.lef $(HANDOFF_GROUP_LIBS)
+
+# The flat script stops with an error after writing its report when setup
+# at SS or hold fails. That is a result for the hand-off, so only a run that
+# wrote no report, or stopped for another reason, fails here.
+$(HANDOFF)/timing/flat_func_%.txt: $(HANDOFF_WORK)/flat.stamp
+	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
+	@rm -f $@
+	$(call HANDOFF_ENV,rxbf_top) RXBF_CORNER=$* RXBF_OUT=$@ \
+		RXBF_TOP_NETLIST=$(HANDOFF_TOP)/final.v RXBF_TOP_SPEF=$(HANDOFF_TOP)/final.spef \
+		RXBF_GROUP_NETLIST=$(HANDOFF_GROUP)/rxbf_group_final.v RXBF_GROUP_SPEF=$(HANDOFF_GROUP)/rxbf_group_$*.spef \
+		$(PNR_RUN) scripts/flat_timing.tcl > $(HANDOFF_WORK)/logs/flat_func_$*.log 2>&1 \
+		|| grep -q "flat_timing.tcl: the whole design fails at" $(HANDOFF_WORK)/logs/flat_func_$*.log \
+		|| { tail -20 $(HANDOFF_WORK)/logs/flat_func_$*.log; exit 1; }
+	@test -s $@
+
+HANDOFF_FILES += $(foreach c,slow fast,$(HANDOFF)/timing/flat_func_$(c).txt)
+
+# ---------------------------------------------------------------------------
+# IR maps, per rail, of each level on both workloads
+# ---------------------------------------------------------------------------
+# $(1) level, $(2) workload, $(3) sign-off run, $(4) limit in %, $(5) bin in um,
+# $(6) net, $(7) the variable that names the run
+define handoff_ir
+$(HANDOFF_WORK)/ir_$(1)_$(2)_$(6).stamp: FORCE
+	@test -d $(3) || { echo "handoff: no sign-off run $(3) for the $(2) IR map of $(1) (set $(7))"; exit 1; }
+	@test -f $(3)/ir/$(6).voltage.csv || { echo "handoff: $(3)/ir/$(6).voltage.csv is missing (a run of power and ir writes it)"; exit 1; }
+	@$(STAMP) $$@ $(3)/ir/$(6).voltage.csv $(3)/report.json scripts/ir_map.py
+
+$(HANDOFF)/ir/$(1)_$(2)_$(6).png: $(HANDOFF_WORK)/ir_$(1)_$(2)_$(6).stamp
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/ir_map.py $(3)/ir $(6) 0.70 $(4) $(HANDOFF)/ir/$(1)_$(2)_$(6) $(5) > /dev/null
+$(HANDOFF)/ir/$(1)_$(2)_$(6).txt: $(HANDOFF)/ir/$(1)_$(2)_$(6).png
+	@test -f $$@
+
+HANDOFF_FILES += $(HANDOFF)/ir/$(1)_$(2)_$(6).png $(HANDOFF)/ir/$(1)_$(2)_$(6).txt
+endef
+$(foreach n,VDD VSS,\
+	$(eval $(call handoff_ir,rxbf_group,virus,$(HANDOFF_IR_GROUP),0.5,0.5,$(n),HANDOFF_IR_GROUP))\
+	$(eval $(call handoff_ir,rxbf_group,virus_swing,$(HANDOFF_IR_GROUP_SWING),0.5,0.5,$(n),HANDOFF_IR_GROUP_SWING))\
+	$(eval $(call handoff_ir,rxbf_top,virus,$(HANDOFF_IR_TOP),1.9,2.0,$(n),HANDOFF_IR_TOP))\
+	$(eval $(call handoff_ir,rxbf_top,virus_swing,$(HANDOFF_IR_TOP_SWING),1.9,2.0,$(n),HANDOFF_IR_TOP_SWING)))
+
+# ---------------------------------------------------------------------------
+# Manifest
+# ---------------------------------------------------------------------------
+$(HANDOFF)/README.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
+	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --group $(HANDOFF_GROUP) --top $(HANDOFF_TOP) \
+		--ir rxbf_group:virus:$(HANDOFF_IR_GROUP) --ir rxbf_group:virus_swing:$(HANDOFF_IR_GROUP_SWING) \
+		--ir rxbf_top:virus:$(HANDOFF_IR_TOP) --ir rxbf_top:virus_swing:$(HANDOFF_IR_TOP_SWING)
+
+.PHONY: handoff
+handoff: $(HANDOFF)/README.txt

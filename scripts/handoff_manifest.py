@@ -1,0 +1,335 @@
+#!/usr/bin/env python3
+# ============================================================================
+# handoff_manifest.py: checks the hand-off folder and writes its README
+# ============================================================================
+"""Usage: handoff_manifest.py --handoff DIR --group DIR --top DIR
+                              --ir LEVEL:WORKLOAD:RUN ...
+"""
+import argparse
+import datetime
+import hashlib
+import json
+import pathlib
+import re
+import sys
+
+LEVELS = ("rxbf_group", "rxbf_top")
+CORNERS = ("slow", "typical", "fast")
+MODES = ("func", "shift", "capture")
+NETS = ("VDD", "VSS")
+FINAL_DB = {"rxbf_group": "11_eco.odb", "rxbf_top": "10_final.odb"}
+IR_LIMIT = {"rxbf_group": 0.5, "rxbf_top": 1.9}
+SRAMS = ("fakeram_256x64", "fakeram7_64x256", "fakeregfile_128x64")
+
+SRAM_TIMING = ("estimate on paths through an SRAM: the kit's SRAM timing is "
+               "typical only, derated 10% at this corner")
+SRAM_LAYOUT = "abstract-only SRAMs: {cells} are empty cells (the kit has no SRAM layout)"
+IR_MARK = ("estimate: each SRAM at the requirements' fixed power, fed at the "
+           "supply pins of its LEF (no layout)")
+
+
+class Fault(Exception):
+    pass
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 22), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def stamp(path):
+    moment = datetime.datetime.fromtimestamp(path.stat().st_mtime, datetime.timezone.utc)
+    return moment.strftime("%Y-%m-%d %H:%M:%S UTC")
+
+
+def need(path, what):
+    if not path.is_file():
+        raise Fault("%s: %s is missing" % (what, path))
+    return path
+
+
+def def_outline(def_file):
+    """COMPONENTS count and DIEAREA corners (DEF units) of a DEF."""
+    components = None
+    die = None
+    units = None
+    with open(def_file) as handle:
+        for line in handle:
+            if units is None:
+                match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+                if match:
+                    units = int(match.group(1))
+            if die is None:
+                match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+                if match:
+                    die = tuple(int(v) for v in match.groups())
+            match = re.match(r"COMPONENTS (\d+) ;", line)
+            if match:
+                components = int(match.group(1))
+                break
+    if components is None or die is None or units is None:
+        raise Fault("%s: no UNITS, DIEAREA or COMPONENTS line" % def_file)
+    return components, tuple(v / units for v in die)
+
+
+def gds_cells(gds_file, names):
+    """For each named cell of a GDS: instances other than vias, the box in
+    um, and which instanced cells hold no shape at all."""
+    import klayout.db as kdb
+    layout = kdb.Layout()
+    layout.read(str(gds_file))
+    result = {}
+    for name in names:
+        cell = layout.cell(name)
+        if cell is None:
+            raise Fault("%s: no cell %s" % (gds_file, name))
+        count = 0
+        empty = set()
+        for inst in cell.each_inst():
+            child = layout.cell(inst.cell_index)
+            if child.name.upper().startswith("VIA"):
+                continue
+            count += inst.size() if inst.is_regular_array() else 1
+            if child.bbox().empty():
+                empty.add(child.name)
+        box = cell.dbbox()
+        result[name] = (count, (box.left, box.bottom, box.right, box.top), sorted(empty))
+    return result
+
+
+def check_gds(gds_file, cell, def_file, what):
+    components, die = def_outline(def_file)
+    count, box, empty = gds_cells(gds_file, [cell])[cell]
+    if count != components:
+        raise Fault("%s: %d cell instances in %s, %d components in %s" % (what, count, gds_file, components, def_file))
+    if any(abs(a - b) > 0.01 for a, b in zip(box, die)):
+        raise Fault("%s: box %s of %s is not the die %s of %s" % (what, box, gds_file, die, def_file))
+    return empty
+
+
+def ir_source(run_dir, level, level_dir):
+    """Verdict and power of a sign-off run, after checking that it read the
+    handed-off level's final.def."""
+    report_file = need(run_dir / "report.json", "IR of %s" % level)
+    try:
+        report = json.loads(report_file.read_text())
+    except ValueError as error:
+        raise Fault("%s: %s" % (report_file, error))
+    inputs = report.get("inputs", {})
+    layouts = {name: value for name, value in inputs.items() if name.endswith("final.def")}
+    if not layouts:
+        raise Fault("%s: the run names no final.def among its inputs" % report_file)
+    wanted = digest(level_dir / "final.def")
+    if wanted not in layouts.values():
+        raise Fault("%s: the run read %s, not the content of %s" % (report_file, ", ".join(layouts), level_dir / "final.def"))
+    figures = report.get("figures", {})
+    power = ["%s %.2f mW" % (label, figures[key]) for key, label in (("power_mw", "total"), ("macro_power_mw", "macros"))
+             if isinstance(figures.get(key), (int, float))]
+    return report.get("verdict", "unknown"), power
+
+
+def first_line(path, pattern):
+    with open(path) as handle:
+        for line in handle:
+            match = re.search(pattern, line)
+            if match:
+                return match
+    raise Fault("%s: no line matches %r" % (path, pattern))
+
+
+def main(argv):
+    parser = argparse.ArgumentParser(usage=__doc__)
+    parser.add_argument("--handoff", required=True, type=pathlib.Path)
+    parser.add_argument("--group", required=True, type=pathlib.Path)
+    parser.add_argument("--top", required=True, type=pathlib.Path)
+    parser.add_argument("--ir", action="append", default=[])
+    args = parser.parse_args(argv[1:])
+    out = args.handoff
+    level_dir = {"rxbf_group": args.group, "rxbf_top": args.top}
+    readme = out / "README.txt"
+    if readme.exists():
+        readme.unlink()
+
+    # Source databases
+    databases = {level: need(level_dir[level] / FINAL_DB[level], level) for level in LEVELS}
+    group_db = databases["rxbf_group"]
+    top_db = databases["rxbf_top"]
+    entries = []
+
+    # Partition views, copied from its own build folder
+    group = args.group
+    copies = {"rxbf_group.gds": "final.gds", "rxbf_group.v": "rxbf_group_final.v", "rxbf_group.lef": "rxbf_group.lef"}
+    for corner in CORNERS:
+        copies["rxbf_group_%s.lib" % corner] = "rxbf_group_%s.lib" % corner
+        copies["rxbf_group_%s.spef" % corner] = "rxbf_group_%s.spef" % corner
+    for mode in MODES:
+        copies["rxbf_group_%s.sdc" % mode] = "rxbf_group_%s.sdc" % mode
+    for corner in CORNERS:
+        note = need(group / "reports" / ("abstract_%s.txt" % corner), "rxbf_group views")
+        if "views of %s (extracted wires" % FINAL_DB["rxbf_group"] not in note.read_text():
+            raise Fault("%s: the %s views were not written from the routed %s" % (note, corner, FINAL_DB["rxbf_group"]))
+    for name, source_name in copies.items():
+        source = need(group / source_name, "rxbf_group")
+        copy = need(out / "rxbf_group" / name, "hand-off")
+        if name.endswith(".gds"):
+            empty = check_gds(source, "rxbf_group", group / "final.def", "rxbf_group GDS")
+            origin = "%s, streamed from %s" % (source, group / "final.def")
+            mark = SRAM_LAYOUT.format(cells=", ".join(c for c in empty if c in SRAMS) or "none")
+        else:
+            if source.stat().st_mtime < group_db.stat().st_mtime:
+                raise Fault("%s is older than %s: make group_handoff writes it again" % (source, group_db))
+            script = "flow/views_sdc_group.tcl" if name.endswith(".sdc") else "flow/abstract.tcl"
+            origin = "%s, from %s by %s" % (source, group_db, script)
+            mark = ""
+        if digest(source) != digest(copy):
+            raise Fault("%s differs from %s" % (copy, source))
+        entries.append(("rxbf_group/" + name, origin, mark))
+
+    # Top views, written here from its final database
+    top = args.top
+    for name, source_name in (("rxbf_top.gds", "final.gds"), ("rxbf_top.v", "final.v")):
+        source = need(top / source_name, "rxbf_top")
+        copy = need(out / "rxbf_top" / name, "hand-off")
+        if source.stat().st_mtime < need(top / "9_eco.odb", "rxbf_top").stat().st_mtime:
+            raise Fault("%s is older than the stage before %s" % (source, top_db))
+        if digest(source) != digest(copy):
+            raise Fault("%s differs from %s" % (copy, source))
+        mark = ""
+        if name.endswith(".gds"):
+            cells = gds_cells(source, ["rxbf_top", "rxbf_group"])
+            top_count, _, top_empty = cells["rxbf_top"]
+            part_count, _, part_empty = cells["rxbf_group"]
+            components, _ = def_outline(top / "final.def")
+            if top_count != components:
+                raise Fault("rxbf_top GDS: %d instances, %d components in %s" % (top_count, components, top / "final.def"))
+            part_components, _ = def_outline(group / "final.def")
+            if part_count != part_components:
+                raise Fault("rxbf_top GDS: its rxbf_group cell has %d instances, %s has %d components" % (
+                    part_count, group / "final.def", part_components))
+            empty = sorted(set(top_empty + part_empty) & set(SRAMS))
+            mark = SRAM_LAYOUT.format(cells=", ".join(empty) or "none")
+            origin = "%s (stage 10_final), partition layout merged (%d instances, as in %s)" % (
+                source, part_count, group / "final.def")
+        else:
+            origin = "%s (stage 10_final)" % source
+        entries.append(("rxbf_top/" + name, origin, mark))
+    for corner in CORNERS:
+        for suffix in ("lib", "spef"):
+            name = "rxbf_top_%s.%s" % (corner, suffix)
+            need(out / "rxbf_top" / name, "hand-off")
+            origin = "from %s by flow/abstract_top.tcl" % top_db
+            if suffix == "lib":
+                origin += ", partitions as %s" % (group / ("rxbf_group_%s.lib" % corner))
+            entries.append(("rxbf_top/" + name, origin, ""))
+    need(out / "rxbf_top" / "rxbf_top.lef", "hand-off")
+    entries.append(("rxbf_top/rxbf_top.lef", "from %s by flow/abstract_top.tcl" % top_db, ""))
+    for mode in MODES:
+        name = "rxbf_top_%s.sdc" % mode
+        need(out / "rxbf_top" / name, "hand-off")
+        entries.append(("rxbf_top/" + name, "from %s by flow/views_sdc_top.tcl" % top_db, ""))
+
+    # IR maps
+    ir_rows = []
+    ir_runs = {}
+    for spec in args.ir:
+        level, workload, run = spec.split(":", 2)
+        ir_runs[(level, workload)] = pathlib.Path(run)
+    for level in LEVELS:
+        for workload in ("virus", "virus_swing"):
+            run = ir_runs.get((level, workload))
+            if run is None:
+                raise Fault("no --ir run given for %s, %s" % (level, workload))
+            verdict, power = ir_source(run, level, level_dir[level])
+            for net in NETS:
+                base = "ir/%s_%s_%s" % (level, workload, net)
+                table = need(out / (base + ".txt"), "hand-off")
+                need(out / (base + ".png"), "hand-off")
+                origin = "scripts/ir_map.py on %s (run verdict %s)" % (run / "ir" / ("%s.voltage.csv" % net), verdict)
+                entries.append((base + ".png", origin, IR_MARK))
+                entries.append((base + ".txt", origin, IR_MARK))
+                worst = first_line(table, r"worst ([0-9.]+) mV \(([0-9.]+)% of the supply\) at (.*) \(([-0-9.]+), ([-0-9.]+)\) um")
+                ir_rows.append((level, workload, net, float(worst.group(1)), float(worst.group(2)),
+                                IR_LIMIT[level], "(%s, %s)" % (worst.group(4), worst.group(5)), run,
+                                "; ".join(power) or "no power figure"))
+
+    # Timing reports
+    timing_rows = []
+    for level in LEVELS:
+        for mode in MODES:
+            for corner in CORNERS:
+                name = "timing/%s_%s_%s.txt" % (level, mode, corner)
+                report = need(out / name, "hand-off")
+                summary = first_line(report, r"^summary (\S+) (\S+) (\S+) setup (-?[0-9.]+) hold (-?[0-9.]+) limits (\d+)")
+                timing_rows.append((level, mode, corner, float(summary.group(4)), float(summary.group(5)), int(summary.group(6))))
+                entries.append((name, "scripts/level_timing.tcl on %s" % databases[level],
+                                SRAM_TIMING if corner != "typical" else ""))
+    for corner in ("slow", "fast"):
+        name = "timing/flat_func_%s.txt" % corner
+        report = need(out / name, "hand-off")
+        setup = first_line(report, r"^whole design, setup\s+(-?[0-9.]+)")
+        hold = first_line(report, r"^whole design, hold\s+(-?[0-9.]+)")
+        timing_rows.append(("flat", "func", corner, float(setup.group(1)), float(hold.group(1)), None))
+        entries.append((name, "scripts/flat_timing.tcl on %s and %s, with %s under each partition" % (
+            top / "final.v", top / "final.spef", group / "rxbf_group_final.v"), SRAM_TIMING))
+
+    # Nothing else in the folder
+    listed = {path for path, _, _ in entries}
+    present = {str(p.relative_to(out)) for p in out.rglob("*") if p.is_file()}
+    extra = sorted(present - listed - {"README.txt"})
+    if extra:
+        raise Fault("files in %s that no rule makes: %s" % (out, ", ".join(extra)))
+
+    # README
+    lines = []
+    lines.append("Harmotome-RXBF hand-off views")
+    lines.append("=============================")
+    lines.append("")
+    lines.append("Generated by scripts/handoff_manifest.py (make handoff); do not edit.")
+    lines.append("A mark names a view that rests on the kit's typical-only SRAM timing or on")
+    lines.append("its SRAM macros, which have no layout. The kit has one set of extraction")
+    lines.append("rules, so every corner's SPEF holds the same wires.")
+    lines.append("")
+    lines.append("Source databases")
+    lines.append("")
+    lines.append("  %-44s %12s  %-23s  %s" % ("file", "bytes", "modified", "sha256 (first 16)"))
+    for level in LEVELS:
+        for path in (databases[level], level_dir[level] / "final.def"):
+            lines.append("  %-44s %12d  %-23s  %s" % (path, path.stat().st_size, stamp(path), digest(path)[:16]))
+    lines.append("")
+    lines.append("Timing (ps; worst setup and hold slack, slew, capacitance and fanout violations)")
+    lines.append("")
+    lines.append("  %-11s %-8s %-8s %9s %9s %7s" % ("level", "mode", "corner", "setup", "hold", "limits"))
+    for level, mode, corner, setup, hold, limits in timing_rows:
+        lines.append("  %-11s %-8s %-8s %9.1f %9.1f %7s" % (level, mode, corner, setup, hold, "-" if limits is None else limits))
+    lines.append("")
+    lines.append("Static IR drop at 0.70 V (worst pin, against the level's share of the limit)")
+    lines.append("")
+    lines.append("  %-11s %-12s %-4s %9s %7s %6s  %-18s  %s" % ("level", "workload", "net", "mV", "%", "limit", "at (um)", "run"))
+    for level, workload, net, mv, percent, limit, where, run, power in ir_rows:
+        lines.append("  %-11s %-12s %-4s %9.3f %7.3f %6.2f  %-18s  %s" % (level, workload, net, mv, percent, limit, where, run))
+    powers = sorted({(str(run), power) for _, _, _, _, _, _, _, run, power in ir_rows})
+    for run, power in powers:
+        lines.append("  power of %s: %s" % (run, power))
+    lines.append("")
+    lines.append("Files")
+    lines.append("")
+    for path, origin, mark in sorted(entries):
+        size = (out / path).stat().st_size
+        lines.append("  %s (%d bytes, sha256 %s)" % (path, size, digest(out / path)[:16]))
+        lines.append("      source: %s" % origin)
+        if mark:
+            lines.append("      mark:   %s" % mark)
+    readme.write_text("\n".join(lines) + "\n")
+    print("handoff: %d files listed in %s" % (len(entries), readme))
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main(sys.argv))
+    except Fault as fault:
+        print("handoff_manifest.py: %s" % fault, file=sys.stderr)
+        sys.exit(1)
