@@ -2,363 +2,529 @@
 Harmotome-RXBF integration notes
 ==================================
 
-These notes are for chip integration of ``rxbf_top``. The ports and their
-behaviour are specified in ``doc/interface.rst``; the architecture,
-floorplan, clocking and power grid in ``doc/specification.rst``. The design
-has ``NUM_BEAMS`` = 7 (``doc/specification.rst`` section 19). Figures not
-measured yet are written *to be measured*; measured figures are those of
-the final layouts at ``NUM_BEAMS`` = 7 and name the run or file they come
-from.
+``rxbf_top`` is a hardened block of 566.352 x 190.080 um in the ASAP7 kit. It
+contains four instances of the hardened partition ``rxbf_group`` in a row
+along its south edge and three SRAMs in its north region. It runs on two
+asynchronous clocks, ``clk_core`` at 1.0625 GHz and ``clk_seq`` at 200 MHz,
+and has one supply domain (``VDD``, ``VSS``). Its signal pins stand at the die
+edge on M4 and M5, and its supply pins are M9 straps under a bump array of
+50 um pitch. ``NUM_BEAMS`` is 7 (``doc/specification.rst`` section 19).
 
-.. contents::
-   :local:
-   :depth: 1
+What the ports do is specified in ``doc/interface.rst``. The architecture,
+floorplan, clocking and power grid, with the derivation of their sizes, are
+in ``doc/specification.rst``. This document gives what chip integration
+needs. Each measured figure names the committed excerpt in ``runs/`` that
+holds it; a figure without one is marked *not measured*.
+
+The committed figures of the top come from its layout before the scan ports
+of chains 0 to 31 moved to the north edge (``runs/rxbf_top_signoff.txt``,
+``runs/flat/``, ``runs/ir/``). The pin map below is that of the present
+floorplan (``flow/floorplan_top.tcl``). A layout of the present floorplan has
+not been signed off, and its timing and IR figures are not measured. The top
+is not signed off. The partition is signed off (``SIGNOFF PASS``,
+``runs/rxbf_group_signoff.txt``).
 
 
-1. Hand-off views
-=================
+1. Outline and placement
+========================
 
-The hand-off asked for in *Harmotome-RXBF requirements*, section Hand-off,
-is the partition abstract and GDS, the top GDS, netlists, per-rail virus IR
-maps and timing reports. The Makefile also builds the partition's Liberty,
-SPEF and SDC views. All are built from the repository's own checkout with
-the installed tools, from the same final routed databases as sign-off.
+The outlines and the placement of the macros inside the top are listed
+below. Coordinates are those of each instance's lower left corner.
 
-Targets:
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
 
-* ``make group_routed group_handoff``: the partition's final layout and its
-  views, in ``build/rxbf_group/``;
-* ``make top_routed``: the top's final layout and files, in
-  ``build/rxbf_top/`` (it reads the partition's views and, once it exists,
-  the partition's GDS);
-* ``make signoff_group``: sign-off's whole run of the partition, in
-  ``build/so_group_full/``; ``signoff run signoff/rxbf_top.toml`` for the
-  top;
-* ``make top_skew flat_timing``: the project's clock and flat timing
-  reports of the whole design.
+   * - item
+     - size (um)
+     - placement (um)
+   * - ``rxbf_top``
+     - 566.352 x 190.080
+     - die; core 1.08 inside it
+   * - ``u_group0`` to ``u_group3`` (``rxbf_group``)
+     - 130.896 x 131.760
+     - x = 5.184, 146.880, 288.576, 430.272; y = 4.32; R0
+   * - ``u_comp_fir.u_hist_hi.u_macro`` (``fakeregfile_128x64``)
+     - 8.360 x 33.600
+     - 323.568, 153.360; MY
+   * - ``u_comp_fir.u_hist_lo.u_macro`` (``fakeregfile_128x64``)
+     - 8.360 x 33.600
+     - 336.528, 153.360; MY
+   * - ``u_comp_fir.u_coef_ram.u_macro`` (``fakeram7_64x256``)
+     - 33.250 x 46.800
+     - 384.912, 140.400; R0
+
+Signals are routed on M2 to M7 with M1 for pin access. M8 and M9 carry only
+the power grid. The top's abstract blocks every layer that the block uses
+over its die.
+
+
+2. Pins
+=======
+
+2.1 Pin map
+-----------
+
+The signal pins of ``rxbf_top`` are placed by ``flow/floorplan_top.tcl``.
+Positions run from the west end of the south and north edges and from the
+south end of the west and east edges, rounded to 0.1 um.
+
+=====  =====  =================================================================
+edge   layer  ports and positions (um)
+=====  =====  =================================================================
+south  M5     ``afe_data[127:0]`` from 27.0 to 539.0, bit ``32g+i`` straight
+              under pin ``afe_data[i]`` of ``u_group<g>``; ``clk_core`` 281.2,
+              ``rst_core_n`` 283.2 and ``afe_strobe`` 285.2, in the channel
+              between ``u_group1`` and ``u_group2``
+north  M5     ``scan_in[k]`` and ``scan_out[k]`` of chains ``8g`` to
+              ``8g+7`` above ``u_group<g>``: 14.0 to 127.3 (``u_group0``),
+              155.7 to 269.0 (``u_group1``), 297.4 to 419.8 (``u_group2``),
+              439.1 to 552.3 (``u_group3``); ``beam_data[15:0]``,
+              ``beam_index[3:0]``, ``beam_last``, ``beam_valid`` and
+              ``beam_ready`` from 277.2 to 289.2
+west   M4     ``clk_seq`` 141.2, ``rst_seq_n`` 142.4, ``cmd_valid`` 143.7,
+              ``cmd_ready`` 144.9, ``cmd_data[31:0]`` from 146.2 to 185.0
+east   M4     ``scan_en`` 141.2, ``test_mode`` 143.7, ``scan_in[k]`` and
+              ``scan_out[k]`` of chains 32 to 39 in pairs from 146.3 to 185.0
+=====  =====  =================================================================
+
+Each partition scan port stands straight above the partition's own scan pin,
+except where that spot lies over an SRAM of the north region. Those ports
+move to the nearest free stretch of the edge: ``scan_out[18]`` and
+``scan_in[18]`` to 321.9 and 322.5, west of the beam-history SRAMs;
+``scan_in[19]`` to 345.9, east of them; ``scan_out[22]`` and ``scan_in[22]``
+to 383.2 and 383.8, west of the coefficient SRAM; ``scan_in[23]`` to 419.2,
+east of it.
+
+2.2 Timing outside the block
+----------------------------
+
+The block is timed with the budgets below. Input and output delays count
+from the mean clock arrival at the block's registers (section 3), not from
+the clock pin. Every input is driven by a ``BUFx4_ASAP7_75t_R`` in the
+block's constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 46 12
+
+   * - ports
+     - clock
+     - outside the block, max and min
+     - load
+   * - ``afe_data``, ``afe_strobe`` (in)
+     - clk_core
+     - 470 ps and 0
+     -
+   * - ``beam_data``, ``beam_index``, ``beam_last``, ``beam_valid`` (out)
+     - clk_core
+     - 612 ps and 0
+     - 10 fF
+   * - ``beam_ready`` (in)
+     - clk_core
+     - 612 ps and 0
+     -
+   * - ``cmd_data``, ``cmd_valid`` (in)
+     - clk_seq
+     - 2.2 ns and 0
+     -
+   * - ``cmd_ready`` (out)
+     - clk_seq
+     - 2.2 ns and 0
+     - 5 fF
+   * - ``scan_in``, ``scan_out`` of chains 0 to 31 and 33 to 39
+     - clk_core
+     - 40% of the period and 0 (376.4 ps)
+     - 5 fF
+   * - ``scan_in[32]``, ``scan_out[32]``
+     - clk_seq
+     - 40% of the period and 0 (2.0 ns)
+     - 5 fF
+   * - ``scan_en``
+     - both
+     - held 0 in ``func`` and ``capture``
+     -
+   * - ``test_mode``
+     - none
+     - held 0 in ``func``, 1 in ``shift`` and ``capture``
+     -
+   * - ``rst_core_n``, ``rst_seq_n``
+     - async
+     - in ``func`` the assertion reaches every asynchronous register pin
+       within 941 ps; held 1 in ``capture``
+     -
+
+In ``shift`` every port, ``scan_en`` and the resets included, is timed at
+40% of the 10 ns period (4.0 ns) outside the block, on its own clock and
+``scan_en`` on both.
+
+``afe_strobe`` must be high for one cycle in every 16, with that spacing
+exactly (``doc/interface.rst`` section 2). The beam port leaves 299 ps
+inside the block for ``beam_ready`` through one gate to the output
+registers' load enable (``doc/specification.rst`` section 16).
+
+2.3 Partition pins
+------------------
+
+The partition's pins are all on M5, and its supply pins are M6 straps across
+the die. Positions run from its west edge.
+
+=====  ============================================================================
+edge   ports and positions (um)
+=====  ============================================================================
+south  ``afe_data[31:0]`` from 21.8 to 108.7 in channel order, ``afe_strobe``
+       65.4
+north  ``tbl_*`` from 33.4 to 53.4, ``ctl_*`` from 55.5 to 63.5, ``scan_en``
+       65.0, ``clk_core`` 65.4, ``test_mode`` 66.0, ``rst_core_n`` 66.4,
+       ``grp_*`` from 68.5 to 98.4, the eight ``scan_in`` and ``scan_out``
+       pairs from 8.8 to 122.1
+=====  ============================================================================
+
+The partition's views are built with the port budgets below, counted outside
+the partition from the mean clock arrival at its registers
+(``constraints/rxbf_group.sdc``, ``doc/specification.rst`` section 16).
+
+=======================================  ==========================
+ports                                    outside the partition
+=======================================  ==========================
+``ctl_*``, ``tbl_*``, ``rst_core_n`` in  517.6 ps (55% of 941 ps)
+``grp_*`` out                            517.6 ps
+``afe_strobe`` in                        760 ps
+``afe_data`` in                          590 ps
+``scan_in``, ``scan_out``                656.4 ps
+=======================================  ==========================
+
+
+3. Clocks
+=========
+
+The two clocks and their insertion delay from the pin to the registers are
+listed below. Figures are from flat timing of the whole design on extracted
+wires, the partitions' netlist and SPEF under each instance
+(``runs/flat/skew_slow.txt``, ``skew_fast.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 34 34
+
+   * - clock
+     - period
+     - in shift
+     - insertion at SS (ps)
+     - insertion at FF (ps)
+   * - ``clk_core``
+     - 941 ps
+     - 10 ns
+     - top registers 421.5 to 452.1 (mean 436.7); partitions' register
+       means 414.2 to 437.8
+     - top registers 238.5 to 266.2 (mean 250.7); partitions' register
+       means 255.3 to 267.0
+   * - ``clk_seq``
+     - 5.0 ns
+     - 10 ns
+     - not measured
+     - not measured
+
+The ``clk_core`` skew across the hierarchy is 41.6 ps at SS and 33.1 ps at FF,
+against the requirements' 100 ps. The top's registers on port paths lie
+within 9.7 ps (SS) and 8.4 ps (FF) of the mean arrival. The top's sign-off
+reads 441.2 ps of mean latency and 28.4 ps of skew over its own registers
+at SS (``runs/rxbf_top_signoff.txt``). The partition's own tree adds 188.7 ps
+at SS with 10.5 ps of skew (``runs/rxbf_group_signoff.txt``).
+
+The chip's clock tree must balance each clock pin to the insertion that the
+top's Liberty views carry as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs (section 7). Setup uncertainty of 30 ps and hold
+uncertainty of 10 ps are budgeted inside the block. No clock leaves the
+block, and the block divides and gates no clock.
+
+
+4. Resets
+=========
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in their own domain. Both clocks must run while either
+reset is asserted and released, because each reset also crosses into the
+other domain. The power-up sequence is:
+
+1. Start both clocks.
+2. Assert ``rst_core_n`` and ``rst_seq_n`` together for at least 3 cycles of
+   ``clk_seq`` (15 ns, or 30 ns at the 10 ns shift period). The command
+   queue's write pointer is cleared only while both are asserted.
+3. Release both, in either order.
+4. Wait for ``cmd_ready``. The command queue's unit test sees it high 9 to 10
+   ``clk_seq`` cycles after the later release.
+5. Write the focus tables and coefficient banks, which are unknown after
+   power-up and kept across both resets, before the first ``LINE`` that uses
+   them.
+
+The first ``afe_strobe`` 12 or more ``clk_core`` cycles after ``rst_core_n``
+rises is sample 0. ``cmd_ready`` is low while either reset is in effect, and
+``beam_valid`` is low from the assertion of ``rst_core_n``. Either reset may
+be applied alone in operation. What each one clears is specified in
+``doc/interface.rst`` section 7. In functional use ``scan_en`` and
+``test_mode`` are held low.
+
+
+5. Command and beam streams
+===========================
+
+Both streams are valid/ready ports. A word moves at a rising edge of the
+port's clock where valid and ready are both high, and the sender holds valid
+and the word until then (``doc/interface.rst`` sections 4 and 6).
+
+* Commands arrive on ``clk_seq`` as packets of a header and its payload.
+  Each ``LINE`` should be sent at its transmit event, with its four payload
+  words right after the header, because the line's first run frame waits
+  for them. ``cmd_ready`` may be low at any time.
+* A ``LINE`` sent while the previous line is still running starts later than
+  its origin, and its lags plus that delay must stay within the history
+  (``doc/specification.rst`` section 10).
+* The beam port on ``clk_core`` gives the 7 samples of one output index 8
+  cycles apart, one sample of each beam every 64 cycles (16.6 MS/s a beam,
+  116.2 MS/s on the port).
+* The AFE cannot be stalled, so the receiver should hold ``beam_ready``
+  high. When it stays low until the 32-entry queue is full, samples and then
+  whole lines are dropped by the rule of ``doc/interface.rst`` section 6.3.
+
+
+6. Power
+========
+
+6.1 Supply pins and bumps
+-------------------------
+
+The block's supply pins are its M9 straps, four of 1.6 um at a 4 um step under
+each bump pad, running north to south over the whole die. The bumps stand in
+12 columns and 4 rows at 50 um pitch, centred on the die, with 16 um pads.
+The chip's bump map must place each bump over the straps of its own net, as
+listed below (``flow/bumps.tcl``).
+
+=====  =================================  ======================================
+net    columns (centre x, um)             rows (centre y, um)
+=====  =================================  ======================================
+VDD    8.176, 108.176, 208.176, 308.176,  20.04, 70.04, 120.04, 170.04
+       408.176, 508.176
+VSS    58.176, 158.176, 258.176,          20.04, 70.04, 120.04, 170.04
+       358.176, 458.176, 558.176
+=====  =================================  ======================================
+
+That is 24 ``VDD`` and 24 ``VSS`` bumps. Below M9, M8 straps of 1.6 um run
+east to west, a ``VDD`` and ``VSS`` pair every 10 um, and M7 straps of
+0.544 um, a pair every 5.4 um, join the partitions' M6 supply pins.
+
+6.2 Power and IR drop
+---------------------
+
+Power at the virus workload (TT, 0.70 V) is 48.77 mW in each partition, of
+which 36.07 mW is in its six SRAMs (``runs/rxbf_group_signoff.txt``), and
+231.3 mW in the whole block, each partition counted at its own run's power
+(``runs/records/top_signoff.rst``). Under ``+test=virus_swing`` the partition
+draws 46.60 mW (``runs/records/group_signoff_pass.rst``) and the whole block
+233.31 mW (``runs/records/top_grid_ir.rst``). The block draws about 330 mA
+from the supply at the virus power.
+
+The static drop limit of 3% per rail at 1.25 times the virus power is shared
+between the levels, whose drops add (``doc/specification.rst`` section 15.2).
+The drops measured by sign-off on each level's final layout are listed below
+(``runs/ir/``, maps and tables of each rail).
+
+============  ======  ====================  ====================
+level         limit   ``+test=virus``       ``+test=virus_swing``
+                      VDD / VSS             VDD / VSS
+============  ======  ====================  ====================
+partition     0.5%    0.188% / 0.187%       0.188% / 0.187%
+top           1.9%    1.922% / 1.775%       1.979% / 1.815%
+============  ======  ====================  ====================
+
+The top's ``VDD`` drop is over its share under both workloads, at the
+compression filter's beam-history SRAMs (334.0, 173.1 um). The drop in the
+package and the bumps is not part of these figures.
+
+
+7. Views
+========
+
+``make handoff`` writes the views of both levels into ``build/handoff/``,
+from the final routed databases whose ``final.def`` sign-off reads:
+``build/rxbf_group/11_eco.odb`` and ``build/rxbf_top/10_final.odb``. It runs no
+layout stage. It copies the partition's views, which ``make group_handoff``
+writes, and writes the top's views from its database, one corner a session.
+It stops when a database, a view or a sign-off run is missing, or when a
+copied view or a GDS does not match the database it should come from. Its
+``README.txt`` lists every file with its source and any mark.
+
+The views and their corners are listed below. The corners are SS (0.63 V,
+100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 .. list-table::
    :header-rows: 1
    :widths: 16 42 42
 
    * - view
-     - ``rxbf_group``
-     - ``rxbf_top``
+     - ``rxbf_group/``
+     - ``rxbf_top/``
    * - GDS
-     - ``build/rxbf_group/final.gds``, streamed by KLayout from
-       ``final.def`` with the kit's cell layouts
-     - ``build/rxbf_top/final.gds``, with the partition's GDS merged under
-       ``u_group0`` to ``u_group3``
+     - ``rxbf_group.gds``
+     - ``rxbf_top.gds``, with the partition's layout merged
    * - LEF abstract
-     - ``build/rxbf_group/rxbf_group.lef``: outline, pins, obstructions,
-       supply pins on M6
-     - no target yet
-   * - Liberty, per corner
-     - ``build/rxbf_group/rxbf_group_slow.lib``, ``_typical.lib``,
-       ``_fast.lib``: SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V,
-       0 C), each written in a session of its own from the final database,
-       from an SDC without ``set_driving_cell``; the clock pin carries the
-       partition's insertion delay
-     - no target yet
+     - ``rxbf_group.lef``, supply pins on M6
+     - ``rxbf_top.lef``, supply pins on M9
+   * - Liberty
+     - ``rxbf_group_CORNER.lib``
+     - ``rxbf_top_CORNER.lib``
    * - netlist
-     - ``build/rxbf_group/rxbf_group_final.v``: final, scan stitched, no
-       filler or tap cells
-     - ``build/rxbf_top/final.v``: final, scan stitched; instantiates the
-       partitions ``u_group0`` to ``u_group3`` and the SRAMs as cells. As
-       built it also lists the filler, decap and tap cells
+     - ``rxbf_group.v``
+     - ``rxbf_top.v``
    * - SPEF
-     - ``build/rxbf_group/rxbf_group_slow.spef``, ``_typical.spef``,
-       ``_fast.spef``, one written in each corner's session; the kit has
-       one RC set, so their parasitics are the same
-     - ``build/rxbf_top/final.spef`` (one RC set, every corner); the
-       partitions are instances, so flat timing reads the partition's SPEF
-       once per instance
-   * - SDC, per mode
-     - ``build/rxbf_group/rxbf_group_func.sdc``, ``_shift.sdc``,
-       ``_capture.sdc``: the constraints as the timer holds them on the
-       final layout
-     - the source constraints ``constraints/rxbf_top_func.sdc``,
-       ``_shift.sdc``, ``_capture.sdc`` (with ``constraints/rxbf_top.sdc``);
-       they read the installed sign-off tool's ``sdc.tcl`` for the mean
-       clock arrival. No written view yet
-   * - timing reports
-     - ``build/rxbf_group/reports/<stage>_setup_paths.txt`` and
-       ``_hold_paths.txt`` for every stage from ``6_placed`` to ``11_eco``;
-       sign-off's timing in its run folder
-     - ``build/rxbf_top/reports/10_final_<mode>_setup_paths.txt``,
-       ``_hold_paths.txt`` and ``_limits.txt`` per mode;
-       ``build/flat/flat_timing_slow.txt`` and ``_fast.txt`` (the whole
-       design, flat); ``build/rxbf_top/reports/skew_slow.txt`` and
-       ``_fast.txt``
-   * - IR maps
-     - sign-off's per-rail maps ``ir/VDD.voltage.csv`` and
-       ``ir/VSS.voltage.csv`` in its run folder (``build/signoff/rxbf_group/``
-       for ``signoff run signoff/rxbf_group.toml`` and ``make results``;
-       ``build/so_group_full/`` for ``make signoff_group``), at the power of
-       ``+test=virus``; the early
-       estimates ``build/rxbf_group/reports/ir_VDD.csv`` and ``ir_VSS.csv``
-       (``make ir_early``)
-     - the same from the top's sign-off run (``build/signoff/rxbf_top/``
-       for ``signoff run signoff/rxbf_top.toml``); early estimates in
-       ``build/rxbf_top/reports/``
+     - ``rxbf_group_CORNER.spef``
+     - ``rxbf_top_CORNER.spef``
+   * - SDC
+     - ``rxbf_group_MODE.sdc``
+     - ``rxbf_top_MODE.sdc``
 
-The kit's SRAM macros have no layout: in both GDS files they are cells of
-their names with no shapes, to be replaced by the memories' layouts at chip
-assembly. The top's LEF abstract and Liberty views and a written top SDC are
-not built by the Makefile yet.
+The timing reports are ``timing/LEVEL_MODE_CORNER.txt`` for each level and
+``timing/flat_func_slow.txt`` and ``flat_func_fast.txt`` for the whole design
+flat. The IR maps are ``ir/LEVEL_WORKLOAD_NET.png`` with a table beside each,
+for both rails on ``+test=virus`` and ``+test=virus_swing``.
 
-Measured results: ``doc/specification.rst`` sections 15.2, 17 and 19, and
-the README's table of targets against measured results. The partition is
-signed off: verdict PASS (``runs/rxbf_group_signoff.txt``), on the RTL
-before the last change to its assertions, which leaves the netlist as it
-was; its run on the final RTL is to be measured. The top is not signed off:
-on its final layout sign-off reads the ``VDD`` drop, five slews and the
-``scan_in[0]`` setup path outside their limits, open items listed in
-``signoff/pending``; its verdict is to be measured
-(``doc/specification.rst`` section 17).
+Each Liberty view is written in a session that holds its corner alone,
+because with several corners loaded the fast view takes the slow
+clock-to-output and hides hold misses. It is written from the flow's
+``impl`` constraints, which are those of ``func`` with ``scan_en`` left free
+(the top's also ``test_mode``), so that one view carries the functional and
+the scan paths. It is written without ``set_driving_cell``, whose delay
+would enter every arc, and without derates, which the chip's constraints
+apply. Inside the top's
+views the partitions are their own Liberty views. The SDC files are the
+constraints of each mode as the timer holds them on the final layout, and
+name the register whose clock arrival the port budgets count from. The
+timing reports give, per mode and corner, the worst setup and hold paths,
+the paths across each partition's boundary and those from ``afe_strobe`` and
+``beam_ready``. The IR maps are drawn by ``scripts/ir_map.py`` from the
+``ir/`` folders of the sign-off runs that the make variables below name. Each
+run must have read the handed-off level's ``final.def``. A run of the
+``power`` and ``ir`` checks alone serves (``--only power,ir``, with
+``-D workload=virus_swing`` for the second workload).
 
+==========================  ============================  ================================
+variable                    default                       run
+==========================  ============================  ================================
+``HANDOFF_IR_GROUP``        ``build/signoff/rxbf_group``  partition, ``+test=virus``
+``HANDOFF_IR_GROUP_SWING``  ``build/so_group_swing``      partition, ``+test=virus_swing``
+``HANDOFF_IR_TOP``          ``build/signoff/rxbf_top``    top, ``+test=virus``
+``HANDOFF_IR_TOP_SWING``    ``build/so_top_swing``        top, ``+test=virus_swing``
+==========================  ============================  ================================
 
-2. Outline and pins
-===================
+``HANDOFF_GROUP`` and ``HANDOFF_TOP`` name the two levels' build folders in
+the same way.
 
-Outlines as built (``NUM_BEAMS`` = 7):
+The manifest marks as estimates the SS and FF timing reports, since the kit's
+SRAM timing views are typical only and are derated 10% at those corners, and
+the IR maps, which take each SRAM at the fixed power of the requirements and
+feed it at the supply pins of its LEF. It marks both GDS files as
+abstract-only where the kit's SRAM macros stand: they are empty cells, to be
+replaced by the memories' layouts at chip assembly.
 
-==============  ================================================
-level           outline
-==============  ================================================
-``rxbf_top``    566.352 x 190.080 um (2.98:1)
-``rxbf_group``  130.896 x 131.760 um
-==============  ================================================
-
-The top's width holds an even number of bump columns (section 9): the four
-partitions and three channels with 4.32 um margins would make it
-564.624 um, which holds only 11; the west and east margins are widened
-alike to 5.184 um.
-
-Signals are routed on M2 to M7 (M1 for the cells' pin access); M8 and M9
-carry only the block's power grid. The partitions stand in a row 4.32 um
-above the south edge, in orientation R0, ``u_group0`` at the west.
-
-Pins of ``rxbf_top``, placed by ``flow/floorplan_top.tcl``; positions are
-the pin placements along the edge in ``build/rxbf_top/final.def``:
-
-=========  =====  ==================================================================
-edge       layer  ports
-=========  =====  ==================================================================
-south      M5     ``afe_data[127:0]`` from x = 27.0 to 539.0 um, channels ``32g``
-                  to ``32g+31`` straight under partition ``u_group<g>``'s
-                  ``afe_data`` pins; in the centre channel between ``u_group1``
-                  and ``u_group2``: ``clk_core`` at x = 281.196 um,
-                  ``rst_core_n`` at 283.164 um, ``afe_strobe`` at 285.180 um
-west       M4     ``clk_seq`` at y = 141.180 um, ``rst_seq_n`` 142.428 um,
-                  ``cmd_valid`` 143.676 um, ``cmd_ready`` 144.924 um,
-                  ``cmd_data[31:0]`` from 146.172 to 185.004 um
-north      M5     ``beam_data[15:0]``, ``beam_index[3:0]``, ``beam_last``,
-                  ``beam_valid``, ``beam_ready`` from x = 277.2 to 289.2 um
-east       M4     ``scan_en`` at y = 141.180 um, ``test_mode`` 143.724 um, the
-                  top's chains (``scan_in``, ``scan_out`` 32 to 39) from
-                  146.3 to 185.0 um; the partitions' chains (0 to 31) from
-                  14.3 to 131.1 um
-=========  =====  ==================================================================
-
-Partition pins (``flow/floorplan_group.tcl``, all on M5), at
-``NUM_BEAMS`` = 7: south edge ``afe_data[31:0]`` from x = 21.8 to 108.7 um
-in channel order, ``afe_strobe`` at 65.436 um; north edge ``tbl_*`` from
-33.4 to 53.4 um, ``ctl_*`` from 55.5 to 63.5 um, ``scan_en`` 64.956 um,
-``clk_core`` 65.436 um, ``test_mode`` 65.964 um, ``rst_core_n`` 66.444 um,
-``grp_*`` from 68.5 to 98.4 um, and the eight scan pairs from 8.8 to
-122.1 um.
-
-The AFE deserializer sits by the south edge; the image processor is across
-the die from the north edge.
+The recipe was run with the partition's signed-off layout and its whole
+sign-off run, with a trial layout of the top, and with runs of the power and
+ir checks for the other three level and workload pairs. The trial is not
+the top's final layout, so its figures are not quoted here.
 
 
-3. Clocks
-=========
+8. Scan and test
+================
 
-=============  ===============  =============================================
-clock          period           notes
-=============  ===============  =============================================
-``clk_core``   941 ps           1.0625 GHz; 10 ns in scan shift
-``clk_seq``    5.0 ns           200 MHz, asynchronous to ``clk_core``; 10 ns in
-                                scan shift
-=============  ===============  =============================================
+The block has 40 mux-D scan chains of at most 800 flops, listed below. The
+scan flops (``SDFH``) shift through their inverting output, so a chain of odd
+length inverts the pattern. No chain mixes clocks.
 
-* Uncertainty budgeted inside the block: setup 30 ps, hold 10 ps.
-* Every port, the clocks included, is timed with a ``BUFx4_ASAP7_75t_R``
-  driver and a 5 fF load; the ``beam_*`` ports with 10 fF.
-* Clock insertion delay from the pins to the registers, on extracted wires
-  (``build/rxbf_top/logs/10_final.log`` and ``make top_skew``,
-  ``runs/flat/skew_slow.txt`` and ``skew_fast.txt``): ``clk_core``, mean
-  436.7 ps at SS (421.5 to 452.1 ps at the top's registers) and 250.7 ps at
-  FF; the partitions' register means -22.5 to +1.1 ps (SS) and +4.6 to
-  +16.2 ps (FF) from the top's; skew across the hierarchy 41.6 ps at SS and
-  33.1 ps at FF, against 100 ps; ``clk_seq``, mean 147.8 ps at SS and
-  81.8 ps at FF. Port timing counts from the mean arrival at the
-  registers, whose spread on port paths is held within 30 ps (9.7 ps at
-  SS and 8.4 ps at FF).
-* No clock leaves the block; the block divides no clock and has no clock
-  gate.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 40 32
 
+   * - chains
+     - clock
+     - contents
+     - flops
+   * - 0 to 31
+     - clk_core
+     - ``u_group<g>`` holds chains ``8g`` to ``8g+7``
+     - 632 in chains ``8g`` and ``8g+4``, 633 in the others
+   * - 32
+     - clk_seq
+     - the top's command side
+     - 567
+   * - 33 to 39
+     - clk_core
+     - the top's core logic
+     - 639, 640 in chains 36 and 39
 
-4. Port timing required outside
-===============================
+The reset and crossing synchronizers, ``cmd_ready`` and ``beam_valid`` (38
+flops of the top) are not on the chains. The stitching step of each level
+writes its chains in shift order to ``build/<level>/reports/scan_chains.txt``.
 
-=====================  =======================================================
-ports                  requirement
-=====================  =======================================================
-``afe_data``,          input delay at most 470 ps and at least 0 ps after the
-``afe_strobe``         ``clk_core`` edge; ``afe_strobe`` high for one cycle in
-                       every 16, with that spacing exactly
-                       (``doc/interface.rst`` section 2)
-``cmd_*``              input and output delay 2.2 ns on ``clk_seq``, at least
-                       0 ps
-``beam_*``             output delay and ``beam_ready`` input delay 612 ps on
-                       ``clk_core``, at least 0 ps
-``scan_*``,            in scan shift every port at 40% of the 10 ns period;
-``test_mode``          ``scan_*`` in ``func`` and ``capture`` also at 40%
-=====================  =======================================================
+The block's test modes are listed below.
 
+=============  ===========  =============  =======================================
+mode           ``scan_en``  ``test_mode``  clocks
+=============  ===========  =============  =======================================
+``func``       0            0              941 ps and 5.0 ns
+``shift``      1            1              both 10 ns
+``capture``    0            1              941 ps and 5.0 ns (at speed)
+=============  ===========  =============  =======================================
 
-5. Resets
-=========
+A test pattern is applied as follows:
 
-* ``rst_core_n`` and ``rst_seq_n`` are active low and may be asserted and
-  released asynchronously; each is synchronized inside, in its own domain.
-* Each reset is held low for at least 3 cycles of the slower clock
-  (``clk_seq``): 15 ns at 200 MHz, 30 ns in scan shift (10 ns period).
-  Both clocks run while either reset is asserted and released, since each
-  reset also crosses into the other domain.
-* At power-up both resets are asserted together for at least 3 ``clk_seq``
-  cycles with ``clk_seq`` running: the command queue's write pointer is
-  cleared only while both are asserted (``doc/specification.rst``
-  section 12).
-* Either reset may be applied alone; what each one clears and what goes on is
-  in ``doc/interface.rst`` section 7. Both together are a full reset.
-* After ``rst_core_n`` rises, the first strobe 12 or more ``clk_core``
-  cycles later is sample 0.
-* ``cmd_ready`` is low while either reset is in effect and until the command
-  queue has restarted: the unit test of the queue sees it high 9 to 10
-  ``clk_seq`` cycles after the release of either reset. ``beam_valid`` is
-  low from the assertion of ``rst_core_n``.
-* In functional use ``scan_en`` and ``test_mode`` are held low. With
-  ``test_mode`` high the reset synchronizers are bypassed and the resets act
-  directly from the pins.
+1. Hold ``test_mode`` high. The reset synchronizers are then bypassed and
+   the resets act directly from their pins.
+2. Load with ``scan_en`` high, shifting 640 cycles (the longest chain) on
+   both clocks at 10 ns.
+3. Capture with ``scan_en`` low and both resets held high, pulsing one clock
+   at its functional period. Paths between ``clk_core`` and ``clk_seq`` are
+   bounded only as crossings, so a capture that pulses both clocks is not
+   timed between them.
+4. Unload with ``scan_en`` high while the next pattern loads.
+
+The chain flush test (``make scan_flush``, ``tests/scan/``) traces every
+chain through the final netlists and shifts a pseudo-random stream through
+all 40 chains in simulation (``doc/specification.rst`` section 13). It has
+not been run on a layout of the present floorplan. No fault patterns are
+produced by this flow.
 
 
-6. Command stream
-=================
+9. Known limitations
+====================
 
-The protocol is specified in ``doc/interface.rst`` sections 4 and 7; in
-short:
-
-* valid/ready on ``clk_seq``: a word moves at a rising edge where
-  ``cmd_valid`` and ``cmd_ready`` are both high; the sender holds ``cmd_valid``
-  and ``cmd_data`` until then; ``cmd_ready`` may be low at any time.
-* Packets: a header (opcode, length, fields) and its payload; ``LINE``,
-  ``FOCUS_WR``, ``COEF_WR``, ``BANK_SWAP``; an unknown packet is skipped by its
-  length. Commands take effect in stream order; the waits and their effect
-  on ``cmd_ready`` are in section 4.3.
-* After ``rst_core_n`` alone the sender goes on with the packet it was
-  sending; the block accepts and drops the rest of it. After ``rst_seq_n``
-  (alone or with ``rst_core_n``) the sender starts again with a header.
-* Line pacing. A line's origin is the frame in which its header is taken,
-  within one frame of the transfer when the block is idle. Send each
-  ``LINE`` at its transmit event, and its four payload words right after the
-  header: the line's first run frame waits for them. A ``LINE`` sent while
-  the previous line is still running starts later than its origin, and its
-  lags plus that difference must stay within the history
-  (``doc/specification.rst`` section 10).
-* Focus tables and coefficient banks are unknown after power-up and are
-  kept across both resets: write them before the first ``LINE`` that uses
-  them. At ``NUM_BEAMS`` = 7 focus table 0 holds the offsets of beams 0 to 2
-  and table 1 those of beams 3 to 6 (``doc/interface.rst`` section 3).
+* The top is not signed off. Its open items stand in ``signoff/pending``:
+  the ``VDD`` drop of section 6.2, setup of ``scan_in[0]`` into ``u_group0``
+  8.2 ps short at SS in ``func`` and ``capture``, and slew on 5 pins up to
+  0.341 ns against 0.32 ns at SS (``runs/rxbf_top_signoff.txt``). The first
+  two were measured with the scan ports of chains 0 to 31 on the east edge.
+* The kit's SRAMs have no layout and typical timing only (section 7).
+* The kit has one set of extraction rules, so the SPEF of every corner holds
+  the same wires.
+* The top's Liberty views leave out the exceptions that name an endpoint,
+  the bound on the reset assertion among them. The reset pins are then timed
+  as data against the clocks, which is tighter than the block's constraints.
+* Timed alone, the top sees each partition as its Liberty view, so the case
+  analysis on ``scan_en`` does not reach inside the partitions. The flat
+  timing reports time those paths through the partitions' netlists.
+* The top's clock-domain crossings beyond its two reset synchronizers are
+  listed with a reason in ``signoff/rxbf_top.toml`` and are not verified by
+  sign-off.
+* No fault patterns are produced, and the scan chains of a layout of the
+  present floorplan have not been flushed in simulation.
 
 
-7. Beam output
-==============
+10. What was run
+================
 
-valid/ready on ``clk_core``; with ``beam_ready`` high the 7 samples of one
-``k`` leave 8 cycles apart and each beam gives one sample every 64 cycles
-(16.6 MS/s per beam; 7 samples in every 64 cycles, 116.2 MS/s on the port).
-A line's first sample leaves in frame cycle 7 of the 16th frame after its
-start frame (``doc/specification.rst`` section 5.4). While ``beam_valid`` is
-high and ``beam_ready`` low nothing at the port changes. The AFE cannot be
-stalled: when ``beam_ready`` stays low until the 32-entry queue is full,
-samples and then whole lines are dropped by the rule of
-``doc/interface.rst`` section 6.3. The receiver should hold ``beam_ready``
-high in normal use.
-
-
-8. Scan
-=======
-
-* Ports on the east edge: ``scan_in[39:0]``, ``scan_out[39:0]``, ``scan_en``,
-  ``test_mode``.
-* 40 mux-D chains of at most 800 flops: chains 0 to 31 in the partitions
-  (``8g`` to ``8g+7`` in ``u_group<g>``), chain 32 on ``clk_seq``, chains 33
-  to 39 on ``clk_core``. No chain mixes clocks.
-* Chain lengths: in each partition 632 flops in its chains 0 and 4 and 633
-  in the other six (chains ``8g`` and ``8g+4`` of ``u_group<g>`` hold 632);
-  chain 32, 567; chains 33 to 35, 37 and 38, 639; chains 36 and 39, 640.
-  Each level's stitching step
-  writes its chains, flops in shift order from ``scan_in`` to ``scan_out``,
-  to ``build/rxbf_group/reports/scan_chains.txt`` and
-  ``build/rxbf_top/reports/scan_chains.txt``.
-* The scan flops (``SDFH``) shift through their inverting output, so each
-  chain inverts at every flop: a chain of odd length inverts the pattern, one
-  of even length does not.
-* ``shift``: ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 10 ns.
-  ``capture``: ``scan_en`` = 0, ``test_mode`` = 1, functional periods.
-* Reset and crossing synchronizers, ``cmd_ready`` and ``beam_valid`` (38
-  flops of the top) are not on the chains.
-* Chain flush test (``make scan_flush``, ``tests/scan/``): every chain is
-  traced through the final netlist (the top's with the partition's netlist
-  under each instance) against the stitching step's list, and a
-  pseudo-random stream shifted through all 40 chains in Verilator appears
-  at each ``scan_out`` after exactly the chain's length, with the polarity
-  of the chain's length. It passes on the partition's final netlist and on
-  the top's netlist of a layout before the final power grid, whose
-  stitching gave the same chains; the flush of the top's final
-  netlist is to be repeated (``doc/specification.rst`` section 13). The
-  test was seen to fail on a cut chain, two swapped flops and a flop moved
-  to the other clock.
-* Test patterns for faults are not produced by this block's flow.
-
-
-9. Power
-========
-
-* Supply nets ``VDD`` and ``VSS``; one power domain, no power switches.
-* Bump array at 50 um pitch in both directions, centred on the die, ``VDD``
-  and ``VSS`` in alternate columns, ``VDD`` at the west (``flow/bumps.tcl``):
-  12 columns at x = 8.176 + 50i um (``VDD`` for even i) and 4 rows at
-  y = 20.04 + 50j um, 24 ``VDD`` and 24 ``VSS`` bumps, 16 um pads. The chip's
-  bump map must place each bump over the M9 straps of its own net.
-* The block's M9 straps (supply pins) run vertically under the bump
-  columns: four straps 1.6 um wide at a 4 um step under each 16 um pad. M8
-  straps, 1.6 um wide, run horizontally, a ``VDD`` and ``VSS`` pair every
-  10 um. Below them the top's M7 straps, 0.544 um wide, a pair every 5.4 um
-  over the whole die, join the partitions' M6 supply pins. In the north
-  region and the channels the top has M5 and M6 straps, a pair of each
-  every 2.16 um, over M1 and M2 rails
-  (``doc/specification.rst`` section 15.1).
-* Power at the virus workload: estimate 255 mW at TT (55 mW a partition,
-  35 mW top, about 364 mA at 0.70 V). Measured by sign-off on the partition
-  with ``+test=virus``: 48.77 mW, 36.07 mW of it in its six SRAMs; with
-  ``+test=virus_swing``: 46.60 mW. The whole block, sign-off's power check
-  of the top with each partition counted at its own 48.77 mW:
-  about 231 mW with ``+test=virus``; 233.31 mW (333 mA at 0.70 V) with
-  ``+test=virus_swing`` (``build/so_top_swing/report.json``).
-* IR: the block holds 1.9% at the top plus 0.5% in each partition, 2.4% of
-  the supply at the virus power per rail, which is 3% at 1.25 times it. The
-  drop in the package and bumps is outside this figure. SRAM power is taken
-  as 2.5 mW per ``fakeram_256x64``, 4 mW per ``fakeram7_64x256`` and 3 mW per
-  ``fakeregfile_128x64``. Measured drop: partition 0.188% (``VDD``) and
-  0.187% (``VSS``) by sign-off under both workloads. Top, by sign-off:
-  1.92% (``VDD``) and 1.77% (``VSS``) with ``+test=virus``
-  (``build/so_top_record3.log``), 1.979% (``VDD``) and 1.815% (``VSS``)
-  with ``+test=virus_swing`` (``build/so_top_swing/report.json``), worst
-  by the compression filter's beam-history SRAMs: ``VDD`` is above the
-  top's 1.9% under both workloads. The top's grid there is not finished
-  (``doc/specification.rst`` section 15).
+The figures above come from the committed excerpts named beside them: the
+whole sign-off of each level, the top's later run of its levels, power and
+ir checks, flat timing and skew across the hierarchy (``make top_skew
+flat_timing``) and the IR maps of both workloads. ``make handoff`` was run
+on the layouts named in section 7. Not run: a whole sign-off of a top
+layout of the present floorplan, its flat timing and IR, the ``clk_seq``
+insertion delay in a committed excerpt, the scan flush of its netlist and
+any fault simulation.
