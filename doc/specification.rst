@@ -1211,7 +1211,11 @@ columns, 4 rows). At 564.624 um the die held 11 columns, 6 ``VDD`` and 5
 against 1.9% (``build/make_ir_top.log``).
 
 The north region holds the compression filter's multiply array and its three
-SRAMs, about two thirds of the top's own power in some 80 x 45 um. Sign-off's
+SRAMs, about two thirds of the top's own power in some 80 x 45 um. That is
+about 24 of the 36.2 mW that sign-off counts for the top's own cells and
+SRAMs (``runs/rxbf_top_signoff.txt``), some 6.7 W/mm2, 2.4 times the
+partition's 2.8 W/mm2 (48.77 mW over 17,247 um2), so the straps there stand
+at twice the partition's base density. Sign-off's
 virus drop there, against the top's 1.9%: with M5 and M6 every 4.32 um, 2.66%
 (``VDD``) and 2.47% (``VSS``) at the beam-history SRAMs
 (``build/so_top_record.log``); with M5 alone every 2.16 um, 2.30% and 2.20%
