@@ -496,11 +496,14 @@ produced by this flow.
 9. Known limitations
 ====================
 
-* The top is not signed off. Its open items stand in ``signoff/pending``:
-  the ``VDD`` drop of section 6.2, setup of ``scan_in[0]`` into ``u_group0``
-  8.2 ps short at SS in ``func`` and ``capture``, and slew on 5 pins up to
-  0.341 ns against 0.32 ns at SS (``runs/rxbf_top_signoff.txt``). The first
-  two were measured with the scan ports of chains 0 to 31 on the east edge.
+* The top is not signed off. Its open item in ``signoff/pending`` is the
+  ``VDD`` drop of section 6.2. The committed whole run, on the layout with
+  the scan ports of chains 0 to 31 on the east edge, also found setup of
+  ``scan_in[0]`` into ``u_group0`` 8.2 ps short at SS in ``func`` and
+  ``capture``, and slew on 5 pins up to 0.341 ns against 0.32 ns at SS
+  (``runs/rxbf_top_signoff.txt``). Those two rows left ``signoff/pending``
+  after a trial layout of the present floorplan, whose figures are not in a
+  committed excerpt.
 * The kit's SRAMs have no layout and typical timing only (section 7).
 * The kit has one set of extraction rules, so the SPEF of every corner holds
   the same wires.
