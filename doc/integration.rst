@@ -19,9 +19,9 @@ holds it; a figure without one is marked *not measured*.
 The committed figures of the top come from its layout before the scan ports
 of chains 0 to 31 moved to the north edge (``runs/rxbf_top_signoff.txt``,
 ``runs/flat/``, ``runs/ir/``). The pin map below is that of the present
-floorplan (``flow/floorplan_top.tcl``). A layout of the present floorplan has
-not been signed off, and its timing and IR figures are not measured. The top
-is not signed off. The partition is signed off (``SIGNOFF PASS``,
+floorplan (``flow/floorplan_top.tcl``). No layout of the present floorplan
+has been signed off, and none of its figures is in a committed excerpt. The
+top is not signed off. The partition is signed off (``SIGNOFF PASS``,
 ``runs/rxbf_group_signoff.txt``).
 
 
