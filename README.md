@@ -102,20 +102,24 @@ cells, 4.1% over 113,000.
 
 ## How to build and test
 
-Tools the project needs, all installed on the machine: `gatesyn`
-(synthesis), `laypnr` (the project's Tcl stages), `openroad` (pictures),
-`verilator` and `poppy` (simulation), `signoff` (the project's sign-off:
-only `SIGNOFF PASS` is signed off), Python 3 with NumPy, and the ASAP7
-platform under `$FLOW_HOME/platforms/asap7`, read in place.
+Tools the project needs, all installed on the machine: synthesis, a router
+that runs the project's Tcl stages, a four-state simulator and an
+equivalence checker, whose commands are kept in `tools/` (`tools/README.rst`
+gives their versions and the tool of each step), `openroad` (pictures),
+`verilator` (two-state simulation), `signoff` (the project's sign-off: only
+`SIGNOFF PASS` is signed off), Python 3 with NumPy, and the ASAP7 platform
+under `$FLOW_HOME/platforms/asap7`, read in place. CI (`.ci/run`) checks
+that they are there and installs the Debian packages and NumPy it needs.
 
 | command | what it does |
 | --- | --- |
-| `make test` | the test command (CI runs it): generated cases up to date, unit tests of both levels in Verilator and poppy, `signoff lock`, signoff's design, bench, coverage and mutants at both levels, and `signoff --early` at both levels |
+| `make test` | the test command (CI runs it; 12.7 minutes on a clean checkout with an empty HOME): generated cases up to date, unit tests of both levels in Verilator and the four-state simulator, signoff's lock, design, bench, coverage and mutants at both levels, the partition's flow through placement held to its constraints in every mode, a legal placement, connected supplies and the floorplan and scan targets (that check also seen to fail on a spoiled copy), its placed netlist checked against the RTL by the equivalence checker, `signoff --early` on the placed partition and on the top's synthesized netlist, and the four-state reset test of the top |
 | `make group_routed group_handoff` | the partition from RTL to its routed layout and hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode) in `build/rxbf_group/` |
 | `make top_routed` | the top from RTL to its routed layout in `build/rxbf_top/` (reads the partition's views) |
 | `make group_measures top_skew flat_timing` | the project's own measurements: clock tree and skew, SLVT share, utilization, clk_core skew across the hierarchy, flat timing of the whole design |
 | `signoff run signoff/rxbf_group.toml` then `signoff run signoff/rxbf_top.toml` | the whole sign-off of each level (the top's `levels` check reads the partition's run) |
 | `make results` | every result above from committed files, in that order |
+| `make signoff` | every level rebuilt to GDS, ECO stages included; the whole sign-off of the partition and then of the top with `--record`, and the top again on `virus_swing`; the scan flush test, the four-state reset test, flat timing, skew across the hierarchy, the floorplan check of both levels, SLVT share, utilization, placed cell count and the IR maps in `runs/ir/`. Every step runs, and the target fails at the end if one failed |
 
 `build/` is a link to a folder outside the checkout (any folder serves; it
 is made on first use). Every stage saves its database and is redone only when
@@ -130,7 +134,8 @@ the content of one of its inputs changes.
 | `model/` | the bit-exact reference model (Python) |
 | `tb/`, `tests/` | the chip testbench, its generated cases (`tests/cases/`, from `tests/gen_cases.py`) and the unit tests |
 | `constraints/` | SDC of both levels by mode (`func`, `shift`, `capture`; `impl` for the flow) |
-| `flow/`, `scripts/` | synthesis script and the laypnr stages: floorplan, power grid, scan swap and stitching, placement, clock tree, routing, fill, ECO, GDS, views; measurement scripts |
+| `flow/`, `scripts/` | the layout stages: floorplan, power grid, scan swap and stitching, placement, clock tree, routing, fill, ECO, GDS, views; measurement and CI check scripts |
+| `tools/` | the EDA tools' commands for make, the synthesis script, the router's hooks, the equivalence job, and the tools' versions (`tools/README.rst`) |
 | `signoff/` | sign-off configurations; the `*.limits.toml` files are the specification's locked limits |
 | `doc/` | specification, interface specification, design review, integration notes (reStructuredText) |
 | `runs/` | layout pictures and short excerpts of the sign-off reports |
