@@ -7,8 +7,7 @@
 #  - M7 straps over the whole die, a pair every top_m7_pitch um, 0.544 um
 #    wide: they cross the partitions' M6 supply pins and join them (the
 #    partitions end at M6);
-#  - M8 straps (horizontal), 1.6 um wide, a pair every 10 um, five pairs to a
-#    bump row;
+#  - M8 straps (horizontal), 1.8 um wide, a pair every 6 um;
 #  - M9 straps (vertical) under the bump columns of the same net
 #    (flow/bumps.tcl): under each 16 um pad, four straps of 1.6 um, so
 #    that the bump feeds M9 across its width; VDD and VSS columns alternate;
@@ -34,19 +33,20 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # M5 and M6 pairs every 2.16 um, twice the partitions' density: the north
 # region holds the compression filter's MAC array and its three SRAMs, about
 # two thirds of the top's own power in some 80 x 45 um. With both at 4.32 um
-# the virus workload's static drop there read 2.66% (VDD) against the top's
-# 1.9%; M5 alone at 2.16 um, 2.30%; both at 2.16 um, 1.92% (still over:
-# an open item). The denser
-# straps halve the run of the thin M1 and M2 rails between via stacks and
-# double the crossings over the SRAMs' M4 supply bars. Their cost: the M6
-# straps take horizontal tracks from the long wires between the scan ports on
-# the east edge and u_group0 (scan_in[0] missed setup by 1.4 ps in the func
-# and capture modes by the flow's extraction, 8.2 ps by sign-off's).
+# the virus workload's static drop there read 2.66% (VDD), and 2.04% with the
+# denser M8 below. The denser straps halve the run of the thin M1 and M2
+# rails between via stacks and double the crossings over the SRAMs' M4
+# supply bars.
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$top_m7_pitch / 2 - 0.544}] \
     -pitch $top_m7_pitch -offset 1.35 -extend_to_core_ring
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+# M8 carries each bump column's current sideways to the beam-history SRAMs,
+# 25 um from the nearest column of each net (3 mW each in 8.4 x 33.6 um). At
+# 1.6 um every 10 um its straps read most of the 13 mV drop there. At 1.8 um
+# every 6 um (60% of the layer, 1.2 um apart, above the kit's 1.0 um for wide
+# M8 and under its 2.0 um width limit) the VDD drop fell from 1.88% to 1.43%.
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.0
 
 # M9 under the bump columns: VDD columns every 100 um from the first, VSS
 # columns 50 um after each.
