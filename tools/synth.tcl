@@ -27,9 +27,10 @@ set sources [lrange $argv 2 end]
 if {$level ni {rxbf_group rxbf_top}} {
     error "synth.tcl: LEVEL is rxbf_group or rxbf_top, not $level"
 }
+# At most 4 threads, so that a run repeats exactly whatever make's THREADS.
 set threads 4
 if {[info exists ::env(RXBF_THREADS)]} {
-    set threads $::env(RXBF_THREADS)
+    set threads [expr {min(4, $::env(RXBF_THREADS))}]
 }
 set vts {RVT LVT}
 if {[info exists ::env(RXBF_VTS)]} {
