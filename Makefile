@@ -523,12 +523,20 @@ signoff:
 	$(SIGNOFF) run signoff/rxbf_group.toml -j $(THREADS) --record || true; \
 		$(PYTHON) scripts/signoff_verdict.py --signed-off $(BUILD)/signoff/rxbf_group/report.json \
 		|| echo "sign-off of rxbf_group" >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/rxbf_group.toml -j $(THREADS) -D workload=virus_swing --only power,ir \
+		--out $(BUILD)/so_group_swing || echo "power and IR of rxbf_group on virus_swing" >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/rxbf_top.toml -j $(THREADS) --record || true; \
 		$(PYTHON) scripts/signoff_verdict.py --signed-off $(BUILD)/signoff/rxbf_top/report.json \
 		|| echo "sign-off of rxbf_top" >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/rxbf_top.toml -j $(THREADS) -D workload=virus_swing --out $(BUILD)/so_top_swing || true; \
 		$(PYTHON) scripts/signoff_verdict.py --signed-off $(BUILD)/so_top_swing/report.json \
 		|| echo "sign-off of rxbf_top on virus_swing" >> $(SIGNOFF_FAILED)
+	$(PYTHON) scripts/signoff_excerpt.py $(BUILD)/signoff/rxbf_group/report.json > runs/rxbf_group_signoff.txt \
+		|| echo "excerpt of the partition's sign-off" >> $(SIGNOFF_FAILED)
+	$(PYTHON) scripts/signoff_excerpt.py $(BUILD)/signoff/rxbf_top/report.json > runs/rxbf_top_signoff.txt \
+		|| echo "excerpt of the top's sign-off" >> $(SIGNOFF_FAILED)
+	$(PYTHON) scripts/signoff_excerpt.py $(BUILD)/so_top_swing/report.json > runs/rxbf_top_swing_signoff.txt \
+		|| echo "excerpt of the top's sign-off on virus_swing" >> $(SIGNOFF_FAILED)
 	$(MAKE) scan_flush || echo "scan flush" >> $(SIGNOFF_FAILED)
 	$(MAKE) reset_x || echo "four-state reset" >> $(SIGNOFF_FAILED)
 	$(MAKE) flat_timing || echo "flat timing" >> $(SIGNOFF_FAILED)
@@ -536,15 +544,20 @@ signoff:
 	$(MAKE) floorplan_check-rxbf_group floorplan_check-rxbf_top || echo "floorplan check" >> $(SIGNOFF_FAILED)
 	$(PYTHON) scripts/vt_share.py $(GROUP)/rxbf_group_final.v || echo "SLVT share of rxbf_group" >> $(SIGNOFF_FAILED)
 	$(PYTHON) scripts/vt_share.py $(TOP)/final.v || echo "SLVT share of rxbf_top" >> $(SIGNOFF_FAILED)
-	$(PYTHON) scripts/utilization.py $(GROUP)/final.def $(KIT_LEF) || echo "utilization" >> $(SIGNOFF_FAILED)
+	$(PYTHON) scripts/utilization.py $(GROUP)/final.def $(KIT_LEF) || echo "utilization of rxbf_group" >> $(SIGNOFF_FAILED)
+	$(PYTHON) scripts/utilization.py $(TOP)/final.def $(KIT_LEF) $(GROUP)/rxbf_group.lef \
+		|| echo "utilization of rxbf_top" >> $(SIGNOFF_FAILED)
 	$(MAKE) cell_count || echo "placed cell count" >> $(SIGNOFF_FAILED)
 	@mkdir -p runs/ir
 	for net in VDD VSS; do \
 		$(PYTHON) scripts/ir_map.py $(BUILD)/signoff/rxbf_group/ir $$net $(SUPPLY_V) 0.5 runs/ir/rxbf_group_virus_$$net \
+		&& $(PYTHON) scripts/ir_map.py $(BUILD)/so_group_swing/ir $$net $(SUPPLY_V) 0.5 runs/ir/rxbf_group_virus_swing_$$net \
 		&& $(PYTHON) scripts/ir_map.py $(BUILD)/signoff/rxbf_top/ir $$net $(SUPPLY_V) 1.9 runs/ir/rxbf_top_virus_$$net \
 		&& $(PYTHON) scripts/ir_map.py $(BUILD)/so_top_swing/ir $$net $(SUPPLY_V) 1.9 runs/ir/rxbf_top_virus_swing_$$net \
 		|| echo "IR map of $$net" >> $(SIGNOFF_FAILED); \
 	done
+	$(MAKE) runs/rxbf_group_routed.png runs/rxbf_top_routed.png || echo "layout pictures" >> $(SIGNOFF_FAILED)
+	$(MAKE) handoff || echo "hand-off views" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
 	@echo "make signoff: every step passed"
 

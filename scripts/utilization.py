@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Utilization of a placed or routed level, from its DEF and the kit's LEFs.
 
-    utilization.py DEF LEF_DIR
+    utilization.py DEF LEF_DIR [LEF...]
 
 Reads the sizes of all cells from the LEF files in LEF_DIR (the kit's cell
-and SRAM views), then every component of the DEF, and prints:
+and SRAM views) and the further LEF files given (a hardened partition's
+abstract), then every component of the DEF, and prints:
   core area      the box around all rows (the core that the floorplan set)
   standard cells logic (buffers, clock tree and hold cells included)
   taps           TAPCELL*
@@ -29,12 +30,17 @@ def fail(message):
     sys.exit(1)
 
 
-def lef_sizes(lef_dir):
-    """{cell: (width_um, height_um, is_block)} from every .lef in the folder."""
+def lef_sizes(lef_dir, extra):
+    """{cell: (width_um, height_um, is_block)} from every .lef in the folder
+    and the extra files."""
     sizes = {}
     files = sorted(pathlib.Path(lef_dir).glob("*.lef"))
     if not files:
         fail(f"no LEF file in {lef_dir}")
+    for name in extra:
+        if not pathlib.Path(name).is_file():
+            fail(f"no LEF {name}")
+        files.append(pathlib.Path(name))
     for path in files:
         name = None
         for line in path.read_text(errors="replace").splitlines():
@@ -54,13 +60,13 @@ def lef_sizes(lef_dir):
 
 
 def main(argv):
-    if len(argv) != 3:
+    if len(argv) < 3:
         print(__doc__, file=sys.stderr)
         return 2
     def_path, lef_dir = pathlib.Path(argv[1]), argv[2]
     if not def_path.is_file():
         fail(f"no DEF {def_path}")
-    sizes = lef_sizes(lef_dir)
+    sizes = lef_sizes(lef_dir, argv[3:])
     text = def_path.read_text(errors="replace")
     units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.M)
     if not units:

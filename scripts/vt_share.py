@@ -19,6 +19,8 @@ import tempfile
 
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 MACROS = {"fakeram_256x64", "fakeram7_64x256", "fakeregfile_128x64", "rxbf_group"}
+# Physical cells without function: taps, fillers and decoupling cells.
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 VERILOG_INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(")
 VERILOG_KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg", "supply0", "supply1"}
 
@@ -46,7 +48,7 @@ def shares(cells):
     counts = {"R": 0, "L": 0, "SL": 0, "SRAM": 0}
     unknown = []
     for cell in cells:
-        if cell in MACROS:
+        if cell in MACROS or PHYSICAL.match(cell):
             continue
         match = FLAVOUR.search(cell)
         if match:
@@ -84,6 +86,9 @@ def self_test():
         "good.v": ("module t (a);\n input a;\n INVx1_ASAP7_75t_R u1 (.A(a), .Y(b));\n"
                    " INVx1_ASAP7_75t_SL u2 (.A(b), .Y(c));\n NAND2x1_ASAP7_75t_L u3 (.A(a), .B(c), .Y(d));\n"
                    " INVx2_ASAP7_75t_R u4 (.A(d), .Y(e));\n fakeram_256x64 u5 (.clk(a));\nendmodule\n", 0),
+        "slvt_hidden_by_fill.v": ("module t (a);\n input a;\n INVx1_ASAP7_75t_SL u1 (.A(a), .Y(b));\n"
+                                  " FILLERxp5_ASAP7_75t_R f1 ();\n FILLERxp5_ASAP7_75t_R f2 ();\n"
+                                  " TAPCELL_ASAP7_75t_R t1 ();\n DECAPx1_ASAP7_75t_R d1 ();\nendmodule\n", 1),
         "too_much_slvt.v": ("module t (a);\n input a;\n INVx1_ASAP7_75t_SL u1 (.A(a), .Y(b));\n"
                             " INVx1_ASAP7_75t_R u2 (.A(b), .Y(c));\nendmodule\n", 1),
         "empty.v": ("module t (a);\n input a;\nendmodule\n", 1),
