@@ -333,3 +333,58 @@ violations as the DRC count and the standard cells' area.
      - not run
      - not run
      - ``records/top_signoff.rst``
+   * - flow to final, sign-off slack and electrical
+     - ad4d30b
+     - rxbf_top
+     - routed, scan ports above the partitions; 5 slew pins over
+     - +29.4
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 4065.2
+     - ``records/top_scan_ports.rst``
+   * - sign-off power and ir
+     - ad4d30b
+     - rxbf_top
+     - 1.879% (VDD), 1.776% (VSS)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``records/top_m8_ir.rst``
+   * - flow to final, sign-off slack and electrical
+     - 584db30
+     - rxbf_top
+     - routed, test_mode nets repaired; slack and electrical passed
+     - +24.6
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 4197.6
+     - ``records/top_test_mode_slew.rst``
+   * - flow to final, sign-off power and ir
+     - e09b009
+     - rxbf_top
+     - M8 1.8 um every 6 um: 1.430% (VDD), 1.368% (VSS)
+     - +23.0 (flow)
+     - 0
+     - +9.4 (flow)
+     - 0
+     - 0
+     - 4220.3
+     - ``records/top_m8_ir.rst``
+   * - flow to final, sign-off power and ir
+     - e09b009 with M5, M6 at 4.32 um
+     - rxbf_top
+     - 2.035% (VDD), 1.899% (VSS); not kept
+     - +12.0 (flow)
+     - 0
+     - +12.2 (flow)
+     - 0
+     - 0
+     - 4238.3
+     - ``records/top_m8_ir.rst``
