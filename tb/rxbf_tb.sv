@@ -23,7 +23,9 @@
 //                        unknown opcodes and wrong lengths skipped, a full command queue
 //   +test=reset_core     rst_core_n at every payload position of each opcode, the
 //                        sender going on with the packet, each followed by a LINE; a
-//                        second reset during the restart after the first
+//                        second reset during the restart after the first; words
+//                        transferred in the last clk_seq cycle before cmd_ready falls
+//                        and in the first cycle after it rises again
 //   +test=reset_seq      rst_seq_n in mid-traffic: running lines go on, partial packets
 //                        are dropped, the next header is offered from the release on
 //   +test=delays         delay law: impulses through lags covering every value of
@@ -51,7 +53,15 @@
 //     a transfer at an edge where rst_core_n is low is not counted (interface 7);
 //   - cmd_ready is low at every clk_seq edge while rst_seq_n has been low
 //     since the previous edge, and from the fourth clk_seq edge after
-//     rst_core_n falls (interface 7: within three clk_seq cycles);
+//     rst_core_n falls (interface 7: it falls at the third edge, since the
+//     simulated synchronizer has no setup window);
+//   - around each core reset, the port's own count of transfers gives the
+//     packet that the reset interrupts, taking in the word transferred at
+//     the edge where cmd_ready falls and the one transferred at the first
+//     edge where it is high again; the first header after that packet must
+//     be carried out (a LINE: all its samples arrive), while the packet
+//     itself leaves no sample (interface 7). reset_core must contain both
+//     transfers;
 //   - every command word is transferred by the end of the run, and cmd_ready
 //     falls where the case files expect a full queue (interface 4.3);
 //   - no X on beam_valid, nor on beam_data, beam_index and beam_last while
@@ -190,6 +200,17 @@ module rxbf_tb;
   int     seq_skip = 0;
   int     offered = -1;            // command word on offer
   int     ready_x_armed = 0;
+
+  // transfers around a core reset
+  int     port_left = 0;           // payload words still due in the packet at the port
+  int     rw_state = 0;            // 0 idle, 1 cmd_ready not yet fallen, 2 not yet risen, 3 next header due
+  int     rw_edges = 0;            // clk_seq edges since the assertion
+  int     rw_n = 0;                // core resets recorded
+  int     rw_fall  [0:MAX_EV-1];   // edge after the assertion at which cmd_ready fell
+  int     rw_last  [0:MAX_EV-1];   // word transferred at that edge, or -1
+  int     rw_left  [0:MAX_EV-1];   // words of the interrupted packet still due then
+  int     rw_first [0:MAX_EV-1];   // word transferred at the first edge with cmd_ready high again, or -1
+  int     rw_next  [0:MAX_EV-1];   // first header after the interrupted packet, or -1
 
   // expected output
   int     cl = 0;                  // line being received
@@ -453,6 +474,18 @@ module rxbf_tb;
       if (rst_kind[i] == 1) begin
         rst_core_n = 1'b0;
         hold_headers = 4;
+        if (rw_state != 0) begin
+          rw_n++;
+        end
+        if (rw_n < MAX_EV) begin
+          rw_state = 1;
+          rw_edges = 0;
+          rw_fall[rw_n] = 0;
+          rw_last[rw_n] = -1;
+          rw_left[rw_n] = port_left;
+          rw_first[rw_n] = -1;
+          rw_next[rw_n] = -1;
+        end
         $display("rst_core_n low at %0t ns, frame %0d", $time, gframe_now());
         wait_negedge_after(16 * (rst_rel[i] + 1) + 1);
         rst_core_n = 1'b1;
@@ -506,17 +539,56 @@ module rxbf_tb;
   always @(posedge clk_seq) begin : sender
     int w;
     int rf;
+    int xw;
+    int header_now;
     w = words_done;
+    xw = -1;
+    header_now = (port_left == 0) ? 1 : 0;
     // transfer at this edge
     if (cmd_valid === 1'b1 && cmd_ready === 1'b1 && w < n_cmd) begin
       xfer_state[w] = 1;
       xfer_epoch[w] = epoch;
       xfer_frame[w] = gframe_now() - j0;
+      xw = w;
+      port_left = (header_now == 1) ? int'(cmd_mem[w][23:16]) : port_left - 1;
       w++;
       words_done = w;
     end
+    // the interrupted packet of a core reset, counted at the port
+    case (rw_state)
+      1: begin
+        rw_edges++;
+        if (cmd_ready === 1'b1) begin
+          rw_fall[rw_n] = rw_edges;
+          rw_last[rw_n] = xw;
+          rw_left[rw_n] = port_left;
+        end else if (rw_edges >= 4) begin
+          rw_state = 2;
+        end
+      end
+      2: begin
+        if (cmd_ready === 1'b1) begin
+          rw_first[rw_n] = xw;
+          rw_state = 3;
+        end
+      end
+      default: ;
+    endcase
+    if (rw_state == 3 && xw >= 0 && header_now == 1) begin
+      rw_next[rw_n] = xw;
+      if (cmd_is_header(xw) == 0) begin
+        fail($sformatf("word %0d is a header by the port's count of transfers, not by the case files", xw));
+      end
+      rw_state = 0;
+      rw_n++;
+    end
     // rst_seq_n: the sender restarts on a header
     if (seq_skip == 1) begin
+      port_left = 0;
+      if (rw_state != 0) begin
+        rw_state = 0;
+        rw_n++;
+      end
       while (w < n_cmd && cmd_is_header(w) == 0) begin
         xfer_state[w] = 2;
         w++;
@@ -556,7 +628,7 @@ module rxbf_tb;
       fail("cmd_ready high while rst_seq_n is low");
     end
     if (cmd_ready === 1'b1 && core_low_seq_edges >= 4 && ready_x_armed == 1) begin
-      fail("cmd_ready high three clk_seq cycles after rst_core_n fell");
+      fail("cmd_ready high at the fourth clk_seq edge after rst_core_n fell");
     end
     if (rst_seq_n == 1'b1 && seq_low_edges == 0 && ready_x_armed == 1 && $isunknown(cmd_ready)) begin
       fail("cmd_ready is unknown");
@@ -828,6 +900,50 @@ module rxbf_tb;
   end
 
   // ------------------------------------------------------------------ end
+  // After a core reset the first header that follows the interrupted packet
+  // starts normal decoding (interface 7).
+  task automatic check_core_resets();
+    int n_last;
+    int n_first;
+    int h;
+    int line_of;
+    string role;
+    n_last = 0;
+    n_first = 0;
+    for (int i = 0; i < rw_n && i < MAX_EV; i++) begin
+      h = rw_next[i];
+      line_of = -1;
+      for (int L = 0; L < n_lines; L++) begin
+        if (h >= 0 && fld(line_mem[L], 0) == h) begin
+          line_of = L;
+        end
+      end
+      role = (rw_left[i] > 0) ? "dropped, completing the interrupted packet" : "a header";
+      $display("core reset %0d: cmd_ready fell at clk_seq edge %0d after the assertion; word %0d transferred at that edge, %0d left in its packet; word %0d transferred at the first edge with cmd_ready high again (%s); next header %0d, line %0d",
+               i, rw_fall[i], rw_last[i], rw_left[i], rw_first[i], (rw_first[i] < 0) ? "none" : role, h, line_of);
+      if (rw_last[i] >= 0) begin
+        n_last++;
+      end
+      if (rw_first[i] >= 0) begin
+        n_first++;
+      end
+      if (h >= 0 && int'(cmd_mem[h][31:24]) == 1) begin
+        if (line_of < 0) begin
+          fail($sformatf("core reset %0d: the LINE of header %0d, first after the interrupted packet, is not among the expected lines", i, h));
+        end else if (resolved[line_of] == 0 && fld(line_mem[line_of], 9) % 2 == 0) begin
+          fail($sformatf("core reset %0d: the LINE of header %0d (line %0d) was not carried out", i, h, line_of));
+        end
+      end
+    end
+    if (run_name == "reset_core") begin
+      $display("core resets: %0d with a word transferred in the last clk_seq cycle before cmd_ready fell, %0d in the first cycle after it rose",
+               n_last, n_first);
+      if (n_last == 0 || n_first == 0) begin
+        fail("reset_core has no transfer in the last cycle before cmd_ready falls, or none in the first after it rises");
+      end
+    end
+  endtask
+
   task automatic finish_run();
     skip_empty_lines();
     if (cl < n_lines) begin
@@ -849,6 +965,7 @@ module rxbf_tb;
         $display("cmd_ready low with a word waiting on %0d clk_seq edges between frames %0d and %0d", chk_seen[i], chk_from[i], chk_to[i]);
       end
     end
+    check_core_resets();
     $display("run %s: %0d samples taken, %0d lines, %0d errors", run_name, taken, cl, errors);
     if (figures != 0 && errors == 0) begin
       if (msps_lines == 0) begin
