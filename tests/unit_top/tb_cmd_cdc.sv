@@ -13,7 +13,9 @@
 //     the assertion until cmd_ready has fallen and risen again are dropped;
 //     after that, the words that complete the packet in progress (by the
 //     port's own count of transfers) are dropped, and the next header is
-//     received; cmd_ready must fall within three clk_seq cycles;
+//     received; cmd_ready must fall at the third clk_seq edge after the
+//     assertion, or at the fourth when the first synchronizer flop misses
+//     the first edge;
 //   * seq reset: cmd_ready is low from the assertion; the receiver may still
 //     take queued words in the first three clk_core edges after it, none
 //     after that until the restart; the sender restarts on a header, and
@@ -25,7 +27,8 @@
 // words (16 and the staging register) when the receiver stops.
 // Directed resets: core reset alone at random phases and widths (one
 // shorter than a clk_seq cycle), core reset 20 ps before a clk_seq edge while
-// the sender streams, seq reset alone at random phases and 20 ps after a
+// the sender streams, the same with the first flop of u_sync_core_up made to
+// keep its old value at that edge (a setup miss), seq reset alone at random phases and 20 ps after a
 // clk_seq edge that wrote the FIFO, both resets overlapping; each followed by
 // traffic from the first cycle in which cmd_ready is high.
 `timescale 1ps/1ps
@@ -124,7 +127,9 @@ module tb_cmd_cdc;
     reg         drop_all;
     reg         saw_low;
     integer     ready_edges;      // clk_seq edges with cmd_ready high since a core reset
+    integer     fall_edge;        // the last of them, once cmd_ready has fallen
     reg         core_rst_watch;
+    reg         late_sync;        // a setup miss at the first edge is being emulated
     integer     seq_grace;        // clk_core edges left in which queued words may still be popped
     reg         seq_grace_on;
     reg         sender_on;
@@ -138,6 +143,7 @@ module tb_cmd_cdc;
     reg         open_q;
     integer     n_abort;
     integer     n_core_resets;
+    integer     n_late;
     integer     n_seq_resets;
     integer     count_xfers;
     reg         counting;
@@ -211,13 +217,14 @@ module tb_cmd_cdc;
         end
         if (core_rst_watch && cmd_ready) begin
             ready_edges = ready_edges + 1;
-            if (ready_edges > 3) begin
+            if (ready_edges > (late_sync ? 4 : 3)) begin
                 $display("ERROR cdc: cmd_ready still high %0d clk_seq edges after a core reset (%0t)", ready_edges, $time);
                 errors = errors + 1;
             end
         end
         if (core_rst_watch && !cmd_ready) begin
             core_rst_watch = 1'b0;
+            fall_edge = ready_edges;
         end
         if (cmd_valid && cmd_ready) begin
             if (debug) begin
@@ -425,6 +432,9 @@ module tb_cmd_cdc;
         n_dropped      = 0;
         n_abort        = 0;
         n_core_resets  = 0;
+        n_late         = 0;
+        late_sync      = 1'b0;
+        fall_edge      = 0;
         n_seq_resets   = 0;
         seq_no         = 0;
         frm_left_b     = 0;
@@ -490,6 +500,30 @@ module tb_cmd_cdc;
             core_reset(2000 + r * 3000);
             run_ns(300);
         end
+        // The same, with the first synchronizer flop keeping its old value
+        // at the first edge as after a setup miss: cmd_ready falls at the
+        // fourth edge, and the words up to it are dropped.
+        pop_pct = 100;
+        for (r = 0; r < 4; r = r + 1) begin
+            before_seq_edge(20);
+            late_sync = 1'b1;
+            fork
+                core_reset(3000 + r * 2500);
+                begin
+                    @(posedge clk_seq);
+                    #1;
+                    dut.u_sync_core_up.stage1 = 1'b1;
+                end
+            join
+            late_sync = 1'b0;
+            if (fall_edge != 4) begin
+                $display("ERROR cdc: with a setup miss cmd_ready fell after %0d clk_seq edges high, not 4 (%0t)", fall_edge, $time);
+                errors = errors + 1;
+            end
+            n_late = n_late + 1;
+            run_ns(300);
+        end
+        pop_pct = 70;
         drain("core resets");
         sender_on = 1'b1;
         pop_pct = 70;
@@ -549,8 +583,8 @@ module tb_cmd_cdc;
         if (errors != 0) begin
             $fatal(1, "tb_cmd_cdc FAIL: %0d errors", errors);
         end
-        $display("tb_cmd_cdc PASS: %0d transfers, %0d words received, %0d dropped by %0d core and %0d seq resets; cmd_ready rose %0d to %0d clk_seq edges after a release",
-                 n_xfer, n_recv, n_dropped, n_core_resets, n_seq_resets, restart_min, restart_max);
+        $display("tb_cmd_cdc PASS: %0d transfers, %0d words received, %0d dropped by %0d core (%0d with a setup miss) and %0d seq resets; cmd_ready rose %0d to %0d clk_seq edges after a release",
+                 n_xfer, n_recv, n_dropped, n_core_resets, n_late, n_seq_resets, restart_min, restart_max);
         $finish;
     end
 
