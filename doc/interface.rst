@@ -315,9 +315,11 @@ synchronizers.
   running or pending line, the output queue, the CIC and filter state, the
   decoder's partial packet and every queued command word. ``beam_valid`` is
   low from the assertion. The written-sample count restarts, so samples
-  before the reset read as zero (section 2). The ``clk_seq`` side lowers
-  ``cmd_ready`` within three ``clk_seq`` cycles of the assertion; words
-  transferred in those cycles are dropped. The ``clk_seq`` side keeps
+  before the reset read as zero (section 2). ``cmd_ready`` falls at the
+  third rising ``clk_seq`` edge after ``rst_core_n`` is asserted, or at the
+  fourth if the assertion reaches the first ``clk_seq`` synchronizer flop
+  inside its setup window at the first edge. Words transferred from the
+  assertion up to that edge are dropped. The ``clk_seq`` side keeps
   counting packet framing across the reset: after ``cmd_ready`` rises again,
   words that complete the packet interrupted by the reset are accepted and
   dropped, and the next header starts normal decoding. The interrupted packet

@@ -872,12 +872,14 @@ asynchronously, the fall could come inside the sender's setup window, and
 the sender and the block could disagree on whether a word was transferred;
 packet framing would then be lost. So ``cmd_ready`` falls only from a
 ``clk_seq`` flop: the ``rst_core_n`` pin clears ``u_core_rst_seq``
-asynchronously, ``u_sync_core_up`` carries that to the ``clk_seq`` logic, and
-``cmd_ready`` falls at the third ``clk_seq`` edge after the assertion (the
-fourth if the assertion falls inside the first synchronizer stage's setup
-window). Words transferred up to that edge are dropped, flushed by the core
-side or from the staging register. Framing is counted on the ``clk_seq``
-side from the port handshakes (a header's ``len`` sets the count of payload
+asynchronously, ``u_sync_core_up`` carries that to the ``clk_seq`` logic in
+two edges, and ``cmd_ready_q`` loads low at the edge after them.
+``cmd_ready`` falls at the third rising ``clk_seq`` edge after ``rst_core_n``
+is asserted, or at the fourth if the assertion reaches the first ``clk_seq``
+synchronizer flop inside its setup window at the first edge. Words
+transferred up to that edge are dropped, flushed by the core side or from the
+staging register. Framing is counted on the ``clk_seq`` side from the port
+handshakes (a header's ``len`` sets the count of payload
 words to follow) and is not cleared by the core reset. When ``cmd_ready``
 rises again, the words that complete the interrupted packet are accepted and
 dropped on the ``clk_seq`` side, and the next word enters the queue as a
@@ -941,14 +943,17 @@ the ``clk_seq`` side sees the core out of reset (two edges in
 ``u_core_rst_seq``, two in ``u_sync_core_up``). The ``cmd_cdc`` unit test
 (``tests/unit_top/tb_cmd_cdc.sv``) finds ``cmd_ready`` high 9 to 10
 ``clk_seq`` edges after the release of either reset pin, counting to the
-first edge at which it samples ``cmd_ready`` high (Verilator: 20 core and 22
-seq resets; four-state simulator: 21 and 23; runs at ``NB`` = 7).
+first edge at which it samples ``cmd_ready`` high (Verilator: 24 core and 22
+seq resets; four-state simulator: 25 and 23; runs at ``NB`` = 7).
 
 Tests: each reset alone, in mid-traffic, and with an access in the first
 cycle after it ends (``+test=reset_core``, ``+test=reset_seq``,
 ``+test=first_line``, and the ``cmd_cdc`` unit test in ``tests/unit_top/``,
 which also checks that the core never sees the synchronized write pointer
-move by more than one Gray step a cycle while it reads).
+move by more than one Gray step a cycle while it reads). ``+test=reset_core``
+transfers words at the edge where ``cmd_ready`` falls and at the first edge
+where it is high again. The unit test emulates a setup miss of the first
+synchronizer flop, after which ``cmd_ready`` falls at the fourth edge.
 
 
 13. Scan and test
