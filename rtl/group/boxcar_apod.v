@@ -1,11 +1,6 @@
-// boxcar_apod: boxcar level and apodization of every lane (interface
-// specification, section 5.1).
-//
-// S2: p = number of ones in the lane's window; the level 2p - 8 is kept as
-//     u = p - 4 (-4 to 4), the factor 2 being applied by group_sum.
-// S3: u times the channel's signed 8-bit weight, an 11-bit product.
-// The weights of the slot's two channels come from the word register at S1
-// and are delayed to S3.
+// ============================================================================
+// boxcar_apod.v: boxcar level and apodization weight per lane
+// ============================================================================
 `include "rxbf_defs.vh"
 
 module boxcar_apod (
@@ -21,6 +16,7 @@ module boxcar_apod (
 
     genvar l;
 
+    // Weights, S1 to S3
     reg [7:0] w2_e;
     reg [7:0] w2_o;
     reg [7:0] w3_e;
@@ -51,7 +47,7 @@ module boxcar_apod (
             wire signed [10:0] prod_s;
             reg  [10:0]        prod_q;
 
-            // Popcount as an adder tree.
+            // S2 popcount
             assign bits = win[8 * l +: 8];
             assign s01 = {1'b0, bits[0]} + {1'b0, bits[1]};
             assign s23 = {1'b0, bits[2]} + {1'b0, bits[3]};
@@ -61,10 +57,12 @@ module boxcar_apod (
             assign s47 = {1'b0, s45} + {1'b0, s67};
             assign p = {1'b0, s03} + {1'b0, s47};
 
+            // Half the level 2p - 8. group_sum applies the factor 2.
             always @(posedge clk) begin
                 u_q <= p - 4'd4;
             end
 
+            // S3 product
             assign u_s = u_q;
             assign w_s = (SIDE == 1) ? w3_o : w3_e;
             assign prod_s = u_s * w_s;

@@ -1,26 +1,6 @@
-// chan_delay: per-channel delay state and channel registers (interface
-// specification, section 5.1).
-//
-// Slot t (0 to 15) of a frame serves local channels 2t (the even side) and
-// 2t+1 (the odd side); its S1 stage falls in frame cycle 3+t (mod 16), where
-// sl1 is one-hot on t.
-//
-// Phase and delay: each side keeps its 16 channels' 16-bit phase and 11-bit
-// delay d = O + f - r in a ring of 16 registers that moves one place a cycle,
-// so that a channel's state is at the head in its slot every frame. The
-// updated state enters the tail and is back at the head 16 cycles later.
-//   start frame (s1_init): phase = 0, d = lag (clamped), and the read point
-//     r = O - lag goes to hist_fetch;
-//   run frame (s1_run): s = phase + rate; phase = s mod 2^16; the channel
-//     register shifts by one if s >= 2^16 or d > 2000; d = d + 1 - shift.
-//
-// Channel registers: 48 bits each, bit i = sample r + i. The shift decided in
-// S1 is registered (sh2_e, sh2_o) and applied in S2, bringing the next sample
-// (from hist_fetch's prefetch) in at bit 47; the channel is next read 16
-// cycles later. During the preload eight samples at a time enter at bits 47
-// to 40. For the window, each side gives {next sample, register} in S1: the
-// window stage selects the register after the shift from it without waiting
-// for the shift decision.
+// ============================================================================
+// chan_delay.v: per-channel delay state and channel registers
+// ============================================================================
 `include "rxbf_defs.vh"
 
 module chan_delay (
@@ -51,14 +31,9 @@ module chan_delay (
     output wire [48:0] ext_o
 );
 
-    // The assertions below are judged only once the reset has acted: a
-    // simulation from an unknown start state holds meaningless values until
-    // then. chk_q is set by the first synchronous reset and the reset pin
-    // rst_pin_n (the partition's rst_core_n, ahead of its two pin registers)
-    // closes the cycles in which a start state of all ones looks like a
-    // finished reset. Both feed nothing but assertions. Synthesis drops
-    // start values, so chk_q is cleared by an initial block beside the
-    // first assertion, in a region that only simulation reads.
+    // Assertion enable. chk_q and rst_pin_n feed only the assertions, which
+    // wait for the first reset (specification, section 6). Synthesis drops
+    // start values, so chk_q is cleared in the simulation-only block below.
     reg chk_q;
 
     always @(posedge clk) begin
@@ -80,7 +55,10 @@ module chan_delay (
     assign lag_s[0] = lag_e;
     assign lag_s[1] = lag_o;
 
-    // ------------------------------------------------------------ phase and delay
+    // ------------------------------------------------------------------------
+    // Phase and delay
+    // ------------------------------------------------------------------------
+    // One ring of 16 per side
     generate
         for (sd = 0; sd < 2; sd = sd + 1) begin : g_side
             reg  [431:0] ring;
@@ -96,14 +74,16 @@ module chan_delay (
             assign phase = ring[15:0];
             assign dly = ring[26:16];
 
-            // Codes as section 3 takes them.
+            // Clamped codes
             assign rate_cl = rate_s[sd][16] ? `RXBF_RATE_ONE : rate_s[sd];
             assign lag_cl = (lag_s[sd] < `RXBF_LAG_MIN) ? `RXBF_LAG_MIN : ((lag_s[sd] > `RXBF_LAG_MAX) ? `RXBF_LAG_MAX : lag_s[sd]);
 
+            // S1 shift decision
             assign sum = {1'b0, phase} + rate_cl;
             assign forced = dly > `RXBF_LAG_MAX;
             assign shift = s1_run && (sum[16] || forced);
 
+            // Start, run or hold
             always @* begin
                 if (s1_init) begin
                     upd = {lag_cl, 16'd0};
@@ -128,8 +108,7 @@ module chan_delay (
                 end
             end
 
-            // The line's delays stay inside the history (section 5.2):
-            // (S - O) + (O + f - r) <= 2024 after the frame's shift.
+            // History bound
             always @(posedge clk) begin
                 if (chk_q && rst_pin_n && !srst && (s1_run === 1'b1)) begin
                     assert (({1'b0, s1_sd} + {1'b0, dly} - {11'd0, shift}) <= 12'd2024)
@@ -140,7 +119,7 @@ module chan_delay (
         end
     endgenerate
 
-    // The shift decision and the next sample, registered for S2.
+    // S2 shift and next sample
     reg nb2_e;
     reg nb2_o;
 
@@ -151,12 +130,15 @@ module chan_delay (
         nb2_o <= nb_o;
     end
 
+    // Start slot and read point
     assign init_e = s1_init;
     assign init_o = s1_init;
     assign r_e = r_s[10:0];
     assign r_o = r_s[21:11];
 
-    // ------------------------------------------------------------ channel registers
+    // ------------------------------------------------------------------------
+    // Channel registers
+    // ------------------------------------------------------------------------
     wire [1535:0] ch_all;
 
     generate
@@ -172,6 +154,7 @@ module chan_delay (
             assign sh_c = sl2[T] && ((SIDE == 1) ? sh2_o : sh2_e);
             assign nb_c = (SIDE == 1) ? nb2_o : nb2_e;
 
+            // Shift, or preload by eight
             always @(posedge clk) begin
                 if (sh_c) begin
                     ch_q <= {nb_c, ch_q[47:1]};
@@ -182,6 +165,7 @@ module chan_delay (
 
             assign ch_all[48 * c +: 48] = ch_q;
 
+            // No shift during the preload
             always @(posedge clk) begin
                 if (chk_q && rst_pin_n && !srst && (sh_c === 1'b1)) begin
                     assert (ld8[c] !== 1'b1)
@@ -191,7 +175,7 @@ module chan_delay (
         end
     endgenerate
 
-    // Channel registers of the S1 slot, one per side.
+    // S1 slot channel registers
     reg [47:0] ch_e;
     reg [47:0] ch_o;
     integer i;
@@ -205,6 +189,7 @@ module chan_delay (
         end
     end
 
+    // Window source, before the shift
     assign ext_e = {nb_e, ch_e};
     assign ext_o = {nb_o, ch_o};
 

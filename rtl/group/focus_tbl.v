@@ -1,50 +1,33 @@
-// focus_tbl: the partition's two focus tables (interface specification,
-// section 3), each a fakeram7_64x256 behind this wrapper, with the table-write
-// assembly and the word registers beside the lane halves.
-//
-// Writes: the tbl_* pins enter registers; beats 0 to 6 are kept (only bits 0
-// to 207 of a word are ever used), and the word is written after beat 7 into
-// table tbl_table at tbl_addr. Bits 208 to 255 are written as zero.
-//
-// Reads: tr_rd reads word tr_addr = {zone, quad} of both tables, two cycles
-// before the quad's first slot; the next cycle the used fields enter the word
-// registers, which hold them for the quad's two slots. s1_par selects the
-// quad's channel pair for the slot: channels j = 2*s1_par (even side) and
-// 2*s1_par + 1 (odd side). Table 0 gives the offsets of beams 0 to H-1, the
-// rate and the lag; table 1 the offsets of beams H to NB-1 and the weight.
-// Codes are passed on as read; the users clamp them.
+// ============================================================================
+// focus_tbl.v: the two focus tables and their word registers
+// ============================================================================
 `include "rxbf_defs.vh"
 
 module focus_tbl (
-    input  wire                            clk,
-    input  wire                            srst,
-    input  wire                            rst_pin_n,
-    input  wire                            tbl_valid,
-    input  wire                            tbl_table,
-    input  wire [5:0]                      tbl_addr,
-    input  wire [2:0]                      tbl_beat,
-    input  wire [31:0]                     tbl_data,
-    input  wire                            tr_rd,
-    input  wire [5:0]                      tr_addr,
-    input  wire                            s1_par,
-    output wire [16:0]                     rate_e,
-    output wire [16:0]                     rate_o,
-    output wire [10:0]                     lag_e,
-    output wire [10:0]                     lag_o,
+    input  wire                             clk,
+    input  wire                             srst,
+    input  wire                             rst_pin_n,
+    input  wire                             tbl_valid,
+    input  wire                             tbl_table,
+    input  wire [5:0]                       tbl_addr,
+    input  wire [2:0]                       tbl_beat,
+    input  wire [31:0]                      tbl_data,
+    input  wire                             tr_rd,
+    input  wire [5:0]                       tr_addr,
+    input  wire                             s1_par,
+    output wire [16:0]                      rate_e,
+    output wire [16:0]                      rate_o,
+    output wire [10:0]                      lag_e,
+    output wire [10:0]                      lag_o,
     output wire [6 * `RXBF_NUM_BEAMS - 1:0] off_e,
     output wire [6 * `RXBF_NUM_BEAMS - 1:0] off_o,
-    output wire [7:0]                      w_e,
-    output wire [7:0]                      w_o
+    output wire [7:0]                       w_e,
+    output wire [7:0]                       w_o
 );
 
-    // The assertions below are judged only once the reset has acted: a
-    // simulation from an unknown start state holds meaningless values until
-    // then. chk_q is set by the first synchronous reset and the reset pin
-    // rst_pin_n (the partition's rst_core_n, ahead of its two pin registers)
-    // closes the cycles in which a start state of all ones looks like a
-    // finished reset. Both feed nothing but assertions. Synthesis drops
-    // start values, so chk_q is cleared by an initial block beside the
-    // assertion, in a region that only simulation reads.
+    // Assertion enable. chk_q and rst_pin_n feed only the assertion, which
+    // waits for the first reset (specification, section 6). Synthesis drops
+    // start values, so chk_q is cleared in the simulation-only block below.
     reg chk_q;
 
     always @(posedge clk) begin
@@ -60,7 +43,9 @@ module focus_tbl (
     genvar j;
     genvar b;
 
-    // ------------------------------------------------------------ pin registers
+    // ------------------------------------------------------------------------
+    // Pin registers
+    // ------------------------------------------------------------------------
     reg        tv_q;
     reg        tt_q;
     reg [5:0]  ta_q;
@@ -82,9 +67,12 @@ module focus_tbl (
         td_q <= tbl_data;
     end
 
-    // ------------------------------------------------------------ write assembly
+    // ------------------------------------------------------------------------
+    // Write assembly
+    // ------------------------------------------------------------------------
     wire [207:0] asm;
 
+    // Beats 0 to 6
     generate
         for (i = 0; i < 6; i = i + 1) begin : g_beat
             reg [31:0] beat_q;
@@ -107,7 +95,9 @@ module focus_tbl (
 
     assign asm[207:192] = beat6_q;
 
-    // ------------------------------------------------------------ SRAMs
+    // ------------------------------------------------------------------------
+    // Tables
+    // ------------------------------------------------------------------------
     wire         wr_last;
     wire [1:0]   wr;
     wire [255:0] wd;
@@ -115,6 +105,7 @@ module focus_tbl (
     wire [255:0] rd1;
     reg          rd_v;
 
+    // Write after beat 7
     assign wr_last = tv_q && (tb_q == 3'd7);
     assign wr[0] = wr_last && !tt_q;
     assign wr[1] = wr_last && tt_q;
@@ -138,6 +129,7 @@ module focus_tbl (
         .ce_in   (tr_rd | wr[1])
     );
 
+    // Read data valid
     always @(posedge clk) begin
         if (srst) begin
             rd_v <= 1'b0;
@@ -151,7 +143,7 @@ module focus_tbl (
         chk_q = 1'b0;
     end
 
-    // Table writes never meet a line's reads (section 9).
+    // No write during reads
     always @(posedge clk) begin
         if (chk_q && rst_pin_n && !srst && (tr_rd === 1'b1)) begin
             assert (wr_last !== 1'b1)
@@ -160,12 +152,15 @@ module focus_tbl (
     end
 `endif
 
-    // ------------------------------------------------------------ word registers
+    // ------------------------------------------------------------------------
+    // Word registers
+    // ------------------------------------------------------------------------
     wire [67:0] rate_all;
     wire [43:0] lag_all;
     wire [31:0] w_all;
     wire [24 * NB - 1:0] off_all;
 
+    // Used fields, codes as read
     generate
         for (j = 0; j < 4; j = j + 1) begin : g_j
             reg [16:0] rate_q;
@@ -200,10 +195,13 @@ module focus_tbl (
         end
     endgenerate
 
-    // ------------------------------------------------------------ slot select
+    // ------------------------------------------------------------------------
+    // Slot select
+    // ------------------------------------------------------------------------
     wire [1:0] je;
     wire [1:0] jo;
 
+    // Channel pair of the slot
     assign je = {s1_par, 1'b0};
     assign jo = {s1_par, 1'b1};
     assign rate_e = rate_all[17 * je +: 17];

@@ -1,12 +1,6 @@
-// group_sum: per-beam accumulation over the 32 channels and the grp_* port
-// (interface specification, sections 5.1 and 9).
-//
-// S4: the accumulator of beam b adds the products of its two lanes each slot,
-// starting afresh in slot 0 (s4_first). The sum of u * w over 32 channels lies
-// in -16384 to 16384 (16 bits); the group sum is twice it, 17 bits, so the port
-// carries {sum, 0}. After slot 15 of a run frame (s4_last_run) the sums enter
-// the output bank and leave on grp_* in the next NB cycles, beam 0 first, from
-// registers at the pins.
+// ============================================================================
+// group_sum.v: beam accumulators and the grp_* port
+// ============================================================================
 `include "rxbf_defs.vh"
 
 module group_sum (
@@ -27,6 +21,9 @@ module group_sum (
 
     wire [16 * NB - 1:0] bank_all;
 
+    // ------------------------------------------------------------------------
+    // S4 accumulators
+    // ------------------------------------------------------------------------
     generate
         for (b = 0; b < NB; b = b + 1) begin : g_beam
             wire [10:0] pe;
@@ -36,6 +33,7 @@ module group_sum (
             reg  [15:0] acc_q;
             reg  [15:0] bank_q;
 
+            // Restart in slot 0
             assign pe = prod[11 * b +: 11];
             assign po = prod[11 * (NB + b) +: 11];
             assign base = s4_first ? 16'd0 : acc_q;
@@ -45,6 +43,7 @@ module group_sum (
                 acc_q <= sum;
             end
 
+            // Output bank after slot 15
             always @(posedge clk) begin
                 if (s4_last_run) begin
                     bank_q <= sum;
@@ -55,13 +54,16 @@ module group_sum (
         end
     endgenerate
 
-    // ------------------------------------------------------------ output
+    // ------------------------------------------------------------------------
+    // Output port
+    // ------------------------------------------------------------------------
     reg  [3:0]  ocnt;
     reg         oact;
     wire [15:0] bank_sel;
 
     assign bank_sel = bank_all[16 * ocnt[2:0] +: 16];
 
+    // One beam a cycle
     always @(posedge clk) begin
         if (srst) begin
             oact <= 1'b0;
@@ -77,6 +79,7 @@ module group_sum (
         end
     end
 
+    // Pin registers, twice the sum
     always @(posedge clk) begin
         if (srst) begin
             grp_valid <= 1'b0;

@@ -1,36 +1,6 @@
-// hist_fetch: per-channel history read pointers and prefetch buffers.
-//
-// Each of the 32 channels has a block pointer fp (the next 8-sample block to
-// read), a bit index idx (position in prefetch block A of the next sample to
-// enter the channel register) and a prefetch of two blocks, A and B (B valid
-// when bvalid is set). fp and idx together are the channel's 11-bit read
-// pointer.
-//
-// Reads are scheduled in lock step on the four SRAMs: a counter pc steps over
-// the channels 0 to 7 of every SRAM, one a cycle, and stands still in the
-// history write cycle, so that a read never meets the write.
-//
-// Preload (line start): chan_delay sets fp = r[10:3] and idx = r[2:0] from the
-// read point r = O - lag in its start slots. Then 64 reads per SRAM, eight
-// steps of the eight channels, fill each channel:
-//   step 0      block r/8 into A;
-//   steps 1-6   the next block; the eight samples that start at bit idx of
-//               {new block, A} enter the channel register from the top (a shift
-//               by eight) and the new block goes into A;
-//   step 7      the next block into B.
-// Afterwards the channel register holds samples r to r+47, A holds the block
-// of sample r+48 with that sample at bit idx, and B the block after it. The
-// first idx samples of the first block are thereby dropped.
-//
-// Run: the next sample of the slot's channels (bit idx of A) goes to the
-// window in S1; a shift, applied in S2, advances idx; when idx passes 7, B
-// moves into A and B is refilled by a read when the round robin next reaches
-// the channel (within nine cycles; the next move is eight frames away at the
-// earliest).
-//
-// A block that has not been written since the reset reads as zeros (samples
-// before sample 0): with fewer than 2048 samples taken (hist_full low), the
-// written blocks are 0 to blk_cnt-1.
+// ============================================================================
+// hist_fetch.v: history read pointers and prefetch buffers
+// ============================================================================
 `include "rxbf_defs.vh"
 
 module hist_fetch (
@@ -60,12 +30,8 @@ module hist_fetch (
     output wire [31:0]  ld8_data
 );
 
-    // The assertions below are judged only once the reset has acted: a
-    // simulation from an unknown start state holds meaningless values until
-    // then. chk_q is set by the first synchronous reset and the reset pin
-    // rst_pin_n (the partition's rst_core_n, ahead of its two pin registers)
-    // closes the cycles in which a start state of all ones looks like a
-    // finished reset. Both feed nothing but assertions.
+    // Assertion enable. chk_q and rst_pin_n feed only the assertions, which
+    // wait for the first reset (specification, section 6).
     reg chk_q = 1'b0;
 
     always @(posedge clk) begin
@@ -74,14 +40,17 @@ module hist_fetch (
         end
     end
 
-    localparam [1:0] FILL_A = 2'd0;
+    // Read modes
+    localparam [1:0] FILL_A     = 2'd0;
     localparam [1:0] FILL_SHIFT = 2'd1;
-    localparam [1:0] FILL_B = 2'd2;
+    localparam [1:0] FILL_B     = 2'd2;
 
     genvar c;
     genvar k;
 
-    // ------------------------------------------------------------ sequencer
+    // ------------------------------------------------------------------------
+    // Read sequencer
+    // ------------------------------------------------------------------------
     reg        pl_act;
     reg        fetch_en;
     reg  [5:0] pc;
@@ -94,6 +63,7 @@ module hist_fetch (
     assign step = pc[5:3];
     assign pl_last = pl_act && !wr_en && (pc == 6'd63);
 
+    // Round robin, held for writes
     always @(posedge clk) begin
         if (srst) begin
             pl_act <= 1'b0;
@@ -109,8 +79,8 @@ module hist_fetch (
         end
     end
 
-    // fetch_en: the preload is complete and run refills are allowed. Cleared
-    // when a line start is taken, before the start slots write the pointers.
+    // Run refills. They stop at a line start, before the start slots set the
+    // pointers, and resume when the preload is done.
     always @(posedge clk) begin
         if (srst) begin
             fetch_en <= 1'b0;
@@ -121,6 +91,7 @@ module hist_fetch (
         end
     end
 
+    // Preload steps, then refills
     always @* begin
         if (!pl_act) begin
             iss_mode = FILL_B;
@@ -133,14 +104,17 @@ module hist_fetch (
         end
     end
 
-    // ------------------------------------------------------------ channel state
+    // ------------------------------------------------------------------------
+    // Read pipeline
+    // ------------------------------------------------------------------------
+    // Channel state, all channels
     wire [255:0] a_all;
     wire [95:0]  idx_all;
     wire [31:0]  bvalid_all;
     wire [255:0] fp_all;
     wire [31:0]  nb_all;
 
-    // Read pipeline, shared channel number and mode; per SRAM valid flags.
+    // Shared channel and mode
     reg  [3:0]  p1_v;
     reg  [2:0]  p1_ch;
     reg  [1:0]  p1_mode;
@@ -166,6 +140,7 @@ module hist_fetch (
         f_mode <= p1_mode;
     end
 
+    // One read per SRAM
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_sram
             wire [7:0]  fp_sel;
@@ -178,19 +153,20 @@ module hist_fetch (
             wire [15:0] pair;
             wire [15:0] pair_sh;
 
+            // Read request
             assign fp_sel = fp_all[64 * k + 8 * rr_ch +: 8];
             assign bv_sel = bvalid_all[8 * k + rr_ch];
             assign rd_en[k] = !wr_en && (pl_act || (fetch_en && !bv_sel));
             assign rd_addr[8 * k +: 8] = fp_sel;
-            // Written since the reset: all blocks once 2048 samples are in,
-            // else blocks 0 to blk_cnt-1.
+
+            // Written since the reset
             assign vld = hist_full || (fp_sel < blk_cnt);
 
             always @(posedge clk) begin
                 vld_q <= vld;
             end
 
-            // The channel's byte of the read word, zero if never written.
+            // Channel byte, zero if unwritten
             always @(posedge clk) begin
                 if (vld_q) begin
                     data_q <= rd_data[64 * k + 8 * p1_ch +: 8];
@@ -200,16 +176,14 @@ module hist_fetch (
             end
             assign f_data[8 * k +: 8] = data_q;
 
-            // Preload shift data: eight samples from bit idx of {new, A}.
+            // Preload data from idx
             assign a_sel = a_all[64 * k + 8 * f_ch +: 8];
             assign idx_sel = idx_all[24 * k + 3 * f_ch +: 3];
             assign pair = {data_q, a_sel};
             assign pair_sh = pair >> idx_sel;
             assign ld8_data[8 * k +: 8] = pair_sh[7:0];
 
-            // A read never targets the block being staged or the one after it:
-            // that would be a sample not yet written, or one 2048 or more
-            // samples old (interface specification, section 5.2).
+            // Read inside the history
             always @(posedge clk) begin
                 if (chk_q && rst_pin_n && !srst && (rd_en[k] === 1'b1)) begin
                     assert ((fp_sel != blk_cnt) && (fp_sel != (blk_cnt + 8'd1)))
@@ -219,6 +193,9 @@ module hist_fetch (
         end
     endgenerate
 
+    // ------------------------------------------------------------------------
+    // Channel state
+    // ------------------------------------------------------------------------
     generate
         for (c = 0; c < 32; c = c + 1) begin : g_ch
             localparam integer K = c / 8;
@@ -240,6 +217,7 @@ module hist_fetch (
             wire        fill_b;
             wire [10:0] r_c;
 
+            // Start slot, consume, refill
             assign init_c = sl1[T] && ((SIDE == 1) ? init_o : init_e);
             assign cons_c = sl2[T] && ((SIDE == 1) ? sh2_o : sh2_e);
             assign wrap_c = cons_c && (idx_q == 3'd7);
@@ -249,6 +227,7 @@ module hist_fetch (
             assign fill_b = fhit && (f_mode == FILL_B);
             assign r_c = (SIDE == 1) ? r_o : r_e;
 
+            // Prefetch blocks A and B
             always @(posedge clk) begin
                 if (wrap_c) begin
                     a_q <= b_q;
@@ -271,6 +250,7 @@ module hist_fetch (
                 end
             end
 
+            // Read pointer, {fp, idx}
             always @(posedge clk) begin
                 if (init_c) begin
                     idx_q <= r_c[2:0];
@@ -287,6 +267,7 @@ module hist_fetch (
                 end
             end
 
+            // Next sample and preload load
             assign a_all[8 * c +: 8] = a_q;
             assign idx_all[3 * c +: 3] = idx_q;
             assign bvalid_all[c] = bvalid_q;
@@ -294,6 +275,7 @@ module hist_fetch (
             assign nb_all[c] = a_q[idx_q];
             assign ld8[c] = fhit && (f_mode == FILL_SHIFT);
 
+            // Prefetch checks
             always @(posedge clk) begin
                 if (chk_q && rst_pin_n && !srst) begin
                     if (wrap_c === 1'b1) begin
@@ -313,7 +295,7 @@ module hist_fetch (
         end
     endgenerate
 
-    // Next sample of the channels in the S1 slot (one-hot sl1).
+    // S1 slot next sample
     reg nb_e_r;
     reg nb_o_r;
     integer i;
@@ -330,8 +312,7 @@ module hist_fetch (
     assign nb_e = nb_e_r;
     assign nb_o = nb_o_r;
 
-    // A run frame must find the preload complete (interface specification,
-    // section 5.3: the preload completes in the eight idle frames).
+    // Preload done before run
     always @(posedge clk) begin
         if (chk_q && rst_pin_n && !srst && (s1_run === 1'b1)) begin
             assert ((fetch_en === 1'b1) && (pl_act === 1'b0))

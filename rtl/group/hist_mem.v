@@ -1,10 +1,6 @@
-// hist_mem: wrapper around the four history SRAMs (fakeram_256x64, one port).
-//
-// SRAM k holds local channels 8k to 8k+7 (see hist_write for the word layout).
-// All four are written together, in frame cycle 1 of every eighth frame. A
-// write wins over a read in the same cycle; the fetch unit never requests a
-// read in a write cycle, so a read waits rather than being lost. Read data
-// appear in the cycle after the request.
+// ============================================================================
+// hist_mem.v: the four history SRAMs
+// ============================================================================
 `include "rxbf_defs.vh"
 
 module hist_mem (
@@ -19,12 +15,8 @@ module hist_mem (
     output wire [255:0] rd_data
 );
 
-    // The assertions below are judged only once the reset has acted: a
-    // simulation from an unknown start state holds meaningless values until
-    // then. chk_q is set by the first synchronous reset and the reset pin
-    // rst_pin_n (the partition's rst_core_n, ahead of its two pin registers)
-    // closes the cycles in which a start state of all ones looks like a
-    // finished reset. Both feed nothing but assertions.
+    // Assertion enable. chk_q and rst_pin_n feed only the assertions, which
+    // wait for the first reset (specification, section 6).
     reg chk_q = 1'b0;
 
     always @(posedge clk) begin
@@ -40,6 +32,7 @@ module hist_mem (
             wire       ce;
             wire [7:0] addr;
 
+            // Write wins the address
             assign ce = wr_en | rd_en[k];
             assign addr = wr_en ? wr_addr : rd_addr[8 * k +: 8];
 
@@ -52,7 +45,7 @@ module hist_mem (
                 .ce_in   (ce)
             );
 
-            // The fetch unit holds its reads off the write cycle.
+            // No read while writing
             always @(posedge clk) begin
                 if (chk_q && rst_pin_n && !srst && (wr_en === 1'b1)) begin
                     assert (rd_en[k] !== 1'b1)

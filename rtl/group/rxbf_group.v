@@ -1,16 +1,6 @@
-// rxbf_group: one 32-channel partition of the receive beamformer (interface
-// specification, section 9). It keeps the last 2048 samples of its channels,
-// follows each channel's delay law and forms, every run frame, the NB group
-// sums G(b) = sum over its channels of w * (2p - 8) (section 5.1).
-//
-// Units in data-flow order: afe_capture, hist_write, hist_mem, hist_fetch,
-// chan_delay, focus_tbl, window_sel, boxcar_apod, group_sum; group_ctl holds
-// the reset and line control. The slot pipeline (see group_ctl) serves two
-// channels for all NB beams each cycle: S1 shift decision and coarse window,
-// S2 channel register shift, fine window and popcount, S3 weight product,
-// S4 accumulation.
-//
-// Scan chains are stitched after placement; in the RTL scan_out is tied low.
+// ============================================================================
+// rxbf_group.v: one 32-channel partition of the beamformer
+// ============================================================================
 `include "rxbf_defs.vh"
 
 module rxbf_group (
@@ -38,9 +28,12 @@ module rxbf_group (
 
     localparam integer NB = `RXBF_NUM_BEAMS;
 
+    // Chains stitched after placement
     assign scan_out = 8'd0;
 
-    // ------------------------------------------------------------ control
+    // ------------------------------------------------------------------------
+    // Control
+    // ------------------------------------------------------------------------
     wire        srst;
     wire [3:0]  fc;
     wire [10:0] smp_cnt;
@@ -84,7 +77,9 @@ module rxbf_group (
         .s4_last_run (s4_last_run)
     );
 
-    // ------------------------------------------------------------ history
+    // ------------------------------------------------------------------------
+    // History
+    // ------------------------------------------------------------------------
     wire [31:0]  afe_q;
     wire         strobe_q;
     wire         wr_en;
@@ -118,18 +113,20 @@ module rxbf_group (
     );
 
     hist_mem u_hmem (
-        .clk     (clk_core),
-        .srst    (srst),
+        .clk       (clk_core),
+        .srst      (srst),
         .rst_pin_n (rst_core_n),
-        .wr_en   (wr_en),
-        .wr_addr (wr_addr),
-        .wr_data (wr_data),
-        .rd_en   (rd_en),
-        .rd_addr (rd_addr),
-        .rd_data (rd_data)
+        .wr_en     (wr_en),
+        .wr_addr   (wr_addr),
+        .wr_data   (wr_data),
+        .rd_en     (rd_en),
+        .rd_addr   (rd_addr),
+        .rd_data   (rd_data)
     );
 
-    // ------------------------------------------------------------ delay law
+    // ------------------------------------------------------------------------
+    // Delay law
+    // ------------------------------------------------------------------------
     wire        nb_e;
     wire        nb_o;
     wire [31:0] ld8;
@@ -170,6 +167,7 @@ module rxbf_group (
         .ld8_data  (ld8_data)
     );
 
+    // Focus tables
     wire [16:0]         rate_e;
     wire [16:0]         rate_o;
     wire [10:0]         lag_e;
@@ -180,31 +178,31 @@ module rxbf_group (
     wire [7:0]          w_o;
 
     chan_delay u_delay (
-        .clk      (clk_core),
-        .srst     (srst),
+        .clk       (clk_core),
+        .srst      (srst),
         .rst_pin_n (rst_core_n),
-        .sl1      (sl1),
-        .sl2      (sl2),
-        .s1_run   (s1_run),
-        .s1_init  (s1_init),
-        .s1_org   (s1_org),
-        .s1_sd    (s1_sd),
-        .rate_e   (rate_e),
-        .rate_o   (rate_o),
-        .lag_e    (lag_e),
-        .lag_o    (lag_o),
-        .nb_e     (nb_e),
-        .nb_o     (nb_o),
-        .ld8      (ld8),
-        .ld8_data (ld8_data),
-        .sh2_e    (sh2_e),
-        .sh2_o    (sh2_o),
-        .init_e   (init_e),
-        .init_o   (init_o),
-        .r_e      (r_e),
-        .r_o      (r_o),
-        .ext_e    (ext_e),
-        .ext_o    (ext_o)
+        .sl1       (sl1),
+        .sl2       (sl2),
+        .s1_run    (s1_run),
+        .s1_init   (s1_init),
+        .s1_org    (s1_org),
+        .s1_sd     (s1_sd),
+        .rate_e    (rate_e),
+        .rate_o    (rate_o),
+        .lag_e     (lag_e),
+        .lag_o     (lag_o),
+        .nb_e      (nb_e),
+        .nb_o      (nb_o),
+        .ld8       (ld8),
+        .ld8_data  (ld8_data),
+        .sh2_e     (sh2_e),
+        .sh2_o     (sh2_o),
+        .init_e    (init_e),
+        .init_o    (init_o),
+        .r_e       (r_e),
+        .r_o       (r_o),
+        .ext_e     (ext_e),
+        .ext_o     (ext_o)
     );
 
     focus_tbl u_tbl (
@@ -229,7 +227,9 @@ module rxbf_group (
         .w_o       (w_o)
     );
 
-    // ------------------------------------------------------------ beam sums
+    // ------------------------------------------------------------------------
+    // Beam sums
+    // ------------------------------------------------------------------------
     wire [16 * NB - 1:0] win;
     wire [22 * NB - 1:0] prod;
 
