@@ -1,8 +1,6 @@
-// Register file of 128 words x 64 bits with one read port and one write
-// port on the same clock: wrapper of the kit macro fakeregfile_128x64.
-// The write takes a bit mask (1 = write the bit). A read in the cycle of a
-// write to the same word returns the old word. Read data is valid in the
-// cycle after the read.
+// ============================================================================
+// regfile_128x64_1r1w.v: register file wrapper, 128 words of 64 bits
+// ============================================================================
 `include "rxbf_defs.vh"
 
 module regfile_128x64_1r1w (
@@ -16,6 +14,7 @@ module regfile_128x64_1r1w (
     input  wire [63:0] wmask
 );
 
+    // Kit macro, one clock
     fakeregfile_128x64 u_macro (
         .rdata_out (rdata),
         .raddr_in  (raddr),

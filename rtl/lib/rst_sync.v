@@ -1,7 +1,6 @@
-// Reset synchronizer: the output is asserted (low) asynchronously with
-// rst_in_n and released on the second rising edge of clk after rst_in_n
-// rises. With test_mode high the synchronizer is bypassed and the output
-// follows rst_in_n, so that scan tests control the reset from its pin.
+// ============================================================================
+// rst_sync.v: two-flop reset synchronizer
+// ============================================================================
 `include "rxbf_defs.vh"
 
 module rst_sync (
@@ -14,6 +13,7 @@ module rst_sync (
     reg stage1;
     reg stage2;
 
+    // Synchronizer flops
     always @(posedge clk or negedge rst_in_n) begin
         if (!rst_in_n) begin
             stage1 <= 1'b0;
@@ -24,6 +24,7 @@ module rst_sync (
         end
     end
 
+    // Pin in test mode
     assign rst_out_n = test_mode ? rst_in_n : stage2;
 
 endmodule

@@ -1,7 +1,6 @@
-// Single-port SRAM of 64 words x 256 bits: wrapper of the kit macro
-// fakeram7_64x256. One access a cycle: a read (ce high, we low) or a write
-// (ce and we high). Read data is valid in the cycle after the read and only
-// then; the design registers what it needs of it.
+// ============================================================================
+// sram_64x256_sp.v: single-port SRAM wrapper, 64 words of 256 bits
+// ============================================================================
 `include "rxbf_defs.vh"
 
 module sram_64x256_sp (
@@ -13,6 +12,7 @@ module sram_64x256_sp (
     output wire [255:0] rdata
 );
 
+    // Kit macro
     fakeram7_64x256 u_macro (
         .rd_out  (rdata),
         .addr_in (addr),

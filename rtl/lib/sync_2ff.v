@@ -1,10 +1,6 @@
-// Two-flop synchronizer. Carries a level, or a Gray-coded pointer that
-// changes by at most one bit between two edges of this clock, from another
-// clock domain into the domain of clk. Only crossing synchronizers and reset
-// synchronizers have asynchronous resets in this design.
-//
-// rst_n clears both stages asynchronously to RESET_VALUE. An instance that
-// must follow its source through the reset of its own domain ties rst_n high.
+// ============================================================================
+// sync_2ff.v: two-flop synchronizer
+// ============================================================================
 `include "rxbf_defs.vh"
 
 module sync_2ff #(
@@ -20,6 +16,7 @@ module sync_2ff #(
     reg [WIDTH-1:0] stage1;
     reg [WIDTH-1:0] stage2;
 
+    // Two stages
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage1 <= RESET_VALUE;
