@@ -1,19 +1,12 @@
-// Beam adder (interface specification, sections 6.1 and 9): the sum of the
-// four partitions' group sums of one beam, Y = G0 + G1 + G2 + G3, 19 bits.
-//
-// The group sums are registered as they arrive from the partitions (the
-// top owns those wires), then added in two register stages. The four
-// partitions present their sums in the same cycles; the valid and beam of
-// u_group0 stand for all four.
-//
-// The first sum of each burst (beam 0) takes the frame tag at the head of
-// line_seq's tag queue; the NB sums of the burst carry that tag.
+// ============================================================================
+// beam_adder.v: sum of the four group sums per beam
+// ============================================================================
 `include "rxbf_defs.vh"
 
 module beam_adder (
     input  wire        clk,
     input  wire        rst_n,
-    // partitions, u_group<g> in bits [17g+16:17g] of grp_sum
+    // partitions, u_group<g> at grp_sum[17g+16:17g]
     input  wire        grp_valid,
     input  wire [3:0]  grp_beam,
     input  wire [67:0] grp_sum,
@@ -42,6 +35,7 @@ module beam_adder (
     output reg         y_bank
 );
 
+    // Tag word width
     localparam TAG_W = 15;
 
     reg                in_valid;
@@ -61,7 +55,7 @@ module beam_adder (
     wire [TAG_W-1:0]   head_tag;
     wire [TAG_W-1:0]   beat_tag;
 
-    // Stage 0: registers at the partition wires.
+    // Stage 0, partition wires
     always @(posedge clk) begin
         if (!rst_n) begin
             in_valid <= 1'b0;
@@ -78,12 +72,13 @@ module beam_adder (
         in_sum3 <= grp_sum[67:51];
     end
 
+    // Burst tag from beam 0
     assign head_tag    = {tag_bank, tag_zone, tag_kbig, tag_kk, tag_klast, tag_k0, tag_comb, tag_first};
     assign burst_start = in_valid & (in_beam == 4'd0);
     assign tag_pop     = burst_start;
     assign beat_tag    = burst_start ? head_tag : burst_tag;
 
-    // Stage 1: two partial sums.
+    // Stage 1, partial sums
     always @(posedge clk) begin
         if (!rst_n) begin
             s1_valid <= 1'b0;
@@ -102,7 +97,7 @@ module beam_adder (
         s1_sum23 <= {in_sum2[16], in_sum2} + {in_sum3[16], in_sum3};
     end
 
-    // Stage 2: the beam sum.
+    // Stage 2, beam sum
     always @(posedge clk) begin
         if (!rst_n) begin
             y_valid <= 1'b0;
@@ -124,7 +119,7 @@ module beam_adder (
         y_bank  <= s1_tag[14];
     end
 
-    // A burst never comes without a run frame before it.
+    // Tag waiting at each burst
     always @(posedge clk) begin
         if (rst_n && burst_start) begin
             assert (tag_valid);

@@ -1,26 +1,6 @@
-// Third-order CIC decimator by 4 (interface specification, section 6.1),
-// one integrator update per beam per frame, combs every fourth frame.
-//
-// State per beam in registers: each of i1, i2, i3, d1, d2, d3 is a ring of
-// NB registers of 25 bits that turns by one place each time its stage
-// takes a beam. The NB sums of a frame arrive in NB consecutive cycles,
-// beam 0 first, so a ring turns NB times a frame and each beam finds its
-// own state at the head of the ring. The state is not reset: at the first
-// frame of a line the integrators take 0 in place of their state, and at
-// the first comb of a line (k = 0) the combs take 0 for d1, d2, d3.
-//
-// One 25-bit add or subtract per pipeline stage:
-//   s1  i1 = i1 + Y        s4  c1 = i3 - d1, d1 = i3
-//   s2  i2 = i2 + i1       s5  c2 = c1 - d2, d2 = c1
-//   s3  i3 = i3 + i2       s6  c3 = c2 - d3, d3 = c2
-//                          s7  u  = (c3 + 256) >> 9
-// Stages s4 to s7 run in comb frames only (f mod 4 = 3). All sums wrap at
-// 25 bits. u is 16 bits: with |Y| <= 2^17 the comb output is within +-2^23.
-//
-// The tag of the output samples (k, zone, bank) is the same for all NB beats
-// of a frame; it is kept in one register from the burst's first beat. The
-// last beat leaves s7 fourteen cycles after the first entered, before the
-// next frame's burst can replace the tag (16 cycles).
+// ============================================================================
+// cic_dec.v: third-order CIC decimator by four
+// ============================================================================
 `include "rxbf_defs.vh"
 
 module cic_dec (
@@ -49,11 +29,12 @@ module cic_dec (
 );
 
     localparam NB = `RXBF_NUM_BEAMS;
-    // Tag of an output sample: {bank, zone, kbig, kk, klast, k0}.
+    // Tag {bank, zone, kbig, kk, klast, k0}
     localparam UT_W = 13;
 
     integer n;
 
+    // State rings per beam
     reg  [24:0]     i1_ring [0:NB-1];
     reg  [24:0]     i2_ring [0:NB-1];
     reg  [24:0]     i3_ring [0:NB-1];
@@ -61,6 +42,7 @@ module cic_dec (
     reg  [24:0]     d2_ring [0:NB-1];
     reg  [24:0]     d3_ring [0:NB-1];
 
+    // Stage registers
     reg             s1_valid;
     reg             s2_valid;
     reg             s3_valid;
@@ -106,9 +88,10 @@ module cic_dec (
     wire [24:0]     c3_new;
     wire            s3_take;
 
+    // Beam sum to 25 bits
     assign y_ext  = {{6{in_data[18]}}, in_data};
 
-    // Integrators (every frame).
+    // Integrators, every frame
     assign i1_old = in_first ? 25'd0 : i1_ring[0];
     assign i1_new = i1_old + y_ext;
     assign i2_old = s1_first ? 25'd0 : i2_ring[0];
@@ -116,7 +99,7 @@ module cic_dec (
     assign i3_old = s2_first ? 25'd0 : i3_ring[0];
     assign i3_new = i3_old + s2_i2;
 
-    // Combs (comb frames).
+    // Combs, comb frames only
     assign s3_take = s3_valid & s3_comb;
     assign d1_old  = s3_k0 ? 25'd0 : d1_ring[0];
     assign c1_new  = s3_i3 - d1_old;
@@ -125,6 +108,7 @@ module cic_dec (
     assign d3_old  = s5_k0 ? 25'd0 : d3_ring[0];
     assign c3_new  = s5_c2 - d3_old;
 
+    // Valid flags
     always @(posedge clk) begin
         if (!rst_n) begin
             s1_valid <= 1'b0;
@@ -145,7 +129,8 @@ module cic_dec (
         end
     end
 
-    // Stage registers and rings (no reset; see above).
+    // No reset on the state. A line's first frame and first comb take 0 in
+    // place of it.
     always @(posedge clk) begin
         s1_first <= in_first;
         s1_comb  <= in_comb;
@@ -171,6 +156,7 @@ module cic_dec (
         s6_c3    <= c3_new;
     end
 
+    // Rings turn once per beam
     always @(posedge clk) begin
         if (in_valid) begin
             for (n = 0; n < NB - 1; n = n + 1) begin
@@ -210,13 +196,15 @@ module cic_dec (
         end
     end
 
+    // One tag for the burst. Its last beat leaves 14 cycles after the first
+    // entered, before the next burst replaces the tag 16 cycles on.
     always @(posedge clk) begin
         if (in_valid & (in_beam == 4'd0)) begin
             burst_tag <= {in_bank, in_zone, in_kbig, in_kk, in_klast, in_k0};
         end
     end
 
-    // Output: (c3 + 256) >> 9, kept to 16 bits.
+    // Rounded output
     always @(posedge clk) begin
         u_beam  <= s6_beam;
         u_data  <= s6_c3[24:9] + {15'd0, s6_c3[8]};

@@ -1,85 +1,32 @@
-// Command stream crossing from clk_seq into clk_core (interface
-// specification, sections 4.1 and 7).
-//
-// clk_seq side: the port word goes into a staging register (the skid
-// register behind the registered cmd_ready) and from there into a 16-word
-// FIFO of flip-flops with a Gray-coded write pointer. cmd_ready is low only
-// while the staging register and all 16 FIFO words are held, or while the
-// queue is not open (below). Packet framing is counted here from the port
-// handshakes, so that after a core reset the rest of an interrupted packet
-// is accepted and dropped before it enters the queue.
-//
-// clk_core side: a Gray-coded read pointer; the head word is read straight
-// from the FIFO flip-flops. Both pointers cross through sync_2ff.
-//
-// Restart scheme. The queue is open only after a handshake between the two
-// sides, and each side closes it on its own:
-//   * seq_req (clk_seq flop): the clk_seq side is out of reset, sees the
-//     core out of reset, and asks the core side to open.
-//   * core_ack (clk_core flop): the core side has flushed (read pointer =
-//     synchronized write pointer) and reads the queue.
-//   The clk_seq side raises seq_req only after it sees core_ack low, and
-//   opens (cmd_ready may rise) only after it sees core_ack high. The core
-//   side, after its own reset or after closing, raises core_ack only after
-//   it has seen seq_req low and then high again. While core_ack is low the
-//   core side reads nothing and copies the synchronized write pointer into
-//   its read pointer every cycle, so whatever the queue held is dropped.
-//   The synchronizers of seq_req and core_ack reset to high, never to the
-//   value that would let their side go on: after its own reset each side
-//   waits for the other side's real level. The restart takes 9 to 10
-//   clk_seq cycles from the release of either reset pin to the rise of
-//   cmd_ready (unit test tb_cmd_cdc).
-//
-// Core reset alone. rst_core_n is caught asynchronously by a reset
-// synchronizer in clk_seq (which also stretches a short pulse) and passed
-// through sync_2ff; cmd_ready, a clk_seq flop, falls on the third clk_seq
-// edge after the assertion at the latest and is never lowered
-// asynchronously by the core reset. Words transferred up to that edge are
-// dropped (flushed by the core side, or dropped from the staging register).
-// The framing count is not cleared: payload words that complete the
-// interrupted packet are accepted after the restart and dropped (flag
-// skip), and the next header is queued.
-//
-// Seq reset alone. The clk_seq side returns to its closed state, drops the
-// staging word and the framing count, and lowers cmd_ready asynchronously
-// (cmd_ready_q is the one flop outside the synchronizers with an
-// asynchronous reset: section 7 wants it low for the whole reset). The
-// write pointer and the FIFO words are not in the seq reset, so the core
-// never sees the write pointer jump: the core side learns of the reset from
-// the synchronized seq reset and from seq_req, closes (the decoder drops
-// its partial packet through rd_abort) and flushes. Words that the decoder
-// reads in the two or three clk_core cycles before it learns of the reset
-// are still taken.
-//
-// Both resets (power-up). The write pointer is cleared only while the
-// clk_seq side is in reset and sees the core in reset; the core side is
-// then closed and stays closed until seq_req rises, at least one clk_seq
-// cycle after the last clear. This needs both resets asserted together for
-// at least three clk_seq cycles with clk_seq running.
+// ============================================================================
+// cmd_cdc.v: command queue from clk_seq into clk_core
+// ============================================================================
 `include "rxbf_defs.vh"
 
 module cmd_cdc (
     // clk_seq domain
     input  wire        clk_seq,
-    input  wire        rst_seq_n,       // synchronized seq reset (synchronous use; clears cmd_ready and the clk_seq synchronizers)
-    input  wire        core_rst_pin_n,  // rst_core_n port, caught in clk_seq
+    input  wire        rst_seq_n,       // synchronized seq reset
+    input  wire        core_rst_pin_n,  // rst_core_n pin, not synchronized
     input  wire        test_mode,
     input  wire [31:0] cmd_data,
     input  wire        cmd_valid,
     output wire        cmd_ready,
     // clk_core domain
     input  wire        clk_core,
-    input  wire        rst_core_n,      // core reset (synchronous use; clears the clk_core synchronizers)
-    output wire        rd_valid,        // head word present and queue open
-    output wire [31:0] rd_data,         // head word
-    input  wire        rd_pop,          // take the head word
-    output wire        rd_abort         // the queue closes: drop a partial packet
+    input  wire        rst_core_n,
+    output wire        rd_valid,        // head word, queue open
+    output wire [31:0] rd_data,
+    input  wire        rd_pop,
+    output wire        rd_abort         // queue closing, drop the packet
 );
 
+    // Restart states, clk_seq side
     localparam [1:0] SEQ_CLOSED = 2'd0;
     localparam [1:0] SEQ_REQ    = 2'd1;
     localparam [1:0] SEQ_OPEN   = 2'd2;
 
+    // Gray code
     function [4:0] bin2gray;
         input [4:0] bin;
         begin
@@ -98,9 +45,9 @@ module cmd_cdc (
         end
     endfunction
 
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // clk_seq side
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     wire        core_rst_seq_n;
     wire        core_up_s;
     wire        core_ack_s;
@@ -131,18 +78,15 @@ module cmd_cdc (
     reg  [4:0]  wptr_gray;
     reg  [31:0] mem [0:15];
 
-    // clk_core side state, declared here because the clk_seq side
-    // synchronizes two of these registers.
+    // clk_core side state
     reg         core_ack;
     reg         need_low;
     reg  [4:0]  rptr_bin;
     reg  [4:0]  rptr_gray;
 
-    // Core reset request in clk_seq: asserted asynchronously (so that a
-    // pulse shorter than a clk_seq cycle is not missed), then synchronized
-    // so that the clk_seq logic sees it only at its own edges. The second
-    // synchronizer follows its source through the seq reset (rst_n tied
-    // high): a seq reset must not make the core look reset.
+    // Core reset in clk_seq, caught asynchronously so that a short pulse is
+    // not missed. The second stage ignores the seq reset (rst_n tied high),
+    // which must not make the core look reset.
     rst_sync u_core_rst_seq (
         .clk       (clk_seq),
         .rst_in_n  (core_rst_pin_n),
@@ -160,8 +104,8 @@ module cmd_cdc (
         .q     (core_up_s)
     );
 
-    // Taken as high through the seq reset: after it, the clk_seq side waits
-    // until it sees the core side's real acknowledge low.
+    // Resets high, so that after a seq reset the clk_seq side waits for the
+    // real acknowledge to go low.
     sync_2ff #(
         .WIDTH       (1),
         .RESET_VALUE (1'b1)
@@ -172,6 +116,7 @@ module cmd_cdc (
         .q     (core_ack_s)
     );
 
+    // Read pointer
     sync_2ff #(
         .WIDTH       (5),
         .RESET_VALUE (5'd0)
@@ -182,6 +127,7 @@ module cmd_cdc (
         .q     (rptr_gray_s)
     );
 
+    // Fill and framing
     assign rptr_bin_s = gray2bin(rptr_gray_s);
     assign fill       = wptr_bin - rptr_bin_s;
     assign fifo_full  = fill[4];
@@ -193,6 +139,7 @@ module cmd_cdc (
     assign stg_valid_next = keep | (stay_open & stg_valid & ~move);
     assign fill_next  = fill + {4'd0, move};
 
+    // Restart handshake
     always @* begin
         seq_state_next = seq_state;
         case (seq_state)
@@ -216,11 +163,10 @@ module cmd_cdc (
         endcase
     end
 
-    // cmd_ready for the next cycle: open, and the staging register is free
-    // or can move into the FIFO at the next edge. The synchronized read
-    // pointer only lags, so the FIFO looks at least as full as it is.
+    // Next cmd_ready
     assign ready_next = (seq_state_next == SEQ_OPEN) & ~(stg_valid_next & fill_next[4]);
 
+    // Framing and staging
     always @(posedge clk_seq) begin
         if (!rst_seq_n) begin
             seq_state <= SEQ_CLOSED;
@@ -247,6 +193,8 @@ module cmd_cdc (
         end
     end
 
+    // The one functional flop here with an asynchronous reset, because
+    // cmd_ready must be low for the whole seq reset.
     always @(posedge clk_seq or negedge rst_seq_n) begin
         if (!rst_seq_n) begin
             cmd_ready_q <= 1'b0;
@@ -257,6 +205,7 @@ module cmd_cdc (
 
     assign cmd_ready = cmd_ready_q;
 
+    // Staging register and FIFO words
     always @(posedge clk_seq) begin
         if (keep) begin
             stg_data <= cmd_data;
@@ -266,7 +215,8 @@ module cmd_cdc (
         end
     end
 
-    // The write pointer is outside the seq reset; see the scheme above.
+    // The write pointer is outside the seq reset, so that the core never sees
+    // it jump. It clears only while both resets are asserted.
     assign zero_ptr = ~rst_seq_n & ~core_up_s;
     assign wptr_inc = wptr_bin + 5'd1;
 
@@ -280,9 +230,9 @@ module cmd_cdc (
         end
     end
 
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // clk_core side
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     wire [4:0] wptr_gray_c;
     wire       seq_req_c;
     wire       seq_up_c;
@@ -291,6 +241,7 @@ module cmd_cdc (
     wire       do_pop;
     wire [4:0] rptr_inc;
 
+    // Write pointer
     sync_2ff #(
         .WIDTH       (5),
         .RESET_VALUE (5'd0)
@@ -301,9 +252,9 @@ module cmd_cdc (
         .q     (wptr_gray_c)
     );
 
-    // Taken as high through the core reset: after it, the core side waits
-    // until it sees the clk_seq side's real request low (need_low), so that
-    // a request from before the reset cannot open the queue.
+    // Resets high, so that after a core reset the core side waits for the
+    // real request to go low (need_low). A request from before the reset
+    // cannot open the queue.
     sync_2ff #(
         .WIDTH       (1),
         .RESET_VALUE (1'b1)
@@ -314,8 +265,8 @@ module cmd_cdc (
         .q     (seq_req_c)
     );
 
-    // The synchronized seq reset, seen in clk_core: closes the queue sooner
-    // than seq_req can, which falls only at the next clk_seq edge.
+    // Seq reset in clk_core. It closes the queue sooner than seq_req, which
+    // falls only at the next clk_seq edge.
     sync_2ff #(
         .WIDTH       (1),
         .RESET_VALUE (1'b0)
@@ -326,6 +277,7 @@ module cmd_cdc (
         .q     (seq_up_c)
     );
 
+    // Head word and pop
     assign close_req = ~seq_req_c | ~seq_up_c;
     assign nonempty  = (rptr_gray != wptr_gray_c);
     assign rd_valid  = core_ack & ~close_req & nonempty;
@@ -334,6 +286,7 @@ module cmd_cdc (
     assign do_pop    = rd_valid & rd_pop;
     assign rptr_inc  = rptr_bin + 5'd1;
 
+    // Acknowledge, and flush while closed
     always @(posedge clk_core) begin
         if (!rst_core_n) begin
             core_ack  <= 1'b0;

@@ -1,34 +1,6 @@
-// Command packet decoder in clk_core (interface specification, sections
-// 4.2 and 4.3).
-//
-// The decoder reads the head word of the command queue and takes at most
-// one word a cycle. A header that must wait stays at the head of the queue,
-// so that the queue (16 words and the staging register) is what fills
-// while the decoder waits. Waits, all at a header:
-//   * LINE while another line is pending (line_ok low; line_seq also holds
-//     line_ok low in frame cycle 0 and before the first strobe, so that the
-//     origin is the number of the frame in which the header is taken), or
-//     while the previous LINE descriptor has not been copied yet (one
-//     cycle at most);
-//   * FOCUS_WR until no line is pending or running in the partitions;
-//   * COEF_WR while a line taken earlier that uses the shadow bank still
-//     has outputs to compute.
-// COEF_WR assembles its 8 payload words and then waits for a free cycle of
-// the coefficient SRAM (at most two cycles) before the next header.
-// A packet with another opcode, or a known opcode with another length, is
-// read and dropped whole.
-//
-// Bank accounting: busy0 and busy1 count the lines taken with bank 0 and
-// bank 1 whose outputs are not all computed yet (at most three lines: one in
-// the filter, one in the partitions, one pending). A line counts from its
-// header until comp_fir reports its last output, or until its packet is cut
-// off by the seq reset (line_cancel).
-//
-// rd_abort (the queue closes after a seq reset) drops a partial packet:
-// a partial LINE is cancelled in line_seq, a partial FOCUS_WR has sent
-// fewer than eight beats (the partition writes after beat 7 only), a
-// partial COEF_WR writes nothing. A complete COEF_WR that waits for its
-// SRAM cycle is still written.
+// ============================================================================
+// cmd_decode.v: command packet decoder
+// ============================================================================
 `include "rxbf_defs.vh"
 
 module cmd_decode (
@@ -61,11 +33,12 @@ module cmd_decode (
     output wire [5:0]   coef_wr_addr,
     output wire [255:0] coef_wr_data,
     input  wire         coef_wr_done,
-    // a line's last output is computed
+    // line completion
     input  wire         line_done,
     input  wire         line_done_bank
 );
 
+    // Decoder states
     localparam [2:0] D_HDR     = 3'd0;
     localparam [2:0] D_LINE    = 3'd1;
     localparam [2:0] D_FOCUS   = 3'd2;
@@ -103,6 +76,9 @@ module cmd_decode (
     wire        cancel0;
     wire        cancel1;
 
+    // ------------------------------------------------------------------------
+    // Header
+    // ------------------------------------------------------------------------
     assign hdr_op   = rd_data[31:24];
     assign hdr_len  = rd_data[23:16];
     assign op_line  = (hdr_op == `RXBF_OP_LINE)      & (hdr_len == `RXBF_LEN_LINE);
@@ -110,22 +86,29 @@ module cmd_decode (
     assign op_coef  = (hdr_op == `RXBF_OP_COEF_WR)   & (hdr_len == `RXBF_LEN_COEF_WR);
     assign op_swap  = (hdr_op == `RXBF_OP_BANK_SWAP) & (hdr_len == `RXBF_LEN_BANK_SWAP);
 
-    // COEF_WR writes the bank that is not active.
+    // Shadow bank in use
     assign shadow_busy = bank_active ? (busy0 != 2'd0) : (busy1 != 2'd0);
 
+    // Waits, at a header only
     assign hdr_go = op_line  ? (line_ok & ~desc_valid) :
                     op_focus ? focus_ok :
                     op_coef  ? ~shadow_busy :
                     1'b1;
 
+    // Reads from the queue
     assign in_payload = (state == D_LINE) | (state == D_FOCUS) | (state == D_COEF) | (state == D_SKIP);
     assign hdr_pop    = (state == D_HDR) & rd_valid & hdr_go;
     assign pay_pop    = in_payload & rd_valid;
     assign rd_pop     = hdr_pop | pay_pop;
 
+    // Line taken or cut off
     assign line_take   = hdr_pop & op_line;
     assign line_cancel = rd_abort & (state == D_LINE);
 
+    // ------------------------------------------------------------------------
+    // Packet state
+    // ------------------------------------------------------------------------
+    // A complete COEF_WR is still written after rd_abort.
     always @(posedge clk) begin
         if (!rst_n) begin
             state       <= D_HDR;
@@ -202,7 +185,7 @@ module cmd_decode (
         end
     end
 
-    // Header fields and payload words (no reset: read only after written).
+    // Header fields and payload words
     always @(posedge clk) begin
         if (line_take) begin
             desc_bank <= bank_active;
@@ -223,7 +206,10 @@ module cmd_decode (
         end
     end
 
-    // Lines per bank whose outputs are still to be computed.
+    // ------------------------------------------------------------------------
+    // Bank accounting
+    // ------------------------------------------------------------------------
+    // Lines in flight per bank
     assign inc0    = line_take & ~bank_active;
     assign inc1    = line_take & bank_active;
     assign done0   = line_done & ~line_done_bank;
@@ -241,7 +227,7 @@ module cmd_decode (
         end
     end
 
-    // A line is counted once and ends once.
+    // Counts stay in range
     always @(posedge clk) begin
         if (rst_n) begin
             assert (!(busy0 == 2'd0 && (done0 || cancel0) && !inc0));
@@ -251,9 +237,14 @@ module cmd_decode (
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Outputs
+    // ------------------------------------------------------------------------
+    // LINE descriptor
     assign desc_length = line_word[0][15:0];
     assign desc_bounds = {line_word[3], line_word[2], line_word[1], line_word[0][31:16]};
 
+    // Focus table beats
     assign beat_valid = (state == D_FOCUS) & rd_valid;
     assign beat_mask  = focus_mask;
     assign beat_table = focus_table;
@@ -261,6 +252,7 @@ module cmd_decode (
     assign beat_index = count[2:0];
     assign beat_data  = rd_data;
 
+    // Coefficient word
     assign coef_wr_req  = (state == D_COEF_WR);
     assign coef_wr_addr = coef_addr_q;
     assign coef_wr_data = {coef_word[7], coef_word[6], coef_word[5], coef_word[4],

@@ -1,33 +1,6 @@
-// Compression filter (interface specification, section 6.1): 64 taps,
-// v = sum over j of h[j] * u(k - j), y = sat16((v + 2^14) >> 15).
-//
-// Schedule. The CIC gives the NB samples u_b(k) of one k in NB consecutive
-// cycles every 64 cycles (every fourth frame). The arrival of u_0(k) starts
-// a sequence of 8 * NB cycles: beam b takes cycles 8b to 8b+7, and in its
-// cycle j (0 to 7) the eight MACs take taps j, j+8, ..., j+56. So each beam
-// gives one output every 64 cycles, and the outputs of one k leave 8 cycles
-// apart. u_b(k) is written two cycles before beam b's first read of it, and
-// u_b(k+1) after beam b's last read for k.
-//
-// Coefficients. One fakeram7_64x256, word {bank, zone, t} (t = 0 to 3); the
-// word holds taps 8i+2t (bits 32i+15:32i) and 8i+2t+1 (bits 32i+31:32i+16)
-// for lanes i = 0 to 7, as the COEF_WR payload lays them out, so word t
-// serves cycles 2t and 2t+1. The word is read in the even cycles; the odd
-// half is kept in coef_hi for the odd cycle. A command write takes an odd
-// cycle, or any cycle while no sequence runs. zone is zone(4k).
-//
-// Beam history. Two fakeregfile_128x64 hold a 64-sample circular buffer per
-// beam: sample u_b(k) sits in row k mod 8 and lane (k mod 64) / 8 of word
-// {b, k mod 8}; lanes 0 to 3 in the first register file, 4 to 7 in the
-// second, 16 bits each, written with a 16-bit mask. Cycle j reads row
-// (k - j) mod 8 of both files, all eight lanes; lane l holds u_b(k - j - 8i)
-// for i = (L0 - l) mod 8, where L0 = ((k - j) mod 64) / 8, so lane
-// (L0 - i) mod 8 feeds MAC i. Samples older than the line's first (k - j -
-// 8i < 0) are taken as zero, so no line uses another line's samples.
-//
-// Pipeline after the register-file read: operand registers (rotation and
-// zero mask), two multiplier stages, three adder stages (8 to 4 to 2 to 1),
-// the accumulator over the eight cycles, rounding, saturation.
+// ============================================================================
+// comp_fir.v: 64-tap compression filter
+// ============================================================================
 `include "rxbf_defs.vh"
 
 module comp_fir (
@@ -60,13 +33,12 @@ module comp_fir (
 
     localparam NB       = `RXBF_NUM_BEAMS;
     localparam SEQ_LAST = 8 * NB - 1;
-    // Control word along the MAC pipeline:
-    // {bank, k0, klast, beam[2:0], last cycle, first cycle, valid}.
+    // Control word {bank, k0, klast, beam, last, first, valid}
     localparam CW = 9;
 
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Sequencer
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     reg         seq_v;
     reg  [5:0]  seq_cnt;
     reg  [5:0]  g_kk;
@@ -84,6 +56,7 @@ module comp_fir (
     wire        coef_rd;
     wire        wr_slot;
 
+    // Sequence from u_0(k)
     assign start = u_valid & (u_beam == 4'd0);
 
     always @(posedge clk) begin
@@ -112,11 +85,12 @@ module comp_fir (
         end
     end
 
+    // Beam, cycle and position
     assign sq_b   = seq_cnt[5:3];
     assign sq_j   = seq_cnt[2:0];
     assign sq_pos = g_kk - {3'd0, sq_j};
 
-    // Tap j + 8i reaches sample k - j - 8i, which exists when j + 8i <= k.
+    // Taps inside the line
     genvar gm;
     generate
         for (gm = 0; gm < 8; gm = gm + 1) begin : g_mask
@@ -127,11 +101,12 @@ module comp_fir (
         end
     endgenerate
 
+    // Even-cycle coefficient reads
     assign coef_rd = seq_v & ~sq_j[0];
 
-    // ------------------------------------------------------------------
-    // SRAM access registers (they drive the macro pins)
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
+    // SRAM access registers at the macro pins
+    // ------------------------------------------------------------------------
     reg         iss_v;
     reg  [2:0]  iss_j;
     reg  [2:0]  iss_L0;
@@ -152,11 +127,11 @@ module comp_fir (
     reg  [15:0] wr_hist_u;
     wire [63:0] wr_hist_mask;
 
-    // A command write takes a cycle in which no coefficient read is due,
-    // and not the cycle in which its own write happens.
+    // Command write slot
     assign wr_slot = cw_req & ~iss_coef_we & ~coef_rd;
     assign cw_done = iss_coef_we;
 
+    // Enables
     always @(posedge clk) begin
         if (!rst_n) begin
             iss_v         <= 1'b0;
@@ -175,6 +150,7 @@ module comp_fir (
         end
     end
 
+    // Addresses and stage data
     always @(posedge clk) begin
         iss_j          <= sq_j;
         iss_L0         <= sq_pos[5:3];
@@ -194,7 +170,7 @@ module comp_fir (
         wr_hist_u    <= u_data;
     end
 
-    // The sample goes to all four lanes of the word; the mask picks one.
+    // Lane write mask
     assign wr_hist_mask = {{16{wr_hist_lane == 2'd3}}, {16{wr_hist_lane == 2'd2}},
                            {16{wr_hist_lane == 2'd1}}, {16{wr_hist_lane == 2'd0}}};
 
@@ -202,6 +178,7 @@ module comp_fir (
     wire [63:0]  hist_rdata_lo;
     wire [63:0]  hist_rdata_hi;
 
+    // Coefficient and history macros
     sram_64x256_sp u_coef_ram (
         .clk   (clk),
         .ce    (iss_coef_ce),
@@ -233,9 +210,9 @@ module comp_fir (
         .wmask (wr_hist_mask)
     );
 
-    // ------------------------------------------------------------------
-    // Data cycle: the SRAM outputs are valid; operand registers
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
+    // Operand registers, SRAM data valid
+    // ------------------------------------------------------------------------
     reg           d_odd;
     reg  [2:0]    d_L0;
     reg  [7:0]    d_mask;
@@ -247,6 +224,7 @@ module comp_fir (
 
     assign lanes = {hist_rdata_hi, hist_rdata_lo};
 
+    // Control word
     always @(posedge clk) begin
         if (!rst_n) begin
             d_ctl <= {CW{1'b0}};
@@ -263,6 +241,7 @@ module comp_fir (
         d_mask <= iss_mask;
     end
 
+    // Eight MACs, taps j + 8i
     genvar gi;
     generate
         for (gi = 0; gi < 8; gi = gi + 1) begin : g_mac
@@ -272,6 +251,8 @@ module comp_fir (
             reg  [15:0] coef_op;
             reg  [15:0] coef_hi;
 
+            // Lane (L0 - i) mod 8 holds u(k - j - 8i), where
+            // L0 = ((k - j) mod 64) / 8.
             assign src = d_L0 - gi;
 
             always @(posedge clk) begin
@@ -280,6 +261,7 @@ module comp_fir (
                 end else begin
                     samp_op <= 16'd0;
                 end
+                // Odd cycles use coef_hi
                 if (!d_odd) begin
                     coef_op <= coef_rdata[32 * gi +: 16];
                     coef_hi <= coef_rdata[32 * gi + 16 +: 16];
@@ -299,9 +281,9 @@ module comp_fir (
         end
     endgenerate
 
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Adder tree, accumulator, rounding and saturation
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     reg  [CW-1:0] c1;
     reg  [CW-1:0] c2;
     reg  [CW-1:0] c3;
@@ -323,6 +305,7 @@ module comp_fir (
     wire [37:0]   acc_base;
     wire          rnd_over;
 
+    // Control word along the pipeline
     always @(posedge clk) begin
         if (!rst_n) begin
             c1 <= {CW{1'b0}};
@@ -343,6 +326,7 @@ module comp_fir (
         end
     end
 
+    // Adder tree
     always @(posedge clk) begin
         t1_0 <= {prod_bus[31],  prod_bus[31:0]}    + {prod_bus[63],  prod_bus[63:32]};
         t1_1 <= {prod_bus[95],  prod_bus[95:64]}   + {prod_bus[127], prod_bus[127:96]};
@@ -353,7 +337,7 @@ module comp_fir (
         t3   <= {t2_0[33], t2_0} + {t2_1[33], t2_1};
     end
 
-    // c5 describes t3; the first cycle of an output starts a new sum.
+    // Accumulator, c5 with t3
     assign acc_base = c5[1] ? 38'd0 : acc;
 
     always @(posedge clk) begin
@@ -365,7 +349,7 @@ module comp_fir (
         end
     end
 
-    // (v + 2^14) >> 15 limited to 16 bits.
+    // Round half up and saturate
     assign rnd_over = (rnd[22:15] != {8{rnd[15]}});
 
     always @(posedge clk) begin
@@ -388,10 +372,11 @@ module comp_fir (
         y_bank  <= c7[8];
     end
 
+    // Last output of a line
     assign line_done      = y_valid & y_last & (y_beam == NB - 1);
     assign line_done_bank = y_bank;
 
-    // A new k must not arrive before the previous sequence has ended.
+    // One sequence at a time
     always @(posedge clk) begin
         if (rst_n && start && seq_v) begin
             assert (seq_cnt == SEQ_LAST);

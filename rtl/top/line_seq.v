@@ -1,37 +1,6 @@
-// Line sequencer in clk_core (interface specification, sections 2, 4.3,
-// 5.3 and 9).
-//
-// Frames. afe_strobe is registered at the pin (strobe_q); frame cycle 0 is
-// the cycle in which strobe_q is high. frame_num is the number of the
-// newest sample: it steps at the end of frame cycle 0, so in cycles 1 to 15
-// of frame n it reads n. The decoder takes a LINE header only in cycles 1
-// to 15 of a frame (line_ok), and the origin O is frame_num in that cycle.
-//
-// Schedule. All frame-level decisions are made in frame cycle 0 and loaded
-// into the ctl_* registers at its end; they hold for the frame. The state
-// st is that of the current frame:
-//   L_NONE  no line: a pending line starts in this frame's successor.
-//   L_PRE   the start frame (pre_cnt 0, ctl_start high) and the eight idle
-//           frames of the preload (pre_cnt 1 to 8). The first run frame
-//           follows when the line's descriptor is complete; a descriptor
-//           that is not yet complete (a sender that pauses inside a LINE
-//           packet) lengthens the preload.
-//   L_RUN   run frames, ctl_run high, line frames f = 0 to 4K-1.
-//   L_GAP   the idle frame after the last run frame; a pending line may
-//           start in the next frame, S' + 10 + 4K'.
-// A pending line therefore starts in frame max(O + 1, S' + 10 + 4K').
-//
-// Zones. zone(f) counts the boundaries B1..B7 that are <= f. It is computed
-// over two cycles from nxt_f, the line frame of the next run frame, while
-// nxt_f holds between two frame cycles 0.
-//
-// Frame tags. Each run frame pushes a tag (line frame facts for the units
-// after the partitions) into a four-entry queue; beam_adder pops one with
-// the first group sum of each burst, which the partitions present two
-// frames later (at most three tags wait).
-//
-// Table beats from the decoder pass through one register, as the ctl_*
-// signals do, so all four partitions see both in the same cycles.
+// ============================================================================
+// line_seq.v: line sequencer, partition control and frame tags
+// ============================================================================
 `include "rxbf_defs.vh"
 
 module line_seq (
@@ -77,12 +46,13 @@ module line_seq (
     input  wire         tag_pop
 );
 
+    // Line states
     localparam [1:0] L_NONE = 2'd0;
     localparam [1:0] L_PRE  = 2'd1;
     localparam [1:0] L_RUN  = 2'd2;
     localparam [1:0] L_GAP  = 2'd3;
 
-    // Tag fields in the queue word.
+    // Tag word width
     localparam TAG_W = 15;
 
     reg          strobe_q;
@@ -119,18 +89,20 @@ module line_seq (
     wire [TAG_W-1:0] tag_head;
     wire [2:0]   issue_zone4k;
 
+    // Decoder waits
     assign line_ok  = frame_valid & ~strobe_q & ~pend_v;
     assign focus_ok = (st == L_NONE) & ~pend_v;
 
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Frame count and the pending line
-    // ------------------------------------------------------------------
-    // Pin register of the strobe: no reset, as in the partitions, so that
-    // both count a strobe in the first cycle after the reset alike.
+    // ------------------------------------------------------------------------
+    // Strobe pin register. It has no reset, as in the partitions, so that
+    // both levels take the same first strobe after the reset.
     always @(posedge clk) begin
         strobe_q <= afe_strobe;
     end
 
+    // Number of the newest sample
     always @(posedge clk) begin
         if (!rst_n) begin
             frame_valid <= 1'b0;
@@ -147,6 +119,7 @@ module line_seq (
         end
     end
 
+    // Pending line
     assign can_start = ((st == L_NONE) | (st == L_GAP)) & pend_v & ~line_cancel;
 
     always @(posedge clk) begin
@@ -165,11 +138,10 @@ module line_seq (
         end
     end
 
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Descriptor of the line in the partitions
-    // ------------------------------------------------------------------
-    // The decoder's descriptor belongs to the newest line taken. It is
-    // copied once that line has started.
+    // ------------------------------------------------------------------------
+    // Copy after the line starts
     assign desc_take = (st == L_PRE) & ~cur_desc_v & ~cur_cancel & desc_valid;
     assign len_k     = desc_length[15:2];
     assign km1       = (len_k == 14'd0) ? 14'd0 : (len_k - 14'd1);
@@ -183,14 +155,16 @@ module line_seq (
         end
     end
 
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Frame-level schedule, decided in frame cycle 0
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
+    // Run frame issue
     assign issue = strobe_q & (((st == L_PRE) & (pre_cnt == 4'd8) & ~cur_cancel & desc_ok) |
                                ((st == L_RUN) & ~run_last));
 
     assign issue_zone4k = (nxt_f[1:0] == 2'd0) ? zone_nxt : zone4k;
 
+    // State and ctl_* registers
     always @(posedge clk) begin
         if (!rst_n) begin
             st         <= L_NONE;
@@ -256,8 +230,8 @@ module line_seq (
         end
     end
 
-    // Zone and end flags of nxt_f, two cycles after nxt_f or the descriptor
-    // changes (no reset: read only in run frames, after desc_ok).
+    // Zone and end flags of nxt_f. They settle two cycles after nxt_f or the
+    // descriptor changes, which desc_ok waits for.
     always @(posedge clk) begin
         cmp_q[0] <= (cur_bounds[15:0]    <= nxt_f);
         cmp_q[1] <= (cur_bounds[31:16]   <= nxt_f);
@@ -272,9 +246,10 @@ module line_seq (
         klast_q  <= (nxt_f[15:2] == cur_km1);
     end
 
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Table beats
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
+    // One register, as for ctl_*
     always @(posedge clk) begin
         if (!rst_n) begin
             tbl_valid <= 4'd0;
@@ -299,9 +274,10 @@ module line_seq (
         end
     end
 
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Frame tag queue
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
+    // One tag per run frame
     assign tag_word = {cur_bank,
                        issue_zone4k,
                        (nxt_f[15:8] != 8'd0),
@@ -317,6 +293,7 @@ module line_seq (
         end
     end
 
+    // Queue pointers and count
     always @(posedge clk) begin
         if (!rst_n) begin
             tag_wptr  <= 2'd0;
@@ -333,6 +310,7 @@ module line_seq (
         end
     end
 
+    // Head tag
     assign tag_valid = (tag_count != 3'd0);
     assign tag_head  = tag_mem[tag_rptr];
     assign tag_first = tag_head[0];

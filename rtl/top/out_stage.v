@@ -1,36 +1,12 @@
-// Output stage (interface specification, sections 6.2 and 6.3): a queue of
-// 32 samples, a staging register and the output register at the beam_*
-// pins.
-//
-// Admission (the drop rule). used = queued + reserved entries. At a line's
-// first sample (k = 0, beam 0) the line is kept if NB entries are free
-// beyond used, and then NB entries are reserved for its beam_last samples;
-// otherwise the whole line is dropped. A kept sample that is not a
-// beam_last sample enters if an entry is free beyond used; a beam_last
-// sample of a kept line always enters, into its reserved entry. Samples
-// arrive at most one every 8 cycles, and a queued sample moves on within
-// two cycles when the staging register is free, so the counts seen by a
-// sample are those of section 6.3.
-//
-// Port. The output register loads when it is empty or the sample is taken:
-// load = !beam_valid | beam_ready, one gate from beam_ready to the load
-// enable of the 22 output flops. Everything else works on registered
-// signals: ready_q, valid_q and stg_q record the last cycle's beam_ready,
-// beam_valid and staging state, from which the staging logic learns one
-// cycle late that its sample has moved to the output register (moved). Its
-// sample is then no longer offered (stg_eff low), and the queue refills it.
-// With beam_ready high, a sample moves from the queue to the pins in three
-// cycles, and the queue drains at one sample every two cycles.
-//
-// beam_valid is cleared asynchronously by the core reset (section 7: low
-// from the assertion); arst_n is released before rst_n, while the staging
-// register is still empty.
+// ============================================================================
+// out_stage.v: output queue and beam port registers
+// ============================================================================
 `include "rxbf_defs.vh"
 
 module out_stage (
     input  wire        clk,
-    input  wire        rst_n,       // core reset, synchronous use
-    input  wire        arst_n,      // core reset, asserted asynchronously, released earlier
+    input  wire        rst_n,       // core reset, synchronous
+    input  wire        arst_n,      // core reset, asynchronous, released earlier
     // filter output
     input  wire        in_valid,
     input  wire [15:0] in_data,
@@ -47,7 +23,7 @@ module out_stage (
 
     localparam NB    = `RXBF_NUM_BEAMS;
     localparam DEPTH = `RXBF_OUT_DEPTH;
-    localparam EW    = 21;
+    localparam EW    = 21;    // {last, beam, data}
 
     reg  [EW-1:0] mem [0:DEPTH-1];
     reg  [4:0]    wptr;
@@ -70,9 +46,10 @@ module out_stage (
     wire          deq;
     wire          load;
 
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Admission
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
+    // Drop rule
     assign used      = queued + reserved;
     assign keep_now  = in_first ? (used <= DEPTH - NB) : line_keep;
     assign used_resv = (in_first & keep_now) ? (used + NB) : used;
@@ -88,15 +65,18 @@ module out_stage (
         end
     end
 
+    // Queue write
     always @(posedge clk) begin
         if (enq) begin
             mem[wptr] <= {in_last, in_beam, in_data};
         end
     end
 
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Queue to staging register
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
+    // The staging logic sees the port only through ready_q, valid_q and
+    // stg_q, so it learns one cycle late that its sample has moved on.
     assign moved   = (~valid_q | ready_q) & stg_q;
     assign stg_eff = stg_v & ~moved;
     assign deq     = ~stg_eff & (queued != 6'd0);
@@ -127,7 +107,7 @@ module out_stage (
         end
     end
 
-    // Reset to zero so that the output register never holds unknown data.
+    // Reset so that the output register never loads unknown data.
     always @(posedge clk) begin
         if (!rst_n) begin
             stg_entry <= {EW{1'b0}};
@@ -136,11 +116,14 @@ module out_stage (
         end
     end
 
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Output register
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
+    // beam_ready drives only this load enable, through one gate.
     assign load = ~beam_valid | beam_ready;
 
+    // Low from the reset's assertion. arst_n is released two cycles before
+    // rst_n, while the staging register is still empty.
     always @(posedge clk or negedge arst_n) begin
         if (!arst_n) begin
             beam_valid <= 1'b0;
@@ -149,6 +132,7 @@ module out_stage (
         end
     end
 
+    // Port data
     always @(posedge clk) begin
         if (load) begin
             beam_last  <= stg_entry[20];
@@ -157,7 +141,7 @@ module out_stage (
         end
     end
 
-    // The reservation guarantees room for every beam_last sample.
+    // Room for every beam_last sample
     always @(posedge clk) begin
         if (rst_n && enq) begin
             assert (queued != DEPTH);

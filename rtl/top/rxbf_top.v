@@ -1,25 +1,6 @@
-// Harmotome-RXBF receive beamformer, top level (interface specification,
-// section 1). Four partitions rxbf_group (u_group0 west to u_group3 east)
-// each beamform 32 channels; the top decodes the command stream, sequences
-// the lines, adds the partitions' group sums, decimates them in a CIC,
-// filters them in the compression filter and offers the beam samples on
-// the beam_* port.
-//
-// Data flow:
-//   cmd_* -> cmd_cdc -> cmd_decode -> line_seq -> ctl_*, tbl_* -> u_group0..3
-//   u_group0..3 grp_* -> beam_adder -> cic_dec -> comp_fir -> out_stage -> beam_*
-//
-// Resets (section 7). Each reset pin has its own reset synchronizer.
-// rst_core_sync_n goes to the partitions, which register it twice at their
-// pins and use it as a synchronous reset; the top's own core logic takes
-// rst_core_q_n, delayed by the same two registers, so that the top and the
-// partitions leave reset in the same cycle and count the same strobes as
-// samples 0, 1, 2, ... (section 2). cmd_cdc holds the restart scheme of the
-// command queue.
-//
-// Scan (section 8): chains 0 to 31 run through the partitions (scan_in and
-// scan_out 8g to 8g+7 at u_group<g>); the top's own chains 32 to 39 are
-// stitched after placement, and their scan_out bits are tied low here.
+// ============================================================================
+// rxbf_top.v: Harmotome-RXBF receive beamformer, top level
+// ============================================================================
 `include "rxbf_defs.vh"
 
 module rxbf_top (
@@ -43,13 +24,14 @@ module rxbf_top (
     output wire [39:0]  scan_out
 );
 
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Resets
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     wire rst_core_sync_n;
     wire rst_seq_sync_n;
     wire rst_core_q_n;
 
+    // Core and seq reset pins
     rst_sync u_rst_core (
         .clk       (clk_core),
         .rst_in_n  (rst_core_n),
@@ -64,10 +46,9 @@ module rxbf_top (
         .rst_out_n (rst_seq_sync_n)
     );
 
-    // The top's own core reset: asserted with rst_core_sync_n and released
-    // two cycles after it, as the partitions' two pin registers release
-    // theirs. Not bypassed in test mode: its input is then the rst_core_n
-    // pin already, and the top and the partitions still release together.
+    // Top core reset, released two cycles after rst_core_sync_n together with
+    // the partitions' pin registers. test_mode is tied low because in test
+    // mode its input is already the pin.
     rst_sync u_rst_core_top (
         .clk       (clk_core),
         .rst_in_n  (rst_core_sync_n),
@@ -75,9 +56,9 @@ module rxbf_top (
         .rst_out_n (rst_core_q_n)
     );
 
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Command path
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     wire         rd_valid;
     wire [31:0]  rd_data;
     wire         rd_pop;
@@ -150,9 +131,9 @@ module rxbf_top (
         .line_done_bank (line_done_bank)
     );
 
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Line sequencer and the partitions
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     wire         ctl_start;
     wire         ctl_run;
     wire [2:0]   ctl_zone;
@@ -216,6 +197,7 @@ module rxbf_top (
         .tag_pop     (tag_pop)
     );
 
+    // Partitions, west to east
     rxbf_group u_group0 (
         .clk_core   (clk_core),
         .rst_core_n (rst_core_sync_n),
@@ -308,9 +290,9 @@ module rxbf_top (
         .scan_out   (scan_out[31:24])
     );
 
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Beam path
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     wire         y_valid;
     wire [3:0]   y_beam;
     wire [18:0]  y_data;
@@ -432,13 +414,10 @@ module rxbf_top (
         .beam_ready (beam_ready)
     );
 
-    // Chains 32 to 39 are the top's own, stitched after placement; in the
-    // RTL their outputs are tied low. Chains 0 to 31 are the partitions'.
+    // Top chains, stitched after placement
     assign scan_out[39:32] = 8'd0;
 
-    // The four partitions present their sums in the same cycles. Checked
-    // once the reset pin is high and the top's reset has been released, so
-    // that a start from an unknown state is not judged before reset acts.
+    // Partitions in step
     always @(posedge clk_core) begin
         if (rst_core_n && rst_core_q_n) begin
             assert (grp_valid == {4{grp_valid[0]}});
