@@ -1,7 +1,8 @@
-// Simulation model of the kit macro fakeram7_64x256 (64 words x 256 bits,
-// one port); the kit ships only an empty stub. Pin names and directions
-// follow the kit's LEF and Liberty. The read data of an enabled cycle is the
-// word before that cycle's write. With ce_in low the output is unknown.
+// ============================================================================
+// fakeram7_64x256.v: simulation model of the 64 x 256 kit SRAM
+// ============================================================================
+// The kit ships only an empty stub of this macro. Pins follow its LEF and
+// Liberty.
 module fakeram7_64x256 (
     output reg [255:0] rd_out,
     input      [5:0]   addr_in,
@@ -12,6 +13,7 @@ module fakeram7_64x256 (
 );
     reg [255:0] mem [0:63];
 
+    // Read before write
     always @(posedge clk) begin
         if (ce_in) begin
             if (we_in) begin
@@ -19,6 +21,7 @@ module fakeram7_64x256 (
             end
             rd_out <= mem[addr_in];
         end else begin
+            // Unknown when idle, so that no design can rely on a held output.
             rd_out <= {256{1'bx}};
         end
     end

@@ -1,8 +1,6 @@
-// Simulation model of the kit macro fakeram_256x64 (256 words x 64 bits,
-// one port). Pin names and directions follow the kit's LEF and Liberty.
-// A write stores wd_in (the kit's own model ORs it into the old word);
-// the read data of an enabled cycle is the word before that cycle's write.
-// With ce_in low the output is unknown, so no design may rely on it.
+// ============================================================================
+// fakeram_256x64.v: simulation model of the 256 x 64 kit SRAM
+// ============================================================================
 module fakeram_256x64 (
     output reg [63:0] rd_out,
     input      [7:0]  addr_in,
@@ -13,13 +11,16 @@ module fakeram_256x64 (
 );
     reg [63:0] mem [0:255];
 
+    // Read before write
     always @(posedge clk) begin
         if (ce_in) begin
             if (we_in) begin
+                // Stores wd_in, where the kit model ORs it into the old word.
                 mem[addr_in] <= wd_in;
             end
             rd_out <= mem[addr_in];
         end else begin
+            // Unknown when idle, so that no design can rely on a held output.
             rd_out <= {64{1'bx}};
         end
     end

@@ -1,8 +1,8 @@
-// Simulation model of the kit macro fakeregfile_128x64 (128 words x 64 bits,
-// one read port and one write port with a bit write mask); the kit's model
-// has other ports. Pin names and directions follow the kit's LEF and
-// Liberty. A read in the cycle of a write to the same word returns the old
-// word. With ren_in low the output is unknown.
+// ============================================================================
+// fakeregfile_128x64.v: simulation model of the 128 x 64 kit register file
+// ============================================================================
+// Pins follow the LEF and Liberty views, not the kit model, which has other
+// ports.
 module fakeregfile_128x64 (
     output reg [63:0] rdata_out,
     input      [6:0]  raddr_in,
@@ -16,12 +16,14 @@ module fakeregfile_128x64 (
 );
     reg [63:0] mem [0:127];
 
+    // Masked write
     always @(posedge wclk) begin
         if (wen_in) begin
             mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
         end
     end
 
+    // Read before write
     always @(posedge rclk) begin
         if (ren_in) begin
             rdata_out <= mem[raddr_in];
