@@ -1,18 +1,7 @@
-"""Bit-exact reference model of the Harmotome-RXBF data path.
-
-Implements doc/interface.rst, sections 3 to 6: focus-table decoding, the
-per-channel delay law, windows, boxcar and apodization, group sums, the
-four-group add, the CIC decimator, the compression filter, output rounding
-and order, the output-queue drop rule and the command encodings of section 4.
-It works per frame and knows no clock cycle; the testbench supplies what only
-the hardware's timing decides (the origin within its one-frame window).
-
-group_sums is the plain statement of section 5.1; group_sums_array computes
-the same sums with NumPy over a whole line and is what the case generator
-uses (tests/gen_cases.py checks the two against each other on every run).
-
-Used by tests/gen_cases.py to write the expected outputs of every bench run.
-"""
+# ============================================================================
+# rxbf_model.py: bit-exact model of the interface specification
+# ============================================================================
+# Section numbers below are those of the interface specification.
 
 import re
 from pathlib import Path
@@ -20,8 +9,12 @@ from pathlib import Path
 import numpy as np
 
 
+# ----------------------------------------------------------------------------
+# Sizes and codes
+# ----------------------------------------------------------------------------
+
 def _num_beams():
-    """NUM_BEAMS as rtl/rxbf_defs.vh, its one definition, sets it."""
+    """NUM_BEAMS from rtl/rxbf_defs.vh, its one definition."""
     header = Path(__file__).resolve().parents[1] / "rtl" / "rxbf_defs.vh"
     match = re.search(r"`define\s+RXBF_NUM_BEAMS\s+(\d+)", header.read_text())
     if match is None:
@@ -41,12 +34,17 @@ RATE_ONE = 0x10000
 PRELOAD_FRAMES = 8
 OUT_DEPTH = 32
 
+# Command opcodes and payload lengths
 OP_LINE = 0x01
 OP_FOCUS_WR = 0x02
 OP_COEF_WR = 0x03
 OP_BANK_SWAP = 0x04
 OP_LEN = {OP_LINE: 4, OP_FOCUS_WR: 8, OP_COEF_WR: 8, OP_BANK_SWAP: 0}
 
+
+# ----------------------------------------------------------------------------
+# Bit fields
+# ----------------------------------------------------------------------------
 
 def signed(value, bits):
     """Two's-complement value of the low `bits` bits."""
@@ -58,18 +56,18 @@ def field(word, lsb, width):
     return (word >> lsb) & ((1 << width) - 1)
 
 
-# ---------------------------------------------------------------- tables
+# ----------------------------------------------------------------------------
+# Focus tables
+# ----------------------------------------------------------------------------
 
 def beams_t0(nb=NUM_BEAMS):
     return nb // 2
 
 
 def channel_params(tables, group, local_ch, zone, nb=NUM_BEAMS):
-    """Decoded parameters of one channel in one zone (section 3).
+    """Clamped (rate, lag, weight, offsets[beam]) of a channel in a zone (section 3).
 
-    tables[group][table][address] is a 256-bit integer (None if unwritten).
-    Returns (rate, lag, weight, offsets[beam]) with the codes already taken
-    as section 3 says.
+    tables[group][table][address] is a 256-bit integer, or None if unwritten.
     """
     quad, j = divmod(local_ch, 4)
     addr = 8 * zone + quad
@@ -113,10 +111,12 @@ def pack_t1(offsets, weights, nb=NUM_BEAMS):
     return word
 
 
-# ---------------------------------------------------------------- lines
+# ----------------------------------------------------------------------------
+# Lines
+# ----------------------------------------------------------------------------
 
 def zone_of(frame, bounds):
-    """Zone of a line frame: how many of the seven boundaries are <= it."""
+    """Zone of a line frame, the number of boundaries at or below it."""
     return sum(1 for b in bounds if b <= frame)
 
 
@@ -128,7 +128,7 @@ def line_frames(length):
 def group_sums(x, origin, length, bounds, tables, nb=NUM_BEAMS):
     """Group sums G[g][b][f] of one line (section 5.1).
 
-    x(c, n) gives channel c's bit of sample n (0 for n < 0).
+    x(c, n) is the bit of channel c in sample n, 0 for n < 0.
     """
     k_out, frames = line_frames(length)
     params = {}
@@ -196,7 +196,7 @@ def sat16(v):
 
 
 def fir(u, coefs, bounds):
-    """Compression filter of one beam: coefs[zone][tap] (section 6.1)."""
+    """Compression filter of one beam, coefs[zone][tap] (section 6.1)."""
     out = []
     for k in range(len(u)):
         h = coefs[zone_of(4 * k, bounds)]
@@ -209,11 +209,10 @@ def fir(u, coefs, bounds):
 
 
 def line_outputs(x, origin, length, bounds, tables, coefs, nb=NUM_BEAMS):
-    """Samples of one line in port order: (data, beam, last) tuples.
+    """(data, beam, last) samples of one line in port order.
 
-    coefs[zone][tap] is the line's bank (signed 16-bit integers). x is either
-    a function x(c, n) or a NumPy array of samples [n][c] (see
-    group_sums_array).
+    coefs[zone][tap] is the line's bank of signed 16-bit integers. x is a
+    function x(c, n) or a NumPy array of samples [n][c].
     """
     if isinstance(x, np.ndarray):
         gs = group_sums_array(x, origin, length, bounds, tables, nb)[0].tolist()
@@ -229,14 +228,14 @@ def line_outputs(x, origin, length, bounds, tables, coefs, nb=NUM_BEAMS):
     return samples
 
 
-# ---------------------------------------------------------------- fast sums
+# ----------------------------------------------------------------------------
+# Group sums with NumPy
+# ----------------------------------------------------------------------------
 
 def line_params(tables, bounds, frames, nb=NUM_BEAMS):
-    """Per-channel codes of a line as arrays (section 3).
+    """(lag[c], rate[c][z], weight[c][z], offset[c][z][b]) of a line (section 3).
 
-    Returns (lag[c], rate[c][z], weight[c][z], offset[c][z][b]) for the zones
-    that the line's frames use; entries of other zones are zero. The lag is
-    read from table 0 of zone 0 whatever zones the line uses.
+    Zones that the line does not use are left at zero.
     """
     used = sorted({zone_of(f, bounds) for f in range(frames)})
     lag = np.zeros(CHANNELS, dtype=np.int64)
@@ -246,7 +245,7 @@ def line_params(tables, bounds, frames, nb=NUM_BEAMS):
     for c in range(CHANNELS):
         g, lc = divmod(c, CH_PER_GROUP)
         quad, j = divmod(lc, 4)
-        w0 = tables[g][0][quad]              # zone 0, table 0: the lag
+        w0 = tables[g][0][quad]              # lag from zone 0 only
         if w0 is None:
             raise ValueError("focus word g%d zone 0 quad %d used before written" % (g, quad))
         lag[c] = min(max(field(w0, 96 + 28 * j + 17, 11), LAG_MIN), LAG_MAX)
@@ -259,11 +258,7 @@ def line_params(tables, bounds, frames, nb=NUM_BEAMS):
 
 
 def read_points(origin, frames, zones, lag, rate):
-    """Read point of every channel after each frame's shift (section 5.1).
-
-    zones[f] is the zone of line frame f. Returns (read[f][c], largest delay
-    O + f - r over the line).
-    """
+    """(read[f][c], largest delay O + f - r) after each frame's shift (section 5.1)."""
     read = origin - lag.copy()
     phase = np.zeros(CHANNELS, dtype=np.int64)
     points = np.zeros((frames, CHANNELS), dtype=np.int64)
@@ -279,19 +274,18 @@ def read_points(origin, frames, zones, lag, rate):
 
 
 def group_sums_array(xbits, origin, length, bounds, tables, nb=NUM_BEAMS):
-    """Group sums of one line, as group_sums gives them, computed with NumPy.
+    """The sums of group_sums, computed with NumPy over the whole line.
 
-    xbits[n][c] holds x_c[n] for the samples n = 0 .. len(xbits)-1 of the
-    line's reset period; samples before 0 read as 0. Returns (sums[g][b][f] as
-    an integer array, the largest delay O + f - r_c of the line, the smallest
-    sample index read, the largest sample index read).
+    xbits[n][c] holds x_c[n] from sample 0 of the reset period, and earlier
+    samples read 0. Returns (sums[g][b][f], largest delay, lowest and highest
+    sample read).
     """
     _, frames = line_frames(length)
     zones = [zone_of(f, bounds) for f in range(frames)]
     lag, rate, weight, offset = line_params(tables, bounds, frames, nb)
     points, largest = read_points(origin, frames, zones, lag, rate)
     zidx = np.array(zones, dtype=np.int64)
-    # base[f][c][b]: first sample of beam b's window for channel c in frame f
+    # First window sample, base[f][c][b]
     base = points[:, :, None] + offset[np.arange(CHANNELS)[None, :], zidx[:, None], :]
     lowest = int(base.min())
     highest = int(base.max()) + 7
@@ -313,15 +307,17 @@ def group_sums_array(xbits, origin, length, bounds, tables, nb=NUM_BEAMS):
     return np.transpose(sums, (1, 2, 0)), largest, lowest, highest
 
 
-# ---------------------------------------------------------------- commands
+# ----------------------------------------------------------------------------
+# Command packets
+# ----------------------------------------------------------------------------
 
 def header(opcode, length, fields=0):
-    """Header word of a packet (section 4.2)."""
+    """Packet header word (section 4.2)."""
     return ((opcode & 0xFF) << 24) | ((length & 0xFF) << 16) | (fields & 0xFFFF)
 
 
 def line_packet(length, bounds):
-    """LINE packet: header and four payload words; bounds are B1 to B7."""
+    """LINE packet with zone boundaries B1 to B7."""
     b = list(bounds)
     if len(b) != 7:
         raise ValueError("a LINE has seven zone boundaries")
@@ -330,13 +326,13 @@ def line_packet(length, bounds):
 
 
 def focus_packet(mask, table, address, word):
-    """FOCUS_WR packet writing a 256-bit word into table `table` at `address`."""
+    """FOCUS_WR packet of one 256-bit table word."""
     fields = (mask & 0xF) | ((table & 1) << 4) | ((address & 0x3F) << 8)
     return [header(OP_FOCUS_WR, 8, fields)] + [(word >> (32 * i)) & 0xFFFFFFFF for i in range(8)]
 
 
 def coef_packet(zone, tap_group, taps):
-    """COEF_WR packet for one zone and tap group; taps[64] are the zone's coefficients."""
+    """COEF_WR packet of one zone and tap group, from the zone's 64 taps."""
     fields = ((zone & 7) << 2) | (tap_group & 3)
     pay = []
     for i in range(8):
@@ -350,37 +346,29 @@ def swap_packet():
     return [header(OP_BANK_SWAP, 0)]
 
 
-# ---------------------------------------------------------------- drops
+# ----------------------------------------------------------------------------
+# Output drops
+# ----------------------------------------------------------------------------
 
 def apply_drops(lines, stalls=(), nb=NUM_BEAMS, depth=OUT_DEPTH):
-    """Samples that the port offers, by the drop rule of section 6.3.
+    """Kept samples of each line under the drop rule (section 6.3).
 
-    lines: per-line sample lists, in the order the design computes them.
-    stalls: full stalls, each (taken, last_line). A stall starts once the port
-    has taken `taken` samples in all (counted over the kept samples of these
-    lines) with the queue and both registers empty; beam_ready then stays low
-    until every sample of line `last_line` has been computed, and rises before
-    the next line's first sample is computed, so that the queue and registers
-    drain before it. Outside stalls beam_ready is taken to keep the queue
-    empty (each sample leaves before the next is computed).
-
-    Rule, per computed sample: a line's first sample reserves NB entries if
-    NB entries are free beyond those already reserved, else the whole line is
-    dropped; then a sample that is not a beam_last sample enters the queue if
-    an entry is free beyond the reserved ones, and a beam_last sample enters
-    its reserved entry. A sample leaves the queue for the staging and output
-    registers as soon as they are free, so a stall holds 2 + depth samples.
-
-    Returns the kept samples of each line, in order.
+    lines holds the sample lists in the order the design computes them.
+    stalls holds full stalls as (taken, last_line). A stall starts once the
+    port has taken `taken` kept samples, with the queue and both registers
+    empty. beam_ready then stays low until line `last_line` is computed and
+    rises before the next line's first sample, so that everything drains.
+    Outside stalls every sample leaves before the next is computed. A stall
+    holds 2 + depth samples.
     """
     stalls = sorted(stalls)
     kept_lines = []
     kept_total = 0
-    reserved = 0       # reserved entries not yet filled by their beam_last sample
-    queued = 0         # occupied queue entries
+    reserved = 0       # entries held for beam_last samples
+    queued = 0         # occupied entries
     registers = 0      # staging and output registers in use
-    stall = None       # index into stalls of the stall in force
-    nxt = 0            # next stall to start
+    stall = None       # stall in force
+    nxt = 0            # next stall
     for index, samples in enumerate(lines):
         kept = []
         line_kept = None
