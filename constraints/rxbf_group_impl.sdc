@@ -1,4 +1,6 @@
-# Harmotome-RXBF rxbf_group, the physical flow's mode: functional, with scan_en left free.
-# The constraints of all modes are in rxbf_group.sdc beside this file.
+# ============================================================================
+# rxbf_group_impl.sdc: partition constraints, the flow's mode, scan_en free
+# ============================================================================
+
 set rxbf_mode impl
 source [file join [file dirname [info script]] rxbf_group.sdc]

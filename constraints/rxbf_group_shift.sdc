@@ -1,4 +1,6 @@
-# Harmotome-RXBF rxbf_group, scan shift mode: scan_en and test_mode high, every clock at 100 MHz.
-# The constraints of all modes are in rxbf_group.sdc beside this file.
+# ============================================================================
+# rxbf_group_shift.sdc: partition constraints, scan shift mode
+# ============================================================================
+
 set rxbf_mode shift
 source [file join [file dirname [info script]] rxbf_group.sdc]

@@ -1,20 +1,8 @@
-# Harmotome-RXBF top level (rxbf_top): timing constraints for every mode.
-#
-# Units are ps and fF (the ASAP7 standard-cell libraries' own units).
-# The caller sets the Tcl variable rxbf_mode before reading this file; the
-# files rxbf_top_<mode>.sdc beside it do that. Modes:
-#   func     functional use: scan_en = 0, test_mode = 0
-#   shift    scan shift at 100 MHz on both clock ports: scan_en = 1, test_mode = 1
-#   capture  at-speed capture at the functional periods: scan_en = 0, test_mode = 1
-#   impl     the physical flow's mode: func with scan_en and test_mode left free, so that
-#            placement and repair also see the scan-shift paths (their hold in
-#            particular); sign-off times the three modes above.
-# Figures follow doc/interface.rst sections 1, 7 and 8 and the locked limits
-# in signoff/rxbf_top.limits.toml.
-#
-# Optional Tcl variables:
-#   ::rxbf_no_drivers  1 leaves out set_driving_cell (for writing timing views).
+# ============================================================================
+# rxbf_top.sdc: top constraints of every mode
+# ============================================================================
 
+# Mode from the caller
 if {![info exists rxbf_mode] || $rxbf_mode ni {func shift capture impl}} {
     error "rxbf_top.sdc: set rxbf_mode to func, shift, capture or impl before reading this file"
 }
@@ -22,6 +10,7 @@ if {![info exists rxbf_mode] || $rxbf_mode ni {func shift capture impl}} {
 # ---------------------------------------------------------------------------
 # Clocks
 # ---------------------------------------------------------------------------
+# Periods by mode (ps)
 if {$rxbf_mode eq "shift"} {
     set core_period 10000.0
     set seq_period 10000.0
@@ -29,6 +18,7 @@ if {$rxbf_mode eq "shift"} {
     set core_period 941.0
     set seq_period 5000.0
 }
+# Clocks, uncertainty and tree
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_seq -period $seq_period [get_ports clk_seq]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -37,11 +27,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# On-chip variation: 5% early and late on every cell and net delay.
+# On-chip variation, 5%
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The kit's SRAM views are typical only; they are used at every corner with
-# 10% early and late on their delays in place of a corner view.
+# The kit's SRAM views are typical only, so they take 10% early and late at
+# every corner in place of a corner view.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
 
@@ -49,32 +39,35 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_64x256 */fak
 # Test controls
 # ---------------------------------------------------------------------------
 if {$rxbf_mode eq "func"} {
-    # Functional use: scan shift is off and the test bypasses are off.
+    # In functional use scan shift and the test bypasses are off.
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$rxbf_mode eq "impl"} {
-    # scan_en and test_mode stay free in the flow. The scan-shift paths are
-    # then placed and repaired with the functional ones, and the nets behind
+    # In the flow scan_en and test_mode stay free, so that the scan-shift paths
+    # are placed and repaired with the functional ones and the nets behind
     # test_mode get their slew and load repaired. Every sign-off mode holds
-    # test_mode constant, and the flow's timer reports no slew on a constant
-    # net while sign-off's still checks it.
+    # test_mode constant, and sign-off's timer still checks slew on a constant
+    # net where the flow's reports none.
 } elseif {$rxbf_mode eq "shift"} {
-    # Scan shift: the chains are selected and the reset synchronizers are bypassed.
+    # Scan shift selects the chains and bypasses the reset synchronizers.
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 } else {
-    # At-speed capture: functional D inputs with the reset synchronizers bypassed.
+    # At-speed capture takes the functional D inputs with the reset synchronizers
+    # bypassed.
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
-    # The tester holds both resets inactive during capture; resets are applied
-    # and shifted only in shift mode, where their ports are timed.
+    # The tester holds both resets inactive during capture, because resets are
+    # applied and shifted only in shift, where their ports are timed.
     set_case_analysis 1 [get_ports {rst_core_n rst_seq_n}]
 }
 
 # ---------------------------------------------------------------------------
-# Drivers and loads: a BUFx4 drives every input, clocks included; outputs
-# carry 5 fF, the beam outputs 10 fF (the image processor across the die).
+# Drivers and loads
 # ---------------------------------------------------------------------------
+# A BUFx4 drives every input, clocks included. The beam outputs carry 10 fF
+# because the image processor is across the die. Timing views are written
+# with ::rxbf_no_drivers set, so that no driver enters their arcs.
 if {![info exists ::rxbf_no_drivers] || !$::rxbf_no_drivers} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
@@ -82,14 +75,15 @@ set_load 5 [get_ports {cmd_ready scan_out[*]}]
 set_load 10 [get_ports {beam_data[*] beam_index[*] beam_last beam_valid}]
 
 # ---------------------------------------------------------------------------
-# Port budgets, counted from the mean clock arrival at the registers
+# Port budgets
 # ---------------------------------------------------------------------------
+# Budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]
 set seq_edge [at_mean_arrival clk_seq]
 
-# Scan data ports: chain 32 is the top's clk_seq chain, every other chain
-# runs on clk_core (doc/interface.rst section 8).
+# Scan ports by clock
+# Chain 32 is the top's clk_seq chain, and every other chain runs on clk_core.
 set core_scan_in {}
 set core_scan_out {}
 for {set i 0} {$i < 40} {incr i} {
@@ -103,8 +97,9 @@ set core_scan_out [get_ports $core_scan_out]
 set seq_scan_in [get_ports {scan_in[32]}]
 set seq_scan_out [get_ports {scan_out[32]}]
 
+# Functional ports by mode
 if {$rxbf_mode eq "shift"} {
-    # Scan shift: every port has 40% of the 10 ns period outside the block.
+    # In shift every port has 40% of the 10 ns period outside.
     set core_in [expr {0.40 * $core_period}]
     set seq_in [expr {0.40 * $seq_period}]
     set core_inputs [get_ports {afe_data[*] afe_strobe beam_ready rst_core_n}]
@@ -120,22 +115,22 @@ if {$rxbf_mode eq "shift"} {
     set_output_delay {*}$seq_edge -max $seq_in $seq_outputs
     set_output_delay {*}$seq_edge -min 0 $seq_outputs
 } else {
-    # AFE sample bus and strobe from the adjacent deserializer: 470 ps.
+    # AFE bus and strobe, 470 ps
     set_input_delay {*}$core_edge -max 470 [get_ports {afe_data[*] afe_strobe}]
     set_input_delay {*}$core_edge -min 0 [get_ports {afe_data[*] afe_strobe}]
-    # Command stream on clk_seq: 2.2 ns in and out.
+    # Command stream, 2.2 ns
     set_input_delay {*}$seq_edge -max 2200 [get_ports {cmd_data[*] cmd_valid}]
     set_input_delay {*}$seq_edge -min 0 [get_ports {cmd_data[*] cmd_valid}]
     set_output_delay {*}$seq_edge -max 2200 [get_ports cmd_ready]
     set_output_delay {*}$seq_edge -min 0 [get_ports cmd_ready]
-    # Beam output stream to the image processor: 612 ps in and out.
+    # Beam stream, 612 ps
     set_input_delay {*}$core_edge -max 612 [get_ports beam_ready]
     set_input_delay {*}$core_edge -min 0 [get_ports beam_ready]
     set_output_delay {*}$core_edge -max 612 [get_ports {beam_data[*] beam_index[*] beam_last beam_valid}]
     set_output_delay {*}$core_edge -min 0 [get_ports {beam_data[*] beam_index[*] beam_last beam_valid}]
 }
 
-# Scan data ports: 40% of their chain clock's period, in every mode.
+# Scan data, 40% of the chain clock
 set_input_delay {*}$core_edge -max [expr {0.40 * $core_period}] $core_scan_in
 set_input_delay {*}$core_edge -min 0 $core_scan_in
 set_input_delay {*}$seq_edge -max [expr {0.40 * $seq_period}] $seq_scan_in
@@ -145,17 +140,18 @@ set_output_delay {*}$core_edge -min 0 $core_scan_out
 set_output_delay {*}$seq_edge -max [expr {0.40 * $seq_period}] $seq_scan_out
 set_output_delay {*}$seq_edge -min 0 $seq_scan_out
 
-# scan_en reaches the scan flops of both clocks; it is timed where it is not
-# held constant. In shift it has 40% of the period outside, on each clock.
+# Scan enable
+# scan_en reaches the scan flops of both clocks and is timed where it is not
+# held constant, in shift with 40% of the period outside on each clock.
 if {$rxbf_mode eq "shift"} {
     set_input_delay {*}$core_edge -max [expr {0.40 * $core_period}] [get_ports scan_en]
     set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
     set_input_delay {*}$seq_edge -max [expr {0.40 * $seq_period}] [get_ports scan_en] -add_delay
     set_input_delay {*}$seq_edge -min 0 [get_ports scan_en] -add_delay
 } elseif {$rxbf_mode eq "impl"} {
-    # In the flow scan_en is timed at the core period although it only
-    # changes between shift and capture: nothing is counted outside, and the
-    # period is left to its buffer trees (as the partitions' constraints do).
+    # In the flow scan_en is timed at the core period although it only changes
+    # between shift and capture, so nothing counts outside and the period is left
+    # to its buffer trees, as in the partition's constraints.
     set_input_delay {*}$core_edge -max 0 [get_ports scan_en]
     set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 }
@@ -164,31 +160,29 @@ if {$rxbf_mode eq "shift"} {
 # Asynchronous inputs and clock-domain crossings
 # ---------------------------------------------------------------------------
 # clk_core and clk_seq are asynchronous. The only paths between them are the
-# command FIFO (data words and Gray pointers), the cross-domain reset
-# hold-offs and the cmd_ready status, each into a two-flop synchronizer
-# wrapper or read under the FIFO's Gray-pointer handshake. Each crossing keeps
-# a bound of the shorter period of the mode, without clock latency, so that
-# the FIFO word settles before its pointer is seen and Gray bits stay one
-# sample apart; hold across the crossing is not a functional check.
+# command FIFO (words and Gray pointers), the reset hold-offs and the
+# cmd_ready status, each into a two-flop synchronizer or read under the
+# FIFO's Gray-pointer handshake. Each crossing is bounded by the shorter
+# period of the mode without clock latency, so that a FIFO word settles
+# before its pointer is seen and Gray bits stay one sample apart.
 set crossing_bound [expr {min($core_period, $seq_period)}]
 # Bound the command FIFO, reset hold-off and status crossings from clk_seq into clk_core.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_seq] -to [get_clocks clk_core]
 # Bound the Gray read pointer, reset hold-off and status crossings from clk_core into clk_seq.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_seq]
-# Hold between asynchronous clocks is no functional check; the two bounds above keep setup.
+# Hold between asynchronous clocks is no functional check, and the two bounds above keep setup.
 set_false_path -hold -from [get_clocks clk_seq] -to [get_clocks clk_core]
-# Hold between asynchronous clocks is no functional check; the two bounds above keep setup.
+# Hold between asynchronous clocks is no functional check, and the two bounds above keep setup.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_seq]
 
+# Reset assertion
 if {$rxbf_mode in {func impl}} {
     # The resets are asserted asynchronously and released through two-flop
-    # synchronizers in each domain (doc/interface.rst section 7): from their
-    # ports to the asynchronous pins of the registers (the synchronizers and
-    # the registers that the synchronized resets clear at once) each
-    # assertion is bounded by one core period. With test_mode low the ports'
-    # other paths, through the synchronizers' bypass gates to synchronous
-    # inputs, carry no change and are not timed.
+    # synchronizers in each domain. Each assertion from the ports to the
+    # registers' asynchronous pins is bounded by one core period. With test_mode
+    # low the ports' other paths, through the synchronizers' bypass gates, carry
+    # no change and are not timed.
     set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_core_n rst_seq_n}] -to [all_registers -async_pins]
-    # Hold from an asynchronous reset port is no functional check; the bound above keeps setup.
+    # Hold from an asynchronous reset port is no functional check, and the bound above keeps setup.
     set_false_path -hold -from [get_ports {rst_core_n rst_seq_n}]
 }

@@ -1,4 +1,6 @@
-# Harmotome-RXBF rxbf_top, functional mode: scan_en and test_mode low.
-# The constraints of all modes are in rxbf_top.sdc beside this file.
+# ============================================================================
+# rxbf_top_func.sdc: top constraints, functional mode
+# ============================================================================
+
 set rxbf_mode func
 source [file join [file dirname [info script]] rxbf_top.sdc]
