@@ -15,8 +15,9 @@ set out_dir [rxbf_env RXBF_VIEWS_OUT]
 file mkdir $out_dir
 stage_begin abstract_top_$corner
 
-# One corner a session: with several corners loaded the fast model gets the
-# slow clock-to-output and hides hold misses at the chip level.
+# One corner a session
+# With several corners loaded the fast model gets the slow clock-to-output,
+# which hides hold misses at the chip level.
 read_views [list $corner]
 read_db $db_file
 set_wire_values

@@ -1,15 +1,12 @@
-# Harmotome-RXBF: the top's bump array, shared by the power grid
-# (flow/pdn_top.tcl) and the IR check (flow/ir.tcl).
-#
-# Bumps stand at 50 um in both directions, centred on the die, at least half
-# a pad inside its edges; VDD and VSS alternate by column, so each M9 strap
-# set runs under a column of same-net bumps 50 um apart (the plan's power
-# section). A bump's pad is 16 um wide.
+# ============================================================================
+# bumps.tcl: top bump array
+# ============================================================================
 
+# Pitch and pad
 set bump_pitch 50.0
 set bump_pad 16.0
 
-# Column positions and their nets: {{x net} ...}, west to east, VDD first.
+# Columns, west to east, VDD first
 proc bump_columns {} {
     global bump_pitch bump_pad
     set die [[ord::get_db_block] getDieArea]
@@ -23,7 +20,7 @@ proc bump_columns {} {
     return $columns
 }
 
-# Row positions, south to north.
+# Rows, south to north
 proc bump_rows {} {
     global bump_pitch bump_pad
     set die [[ord::get_db_block] getDieArea]
@@ -37,7 +34,7 @@ proc bump_rows {} {
     return $rows
 }
 
-# The bumps of one net: {{x y} ...}.
+# Bumps of one net
 proc bump_sites {net} {
     set sites {}
     foreach column [bump_columns] {

@@ -1,19 +1,11 @@
-# Harmotome-RXBF: what every layout stage of the flow shares.
-#
-# Each stage is one session of the place-and-route tool, run from the repository's root:
-#   make <level>-<stage>
-# with these environment variables (the Makefile sets them):
-#   RXBF_LEVEL    rxbf_group or rxbf_top
-#   RXBF_BUILD    the level's build folder, such as build/rxbf_group
-#   RXBF_NETLIST  the synthesized netlist (read by the floorplan stage only)
-#   RXBF_BLOCK    the partition's build folder, holding its abstract and
-#                 timing views (top level only)
-# A stage reads the database that the stage before it wrote into RXBF_BUILD
-# and writes its own, so that the flow restarts from the stage that changed.
+# ============================================================================
+# common.tcl: shared setup of the layout stages
+# ============================================================================
 
 source [file join [file dirname [info script]] kit.tcl]
 source tools/pnr_hooks.tcl
 
+# Environment of a stage
 proc rxbf_env {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "the environment variable $name is not set (run the stages through the Makefile)"
@@ -21,11 +13,13 @@ proc rxbf_env {name} {
     return $::env($name)
 }
 
+# Level and folders
 set level [rxbf_env RXBF_LEVEL]
 if {$level ni {rxbf_group rxbf_top}} {
     error "RXBF_LEVEL is rxbf_group or rxbf_top, not $level"
 }
-# Threads: RXBF_THREADS (the Makefile's THREADS, 4 by default), at most 4.
+
+# Threads, at most 4
 if {[info exists ::env(RXBF_THREADS)]} {
     set_thread_count [expr {min(4, $::env(RXBF_THREADS))}]
 }
@@ -35,15 +29,16 @@ file mkdir $build_dir
 set report_dir [file join $build_dir reports]
 file mkdir $report_dir
 
-# Flavours that the flow may place. RVT first: flip-flops, clock buffers and
-# taps come from it.
+# Placeable flavours, RVT first
+# RVT must come first because the flip-flops, clock buffers and taps are
+# taken from the first flavour.
 set flow_vts {RVT LVT}
 if {[info exists ::env(RXBF_VTS)]} {
     set flow_vts $::env(RXBF_VTS)
 }
 set macros $kit_level_macros($level)
 
-# The partition as a hardened block of the top: its abstract and its views.
+# Partition views for the top
 proc block_lef {} {
     return [file join [rxbf_env RXBF_BLOCK] rxbf_group.lef]
 }
@@ -51,9 +46,9 @@ proc block_lib {corner} {
     return [file join [rxbf_env RXBF_BLOCK] rxbf_group_${corner}.lib]
 }
 
-# Technology, cell and macro views. With corners {slow fast} setup is timed
-# at SS and hold at FF in the same session; a single corner is used where a
-# view is written from the session.
+# Technology, cell and macro views
+# With two corners, setup is timed at SS and hold at FF in one session. A
+# session that writes a view uses a single corner.
 proc read_views {corners} {
     global flow_vts macros level
     read_lef [kit_tech_lef]
@@ -84,22 +79,23 @@ proc read_views {corners} {
     }
 }
 
-# Wire values: the kit's per-layer table and its extraction rules, so that
-# estimates foretell extraction layer by layer (long nets on the upper
-# layers) rather than one average wire.
+# Wire values
+# The kit's per-layer table and extraction rules are used rather than one
+# average wire, so that estimates put long nets on the upper layers as
+# extraction will.
 proc set_wire_values {} {
     global kit_dir
     source [file join $kit_dir setRC.tcl]
     pnr_extraction_rules [file join $kit_dir rcx_patterns.rules]
 }
 
-# Reads the level's constraints of one mode (impl for the flow).
+# Constraints of one mode
 proc read_constraints {mode} {
     global level
     read_sdc constraints/${level}_${mode}.sdc
 }
 
-# Opens the database that an earlier stage wrote, with views and constraints.
+# Open an earlier stage
 proc open_stage {odb {corners {slow fast}} {mode impl}} {
     global kit_dont_use
     read_views $corners
@@ -109,8 +105,7 @@ proc open_stage {odb {corners {slow fast}} {mode impl}} {
     set_dont_use $kit_dont_use
 }
 
-# Routing layers: the partition routes M2 to M6 (M1 holds the cells' pins
-# and rails); the top routes M2 to M7.
+# Routing layers
 proc set_level_routing_layers {} {
     global level
     if {$level eq "rxbf_group"} {
@@ -120,7 +115,7 @@ proc set_level_routing_layers {} {
     }
 }
 
-# Database units per micron, and conversions.
+# Database units
 proc dbu {} {
     return [[ord::get_db_block] getDbUnitsPerMicron]
 }
@@ -131,7 +126,7 @@ proc dbu2um {d} {
     return [expr {double($d) / [dbu]}]
 }
 
-# Writes a summary line to stdout and to the stage's report.
+# Stage reports
 proc stage_note {stage text} {
     global report_dir
     puts "RXBF $stage: $text"
@@ -151,7 +146,7 @@ proc stage_end {stage} {
     stage_note $stage [format "run time %.1f s" $seconds]
 }
 
-# Counts of standard cells and macros, and utilization of the core by both.
+# Cell and macro area
 proc design_area_summary {} {
     set block [ord::get_db_block]
     set std_area 0.0
@@ -177,7 +172,7 @@ proc design_area_summary {} {
                 cell_density [expr {$std_area / ($core_area - $macro_area)}]]
 }
 
-# One line on cells, macros and utilization.
+# Area summary line
 proc area_note {area} {
     return [format "cells %d (%.1f um2), macros %d (%.1f um2), core %.1f um2, utilization (cells + macros) / core %.1f%%, cells over the room macros leave %.1f%%" \
         [dict get $area std_count] [dict get $area std_area] [dict get $area macro_count] \

@@ -1,32 +1,6 @@
-# Harmotome-RXBF stage 11 of the partition (rxbf_group): the engineering
-# change that repairs the last violations on the filled, routed layout, and
-# the final layout for sign-off and hand-off.
-#
-# Reads RXBF_BUILD/10_final.odb, extracts its wires with the kit's rules,
-# reads the constraints on them (SS and FF loaded) and looks for these
-# classes of violation:
-#   setup      worst slack at SS under 0
-#   hold       worst slack at FF or SS under 0
-#   limits     slew, capacitance and fanout (Liberty's and the SDC's)
-#   routing    markers of the router's rule check, and opens in the wiring
-# If any timing or limit class fails, the fillers are taken out and
-# the routed repair fixes setup (margin 0), hold (margin as in the
-# other stages) and the limits on extracted wires, routes the changed nets
-# again in each round and keeps only the rounds that gain. Registers behind
-# input ports whose hold slack is under the margin (the afe_* inputs' window
-# is a few ps wide on extracted wires) get the buffers in front of them and
-# their own size chosen anew for the widest window
-# (widen_input_hold_windows), and are legalized and routed again. Then the
-# rows are filled again. Routing markers left by that are given to the router once
-# more. The classes are counted again at the end and written to the report,
-# with what was changed. Violations that remain do not stop the stage:
-# they are the layout's, and sign-off judges them; the report lists them.
-#
-# Writes RXBF_BUILD/11_eco.odb, the final layout RXBF_BUILD/final.def (what
-# sign-off reads, [files] def in signoff/rxbf_group.toml) and reports:
-#   reports/11_eco.txt                        classes before and after
-#   reports/11_eco_drc.rpt                    rule check of the final layout
-#   reports/11_eco_setup_paths.txt, 11_eco_hold_paths.txt, 11_eco_limits.txt
+# ============================================================================
+# eco_group.tcl: stage 11, last repairs and final layout
+# ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] post_cts_group.tcl]
@@ -34,10 +8,11 @@ set stage 11_eco
 stage_begin $stage
 open_clocked_stage [file join $build_dir 10_final.odb] extraction
 
+# Route settings
 set drc_file [file join $report_dir ${stage}_drc.rpt]
 set route_args [list -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1]
 
-# Counts of each class, as a dict.
+# Violation classes
 proc violation_classes {} {
     global drc_file
     file delete -force $drc_file
@@ -68,11 +43,14 @@ proc classes_note {classes} {
                 [dict get $classes limits] [dict get $classes routing] [dict get $classes wiring]]
 }
 
+# Classes before
 set before [violation_classes]
 stage_note $stage "before: [timing_note]"
 stage_note $stage "before: [classes_note $before]"
 set cells_before [cell_counts]
 
+# Repair where a class fails
+# The fillers come out for the repair and go back in after it.
 set timing_classes [expr {[dict get $before setup_endpoints] + [dict get $before hold_endpoints] \
                               + [dict get $before limits]}]
 set narrow [narrow_input_windows $hold_margin]
@@ -85,9 +63,7 @@ if {$changed} {
         pnr_repair_routed -setup_margin 0 -hold_margin $hold_margin -route_args $route_args
         update_parasitics extraction
     }
-    # Registers behind input ports whose hold is under the margin: the chain
-    # in front of each and its size chosen for the widest window, then
-    # legalized and routed again.
+    # Input hold windows
     global_route -start_incremental
     set widened [widen_input_hold_windows $stage $hold_margin]
     if {$widened > 0} {
@@ -106,6 +82,7 @@ if {$changed} {
     stage_note $stage "repair: no class fails and no input window is narrow; the layout is kept as it is"
 }
 
+# Router on the last markers
 if {[dict get $before routing] > 0 || $changed} {
     drt::check_drc -output_file $drc_file
     if {[count_drc_markers $drc_file] > 0} {
@@ -115,6 +92,9 @@ if {[dict get $before routing] > 0 || $changed} {
     }
 }
 
+# Classes after
+# Violations that remain do not stop the stage, because sign-off judges them
+# and the report lists them.
 set after [violation_classes]
 set cells_after [cell_counts]
 stage_note $stage "after: [timing_note]"

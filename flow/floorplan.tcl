@@ -1,13 +1,12 @@
-# Harmotome-RXBF stage 1: floorplan.
-#
-# Reads the synthesized netlist, sets die and rows, places macros and pins by
-# the level's own script (flow/floorplan_group.tcl or flow/floorplan_top.tcl)
-# and inserts taps. Writes RXBF_BUILD/1_floorplan.odb.
+# ============================================================================
+# floorplan.tcl: stage 1, die, macros, pins and taps
+# ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] floorplan_util.tcl]
 stage_begin 1_floorplan
 
+# Netlist and constraints
 read_views {slow fast}
 read_verilog [rxbf_env RXBF_NETLIST]
 link_design $level
@@ -15,6 +14,7 @@ read_constraints impl
 set_wire_values
 set_dont_use $kit_dont_use
 
+# Level floorplan and taps
 if {$level eq "rxbf_group"} {
     source [file join [file dirname [info script]] floorplan_group.tcl]
 } else {
@@ -22,6 +22,7 @@ if {$level eq "rxbf_group"} {
 }
 insert_taps $halo_x $halo_y
 
+# Summary
 set area [design_area_summary]
 stage_note 1_floorplan [area_note $area]
 set die [[ord::get_db_block] getDieArea]

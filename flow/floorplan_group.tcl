@@ -1,47 +1,18 @@
-# Harmotome-RXBF partition floorplan (rxbf_group), from its data flow.
-#
-# Sourced by flow/floorplan.tcl with the netlist linked. Sets the die, places
-# the six SRAMs and the pins.
-#
-#   north edge: tbl_*  ctl_*  clk_core rst_core_n  grp_*    scan pairs spread
-#   +-------------------------------------------------------------------+
-#   |  rows: pin registers of tbl_*, ctl_*, grp_*                        |
-#   |                 +-----------++-----------+                        |
-#   |           pins <| focus     || focus     |> pins                  |
-#   | +-------+       | table 0   || table 1   |             +-------+ |
-#   | | hist 1|>      |   (R0)    ||   (MY)    |            <| hist 3| |
-#   | |  (MY) |       +-----------++-----------+             |  (R0) | |
-#   | +-------+    lanes: window select, boxcar, weights,    +-------+ |
-#   | +-------+    group sums; channel registers and         +-------+ |
-#   | | hist 0|>   prefetch beside the history pins         <| hist 2| |
-#   | |  (MY) |                                              |  (R0) | |
-#   | +-------+   staging of the history writes              +-------+ |
-#   +-------------------------------------------------------------------+
-#   south edge: afe_data[0..15]   afe_strobe   afe_data[16..31]
-#
-# History SRAM k holds channels 8k to 8k+7: the two columns stand along the
-# west and east edges from the south edge up, pins facing inward, so that the
-# staging registers that write them and the channel registers that read them
-# sit between the columns next to the AFE pins of their channels. The two
-# focus tables stand back to back at the north centre, pins facing the two
-# lane halves (table 0, beams 0 to 3: west; table 1, beams 4 to 7: east).
-# A band of rows above them holds the registers of the north-edge pins.
+# ============================================================================
+# floorplan_group.tcl: partition die, SRAMs and pins
+# ============================================================================
 
-# Starting utilization: (standard cells + macros) / core, near square.
+# Die settings
 set utilization 0.54
-# Margin from the core to the die, on the rows' and sites' grids.
 set core_margin 1.08
-# Rows between the focus tables and the north edge of the core.
 set north_band 6.48
-# Gap between the two SRAMs of a history column.
 set column_gap 2.16
-# Halos: rows stop 2.16 um beside each SRAM (room for the pin fan-out; the
-# other vertical sides meet the core edge or the other table) and 1.08 um
-# above and below it.
 set halo_x 2.16
 set halo_y 1.08
 
-# --- Die size from the synthesized netlist ---------------------------------
+# ---------------------------------------------------------------------------
+# Die
+# ---------------------------------------------------------------------------
 set area [design_area_summary]
 set total [expr {[dict get $area std_area] + [dict get $area macro_area]}]
 set side [expr {sqrt($total / $utilization)}]
@@ -62,7 +33,9 @@ set core_ux [expr {$core_margin + $core_w}]
 set core_uy [expr {$core_margin + $core_h}]
 set cx [expr {$die_w / 2.0}]
 
-# --- Macros ------------------------------------------------------------------
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
 set history [instances_of_master fakeram_256x64]
 set tables [instances_of_master fakeram7_64x256]
 if {[llength $history] != 4 || [llength $tables] != 2} {
@@ -71,14 +44,15 @@ if {[llength $history] != 4 || [llength $tables] != 2} {
 lassign [master_size_um fakeram_256x64] hist_w hist_h
 lassign [master_size_um fakeram7_64x256] tbl_w tbl_h
 
-# History SRAMs 0 and 1 (channels 0 to 15): west column, pins facing east (MY).
-# History SRAMs 2 and 3 (channels 16 to 31): east column, pins facing west (R0).
+# History columns, pins facing inward
+# SRAM k holds channels 8k to 8k+7. The columns stand on the west and east
+# edges so that the staging and channel registers sit between them, beside
+# their channels' AFE pins.
 set west_x $core_lx
 set east_x [snap_down [expr {$core_ux - $hist_w}] $grid_x]
-# Both rows of the columns stand on the 2.160 um grid counted from the die's
-# origin, where the SRAMs' M4 pins meet the M4 tracks: the core's edge
-# (1.080 um) is half an M4 pitch off them, and the router then finds no
-# access to any pin of the lower SRAMs.
+# Both rows stand on the 2.160 um grid from the die origin, where the SRAMs'
+# M4 pins meet the M4 tracks. The core edge at 1.080 um is half an M4 pitch
+# off that grid, and the router then finds no access to the lower SRAMs' pins.
 set low_y [snap_up $core_ly $grid_y]
 set high_y [snap_up [expr {$low_y + $hist_h + $column_gap}] $grid_y]
 place_block [lindex $history 0] $west_x $low_y MY
@@ -86,13 +60,12 @@ place_block [lindex $history 1] $west_x $high_y MY
 place_block [lindex $history 2] $east_x $low_y R0
 place_block [lindex $history 3] $east_x $high_y R0
 
-# Focus tables back to back at the north centre: table 0 west with its pins
-# facing west (R0), table 1 east with its pins facing east (MY).
+# Focus tables, back to back
 set tbl_y [snap_down [expr {$core_uy - $north_band - $tbl_h}] $grid_y]
 set tbl0_x [snap_near [expr {$cx - $tbl_w}] $grid_x]
-# Table 1 stands at least 0.1 um clear of table 0 (the next grid step): their
-# obstructions fill M1 to M4 to the macros' edges, and the 14 nm left when
-# the abutting position alone is snapped up breaks the metal spacing rules.
+# Table 1 goes to the next grid step at least 0.1 um clear of table 0. Their
+# obstructions fill M1 to M4 to the macro edges, and the 14 nm gap left by
+# snapping the abutting position breaks the metal spacing rules.
 set tbl1_x [snap_up [expr {$tbl0_x + $tbl_w + 0.1}] $grid_x]
 place_block [lindex $tables 0] $tbl0_x $tbl_y R0
 place_block [lindex $tables 1] $tbl1_x $tbl_y MY
@@ -103,10 +76,10 @@ if {$tbl_y < $high_y + $hist_h + $halo_y} {
     puts "RXBF floorplan: note: the focus tables reach down beside the upper history SRAMs"
 }
 
-# --- Pins --------------------------------------------------------------------
-# South edge (M5): the AFE bits of the west columns' channels (0 to 15) over
-# the west half, those of the east columns' channels (16 to 31) over the east
-# half, the strobe in the centre.
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+# South edge, AFE inputs (M5)
 set south_from [expr {$west_x + $hist_w + 4.0}]
 set south_to [expr {$east_x - 4.0}]
 set south [concat \
@@ -115,11 +88,9 @@ set south [concat \
     [spread [lrange [bus_bits afe_data 32] 16 end] [expr {$cx + 2.0}] $south_to]]
 place_edge_pins south M5 $south
 
-# North edge (M5): the table-write port over table 0's west half, the line
-# controls over table 0's east half, clock and reset at the centre (the top's
-# clock enters each partition there), the group sums over table 1, the scan
-# chains in pairs at the centres of their eight vertical stripes (the chains
-# are stitched by stripe, flow/scan_stitch.tcl).
+# North edge, controls and scan (M5)
+# Clock and reset stand at the centre, where the top's clock enters. Each
+# scan pair stands at the centre of the stripe its chain is stitched in.
 set tbl_ports [concat tbl_valid tbl_table [bus_bits tbl_addr 6] [bus_bits tbl_beat 3] [bus_bits tbl_data 32]]
 set ctl_ports [concat ctl_start ctl_run [bus_bits ctl_zone 3] [bus_bits ctl_origin 11]]
 set grp_ports [concat grp_valid [bus_bits grp_beam 4] [bus_bits grp_sum 17]]

@@ -1,45 +1,20 @@
-# Harmotome-RXBF top floorplan (rxbf_top), from its data flow.
-#
-# Sourced by flow/floorplan.tcl with the netlist linked. The partition is a
-# hardened block (its abstract, RXBF_BLOCK/rxbf_group.lef, gives its size and
-# pins). Layout, west to east:
-#
-#   north edge:  scan ports of chains 0-31 above each partition, beam_* (centre)
-#   +--------------------------------------------------------------------+
-#   |cmd_cdc  cmd_decode     line_seq   out_stage |bh0|  |bh1| MACs |coef||
-# w |(clk_seq)               beam_adder           |MY |  |MY |      |R0  || e
-# e |                        cic_dec                                       || a
-# s |  +----------+  +----------+  +----------+  +----------+              || s
-# t |  | u_group0 |  | u_group1 |  | u_group2 |  | u_group3 |              || t
-#   |  |   (R0)   |  |   (R0)   |  |   (R0)   |  |   (R0)   |              ||
-#   |  +----------+  +----------+  +----------+  +----------+              ||
-#   +--------------------------------------------------------------------+
-#   south edge: afe_data under each partition's AFE pins; clk_core,
-#               rst_core_n and afe_strobe in the centre channel
-#
-# The top is a 3:1 rectangle. Its width is four partitions, three channels of
-# 10.8 um and west and east margins of at least 4.32 um (wider where the bump
-# array needs it, below); the partitions stand 4.32 um above the south
-# edge (a strip for the AFE wires and the strobe's buffers). The north region
-# above them holds the top's logic and its three SRAMs. SRAM pins all face the
-# FIR's MAC array: the coefficient SRAM (fakeram7_64x256, R0, pins west) east
-# of it, the two beam-history SRAMs (fakeregfile_128x64, MY, pins east) west
-# of it, with a channel of rows between the two for the first one's pins.
-# The output stage and the beam pins stand at the north centre, west of the
-# history SRAMs' backs, away from all SRAM pins. The command interface is at
-# the west end by its pins. Each partition's scan ports stand on the north
-# edge above its scan pins; scan enable, test mode and the top's own chains
-# are on the east edge.
+# ============================================================================
+# floorplan_top.tcl: top die, partitions, SRAMs and pins
+# ============================================================================
 
+# Die settings
+# The partitions stand one margin above the south edge, a strip for the AFE
+# wires and the strobe's buffers.
 set margin 4.32
 set channel 10.8
 set core_margin 1.08
-# Rows stop this far beside a macro or partition (pin fan-out) and above and below it.
+# Halos
 set halo_x 1.08
 set halo_y 1.08
-# Channel of rows between the two beam-history SRAMs.
+# Rows between the history SRAMs
 set history_gap 4.32
 
+# Instances and sizes
 set groups [instances_of_master rxbf_group]
 if {[llength $groups] != 4} {
     error "rxbf_top needs 4 rxbf_group instances, found [llength $groups]"
@@ -53,12 +28,12 @@ lassign [master_size_um rxbf_group] part_w part_h
 lassign [master_size_um fakeram7_64x256] coef_w coef_h
 lassign [master_size_um fakeregfile_128x64] hist_w hist_h
 
-# --- Die -----------------------------------------------------------------------
-# The width is also made to hold an even number of bump columns, so that VDD
-# and VSS get the same number of columns and every partition has bumps of
-# both nets at most 50 um away (flow/bumps.tcl: 2k columns at the bump pitch
-# need (2k - 1) pitches plus one pad, each pad at least half its width inside
-# the die). The extra width goes to the west and east margins alike.
+# ---------------------------------------------------------------------------
+# Die
+# ---------------------------------------------------------------------------
+# The width is raised where needed to hold an even number of bump columns, so
+# that VDD and VSS get as many columns each and every partition has bumps of
+# both nets within 50 um. The extra width is shared by the side margins.
 source [file join [file dirname [info script]] bumps.tcl]
 set row_w [expr {4 * $part_w + 3 * $channel}]
 set die_w [snap_up [expr {2 * $margin + $row_w}] $grid_x]
@@ -81,7 +56,9 @@ puts [format "RXBF floorplan: rxbf_top die %.3f x %.3f um (%.2f:1), partitions %
           $die_w $die_h [expr {$die_w / $die_h}] $part_w $part_h [expr {$north_y1 - $north_y0}]]
 set cx [expr {$die_w / 2.0}]
 
-# --- Partitions: a row along the south edge, west to east u_group0..3 ----------
+# ---------------------------------------------------------------------------
+# Partitions along the south edge
+# ---------------------------------------------------------------------------
 set part_x {}
 for {set g 0} {$g < 4} {incr g} {
     set x [snap_near [expr {$side_margin + $g * ($part_w + $channel)}] $grid_x]
@@ -89,10 +66,12 @@ for {set g 0} {$g < 4} {incr g} {
     place_block [lindex $groups $g] $x $margin R0
 }
 
-# --- SRAMs of the FIR, east of centre -------------------------------------------
-# From west to east: room for the output stage at the centre (out_room), the
-# two beam-history SRAMs with the channel between them, the MAC array
-# (mac_width), the coefficient SRAM; all three at the north edge.
+# ---------------------------------------------------------------------------
+# FIR SRAMs
+# ---------------------------------------------------------------------------
+# Every SRAM pin faces the MAC array. The history SRAMs stand west of it (MY)
+# with a channel of rows between them for the first one's pins, and the
+# coefficient SRAM east of it (R0). The output stage's room is at the centre.
 set out_room 40.0
 set mac_width 40.0
 set hist0_x [snap_up [expr {$cx + $out_room}] $grid_x]
@@ -107,12 +86,13 @@ place_block [lindex $histories 0] $hist0_x $hist_y MY
 place_block [lindex $histories 1] $hist1_x $hist_y MY
 place_block [lindex $coefs 0] $coef_x $coef_y R0
 
-# --- Regions for the units that the plan places -----------------------------------
-# The command interface at the west end by its pins, so that the clk_seq tree
-# stays there; the output register and its staging register at the beam pins
-# (the beam_ready path has 299 ps inside the block); the CIC in the south part
-# of the region east of the centre, under the beam-history SRAMs, between the
-# beam adder and the MAC array. Only registers are held; their logic follows.
+# ---------------------------------------------------------------------------
+# Register regions
+# ---------------------------------------------------------------------------
+# The command interface is held at the west end by its pins, so that the
+# clk_seq tree stays there. The output registers are held at the beam pins
+# because the beam_ready path has 299 ps inside the block. Only registers are
+# held, and their logic follows.
 set north_box_y0 [expr {$north_y0 + $halo_y}]
 fence_registers command [list $core_margin $north_box_y0 [expr {$core_margin + 50.0}] $north_y1] \
     {u_cmd_cdc.* u_cmd_decode.*}
@@ -121,8 +101,10 @@ fence_registers output [list [expr {$cx - 20.0}] [expr {$north_y1 - 14.0}] [expr
 fence_registers cic [list $cx $north_box_y0 $coef_x [expr {$hist_y - $halo_y}]] \
     {u_cic_dec.*}
 
-# --- Pins ------------------------------------------------------------------------
-# South edge (M5): each AFE bit straight under the partition pin that takes it.
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+# Partition pin positions
 set block [ord::get_db_block]
 set part_master [[ord::get_db] findMaster rxbf_group]
 proc master_pin_x {master pin} {
@@ -131,6 +113,8 @@ proc master_pin_x {master pin} {
     set box [$mterm getBBox]
     return [dbu2um [expr {([$box xMin] + [$box xMax]) / 2}]]
 }
+
+# South edge, AFE bits under their pins (M5)
 set south {}
 for {set g 0} {$g < 4} {incr g} {
     for {set i 0} {$i < 32} {incr i} {
@@ -138,45 +122,42 @@ for {set g 0} {$g < 4} {incr g} {
         lappend south [list "afe_data\[[expr {32 * $g + $i}]\]" $x]
     }
 }
-# The centre channel (between u_group1 and u_group2): the core clock and reset
-# (the clock tree starts there and reaches all four partitions and the north
-# region alike) and the AFE strobe, which reaches the four partitions' pins.
+# Centre channel, clock, reset and strobe
+# The clock tree starts here, so that it reaches the four partitions and the
+# north region alike.
 set centre_channel [expr {[lindex $part_x 1] + $part_w + $channel / 2.0}]
 lappend south [list clk_core [expr {$centre_channel - 2.0}]]
 lappend south [list rst_core_n [expr {$centre_channel}]]
 lappend south [list afe_strobe [expr {$centre_channel + 2.0}]]
 place_edge_pins south M5 $south
 
-# North edge (M5): the beam output stream at the centre, beside the output stage.
+# North edge, beam stream (M5)
 set beam_ports [concat [bus_bits beam_data 16] [bus_bits beam_index 4] beam_last beam_valid beam_ready]
 place_edge_pins north M5 [spread $beam_ports [expr {$cx - 6.0}] [expr {$cx + 6.0}]]
 
-# West edge (M4): the command stream, its clock and reset, in the north region
-# by the command FIFO.
+# West edge, command stream (M4)
 set cmd_ports [concat clk_seq rst_seq_n cmd_valid cmd_ready [bus_bits cmd_data 32]]
 place_edge_pins west M4 [spread $cmd_ports [expr {$north_y0 + 4.0}] [expr {$north_y1 - 4.0}]]
 
-# East edge (M4): scan enable, test mode and the top's own chains (32 to
-# 39), in the north region by the logic that they stitch.
+# East edge, top scan ports (M4)
 set top_chain_ports {}
 for {set k 32} {$k < 40} {incr k} {
     lappend top_chain_ports "scan_in\[$k\]" "scan_out\[$k\]"
 }
 place_edge_pins east M4 [spread [concat scan_en test_mode $top_chain_ports] [expr {$north_y0 + 4.0}] [expr {$north_y1 - 4.0}]]
 
-# North edge (M5): each partition's chains (8g to 8g + 7 for u_group<g>)
-# straight above the partition's own scan pins, which lie on its north side,
-# so that each scan wire crosses only the north region (about 54 um). Ports
-# that would land over an SRAM or among the beam ports move to the nearest
-# free stretch of the edge, in a row away from it.
+# North edge, partition scan ports (M5)
+# Each port stands above its partition's own scan pin, so that the scan wire
+# crosses only the north region (about 54 um). A port over an SRAM or the beam
+# ports moves to the nearest free stretch of the edge, in a row away from it.
 set edge_pitch 0.576
 set blocked [list [list [expr {$cx - 7.0}] [expr {$cx + 7.0}]]]
 foreach inst [concat $histories $coefs] {
     set box [$inst getBBox]
     lappend blocked [list [expr {[dbu2um [$box xMin]] - $halo_x}] [expr {[dbu2um [$box xMax]] + $halo_x}]]
 }
-# Spans closer than a few um (the channel between the two beam-history
-# SRAMs) count as one.
+# Blocked spans less than 6 um apart, such as across the channel between the
+# history SRAMs, are merged.
 set merged {}
 foreach span [lsort -real -index 0 $blocked] {
     lassign $span x0 x1

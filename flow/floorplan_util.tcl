@@ -1,15 +1,14 @@
-# Harmotome-RXBF: helpers of the floorplan scripts (flow/floorplan_group.tcl,
-# flow/floorplan_top.tcl). Objects are found by query (master names and
-# instance names), never by fixed lists of cells.
+# ============================================================================
+# floorplan_util.tcl: floorplan helpers
+# ============================================================================
 
-# Placement grids of the kit: sites are 0.054 um wide and rows 0.270 um tall;
-# M4 tracks (the macros' pin layer) step 0.048 um and M5 tracks 0.048 um.
-# A macro whose origin is on 0.432 um in x (8 sites, 9 M5 tracks) and on
-# 2.160 um in y (8 rows, 45 M4 tracks) has its pins on tracks and its edges
-# on the rows.
+# Macro placement grid
+# A macro origin on 0.432 um in x (8 sites, 9 M5 tracks) and 2.160 um in y
+# (8 rows, 45 M4 tracks) puts its pins on tracks and its edges on rows.
 set grid_x 0.432
 set grid_y 2.160
 
+# Snapping
 proc snap_down {value step} {
     return [expr {floor($value / $step + 1e-9) * $step}]
 }
@@ -20,8 +19,9 @@ proc snap_near {value step} {
     return [expr {round($value / $step) * $step}]
 }
 
-# Instances whose master is the named cell, in dictionary order of their
-# names, so that index numbers in the names (u_ram[0] .. u_ram[3]) give the order.
+# Instances of a master
+# Names are sorted as in a dictionary so that u_ram[0] to u_ram[3] come in
+# index order.
 proc instances_of_master {master_name} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -32,15 +32,15 @@ proc instances_of_master {master_name} {
     return [lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }]
 }
 
+# Size of a master
 proc master_size_um {master_name} {
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} { error "no master $master_name is loaded" }
     return [list [dbu2um [$master getWidth]] [dbu2um [$master getHeight]]]
 }
 
-# Places a macro with its lower-left corner at (x, y) in microns, fixed.
-# Orientation R0 keeps the kit SRAMs' pins on their west edge; MY puts them
-# on the east edge.
+# Fixed macro placement
+# R0 keeps the kit SRAMs' pins on their west edge, MY puts them on the east.
 proc place_block {inst x y orient} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
@@ -48,10 +48,7 @@ proc place_block {inst x y orient} {
               [[$inst getMaster] getName] $x $y $orient]
 }
 
-# Pins on one edge of the die. positions is a list of {port x_or_y} in
-# microns along the edge; they are put in order and kept at least min_gap
-# apart (pushed along the edge where two groups meet), then placed on the
-# layer's tracks at the die boundary.
+# Pins along a die edge
 proc place_edge_pins {edge layer positions {min_gap 0.192}} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
@@ -89,7 +86,7 @@ proc place_edge_pins {edge layer positions {min_gap 0.192}} {
     }
 }
 
-# Bits of a bus port, lowest first: {name[0] name[1] ...}.
+# Bits of a bus
 proc bus_bits {name width} {
     set bits {}
     for {set i 0} {$i < $width} {incr i} {
@@ -98,7 +95,7 @@ proc bus_bits {name width} {
     return $bits
 }
 
-# Spreads names evenly over [from, to] (um along the edge).
+# Even spread along an edge
 proc spread {names from to} {
     set n [llength $names]
     set out {}
@@ -115,7 +112,7 @@ proc spread {names from to} {
     return $out
 }
 
-# Ports of the design whose names match a glob pattern, in dictionary order.
+# Ports by pattern
 proc ports_matching {pattern} {
     set names {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -127,7 +124,7 @@ proc ports_matching {pattern} {
     return [lsort -dictionary $names]
 }
 
-# Checks that every signal port has been placed.
+# Every signal port placed
 proc check_all_pins_placed {} {
     set missing {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -141,10 +138,9 @@ proc check_all_pins_placed {} {
     }
 }
 
-# Taps and end caps: the kit's TAPCELL in every row, at most 30 um from any
-# cell of its well (sign-off's rule): taps 20 um apart in a checkerboard.
-# Rows stop halo_x (um) beside each macro, where its pins fan out, and
-# halo_y above and below it.
+# Taps and end caps
+# Taps stand 20 um apart in a checkerboard, so that no cell lies more than the
+# 30 um of the sign-off tap rule from one.
 proc insert_taps {halo_x halo_y} {
     global flow_vts
     set tap TAPCELL_ASAP7_75t_[kit_vt_tag [lindex $flow_vts 0]]
@@ -152,15 +148,14 @@ proc insert_taps {halo_x halo_y} {
         -halo_width_x $halo_x -halo_width_y $halo_y
 }
 
-# Pitch of the top's M7 straps (one VDD and one VSS in each), which cross
-# and feed the partitions' M6 supply pins: the top's grid (flow/pdn_top.tcl)
-# draws them, the partition's IR check (flow/ir.tcl) takes its sources there.
+# Top M7 strap pitch
+# The partition's IR run takes its sources on this pitch, where the top's M7
+# straps cross its M6 supply pins.
 set top_m7_pitch 5.4
 
-# Keeps the registers of a unit inside a box of the floorplan: a region of
-# type INCLUSIVE (other cells may stand in it too) holding the flip-flops
-# whose instance names match one of the patterns. Global and detailed
-# placement keep them inside; their logic follows them. Returns the count.
+# Register fences
+# The region is INCLUSIVE, so other cells may stand in it too. Only the
+# flip-flops are held in the box, and their logic follows them.
 proc fence_registers {name box patterns} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]

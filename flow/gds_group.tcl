@@ -1,24 +1,6 @@
-# Harmotome-RXBF: the partition's GDS (rxbf_group), streamed by KLayout.
-#
-# Reads RXBF_BUILD/final.def, the final layout that stage 11_eco wrote (and
-# sign-off reads), and streams it as RXBF_BUILD/final.gds ([files] gds in
-# signoff/rxbf_group.toml) with KLayout's LEF/DEF reader and the installed
-# flow's merge script ($FLOW_HOME/util/def2stream.py), both used in place:
-#  - the kit's KLayout technology (asap7.lyt) gives the layer map; a copy
-#    made at run time in RXBF_BUILD/gds/ names the LEF files with absolute
-#    paths (the kit's copy names the technology LEF relative to the DEF's
-#    folder, and a DEF streamed from elsewhere would lose its vias): the
-#    technology LEF, the cell LEFs of the flavours that the flow places and
-#    the SRAMs' LEFs;
-#  - the standard cells' layouts come unchanged from the kit's GDS files of
-#    those flavours, read in place, and stay instances of their own cells;
-#  - the kit's SRAM views (fakeram_256x64, fakeram7_64x256) have no layout:
-#    they stay empty cells of their names (GDS_ALLOW_EMPTY=^fakeram), to be
-#    replaced by the memories' layouts at chip assembly. Any other empty
-#    cell, or a cell that nothing places, is an error of the merge and
-#    stops the stage. Sign-off's drc sees no shapes inside the SRAMs; its
-#    lvs takes each as a black box whose LEF pins are compared.
-# Writes RXBF_BUILD/final.gds and logs/gds_klayout.log.
+# ============================================================================
+# gds_group.tcl: partition GDS streamed by KLayout
+# ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 if {$level ne "rxbf_group"} {
@@ -26,6 +8,7 @@ if {$level ne "rxbf_group"} {
 }
 stage_begin gds
 
+# Inputs and work folder
 set def_file [file join $build_dir final.def]
 set out [file join $build_dir final.gds]
 set work_dir [file join $build_dir gds]
@@ -34,7 +17,9 @@ if {![file exists $def_file]} {
     error "gds: no $def_file (stage 11_eco writes it)"
 }
 
-# The technology copy with absolute LEF paths.
+# Technology with absolute LEF paths
+# The kit's asap7.lyt names the technology LEF relative to the DEF's folder,
+# so a DEF streamed from elsewhere would lose its vias.
 set lefs [concat [list [kit_tech_lef]] [kit_cell_lefs $flow_vts] [kit_macro_lefs $macros]]
 set f [open [file join $kit_dir KLayout asap7.lyt] r]
 set tech [read $f]
@@ -50,6 +35,7 @@ set f [open $tech_file w]
 puts -nonewline $f $tech
 close $f
 
+# Cell layouts and merge script
 set gds_files [lmap vt $flow_vts {
     file join $kit_dir gds asap7sc7p5t_28_[kit_vt_tag $vt]_220121a.gds
 }]
@@ -63,6 +49,9 @@ if {![file exists $merge_script]} {
     error "gds: missing $merge_script"
 }
 
+# Merge
+# The kit's SRAM views have no layout and stay empty cells of their names, to
+# be replaced at chip assembly. Any other empty cell stops the stage.
 file delete -force $out
 set log_file [file join $build_dir logs gds_klayout.log]
 set ::env(GDS_ALLOW_EMPTY) {^fakeram}
@@ -80,6 +69,7 @@ set status [catch {
 if {$status} {
     error "gds: KLayout's merge failed ($message); see $log_file"
 }
+# Merge log
 set f [open $log_file r]
 set log [read $f]
 close $f

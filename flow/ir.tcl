@@ -1,31 +1,12 @@
-# Harmotome-RXBF: early static IR-drop estimate of a level's power grid.
-#
-#   RXBF_IR_ODB  the placed database to analyse (the first placement, before
-#                the placement is tuned)
-# Writes RXBF_BUILD/reports/ir_<net>.csv (voltage of each instance pin) and
-# RXBF_BUILD/reports/ir.txt.
-#
-# The workload is the plan's estimate at the power virus, at TT (0.7 V):
-# about 55 mW a partition and 35 mW for the top's own logic, SRAMs included,
-# with the SRAMs at the requirements' figures (2.5 mW per 256x64, 4 mW per
-# 64x256, 3 mW per 128x64). The standard cells' share is reached by scaling
-# one switching activity for all nets, so the power spreads with the cells'
-# loads; this is an estimate, not the virus run (that is sign-off's).
-#
-# Sources:
-#  rxbf_group  the top's M7 straps, which cross the partition's M6 supply
-#              straps every top_m7_pitch um (flow/pdn_top.tcl): a source
-#              point at each crossing. The partition's limit, 0.5%, counts
-#              from its pins; the top's 1.9% counts down to them.
-#  rxbf_top    the bump array: bumps at 50 um in both directions, VDD and VSS
-#              in alternate columns; each bump feeds the M9 strap under it
-#              by source points across its 16 um pad. Each partition draws
-#              its estimated 55 mW through its M6 pins.
+# ============================================================================
+# ir.tcl: early static IR estimate of a level
+# ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] floorplan_util.tcl]
 stage_begin ir
 
+# Placed database at TT
 set odb [rxbf_env RXBF_IR_ODB]
 read_views {typical}
 read_db $odb
@@ -33,13 +14,18 @@ read_constraints func
 set_wire_values
 set volts 0.70
 if {$level eq "rxbf_top"} {
-    # M8 and M9 carry no resistance in the kit's LEF; these are the kit's
-    # extraction rules' figures (ohm per square).
+    # M8 and M9 carry no resistance in the kit's LEF, so the figures of
+    # the kit's extraction rules (ohm per square) are set here.
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 estimate_parasitics -placement
 
+# Workload
+# This estimates the power virus at TT (0.7 V) and is not the virus run. A
+# partition draws about 55 mW and the top's own logic 35 mW, with the SRAMs at
+# their specified figures. One activity for all nets is scaled to reach the
+# cells' share, so that power spreads with the cells' loads.
 set block [ord::get_db_block]
 set sram_mw [dict create fakeram_256x64 2.5 fakeram7_64x256 4.0 fakeregfile_128x64 3.0]
 if {$level eq "rxbf_group"} {
@@ -49,7 +35,7 @@ if {$level eq "rxbf_group"} {
     set block_mw 55.0
 }
 
-# Fixed powers: SRAMs (and partitions at the top).
+# Fixed powers, SRAMs and partitions
 set fixed_mw 0.0
 set fixed_insts {}
 foreach inst [$block getInsts] {
@@ -68,15 +54,17 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Standard-cell power at two activities; power is linear in activity.
+# Cell power at an activity
 proc cell_power_mw {activity fixed_insts} {
     set_power_activity -global -activity $activity
     set_power_activity -input -activity $activity
-    # design_power: total, then sequential, combinational, clock, macro and
+    # design_power lists total, then sequential, combinational, clock, macro and
     # pad, each as internal, switching, leakage and total.
     set groups [sta::design_power [sta::cmd_scene]]
     return [expr {1000.0 * ([lindex $groups 7] + [lindex $groups 11] + [lindex $groups 15])}]
 }
+# Activity for the cells' share
+# Power is linear in activity, so two runs fix the activity.
 set p1 [cell_power_mw 0.1 $fixed_insts]
 set p2 [cell_power_mw 0.2 $fixed_insts]
 set per_activity [expr {($p2 - $p1) / 0.1}]
@@ -90,7 +78,9 @@ set p [cell_power_mw $activity $fixed_insts]
 stage_note ir [format "workload: %.1f mW of cells at activity %.3f (%.2f mW of it independent of activity), %.1f mW of SRAMs, %.1f mW in all" \
     $p $activity $static $fixed_mw [expr {$p + $fixed_mw}]]
 
-# Source points.
+# ---------------------------------------------------------------------------
+# Source points
+# ---------------------------------------------------------------------------
 set die [$block getDieArea]
 set die_ux [dbu2um [$die xMax]]
 set die_uy [dbu2um [$die yMax]]
@@ -106,6 +96,7 @@ proc strap_boxes {net layer} {
     return $boxes
 }
 
+# Source file
 proc write_sources {file points volts} {
     set f [open $file w]
     foreach p $points {
@@ -115,11 +106,12 @@ proc write_sources {file points volts} {
     close $f
 }
 
+# Analysis by net
 foreach net {VDD VSS} {
     set v [expr {$net eq "VDD" ? $volts : 0.0}]
     set points {}
     if {$level eq "rxbf_group"} {
-        # The top's M7 straps cross each M6 strap of the net every top_m7_pitch.
+        # Sources at the top's M7 crossings
         foreach box [strap_boxes $net M6] {
             lassign $box x0 y0 x1 y1
             set y [expr {($y0 + $y1) / 2}]
@@ -128,6 +120,7 @@ foreach net {VDD VSS} {
             }
         }
     } else {
+        # Sources across each bump pad on M9
         source [file join [file dirname [info script]] bumps.tcl]
         foreach bump [bump_sites $net] {
             lassign $bump bx by
@@ -150,7 +143,7 @@ foreach net {VDD VSS} {
     write_sources $vsrc $points $v
     set_pdnsim_net_voltage -net $net -voltage $v
     analyze_power_grid -net $net -vsrc $vsrc -voltage_file [file join $report_dir ir_${net}.csv]
-    # The worst drop, from the written voltages.
+    # Worst and mean drop
     set worst 0.0
     set sum 0.0
     set count 0

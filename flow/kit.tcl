@@ -1,13 +1,6 @@
-# Harmotome-RXBF: the ASAP7 kit files that synthesis and the layout stages read.
-#
-# Everything is read in place from the installed kit ($FLOW_HOME/platforms/asap7);
-# nothing is copied. Sourced by synthesis and by the layout stages
-# (flow/common.tcl).
-#
-# Corners: SS (0.63 V, 100 C) for setup, FF (0.77 V, 25 C) for hold, TT for
-# power. Threshold flavours: RVT is the default and gives the flip-flops and
-# clock buffers (it is named first); LVT and SLVT are allowed for speed, SLVT
-# at most 32% of the cells of a level (scripts/vt_share.py measures it).
+# ============================================================================
+# kit.tcl: ASAP7 kit files read in place
+# ============================================================================
 
 if {![info exists ::env(FLOW_HOME)]} {
     error "kit.tcl: FLOW_HOME is not set (the installed flow's folder, such as /opt/orfs/flow)"
@@ -16,7 +9,7 @@ set kit_dir [file join $::env(FLOW_HOME) platforms asap7]
 set kit_lib_dir [file join $kit_dir lib NLDM]
 set kit_lef_dir [file join $kit_dir lef]
 
-# Flavour tag as in the kit's file names (R, L, SL) and in cell names (_R, _L, _SL).
+# Flavour tags
 proc kit_vt_tag {vt} {
     switch -- $vt {
         RVT { return R }
@@ -26,7 +19,7 @@ proc kit_vt_tag {vt} {
     }
 }
 
-# Corner letters as in the kit's file names.
+# Corner tags
 proc kit_corner_tag {corner} {
     switch -- $corner {
         slow { return SS }
@@ -36,8 +29,9 @@ proc kit_corner_tag {corner} {
     }
 }
 
-# The standard-cell Liberty files of one corner for the given flavours, the
-# sequential library of the first flavour first (it sets the time unit, ps).
+# Cell libraries of a corner
+# The first flavour's sequential library is read first because it sets the
+# time unit (ps).
 proc kit_cell_libs {corner vts} {
     global kit_lib_dir
     set c [kit_corner_tag $corner]
@@ -55,8 +49,7 @@ proc kit_cell_libs {corner vts} {
     return $files
 }
 
-# Liberty views of the kit's SRAM macros (one typical view each; the SDC
-# derates them by 10% at the slow and fast corners).
+# SRAM libraries
 proc kit_macro_libs {macros} {
     global kit_lib_dir
     set files {}
@@ -68,6 +61,7 @@ proc kit_macro_libs {macros} {
     return $files
 }
 
+# LEF views
 proc kit_tech_lef {} {
     global kit_lef_dir
     return [file join $kit_lef_dir asap7_tech_1x_201209.lef]
@@ -87,14 +81,12 @@ proc kit_macro_lefs {macros} {
     return [lmap m $macros { file join $kit_lef_dir $m.lef }]
 }
 
-# The SRAM macros of each level.
+# SRAMs by level
 set kit_level_macros(rxbf_group) {fakeram_256x64 fakeram7_64x256}
 set kit_level_macros(rxbf_top) {fakeram7_64x256 fakeregfile_128x64}
 
-# Cells that synthesis and repair may not use:
-#  - the kit's sub-unit cells (*xp*, *x1p*), as the kit's own flow bars them
-#    for pin access and congestion;
-#  - DFFHQx4, which has no scan twin: every flop must be an SDFH after the swap;
-#  - scan flops and clock gates, which come only from the scan swap and from
-#    the clock-gate wrapper in the RTL.
+# Cells barred from synthesis and repair
+# The kit's sub-unit cells (*xp*, *x1p*) are barred for pin access, as in the
+# kit's own flow. DFFHQx4 has no scan twin, and scan flops and clock gates
+# come only from the scan swap and the RTL's clock-gate wrapper.
 set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG*}

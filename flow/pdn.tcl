@@ -1,20 +1,20 @@
-# Harmotome-RXBF stage 2: power grid.
-#
-# Reads RXBF_BUILD/1_floorplan.odb, builds the level's grid (flow/pdn_group.tcl
-# or flow/pdn_top.tcl) and writes RXBF_BUILD/2_pdn.odb.
+# ============================================================================
+# pdn.tcl: stage 2, power grid
+# ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] floorplan_util.tcl]
 stage_begin 2_pdn
 open_stage [file join $build_dir 1_floorplan.odb]
 
+# Level grid
 if {$level eq "rxbf_group"} {
     source [file join [file dirname [info script]] pdn_group.tcl]
 } else {
     source [file join [file dirname [info script]] pdn_top.tcl]
 }
 
-# Every supply pin of every instance must be on VDD or VSS.
+# Every supply pin connected
 set unconnected 0
 foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {

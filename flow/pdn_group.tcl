@@ -1,21 +1,8 @@
-# Harmotome-RXBF partition power grid (rxbf_group).
-#
-# Sourced by flow/pdn.tcl. One supply pair, VDD and VSS:
-#  - M1 and M2 rails along the rows (the cells' own supply pins);
-#  - M5 straps (vertical) and M6 straps (horizontal) over the whole core,
-#    a VDD and VSS pair every 4.32 um;
-#  - a second set of pairs half way between those, so one pair every 2.16 um,
-#    where the virus workload's power peaks: M5 over the column between the
-#    history SRAM columns (channel registers, window selection, boxcar and
-#    weights, and the focus tables' pin edges) and M6 over the rows from the
-#    top of the lower history SRAMs to the north edge (the lanes and the
-#    focus tables' pin edges);
-#  - the SRAMs' supply pins (horizontal M4 bars across each macro) joined by
-#    vias from the M5 straps that cross them;
-#  - the M6 straps run to the die edge and are the partition's supply pins,
-#    which the top's M7 straps cross and join (partitions end at M6).
-# The first grid's drop is checked before placement is tuned (flow/ir.tcl).
+# ============================================================================
+# pdn_group.tcl: partition power grid
+# ============================================================================
 
+# Core edges
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_lx [dbu2um [$core xMin]]
@@ -23,7 +10,9 @@ set core_ly [dbu2um [$core yMin]]
 set core_ux [dbu2um [$core xMax]]
 set core_uy [dbu2um [$core yMax]]
 
-# The dense regions, from where the macros stand.
+# Dense regions
+# The virus workload's power peaks between the history columns and above the
+# lower history SRAMs, so a second set of pairs halves the pitch there.
 set history [instances_of_master fakeram_256x64]
 set west_edge $core_lx
 set east_edge $core_ux
@@ -42,6 +31,7 @@ foreach inst $history {
     }
 }
 
+# Strap sizes
 set pitch 4.32
 set m5_width 0.120
 set m5_spacing 0.072
@@ -50,11 +40,15 @@ set m6_spacing 0.096
 set m5_offset 1.08
 set m6_offset 1.08
 
+# Supply nets
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Core grid
+# The M6 straps run to the die edge as the partition's supply pins, where the
+# top's M7 straps cross and join them.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -63,7 +57,7 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
     -pitch $pitch -offset $m6_offset -extend_to_boundary
 
-# Dense M5 between the history columns.
+# Dense M5 between history columns
 set dense_x0 [expr {$west_edge + 2.16}]
 set dense_x1 [expr {$east_edge - 2.16}]
 set first [expr {ceil(($dense_x0 - $core_lx - $m5_offset - $pitch / 2) / $pitch)}]
@@ -72,18 +66,19 @@ set m5_dense_count [expr {int(($dense_x1 - $core_lx - $m5_dense_offset) / $pitch
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
     -pitch $pitch -offset $m5_dense_offset -number_of_straps $m5_dense_count
 
-# Dense M6 from the top of the lower history SRAMs to the north edge.
+# Dense M6 above lower SRAMs
 set first [expr {ceil(($lower_top - $core_ly - $m6_offset - $pitch / 2) / $pitch)}]
 set m6_dense_offset [expr {$m6_offset + $pitch / 2 + $first * $pitch}]
 set m6_dense_count [expr {int(($core_uy - $core_ly - $m6_dense_offset) / $pitch)}]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
     -pitch $pitch -offset $m6_dense_offset -number_of_straps $m6_dense_count -extend_to_boundary
 
+# Grid vias
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The SRAMs: vias from the crossing M5 straps to their M4 supply bars.
+# SRAM supply bars
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} -halo {1.08 1.08}
 add_pdn_connect -grid sram -layers {M4 M5}
 

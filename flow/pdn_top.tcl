@@ -1,55 +1,44 @@
-# Harmotome-RXBF top power grid (rxbf_top).
-#
-# Sourced by flow/pdn.tcl. One supply pair, VDD and VSS:
-#  - north region and channels: M1 and M2 rails, M5 and M6 straps (a pair
-#    every 2.16 um, twice the partitions' density, below), the SRAMs' M4
-#    supply bars joined from the M5 straps that cross them;
-#  - M7 straps over the whole die, a pair every top_m7_pitch um, 0.544 um
-#    wide: they cross the partitions' M6 supply pins and join them (the
-#    partitions end at M6);
-#  - M8 straps (horizontal), 1.8 um wide, a pair every 6 um;
-#  - M9 straps (vertical) under the bump columns of the same net
-#    (flow/bumps.tcl): under each 16 um pad, four straps of 1.6 um, so
-#    that the bump feeds M9 across its width; VDD and VSS columns alternate;
-#  - supply pins on M9, where the bumps land.
-# Vias between M6 and M7, M7 and M8, M8 and M9 are spaced as the kit's rules
-# need (cut pitches 0.078, 0.080 and 0.114 um).
+# ============================================================================
+# pdn_top.tcl: top power grid, M1 to M9
+# ============================================================================
 
 source [file join [file dirname [info script]] bumps.tcl]
 
+# Core edges
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_lx [dbu2um [$core xMin]]
 set core_ly [dbu2um [$core yMin]]
 
+# Supply nets
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Core grid
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-# M5 and M6 pairs every 2.16 um, twice the partitions' density: the north
-# region holds the compression filter's MAC array and its three SRAMs, about
-# two thirds of the top's own power in some 80 x 45 um. With both at 4.32 um
-# the virus workload's static drop there read 2.66% (VDD), and 2.04% with the
-# denser M8 below. The denser straps halve the run of the thin M1 and M2
-# rails between via stacks and double the crossings over the SRAMs' M4
-# supply bars.
+# M5 and M6 pairs stand every 2.16 um, twice the partitions' density, because
+# the north region holds the filter's MAC array and its three SRAMs, about two
+# thirds of the top's own power in some 80 x 45 um. With both at 4.32 um the
+# virus workload's static VDD drop there read 2.66%, and 2.04% with the denser
+# M8 below.
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$top_m7_pitch / 2 - 0.544}] \
     -pitch $top_m7_pitch -offset 1.35 -extend_to_core_ring
 # M8 carries each bump column's current sideways to the beam-history SRAMs,
-# 25 um from the nearest column of each net (3 mW each in 8.4 x 33.6 um). At
-# 1.6 um every 10 um its straps read most of the 13 mV drop there. At 1.8 um
-# every 6 um (60% of the layer, 1.2 um apart, above the kit's 1.0 um for wide
-# M8 and under its 2.0 um width limit) the VDD drop fell from 1.88% to 1.43%.
+# 25 um from the nearest column of each net. At 1.6 um every 10 um its straps
+# carried most of the 13 mV drop there. At 1.8 um every 6 um, 1.2 um apart
+# (above the kit's 1.0 um for wide M8 and under its 2.0 um width limit), the
+# VDD drop fell from 1.88% to 1.43%.
 add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.0
 
-# M9 under the bump columns: VDD columns every 100 um from the first, VSS
-# columns 50 um after each.
+# M9 under the bump columns
+# Four 1.6 um straps under each 16 um pad let the bump feed M9 across its
+# whole width.
 set m9_width 1.6
 set m9_step 4.0
 set m9_count 4
@@ -58,7 +47,7 @@ lassign $first_column first_x first_net
 if {$first_net ne "VDD"} { error "pdn_top: the first bump column is expected to be VDD" }
 for {set j 0} {$j < $m9_count} {incr j} {
     set centre [expr {$first_x + ($j - ($m9_count - 1) / 2.0) * $m9_step}]
-    # pdngen's offset places the strap's centre, from the core's edge.
+    # The offset places the strap's centre and counts from the core edge.
     set offset [expr {$centre - $core_lx}]
     add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] \
         -offset $offset -nets VDD
@@ -66,6 +55,8 @@ for {set j 0} {$j < $m9_count} {incr j} {
         -offset [expr {$offset + $bump_pitch}] -nets VSS
 }
 
+# Grid vias
+# The cut pitches above M6 keep the vias to the kit's spacing rules.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -73,19 +64,19 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.080
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# The partitions: their M6 supply pins joined from the M7 straps that cross them.
+# Partition supply pins
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {rxbf_group} -grid_over_boundary
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
-# The SRAMs: vias from the crossing M5 straps to their M4 supply bars. (A
-# mesh of its own over each SRAM, M5 and M6 every 1.08 um, was tried and read
-# a higher drop at the beam-history register files, 2.50% against 2.30%.)
+# SRAM supply bars
+# A separate mesh over each SRAM, M5 and M6 every 1.08 um, read a higher drop
+# at the beam-history register files (2.50% against 2.30%).
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.* fakeregfile.*} -halo {1.08 1.08}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
-# Check that each M9 strap set stands under its bump column.
+# M9 under every bump column
 foreach column [bump_columns] {
     lassign $column x net
     set found 0

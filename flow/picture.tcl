@@ -1,14 +1,13 @@
-# Harmotome-RXBF: a picture of a placed level, drawn by openroad from DEF.
-#   QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
-# with RXBF_LEVEL, RXBF_DEF (the layout), RXBF_PNG (the picture to write),
-# RXBF_BLOCK (the partition's build folder, for the top) and FLOW_HOME.
-# Shown: macros, standard cells and pins; the power grid, the routing layers
-# and the taps are hidden so that the placement reads.
+# ============================================================================
+# picture.tcl: picture of a placed level
+# ============================================================================
 
+# Environment
 foreach name {RXBF_LEVEL RXBF_DEF RXBF_PNG FLOW_HOME} {
     if {![info exists ::env($name)]} { error "picture.tcl: $name is not set" }
 }
 set level $::env(RXBF_LEVEL)
+# Views and layout
 set lef_dir [file join $::env(FLOW_HOME) platforms asap7 lef]
 read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
@@ -27,6 +26,9 @@ if {$level eq "rxbf_top"} {
 }
 read_def $::env(RXBF_DEF)
 
+# Drawing
+# The power grid, the lower layers and the taps are hidden so that the
+# placement reads.
 proc rxbf_draw {} {
     gui::clear_highlights -1
     gui::clear_selections
@@ -45,7 +47,7 @@ proc rxbf_draw {} {
     gui::set_display_controls "Misc/Instances/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::set_display_controls "Misc/Detailed view" visible true
-    # At most 1400 pixels along the longer side.
+    # Longer side 1400 pixels
     set box [[ord::get_db_block] getBBox]
     set longer [ord::dbu_to_microns [expr {max([$box getDX], [$box getDY])}]]
     save_image -resolution [expr {$longer / 1400.0}] $::env(RXBF_PNG)

@@ -1,15 +1,12 @@
-# Harmotome-RXBF: a picture of the routed partition (rxbf_group), drawn by
-# openroad from its final DEF.
-#   QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture_routed_group.tcl
-# with RXBF_DEF (the layout, build/rxbf_group/final.def), RXBF_PNG (the
-# picture to write) and FLOW_HOME.
-# Shown: the SRAMs, the standard cells and the signal and clock wires on M2
-# to M6; the supply grid, the filler and tap cells are hidden so that the
-# routing reads.
+# ============================================================================
+# picture_routed_group.tcl: picture of the routed partition
+# ============================================================================
 
+# Environment
 foreach name {RXBF_DEF RXBF_PNG FLOW_HOME} {
     if {![info exists ::env($name)]} { error "picture_routed_group.tcl: $name is not set" }
 }
+# Views and layout
 set lef_dir [file join $::env(FLOW_HOME) platforms asap7 lef]
 read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
 foreach vt {R L} {
@@ -20,6 +17,9 @@ foreach m {fakeram_256x64 fakeram7_64x256} {
 }
 read_def $::env(RXBF_DEF)
 
+# Drawing
+# The supply grid and the filler and tap cells are hidden so that the
+# routing reads.
 proc rxbf_draw {} {
     gui::clear_highlights -1
     gui::clear_selections
@@ -38,7 +38,7 @@ proc rxbf_draw {} {
     gui::set_display_controls "Misc/Instances/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::set_display_controls "Misc/Detailed view" visible true
-    # 700 pixels along the longer side: one small picture for the README.
+    # Longer side 700 pixels
     set box [[ord::get_db_block] getBBox]
     set longer [ord::dbu_to_microns [expr {max([$box getDX], [$box getDY])}]]
     save_image -resolution [expr {$longer / 700.0}] $::env(RXBF_PNG)

@@ -1,18 +1,16 @@
-# Harmotome-RXBF stage 4: global placement.
-#
-# Reads RXBF_BUILD/3_scan_swap.odb and places the standard cells around the
-# fixed macros, timing-driven against the flow's constraints (impl mode, SS
-# for setup). Writes RXBF_BUILD/4_global_place.odb.
+# ============================================================================
+# place.tcl: stage 4, timing-driven global placement
+# ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 stage_begin 4_global_place
 open_stage [file join $build_dir 3_scan_swap.odb]
 set_level_routing_layers
 
-# Target density. The standard cells fill about a third of the room that the
-# macros leave in the partition, and an eighth of the top's north region and
-# channels, so the density sets how far the logic spreads. Spread cells share
-# out the virus workload's current: in trials on the first floorplan the
+# Target density
+# The cells fill only about a third of the partition's free room and an eighth
+# of the top's, so the density sets how far the logic spreads. Spread cells
+# share out the virus workload's current: on the first floorplan the
 # partition's worst drop fell from 0.42% (density 0.62) to 0.39% (0.45) and
 # the top's from 1.50% to 1.23% (0.35), with placed setup slack no worse.
 if {$level eq "rxbf_group"} {

@@ -1,30 +1,27 @@
-# Harmotome-RXBF: what the partition's stages from the clock tree on share
-# (flow/cts_group.tcl, route_global_group.tcl, route_detail_group.tcl,
-# fill_group.tcl, eco_group.tcl). Sourced after flow/common.tcl.
+# ============================================================================
+# post_cts_group.tcl: partition helpers from the clock tree on
+# ============================================================================
 
 if {$level ne "rxbf_group"} {
     error "the partition's stages from the clock tree on run for rxbf_group; RXBF_LEVEL is $level"
 }
 
-# The kit's hold delay cells. The flow's don't-use list bars them with the
-# other sub-unit cells (*xp*); hold repair may use them, since SRAM inputs
-# need about 50 ps of hold at every corner.
+# HB hold cells
+# The don't-use list bars them with the other sub-unit cells, but hold repair
+# may use them, because SRAM inputs need about 50 ps of hold at every corner.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 proc free_hold_cells {} {
     global hold_cells
     unset_dont_use [get_lib_cells [lmap c $hold_cells { string cat */ $c }]]
 }
 
-# Hold margin of every hold repair, in ps: flat timing of the whole design
-# reads hold inside a partition a few ps worse than the partition alone.
+# Repair margins (ps)
+# The hold margin covers flat timing, which reads hold inside a partition a
+# few ps worse than the partition alone.
 set hold_margin 5.0
-# Setup margin of the repairs before detailed routing, in ps (routing and
-# extraction cost some of it).
 set setup_margin 10.0
 
-# Parasitics of the wires as the stage has them: placement, global_routing
-# (the global routes) or extraction (the routed wires, with the kit's rules
-# set by set_wire_values).
+# Parasitics by stage
 proc update_parasitics {kind} {
     switch -- $kind {
         placement { estimate_parasitics -placement }
@@ -34,11 +31,10 @@ proc update_parasitics {kind} {
     }
 }
 
-# Opens a database whose clock tree is built. The wires' parasitics come
-# first and the constraints after them, with ::clock_tree_built set, so that
-# the port budgets (at_mean_arrival in the SDC) count from the registers'
-# mean arrival on those wires; the parasitics are then taken again, since
-# loads that the SDC sets after them are not timed until they are.
+# Open a clocked stage
+# Parasitics come before the constraints, so that at_mean_arrival counts from
+# the registers' mean arrival on those wires, and again after them, because
+# loads that the SDC sets are not timed until then.
 proc open_clocked_stage {odb parasitics {corners {slow fast}} {mode impl}} {
     global kit_dont_use
     read_views $corners
@@ -53,8 +49,7 @@ proc open_clocked_stage {odb parasitics {corners {slow fast}} {mode impl}} {
     update_parasitics $parasitics
 }
 
-# Standard cells by kind: taps, fillers (fill and decap) and the rest, the
-# logic of the partition with its buffers, clock tree and hold cells.
+# Cell counts by kind
 proc cell_counts {} {
     set counts [dict create logic 0 taps 0 fillers 0 hold 0 clock 0]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -84,8 +79,7 @@ proc cell_note {counts} {
                 [dict get $counts clock] [dict get $counts hold]]
 }
 
-# Worst setup slack at SS and worst hold slack at FF (with their totals),
-# and the count of slew, capacitance and fanout violations, as one line.
+# Timing summary line
 proc timing_note {} {
     set setup [worst_slack -max -corner slow]
     set setup_tns [total_negative_slack -max -corner slow]
@@ -105,8 +99,7 @@ proc limit_note {} {
     return "[limit_violations] slew, capacitance or fanout violations"
 }
 
-# The reports every stage writes: worst paths at SS (setup) and FF (hold),
-# and the limit violations.
+# Stage reports
 proc write_timing_reports {stage} {
     global report_dir
     report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded -digits 1 \
@@ -117,8 +110,8 @@ proc write_timing_reports {stage} {
         > [file join $report_dir ${stage}_limits.txt]
 }
 
-# Violations in a report of drt::check_drc or detailed_route -output_drc:
-# one "violation type" line each. A missing report is an error, not zero.
+# DRC markers in a report
+# A missing report is an error, not a count of zero.
 proc count_drc_markers {file_name} {
     if {![file exists $file_name]} {
         error "count_drc_markers: no report $file_name"
@@ -134,7 +127,7 @@ proc count_drc_markers {file_name} {
     return $count
 }
 
-# The kit's filler cells of each flavour that the flow places.
+# Filler masters
 proc row_fillers {} {
     global flow_vts
     set masters {}
@@ -144,8 +137,7 @@ proc row_fillers {} {
     return $masters
 }
 
-# Filler cells in every gap of the rows, their supply pins joined to the
-# grid's nets (the same rules as flow/pdn_group.tcl).
+# Fill every row gap
 proc place_row_fillers {masters} {
     filler_placement $masters
     add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -153,10 +145,10 @@ proc place_row_fillers {masters} {
     global_connect
 }
 
-# Sites of the rows that no instance covers, summed over all rows.
+# Empty row sites
 proc row_gaps {} {
     set block [ord::get_db_block]
-    # Instances by the y of their lower edge, as {x0 x1} intervals.
+    # Cell spans by row
     set by_y [dict create]
     foreach inst [$block getInsts] {
         if {![$inst isPlaced]} continue
@@ -191,25 +183,7 @@ proc row_gaps {} {
     return $empty
 }
 
-# Hold at the registers behind input ports. An input whose budget allows a
-# change right at the mean clock arrival (a minimum input delay of 0) needs
-# its delay at FF, while its maximum budget (afe_* 760 ps of 941) leaves
-# little room at SS: the delay cells that hold repair picks, in the ratio
-# of their delays at SS and FF, can use up that window (33 afe_* registers
-# missed hold by up to 6 ps with setup at 10 ps, in sign-off's timing of the
-# first routed layout). For each register that an input port reaches and
-# whose hold slack is under the margin, the cells of the chain of buffers
-# in front of its D pin (the port's buffer and the hold cells, each driving
-# only the next) and the register itself are chosen anew, one at a time and
-# in turn until no choice gains: each buffer among the kit's HB delay cells
-# and BUFx2 to x4, the register among the scan flop's sizes (SDFHx1 to x4),
-# each in RVT and LVT. The choice kept is the one whose smaller slack
-# (setup at SS, hold at FF) is largest. LVT cells help: their delay grows
-# less from FF to SS; so do the larger flops, which ask less hold time. The
-# chosen cells are then kept from later resizing (dont_touch; a later call
-# may choose again). Cells change only in size: the caller legalizes the
-# placement. Returns the count of registers changed.
-# The data inputs: every input but the clock and the test controls.
+# Data inputs
 proc data_inputs {} {
     set inputs {}
     foreach port [all_inputs -no_clocks] {
@@ -220,7 +194,7 @@ proc data_inputs {} {
     return $inputs
 }
 
-# Count of the scan flops behind input ports whose hold slack is under the margin.
+# Narrow input windows
 proc narrow_input_windows {margin} {
     set count 0
     foreach endpoint [get_fanout -from [data_inputs] -endpoints_only] {
@@ -232,6 +206,14 @@ proc narrow_input_windows {margin} {
     return $count
 }
 
+# Input hold windows
+# An input with a minimum delay of 0 needs its hold delay at FF, while its
+# maximum budget (afe_* 760 ps of 941) leaves little room at SS, and hold
+# repair's delay cells can use up that window. In sign-off's timing of the
+# first routed layout, 33 afe_* registers missed hold by up to 6 ps. For each
+# register under the margin, the buffer chain before D and the flop are
+# resized in turn (HB cells, BUFx2 to x4, SDFHx1 to x4, RVT and LVT) to the
+# largest smaller slack, then kept from later resizing. The caller legalizes.
 proc widen_input_hold_windows {stage margin} {
     set chain_cells {}
     set flops {}
@@ -251,7 +233,7 @@ proc widen_input_hold_windows {stage margin} {
         set flop [get_cells -of_objects $endpoint]
         if {![string match SDFH* [get_property $flop ref_name]]} continue
         set setup [get_property $endpoint slack_max]
-        # The chain: the buffers back from D, each driving one pin only.
+        # Buffer chain back from D
         set choices [list [list $flop $flops]]
         set pin $endpoint
         while {1} {
@@ -267,6 +249,8 @@ proc widen_input_hold_windows {stage margin} {
         foreach pair $choices {
             unset_dont_touch [lindex $pair 0]
         }
+
+        # Resize until nothing gains
         set best_score [expr {min($setup, $hold)}]
         set gained 1
         while {$gained} {
@@ -300,8 +284,7 @@ proc widen_input_hold_windows {stage margin} {
     return $changed
 }
 
-# Utilization without the fillers: standard cells (taps included) and
-# macros over the core.
+# Utilization without fillers
 proc utilization_note {} {
     set block [ord::get_db_block]
     set cells 0.0

@@ -1,15 +1,15 @@
-# Harmotome-RXBF: what the top's stages from the clock tree on share
-# (flow/cts_top.tcl, route_top.tcl, eco_top.tcl, gds_top.tcl). Sourced after
-# flow/common.tcl and flow/skew_util.tcl.
+# ============================================================================
+# post_cts_top.tcl: top helpers from the clock tree on
+# ============================================================================
 
 if {$level ne "rxbf_top"} {
     error "the top's stages from the clock tree on run for rxbf_top; RXBF_LEVEL is $level"
 }
 
-# The partition's master and the kit's hold delay cells, which the flow's
-# don't-use list bars with the other sub-unit cells (*xp*): hold into the
-# SRAM inputs needs about 50 ps at every corner (doc/specification.rst
-# section 16), and hold repair may use them.
+# Partition master and HB hold cells
+# The don't-use list bars the HB cells with the other sub-unit cells, but hold
+# repair may use them, because SRAM inputs need about 50 ps of hold at every
+# corner.
 set part_master_name rxbf_group
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 proc free_hold_cells {} {
@@ -17,13 +17,13 @@ proc free_hold_cells {} {
     unset_dont_use [get_lib_cells [lmap c $hold_cells { string cat */ $c }]]
 }
 
-# Margins of the repairs, in ps: hold as the partition's flow keeps it (flat
-# timing reads hold a few ps worse than a level alone); setup before
-# detailed routing, which costs some of it.
+# Repair margins (ps)
+# The hold margin is the partition's, because flat timing reads hold a few ps
+# worse than a level alone.
 set hold_margin 5.0
 set setup_margin 10.0
 
-# Parasitics of the wires as the stage has them.
+# Parasitics by stage
 proc update_parasitics {kind} {
     switch -- $kind {
         placement { estimate_parasitics -placement }
@@ -33,24 +33,20 @@ proc update_parasitics {kind} {
     }
 }
 
-# Exceptions of the flow's sessions only (never written to the constraints):
-#  - with a partition view that has no tree inside, paths to and from the
-#    partitions' pins (skew_util.tcl, untime_partition_boundary);
-#  - scan_en into the clk_seq registers. The impl mode times scan_en on
-#    clk_core alone, with no delay outside. Once the tree is built, that
-#    input delay counts from a clk_core register's arrival (at_mean_arrival
-#    gives a reference pin), and the crossing bound toward clk_seq
-#    (set_max_delay -ignore_clock_latency) does not take that arrival off:
-#    the path then reads about 500 ps later than the bound means it. Sign-off
-#    times scan_en in the shift mode on both clocks, where it is a port of
-#    each. Returns a line for the stage's report.
+# Exceptions of the flow's sessions
+# These are never written to the constraints.
 proc flow_session_exceptions {{mode impl}} {
     global part_master_name
     set notes {}
+    # Partition view without a tree
     if {![partition_view_has_tree [block_lib slow]]} {
         untime_partition_boundary $part_master_name
         lappend notes "paths to and from the partitions' pins untimed (their view has no clock tree)"
     }
+    # The impl mode times scan_en on clk_core alone. On the built tree its input
+    # delay counts from a clk_core register's arrival, which the crossing bound
+    # toward clk_seq does not take off, so the path reads about 500 ps late.
+    # Sign-off times scan_en in shift, on both clocks.
     if {$mode eq "impl"} {
         set_false_path -from [get_ports scan_en] -to [get_clocks clk_seq]
         lappend notes "scan_en into clk_seq registers untimed (impl mode: timed on clk_core only)"
@@ -61,18 +57,16 @@ proc flow_session_exceptions {{mode impl}} {
     return [join $notes "; "]
 }
 
-# The Liberty files of one corner, as read_views reads them.
+# Liberty files of a corner
 proc corner_libs {corner} {
     global flow_vts macros
     return [concat [kit_cell_libs $corner $flow_vts] [kit_macro_libs $macros] [list [block_lib $corner]]]
 }
 
-# Reads the constraints of sign-off's modes (func, shift, capture) with the
-# clock tree built, each timed at SS and FF: the first mode takes the
-# session's corners (scenes slow and fast), the others get scenes
-# MODE_slow and MODE_fast. Parasitics must be there before (at_mean_arrival
-# in the SDC) and be taken again after. Returns the notes of the session's
-# exceptions, by mode.
+# Sign-off modes on the built tree
+# The first mode takes the session's scenes (slow, fast), and the others get
+# MODE_slow and MODE_fast. Parasitics must be there before the constraints
+# are read (at_mean_arrival) and be taken again after.
 proc load_signoff_modes {modes} {
     set ::clock_tree_built 1
     set first [lindex $modes 0]
@@ -93,7 +87,7 @@ proc load_signoff_modes {modes} {
     return [join $notes "; "]
 }
 
-# Opens a database whose clock tree is built, with sign-off's modes.
+# Open with sign-off's modes
 proc open_signoff_modes {odb parasitics modes} {
     global kit_dont_use
     read_views {slow fast}
@@ -108,7 +102,7 @@ proc open_signoff_modes {odb parasitics modes} {
     return $notes
 }
 
-# Timing reports of each mode, into reports/STAGE_MODE_*.
+# Reports by mode
 proc write_mode_reports {stage modes} {
     foreach mode $modes {
         set_mode $mode
@@ -121,7 +115,7 @@ proc write_mode_reports {stage modes} {
     set_mode [lindex $modes 0]
 }
 
-# Worst setup and hold slack of each scene, one line.
+# Slack by scene
 proc scenes_note {} {
     set parts {}
     foreach scene [sta::scenes] {
@@ -131,12 +125,10 @@ proc scenes_note {} {
     return "[join $parts {; }] ps; [limit_violations] slew, capacitance or fanout violations"
 }
 
-# Opens a database whose clock tree is built, with both corners. The wires'
-# parasitics come first and the constraints after them, with
-# ::clock_tree_built set, so that the port budgets (at_mean_arrival in the
-# SDC) count from the registers' mean arrival on those wires; the parasitics
-# are taken again after, since loads that the SDC sets are not timed until
-# they are.
+# Open a clocked stage
+# Parasitics come before the constraints, so that at_mean_arrival counts from
+# the registers' mean arrival on those wires, and again after them, because
+# loads that the SDC sets are not timed until then.
 proc open_clocked_stage {odb parasitics {corners {slow fast}} {mode impl}} {
     global kit_dont_use
     read_views $corners
@@ -152,7 +144,7 @@ proc open_clocked_stage {odb parasitics {corners {slow fast}} {mode impl}} {
     update_parasitics $parasitics
 }
 
-# Standard cells by kind.
+# Cell counts by kind
 proc cell_counts {} {
     set counts [dict create logic 0 taps 0 fillers 0 hold 0 clock 0]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -187,7 +179,7 @@ proc limit_violations {} {
                   + [sta::max_fanout_violation_count]}]
 }
 
-# Worst setup slack at SS and hold slack at FF, with totals, and the limits.
+# Timing summary line
 proc timing_note {} {
     set setup [worst_slack -max -corner slow]
     set setup_tns [total_negative_slack -max -corner slow]
@@ -198,6 +190,7 @@ proc timing_note {} {
                 $setup $setup_tns $hold $hold_tns $hold_ss [limit_violations]]
 }
 
+# Stage reports
 proc write_timing_reports {stage {slow_scene slow} {fast_scene fast}} {
     global report_dir
     report_checks -path_delay max -corner $slow_scene -group_path_count 10 -format full_clock_expanded -digits 1 \
@@ -208,10 +201,7 @@ proc write_timing_reports {stage {slow_scene slow} {fast_scene fast}} {
         > [file join $report_dir ${stage}_limits.txt]
 }
 
-# Arrivals of the clk_core sinks that the top balances: its registers (mean
-# and spread), the partitions' clock pins plus the insertion that their
-# view gives, the SRAM clock pins, and the registers on port paths; and the
-# clk_seq registers. One line each, for both corners, into the file.
+# Clock arrivals report
 proc write_arrivals {file_name} {
     global part_master_name
     set partition_pins {}
@@ -238,8 +228,8 @@ proc write_arrivals {file_name} {
         puts $f [format "%s clk_core registers: %d, mean %.1f ps, least %.1f, most %.1f, spread %.1f ps" \
                      $scene [llength $regs] $mean $least $most [expr {$most - $least}]]
         foreach pin $partition_pins {
-            # The view's insertion at the transition at the pin (the session's
-            # worst over its corners: the fast corner reads slightly long).
+            # The view's insertion is read at the pin's slew, the worst over the
+            # session's corners, so the fast corner reads slightly long.
             lassign [liberty_clock_insertion [block_lib $scene] clk_core [get_property $pin slew_max_rise]] ins_min ins_max
             set inside [expr {($ins_min + $ins_max) / 2.0}]
             set at [clock_pin_arrival $pin clk_core $scene]
@@ -269,7 +259,7 @@ proc write_arrivals {file_name} {
     close $f
 }
 
-# Copies each line of a report into the stage's summary.
+# Report into the summary
 proc note_file {stage file_name} {
     set f [open $file_name r]
     foreach line [split [read $f] "\n"] {
@@ -280,7 +270,7 @@ proc note_file {stage file_name} {
     close $f
 }
 
-# The router's violations in a report of detailed_route (-output_drc).
+# Router violations in a report
 proc drc_count {file_name} {
     if {![file exists $file_name]} {
         error "drc_count: no report $file_name"
@@ -291,11 +281,11 @@ proc drc_count {file_name} {
     return $count
 }
 
-# The partition's master in the database (taken into the floorplan from
-# the abstract of that time) against its abstract on disk (block_lef): the
-# size and every signal pin's shapes must agree, or the top's wires end
-# where the partition's pins no longer are. An error names the first
-# differences; the top's stages then have to run again from the floorplan.
+# Partition abstract check
+# The master taken into the floorplan must match the abstract on disk in size
+# and in every signal pin's shapes, or the top's wires end where the
+# partition's pins no longer are. After a mismatch the top's stages must run
+# again from the floorplan.
 proc check_block_abstract {} {
     global part_master_name
     set lef_file [block_lef]
@@ -314,8 +304,7 @@ proc check_block_abstract {} {
         lappend faults [format "size %.3f x %.3f in the database, %s x %s in the abstract" \
                             [dbu2um [$master getWidth]] [dbu2um [$master getHeight]] $w $h]
     }
-    # Shapes of each signal pin in the abstract: "layer x0 y0 x1 y1" in um,
-    # read line by line from PIN NAME to END NAME.
+    # Signal pin shapes in the abstract
     set lef_pins [dict create]
     set pin ""
     foreach line [split $text "\n"] {

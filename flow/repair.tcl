@@ -1,23 +1,19 @@
-# Harmotome-RXBF stage 6: placement repair and detailed placement.
-#
-# Reads RXBF_BUILD/5_scan_stitch.odb (the stitched chains add loads to every
-# flop output), repairs slew, capacitance and fan-out (repair_design), then
-# setup at SS with the 5% derates (repair_timing; hold waits for the clock
-# tree), legalizes (detailed_placement) and improves the placement. Writes
-# RXBF_BUILD/6_placed.odb, RXBF_BUILD/6_placed.def and reports:
-#   reports/6_placed.txt         summary: slack, cells, utilization
-#   reports/6_setup_paths.txt    the worst setup paths at SS
-#   reports/6_hold_paths.txt     the worst hold paths at FF (ideal clocks)
-# Timing here is of a placement on estimated wires with ideal clocks.
+# ============================================================================
+# repair.tcl: stage 6, placement repair and legalization
+# ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 stage_begin 6_placed
 open_stage [file join $build_dir 5_scan_stitch.odb]
 set_level_routing_layers
 
+# Slack before repair
 estimate_parasitics -placement
 stage_note 6_placed [format "worst setup slack before repair: %.1f ps" [worst_slack -max]]
 
+# Repair and legalize
+# The stitched chains load every flop output, so repair runs after stitching.
+# Hold repair waits for the clock tree.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 detailed_placement
@@ -26,6 +22,7 @@ optimize_mirroring
 detailed_placement
 check_placement
 
+# Summary on estimated wires
 estimate_parasitics -placement
 set setup [worst_slack -max]
 set tns [total_negative_slack -max]
@@ -35,6 +32,7 @@ stage_note 6_placed [format "worst hold slack (FF, ideal clocks, before hold rep
 set area [design_area_summary]
 stage_note 6_placed [area_note $area]
 
+# Reports
 report_checks -path_delay max -group_path_count 10 -format full -digits 1 -fields {fanout capacitance slew} > [file join $report_dir 6_setup_paths.txt]
 report_checks -path_delay min -group_path_count 5 -format full -digits 1 > [file join $report_dir 6_hold_paths.txt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_dir 6_electrical.txt]

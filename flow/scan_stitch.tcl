@@ -1,26 +1,13 @@
-# Harmotome-RXBF stage 5: scan chains stitched by location.
-#
-# Reads RXBF_BUILD/4_global_place.odb, where the scan flops stand after
-# global placement, and joins them into chains (doc/interface.rst section 8):
-#   rxbf_group  chains 0 to 7, all on clk_core; scan pins on the north edge
-#   rxbf_top    chain 32 on clk_seq, chains 33 to 39 on clk_core; scan pins
-#               on the east edge (chains 0 to 31 pass through to the
-#               partitions, their ports on the north edge above each one)
-# A chain never mixes clocks (so it needs no lock-up latch) and holds at most
-# 800 flops. Writes RXBF_BUILD/5_scan_stitch.odb and
-# RXBF_BUILD/reports/scan_chains.txt (each chain's flops in shift order,
-# from scan_in to scan_out).
-#
-# Order: the flops of a clock are cut into as many stripes as the clock has
-# chains, across the edge that holds the scan pins, with equal counts; the
-# chain of a stripe runs away from the edge through one half of the stripe
-# and back through the other, so that it starts and ends at the edge.
-# Each stage joins QN to the next flop's SI, so the chain inverts at each flop.
+# ============================================================================
+# scan_stitch.tcl: stage 5, scan chains stitched by location
+# ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 stage_begin 5_scan_stitch
 open_stage [file join $build_dir 4_global_place.odb]
 
+# Chains and pin edge by level
+# A chain never mixes clocks, so it needs no lock-up latch.
 set block [ord::get_db_block]
 set max_chain 800
 
@@ -32,8 +19,7 @@ if {$level eq "rxbf_group"} {
     set chains_of_clock [dict create clk_seq {32} clk_core {33 34 35 36 37 38 39}]
 }
 
-# The clock port that reaches a clock pin, through buffers, inverters and
-# clock gates.
+# Clock port behind a clock net
 array set clock_of_net {}
 proc clock_port_of_net {net} {
     global clock_of_net
@@ -63,6 +49,7 @@ proc clock_port_of_net {net} {
     return $port
 }
 
+# Port centre
 proc pin_position {name} {
     set bterm [[ord::get_db_block] findBTerm $name]
     if {$bterm eq "NULL"} { error "no port $name" }
@@ -70,7 +57,8 @@ proc pin_position {name} {
     return [list [dbu2um [expr {([$box xMin] + [$box xMax]) / 2}]] [dbu2um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Position along the pin edge (u) and distance from it (v).
+# Edge coordinates
+# u runs along the pin edge and v away from it.
 set die [$block getDieArea]
 proc edge_coords {x y} {
     global pin_edge die
@@ -80,12 +68,13 @@ proc edge_coords {x y} {
     return [list $y [expr {[dbu2um [$die xMax]] - $x}]]
 }
 
+# Instance centre
 proc inst_centre {inst} {
     set box [$inst getBBox]
     return [list [dbu2um [expr {([$box xMin] + [$box xMax]) / 2}]] [dbu2um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# The scan flops of each clock.
+# Scan flops by clock
 set flops [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -98,7 +87,8 @@ foreach inst [$block getInsts] {
     dict lappend flops $clock [list $u $v $inst]
 }
 
-# Disconnects a port from its net; a constant driver left without loads goes too.
+# Free a port
+# A constant driver that is left without loads is removed too.
 proc free_port {bterm} {
     set net [$bterm getNet]
     if {$net eq "NULL"} return
@@ -118,6 +108,7 @@ proc free_port {bterm} {
     }
 }
 
+# Stitch each clock's chains
 set report [open [file join $report_dir scan_chains.txt] w]
 puts $report "# chain clock flops wire_um: flops in shift order from scan_in to scan_out"
 set total 0
@@ -128,7 +119,7 @@ dict for {clock chain_ids} $chains_of_clock {
     set members [lsort -real -index 0 [dict get $flops $clock]]
     set count [llength $members]
     set n [llength $chain_ids]
-    # Chains in the order of their scan_in pins along the edge.
+    # Chains in scan_in order
     set ordered_ids [lmap pair [lsort -real -index 1 [lmap id $chain_ids { list $id [lindex [edge_coords {*}[pin_position "scan_in\[$id\]"]] 0] }]] { lindex $pair 0 }]
     for {set k 0} {$k < $n} {incr k} {
         set id [lindex $ordered_ids $k]
@@ -143,6 +134,8 @@ dict for {clock chain_ids} $chains_of_clock {
         }
         set in_u [lindex [edge_coords {*}[pin_position "scan_in\[$id\]"]] 0]
         set out_u [lindex [edge_coords {*}[pin_position "scan_out\[$id\]"]] 0]
+        # Out through one half of the stripe and back through the other, so
+        # that the chain starts and ends at the pin edge.
         set half [expr {[llength $stripe] / 2}]
         set low [lrange $stripe 0 [expr {$half - 1}]]
         set high [lrange $stripe $half end]
@@ -154,7 +147,8 @@ dict for {clock chain_ids} $chains_of_clock {
             set back_leg $low
         }
         set order [concat [lsort -real -increasing -index 1 $out_leg] [lsort -real -decreasing -index 1 $back_leg]]
-        # Join the chain.
+        # Join the chain
+        # QN drives the next SI, so the chain inverts at every flop.
         set in_bterm [$block findBTerm "scan_in\[$id\]"]
         set out_bterm [$block findBTerm "scan_out\[$id\]"]
         set in_net [$in_bterm getNet]
@@ -196,7 +190,7 @@ dict for {clock chain_ids} $chains_of_clock {
 }
 close $report
 
-# Every scan flop has its SI joined.
+# Every SI joined
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
         error "scan flop [$inst getName] was left out of the chains"

@@ -1,34 +1,20 @@
-# Harmotome-RXBF stage 3: scan flop swap.
-#
-# Reads RXBF_BUILD/2_pdn.odb and replaces every plain rising-edge flop of the
-# kit (DFFHQNx1, x2, x3, in any threshold flavour) by its mux-D scan twin
-# (SDFHx1, x2, x3 of the same flavour), keeping the instance's name, place
-# and connections; the scan enable pin SE goes to the port scan_en, and the
-# scan input SI is left open until the chains are stitched after global
-# placement (flow/scan_stitch.tcl). Writes RXBF_BUILD/3_scan_swap.odb.
-#
-# Left off the chains, as the plan's clocking section requires: the flops of
-# the reset and crossing synchronizers, which have asynchronous resets
-# (DFFASRHQN, which has no scan twin) or stand inside a synchronizer wrapper
-# (instance names matching sync_patterns below).
-#
-# Like the flop it replaces, SDFH has only the inverted output QN, so each
-# chain inverts at every stage.
+# ============================================================================
+# scan_swap.tcl: stage 3, flops swapped for scan twins
+# ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 stage_begin 3_scan_swap
 open_stage [file join $build_dir 2_pdn.odb]
 
-# Instances of the synchronizer wrappers (rtl/lib/sync_2ff.v as u_sync_*,
-# rtl/lib/rst_sync.v as u_rst_* and u_core_rst_seq), which never take part in
-# a chain. Their flops have asynchronous resets and no scan twin anyway; the
-# names make sure of it.
+# Synchronizer wrappers, never on a chain
+# Their flops have asynchronous resets and no scan twin anyway, and the names
+# make sure of it.
 set sync_patterns {*u_sync_* *u_rst_* *u_core_rst_seq*}
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# The net of a port, made if the port has none yet.
+# Net of a port
 proc port_net {name} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]
@@ -42,6 +28,7 @@ proc port_net {name} {
 }
 set scan_en_net [port_net scan_en]
 
+# Swap each plain flop
 set swapped 0
 set skipped_sync 0
 set kept {}
@@ -67,6 +54,7 @@ foreach inst $insts {
     if {$scan_master eq "NULL"} {
         error "no scan twin SDFHx${drive}_ASAP7_75t_$flavour for $name"
     }
+    # Same name, place, region and connections
     set nets {}
     foreach pin {D CLK QN} {
         set iterm [$inst findITerm $pin]
@@ -86,6 +74,7 @@ foreach inst $insts {
             [$new findITerm $pin] connect $net
         }
     }
+    # SI stays open until the chains are stitched after global placement.
     [$new findITerm SE] connect $scan_en_net
     if {$region ne "NULL"} {
         $region addInst $new
@@ -99,6 +88,7 @@ foreach inst $insts {
 }
 global_connect
 
+# Summary
 stage_note 3_scan_swap "flops swapped to SDFH: $swapped"
 stage_note 3_scan_swap "flops left off the chains in synchronizer wrappers: $skipped_sync"
 dict for {master count} $kept {

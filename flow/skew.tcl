@@ -1,31 +1,6 @@
-# Harmotome-RXBF: clk_core skew across the hierarchy and the clock insertion
-# delay of each level, at one corner (doc/specification.rst sections 11 and
-# 17: the skew across the hierarchy is held within 100 ps).
-#
-#   RXBF_LEVEL=rxbf_top RXBF_BUILD=build/rxbf_top RXBF_BLOCK=build/rxbf_group \
-#   RXBF_TOP_NETLIST=build/rxbf_top/final.v RXBF_TOP_SPEF=build/rxbf_top/final.spef \
-#   RXBF_GROUP_NETLIST=build/rxbf_group/final.v RXBF_GROUP_SPEF=build/rxbf_group/final.spef \
-#   RXBF_CORNER=slow RXBF_OUT=FILE  make top_skew
-#
-# With the partition's final netlist and SPEF the whole design is read flat
-# (skew_flat.tcl, link_whole_design) and every clk_core register is timed:
-# the top's own and each partition's, through the partition's own tree.
-# Without them, the partition's registers are represented by its clock pin's
-# arrival plus the insertion delay that its Liberty view gives (least and
-# greatest, at the clock's transition at the pin), and the report's first
-# line says so. With only one of the two, the script stops.
-#
-# An arrival is that of the rising edge, midway between early and late, as
-# the port budgets count it. Written to RXBF_OUT:
-#   the way the design was read; for the top's registers and for each
-#   partition's registers: count, least, mean and greatest arrival (the
-#   insertion delay of that level's tree from the clk_core port);
-#   the skew across the hierarchy: greatest less least arrival over all
-#   registers of both levels, against the 100 ps limit; the registers on
-#   the top's port paths, their farthest from the top's mean (30 ps).
-# The script stops with an error, and the session exits non-zero, where an input
-# is missing or unreadable, no register is timed, an arrival cannot be read,
-# or the skew passes 100 ps (after writing the report).
+# ============================================================================
+# skew.tcl: clk_core skew across the hierarchy
+# ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] skew_util.tcl]
@@ -34,16 +9,21 @@ set corner [rxbf_env RXBF_CORNER]
 if {$corner ni {slow typical fast}} {
     error "skew.tcl: RXBF_CORNER is slow, typical or fast, not $corner"
 }
+# Output and limits (ps)
 set out_file [rxbf_env RXBF_OUT]
 set skew_limit 100.0
 set port_limit 30.0
 
+# Design, flat or by view
+# Without the partition's final netlist and SPEF its registers are
+# represented by its clock pin's arrival plus the view's insertion, and the
+# report says so.
 set mode [whole_design_mode]
 set parts [link_whole_design $mode $corner]
-# report_arrival takes the scene; with one corner loaded it has one.
+# The only scene
 set scene [lindex [lmap s [sta::scenes] { $s name }] 0]
 
-# Arrivals of every clk_core register clock pin, by level.
+# Register arrivals by level
 set by_level [dict create]
 foreach pin [all_registers -rise_clock [get_clocks clk_core] -edge_triggered -clock_pins] {
     set inst [$pin instance]
@@ -66,6 +46,7 @@ if {![dict exists $by_level top]} {
     error "skew.tcl: no register of the top is clocked by clk_core"
 }
 
+# Report header
 set f [open $out_file w]
 if {$mode eq "flat"} {
     puts $f "clk_core across the hierarchy, $corner corner, func mode: flat, the partition's netlist ($::env(RXBF_GROUP_NETLIST)) and SPEF ($::env(RXBF_GROUP_SPEF)) under each instance"
@@ -74,6 +55,7 @@ if {$mode eq "flat"} {
 }
 puts $f "top netlist $::env(RXBF_TOP_NETLIST), SPEF $::env(RXBF_TOP_SPEF)"
 
+# Insertion by level
 lassign [arrival_stats [dict get $by_level top]] top_mean top_least top_most
 puts $f [format "%-10s registers %6d  insertion least %7.1f  mean %7.1f  greatest %7.1f ps" top \
              [llength [dict get $by_level top]] $top_least $top_mean $top_most]
@@ -89,7 +71,7 @@ foreach part $parts {
         lassign [arrival_stats [dict get $by_level $part]] mean least most
         set count [llength [dict get $by_level $part]]
     } else {
-        # The view's insertion at the edge's transition at the pin.
+        # View's insertion at the pin's slew
         set pin [get_pins $part/clk_core]
         lassign [liberty_clock_insertion [block_lib $corner] clk_core [get_property $pin slew_min_rise]] ins_min
         lassign [liberty_clock_insertion [block_lib $corner] clk_core [get_property $pin slew_max_rise]] - ins_max
@@ -113,7 +95,7 @@ foreach part $parts {
 }
 set skew [expr {$all_most - $all_least}]
 
-# The top's registers on port paths against the top's mean.
+# Top port-path registers
 set worst 0.0
 set worst_name ""
 set port_pins [port_path_registers clk_core {scan_en test_mode rst_core_n rst_seq_n}]
@@ -126,6 +108,7 @@ foreach pin $port_pins {
 }
 puts $f [format "top registers on port paths: %d, farthest from the top's mean %+.1f ps (%s), limit %.0f ps: %s" \
              [llength $port_pins] $worst $worst_name $port_limit [expr {abs($worst) <= $port_limit ? "within" : "OVER"}]]
+# Skew verdict
 set verdict [expr {$skew <= $skew_limit ? "within" : "OVER"}]
 puts $f [format "skew across the hierarchy: %.1f ps (least %.1f ps in %s, greatest %.1f ps in %s), limit %.0f ps: %s" \
              $skew $all_least $least_name $all_most $most_name $skew_limit $verdict]

@@ -1,22 +1,11 @@
-# Harmotome-RXBF: the whole design in one place-and-route session, for the clock skew
-# across the hierarchy (flow/skew.tcl) and the flat timing
-# (scripts/flat_timing.tcl). Sourced after flow/common.tcl and
-# flow/skew_util.tcl.
-#
-# Two ways to read the design at one corner:
-#   flat      the top's final netlist with the partition's final netlist
-#             under each of its instances, each level's SPEF (the partition's
-#             read once for each instance, with -path); the partitions'
-#             registers are timed with their own clock tree
-#   liberty   the top's final netlist and SPEF with the partition as its
-#             hardened block (LEF and the corner's Liberty view); the
-#             partition's registers are seen only through its view's clock
-#             insertion (min/max_clock_tree_path)
-# Inputs come from the environment: RXBF_TOP_NETLIST, RXBF_TOP_SPEF,
-# RXBF_GROUP_NETLIST, RXBF_GROUP_SPEF (and RXBF_BLOCK for the views).
+# ============================================================================
+# skew_flat.tcl: whole design in one session
+# ============================================================================
 
-# flat where the partition's netlist and SPEF both exist, liberty where
-# neither does; an error where only one does.
+# Flat or by Liberty view
+# Flat reads the partition's final netlist and SPEF under each instance, so
+# its registers are timed with their own tree. Otherwise the partition is its
+# hardened view, seen only through the view's clock insertion.
 proc whole_design_mode {} {
     set found {}
     foreach name {RXBF_GROUP_NETLIST RXBF_GROUP_SPEF} {
@@ -33,6 +22,7 @@ proc whole_design_mode {} {
     }
 }
 
+# Readable input
 proc require_file {path what} {
     if {$path eq "" || ![file readable $path]} {
         error "$what: cannot read '$path'"
@@ -40,9 +30,7 @@ proc require_file {path what} {
     return $path
 }
 
-# Reads views, netlists and parasitics of the whole design at one corner,
-# links rxbf_top and reads its functional constraints with the clock tree
-# built. Returns the names of the partition instances.
+# Link the whole design
 proc link_whole_design {mode corner} {
     global flow_vts kit_level_macros
     set top_netlist [require_file [rxbf_env RXBF_TOP_NETLIST] "the top's final netlist"]
@@ -73,8 +61,8 @@ proc link_whole_design {mode corner} {
     set parts {}
     foreach inst [get_cells *] {
         set name [get_full_name $inst]
-        # Linked from netlists, the copies after the first are uniquified
-        # (rxbf_group_u_group1 and so on).
+        # Linked from netlists, the copies after the first are uniquified, as in
+        # rxbf_group_u_group1.
         if {[string first / $name] < 0 && [string match rxbf_group* [get_property $inst ref_name]]} {
             lappend parts $name
         }
@@ -90,9 +78,8 @@ proc link_whole_design {mode corner} {
             lappend spefs $part $group_spef
         }
     }
-    # Parasitics before the constraints (at_mean_arrival in the SDC counts
-    # from the registers' mean arrival on these wires) and again after them
-    # (loads that the SDC sets are timed once the parasitics are read again).
+    # Parasitics come before the constraints, for at_mean_arrival, and again
+    # after them for the loads that the SDC sets.
     read_spefs $spefs
     set ::clock_tree_built 1
     read_sdc constraints/rxbf_top_func.sdc
@@ -101,7 +88,7 @@ proc link_whole_design {mode corner} {
     return $parts
 }
 
-# Reads {path file} pairs of SPEF; an empty path is the top.
+# SPEF by instance path
 proc read_spefs {spefs} {
     foreach {path file} $spefs {
         if {$path eq ""} {

@@ -1,22 +1,11 @@
-# Harmotome-RXBF: clock arrival measurement shared by the top's clock-tree
-# stage (flow/cts_top.tcl), its later stages and the cross-hierarchy skew
-# script (flow/skew.tcl). Sourced into a place-and-route session that has a design
-# linked, its constraints read and its clocks propagated.
-#
-# Arrivals are those of the clock's rising edge at a pin, midway between the
-# early and the late arrival at one corner (scene), in ps: the measure that
-# port budgets count from (the "mean clock arrival at the registers" of
-# doc/specification.rst section 16).
+# ============================================================================
+# skew_util.tcl: clock arrival measures of the top
+# ============================================================================
 
-# The clock insertion delay inside a hardened block, from its Liberty view:
-# the min_clock_tree_path and max_clock_tree_path arcs of the clock pin, as
-# write_timing_model writes them: a scalar (a view without a tree: 0) or a
-# table over the input transition, read at the given transition (ps; by
-# linear interpolation, held at the table's ends), for a rising clock edge
-# (cell_rise; every register of the design takes the rising edge). Returns
-# {min max} in the file's time unit
-# (ps for the partition's views). An error if the pin, either arc or a value
-# cannot be read.
+# Clock insertion from a Liberty view
+# The min and max_clock_tree_path arcs are a scalar (0 in a view without a
+# tree) or a table over input slew, read by linear interpolation at the given
+# slew, for the rising edge.
 proc liberty_clock_insertion {lib_file clock_pin {slew 0.0}} {
     if {![file readable $lib_file]} {
         error "liberty_clock_insertion: cannot read $lib_file"
@@ -31,7 +20,7 @@ proc liberty_clock_insertion {lib_file clock_pin {slew 0.0}} {
     if {$start < 0} {
         error "liberty_clock_insertion: $lib_file has no pin $clock_pin"
     }
-    # The pin's group ends where the next pin group starts.
+    # Pin group ends at the next pin
     set next [string first "pin(" $text [expr {$start + 4}]]
     if {$next < 0} {
         set next [string length $text]
@@ -70,7 +59,7 @@ proc liberty_clock_insertion {lib_file clock_pin {slew 0.0}} {
     return [list [dict get $found min_clock_tree_path] [dict get $found max_clock_tree_path]]
 }
 
-# Linear interpolation in a one-dimensional table, held at its ends.
+# Table lookup, held at the ends
 proc table_at {index values x} {
     if {[llength $index] != [llength $values] || ![llength $index]} {
         error "table_at: index and values differ in length"
@@ -90,9 +79,7 @@ proc table_at {index values x} {
     return [lindex $values end]
 }
 
-# Early and late arrival (ps) of the rising edge of clock at the pin, at one
-# scene, read from report_arrival. Returns {} where the rising edge does not
-# reach the pin upright.
+# Early and late edge arrival
 proc clock_edge_arrival {pin clock scene} {
     with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
     set head "($clock ^) r "
@@ -107,7 +94,9 @@ proc clock_edge_arrival {pin clock scene} {
     return [list $early $late]
 }
 
-# Midway arrival of the clock's rising edge at the pin (ps), or an error.
+# Mean edge arrival
+# Arrivals are taken midway between early and late, the measure that the port
+# budgets count from.
 proc clock_pin_arrival {pin clock scene} {
     set pair [clock_edge_arrival $pin $clock $scene]
     if {![llength $pair]} {
@@ -117,9 +106,7 @@ proc clock_pin_arrival {pin clock scene} {
     return [expr {($early + $late) / 2.0}]
 }
 
-# The clock pins of the standard-cell registers that the rising edge of the
-# clock reaches, hardened blocks and SRAMs left out (their pins are no
-# registers of this level).
+# Register clock pins, macros excluded
 proc level_register_clock_pins {clock} {
     set pins {}
     foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
@@ -130,7 +117,7 @@ proc level_register_clock_pins {clock} {
     return $pins
 }
 
-# {pin_name arrival} of every register clock pin of the clock at one scene.
+# Register arrivals
 proc register_arrivals {clock scene} {
     set found {}
     foreach pin [level_register_clock_pins $clock] {
@@ -145,18 +132,16 @@ proc register_arrivals {clock scene} {
     return $found
 }
 
-# Mean, least and greatest of a list of {name value} pairs.
+# Mean, least and greatest
 proc arrival_stats {pairs} {
     set values [lmap pair $pairs { lindex $pair 1 }]
     set sum [tcl::mathop::+ {*}$values]
     return [list [expr {$sum / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-# The clock pins of the registers on port paths of a level, for one clock:
-# registers that a data input port reaches through logic alone and those
-# from which logic alone reaches an output port. Clock ports and the ports
-# named in skip_ports (test controls held by case analysis in the functional
-# mode, resets bounded by set_max_delay) are left out, and so are macros.
+# Registers on port paths
+# Clock ports and skip_ports (test controls held by case analysis, resets
+# bounded by set_max_delay) are left out, and so are macros.
 proc port_path_registers {clock skip_ports} {
     set inputs {}
     foreach port [all_inputs -no_clocks] {
@@ -188,17 +173,15 @@ proc port_path_registers {clock skip_ports} {
     return $clock_pins
 }
 
-# Whether the partition's Liberty view has a clock tree inside: its clock
-# pin then loads the top with a root buffer's input, a few fF; a view
-# written from the placed partition loads it with every register clock pin
-# of the partition (about 2.5 pF) and has clock insertion 0.
+# Partition view with a tree
+# A view with a tree loads the top with a root buffer's input, a few fF. A
+# view of the placed partition loads it with every register clock pin (about
+# 2.5 pF) and has insertion 0.
 proc partition_view_has_tree {lib_file} {
     return [expr {[partition_clock_pin_cap $lib_file] < 100.0}]
 }
 
-# The capacitance (fF) of the partition's clock pin in its Liberty view: a
-# few fF behind the root buffer of its own tree, the sum of all its register
-# clock pins (about 2.5 pF) in a view without a tree.
+# Partition clock pin load (fF)
 proc partition_clock_pin_cap {lib_file} {
     set f [open $lib_file r]
     set text [read $f]
@@ -210,12 +193,11 @@ proc partition_clock_pin_cap {lib_file} {
     return $cap
 }
 
-# With a partition view that has no tree, the top's clock reaches the
-# partitions' clock pins through a 2.5 pF load, hundreds of ps after its
-# registers, and every path across the boundary is timed against that. The
-# flow's repairs then leave those paths alone (false paths in the session
-# only, never in the constraints); sign-off, which reads the constraints,
-# still times them. Returns the number of partition instances covered.
+# Untimed partition boundary
+# Without a tree in the view, the top's clock reaches the partitions' pins
+# hundreds of ps after its registers. The flow's repairs then leave the
+# boundary paths alone through false paths of the session only, and sign-off
+# still times them.
 proc untime_partition_boundary {master_name} {
     set names {}
     foreach inst [[ord::get_db_block] getInsts] {

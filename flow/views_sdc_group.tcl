@@ -1,15 +1,6 @@
-# Harmotome-RXBF: the partition's constraints of one mode as a hand-off view
-# (rxbf_group), written from the final layout.
-#
-#   RXBF_MODE  func, shift or capture (the modes that sign-off times)
-#
-# Reads RXBF_BUILD/11_eco.odb at the slow corner, extracts its wires, reads
-# constraints/rxbf_group_<mode>.sdc with the clock tree built (propagated
-# clock; the port budgets then count from the register whose clock arrival
-# is nearest the mean, as at_mean_arrival picks it) and writes the
-# constraints as the timer holds them, with that reference register named,
-# to RXBF_BUILD/rxbf_group_<mode>.sdc. The file stands alone: it
-# sources nothing and needs no variable.
+# ============================================================================
+# views_sdc_group.tcl: partition constraints of one mode, as timed
+# ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 if {$level ne "rxbf_group"} {
@@ -20,12 +11,18 @@ if {$mode ni {func shift capture}} {
     error "RXBF_MODE is func, shift or capture, not $mode"
 }
 stage_begin sdc_$mode
+# Final layout, slow corner
 read_views {slow}
 read_db [file join $build_dir 11_eco.odb]
 set_wire_values
+# Constraints on the tree
+# The written file names the register whose arrival the port budgets count
+# from, so it needs the tree and the extracted wires behind it. It sources
+# nothing and needs no variable.
 extract_parasitics -for_timing
 set ::clock_tree_built 1
 read_constraints $mode
+# Written constraints
 set out [file join $build_dir rxbf_group_$mode.sdc]
 write_sdc -map_hpins $out
 if {![file exists $out] || [file size $out] == 0} {

@@ -25,6 +25,7 @@ extract_parasitics -for_timing
 set ::clock_tree_built 1
 read_constraints $mode
 
+# Written constraints
 set out_file [file join $out_dir rxbf_top_$mode.sdc]
 write_sdc -map_hpins $out_file
 if {![file exists $out_file] || [file size $out_file] == 0} {
