@@ -2,11 +2,13 @@
 # Makefile: Harmotome-RXBF build, layout, tests and sign-off
 # ============================================================================
 
+# Shell and default goal
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DEFAULT_GOAL := placed
 .DELETE_ON_ERROR:
 
+# Tools, threads and folders
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 THREADS ?= 4
@@ -18,6 +20,7 @@ include tools/tools.mk
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
+# Levels and stages
 LEVELS := rxbf_group rxbf_top
 STAGES := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_placed
 
@@ -30,12 +33,14 @@ RTL_TOP := $(sort $(wildcard rtl/top/*.v))
 RTL_HEADER := rtl/rxbf_defs.vh
 
 SOURCES_rxbf_group := $(RTL_LIB) $(RTL_GROUP)
-# The top reads the partition's RTL for its ports only (a black box).
+# The top reads the partition's RTL for its ports only, as a black box.
 SOURCES_rxbf_top := $(RTL_LIB) $(RTL_GROUP) $(RTL_TOP)
 
+# Constraints of every mode
 SDC_rxbf_group := constraints/rxbf_group.sdc $(foreach m,func shift capture impl,constraints/rxbf_group_$(m).sdc)
 SDC_rxbf_top := constraints/rxbf_top.sdc $(foreach m,func shift capture impl,constraints/rxbf_top_$(m).sdc)
 
+# Stage scripts
 FLOW_COMMON := flow/kit.tcl flow/common.tcl tools/pnr_hooks.tcl
 SCRIPTS_1_floorplan = flow/floorplan.tcl flow/floorplan_util.tcl flow/floorplan_$(1:rxbf_%=%).tcl
 SCRIPTS_2_pdn = flow/pdn.tcl flow/floorplan_util.tcl flow/pdn_$(1:rxbf_%=%).tcl $(if $(filter rxbf_top,$(1)),flow/bumps.tcl)
@@ -44,14 +49,14 @@ SCRIPTS_4_global_place = flow/place.tcl
 SCRIPTS_5_scan_stitch = flow/scan_stitch.tcl
 SCRIPTS_6_placed = flow/repair.tcl
 
-# The stage before each stage, whose database it reads.
+# Stage order
 PREVIOUS_2_pdn := 1_floorplan
 PREVIOUS_3_scan_swap := 2_pdn
 PREVIOUS_4_global_place := 3_scan_swap
 PREVIOUS_5_scan_stitch := 4_global_place
 PREVIOUS_6_placed := 5_scan_stitch
 
-# The partition's views, which the top's stages read.
+# Partition views read by the top
 BLOCK_VIEWS := $(BUILD)/rxbf_group/rxbf_group.lef \
 	$(foreach c,slow typical fast,$(BUILD)/rxbf_group/rxbf_group_$(c).lib)
 
@@ -105,16 +110,16 @@ TOP_EXTRA = $(if $(filter rxbf_top,$(1)),$(BLOCK_VIEWS))
 $(foreach l,$(LEVELS),$(eval $(call stage_rules,$(l),1_floorplan,$(call SCRIPTS_1_floorplan,$(l)),$(BUILD)/$(l)/synth/$(l).v $(call TOP_EXTRA,$(l)))))
 $(foreach l,$(LEVELS),$(foreach s,$(filter-out 1_floorplan,$(STAGES)),$(eval $(call stage_rules,$(l),$(s),$(call SCRIPTS_$(s),$(l)),$(BUILD)/$(l)/$(PREVIOUS_$(s)).odb $(call TOP_EXTRA,$(l))))))
 
-# The placed DEF is written with the placed database.
+# Placed DEF, written with the database
 $(BUILD)/%/6_placed.def: $(BUILD)/%/6_placed.odb
 	@test -f $@
 
 # ---------------------------------------------------------------------------
-# The partition's views for the top: abstract and one timing model a corner
+# Partition views for the top
 # ---------------------------------------------------------------------------
-# Taken from the final layout (11_eco, the last stage of the partition's back
-# end below) unless GROUP_VIEWS_FROM names an earlier stage's database, such
-# as 6_placed or 7_cts, for a top that starts before the partition is routed.
+# The views come from the final layout unless GROUP_VIEWS_FROM names an
+# earlier stage (6_placed or 7_cts) for a top that starts before the
+# partition is routed.
 GROUP_VIEWS_FROM ?= 11_eco
 GROUP_VIEW_DB := $(BUILD)/rxbf_group/$(GROUP_VIEWS_FROM).odb
 
@@ -129,15 +134,15 @@ $(BUILD)/rxbf_group/rxbf_group_%.lib: $(BUILD)/rxbf_group/views.stamp
 		$(PNR_RUN) flow/abstract.tcl > $(BUILD)/rxbf_group/logs/abstract_$*.log 2>&1 \
 		|| { tail -30 $(BUILD)/rxbf_group/logs/abstract_$*.log; exit 1; }
 
-# The abstract and the netlist are written in the slow corner's session, the
-# SPEF in each corner's (from a routed database).
+# The abstract and netlist come from the slow corner's session, and each SPEF
+# from its own corner's.
 $(BUILD)/rxbf_group/rxbf_group.lef $(BUILD)/rxbf_group/rxbf_group_final.v: $(BUILD)/rxbf_group/rxbf_group_slow.lib
 	@test -f $@
 $(BUILD)/rxbf_group/rxbf_group_%.spef: $(BUILD)/rxbf_group/rxbf_group_%.lib
 	@test -f $@
 
 # ---------------------------------------------------------------------------
-# Early IR estimate of each level's first grid (flow/ir.tcl)
+# Early IR estimate
 # ---------------------------------------------------------------------------
 define ir_rules
 $(BUILD)/$(1)/ir_early.stamp: $(BUILD)/$(1)/6_placed.odb $(if $(filter rxbf_top,$(1)),$(BLOCK_VIEWS)) FORCE
@@ -157,7 +162,7 @@ $(foreach l,$(LEVELS),$(eval $(call ir_rules,$(l))))
 ir_early: $(foreach l,$(LEVELS),$(BUILD)/$(l)/reports/ir.txt)
 
 # ---------------------------------------------------------------------------
-# Pictures of the placed levels (openroad: read_def, save_image)
+# Pictures of the placed levels
 # ---------------------------------------------------------------------------
 runs/%_placed.png: $(BUILD)/%/6_placed.def flow/picture.tcl $(BLOCK_VIEWS)
 	@mkdir -p runs
@@ -175,7 +180,7 @@ pictures: $(foreach l,$(LEVELS),runs/$(l)_placed.png)
 vt_share: $(foreach l,$(LEVELS),$(BUILD)/$(l)/6_placed.def)
 	@for l in $(LEVELS); do $(PYTHON) scripts/vt_share.py $(BUILD)/$$l/6_placed.def; done
 
-# sign-off's early run: constraints in every mode and corner, and the taps.
+# Early sign-off run
 .PHONY: early
 early: $(foreach l,$(LEVELS),early-$(l))
 early-%: $(BUILD)/%/6_placed.def
@@ -190,24 +195,18 @@ top: $(BUILD)/rxbf_top/6_placed.odb
 placed: group top
 
 # ---------------------------------------------------------------------------
-# Further targets (bench, clock tree, routing, sign-off, hand-off views)
-# follow below.
-# ---------------------------------------------------------------------------
-
-# ---------------------------------------------------------------------------
-# Tests and CI (README: the project's test command)
+# Tests and CI
 # ---------------------------------------------------------------------------
 .PHONY: test
 test:
 	THREADS=$(THREADS) scripts/run_tests.sh
 
-# CI places the partition only, through 6_placed, where the chains are stitched.
+# CI places only the partition, through 6_placed, where the chains are stitched.
 CI_LEVEL := rxbf_group
 CI := $(BUILD)/$(CI_LEVEL)
 CI_MODES := impl func shift capture
 
-# Constraints of every mode, placement and supplies of the placed partition,
-# and the stage logs free of SDC lines that name nothing.
+# Flow checks of the placed partition
 .PHONY: ci_flow
 ci_flow: $(CI)/6_placed.def
 	@status=0; \
@@ -220,7 +219,7 @@ ci_flow: $(CI)/6_placed.def
 		$(foreach m,$(CI_MODES),$(CI)/logs/ci_flow_$(m).log) || status=1; \
 	exit $$status
 
-# The placed netlist proved equal to the RTL, scan_en held low.
+# Equivalence of the placed netlist
 $(CI)/6_placed.v: $(CI)/6_placed.odb scripts/write_netlist.tcl
 	RXBF_LEVEL=$(CI_LEVEL) RXBF_BUILD=$(CI) RXBF_NETLIST_ODB=$< RXBF_NETLIST_OUT=$@ \
 		$(PNR_RUN) scripts/write_netlist.tcl > $(CI)/logs/netlist.log 2>&1 \
@@ -231,26 +230,25 @@ ci_equiv: $(CI)/6_placed.v
 	EQUIV_RUN="$(EQUIV_RUN)" $(EQUIV_PROVE) $(CI_LEVEL) $(CI)/synth $< $(CI)/equiv \
 		$(SOURCES_$(CI_LEVEL)) --clock clk_core --threads $(THREADS)
 
-# Floorplan and scan targets of a placed level, and the check's own test on a
-# spoiled copy of the partition.
+# Floorplan and scan checks
 floorplan_check-%: $(BUILD)/%/6_placed.odb
 	RXBF_LEVEL=$* RXBF_BUILD=$(BUILD)/$* RXBF_BLOCK=$(BUILD)/rxbf_group RXBF_CHECK_ODB=$< \
 		$(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/$*/logs/floorplan_check.log 2>&1 \
 		|| { grep -E "^FAIL|Error" $(BUILD)/$*/logs/floorplan_check.log; exit 1; }
 	@grep -E "^FAIL|passed" $(BUILD)/$*/logs/floorplan_check.log
 
+# Test of the check on a spoiled partition
 .PHONY: floorplan_check_test
 floorplan_check_test: $(CI)/6_placed.odb
 	PNR_RUN="$(PNR_RUN)" tests/floorplan/run.sh $(CI) $<
 
-# sign-off's early run of a level that CI does not place, from its netlist.
+# Early sign-off from the netlist
 early_synth-%:
 	$(MAKE) $(BUILD)/$*/synth/$*.v
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $(BUILD)/$*/synth/$*.v --out $(BUILD)/so_early_synth_$*
 	$(PYTHON) scripts/signoff_verdict.py $(BUILD)/so_early_synth_$*/report.json
 
-# Four-state reset test of the top's RTL: cmd_ready and beam_valid known
-# after each reset.
+# Four-state reset test
 .PHONY: reset_x
 reset_x:
 	@mkdir -p $(BUILD)/reset_x
@@ -260,22 +258,9 @@ reset_x:
 	@grep "^RESET_X PASS" $(BUILD)/reset_x/sim.log
 
 # ---------------------------------------------------------------------------
-# The partition from the clock tree to its hand-off (rxbf_group)
+# Partition back end
 # ---------------------------------------------------------------------------
-#   make group_routed     stages 7_cts to 11_eco, final.def and final.gds
-#   make group_handoff    GDS, LEF, Liberty and SPEF a corner, netlist, SDC
-#   make signoff_group    sign-off's whole run on the final layout, and its
-#                         excerpt (build/so_group_full/excerpt.txt)
-#   make group_measures   clock tree, threshold flavours and utilization of
-#                         the final layout (build/rxbf_group/reports/)
-#   make runs/rxbf_group_routed.png
-# Each stage reads the database of the stage before it:
-#   7_cts     clock tree, setup and hold repair        flow/cts_group.tcl
-#   8_grt     global route, repair on its wires        flow/route_global_group.tcl
-#   9_route   detailed route, repair on extracted wires flow/route_detail_group.tcl
-#   10_final  filler cells in every row gap            flow/fill_group.tcl
-#   11_eco    the last repairs on the filled layout;   flow/eco_group.tcl
-#             writes final.def
+# Stages 7_cts to 11_eco
 GROUP_STAGES := 7_cts 8_grt 9_route 10_final 11_eco
 GROUP_COMMON := flow/post_cts_group.tcl
 GROUP_SCRIPTS_7_cts := flow/cts_group.tcl $(GROUP_COMMON)
@@ -292,12 +277,11 @@ GROUP := $(BUILD)/rxbf_group
 
 $(foreach s,$(GROUP_STAGES),$(eval $(call stage_rules,rxbf_group,$(s),$(GROUP_SCRIPTS_$(s)),$(GROUP)/$(GROUP_PREVIOUS_$(s)).odb)))
 
-# The final layout as sign-off reads it ([files] def in signoff/rxbf_group.toml).
+# Final layout for sign-off
 $(GROUP)/final.def: $(GROUP)/11_eco.odb
 	@test -f $@
 
-# GDS, streamed by KLayout from final.def with the kit's cell layouts read in
-# place; the SRAMs have none.
+# GDS, streamed by KLayout
 $(GROUP)/gds.stamp: $(GROUP)/final.def FORCE
 	@$(STAMP) $@ $(FLOW_COMMON) flow/gds_group.tcl $(GROUP)/final.def
 
@@ -310,14 +294,14 @@ $(GROUP)/final.gds: $(GROUP)/gds.stamp
 .PHONY: group_routed
 group_routed: $(GROUP)/final.def $(GROUP)/final.gds
 
-# Constraints of each mode as the timer holds them on the final layout.
+# Constraints as timed
 $(GROUP)/rxbf_group_%.sdc: $(GROUP)/11_eco.odb flow/views_sdc_group.tcl $(FLOW_COMMON) $(SDC_rxbf_group)
 	@echo "rxbf_group: constraints, mode $*"
 	RXBF_LEVEL=rxbf_group RXBF_BUILD=$(GROUP) RXBF_MODE=$* \
 		$(PNR_RUN) flow/views_sdc_group.tcl > $(GROUP)/logs/sdc_$*.log 2>&1 \
 		|| { tail -30 $(GROUP)/logs/sdc_$*.log; exit 1; }
 
-# The hand-off views of the partition (doc/integration.rst section 1).
+# Partition hand-off views
 GROUP_HANDOFF := $(GROUP)/final.gds $(GROUP)/rxbf_group.lef $(GROUP)/rxbf_group_final.v \
 	$(foreach c,slow typical fast,$(GROUP)/rxbf_group_$(c).lib $(GROUP)/rxbf_group_$(c).spef) \
 	$(foreach m,func shift capture,$(GROUP)/rxbf_group_$(m).sdc)
@@ -326,16 +310,14 @@ GROUP_HANDOFF := $(GROUP)/final.gds $(GROUP)/rxbf_group.lef $(GROUP)/rxbf_group_
 group_handoff: $(GROUP_HANDOFF)
 	@ls -l $^
 
-# Picture of the routed partition (openroad: read_def, save_image).
+# Routed partition picture
 runs/rxbf_group_routed.png: $(GROUP)/final.def flow/picture_routed_group.tcl
 	@mkdir -p runs
 	QT_QPA_PLATFORM=offscreen RXBF_DEF=$< RXBF_PNG=$@ \
 		$(OPENROAD) -no_splash -exit flow/picture_routed_group.tcl > $(GROUP)/logs/picture_routed.log 2>&1 \
 		|| { tail -20 $(GROUP)/logs/picture_routed.log; exit 1; }
 
-# sign-off's whole run on the final layout (long: about 20 minutes), and its
-# excerpt: verdict, failing items, slacks, power, IR. The excerpt of the
-# recorded run, with the causes of what failed, is runs/rxbf_group_signoff.txt.
+# Whole sign-off run, about 20 minutes
 .PHONY: signoff_group
 signoff_group: $(GROUP)/final.def $(GROUP)/final.gds
 	$(SIGNOFF) run signoff/rxbf_group.toml -j $(THREADS) --out $(BUILD)/so_group_full \
@@ -344,7 +326,7 @@ signoff_group: $(GROUP)/final.def $(GROUP)/final.gds
 		> $(BUILD)/so_group_full/excerpt.txt
 	@cat $(BUILD)/so_group_full/excerpt.txt
 
-# The project's own measures of the final layout.
+# Measures of the final layout
 .PHONY: group_measures
 group_measures: $(GROUP)/reports/clock_tree_slow.txt $(GROUP)/reports/clock_tree_fast.txt \
 		$(GROUP)/reports/vt_share.txt $(GROUP)/reports/utilization.txt
@@ -355,7 +337,7 @@ $(GROUP)/reports/clock_tree_%.txt: $(GROUP)/11_eco.odb scripts/clock_tree.tcl
 		$(PNR_RUN) scripts/clock_tree.tcl > $(GROUP)/logs/clock_tree_$*.log 2>&1 \
 		|| { tail -20 $(GROUP)/logs/clock_tree_$*.log; exit 1; }
 
-# Flavour shares of the final netlist, whose filler and tap cells are left out.
+# Flavour shares
 $(GROUP)/reports/vt_share.txt: $(GROUP)/rxbf_group_final.v scripts/vt_share.py
 	$(PYTHON) scripts/vt_share.py $< > $@
 
@@ -363,28 +345,10 @@ $(GROUP)/reports/utilization.txt: $(GROUP)/final.def scripts/utilization.py
 	$(PYTHON) scripts/utilization.py $< $(FLOW_HOME)/platforms/asap7/lef > $@
 
 # ---------------------------------------------------------------------------
-# The top from the clock tree to its final layout (rxbf_top)
+# Top back end
 # ---------------------------------------------------------------------------
-#   make top_routed       stages 7_cts to 10_final: final.def, final.gds,
-#                         final.v and final.spef in build/rxbf_top/
-#   make top_skew         clk_core skew across the hierarchy and insertion
-#                         delay, one report a corner (flow/skew.tcl)
-#   make flat_timing      timing of the whole design, flat, at SS and FF in
-#                         the func mode (scripts/flat_timing.tcl)
-#   make signoff_top_timing  sign-off's slack, electrical and clocks checks
-#                         of the final top (not its whole run)
-#   make runs/rxbf_top_routed.png
-# Each stage reads the database of the stage before it:
-#   7_cts     clock trees, setup and hold repair        flow/cts_top.tcl
-#   8_route   global route, repair on its wires,        flow/route_top.tcl
-#             detailed route
-#   9_eco     repair of what is left on the extracted   flow/eco_top.tcl
-#             routed wires
-#   10_final  fillers; final database, DEF, netlist,    flow/gds_top.tcl
-#             GDS and SPEF
-# The stages read the partition's views (BLOCK_VIEWS); when the partition's
-# flow writes them from a later database, the top's stages from 7_cts on run
-# again. The final GDS takes in the partition's GDS once it exists.
+# Stages 7_cts to 10_final
+# The top's stages from 7_cts on run again when the partition's views change.
 TOP := $(BUILD)/rxbf_top
 TOP_STAGES := 7_cts 8_route 9_eco 10_final
 TOP_COMMON := flow/skew_util.tcl flow/post_cts_top.tcl
@@ -397,9 +361,10 @@ TOP_PREVIOUS_8_route := 7_cts
 TOP_PREVIOUS_9_eco := 8_route
 TOP_PREVIOUS_10_final := 9_eco
 
-# The partition's final GDS is merged into the top's once it exists. It
-# enters the final stage through a stamp of its content only, never as a
-# target: the top's targets do not run the partition's back end.
+# Partition GDS for the merge
+# The partition's final GDS enters the final stage through a stamp of its
+# content only, never as a target, so that the top's targets do not run the
+# partition's back end.
 TOP_PART_GDS = $(wildcard $(BUILD)/rxbf_group/final.gds)
 TOP_EXTRA_10_final := $(TOP)/part_gds.stamp
 $(TOP)/part_gds.stamp: FORCE
@@ -407,32 +372,30 @@ $(TOP)/part_gds.stamp: FORCE
 
 $(foreach s,$(TOP_STAGES),$(eval $(call stage_rules,rxbf_top,$(s),$(TOP_SCRIPTS_$(s)),$(TOP)/$(TOP_PREVIOUS_$(s)).odb $(BLOCK_VIEWS) $(TOP_EXTRA_$(s)))))
 
-# The files of the final stage.
+# Final files
 $(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef: $(TOP)/10_final.odb
 	@test -f $@
 
 .PHONY: top_routed
 top_routed: $(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef
 
-# Picture of the routed top (openroad: read_def, save_image).
+# Routed top picture
 runs/rxbf_top_routed.png: $(TOP)/final.def flow/picture.tcl $(BLOCK_VIEWS)
 	@mkdir -p runs
 	QT_QPA_PLATFORM=offscreen RXBF_LEVEL=rxbf_top RXBF_DEF=$< RXBF_PNG=$@ RXBF_BLOCK=$(BUILD)/rxbf_group \
 		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(TOP)/logs/picture_routed.log 2>&1 \
 		|| { tail -20 $(TOP)/logs/picture_routed.log; exit 1; }
 
-# sign-off's slack, electrical and clocks checks of the final top.
+# Timing sign-off checks of the top
 .PHONY: signoff_top_timing
 signoff_top_timing: $(TOP)/final.def $(TOP)/final.gds
 	$(SIGNOFF) run signoff/rxbf_top.toml -j $(THREADS) --only slack,electrical,clocks --out $(BUILD)/so_top_timing
 
-# clk_core skew across the hierarchy and insertion delay, a corner a session.
-# With the partition's final netlist and its SPEF of the corner (written with
-# its views: rxbf_group_final.v, rxbf_group_CORNER.spef) the partitions'
-# registers are timed flat; without them the script takes the partition's
-# insertion from its Liberty view, and its report says so. The target fails
-# where the skew passes 100 ps. The partition's files are read as they are:
-# these targets do not run the partition's flow.
+# Skew across the hierarchy, a corner a session
+# With the partition's final netlist and SPEF its registers are timed flat,
+# otherwise through its Liberty view, and the report says which. The
+# partition's files are read as they are and never rebuilt here. The target
+# fails where the skew passes 100 ps.
 FLAT_GROUP_NETLIST ?= $(BUILD)/rxbf_group/rxbf_group_final.v
 FLAT_GROUP_SPEF_DIR ?= $(BUILD)/rxbf_group
 FLAT_ENV = RXBF_LEVEL=rxbf_top RXBF_BUILD=$(TOP) RXBF_BLOCK=$(BUILD)/rxbf_group \
@@ -447,11 +410,9 @@ $(TOP)/reports/skew_%.txt: $(TOP)/final.v $(TOP)/final.spef flow/skew.tcl flow/s
 .PHONY: top_skew
 top_skew: $(TOP)/reports/skew_slow.txt $(TOP)/reports/skew_fast.txt
 
-# Timing of the whole design, flat (the partitions' netlist and SPEF under
-# each instance), at SS and FF in the func mode: the worst paths, those
-# across the partitions' boundaries, and the afe_strobe and beam_ready paths.
-# The target fails where the partition's netlist or SPEF is missing, or
-# where setup at SS or hold fails.
+# Flat timing at SS and FF
+# The target fails where the partition's netlist or SPEF is missing, or where
+# setup at SS or hold fails.
 $(BUILD)/flat/flat_timing_%.txt: $(TOP)/final.v $(TOP)/final.spef scripts/flat_timing.tcl flow/skew_util.tcl flow/skew_flat.tcl flow/kit.tcl FORCE
 	@mkdir -p $(BUILD)/flat
 	$(FLAT_ENV) RXBF_CORNER=$* RXBF_OUT=$@ $(PNR_RUN) scripts/flat_timing.tcl > $(BUILD)/flat/flat_timing_$*.log 2>&1 \
@@ -462,12 +423,11 @@ $(BUILD)/flat/flat_timing_%.txt: $(TOP)/final.v $(TOP)/final.spef scripts/flat_t
 flat_timing: $(BUILD)/flat/flat_timing_slow.txt $(BUILD)/flat/flat_timing_fast.txt
 
 # ---------------------------------------------------------------------------
-# Every result from committed files: both layouts, the hand-off views, the
-# project's own measurements, the pictures and the whole sign-off of each
-# level (the partition first: the top's levels check reads its run). A level
-# that is not signed off is reported by signoff's last line and the build
-# goes on, so that every result is made.
+# Every result
 # ---------------------------------------------------------------------------
+# The partition is signed off first because the top's levels check reads its
+# run. A level that is not signed off is reported and the build goes on, so
+# that every result is made.
 .PHONY: results
 results:
 	$(MAKE) group_routed group_handoff group_measures runs/rxbf_group_routed.png THREADS=$(THREADS)
@@ -476,41 +436,34 @@ results:
 	$(MAKE) -k top_skew flat_timing THREADS=$(THREADS) || echo "a measurement failed its limit: see build/rxbf_top/reports and build/flat"
 	$(SIGNOFF) run signoff/rxbf_top.toml -j $(THREADS) || echo "rxbf_top: not signed off"
 
-# The top's bump feed points for signoff's IR check, generated from the
-# project's own IR stage (scripts/bump_sources.py); committed, and remade
-# whenever the top's floorplan moves the bump array.
+# Bump feed points for sign-off's IR
+# The file is committed and must be remade whenever the top's floorplan moves
+# the bump array.
 signoff/rxbf_top_sources.toml: $(BUILD)/rxbf_top/reports/ir.txt scripts/bump_sources.py
 	$(PYTHON) scripts/bump_sources.py $(BUILD)/rxbf_top/reports $@
 
 # ---------------------------------------------------------------------------
-# Scan chain flush test of the final netlists of both levels (tests/scan/)
+# Scan chain flush test
 # ---------------------------------------------------------------------------
-# Traces every chain in build/rxbf_group/rxbf_group_final.v and
-# build/rxbf_top/final.v (with the partition's netlist under u_group0 to
-# u_group3): lengths against the stitching step's lists
-# (build/<level>/reports/scan_chains.txt), at most 800 flops, one clock a
-# chain, polarity; then shifts a pseudo-random pattern through every chain in
-# Verilator and checks that each scan_out shows it after exactly the chain's
-# length. Reads the netlists as they are (it does not build them) and fails
-# when one is missing. About 4 minutes, most of it Verilator's build of the
+# The test reads both final netlists as they are and fails where one is
+# missing. It takes about 4 minutes, most of it Verilator's build of the
 # top's bench.
 .PHONY: scan_flush
 scan_flush: group_handoff top_routed
 	$(PYTHON) tests/scan/scan_flush.py rxbf_group rxbf_top --threads $(THREADS)
 
 # ---------------------------------------------------------------------------
-# Sign-off: every level rebuilt to GDS, the sign-off command, the project's
-# own scripts
+# Sign-off
 # ---------------------------------------------------------------------------
-# Every step runs, even after one has failed; the failed ones are listed at
-# the end and fail the target. Only SIGNOFF PASS passes a whole run. The
-# partition's run comes first, because the top's levels check reads it, and
+# Every step runs even after one has failed, and the failed ones are listed
+# at the end and fail the target. Only SIGNOFF PASS passes a whole run. The
+# partition's run comes first because the top's levels check reads it, and
 # each whole run runs alone.
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 SUPPLY_V := 0.7
 
-# Placed cells of a final layout: taps, fillers, decaps and macros left out.
+# Placed cells, without taps, fillers, decaps and macros
 PLACED_CELLS = awk '/^COMPONENTS/ {on = 1; next} /^END COMPONENTS/ {on = 0} \
 	on && $$1 == "-" && $$3 !~ /^(TAPCELL|FILLER|DECAP|fakeram|fakeregfile|rxbf_group)/ {count++} \
 	END {print count + 0}'

@@ -2,10 +2,10 @@
 # handoff.mk: hand-off views of both levels (make handoff)
 # ============================================================================
 
-# Nothing here runs a layout stage: the final databases and the partition's
-# views are read as they are, through stamps of their content, and a missing
-# one stops the build with the make target that writes it.
-
+# Folders and source databases
+# Nothing here runs a layout stage. Databases and views are read as they are,
+# through stamps of their content, and a missing one stops the build with the
+# target that writes it.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/ho_work
 HANDOFF_GROUP ?= $(BUILD)/rxbf_group
@@ -16,16 +16,17 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift capture
 HANDOFF_GROUP_LIBS := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_GROUP)/rxbf_group_$(c).lib)
 
-# Sign-off runs whose ir/ folders give the maps
+# Sign-off runs for the IR maps
 HANDOFF_IR_GROUP ?= $(BUILD)/signoff/rxbf_group
 HANDOFF_IR_TOP ?= $(BUILD)/signoff/rxbf_top
 HANDOFF_IR_GROUP_SWING ?= $(BUILD)/so_group_swing
 HANDOFF_IR_TOP_SWING ?= $(BUILD)/so_top_swing
 
+# Environment of a level's session
 HANDOFF_ENV = RXBF_BUILD=$(HANDOFF_WORK)/$(1) RXBF_BLOCK=$(HANDOFF_GROUP) RXBF_LEVEL=$(1)
 
 # ---------------------------------------------------------------------------
-# Partition: copies of its views
+# Partition views
 # ---------------------------------------------------------------------------
 # $(1) file in the hand-off, $(2) its source, $(3) the target that makes it
 define handoff_copy
@@ -43,7 +44,7 @@ HANDOFF_GROUP_COPIES := rxbf_group.gds=final.gds rxbf_group.v=rxbf_group_final.v
 $(foreach pair,$(HANDOFF_GROUP_COPIES),$(eval $(call handoff_copy,$(HANDOFF)/rxbf_group/$(word 1,$(subst =, ,$(pair))),$(HANDOFF_GROUP)/$(word 2,$(subst =, ,$(pair))),make group_handoff)))
 
 # ---------------------------------------------------------------------------
-# Top: GDS and netlist of its final stage, views written from its database
+# Top views
 # ---------------------------------------------------------------------------
 $(eval $(call handoff_copy,$(HANDOFF)/rxbf_top/rxbf_top.gds,$(HANDOFF_TOP)/final.gds,make top_routed))
 $(eval $(call handoff_copy,$(HANDOFF)/rxbf_top/rxbf_top.v,$(HANDOFF_TOP)/final.v,make top_routed))
@@ -53,7 +54,7 @@ $(HANDOFF_WORK)/top_views.stamp: FORCE
 	@$(STAMP) $@ $(FLOW_COMMON) $(SDC_rxbf_top) flow/abstract_top.tcl flow/views_sdc_top.tcl \
 		$(HANDOFF_TOP_DB) $(HANDOFF_GROUP)/rxbf_group.lef $(HANDOFF_GROUP_LIBS)
 
-# One corner a session (flow/abstract_top.tcl).
+# One corner a session
 $(HANDOFF)/rxbf_top/rxbf_top_%.lib: $(HANDOFF_WORK)/top_views.stamp
 	@mkdir -p $(HANDOFF_WORK)/logs
 	@echo "handoff: rxbf_top views, corner $*"
@@ -78,7 +79,7 @@ HANDOFF_FILES += $(HANDOFF)/rxbf_top/rxbf_top.lef \
 	$(foreach m,$(HANDOFF_MODES),$(HANDOFF)/rxbf_top/rxbf_top_$(m).sdc)
 
 # ---------------------------------------------------------------------------
-# Timing reports: each level alone, and the whole design flat
+# Timing reports
 # ---------------------------------------------------------------------------
 $(HANDOFF_WORK)/timing.stamp: FORCE
 	@test -f $(HANDOFF_GROUP_DB) || { echo "handoff: $(HANDOFF_GROUP_DB) is missing (make group_routed writes it)"; exit 1; }
@@ -105,9 +106,9 @@ $(HANDOFF_WORK)/flat.stamp: FORCE
 		$(HANDOFF_TOP)/final.v $(HANDOFF_TOP)/final.spef $(HANDOFF_GROUP)/rxbf_group_final.v \
 		$(foreach c,slow fast,$(HANDOFF_GROUP)/rxbf_group_$(c).spef) $(HANDOFF_GROUP)/rxbf_group.lef $(HANDOFF_GROUP_LIBS)
 
-# The flat script stops with an error after writing its report when setup
+# The flat script stops with an error after writing its report where setup
 # at SS or hold fails. That is a result for the hand-off, so only a run that
-# wrote no report, or stopped for another reason, fails here.
+# wrote no report or stopped for another reason fails here.
 $(HANDOFF)/timing/flat_func_%.txt: $(HANDOFF_WORK)/flat.stamp
 	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
 	@rm -f $@
@@ -122,7 +123,7 @@ $(HANDOFF)/timing/flat_func_%.txt: $(HANDOFF_WORK)/flat.stamp
 HANDOFF_FILES += $(foreach c,slow fast,$(HANDOFF)/timing/flat_func_$(c).txt)
 
 # ---------------------------------------------------------------------------
-# IR maps, per rail, of each level on both workloads
+# IR maps by rail and workload
 # ---------------------------------------------------------------------------
 # $(1) level, $(2) workload, $(3) sign-off run, $(4) limit in %, $(5) bin in um,
 # $(6) net, $(7) the variable that names the run

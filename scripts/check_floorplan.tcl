@@ -1,12 +1,10 @@
 # ============================================================================
 # check_floorplan.tcl: placed level against floorplan and scan targets
 # ============================================================================
-# Targets are those of doc/specification.rst, sections 13 (scan) and 14
-# (floorplan). The starting utilization is read from the floorplan stage's
-# report, the rest from the database.
 
 source flow/common.tcl
 
+# Views and database
 read_lef [kit_tech_lef]
 foreach lef [kit_cell_lefs {RVT LVT SLVT}] {
     read_lef $lef
@@ -23,6 +21,7 @@ set block [ord::get_db_block]
 set failures 0
 set checks 0
 
+# Pass or fail line
 proc verdict {ok text} {
     global failures checks
     incr checks
@@ -34,13 +33,14 @@ proc verdict {ok text} {
     }
 }
 
+# Microns as text
 proc um {value} {
     return [format %.3f [dbu2um $value]]
 }
 
-# ----------------------------------------------------------------------------
+# ---------------------------------------------------------------------------
 # Targets by level
-# ----------------------------------------------------------------------------
+# ---------------------------------------------------------------------------
 set grid_x 0.432
 set grid_y 2.160
 
@@ -89,9 +89,9 @@ if {$level eq "rxbf_group"} {
     set macro_count 7
 }
 
-# ----------------------------------------------------------------------------
+# ---------------------------------------------------------------------------
 # Outline and utilization
-# ----------------------------------------------------------------------------
+# ---------------------------------------------------------------------------
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_w [dbu2um [$die dx]]
@@ -100,12 +100,14 @@ set core_w [dbu2um [$core dx]]
 set core_h [dbu2um [$core dy]]
 
 if {$level eq "rxbf_group"} {
-    # Near-square: the two sides differ by no more than their snapping.
+    # Near-square core, within snapping
     set limit [expr {$grid_x + $grid_y}]
     verdict [expr {abs($core_w - $core_h) <= $limit}] \
         [format "near-square core %.3f x %.3f um (sides within %.3f um)" $core_w $core_h $limit]
 
-    # Starting utilization: each side is snapped up by at most one grid step.
+    # Starting utilization
+    # The floorplan report gives the figure. Each side is snapped up by at most
+    # one grid step, which sets the lowest utilization allowed.
     set side [expr {sqrt($core_w * $core_h)}]
     set lowest [expr {$utilization_target * $side * $side / (($side + $grid_x) * ($side + $grid_y))}]
     set report [file join $report_dir 1_floorplan.txt]
@@ -123,16 +125,16 @@ if {$level eq "rxbf_group"} {
                  $start [expr {100 * $utilization_target}] [expr {100 * $lowest}]]
     }
 } else {
-    # A 3:1 rectangle: the height is a third of the width, snapped to the rows' grid.
+    # 3:1 die, height on the row grid
     set ratio [expr {$die_w / $die_h}]
     set limit [expr {3.0 * $grid_y / $die_h}]
     verdict [expr {abs($ratio - 3.0) <= $limit}] \
         [format "die %.3f x %.3f um, aspect %.3f:1 (3:1 within %.3f)" $die_w $die_h $ratio $limit]
 }
 
-# ----------------------------------------------------------------------------
-# Macros: orientation, keep-outs, partitions' row
-# ----------------------------------------------------------------------------
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
 set macro_insts {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -161,7 +163,7 @@ if {[info exists master_orientations]} {
 verdict [expr {[llength $macro_insts] == $macro_count}] \
     "macros placed: [llength $macro_insts] (target $macro_count)"
 
-# Keep-outs: no standard cell inside a macro's box grown by the halo.
+# Keep-outs around macros
 set halo_dx [um2dbu $halo_x]
 set halo_dy [um2dbu $halo_y]
 set intruders {}
@@ -184,7 +186,7 @@ verdict [expr {[llength $intruders] == 0}] [string trim \
          $halo_x $halo_y [llength $intruders] [lrange $intruders 0 4]]]
 
 if {$level eq "rxbf_top"} {
-    # The four partitions in a row on the south edge, plain channels of at most 12 um.
+    # Partition row and channels
     set rows {}
     foreach index {0 1 2 3} {
         set inst [$block findInst u_group$index]
@@ -205,9 +207,9 @@ if {$level eq "rxbf_top"} {
     verdict [expr {$widest > 0 && $widest <= 12.0}] [format "widest channel between partitions %.3f um (at most 12)" $widest]
 }
 
-# ----------------------------------------------------------------------------
+# ---------------------------------------------------------------------------
 # Pins: edge and layer
-# ----------------------------------------------------------------------------
+# ---------------------------------------------------------------------------
 proc pin_edge {bterm} {
     set die [[ord::get_db_block] getDieArea]
     set edges {}
@@ -246,17 +248,17 @@ foreach bterm [$block getBTerms] {
 verdict [expr {$pins > 0 && [llength $misplaced] == 0}] \
     [string trim "pin edges and layers: $pins pins, [llength $misplaced] misplaced [lrange $misplaced 0 4]"]
 
-# ----------------------------------------------------------------------------
+# ---------------------------------------------------------------------------
 # Routing layers
-# ----------------------------------------------------------------------------
+# ---------------------------------------------------------------------------
 set highest [$block getMaxRoutingLayer]
 verdict [expr {$highest == $max_routing_layer}] \
     "highest signal routing layer M$highest (target M$max_routing_layer)"
 
-# ----------------------------------------------------------------------------
-# Scan chains: at most 800 flops and one clock each
-# ----------------------------------------------------------------------------
-# The port whose clock reaches a pin, through cells with one input.
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+# Clock port behind a pin
 proc clock_source {iterm} {
     for {set depth 0} {$depth < 64} {incr depth} {
         set net [$iterm getNet]
@@ -288,8 +290,8 @@ proc clock_source {iterm} {
     return "too deep"
 }
 
-# The scan inputs, ports and block pins that a net reaches, through buffers
-# and inverters that repair may have put on it.
+# Scan loads of a net
+# Buffers and inverters that repair put on a chain are followed.
 proc scan_loads {net} {
     set found {}
     set queue [list $net]
@@ -331,6 +333,7 @@ proc scan_loads {net} {
     return $found
 }
 
+# Flop output net
 proc flop_output {inst} {
     foreach name {QN Q} {
         set iterm [$inst findITerm $name]
@@ -341,6 +344,7 @@ proc flop_output {inst} {
     return "NULL"
 }
 
+# Scan flops
 set scan_flops 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isSequential] && [$inst findITerm SI] ne "NULL"} {
@@ -348,6 +352,7 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Trace each chain
 set on_chains 0
 set chain_count 0
 foreach bterm [$block getBTerms] {
@@ -372,7 +377,7 @@ foreach bterm [$block getBTerms] {
             break
         }
         if {$kind eq "block"} {
-            # A partition's chain: continue from the partition's scan_out pin.
+            # A partition's chain continues from its scan_out pin.
             set through "through [$what getName]/$pin"
             set out [$what findITerm [string map {scan_in scan_out} $pin]]
             set net [expr {$out eq "NULL" ? "NULL" : [$out getNet]}]
@@ -397,9 +402,9 @@ foreach bterm [$block getBTerms] {
 verdict [expr {$chain_count == ($level eq "rxbf_group" ? 8 : 40)}] "scan chains: $chain_count"
 verdict [expr {$on_chains == $scan_flops}] "scan flops on the chains: $on_chains of $scan_flops"
 
-# ----------------------------------------------------------------------------
+# ---------------------------------------------------------------------------
 # Verdict
-# ----------------------------------------------------------------------------
+# ---------------------------------------------------------------------------
 puts "floorplan check of $level: [expr {$checks - $failures}] passed, $failures failed"
 if {$failures > 0} {
     error "floorplan check of $level failed"

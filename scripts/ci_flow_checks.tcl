@@ -1,8 +1,6 @@
 # ============================================================================
 # ci_flow_checks.tcl: constraints, placement and supplies of a placed level
 # ============================================================================
-# One session a mode (RXBF_MODE). The layout itself is judged in the flow's
-# own mode, impl.
 
 source flow/common.tcl
 
@@ -11,6 +9,7 @@ open_stage [rxbf_env RXBF_CHECK_ODB] {slow fast} $mode
 set block [ord::get_db_block]
 set failures 0
 
+# Pass or fail line
 proc verdict {ok text} {
     global failures
     if {$ok} {
@@ -21,12 +20,13 @@ proc verdict {ok text} {
     }
 }
 
-# ----------------------------------------------------------------------------
-# Constraints: unconstrained endpoints, unclocked registers, missing delays
-# ----------------------------------------------------------------------------
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
 estimate_parasitics -placement
 verdict [check_setup -verbose] "$mode: check_setup finds no gap in the constraints"
 
+# The layout itself is judged in the flow's impl mode only.
 if {$mode eq "impl"} {
 
     # ------------------------------------------------------------------------
@@ -35,6 +35,7 @@ if {$mode eq "impl"} {
     set ok [expr {![catch {check_placement -verbose} message]}]
     verdict $ok "legal placement[expr {$ok ? "" : ": $message"}]"
 
+    # Macro placement
     set core [$block getCoreArea]
     set row [lindex [$block getRows] 0]
     set site_w [[$row getSite] getWidth]
@@ -92,12 +93,14 @@ if {$mode eq "impl"} {
     verdict [expr {[llength $unconnected] == 0}] \
         [string trim "supply pins on their rail: [llength $unconnected] off it [lrange $unconnected 0 4]"]
 
+    # Grid connectivity
     foreach net {VDD VSS} {
         set ok [expr {![catch {check_power_grid -net $net} message]}]
         verdict $ok "$net grid connected[expr {$ok ? "" : ": $message"}]"
     }
 }
 
+# Verdict
 puts "flow checks of $level in $mode: $failures failed"
 if {$failures > 0} {
     error "flow checks of $level in $mode failed"

@@ -1,27 +1,10 @@
-# Harmotome-RXBF: clock insertion delay and skew at a level's registers, one
-# corner a session (as sign-off times them).
-#
-#   RXBF_LEVEL=rxbf_group RXBF_BUILD=build/rxbf_group RXBF_CORNER=slow \
-#   RXBF_MEASURE_DB=build/rxbf_group/11_eco.odb RXBF_MEASURE_OUT=FILE \
-#       make group_measures
-#
-# RXBF_MEASURE_DB is a database with a built clock tree. If it is routed,
-# its wires are extracted with the kit's rules; otherwise the wires are
-# estimated from the placement, and the report says so.
-#
-# For each rising-edge register clock pin of clk_core (macros counted apart),
-# timed in the functional mode (scan_en and test_mode low),
-# the latency is taken midway between its early and late arrival, as the
-# SDC procedure at_mean_arrival takes it. Written to RXBF_MEASURE_OUT:
-#   registers, insertion delay min / mean / max, skew (max - min),
-#   the SRAM clock pins' latencies against the registers' mean,
-#   the registers on port paths: their largest distance from the mean.
-# The script stops with an error (and the session exits non-zero) where there is
-# nothing to measure: no such database, no clock tree (an ideal clock or a
-# net without buffers), no register, or an arrival it cannot read.
+# ============================================================================
+# clock_tree.tcl: clock insertion and skew of a level
+# ============================================================================
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 
+# Corner, database and output
 set corner [rxbf_env RXBF_CORNER]
 if {$corner ni {slow typical fast}} {
     error "clock_tree.tcl: RXBF_CORNER is slow, typical or fast, not $corner"
@@ -32,11 +15,12 @@ if {![file exists $db_file]} {
     error "clock_tree.tcl: no database $db_file"
 }
 
+# Functional mode on the built tree
 open_stage $db_file [list $corner] func
 set ::clock_tree_built 1
 read_constraints func
 
-# Routed: extract; placed: estimate.
+# Extracted or estimated wires
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -52,7 +36,7 @@ if {$routed} {
     set wires "wires estimated from the placement (not routed)"
 }
 
-# The tree must exist: clk_core's port must drive a buffer, not the registers.
+# clk_core drives a tree
 set clock_port_net [get_nets -of_objects [get_ports clk_core]]
 set clock_loads [get_pins -of_objects $clock_port_net -filter "direction == input"]
 if {[llength $clock_loads] == 0} {
@@ -64,7 +48,7 @@ foreach pin $clock_loads {
     }
 }
 
-# Latency of a clock pin: midway between early and late rising arrival.
+# Mean rising latency of a pin
 proc pin_latency {pin} {
     with_output_to_variable text [list report_arrival -digits 4 $pin]
     if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -73,6 +57,7 @@ proc pin_latency {pin} {
     return [expr {($early + $late) / 2.0}]
 }
 
+# Register and SRAM latencies
 set register_latency {}
 set macro_latency {}
 foreach pin [all_registers -rise_clock [get_clocks clk_core] -edge_triggered -clock_pins] {
@@ -97,9 +82,9 @@ if {$lat_max <= 0.0} {
     error "clock_tree.tcl: every latency is $lat_max ps: the clock is not propagated through a tree"
 }
 
-# Registers on port paths: those that inputs reach and those that drive
-# outputs. The test controls scan_en and test_mode, which reach every flop's
-# scan enable or the test bypasses, are left out.
+# Registers on port paths
+# scan_en and test_mode reach every flop's scan enable or the test bypasses,
+# so they are left out.
 set data_inputs {}
 foreach port [all_inputs -no_clocks] {
     if {[get_full_name $port] ni {scan_en test_mode}} {
@@ -135,6 +120,7 @@ if {$port_count == 0} {
     error "clock_tree.tcl: no register on a port path found"
 }
 
+# Report
 set f [open $out_file w]
 puts $f "clk_core clock tree of $level, corner $corner, [file tail $db_file], $wires"
 puts $f [format "registers              %d" $count]

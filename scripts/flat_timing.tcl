@@ -1,34 +1,11 @@
-# Harmotome-RXBF: timing of the whole design, flat, at one corner, in the
-# func mode (doc/specification.rst section 17: setup and hold at SS, hold at
-# FF, with each partition's SPEF).
-#
-#   RXBF_LEVEL=rxbf_top RXBF_BUILD=build/rxbf_top RXBF_BLOCK=build/rxbf_group \
-#   RXBF_TOP_NETLIST=build/rxbf_top/final.v RXBF_TOP_SPEF=build/rxbf_top/final.spef \
-#   RXBF_GROUP_NETLIST=build/rxbf_group/final.v RXBF_GROUP_SPEF=build/rxbf_group/final.spef \
-#   RXBF_CORNER=slow RXBF_OUT=FILE  make flat_timing
-#
-# Reads each level's final netlist, links rxbf_top with the partition's
-# netlist under u_group0 to u_group3, reads the top's SPEF and the
-# partition's SPEF once for each instance (read_spef -path), and the top's
-# func constraints with the clock tree built (flow/skew_flat.tcl,
-# link_whole_design). The partitions' own constraints are not read: their
-# registers are timed by the top's clocks through their own trees.
-#
-# Written to RXBF_OUT: a summary (worst slack and total negative slack of
-# setup and hold, with the count of failing endpoints), then the paths:
-#   - the worst setup and hold paths of the whole design;
-#   - the worst paths across each partition's boundary, in and out;
-#   - afe_strobe and afe_data into the pin registers of u_group0 (west end)
-#     and u_group3 (east end), the farthest from the centre pins;
-#   - beam_ready into the output registers.
-# The script stops with an error (the session exits non-zero) where the
-# partition's netlist or SPEF, or the top's, is missing or unreadable, where
-# a path group finds no path, or, after writing the report, where setup
-# (at SS) or hold fails.
+# ============================================================================
+# flat_timing.tcl: whole design timed flat at one corner
+# ============================================================================
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] .. flow skew_util.tcl]
 source [file join [file dirname [info script]] .. flow skew_flat.tcl]
+# Corner, output and design
 set corner [rxbf_env RXBF_CORNER]
 if {$corner ni {slow typical fast}} {
     error "flat_timing.tcl: RXBF_CORNER is slow, typical or fast, not $corner"
@@ -37,9 +14,11 @@ set out_file [rxbf_env RXBF_OUT]
 if {[whole_design_mode] ne "flat"} {
     error "flat_timing.tcl: the partition's final netlist or SPEF is missing ($::env(RXBF_GROUP_NETLIST), $::env(RXBF_GROUP_SPEF)): flat timing needs both"
 }
+# The partitions' own constraints are not read, because their registers are
+# timed by the top's clocks through their own trees.
 set parts [link_whole_design flat $corner]
 
-# The paths of a report_checks call, as text; an error where it finds none.
+# Paths as text
 proc paths_text {title args} {
     with_output_to_variable text [list report_checks {*}$args -format full_clock_expanded -digits 1 -fields {fanout capacitance slew}]
     if {![regexp {slack \((MET|VIOLATED)\)} $text]} {
@@ -48,12 +27,12 @@ proc paths_text {title args} {
     return "=== $title\n$text\n"
 }
 
-# Worst slack of the paths of a report_checks call.
+# Worst slack of a report
 proc paths_slack {args} {
     with_output_to_variable text [list report_checks {*}$args -format end -digits 3]
     set worst ""
     foreach line [split $text "\n"] {
-        # An end line: pin (cell or port direction), required, arrival, slack.
+        # End line: pin, required, arrival, slack
         if {[regexp {^\s*(\S+)\s+\(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> end required arrival slack]} {
             if {$worst eq "" || $slack < $worst} {
                 set worst $slack
@@ -66,6 +45,7 @@ proc paths_slack {args} {
     return $worst
 }
 
+# Whole design
 set summary {}
 set sections {}
 lappend summary [format "%-58s %10s %12s %8s" "paths" "worst ps" "total neg ps" "failing"]
@@ -78,8 +58,7 @@ foreach {side label} {max setup min hold} {
     lappend sections [paths_text "whole design, worst $label paths" -path_delay $side -group_path_count 5]
 }
 
-# Across each partition's boundary: paths through its inputs (into it) and
-# through its outputs (out of it).
+# Across each partition boundary
 foreach part $parts {
     set ins [get_pins $part/* -filter "direction == input"]
     set outs [get_pins $part/* -filter "direction == output"]
@@ -95,7 +74,8 @@ foreach part $parts {
     }
 }
 
-# The AFE inputs into the pin registers of the partitions at either end.
+# AFE inputs at either end
+# u_group0 and u_group3 are the farthest from the centre pins.
 foreach part {u_group0 u_group3} {
     foreach {side label} {max setup min hold} {
         set title "afe_strobe into $part, $label"
@@ -109,7 +89,7 @@ foreach part {u_group0 u_group3} {
     }
 }
 
-# beam_ready into the output registers.
+# beam_ready into output registers
 foreach {side label} {max setup min hold} {
     set title "beam_ready, $label"
     set slack [paths_slack -path_delay $side -from [get_ports beam_ready] -group_path_count 1]
@@ -117,6 +97,7 @@ foreach {side label} {max setup min hold} {
     lappend sections [paths_text $title -path_delay $side -from [get_ports beam_ready] -group_path_count 3]
 }
 
+# Report
 set setup_wns [worst_slack -max]
 set hold_wns [worst_slack -min]
 set f [open $out_file w]
@@ -130,6 +111,7 @@ puts $f [join $sections "\n"]
 close $f
 puts "RXBF flat_timing: wrote $out_file"
 
+# Verdict
 set failed {}
 if {$corner eq "slow" && $setup_wns < 0} {
     lappend failed [format "setup %.1f ps" $setup_wns]

@@ -1,21 +1,19 @@
 #!/usr/bin/env python3
-# ----------------------------------------------------------------------------
+# ============================================================================
 # hash_stamp.py: content stamp of a build stage's inputs
-# ----------------------------------------------------------------------------
+# ============================================================================
 """Usage: hash_stamp.py STAMP INPUT... [-- WORD...]
 
-The stamp is rewritten only when the hash of the inputs (and of the words
-after '--') differs from the one it holds, so make redoes a stage when the
-content of an input changes and not when a file is only touched.
+STAMP is rewritten only when the hash of the inputs and words changes.
 """
 import hashlib
 import os
 import pathlib
 import sys
 
-# Comment and blank lines of scripts and constraints are left out of the
-# hash: they do not change what the tools run, so a comment edit redoes no
-# stage. Only whole-line comments are dropped.
+# Whole-line comments and blank lines of scripts and constraints are left
+# out of the hash, so a comment edit redoes no stage. A comment after code on
+# the same line counts as code.
 SCRIPT_SUFFIXES = {".tcl", ".sdc", ".mk"}
 
 

@@ -1,19 +1,12 @@
 #!/usr/bin/env python3
-"""Per-rail static IR-drop map from a signoff ir folder.
+# ============================================================================
+# ir_map.py: per-rail static IR-drop map
+# ============================================================================
+"""Usage: ir_map.py IR_DIR NET SUPPLY_V LIMIT_PCT OUT_PREFIX [BIN_UM]
 
-    python3 scripts/ir_map.py IR_DIR NET SUPPLY_V LIMIT_PCT OUT_PREFIX [BIN_UM]
-
-Reads IR_DIR/NET.voltage.csv (signoff's ir check: one line per supply pin,
-"Instance,Terminal,Layer,X location,Y location,Voltage"), takes each pin's
-drop (SUPPLY_V - V for a supply net, V for the ground net VSS), keeps the
-worst drop in each BIN_UM square (default 2 um) and writes:
-
-    OUT_PREFIX.png   the map: black where no pin lies, then blue (no drop)
-                     through green and yellow to red at LIMIT_PCT of the
-                     supply; white above the limit
-    OUT_PREFIX.txt   worst drop and where, percentiles, the colour scale
-
-Fails (exit 1) on a missing file, a line that does not parse, or no pins.
+OUT_PREFIX.png shows the worst drop in each BIN_UM square (2 um by default),
+blue for none to red at LIMIT_PCT of the supply, white above and black where
+no pin lies. OUT_PREFIX.txt holds the worst drop and percentiles.
 """
 import math
 import struct
@@ -35,6 +28,7 @@ def read_drops(path, net, supply):
                 x, y, volts = float(fields[3]), float(fields[4]), float(fields[5])
             except ValueError:
                 raise SystemExit("%s:%d: cannot read %r" % (path, number, line.strip()))
+            # VSS drops upward from ground
             drop = volts if net == "VSS" else supply - volts
             pins.append((x, y, drop, fields[0]))
     if not pins:
@@ -80,12 +74,16 @@ def main(argv):
     ymax = max(p[1] for p in pins)
     cols = int(math.ceil((xmax + 1e-9) / bin_um)) + 1
     nrows = int(math.ceil((ymax + 1e-9) / bin_um)) + 1
+
+    # Worst drop per bin
     grid = {}
     for x, y, drop, _ in pins:
         key = (int(x / bin_um), int(y / bin_um))
         if drop > grid.get(key, -1.0):
             grid[key] = drop
     limit_v = supply * limit_pct / 100.0
+
+    # Picture, north up
     rows = []
     for r in range(nrows - 1, -1, -1):
         row = []
@@ -96,6 +94,8 @@ def main(argv):
                 row.extend((0, 0, 0))
         rows.append(row)
     write_png(prefix + ".png", cols, nrows, rows)
+
+    # Summary
     drops = sorted(p[2] for p in pins)
     worst = max(pins, key=lambda p: p[2])
 

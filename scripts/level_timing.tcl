@@ -14,7 +14,7 @@ if {$mode ni {func shift capture}} {
 set db_file [rxbf_env RXBF_TIMING_ODB]
 set out_file [rxbf_env RXBF_OUT]
 
-# Paths of one report_checks call as text; an error where it finds none.
+# Paths as text
 proc paths_text {title args} {
     with_output_to_variable text [list report_checks {*}$args -format full_clock_expanded -digits 1 -fields {fanout capacitance slew}]
     if {![regexp {slack \((MET|VIOLATED)\)} $text]} {
@@ -23,7 +23,7 @@ proc paths_text {title args} {
     return "=== $title\n$text\n"
 }
 
-# Worst slack of the paths of one report_checks call.
+# Worst slack of a report
 proc paths_slack {title args} {
     with_output_to_variable text [list report_checks {*}$args -format end -digits 3]
     set worst ""
@@ -40,6 +40,7 @@ proc paths_slack {title args} {
     return $worst
 }
 
+# Failing endpoints
 proc failing_count {side} {
     with_output_to_variable ends [list report_checks -path_delay $side -group_path_count 100000 -slack_max 0 -format end -digits 1]
     return [regexp -all -line {\(VIOLATED\)} $ends]

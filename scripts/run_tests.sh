@@ -2,9 +2,8 @@
 # ============================================================================
 # run_tests.sh: the project's test command (make test)
 # ============================================================================
-# Every step runs, and the last line counts them; a step passes only on its
-# own success.
 
+# Setup
 set -u
 cd "$(dirname "$0")/.."
 THREADS=${THREADS:-4}
@@ -14,6 +13,7 @@ passed=0
 failed=0
 failures=""
 
+# A step in the foreground
 step() {
     local name=$1
     shift
@@ -30,7 +30,7 @@ step() {
     fi
 }
 
-# A step in the background, judged by finish_background
+# A step in the background
 background_step() {
     local name=$1
     shift
@@ -39,6 +39,7 @@ background_step() {
     background="$background $name:$!"
 }
 
+# Results of the background steps
 finish_background() {
     local entry name code seconds
     for entry in $background; do
@@ -58,8 +59,9 @@ finish_background() {
 }
 background=""
 
+# Sign-off step
 # A run limited by --only or --early ends PARTIAL at best, so its report is
-# read: every check that ran must have passed.
+# read for the checks that ran.
 signoff_step() {
     local out=$1
     shift
@@ -67,25 +69,25 @@ signoff_step() {
     python3 scripts/signoff_verdict.py "$out/report.json"
 }
 
-# Generated cases and unit tests; the top's mutants take longest, so its
-# function checks run beside the other steps.
+# Cases and unit tests
+# The top's mutants take longest, so its function checks run in the background.
 step cases      bash -c 'python3 tests/gen_cases.py && git diff --exit-code --stat -- tests/cases'
 background_step function_top signoff_step build/so_function_top signoff/rxbf_top.toml --only lock,design,bench,coverage,mutants
 step unit_group make -C tests/unit_group all four_state asserts
 step unit_top   tests/unit_top/run.sh all
 
-# Function of the partition
+# Partition function
 step function_group signoff_step build/so_function_group signoff/rxbf_group.toml --only lock,design,bench,coverage,mutants
 
-# The partition through placement
+# Partition through placement
 step flow           make ci_flow THREADS="$THREADS"
 step floorplan      make floorplan_check-rxbf_group THREADS="$THREADS"
 step floorplan_test make floorplan_check_test THREADS="$THREADS"
 step equivalence    make ci_equiv THREADS="$THREADS"
 
-# Early sign-off: the partition as placed, the top as synthesized. Where the
-# partition has no views yet, as on a clean checkout, the top reads views of
-# the placed partition; views of a routed partition are kept.
+# Early sign-off, the partition placed and the top synthesized
+# Where the partition has no views yet, as on a clean checkout, the top reads
+# views of the placed partition. Views of a routed partition are kept.
 early_top() {
     if [ ! -f build/rxbf_group/rxbf_group_slow.lib ]; then
         make GROUP_VIEWS_FROM=6_placed THREADS="$THREADS" build/rxbf_group/rxbf_group.lef \
@@ -99,6 +101,7 @@ step early_top   early_top
 # Four-state reset
 step reset_x make reset_x THREADS="$THREADS"
 
+# Summary
 finish_background
 
 [ -z "$failures" ] || echo "failed steps:$failures"

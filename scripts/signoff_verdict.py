@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""Reads a signoff report.json and exits 0 only if its verdict is PASS, or
-PARTIAL with every check that ran passed (or N/A). With --signed-off only
-PASS will do. Anything else, a missing file or an unreadable report
-included, exits 1 with the reason.
+# ============================================================================
+# signoff_verdict.py: pass or fail of a sign-off report
+# ============================================================================
+"""Usage: signoff_verdict.py [--signed-off] REPORT.json
+       signoff_verdict.py --self-test
 
-    python3 scripts/signoff_verdict.py build/so_function_top/report.json
-    python3 scripts/signoff_verdict.py --signed-off build/signoff/rxbf_top/report.json
-    python3 scripts/signoff_verdict.py --self-test
+Passes PASS, or PARTIAL with every check that ran passed or N/A. With
+--signed-off only PASS will do.
 """
 import json
 import sys

@@ -1,20 +1,11 @@
 #!/usr/bin/env python3
-"""Utilization of a placed or routed level, from its DEF and the kit's LEFs.
+# ============================================================================
+# utilization.py: utilization of a level from DEF and LEF
+# ============================================================================
+"""Usage: utilization.py DEF LEF_DIR [LEF...]
 
-    utilization.py DEF LEF_DIR [LEF...]
-
-Reads the sizes of all cells from the LEF files in LEF_DIR (the kit's cell
-and SRAM views) and the further LEF files given (a hardened partition's
-abstract), then every component of the DEF, and prints:
-  core area      the box around all rows (the core that the floorplan set)
-  standard cells logic (buffers, clock tree and hold cells included)
-  taps           TAPCELL*
-  fillers        FILLER* and DECAP*
-  macros         cells of LEF class BLOCK
-  utilization    (logic + taps + macros) / core
-  cell density   logic / (core - macros)
-Exits 1 on a missing file, a DEF without rows or components, a component
-whose cell no LEF gives, or one that is not placed.
+Utilization is (logic + taps + macros) / core, and cell density is
+logic / (core - macros).
 """
 import pathlib
 import re
@@ -73,6 +64,7 @@ def main(argv):
         fail(f"{def_path} gives no UNITS DISTANCE MICRONS")
     dbu = int(units.group(1))
 
+    # Row extents
     xs, ys = [], []
     for line in text.splitlines():
         match = ROW.match(line)
@@ -85,8 +77,10 @@ def main(argv):
         fail(f"{def_path} has no ROW")
     if "COMPONENTS" not in text:
         fail(f"{def_path} has no COMPONENTS section")
+
+    # Components by kind
     section = text.split("COMPONENTS", 1)[1].split("END COMPONENTS", 1)[0]
-    # Components may span lines: join each entry up to its ';'.
+    # Components may span lines, so each entry is joined up to its ';'.
     entries = " ".join(section.splitlines()[1:]).split(";")
     area = {"logic": 0.0, "taps": 0.0, "fillers": 0.0, "macros": 0.0}
     count = {key: 0 for key in area}
@@ -114,11 +108,15 @@ def main(argv):
         count[kind] += 1
     if count["logic"] == 0:
         fail(f"{def_path} has no standard cell")
-    # The rows' box: the top row's height is one cell row.
+
+    # Core area
+    # The core is the rows' box, and its top row adds one cell row.
     core_w = (max(xs) - min(xs)) / dbu
     core_h = (max(ys) - min(ys)) / dbu + row_height
     core = core_w * core_h
     used = area["logic"] + area["taps"] + area["macros"]
+
+    # Report
     print(f"utilization of {def_path}")
     print(f"core (box of the rows)  {core_w:.3f} x {core_h:.3f} um = {core:.1f} um2")
     for kind in ("logic", "taps", "fillers", "macros"):

@@ -1,15 +1,13 @@
 #!/usr/bin/env python3
-"""Threshold-flavour share of a level's standard cells (ASAP7).
+# ============================================================================
+# vt_share.py: threshold-flavour shares of a level
+# ============================================================================
+"""Usage: vt_share.py [--max-slvt PCT] FILE
+       vt_share.py --self-test
 
-    vt_share.py [--max-slvt PCT] FILE          a gate netlist (.v) or a DEF
-    vt_share.py --self-test
-
-Counts every standard-cell instance by the flavour in its cell name
-(..._ASAP7_75t_R, _L, _SL; _SRAM cells count apart) and prints the shares.
-Macros (the SRAMs, the partitions) have no flavour and are not counted.
-Exits 1 if the SLVT share is above --max-slvt (default 32, the
-requirements' limit per level), if no standard cell is found, or if an
-instance's cell has no recognised flavour.
+FILE is a gate netlist (.v) or a DEF. Macros, taps, fillers and decaps are
+not counted. Exits 1 where the SLVT share passes --max-slvt (32 by default),
+no standard cell is found or a cell has no known flavour.
 """
 import pathlib
 import re
@@ -19,7 +17,7 @@ import tempfile
 
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 MACROS = {"fakeram_256x64", "fakeram7_64x256", "fakeregfile_128x64", "rxbf_group"}
-# Physical cells without function: taps, fillers and decoupling cells.
+# Physical cells without function
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 VERILOG_INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(")
 VERILOG_KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg", "supply0", "supply1"}
