@@ -7,7 +7,8 @@
 //   - afe_strobe is high in cycle T_n (one in 16) with sample n on afe_data;
 //     afe_data carries random bits in the other cycles;
 //   - the top's frame cycle 0 is T_n + 1; ctl_* change at its end and hold for
-//     the frame (cycles T_n + 2 to T_n + 17);
+//     the frame (cycles T_n + 2 to T_n + 17); ctl_origin carries a random
+//     value in frames without ctl_start;
 //   - a table write sends its eight beats in cycles T_n + 2 to T_n + 9;
 //   - frame n is the cycles T_n + 1 to T_n + 16; group sums due in frame n must
 //     appear there, NB consecutive cycles with grp_beam 0 to NB-1, and no
@@ -218,7 +219,8 @@ module tb_group;
                     ctl_start = rec[32];
                     ctl_run = rec[33];
                     ctl_zone = rec[36:34];
-                    ctl_origin = rec[47:37];
+                    // ctl_origin counts only in a start frame (section 9)
+                    ctl_origin = rec[32] ? rec[47:37] : 11'($urandom);
                 end
                 if (rec[48] && k <= 9) begin
                     tbl_valid = 1'b1;
