@@ -1,10 +1,10 @@
-# Harmotome-RXBF partition (rxbf_group): sign-off configuration.
-# The partition is tested where it stands, as dut.u_group0 in the top's bench
-# (designs/rxbf_group.json); its power is that instance's in the virus run.
-#
-#   signoff run signoff/rxbf_group.toml
-#   signoff run signoff/rxbf_group.toml -D workload=virus_swing --out build/so_group_swing
-#   signoff run signoff/rxbf_group.toml --only design,bench
+# ============================================================================
+# rxbf_group.toml: sign-off configuration of the partition
+# ============================================================================
+
+# Limits and design
+# The partition is tested where it stands, as dut.u_group0 in the top's bench,
+# and its power is that instance's in the virus run.
 include = "signoff/rxbf_group.limits.toml"
 design = "designs/rxbf_group.json"
 
@@ -51,9 +51,10 @@ workload = "test=$workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
-# Port budgets of the partition: the project's own (the locked limits give
-# none), derived from the top floorplan in constraints/rxbf_group.sdc.
-# The first entry that matches a port binds; "*" last gives driver and load.
+# Port budgets
+# The locked limits give none for the partition, so these are the project's
+# own, from the top's floorplan. The first entry that matches a port binds,
+# and "*" last gives driver and load.
 [[timing.port]]                    # strobe: 470 ps at the top's port + 290 ps of top wire
 name = ["afe_strobe"]
 modes = ["func", "capture"]

@@ -1,12 +1,8 @@
-# Harmotome-RXBF top level (rxbf_top): sign-off configuration.
-# The specification's limits are in the locked file included here; this file
-# follows the implementation: where the flow leaves its results, the macros
-# and their simulation models, the modes and the scan ports added in layout.
-#
-#   signoff run signoff/rxbf_top.toml                         the power-virus workload
-#   signoff run signoff/rxbf_top.toml -D workload=virus_swing --out build/so_top_swing
-#                                                             the same with levels swinging -8 to +8
-#   signoff run signoff/rxbf_top.toml --only design,bench     function only, from the sources
+# ============================================================================
+# rxbf_top.toml: sign-off configuration of the top
+# ============================================================================
+
+# Locked limits and bump feed points
 include = ["signoff/rxbf_top.limits.toml", "signoff/rxbf_top_sources.toml"]
 design = "design.json"
 
@@ -31,15 +27,16 @@ sdc = ["constraints/rxbf_top_shift.sdc"]
 name = "capture"
 sdc = ["constraints/rxbf_top_capture.sdc"]
 
-# The four partitions, hardened; views from the partition's own flow.
+# Partitions, hardened, with the views of their own flow
 [[macro]]
 name = "rxbf_group"
 lef = "build/rxbf_group/rxbf_group.lef"
 gds = "build/rxbf_group/final.gds"
 lib = { slow = "build/rxbf_group/rxbf_group_slow.lib", typical = "build/rxbf_group/rxbf_group_typical.lib", fast = "build/rxbf_group/rxbf_group_fast.lib" }
 
-# Kit macros: LEF, GDS and Liberty from the kit; simulation models of this
-# project (the kit ships empty or differently pinned ones).
+# Kit macros
+# Their simulation models are the project's own, because the kit ships empty
+# or differently pinned ones.
 [[macro]]
 name = "fakeram7_64x256"           # coefficient banks (and the partitions' focus tables)
 model = ["models/fakeram7_64x256.v"]
@@ -63,10 +60,11 @@ workload = "test=$workload"
 from_ns = "window_start_ns"        # FIGUREs the virus runs print: from the first beam sample
 to_ns = "window_end_ns"            # to the last, while the partitions, CIC and filter run
 
-# Clock-domain crossings (doc/specification.rst, clocks and crossings): the
-# command queue's Gray pointers and the restart handshake, each through a
-# two-flop synchronizer wrapper (rtl/lib/sync_2ff.v); the queue's words,
-# read only behind the synchronized write pointer; the two reset pins.
+# Clock-domain crossings
+# The command queue's Gray pointers and the restart handshake each pass a
+# two-flop synchronizer wrapper (rtl/lib/sync_2ff.v). The queue's words are
+# read only behind the synchronized write pointer, and the two reset pins
+# have entries of their own.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cmd_cdc.wptr_gray", "u_cmd_cdc.rptr_gray", "u_cmd_cdc.seq_req", "u_cmd_cdc.core_ack", "u_rst_seq.stage2"]

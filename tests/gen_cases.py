@@ -1,33 +1,7 @@
 #!/usr/bin/env python3
-"""Writes the inputs and expected outputs of every run of tb/rxbf_tb.sv.
-
-    python3 tests/gen_cases.py            # all runs, into tests/cases/<run>/
-    python3 tests/gen_cases.py delays     # one run
-
-Each run's folder holds hex files for $readmemh, each opening with a comment
-line that says it is generated:
-
-    meta.hex    sizes and settings of the run (one 32-bit word a line)
-    afe.hex     the 128-bit AFE word of every strobe, from the first
-    cmd.hex     command words: {not-before frame, flags, word}
-    events.hex  resets, beam_ready patterns and cmd_ready checks
-    lines.hex   one record per line: its header word, origin candidates,
-                where its expected samples are, its reset period, flags
-    exp.hex     expected samples {beam_last, beam_index, beam_data}, for
-                each line and each candidate origin
-
-Frames are counted from the start of the simulation (global frames); the bench
-and this script share the timing conventions below. Expected outputs come from
-model/rxbf_model.py (doc/interface.rst, sections 3 to 6). What only the
-hardware's timing decides is left open to the bench: a line's origin is the
-frame in which its header is transferred or the next one (interface 4.3), so
-every line carries candidates and the bench keeps those that the design's
-samples match. Lines that wait behind a pending line take their origin from
-that line's start, which the script works out from the earlier line's origin.
-
-The stimulus of each run is drawn from a NumPy generator seeded by the run's
-seed, so the files are reproducible.
-"""
+# ============================================================================
+# gen_cases.py: inputs and expected outputs of the bench runs
+# ============================================================================
 
 import json
 import re
@@ -40,8 +14,11 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 import rxbf_model as M  # noqa: E402
 
-# ------------------------------------------------------------------ timing
-# The bench's conventions (tb/rxbf_tb.sv):
+# ---------------------------------------------------------------------------
+# Timing
+# ---------------------------------------------------------------------------
+# Frames are counted from the start of the simulation (global frames). The
+# bench's conventions (tb/rxbf_tb.sv) are these:
 # - clk_core rising edge k (k = 1, 2, ...) is at (k - 0.5) * period.
 # - afe_strobe is sampled high at edges 16 * (j + 1): strobe j, global frame j
 #   holds the cycles sampled at edges 16j + 17 to 16j + 32.
@@ -99,7 +76,13 @@ if num_beams_of_rtl() != NB:
     sys.exit("rtl/rxbf_defs.vh and model/rxbf_model.py disagree on NUM_BEAMS")
 
 
-# ------------------------------------------------------------------ values with an open origin
+# ---------------------------------------------------------------------------
+# Values with an open origin
+# ---------------------------------------------------------------------------
+# A line's origin is the frame in which its header is transferred or the
+# next one (interface 4.3), which only the hardware's timing decides. Every
+# line therefore carries candidates, and the bench keeps those that the
+# design's samples match.
 
 class Amb:
     """A frame number that is base + c, where c is the candidate index of the
@@ -136,7 +119,9 @@ def amb_max(a, b, what):
     raise ValueError("%s: the frame depends on two independent origins" % what)
 
 
-# ------------------------------------------------------------------ scenario objects
+# ---------------------------------------------------------------------------
+# Scenario objects
+# ---------------------------------------------------------------------------
 
 class Packet:
     def __init__(self, kind, frame, words, **info):
@@ -189,12 +174,12 @@ class Case:
         self.all_spacing = False
         self.test_mode = 0
 
-    # ---- data
+    # Data
     def set_frames(self, n):
         self.frames = n
         self.x = np.zeros((n, M.CHANNELS), dtype=np.uint8)
 
-    # ---- commands
+    # Commands
     def send(self, frame, words, kind, later=None, **info):
         """Queue a packet for the sender, its words not before global frame
         `frame`; later = (i, frame2): words i and after not before frame2."""
@@ -256,7 +241,7 @@ class Case:
                 self.coef(frame, z, tg, zones_taps[z])
         return self.next_frame()
 
-    # ---- resets, ready, checks
+    # Resets, ready and checks
     def core_reset(self, release, packet=None, after=None, frame=None, cycle=8):
         """Core reset asserted after `after` words of `packet` are transferred, or in
         global frame `frame` at frame cycle `cycle`; released in frame `release`."""
@@ -299,7 +284,9 @@ class Case:
         self.checks.append((frame_from, frame_to))
 
 
-# ------------------------------------------------------------------ the plan
+# ---------------------------------------------------------------------------
+# Decoder model
+# ---------------------------------------------------------------------------
 
 def new_tables():
     return [[[None] * 64 for _ in range(2)] for _ in range(M.GROUPS)]
@@ -315,7 +302,8 @@ def plan(case):
             words.append({"frame": p.word_frames[i], "header": i == 0, "data": w})
     case.words = words
 
-    # reset periods: j0 is the global strobe that is sample 0 of the period
+    # Reset periods
+    # j0 is the global strobe that is sample 0 of the period.
     periods = [{"j0": INITIAL_RELEASE + 1, "reset": None}]
     resets = []
     for r in case.resets:
@@ -367,12 +355,12 @@ def plan(case):
         r["j0"] = j0
 
     for p in case.packets:
-        # resets that come before this packet
+        # Resets before this packet
         while ri < len(resets) and resets[ri]["at_frame"] < p.frame and resets[ri]["packet"] is not p:
             apply_reset(resets[ri])
             ri += 1
         if p.cut is not None:
-            # the interrupted packet has no effect (interface 7)
+            # The interrupted packet has no effect (interface 7).
             if ri < len(resets) and resets[ri]["packet"] is p:
                 apply_reset(resets[ri])
                 ri += 1
@@ -454,7 +442,9 @@ def plan(case):
     case.resets_sorted = resets
 
 
-# ------------------------------------------------------------------ expected outputs
+# ---------------------------------------------------------------------------
+# Expected outputs
+# ---------------------------------------------------------------------------
 
 def epoch_samples(case, j0):
     return case.x[j0:]
@@ -474,7 +464,7 @@ def compute(case):
             start = ln.start.value(c) if ln.start.root is ln.origin.root else ln.start.hi
             sums, largest, lowest, highest = M.group_sums_array(
                 xb, origin, ln.length, ln.bounds, ln.tables, NB)
-            # interface 5.2: the samples must still be in the history
+            # The samples must still be in the history (interface 5.2).
             if (start - origin) + largest > 2024:
                 raise ValueError("%s: line %d at origin %d breaks the history bound (%d + %d)"
                                  % (case.name, ln.index, origin, start - origin, largest))
@@ -485,8 +475,8 @@ def compute(case):
                 for b in range(NB):
                     samples.append((per_beam[b][k] & 0xFFFF, b, 1 if k == ln.k - 1 else 0))
             ln.samples.append(samples)
-    # the plain model against the array form on one line of each run: the
-    # shortest of 32 frames or more
+    # The plain model is checked against the array form on one line of each run,
+    # the shortest of 32 frames or more.
     if case.lines:
         ln = min(case.lines, key=lambda l: (l.frames < 32, l.frames))
         xb = epoch_samples(case, ln.j0)
@@ -540,7 +530,12 @@ def drops(case):
     case.stall_list = stalls
 
 
-# ------------------------------------------------------------------ files
+# ---------------------------------------------------------------------------
+# Files
+# ---------------------------------------------------------------------------
+# Each run folder holds meta.hex, afe.hex, cmd.hex, events.hex, lines.hex and
+# exp.hex for $readmemh, each opening with a comment line that says it is
+# generated.
 
 def hexline(value, digits):
     return "%0*x" % (digits, value & ((1 << (4 * digits)) - 1))
@@ -560,16 +555,16 @@ def write(case, folder):
     def out(name, rows):
         (folder / name).write_text("\n".join([head] + rows) + "\n")
 
-    # afe, up to the end of the run
+    # AFE words to the end of the run
     rows = []
     for j in range(min(case.frames, case.end + 2)):
         bits = np.packbits(case.x[j], bitorder="little").tobytes()
         rows.append(hexline(int.from_bytes(bits, "little"), 32))
     out("afe.hex", rows)
-    # commands
+    # Commands
     out("cmd.hex", [hexline(fields([w["data"], 1 if w["header"] else 0, w["frame"]]), 24)
                     for w in case.words])
-    # events
+    # Events
     ev = []
     for r in case.resets_sorted:
         kind = 1 if r["kind"] == "core" else 2
@@ -583,7 +578,7 @@ def write(case, folder):
     for a, b in case.checks:
         ev.append(fields([4, 0, a, b, 0, 0]))
     out("events.hex", [hexline(v, 48) for v in ev])
-    # lines and expected samples
+    # Lines and expected samples
     lrows, erows = [], []
     for ln in case.lines:
         off = len(erows)
@@ -627,7 +622,9 @@ def finish(case):
                          % (case.name, case.end, case.frames))
 
 
-# ------------------------------------------------------------------ table contents
+# ---------------------------------------------------------------------------
+# Table contents
+# ---------------------------------------------------------------------------
 
 def quad_t0(rates, lags, offsets):
     return M.pack_t0([[int(v) for v in o] for o in offsets], [int(v) for v in rates],
@@ -679,7 +676,8 @@ def random_tables(rng, zones, rate_fn, lag_fn, groups=range(M.GROUPS), common=Fa
                 offs = rng.integers(0, 64, size=(4, NB))
                 t0 = quad_t0([rate_fn(rng) for _ in range(4)], [lag_fn(rng) for _ in range(4)],
                              [list(offs[j][:NB // 2]) for j in range(4)])
-                # bits 208 to 255 of table 0 and 128 to 255 of table 1 are ignored: fill them
+                # Bits 208 to 255 of table 0 and 128 to 255 of table 1 are ignored, so they
+                # are filled with noise.
                 t0 |= int(rng.integers(0, 1 << 48)) << 208
                 t1 = quad_t1(list(rng.integers(-128, 128, size=4)),
                              [list(offs[j][NB // 2:]) for j in range(4)])
@@ -703,7 +701,11 @@ def both_banks(case, frame, bank0, bank1):
     return case.next_frame()
 
 
-# ------------------------------------------------------------------ runs
+# ---------------------------------------------------------------------------
+# Runs
+# ---------------------------------------------------------------------------
+# Each run draws its stimulus from a NumPy generator seeded by the run's seed,
+# so the files are reproducible.
 
 def run_virus(swing):
     """Interface and requirements' power virus: every channel toggles every
@@ -722,7 +724,7 @@ def run_virus(swing):
             return (5 * b + 3 * z) % 41
         lag = 100
     else:
-        # the same words in every partition, so that one FOCUS_WR writes all four
+        # One FOCUS_WR writes all four partitions, so the words are the same in each.
         offs = rng.integers(0, 41, size=(32, 8, NB))
 
         def offset(c, z, b):
@@ -745,8 +747,9 @@ def run_virus(swing):
     taps = {z: [(0x7FFF if (j + z) % 2 == 0 else -0x8000) for j in range(64)] for z in range(8)}
     f = case.bank(f, taps)
     case.swap(f)
-    # three lines of 256 frames, each through all eight zones, the second and
-    # third queued while the one before runs, so that the partitions never idle
+    # Three lines of 256 frames, each through all eight zones. The second and
+    # third are queued while the one before runs, so that the partitions never
+    # idle.
     f = max(case.next_frame(), 420)
     case.line(f, 256, [32, 64, 96, 128, 160, 192, 224], junk=0x5A5A)
     case.line(f + 200, 256, [40, 72, 104, 136, 168, 200, 232])
@@ -789,12 +792,12 @@ def run_traffic(seed):
         b = list(rng.integers(0, length + 8, size=7))
         b[int(rng.integers(0, 7))] = 0xFFFF
         return [int(v) for v in b]
-    # line A (K = 75), then B queued while A runs, then C while B is pending
+    # Line A (K = 75), then B queued while A runs, then C while B is pending
     case.line(f, 301, bounds(301), junk=int(rng.integers(0, 1 << 16)))
     case.line(f + 120, 130, bounds(130))
     case.line(f + 140, 64, bounds(64))
     c_end = f + 2 + 310 + 138 + 10 + 64
-    # a FOCUS_WR that waits for the lines, then a swap, and a line on the other bank
+    # A FOCUS_WR that waits for the lines, then a swap and a line on the other bank
     g = int(rng.integers(0, 4))
     addr = int(rng.integers(0, 64))
     new = random_tables(rng, [addr // 8], rate, lag, groups=[g])
@@ -825,33 +828,33 @@ def run_backpressure():
     case.swap(f)
     f = case.next_frame()
     b4 = [16, 32, 48, 0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF]
-    # patterns: each over one line of 64 frames (128 samples)
+    # Patterns, each over one line of 64 frames (128 samples)
     for pattern in ("alternate", "p011", "pulse", "random"):
         case.ready_at(f + 10, pattern, seed=7)
         case.line(f, 64, b4)
         f += 80
     case.ready_at(f, "high")
-    # 1: a full stall across two line ends: the first line keeps its beam_last
-    # samples, the second is dropped whole
+    # Case 1: a full stall across two line ends. The first line keeps its
+    # beam_last samples, and the second is dropped whole.
     first = case.line(f, 128, b4)
     second = case.line(f + 40, 64, b4)
     case.stall(first, 100, second)
     f = f + 1 + 10 + 128 + 10 + 64 + PIPE_MAX + DRAIN + 4
-    # 2: the boundary: exactly NB free entries when the second line's first
-    # sample is computed: the line is kept, its first sample dropped
+    # Case 2: exactly NB free entries when the second line's first sample is
+    # computed. The line is kept and its first sample dropped.
     first = case.line(f, 128, b4)
     second = case.line(f + 40, 64, b4)
     case.stall(first, 26, second)
     f = f + 1 + 10 + 128 + 10 + 64 + PIPE_MAX + DRAIN + 4
-    # 3: one entry more: the second line keeps its first sample
+    # Case 3: one entry more, so the second line keeps its first sample.
     first = case.line(f, 128, b4)
     second = case.line(f + 40, 64, b4)
     case.stall(first, 25, second)
     f = f + 1 + 10 + 128 + 10 + 64 + PIPE_MAX + DRAIN + 4
-    # 4: two lines identical but for a long stall around the first line's end,
-    # the second line's header coming during the stall (a design that held the
-    # header until the queue drained would move its origin). First without the
-    # stall, with the latency bound checked; then with it.
+    # Case 4: two lines identical but for a long stall around the first line's
+    # end, the second line's header coming during the stall. A design that held
+    # the header until the queue drained would move its origin. The pair runs
+    # first without the stall, with the latency bound checked, then with it.
     for stalled in (False, True):
         first = case.line(f, 128, b4, spacing=not stalled)
         h2 = f + 1 + 128 + 12
@@ -884,7 +887,8 @@ def run_commands():
 
     def end_of(start):
         return start + 10 + L + PIPE_MAX + 2
-    # order 1: COEF_WR into the shadow bank while a line runs on the active bank, then BANK_SWAP
+    # Order 1: COEF_WR into the shadow bank while a line runs on the active bank,
+    # then BANK_SWAP.
     case.line(f, L, bz)
     newtaps = random_taps(rng, 0x3FFF)
     case.coef(f + 30, 1, 2, newtaps)
@@ -892,8 +896,8 @@ def run_commands():
     case.swap(case.next_frame())
     f = end_of(f + 1) + 2
     case.line(f, L, bz)                           # bank 1 with the new words
-    # order 2: BANK_SWAP while a line runs on bank 1, a line queued on bank 0,
-    # then COEF_WR into bank 1, which must wait for the running line
+    # Order 2: BANK_SWAP while a line runs on bank 1 and a line is queued on bank
+    # 0, then COEF_WR into bank 1, which must wait for the running line.
     f = end_of(f + 1) + 2
     case.line(f, L, bz)
     case.swap(f + 30)
@@ -904,7 +908,8 @@ def run_commands():
     case.swap(f)
     f += 2
     case.line(f, L, bz)                           # bank 1 with the waited words
-    # FOCUS_WR while a line runs: the line keeps the old word; a full queue behind it
+    # A FOCUS_WR while a line runs leaves the line the old word, and a full queue
+    # waits behind it.
     f = end_of(f + 1) + 2
     case.line(f, L, bz)
     addr = 8 * 2 + 5                                   # zone 2, quad 5: used in frames 40 to 79
@@ -912,7 +917,7 @@ def run_commands():
                         lambda r: int(r.integers(80, 200)))
     for t in range(2):
         case.focus(f + 20, 0xF, t, addr, new[(0, t, addr)])
-    # filler behind the waiting FOCUS_WR: skipped packets whose payloads look like headers
+    # Filler behind the waiting FOCUS_WR, skipped packets that look like headers
     filler_start = case.next_frame()
     line_like = M.line_packet(64, bz)[0]
     case.raw(filler_start, [M.header(0x00, 3, 0x1234), line_like, line_like, M.header(M.OP_BANK_SWAP, 0)])
@@ -927,7 +932,7 @@ def run_commands():
     case.raw(filler_start, [M.header(M.OP_LINE, 5)] + [0x00400040] * 5)
     case.expect_cmd_ready_low(filler_start, f + 1 + 10 + L)
     f = f + 1 + 10 + L + 4
-    # the filler (about 60 words) is let through once the FOCUS_WR has run
+    # The filler (about 60 words) is let through once the FOCUS_WR has run.
     case.t_done = max(case.t_done, frame_start_ns(f) + SEQ_NS * 70)
     f = case.next_frame() + 2
     case.line(f, L, bz)                           # uses the new words, bank unchanged
@@ -1004,15 +1009,15 @@ def run_reset_core():
         f = fb + 5 + 12
         case.line(f, 16, [8, 0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF])
         f = f + 1 + 10 + 16 + PIPE_MAX + 4
-    # a second core reset while the restart after the first is still going
-    # on (about 21 cycles after its release), then a LINE
+    # A second core reset while the restart after the first is still going on
+    # (about 21 cycles after its release), then a LINE
     case.core_reset(f + 4, frame=f, cycle=3)
     case.core_reset(f + 9, frame=f + 5, cycle=9)
     f = f + 9 + 12
     case.line(f, 16, [8, 0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF])
     f = f + 1 + 10 + 16 + PIPE_MAX + 4
-    # after the last reset: let the history fill, then a long line on both
-    # tables and banks checks that no broken packet wrote anything
+    # After the last reset the history fills, and a long line on both tables and
+    # banks checks that no broken packet wrote anything.
     f += 150
     case.line(f, 128, [64, 0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF])
     f = f + 1 + 10 + 128 + PIPE_MAX + 2
@@ -1051,22 +1056,22 @@ def run_reset_seq():
             p = case.send(fb, M.coef_packet(int(rng.integers(0, 2)), int(rng.integers(0, 4)),
                                             random_taps(rng)), "skip")
         case.seq_reset(fb + 5, packet=p, after=pos + 1)
-        # the next header is offered from the release on; cmd_ready rises when
-        # the queue has restarted, which the interface leaves open: the origin
-        # is taken from the frame of the transfer, within a few frames
+        # The next header is offered from the release on. cmd_ready rises when the
+        # queue has restarted, which the interface leaves open, so the origin is
+        # taken from the frame of the transfer, within a few frames.
         j0 = INITIAL_RELEASE + 1
         case.line(fb + 5, 48, bz, unplanned=(fb + 5 - j0, fb + 12 - j0))
         f = fb + 5 + 1 + 10 + 64 + 10 + 48 + PIPE_MAX + 4
-    # a LINE cut after its header while no other line is running: the line
-    # has begun its preload when rst_seq_n falls, three frames later
+    # A LINE cut after its header while no other line runs. The line has begun
+    # its preload when rst_seq_n falls three frames later.
     p = case.send(f, M.line_packet(40, bz), "skip", later=(1, f + 12))
     case.seq_reset(f + 6, packet=p, after=1, frame=f + 3)
     j0 = INITIAL_RELEASE + 1
     case.line(f + 6, 48, bz, unplanned=(f + 6 - j0, f + 13 - j0))
     f = f + 6 + 1 + 10 + 48 + PIPE_MAX + 12
-    # complete packets whose headers wait when rst_seq_n falls are not carried
-    # out (interface 7): a LINE behind a pending line, then a FOCUS_WR and a
-    # COEF_WR behind it; the running and the pending line go on
+    # Complete packets whose headers wait when rst_seq_n falls are not carried
+    # out (interface 7). A LINE waits behind a pending line, then a FOCUS_WR and
+    # a COEF_WR behind it, while the running and the pending line go on.
     case.line(f, 64, bz)
     case.line(f + 20, 64, bz)                          # pending until the first ends
     waiting = [case.send(f + 30, M.line_packet(32, bz), "skip")]
@@ -1115,7 +1120,7 @@ def run_delays():
                             [[off_of(c, z, NB // 2 + b) for b in range(NB - NB // 2)] for c in chans])
         return words
 
-    # phase A: channel 4q + (q + g) mod 4 of partition g is an impulse channel
+    # Phase A: channel 4q + (q + g) mod 4 of partition g is an impulse channel.
     impulse = {}
     for g in range(4):
         for q in range(8):
@@ -1149,7 +1154,7 @@ def run_delays():
             lag = min(max(code, M.LAG_MIN), M.LAG_MAX)
             residues.add((c % 32, (origin - lag) % 8))
             residues.add((c % 32, (origin + 1 - lag) % 8))
-            # one pulse a line, inside every beam's windows of this line
+            # One pulse a line, inside every beam's windows of this line
             pos = origin - lag + 10 + (c % 5)
             case.x[pos + j0, c] = 1
         f = f + 1 + 10 + 32 + PIPE_MAX + 4 + (i % 3)
@@ -1159,7 +1164,7 @@ def run_delays():
             if {r for (cc, r) in residues if cc == c} != set(range(8)) and q % 2:
                 raise ValueError("delays: channel %d misses a residue of (origin - lag) mod 8" % c)
 
-    # phase B: the same words in every partition; random data on all but the
+    # Phase B: the same words in every partition, random data on all but the
     # impulse channels
     data = rng.integers(0, 2, size=case.x.shape, dtype=np.uint8)
     for c in range(128):
@@ -1185,7 +1190,7 @@ def run_delays():
     def off_b(c, z, b):
         return [0, 40, 41, 63, 5, 17, 33, 39][(b + c) % 8]
     words = words_of([2, 3], lag_b, rate_b, w_b, off_b)
-    # the lag is read from zone 0 of table 0 whatever zones the line uses
+    # The lag is read from zone 0 of table 0 whatever zones the line uses.
     words.update(words_of([0], lag_b, lambda c, z: M.RATE_ONE, w_b, off_b, tables=(0,)))
     f = case.tables(f, words)
     tb = {z: [0] * 64 for z in (2, 3)}
@@ -1196,7 +1201,7 @@ def run_delays():
     f = case.bank(f, tb)
     case.swap(f)
     f = case.next_frame() + 2
-    # boundaries 0, 0, 1050: zone 2 for frames 0 to 1049, zone 3 after
+    # Boundaries 0, 0, 1050: zone 2 for frames 0 to 1049, zone 3 after
     case.line(f, 2100, [0, 0, 1050, 0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF], spacing=True)
     finish(case)
     return case
@@ -1207,8 +1212,8 @@ def run_overflow():
     test_mode high."""
     case = Case("overflow", 700)
     case.set_frames(1300)
-    # capture mode's setting (interface 8): test_mode high, scan_en low; the
-    # reset synchronizers are bypassed and the function is unchanged
+    # Capture mode's setting (interface 8), test_mode high and scan_en low. The
+    # reset synchronizers are bypassed and the function is unchanged.
     case.test_mode = 1
     zones = range(3)
 
@@ -1218,7 +1223,7 @@ def run_overflow():
     def offset(c, z, b):
         return 0
     words = uniform_tables(zones, M.RATE_ONE, 80, weight, offset)
-    # data: all ones for 96 frames, all zeros for 96 frames, alternating
+    # Data all ones for 96 frames, all zeros for 96 frames, alternating
     for n in range(case.frames):
         case.x[n, :] = 1 if (n // 96) % 2 == 0 else 0
     case.ready_at(0, "high")
@@ -1252,15 +1257,15 @@ def run_first_line():
     reset_frame = f + 4
     release = reset_frame + 6
     case.core_reset(release, frame=reset_frame, cycle=5)
-    # offered during the reset: transferred in the first cycle cmd_ready is high;
-    # its origin is -1 .. 3 of the new reset period (the bench checks it against
-    # the frame of the transfer)
+    # Offered during the reset, the header is transferred in the first cycle
+    # cmd_ready is high. Its origin is -1 to 3 of the new reset period, and the
+    # bench checks it against the frame of the transfer.
     case.line(reset_frame + 1, 96, [48, 0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF],
               unplanned=(-1, 3), spacing=True)
     case.t_done = frame_start_ns(release + 6)
     j0 = release + 1
     f = j0 + 3 + 1 + 10 + 96 + PIPE_MAX + 4
-    # a second line on other data and a later origin
+    # A second line on other data and a later origin
     case.line(f, 160, [100, 0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF], spacing=True)
     finish(case)
     return case

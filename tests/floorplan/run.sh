@@ -2,11 +2,8 @@
 # ============================================================================
 # run.sh: floorplan and flow checks fail on a spoiled partition
 # ============================================================================
-# tests/floorplan/run.sh BUILD_DIR PLACED_ODB
-# Spoils a copy of the partition's placed database (tests/floorplan/spoil.tcl)
-# and expects scripts/check_floorplan.tcl and scripts/ci_flow_checks.tcl to
-# fail on each fault.
 
+# Arguments and work folder
 set -u
 cd "$(dirname "$0")/../.."
 source_build=$1
@@ -21,9 +18,11 @@ sed 's|utilization (cells + macros) / core [0-9.]*%|utilization (cells + macros)
     "$source_build/reports/1_floorplan.txt" > "$work/reports/1_floorplan.txt"
 cp "$source_build/reports/scan_chains.txt" "$work/reports/"
 
+# Spoiled copy
 RXBF_LEVEL=rxbf_group RXBF_BUILD=$work RXBF_CHECK_ODB=$placed RXBF_SPOILED_ODB=$work/spoiled.odb \
     $pnr tests/floorplan/spoil.tcl > "$work/spoil.log" 2>&1 || { tail -20 "$work/spoil.log"; exit 1; }
 
+# Both checks must fail
 if RXBF_LEVEL=rxbf_group RXBF_BUILD=$work RXBF_CHECK_ODB=$work/spoiled.odb \
     $pnr scripts/check_floorplan.tcl > "$work/check.log" 2>&1; then
     echo "FAIL: the floorplan check passed a spoiled database ($work/check.log)"
@@ -36,6 +35,7 @@ if RXBF_LEVEL=rxbf_group RXBF_BUILD=$work RXBF_CHECK_ODB=$work/spoiled.odb RXBF_
     exit 1
 fi
 
+# Every fault caught
 status=0
 for fault in \
     'FAIL  starting utilization 61.0%' \

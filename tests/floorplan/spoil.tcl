@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 
+# Views and database
 read_lef [kit_tech_lef]
 foreach lef [kit_cell_lefs $flow_vts] {
     read_lef $lef

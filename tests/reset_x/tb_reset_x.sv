@@ -5,7 +5,7 @@
 
 module tb_reset_x;
 
-  // ------------------------------------------------------------------ ports
+  // Ports
   logic         clk_core = 1'b0;
   logic         clk_seq = 1'b0;
   logic         rst_core_n = 1'b0;
@@ -25,14 +25,16 @@ module tb_reset_x;
   wire          beam_valid;
   wire  [39:0]  scan_out;
 
+  // Clocks
   always #0.4705 clk_core = ~clk_core;
   always #2.5 clk_seq = ~clk_seq;
 
+  // Design
   rxbf_top dut (.*);
 
-  // ------------------------------------------------------------------ monitor
-  // Armed once the resets have been low for a few clk_seq cycles, and then
-  // never disarmed: the outputs must stay known through later resets.
+  // Monitor
+  // It is armed once the resets have been low for a few clk_seq cycles and is
+  // never disarmed, because the outputs must stay known through later resets.
   bit armed = 1'b0;
   int samples = 0;
   int unknown = 0;
@@ -54,7 +56,7 @@ module tb_reset_x;
   always @(posedge clk_core) if (armed) sample("clk_core");
   always @(posedge clk_seq) if (armed) sample("clk_seq");
 
-  // ------------------------------------------------------------------ phases
+  // Phases
   task automatic phase(string name, int seq_cycles);
     bit ready_before = ready_seen;
     ready_seen = 1'b0;
@@ -71,23 +73,27 @@ module tb_reset_x;
     armed = 1'b1;
     phase("both resets held", 4);
 
+    // Both resets released, seq first
     rst_seq_n = 1'b1;
     repeat (3) @(posedge clk_seq);
     rst_core_n = 1'b1;
     phase("after both resets", 100);
 
+    // Core reset alone
     @(posedge clk_core);
     rst_core_n = 1'b0;
     repeat (20) @(posedge clk_core);
     rst_core_n = 1'b1;
     phase("after a core reset alone", 100);
 
+    // Seq reset alone
     @(posedge clk_seq);
     rst_seq_n = 1'b0;
     repeat (8) @(posedge clk_seq);
     rst_seq_n = 1'b1;
     phase("after a seq reset alone", 100);
 
+    // Verdict
     if (unknown != 0) begin
       $error("cmd_ready or beam_valid unknown at %0d of %0d clock edges", unknown, samples);
       $display("RESET_X FAIL");

@@ -1,27 +1,8 @@
 #!/usr/bin/env python3
+# ============================================================================
+# break_chain.py: broken netlist copy for the scan flush test
+# ============================================================================
 """Writes a broken copy of a final netlist, to see the scan flush test fail.
-
-The copy goes under build/ only (the script refuses any other place), and is
-never part of the repository. Modes, on chain --chain at shift position
---position (0 is the flop nearest scan_in), with the flop order taken from
-the stitching step's list (reports/scan_chains.txt):
-
-  cut    the flop's SI is left unconnected: the chain is cut before it.
-  swap   the flop and the next one change places in the shift order (three
-         SI connections change); the chain keeps its length and parity, so
-         only the comparison with the stitching step's list can find it.
-  clock  the flop's CLK is joined to the clock net of the first flop of
-         chain --other-chain (at the top, chain 32 on clk_seq): the chain
-         then mixes clocks, which a flush with both clocks in phase does not
-         show.
-
-Example, from the repository's root:
-  python3 tests/scan/break_chain.py --mode cut --chain 3 --position 200 \\
-      --netlist build/rxbf_group/rxbf_group_final.v \\
-      --report build/rxbf_group/reports/scan_chains.txt \\
-      --out build/scan_flush/broken/group_cut.v
-  python3 tests/scan/scan_flush.py rxbf_group --work build/scan_flush/broken \\
-      --group-netlist build/scan_flush/broken/group_cut.v
 """
 
 import argparse
@@ -76,11 +57,14 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    # Broken copies stay under build/
     build = os.path.realpath(os.path.join(ROOT, "build"))
     out = os.path.realpath(args.out)
     if not out.startswith(build + os.sep):
         raise SystemExit(f"{args.out} is not under build/: broken netlists stay out of the repository")
 
+
+    # Break the chain at the position
     report = chain_lib.read_stitch_report(args.report)
     flops = report[args.chain][2]
     with open(args.netlist) as handle:
@@ -91,6 +75,8 @@ def main():
         text = set_pin(text, first, "SI", "")
         change = f"chain {args.chain}: SI of {first} (position {args.position}) disconnected from {old}"
     elif args.mode == "swap":
+        # The chain keeps its length and parity, so only the stitch list shows
+        # the swap.
         if args.position + 2 >= len(flops):
             raise SystemExit("swap needs two flops after the position")
         b, c, d = flops[args.position], flops[args.position + 1], flops[args.position + 2]
@@ -100,11 +86,14 @@ def main():
         text = set_pin(text, d, "SI", n_bc)
         change = f"chain {args.chain}: {b} and {c} (positions {args.position}, {args.position + 1}) exchanged in shift order"
     else:
+        # A flush with both clocks in phase does not show mixed clocks.
         other = report[args.other_chain][2][0]
         net = pin_net(text, other, "CLK")
         old = pin_net(text, first, "CLK")
         text = set_pin(text, first, "CLK", net)
         change = f"chain {args.chain}: CLK of {first} moved from {old} to {net} (clock of {other}, chain {args.other_chain})"
+
+    # Write the copy
     os.makedirs(os.path.dirname(out), exist_ok=True)
     with open(out, "w") as handle:
         handle.write(text)

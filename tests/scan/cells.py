@@ -1,23 +1,6 @@
-"""Cell models and pin directions for the scan flush test.
-
-Builds the simulation models of the kit's standard cells from the kit's own
-Liberty files (typical corner, every threshold flavour), read in place from
-$FLOW_HOME/platforms/asap7/lib/NLDM: Yosys's read_liberty turns each cell's
-function and flip-flop groups into Verilog, with the flip-flops as
-non-blocking always blocks, so that a zero-delay simulation of a netlist with
-a buffered clock tree has no race between a flop and the next one on its
-chain. The models are written into the test's build folder, never into the
-repository. Cells without a function in Liberty are not modelled (the
-integrated clock gates, whose output the reader cannot express); a netlist
-that uses one stops the simulation with an unknown module.
-
-Physical-only cells (fillers, decaps, taps), which have no Liberty view, get
-empty modules, but only when no instance of them connects a signal.
-
-The SRAM macros are simulated by the project's models in models/.
-
-Also returns every cell's pins with their directions, for the chain tracer.
-"""
+# ============================================================================
+# cells.py: cell models and pins for the scan flush test
+# ============================================================================
 
 import glob
 import hashlib
@@ -51,6 +34,7 @@ def build_cell_models(flow_home, out_dir, yosys="yosys"):
     inputs are unchanged. Returns its path."""
     os.makedirs(out_dir, exist_ok=True)
     files = kit_liberty_files(flow_home)
+    # Reused while the Liberty files are unchanged
     digest = hashlib.sha256()
     for path in files:
         digest.update(path.encode())
@@ -62,6 +46,11 @@ def build_cell_models(flow_home, out_dir, yosys="yosys"):
         with open(stamp) as handle:
             if handle.read().strip() == digest.hexdigest():
                 return models
+    # Models from the kit's Liberty files
+    # Yosys writes each flop as a non-blocking always block, so a zero-delay
+    # simulation with a buffered clock tree has no race between neighbouring
+    # flops. Cells without a Liberty function, such as the clock gates, are
+    # not modelled.
     script = "".join(f"read_liberty -ignore_miss_func {path}\n" for path in files)
     script += f"write_verilog -noattr {models}\n"
     script_path = os.path.join(out_dir, "cells.ys")

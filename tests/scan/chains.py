@@ -1,34 +1,6 @@
-"""Structural trace of the scan chains in a final netlist (scan flush test).
-
-From each scan_in port bit the chain is followed through the netlist's
-connectivity: the trace passes only through buffers (BUF, HB) and inverters
-(INV, CKINV) to a scan flop's SI pin, to the scan_in pin of a partition
-instance, or to a scan_out port bit; from a scan flop it goes on from its
-output (QN on the kit's SDFH). Each step must reach exactly one of these, or
-the chain is reported cut (none) or branched (more than one). At the top the
-chain enters partition u_group<g> at scan_in[k] and takes that partition's
-chain k, traced the same way in the partition's netlist, then goes on from the
-instance's scan_out[k].
-
-For every flop the trace also finds the clock port that reaches its CLK pin
-(through buffers, inverters and clock gates, counting the inversions) and the
-port that reaches its SE pin. Results per chain: flops in shift order, the
-number of inversions from scan_in to scan_out, the clock ports and clock
-senses of its flops.
-
-Rules checked (doc/integration.rst section 8, doc/interface.rst section 8):
-  * chain c leaves at scan_out[c]; at the top chain 8g+k runs through
-    u_group<g>'s chain k, and chains 32 to 39 stay in the top;
-  * at most 800 flops a chain;
-  * every flop of a chain on one clock port, with one clock sense;
-    chain 32 on clk_seq, the others on clk_core;
-  * inversions on a chain = its length (mod 2): each SDFH inverts, and nothing
-    else on the chain does;
-  * SE of every scan flop driven from scan_en, without inversion;
-  * every scan flop of the netlist on exactly one chain;
-  * each chain equal, flop for flop, to the list that the stitching step
-    wrote (reports/scan_chains.txt of the level).
-"""
+# ============================================================================
+# chains.py: structural trace of the scan chains
+# ============================================================================
 
 from collections import defaultdict
 
@@ -211,6 +183,8 @@ def flop_output(inst, pins_of_cell):
 
 def trace_module(conn, pins_of_cell, sub_chains, problems):
     """Traces every chain of one module from its scan_in port bits.
+    Each step passes only buffers and inverters and must reach exactly one
+    scan flop SI, partition scan_in pin or scan_out port bit.
     sub_chains: module name -> {k: Chain} of the partitions instantiated here.
     Returns {chain number: Chain}; faults go into problems."""
     module = conn.module
@@ -288,7 +262,7 @@ def trace_module(conn, pins_of_cell, sub_chains, problems):
                 problems.append(f"chain {number}: {where} is not connected")
                 break
             net = out_net
-    # Every scan flop on a chain, and its SE on scan_en.
+    # Every scan flop on a chain, SE on scan_en
     off_chain = []
     for inst in module.instances:
         if not is_scan_flop(inst.cell):
@@ -310,7 +284,7 @@ def trace_module(conn, pins_of_cell, sub_chains, problems):
 
 
 def check_rules(level, chains, expected_numbers, clock_of_chain, partition_of_chain, problems):
-    """Rules on the traced chains of one level (see the file's header)."""
+    """Rules on the traced chains of one level."""
     if sorted(chains) != sorted(expected_numbers):
         problems.append(f"{level}: chains {sorted(chains)}, expected {sorted(expected_numbers)}")
     for number, chain in sorted(chains.items()):
@@ -327,6 +301,7 @@ def check_rules(level, chains, expected_numbers, clock_of_chain, partition_of_ch
             problems.append(f"chain {number}: mixes clocks (port, inverted): {clocks}")
         elif clocks[0] != (clock_of_chain(number), 0):
             problems.append(f"chain {number}: clocked from {clocks[0]}, expected ({clock_of_chain(number)}, 0)")
+        # Each SDFH inverts and nothing else on a chain does.
         if chain.inversions % 2 != chain.length % 2:
             problems.append(f"chain {number}: {chain.inversions} inversions on {chain.length} flops (parity differs from the length's)")
         expected_entries = partition_of_chain(number)

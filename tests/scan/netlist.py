@@ -1,17 +1,6 @@
-"""Reader of the flow's structural Verilog netlists (scan flush test).
-
-Reads the gate-level netlists that the router writes (build/rxbf_group/
-rxbf_group_final.v, build/rxbf_top/final.v): modules with port and wire
-declarations, cell instances with named connections, and assign statements
-between nets. A connection is an identifier, a bit or part select, a
-concatenation or a sized constant; every connection is expanded to single
-bits, the most significant first, as Verilog orders a concatenation.
-Anything else in a netlist (behavioural code, parameters, positional
-connections) stops the reader with an error naming the line.
-
-Bits are plain strings: "net12", "scan_in[3]", an escaped name without its
-backslash, or a constant "1'b0" / "1'b1".
-"""
+# ============================================================================
+# netlist.py: reader of structural Verilog netlists
+# ============================================================================
 
 import re
 
@@ -275,7 +264,9 @@ def _constant_bits(text):
 
 
 def read_netlist(path):
-    """Modules of a netlist file, by name."""
+    """Modules of a netlist file, by name. Connections are expanded to single
+    bits, most significant first. Behavioural code, parameters and positional
+    connections stop the reader."""
     with open(path) as handle:
         text = handle.read()
     return _Parser(text, path).modules()

@@ -1,35 +1,8 @@
 #!/usr/bin/env python3
+# ============================================================================
+# scan_flush.py: scan chain flush test of the final netlists
+# ============================================================================
 """Scan chain flush test of the final netlists (make scan_flush).
-
-For each level named on the command line (rxbf_group, rxbf_top):
-
-1. Structure. Reads the level's final netlist (the top also reads the
-   partition's, for its four instances) and traces every chain from its
-   scan_in bit to its scan_out bit (tests/scan/chains.py): chain lengths, the
-   800-flop limit, one clock port and one clock sense a chain (chain 32 on
-   clk_seq, the others on clk_core), inversions equal to the length's parity
-   (doc/integration.rst section 8: each SDFH inverts), scan_en on every SE,
-   every scan flop on one chain, and each chain equal, flop for flop, to the
-   stitching step's list (build/<level>/reports/scan_chains.txt; the top's
-   chains 0 to 31 against the partition's list).
-2. Flush. Simulates the netlist in shift mode (scan_en = 1, test_mode = 1,
-   clocks at 10 ns, resets held inactive; tests/scan/tb_scan_<level>.sv) for
-   1000 cycles, with an independent pseudo-random bit stream on every
-   scan_in, and finds for each chain the one delay d and polarity p for which
-   scan_out(n) = scan_in(n - d) xor p holds over every cycle from d to the
-   end (at least 200 cycles). It passes when d equals the traced length and
-   p the length's parity. Cells are simulated by models built from the kit's
-   Liberty files (tests/scan/cells.py), the SRAMs by models/.
-
-Prints one line per chain, then "PASS <level>" or "FAIL <level>" with the
-reasons, and exits 1 if any level fails or a file is missing or a tool
-fails. Work files go to build/scan_flush/<level>/ (--work to change).
-Verilator skips its own translation when the sources and options are the
-same as in its last run in that folder.
-
-The test was seen to fail on broken copies of the netlists made by
-tests/scan/break_chain.py in build/ (one link cut, two flops swapped, a
-flop moved to the other clock).
 """
 
 import argparse
@@ -110,7 +83,7 @@ def trace_top(top, group_chains, pins, report, problems):
 
     chain_lib.check_rules("rxbf_top", traced, range(TOP_CHAINS), clock, partition, problems)
     chain_lib.compare_with_report(traced, report, lambda n: "", range(PARTITIONS * GROUP_CHAINS, TOP_CHAINS), problems)
-    # Chains 0 to 31 against the partition's list.
+    # Chains 0 to 31 against the partition's list
     for number in range(PARTITIONS * GROUP_CHAINS):
         chain = traced.get(number)
         sub = group_chains.get(number % GROUP_CHAINS)
@@ -204,6 +177,8 @@ def run_level(level, args):
     problems = []
     work = os.path.join(args.work, level)
     os.makedirs(work, exist_ok=True)
+
+    # Inputs
     needed = [args.group_netlist, args.group_report]
     if level == "rxbf_top":
         needed += [args.top_netlist, args.top_report]
@@ -212,6 +187,7 @@ def run_level(level, args):
         print(f"FAIL {level}: missing {', '.join(missing)}")
         return False
 
+    # Cell models and pins
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
         print(f"FAIL {level}: FLOW_HOME is not set")
@@ -219,6 +195,7 @@ def run_level(level, args):
     cell_models = cells.build_cell_models(flow_home, os.path.join(args.work, "cells"))
     pins = pins_of_cells(cell_models, macro_models())
 
+    # Structure
     group_modules = netlist.read_netlist(args.group_netlist)
     if "rxbf_group" not in group_modules:
         print(f"FAIL {level}: {args.group_netlist} holds no module rxbf_group")
@@ -248,6 +225,7 @@ def run_level(level, args):
         numbers = range(TOP_CHAINS)
     structure_time = time.time() - start
 
+    # Flush
     known = set(pins) | {"rxbf_group"}
     stubs = os.path.abspath(os.path.join(work, "physical_cells.v"))
     cells.physical_only_stubs(modules, known, stubs)
@@ -266,6 +244,7 @@ def run_level(level, args):
             return top_report.get(number, (None, "-"))[1]
         return group_report.get(number % GROUP_CHAINS, (None, "-"))[1]
 
+    # Delay and polarity by chain
     print(f"{level}: chain  clock     flops  report  flushed  polarity")
     for number in numbers:
         chain = traced.get(number)
@@ -288,6 +267,7 @@ def run_level(level, args):
                     problems.append(f"chain {number}: flushed {polarity} after {delay} flops; SDFH chains invert at each flop")
         print(f"{level}: {number:5d}  {clock:8s} {length:6d}  {report_count(number)!s:>6}  {flushed:>7}  {polarity}")
 
+    # Verdict
     lengths = [traced[n].length for n in numbers if n in traced]
     summary = (f"{len(lengths)} chains, {sum(lengths)} flops, longest {max(lengths) if lengths else 0} "
                f"(limit {chain_lib.MAX_CHAIN}); structure {structure_time:.0f} s, "

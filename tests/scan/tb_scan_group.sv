@@ -1,15 +1,6 @@
-// Scan flush bench of the partition's final netlist (rxbf_group).
-//
-// Shift mode as constraints/rxbf_group_shift.sdc states it: scan_en = 1,
-// test_mode = 1, clk_core at 10 ns; rst_core_n is held inactive (high) and
-// every functional input low. Each cycle, at the falling edge of clk_core,
-// the bench first records scan_out[7:0] and then applies the next word of
-// the pattern to scan_in[7:0], so the rising edge after it shifts that word
-// in. The word of cycle n is line n of the pattern file; scan_out of cycle n
-// goes to line n of the output file. tests/scan/scan_flush.py writes the
-// pattern and measures each chain's delay and polarity from the output.
-//
-// Plusargs: +pattern=FILE (binary words, one a line), +cycles=N, +out=FILE.
+// ============================================================================
+// tb_scan_group.sv: scan flush bench of the partition netlist
+// ============================================================================
 `timescale 1ns / 1ps
 
 module tb_scan_group;
@@ -23,6 +14,7 @@ module tb_scan_group;
     wire [3:0] grp_beam;
     wire [16:0] grp_sum;
 
+    // Partition in shift mode, resets inactive
     rxbf_group dut (
         .afe_data   (32'd0),
         .afe_strobe (1'b0),
@@ -46,8 +38,10 @@ module tb_scan_group;
         .test_mode  (1'b1)
     );
 
+    // Clock at 10 ns
     always #5 clk_core = ~clk_core;
 
+    // Pattern and output files
     logic [CHAINS-1:0] pattern [0:MAX_CYCLES-1];
     string pattern_file;
     string out_file;
@@ -62,6 +56,8 @@ module tb_scan_group;
         $readmemb(pattern_file, pattern, 0, cycles - 1);
         out = $fopen(out_file, "w");
         if (out == 0) $fatal(1, "cannot write %s", out_file);
+        // At each falling edge scan_out is recorded before the next pattern
+        // word is applied, so the rising edge after it shifts that word in.
         for (int n = 0; n < cycles; n++) begin
             @(negedge clk_core);
             $fwrite(out, "%b\n", scan_out);

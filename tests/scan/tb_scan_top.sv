@@ -1,17 +1,6 @@
-// Scan flush bench of the top's final netlist (rxbf_top with its four
-// partitions rxbf_group, read from the partition's final netlist).
-//
-// Shift mode as constraints/rxbf_top_shift.sdc states it: scan_en = 1,
-// test_mode = 1, clk_core and clk_seq both at 10 ns (in phase; no chain
-// mixes the two clocks); rst_core_n and rst_seq_n are held inactive (high)
-// and every functional input low. Each cycle, at the falling edge of the
-// clocks, the bench first records scan_out[39:0] and then applies the next
-// word of the pattern to scan_in[39:0], so the rising edge after it shifts
-// that word in. The word of cycle n is line n of the pattern file; scan_out
-// of cycle n goes to line n of the output file. tests/scan/scan_flush.py
-// writes the pattern and measures each chain's delay and polarity.
-//
-// Plusargs: +pattern=FILE (binary words, one a line), +cycles=N, +out=FILE.
+// ============================================================================
+// tb_scan_top.sv: scan flush bench of the top netlist
+// ============================================================================
 `timescale 1ns / 1ps
 
 module tb_scan_top;
@@ -28,6 +17,7 @@ module tb_scan_top;
     wire beam_valid;
     wire cmd_ready;
 
+    // Top in shift mode, resets inactive
     rxbf_top dut (
         .afe_data   (128'd0),
         .afe_strobe (1'b0),
@@ -49,9 +39,12 @@ module tb_scan_top;
         .test_mode  (1'b1)
     );
 
+    // Both clocks at 10 ns, in phase
+    // No chain mixes the two clocks, so they may run in phase.
     always #5 clk_core = ~clk_core;
     always #5 clk_seq = ~clk_seq;
 
+    // Pattern and output files
     logic [CHAINS-1:0] pattern [0:MAX_CYCLES-1];
     string pattern_file;
     string out_file;
@@ -66,6 +59,8 @@ module tb_scan_top;
         $readmemb(pattern_file, pattern, 0, cycles - 1);
         out = $fopen(out_file, "w");
         if (out == 0) $fatal(1, "cannot write %s", out_file);
+        // At each falling edge scan_out is recorded before the next pattern
+        // word is applied, so the rising edge after it shifts that word in.
         for (int n = 0; n < cycles; n++) begin
             @(negedge clk_core);
             $fwrite(out, "%b\n", scan_out);
