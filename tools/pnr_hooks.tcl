@@ -1,9 +1,10 @@
 # ============================================================================
 # pnr_hooks.tcl: laypnr commands that OpenROAD lacks
 # ============================================================================
-# The layout scripts in flow/ keep to OpenROAD's commands and call these
-# procedures for the steps that only laypnr has. Another place-and-route
-# tool needs its own version of this file.
+
+# The layout scripts keep to OpenROAD's commands and call these procedures
+# for the steps that only laypnr has, so another place-and-route tool needs
+# its own version of this file.
 
 # Extraction rules for extract_parasitics
 proc pnr_extraction_rules {rules_file} {

@@ -1,23 +1,8 @@
-# Harmotome-RXBF synthesis of one level with gatesyn.
-#
-#   gatesyn flow/synth.tcl LEVEL OUT_DIR SOURCE...
-#
-# LEVEL is rxbf_group (the partition, synthesized alone) or rxbf_top (the top,
-# with rxbf_group kept as a black box: the partition is hardened and placed
-# into the top as a macro). Run from the repository's root. Writes into
-# OUT_DIR: LEVEL.v (netlist), stages/ (inner stages for eqcheck),
-# cells.txt (cell usage), results.txt and timing.txt (estimate and paths).
-#
-# Settings, and why:
-#  - SS libraries (the sign-off corner for setup), RVT first, LVT beside it;
-#    SLVT is left out while the placed timing does not need it.
-#  - set_register_policy keep and set_keep_registers: every register of the
-#    RTL stays under its name, so that the register-level checks of sign-off
-#    and eqcheck pair them; -same_polarity: no register stores a complement.
-#  - No DFFHQx4 (no scan twin), no scan flops and no clock gates here: the
-#    flops are swapped to SDFH after the floorplan (flow/scan_swap.tcl).
-#  - The functional constraints with scan_en free (constraints/*_impl.sdc).
+# ============================================================================
+# synth.tcl: synthesis of one level with gatesyn
+# ============================================================================
 
+# Level, output folder and sources
 if {[llength $argv] < 3} {
     error "usage: gatesyn flow/synth.tcl LEVEL OUT_DIR SOURCE..."
 }
@@ -32,11 +17,14 @@ set threads 4
 if {[info exists ::env(RXBF_THREADS)]} {
     set threads [expr {min(4, $::env(RXBF_THREADS))}]
 }
+# SS libraries, RVT first and LVT beside it
+# SLVT is left out while the placed timing does not need it.
 set vts {RVT LVT}
 if {[info exists ::env(RXBF_VTS)]} {
     set vts $::env(RXBF_VTS)
 }
 
+# Kit views
 source flow/kit.tcl
 file mkdir $out_dir
 
@@ -52,20 +40,27 @@ read_lef [kit_tech_lef]
 read_lef [kit_cell_lefs $vts]
 read_lef [kit_macro_lefs $kit_level_macros($level)]
 
+# Every register keeps its RTL name and polarity, so that sign-off's register
+# checks and eqcheck can pair them.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# The top keeps the partition as a black box, since the partition is
+# hardened and placed into the top as a macro.
 if {$level eq "rxbf_top"} {
     read_rtl -top rxbf_top -include rtl -blackbox rxbf_group {*}$sources
 } else {
     read_rtl -top rxbf_group -include rtl {*}$sources
 }
 
+# Functional constraints with scan_en free
 read_sdc -read_dir /opt/signoff constraints/${level}_impl.sdc
 
+# Synthesis, with inner stages for eqcheck
 synthesize -stages [file join $out_dir stages]
 
+# Reports and netlist
 report_results > [file join $out_dir results.txt]
 report_cell_usage > [file join $out_dir cells.txt]
 report_checks -path_count 20 -digits 1 > [file join $out_dir timing.txt]

@@ -1,8 +1,9 @@
 # ============================================================================
 # tools.mk: commands of the project's EDA tools
 # ============================================================================
-# The Makefile and the tests call the tools only through these variables.
 
+# Tool commands
+# The Makefile and the tests call the tools only through these variables.
 SYNTH_RUN   ?= gatesyn tools/synth.tcl
 PNR_RUN     ?= laypnr -exit
 SIM_RUN     ?= poppy sim

@@ -2,13 +2,6 @@
 # ============================================================================
 # equiv.py: eqcheck job of a placed netlist against the RTL
 # ============================================================================
-"""tools/ci/equiv.py LEVEL SYNTH_DIR NETLIST WORK_DIR SOURCE... [--clock NAME]...
-
-Writes the reference with gatesyn ref, a copy of the netlist without the scan
-outputs, and the job file, then runs eqcheck in WORK_DIR. Exits with
-eqcheck's code: only 0 is a proof.
-"""
-
 import argparse
 import os
 import re
@@ -126,6 +119,7 @@ def main():
     with open(os.path.join(work, "job.yaml"), "w") as handle:
         handle.write("\n".join(job) + "\n")
 
+    # Run, with eqcheck's exit code, where only 0 is a proof
     command = os.environ.get("EQUIV_RUN", "eqcheck --config").split() + ["job.yaml"]
     with open(os.path.join(work, "run.log"), "w") as log:
         code = subprocess.run(command, cwd=work, stdout=log, stderr=subprocess.STDOUT).returncode

@@ -2,10 +2,6 @@
 # ============================================================================
 # log_faults.sh: constraint and stage faults in tool logs
 # ============================================================================
-# tools/ci/log_faults.sh LOG...
-# Lists the lines of gatesyn and laypnr logs that tell of an SDC line that
-# names nothing or was not run, and of errors; exits 1 if there is one, and 2
-# if a log is missing.
 
 set -u
 
@@ -14,6 +10,7 @@ set -u
 # list, delays against a clock that does not exist, and errors.
 pattern='\[SDC-[0-9]+\]|^ERROR|\[ERROR |\[WARNING STA-(0138|0349|0351|036[0-9]|047[0-9]|9736)\]|not found\.$'
 
+# Each log, exit 1 on a fault and 2 on a missing log
 status=0
 for log in "$@"; do
     if [ ! -s "$log" ]; then
