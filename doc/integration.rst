@@ -2,34 +2,32 @@
 Harmotome-RXBF integration notes
 ==================================
 
-``rxbf_top`` is a hardened block of 566.352 x 190.080 um in the ASAP7 kit. It
-contains four instances of the hardened partition ``rxbf_group`` in a row
-along its south edge and three SRAMs in its north region. It runs on two
+``rxbf_top`` is a hardened block of 566.352 x 190.080 um in the ASAP7 PDK. It
+contains four instances of the hardened partition ``rxbf_group`` in a row along
+its south edge and three SRAMs in its north region. It runs on two
 asynchronous clocks, ``clk_core`` at 1.0625 GHz and ``clk_seq`` at 200 MHz,
 and has one supply domain (``VDD``, ``VSS``). Its signal pins stand at the die
 edge on M4 and M5, and its supply pins are M9 straps under a bump array of
-50 um pitch. ``NUM_BEAMS`` is 7 (``doc/specification.rst`` section 19).
+50 um pitch. ``NUM_BEAMS`` is 7 (Specification, section 19). The ports are
+specified in the Interface Specification, and the architecture, floorplan,
+clocking and power grid in the Specification.
 
-What the ports do is specified in ``doc/interface.rst``. The architecture,
-floorplan, clocking and power grid, with the derivation of their sizes, are
-in ``doc/specification.rst``. This document gives what chip integration
-needs. Each measured figure names the committed excerpt in ``runs/`` that
-holds it; a figure without one is marked *not measured*.
-
-The committed figures of the top come from its layout before the scan ports
-of chains 0 to 31 moved to the north edge (``runs/rxbf_top_signoff.txt``,
-``runs/flat/``, ``runs/ir/``). The pin map below is that of the present
-floorplan (``flow/floorplan_top.tcl``). No layout of the present floorplan
-has been signed off, and none of its figures is in a committed excerpt. The
-top is not signed off. The partition is signed off (``SIGNOFF PASS``,
-``runs/rxbf_group_signoff.txt``).
+The partition is signed off (``SIGNOFF PASS``, ``runs/rxbf_group_signoff.txt``).
+The top is not signed off. Its committed figures come from the layout of
+71b6997 (``runs/rxbf_top_signoff.txt``, ``runs/flat/``, ``runs/ir/``), on
+which the scan ports of chains 0 to 31 stood on the east edge and the M8
+straps were 1.6 um wide every 10 um. The pin map and grid below are those of
+the present floorplan (``flow/floorplan_top.tcl``, ``flow/pdn_top.tcl``). The
+present floorplan has been built only as trial layouts, whose figures are in
+the run records named beside them. A figure without a committed excerpt or
+record is marked *not measured*.
 
 
 1. Outline and placement
 ========================
 
 The outlines and the placement of the macros inside the top are listed
-below. Coordinates are those of each instance's lower left corner.
+below. Coordinates are those of the lower left corner of each instance.
 
 .. list-table::
    :header-rows: 1
@@ -40,23 +38,23 @@ below. Coordinates are those of each instance's lower left corner.
      - placement (um)
    * - ``rxbf_top``
      - 566.352 x 190.080
-     - die; core 1.08 inside it
+     - die, with the core 1.08 inside it
    * - ``u_group0`` to ``u_group3`` (``rxbf_group``)
      - 130.896 x 131.760
-     - x = 5.184, 146.880, 288.576, 430.272; y = 4.32; R0
+     - x = 5.184, 146.880, 288.576, 430.272, y = 4.32, R0
    * - ``u_comp_fir.u_hist_hi.u_macro`` (``fakeregfile_128x64``)
      - 8.360 x 33.600
-     - 323.568, 153.360; MY
+     - 323.568, 153.360, MY
    * - ``u_comp_fir.u_hist_lo.u_macro`` (``fakeregfile_128x64``)
      - 8.360 x 33.600
-     - 336.528, 153.360; MY
+     - 336.528, 153.360, MY
    * - ``u_comp_fir.u_coef_ram.u_macro`` (``fakeram7_64x256``)
      - 33.250 x 46.800
-     - 384.912, 140.400; R0
+     - 384.912, 140.400, R0
 
 Signals are routed on M2 to M7 with M1 for pin access. M8 and M9 carry only
-the power grid. The top's abstract blocks every layer that the block uses
-over its die.
+the power grid. The abstract of the top blocks each layer that the block
+uses over its die.
 
 
 2. Pins
@@ -65,44 +63,64 @@ over its die.
 2.1 Pin map
 -----------
 
-The signal pins of ``rxbf_top`` are placed by ``flow/floorplan_top.tcl``.
-Positions run from the west end of the south and north edges and from the
-south end of the west and east edges, rounded to 0.1 um.
+The signal pins of ``rxbf_top`` are placed by ``flow/floorplan_top.tcl`` as
+listed below. Positions run from the west end of the south and north edges
+and from the south end of the west and east edges, rounded to 0.1 um.
 
-=====  =====  =================================================================
-edge   layer  ports and positions (um)
-=====  =====  =================================================================
-south  M5     ``afe_data[127:0]`` from 27.0 to 539.0, bit ``32g+i`` straight
-              under pin ``afe_data[i]`` of ``u_group<g>``; ``clk_core`` 281.2,
-              ``rst_core_n`` 283.2 and ``afe_strobe`` 285.2, in the channel
-              between ``u_group1`` and ``u_group2``
-north  M5     ``scan_in[k]`` and ``scan_out[k]`` of chains ``8g`` to
-              ``8g+7`` above ``u_group<g>``: 14.0 to 127.3 (``u_group0``),
-              155.7 to 269.0 (``u_group1``), 297.4 to 419.8 (``u_group2``),
-              439.1 to 552.3 (``u_group3``); ``beam_data[15:0]``,
-              ``beam_index[3:0]``, ``beam_last``, ``beam_valid`` and
-              ``beam_ready`` from 277.2 to 289.2
-west   M4     ``clk_seq`` 141.2, ``rst_seq_n`` 142.4, ``cmd_valid`` 143.7,
-              ``cmd_ready`` 144.9, ``cmd_data[31:0]`` from 146.2 to 185.0
-east   M4     ``scan_en`` 141.2, ``test_mode`` 143.7, ``scan_in[k]`` and
-              ``scan_out[k]`` of chains 32 to 39 in pairs from 146.3 to 185.0
-=====  =====  =================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
 
-Each partition scan port stands straight above the partition's own scan pin,
-except where that spot lies over an SRAM of the north region. Those ports
-move to the nearest free stretch of the edge: ``scan_out[18]`` and
-``scan_in[18]`` to 321.9 and 322.5, west of the beam-history SRAMs;
-``scan_in[19]`` to 345.9, east of them; ``scan_out[22]`` and ``scan_in[22]``
-to 383.2 and 383.8, west of the coefficient SRAM; ``scan_in[23]`` to 419.2,
-east of it.
+   * - edge
+     - layer
+     - ports and positions (um)
+   * - south
+     - M5
+     - ``afe_data[127:0]`` from 27.0 to 539.0, bit ``32g+i`` straight under
+       pin ``afe_data[i]`` of ``u_group<g>``. ``clk_core`` 281.2,
+       ``rst_core_n`` 283.2 and ``afe_strobe`` 285.2, in the channel between
+       ``u_group1`` and ``u_group2``.
+   * - north
+     - M5
+     - ``scan_in[k]`` and ``scan_out[k]`` of chains ``8g`` to ``8g+7`` above
+       ``u_group<g>``, at 14.0 to 127.3 (``u_group0``), 155.7 to 269.0
+       (``u_group1``), 297.4 to 419.8 (``u_group2``) and 439.1 to 552.3
+       (``u_group3``). ``beam_data[15:0]``, ``beam_index[3:0]``,
+       ``beam_last``, ``beam_valid`` and ``beam_ready`` from 277.2 to 289.2.
+   * - west
+     - M4
+     - ``clk_seq`` 141.2, ``rst_seq_n`` 142.4, ``cmd_valid`` 143.7,
+       ``cmd_ready`` 144.9, and ``cmd_data[31:0]`` from 146.2 to 185.0.
+   * - east
+     - M4
+     - ``scan_en`` 141.2, ``test_mode`` 143.7, and ``scan_in[k]`` and
+       ``scan_out[k]`` of chains 32 to 39 in pairs from 146.3 to 185.0.
+
+Each scan port of a partition stands straight above the scan pin of that
+partition, on its north side, except where that spot lies over an SRAM of the
+north region. Those ports move to the nearest free stretch of the edge, as
+listed below.
+
+==================================  ============  ==============================
+ports                               position      stretch
+==================================  ============  ==============================
+``scan_out[18]``, ``scan_in[18]``   321.9, 322.5  west of the beam-history SRAMs
+``scan_in[19]``                     345.9         east of the beam-history SRAMs
+``scan_out[22]``, ``scan_in[22]``   383.2, 383.8  west of the coefficient SRAM
+``scan_in[23]``, ``scan_out[23]``   419.2, 419.8  east of the coefficient SRAM
+==================================  ============  ==============================
+
+The scan wire of each partition chain is then about 54 um long, where that of
+chain 0 ran about 550 um from the east edge on the layout of 71b6997
+(``runs/records/top_scan_ports.rst``).
 
 2.2 Timing outside the block
 ----------------------------
 
 The block is timed with the budgets below. Input and output delays count
-from the mean clock arrival at the block's registers (section 3), not from
-the clock pin. Every input is driven by a ``BUFx4_ASAP7_75t_R`` in the
-block's constraints.
+from the mean clock arrival at the registers of the block (section 3), not
+from the clock pin. A ``BUFx4_ASAP7_75t_R`` drives each input in the
+constraints of the block.
 
 .. list-table::
    :header-rows: 1
@@ -150,24 +168,25 @@ block's constraints.
      -
    * - ``rst_core_n``, ``rst_seq_n``
      - async
-     - in ``func`` the assertion reaches every asynchronous register pin
-       within 941 ps; held 1 in ``capture``
+     - In ``func`` the assertion reaches each asynchronous register pin
+       within 941 ps. Held 1 in ``capture``.
      -
 
-In ``shift`` every port, ``scan_en`` and the resets included, is timed at
-40% of the 10 ns period (4.0 ns) outside the block, on its own clock and
-``scan_en`` on both.
+In ``shift`` each port, ``scan_en`` and the resets included, is timed at 40%
+of the 10 ns period (4.0 ns) outside the block, on its clock, and
+``scan_en`` on both clocks.
 
-``afe_strobe`` must be high for one cycle in every 16, with that spacing
-exactly (``doc/interface.rst`` section 2). The beam port leaves 299 ps
-inside the block for ``beam_ready`` through one gate to the output
-registers' load enable (``doc/specification.rst`` section 16).
+``afe_strobe`` must be high for one cycle in every 16, at that spacing
+(Interface Specification, section 2). The beam port leaves 299 ps inside the
+block for ``beam_ready`` through one gate to the load enable of the output
+registers (Specification, section 16).
 
 2.3 Partition pins
 ------------------
 
-The partition's pins are all on M5, and its supply pins are M6 straps across
-the die. Positions run from its west edge.
+The pins of the partition are all on M5, and its supply pins are M6 straps
+across the die. The pins are listed below, with positions from the west edge
+of the partition.
 
 =====  ============================================================================
 edge   ports and positions (um)
@@ -176,32 +195,24 @@ south  ``afe_data[31:0]`` from 21.8 to 108.7 in channel order, ``afe_strobe``
        65.4
 north  ``tbl_*`` from 33.4 to 53.4, ``ctl_*`` from 55.5 to 63.5, ``scan_en``
        65.0, ``clk_core`` 65.4, ``test_mode`` 66.0, ``rst_core_n`` 66.4,
-       ``grp_*`` from 68.5 to 98.4, the eight ``scan_in`` and ``scan_out``
+       ``grp_*`` from 68.5 to 98.4, and the eight ``scan_in`` and ``scan_out``
        pairs from 8.8 to 122.1
 =====  ============================================================================
 
-The partition's views are built with the port budgets below, counted outside
+The views of the partition are built with its port budgets, counted outside
 the partition from the mean clock arrival at its registers
-(``constraints/rxbf_group.sdc``, ``doc/specification.rst`` section 16).
-
-=======================================  ==========================
-ports                                    outside the partition
-=======================================  ==========================
-``ctl_*``, ``tbl_*``, ``rst_core_n`` in  517.6 ps (55% of 941 ps)
-``grp_*`` out                            517.6 ps
-``afe_strobe`` in                        760 ps
-``afe_data`` in                          590 ps
-``scan_in``, ``scan_out``                656.4 ps
-=======================================  ==========================
+(``constraints/rxbf_group.sdc``). The budgets are listed in the
+Specification, section 16.
 
 
 3. Clocks
 =========
 
 The two clocks and their insertion delay from the pin to the registers are
-listed below. Figures are from flat timing of the whole design on extracted
-wires, the partitions' netlist and SPEF under each instance
-(``runs/flat/skew_slow.txt``, ``skew_fast.txt``).
+listed below. The figures come from flat timing of the whole design on
+extracted wires, with the netlist and SPEF of the partition under each
+instance (432c672, ``runs/flat/skew_slow.txt`` and ``skew_fast.txt``), on the
+layout with the scan ports of chains 0 to 31 on the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -215,10 +226,10 @@ wires, the partitions' netlist and SPEF under each instance
    * - ``clk_core``
      - 941 ps
      - 10 ns
-     - top registers 421.5 to 452.1 (mean 436.7); partitions' register
-       means 414.2 to 437.8
-     - top registers 238.5 to 266.2 (mean 250.7); partitions' register
-       means 255.3 to 267.0
+     - top registers 421.5 to 452.1 (mean 436.7), register means of the
+       partitions 414.2 to 437.8
+     - top registers 238.5 to 266.2 (mean 250.7), register means of the
+       partitions 255.3 to 267.0
    * - ``clk_seq``
      - 5.0 ns
      - 10 ns
@@ -226,66 +237,62 @@ wires, the partitions' netlist and SPEF under each instance
      - not measured
 
 The ``clk_core`` skew across the hierarchy is 41.6 ps at SS and 33.1 ps at FF,
-against the requirements' 100 ps. The top's registers on port paths lie
-within 9.7 ps (SS) and 8.4 ps (FF) of the mean arrival. The top's sign-off
-reads 441.2 ps of mean latency and 28.4 ps of skew over its own registers
-at SS (``runs/rxbf_top_signoff.txt``). The partition's own tree adds 188.7 ps
-at SS with 10.5 ps of skew (``runs/rxbf_group_signoff.txt``).
+against the 100 ps of the requirements. The registers of the top on port
+paths lie within 9.7 ps (SS) and 8.4 ps (FF) of the mean arrival. Sign-off of
+the top reads a mean latency of 441.2 ps and a skew of 28.4 ps over its
+registers at SS (``runs/rxbf_top_signoff.txt``). The tree of the partition
+adds 188.7 ps at SS with 10.5 ps of skew (``runs/rxbf_group_signoff.txt``).
 
-The chip's clock tree must balance each clock pin to the insertion that the
-top's Liberty views carry as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs (section 7). Setup uncertainty of 30 ps and hold
-uncertainty of 10 ps are budgeted inside the block. No clock leaves the
+The clock tree of the chip must balance each clock pin to the insertion that
+the Liberty views of the top carry as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs (section 7). A setup uncertainty of 30 ps and a
+hold uncertainty of 10 ps are budgeted inside the block. No clock leaves the
 block, and the block divides and gates no clock.
 
 
 4. Resets
 =========
 
-Both resets are active low, asserted asynchronously and released through a
-two-flop synchronizer in their own domain. Both clocks must run while either
-reset is asserted and released, because each reset also crosses into the
-other domain. The power-up sequence is:
+What each reset clears is specified in the Interface Specification, section
+7. Both clocks must run while either reset is asserted and released, because
+each reset also crosses into the other domain. The power-up sequence is
+listed below.
 
 1. Start both clocks.
 2. Assert ``rst_core_n`` and ``rst_seq_n`` together for at least 3 cycles of
-   ``clk_seq`` (15 ns, or 30 ns at the 10 ns shift period). The command
-   queue's write pointer is cleared only while both are asserted.
+   ``clk_seq`` (15 ns, or 30 ns at the 10 ns shift period). The write pointer
+   of the command queue is cleared only while both are asserted.
 3. Release both, in either order.
-4. Wait for ``cmd_ready``. The command queue's unit test sees it high 9 to 10
-   ``clk_seq`` cycles after the later release.
+4. Wait for ``cmd_ready``. The unit test of the command queue sees it high 9
+   to 10 ``clk_seq`` cycles after the later release.
 5. Write the focus tables and coefficient banks, which are unknown after
    power-up and kept across both resets, before the first ``LINE`` that uses
    them.
 
-The first ``afe_strobe`` 12 or more ``clk_core`` cycles after ``rst_core_n``
-rises is sample 0. ``cmd_ready`` is low while either reset is in effect, and
-``beam_valid`` is low from the assertion of ``rst_core_n``. Either reset may
-be applied alone in operation. What each one clears is specified in
-``doc/interface.rst`` section 7. In functional use ``scan_en`` and
-``test_mode`` are held low.
+Either reset may be applied alone in operation. In functional use
+``scan_en`` and ``test_mode`` are held low.
 
 
 5. Command and beam streams
 ===========================
 
-Both streams are valid/ready ports. A word moves at a rising edge of the
-port's clock where valid and ready are both high, and the sender holds valid
-and the word until then (``doc/interface.rst`` sections 4 and 6).
+Both streams are valid/ready ports (Interface Specification, sections 4 and
+6). Their use is described below.
 
 * Commands arrive on ``clk_seq`` as packets of a header and its payload.
   Each ``LINE`` should be sent at its transmit event, with its four payload
-  words right after the header, because the line's first run frame waits
-  for them. ``cmd_ready`` may be low at any time.
+  words right after the header, because the first run frame of the line
+  waits for them. ``cmd_ready`` may be low at any time.
 * A ``LINE`` sent while the previous line is still running starts later than
   its origin, and its lags plus that delay must stay within the history
-  (``doc/specification.rst`` section 10).
+  (Specification, section 10).
 * The beam port on ``clk_core`` gives the 7 samples of one output index 8
   cycles apart, one sample of each beam every 64 cycles (16.6 MS/s a beam,
   116.2 MS/s on the port).
-* The AFE cannot be stalled, so the receiver should hold ``beam_ready``
+* The AFE cannot be stalled, and the receiver should hold ``beam_ready``
   high. When it stays low until the 32-entry queue is full, samples and then
-  whole lines are dropped by the rule of ``doc/interface.rst`` section 6.3.
+  whole lines are dropped by the rule of the Interface Specification, section
+  6.3.
 
 
 6. Power
@@ -294,11 +301,11 @@ and the word until then (``doc/interface.rst`` sections 4 and 6).
 6.1 Supply pins and bumps
 -------------------------
 
-The block's supply pins are its M9 straps, four of 1.6 um at a 4 um step under
-each bump pad, running north to south over the whole die. The bumps stand in
-12 columns and 4 rows at 50 um pitch, centred on the die, with 16 um pads.
-The chip's bump map must place each bump over the straps of its own net, as
-listed below (``flow/bumps.tcl``).
+The supply pins of the block are its M9 straps, four of 1.6 um at a 4 um step
+under each bump pad, running north to south over the whole die. The bumps
+stand in 12 columns and 4 rows at 50 um pitch, centred on the die, with 16 um
+pads. The bump map of the chip must place each bump over the straps of its
+net, as listed below (``flow/bumps.tcl``).
 
 =====  =================================  ======================================
 net    columns (centre x, um)             rows (centre y, um)
@@ -309,53 +316,63 @@ VSS    58.176, 158.176, 258.176,          20.04, 70.04, 120.04, 170.04
        358.176, 458.176, 558.176
 =====  =================================  ======================================
 
-That is 24 ``VDD`` and 24 ``VSS`` bumps. Below M9, M8 straps of 1.6 um run
-east to west, a ``VDD`` and ``VSS`` pair every 10 um, and M7 straps of
-0.544 um, a pair every 5.4 um, join the partitions' M6 supply pins.
+That is 24 ``VDD`` and 24 ``VSS`` bumps. Below M9, M8 straps of 1.8 um run
+east to west, a ``VDD`` and ``VSS`` pair every 6 um, 1.2 um apart. M7 straps
+of 0.544 um, a pair every 5.4 um, join the M6 supply pins of the partitions.
+In the north region and the channels M5 and M6 straps stand in pairs every
+2.16 um.
 
 6.2 Power and IR drop
 ---------------------
 
-Power at the virus workload (TT, 0.70 V) is 48.77 mW in each partition, of
-which 36.07 mW is in its six SRAMs (``runs/rxbf_group_signoff.txt``), and
-231.3 mW in the whole block, each partition counted at its own run's power
-(``runs/records/top_signoff.rst``). Under ``+test=virus_swing`` the partition
-draws 46.60 mW (``runs/records/group_signoff_pass.rst``) and the whole block
-233.31 mW (``runs/records/top_grid_ir.rst``). The block draws about 330 mA
-from the supply at the virus power.
+The power and drop figures rest on the SRAM power figures of the
+requirements and are estimates. Power at the virus workload (TT, 0.70 V) is
+48.77 mW in each partition, of which 36.07 mW is in its six SRAMs
+(``runs/rxbf_group_signoff.txt``). The whole block draws 231.3 mW, each
+partition counted at the power of its run (``runs/records/top_signoff.rst``).
+Under ``+test=virus_swing`` the partition draws 46.60 mW
+(``runs/records/group_signoff_pass.rst``) and the whole block 233.31 mW
+(``runs/records/top_grid_ir.rst``). The block draws about 330 mA from the
+supply at the virus power.
 
-The static drop limit of 3% per rail at 1.25 times the virus power is shared
-between the levels, whose drops add (``doc/specification.rst`` section 15.2).
-The drops measured by sign-off on each level's final layout are listed below
-(``runs/ir/``, maps and tables of each rail).
+The static drop limit of 3% per rail at 1.25 times the virus power is split
+between the levels, whose drops add (Specification, section 15.2). The drops
+that the power and ir checks of sign-off read are listed below. The
+partition row is that of its signed-off layout. The first top row is that of
+the layout of 71b6997, with M8 straps of 1.6 um every 10 um (``runs/ir/``,
+maps and tables of each rail). The second top row is that of a trial layout
+of the present grid (e09b009, ``runs/records/top_m8_ir.rst``). The drops of a
+whole run on the final layout of the top are *not measured*.
 
-============  ======  ====================  ====================
-level         limit   ``+test=virus``       ``+test=virus_swing``
-                      VDD / VSS             VDD / VSS
-============  ======  ====================  ====================
-partition     0.5%    0.188% / 0.187%       0.188% / 0.187%
-top           1.9%    1.922% / 1.775%       1.979% / 1.815%
-============  ======  ====================  ====================
+==============================  ======  ====================  ====================
+level                           limit   ``+test=virus``       ``+test=virus_swing``
+                                        VDD / VSS             VDD / VSS
+==============================  ======  ====================  ====================
+partition                       0.5%    0.188% / 0.187%       0.188% / 0.187%
+top, layout of 71b6997          1.9%    1.922% / 1.775%       1.979% / 1.815%
+top, trial layout of e09b009    1.9%    1.430% / 1.368%       not measured
+==============================  ======  ====================  ====================
 
-The top's ``VDD`` drop is over its share under both workloads, at the
-compression filter's beam-history SRAMs (334.0, 173.1 um). The drop in the
-package and the bumps is not part of these figures.
+On the layout of 71b6997 the ``VDD`` drop of the top was over its share under
+both workloads, at the beam-history SRAMs of the compression filter (334.0,
+173.1 um). On the trial layout with the denser M8 it is within its share.
+The drop in the package and the bumps is not part of these figures.
 
 
 7. Views
 ========
 
 ``make handoff`` writes the views of both levels into ``build/handoff/``,
-from the final routed databases whose ``final.def`` sign-off reads:
-``build/rxbf_group/11_eco.odb`` and ``build/rxbf_top/10_final.odb``. It runs no
-layout stage. It copies the partition's views, which ``make group_handoff``
-writes, and writes the top's views from its database, one corner a session.
-It stops when a database, a view or a sign-off run is missing, or when a
-copied view or a GDS does not match the database it should come from. Its
-``README.txt`` lists every file with its source and any mark.
+from the final routed databases whose ``final.def`` sign-off reads,
+``build/rxbf_group/11_eco.odb`` and ``build/rxbf_top/10_final.odb``. It runs
+no layout stage. It copies the views of the partition, which ``make
+group_handoff`` writes, and writes the views of the top from its database,
+one corner a session. It stops when a database, a view or a sign-off run is
+missing, or when a copied view or a GDS does not match the database it should
+come from. Its ``README.txt`` lists each file with its source and any mark.
 
-The views and their corners are listed below. The corners are SS (0.63 V,
-100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+The views are listed below. The corners are SS (0.63 V, 100 C), TT (0.70 V,
+25 C) and FF (0.77 V, 0 C).
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +383,7 @@ The views and their corners are listed below. The corners are SS (0.63 V,
      - ``rxbf_top/``
    * - GDS
      - ``rxbf_group.gds``
-     - ``rxbf_top.gds``, with the partition's layout merged
+     - ``rxbf_top.gds``, with the layout of the partition merged
    * - LEF abstract
      - ``rxbf_group.lef``, supply pins on M6
      - ``rxbf_top.lef``, supply pins on M9
@@ -383,29 +400,30 @@ The views and their corners are listed below. The corners are SS (0.63 V,
      - ``rxbf_group_MODE.sdc``
      - ``rxbf_top_MODE.sdc``
 
-The timing reports are ``timing/LEVEL_MODE_CORNER.txt`` for each level and
+The timing reports are ``timing/LEVEL_MODE_CORNER.txt`` for each level, and
 ``timing/flat_func_slow.txt`` and ``flat_func_fast.txt`` for the whole design
-flat. The IR maps are ``ir/LEVEL_WORKLOAD_NET.png`` with a table beside each,
-for both rails on ``+test=virus`` and ``+test=virus_swing``.
+flat. The IR maps are ``ir/LEVEL_WORKLOAD_NET.png``, with a table beside
+each, for both rails on ``+test=virus`` and ``+test=virus_swing``.
 
 Each Liberty view is written in a session that holds its corner alone,
-because with several corners loaded the fast view takes the slow
-clock-to-output and hides hold misses. It is written from the flow's
-``impl`` constraints, which are those of ``func`` with ``scan_en`` left free
-(the top's also ``test_mode``), so that one view carries the functional and
-the scan paths. It is written without ``set_driving_cell``, whose delay
-would enter every arc, and without derates, which the chip's constraints
-apply. Inside the top's
-views the partitions are their own Liberty views. The SDC files are the
-constraints of each mode as the timer holds them on the final layout, and
-name the register whose clock arrival the port budgets count from. The
-timing reports give, per mode and corner, the worst setup and hold paths,
-the paths across each partition's boundary and those from ``afe_strobe`` and
-``beam_ready``. The IR maps are drawn by ``scripts/ir_map.py`` from the
-``ir/`` folders of the sign-off runs that the make variables below name. Each
-run must have read the handed-off level's ``final.def``. A run of the
-``power`` and ``ir`` checks alone serves (``--only power,ir``, with
-``-D workload=virus_swing`` for the second workload).
+because with several corners loaded the fast view takes the slow clock to
+output and hides hold misses. It is written from the ``impl`` constraints of
+the flow, which are those of ``func`` with ``scan_en`` left free, and at the
+top with ``test_mode`` left free as well. One view thus carries the
+functional and the scan paths. The view is written without
+``set_driving_cell``, whose delay would enter each arc, and without derates,
+which the constraints of the chip apply. Inside the views of the top the
+partitions are their Liberty views. The SDC files are the constraints of each
+mode as the timer holds them on the final layout, and they name the register
+whose clock arrival the port budgets count from. The timing reports give,
+per mode and corner, the worst setup and hold paths, the paths across the
+boundary of each partition and those from ``afe_strobe`` and ``beam_ready``.
+
+The IR maps are drawn by ``scripts/ir_map.py`` from the ``ir/`` folders of
+the sign-off runs that the make variables below name. Each run must have read
+the ``final.def`` of the level handed off. A run of the ``power`` and ``ir``
+checks alone serves (``--only power,ir``, with ``-D workload=virus_swing``
+for the second workload). The variables and their defaults are listed below.
 
 ==========================  ============================  ================================
 variable                    default                       run
@@ -416,28 +434,29 @@ variable                    default                       run
 ``HANDOFF_IR_TOP_SWING``    ``build/so_top_swing``        top, ``+test=virus_swing``
 ==========================  ============================  ================================
 
-``HANDOFF_GROUP`` and ``HANDOFF_TOP`` name the two levels' build folders in
-the same way.
+``HANDOFF_GROUP`` and ``HANDOFF_TOP`` name the build folders of the two levels
+in the same way.
 
-The manifest marks as estimates the SS and FF timing reports, since the kit's
-SRAM timing views are typical only and are derated 10% at those corners, and
-the IR maps, which take each SRAM at the fixed power of the requirements and
-feed it at the supply pins of its LEF. It marks both GDS files as
-abstract-only where the kit's SRAM macros stand: they are empty cells, to be
-replaced by the memories' layouts at chip assembly.
+The manifest marks the SS and FF timing reports as estimates, since the SRAM
+timing views of the kit are typical only and are derated 10% at those
+corners. It also marks the IR maps as estimates, because they take each SRAM
+at the fixed power of the requirements and feed it at the supply pins of its
+LEF. It marks both GDS files as abstract-only where the SRAM macros of the kit
+stand. These are empty cells, to be replaced by the layouts of the memories
+at chip assembly.
 
-The recipe was run with the partition's signed-off layout and its whole
+The recipe was run with the signed-off layout of the partition and its whole
 sign-off run, with a trial layout of the top, and with runs of the power and
-ir checks for the other three level and workload pairs. The trial is not
-the top's final layout, so its figures are not quoted here.
+ir checks for the other three pairs of level and workload. The trial is not
+the final layout of the top, and its figures are not quoted here.
 
 
 8. Scan and test
 ================
 
 The block has 40 mux-D scan chains of at most 800 flops, listed below. The
-scan flops (``SDFH``) shift through their inverting output, so a chain of odd
-length inverts the pattern. No chain mixes clocks.
+scan flops (``SDFH``) shift through their inverting output, and a chain of
+odd length therefore inverts the pattern. No chain mixes clocks.
 
 .. list-table::
    :header-rows: 1
@@ -453,69 +472,64 @@ length inverts the pattern. No chain mixes clocks.
      - 632 in chains ``8g`` and ``8g+4``, 633 in the others
    * - 32
      - clk_seq
-     - the top's command side
+     - command side of the top
      - 567
    * - 33 to 39
      - clk_core
-     - the top's core logic
-     - 639, 640 in chains 36 and 39
+     - core logic of the top
+     - 639, or 640 in chains 36 and 39
 
 The reset and crossing synchronizers, ``cmd_ready`` and ``beam_valid`` (38
 flops of the top) are not on the chains. The stitching step of each level
 writes its chains in shift order to ``build/<level>/reports/scan_chains.txt``.
+The test modes and the scan port map are given in the Interface
+Specification, section 8. A test pattern is applied as follows.
 
-The block's test modes are listed below.
-
-=============  ===========  =============  =======================================
-mode           ``scan_en``  ``test_mode``  clocks
-=============  ===========  =============  =======================================
-``func``       0            0              941 ps and 5.0 ns
-``shift``      1            1              both 10 ns
-``capture``    0            1              941 ps and 5.0 ns (at speed)
-=============  ===========  =============  =======================================
-
-A test pattern is applied as follows:
-
-1. Hold ``test_mode`` high. The reset synchronizers are then bypassed and
+1. Hold ``test_mode`` high. The reset synchronizers are then bypassed, and
    the resets act directly from their pins.
 2. Load with ``scan_en`` high, shifting 640 cycles (the longest chain) on
    both clocks at 10 ns.
 3. Capture with ``scan_en`` low and both resets held high, pulsing one clock
    at its functional period. Paths between ``clk_core`` and ``clk_seq`` are
-   bounded only as crossings, so a capture that pulses both clocks is not
+   bounded only as crossings, and a capture that pulses both clocks is not
    timed between them.
 4. Unload with ``scan_en`` high while the next pattern loads.
 
-The chain flush test (``make scan_flush``, ``tests/scan/``) traces every
-chain through the final netlists and shifts a pseudo-random stream through
-all 40 chains in simulation (``doc/specification.rst`` section 13). It has
-not been run on a layout of the present floorplan. No fault patterns are
-produced by this flow.
+The chain flush test (``make scan_flush``, ``tests/scan/``) traces each chain
+through the final netlists and shifts a pseudo-random stream through all 40
+chains in simulation (Specification, section 13). It has not been run on a
+layout of the present floorplan. This flow produces no fault patterns.
 
 
 9. Known limitations
 ====================
 
-* The top is not signed off. Its open item in ``signoff/pending`` is the
-  ``VDD`` drop of section 6.2. The committed whole run, on the layout with
-  the scan ports of chains 0 to 31 on the east edge, also found setup of
-  ``scan_in[0]`` into ``u_group0`` 8.2 ps short at SS in ``func`` and
-  ``capture``, and slew on 5 pins up to 0.341 ns against 0.32 ns at SS
-  (``runs/rxbf_top_signoff.txt``). Those two rows left ``signoff/pending``
-  after a trial layout of the present floorplan, whose figures are not in a
-  committed excerpt.
-* The kit's SRAMs have no layout and typical timing only (section 7).
-* The kit has one set of extraction rules, so the SPEF of every corner holds
+The known limitations of the block are listed below.
+
+* The top is not signed off, and no whole sign-off run of the present
+  floorplan has been made. ``signoff/pending`` holds no row. The whole run of
+  71b6997, with the scan ports of chains 0 to 31 on the east edge, found
+  setup of ``scan_in[0]`` into ``u_group0`` 8.2 ps short at SS in ``func``
+  and ``capture``, slew on 5 pins up to 0.341 ns against 0.32 ns at SS, and
+  a ``VDD`` drop of 1.922% against 1.9% (``runs/rxbf_top_signoff.txt``,
+  ``runs/records/top_signoff.rst``). Those rows left ``signoff/pending``
+  after trial layouts of the present floorplan, recorded in
+  ``runs/records/top_scan_ports.rst``,
+  ``runs/records/top_test_mode_slew.rst`` and
+  ``runs/records/top_m8_ir.rst``.
+* The SRAMs of the kit have no layout and typical timing only (section 7).
+* The kit has one set of extraction rules, and the SPEF of each corner holds
   the same wires.
-* The top's Liberty views leave out the exceptions that name an endpoint,
-  the bound on the reset assertion among them. The reset pins are then timed
-  as data against the clocks, which is tighter than the block's constraints.
-* Timed alone, the top sees each partition as its Liberty view, so the case
+* The Liberty views of the top leave out the exceptions that name an
+  endpoint, the bound on the reset assertion among them. The reset pins are
+  then timed as data against the clocks, which is tighter than the
+  constraints of the block.
+* Timed alone, the top sees each partition as its Liberty view, and the case
   analysis on ``scan_en`` does not reach inside the partitions. The flat
-  timing reports time those paths through the partitions' netlists.
-* The top's clock-domain crossings beyond its two reset synchronizers are
-  listed with a reason in ``signoff/rxbf_top.toml`` and are not verified by
-  sign-off.
+  timing reports time those paths through the netlists of the partitions.
+* The clock-domain crossings of the top beyond its two reset synchronizers
+  are listed with a reason in ``signoff/rxbf_top.toml`` and are not verified
+  by sign-off.
 * No fault patterns are produced, and the scan chains of a layout of the
   present floorplan have not been flushed in simulation.
 
@@ -523,11 +537,14 @@ produced by this flow.
 10. What was run
 ================
 
-The figures above come from the committed excerpts named beside them: the
-whole sign-off of each level, the top's later run of its levels, power and
-ir checks, flat timing and skew across the hierarchy (``make top_skew
-flat_timing``) and the IR maps of both workloads. ``make handoff`` was run
-on the layouts named in section 7. Not run: a whole sign-off of a top
-layout of the present floorplan, its flat timing and IR, the ``clk_seq``
-insertion delay in a committed excerpt, the scan flush of its netlist and
+The figures above come from the committed excerpts and records named beside
+them. These cover the whole sign-off of each level on the layouts of 71b6997,
+the later run of the levels, power and ir checks of the top (82807ce), flat
+timing and skew across the hierarchy (``make top_skew flat_timing``), the IR
+maps of both workloads, and the trial layouts of the present floorplan of the
+top. ``make handoff`` was run on the layouts named in section 7.
+
+Not run: a whole sign-off of a top layout of the present floorplan, with its
+flat timing, skew and IR maps, a committed figure of the ``clk_seq``
+insertion delay, the scan flush of a netlist of the present floorplan, and
 any fault simulation.
