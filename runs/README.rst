@@ -5,11 +5,12 @@ Harmotome-RXBF runs
 1. Runs
 =======
 
-The runs whose figures were committed are listed below. Each is named by the commit that recorded its figures, and new
-runs are added at the end in commit order. WNS and TNS are setup slack at SS
-and hold is hold slack at FF, unless a cell says otherwise. The DRC count is
-the number of router violations, and the area is that of the standard cells.
-A run that decided something has a record in ``records/``.
+The runs whose figures were committed are listed below. Each is named by the
+commit that recorded its figures, and new runs are added at the end in
+commit order. WNS and TNS are setup slack at SS and hold is hold slack at
+FF, unless a cell says otherwise. The DRC count is the number of router
+violations, and the area is that of the standard cells. A run that decided
+something has a record in ``records/``.
 
 Drops rest on the SRAM power figures of the requirements and are estimates.
 Slack at SS and FF counts the SRAMs at their typical timing with 10% derates
