@@ -6,11 +6,11 @@ Run 9479a62: NUM_BEAMS 8 to 7 by the size rule
 ================
 
 The requirements plan eight beams and about 113,000 placed cells. The size
-rule of ``doc/specification.rst`` (section 19) counts cells at the first
-synthesis and after the first hold repair, and sets ``NUM_BEAMS`` within 6
-to 8 to come nearest 113,000 placed cells. The layouts at ``NUM_BEAMS`` = 8
-placed 117,667 cells, 4.1% over (the partition's count is that of its
-sign-off run, ``group_first_signoff.rst``). Synthesis had given 104,840, and
+rule of the Specification, section 19, counts cells at the first synthesis
+and after the first hold repair, and sets ``NUM_BEAMS`` within 6 to 8 to come
+nearest 113,000 placed cells. The layouts at ``NUM_BEAMS`` = 8 placed 117,667
+cells, 4.1% over, the count of the partition being that of its sign-off run
+(``group_first_signoff.rst``). Synthesis had given 104,840, and
 the placed-to-synthesized ratio came to 1.1065 in the partition and 1.193 at
 the top.
 
@@ -21,10 +21,10 @@ the top.
 The synthesis script was run on a copy of the header at ``NUM_BEAMS`` = 7
 and at 6 (trial synthesis), and the placed sizes were estimated with the
 ratios measured at 8. Seven comes nearest, at about 114,070 placed cells
-(+0.9%), so 9479a62 set ``RXBF_NUM_BEAMS`` to 7 in ``rtl/rxbf_defs.vh``. The
+(+0.9%), and 9479a62 set ``RXBF_NUM_BEAMS`` to 7 in ``rtl/rxbf_defs.vh``. The
 reference model reads the header, and the generated cases were written
 again. Each beam still gives one sample every 64 cycles (16.6 MS/s), and the
-filter's multiply array is busy 56 of every 64 cycles.
+multiply array of the filter is busy 56 of every 64 cycles.
 
 
 3. Report lines
@@ -75,8 +75,7 @@ against 113,000               +4.1%       +0.9%           +1.3%       -1.7%
 ========================
 
 The estimates rest on trial synthesis whose logs were not kept. Their
-figures stand only in ``doc/specification.rst`` section 19, written in
-ae871ac. No layout was built at ``NUM_BEAMS`` = 6. The estimate of 114,070
+figures stand only in the Specification, section 19, written in ae871ac. No layout was built at ``NUM_BEAMS`` = 6. The estimate of 114,070
 came out 0.4% under the measured 114,514.
 
 Sign-off counts the synthesized netlists at 20,275 (partition) and 20,463
@@ -84,5 +83,5 @@ Sign-off counts the synthesized netlists at 20,275 (partition) and 20,463
 synthesis figures above. The difference was not traced.
 
 With seven beams the virus workload drives seven beams, one fewer than the
-requirements' text (``doc/specification.rst`` section 15.3), and the beam
-port carries 116.2 MS/s in all instead of 132.8 MS/s.
+text of the requirements (Specification, section 15.3), and the beam port
+carries 116.2 MS/s in all instead of 132.8 MS/s.

@@ -5,19 +5,19 @@ Run fc087b4: top grid for IR, M5 and M6 at 2.16 um
 1. Run and cause
 ================
 
-The top's first whole sign-off read a static drop of 2.66% (``VDD``) at the
-compression filter's corner of the north region, against the top's 1.9%,
-with M5 and M6 straps every 4.32 um (``top_first_signoff.rst``). The power of
-the north region is the filter's multiply array and its three SRAMs, and the
-thin M1 and M2 rails there reach a via stack only every 4.32 um.
+The first whole sign-off of the top read a static drop of 2.66% (``VDD``)
+at the compression filter corner of the north region, against the 1.9% of
+the top, with M5 and M6 straps every 4.32 um (``top_first_signoff.rst``). The
+power of the north region is that of the multiply array of the filter and its
+three SRAMs, and the thin M1 and M2 rails there reach a via stack only every
+4.32 um.
 
 Denser grids were then tried on the routed layout. Both layers every 2.16 um
 first cost the ``scan_in[0]`` path its setup (-1.7 ps after an ECO without
-margin), so 81dba92 kept M6 at 4.32 um and set M5 alone every 2.16 um.
-Sign-off's power and ir checks then read 2.30% (``VDD``) and 2.20%
-(``VSS``). A mesh of its own over each SRAM, M5 and M6 every 1.08 um, read
-2.50% at the beam-history register files, worse than M5 alone, and was
-dropped.
+margin), and 81dba92 kept M6 at 4.32 um and set M5 alone every 2.16 um.
+The power and ir checks of sign-off then read 2.30% (``VDD``) and 2.20%
+(``VSS``). A separate mesh over each SRAM, M5 and M6 at 1.08 um, read 2.50%
+at the beam-history register files, worse than M5 alone, and was dropped.
 
 
 2. Fix
@@ -25,21 +25,22 @@ dropped.
 
 Commit fc087b4 set both M5 and M6 every 2.16 um over the north region and
 the channels. The denser straps halve the run of the rails between via
-stacks and double the crossings over the SRAMs' M4 supply bars.
+stacks and double the crossings over the M4 supply bars of the SRAMs.
 
-The cost falls on the path from ``scan_in[0]`` on the east edge to
+The cost fell on the path from ``scan_in[0]`` on the east edge to
 ``u_group0``, about 550 um west, whose horizontal tracks the M6 straps take.
-The flow's ECO, which aims for 10 ps of setup margin, leaves it 1.4 ps short
-in ``func`` and 2.1 ps in ``capture`` at SS. Sign-off's extraction reads it
-8.2 ps short, and flat timing of the whole design 8.1 ps. The misses in
-``func`` and ``capture`` stand in ``signoff/pending``. The rest of the
-layout meets timing in the flow, with hold +31.5 ps at SS and +6.7 ps at FF
+The ECO of the flow, which aims for 10 ps of setup margin, left it 1.4 ps
+short in ``func`` and 2.1 ps in ``capture`` at SS. The extraction of
+sign-off read it 8.2 ps short, and flat timing of the whole design 8.1 ps.
+The misses in ``func`` and ``capture`` stood in ``signoff/pending`` until the
+scan ports moved above the partitions (``top_scan_ports.rst``). The rest of
+the layout met timing in the flow, with hold +31.5 ps at SS and +6.7 ps at FF
 and no router violation (figures written in 3746757).
 
 The run that read 1.85% (``VDD``) and 1.71% (``VSS``) on this grid, as
 committed in fc087b4, counted the partitions without their power (36.18 mW
 in all against about 231 mW) and is not a measure of the grid. With each
-partition at its own run's 48.77 mW the drop reads 1.922% on ``VDD``, still
+partition at the 48.77 mW of its run the drop reads 1.922% on ``VDD``, still
 over the limit, and 1.775% on ``VSS``.
 
 
@@ -61,8 +62,9 @@ The lines below are from ``runs/ir/rxbf_top_virus_VDD.txt``,
 4. Before and after
 ===================
 
-The table gives the north region's grid in the order tried, with the drop
-under ``+test=virus`` and the setup of the ``scan_in[0]`` path.
+The table gives the grid of the north region in the order tried, with the
+drop under ``+test=virus`` and the setup of the ``scan_in[0]`` path. The drops
+rest on the SRAM power figures of the requirements and are estimates.
 
 ==========================================  ========  ========  ==========================  ========
 north region grid                           ``VDD``   ``VSS``   ``scan_in[0]`` setup        run
@@ -75,27 +77,27 @@ the same, with a mesh over each SRAM        2.50%     not       not recorded    
                                                       recorded
 M5 and M6 at 2.16 um, no partition power    1.85%     1.71%     -1.4 ps ``func``, -2.1 ps   fc087b4
                                                                 ``capture`` (flow)
-M5 and M6 at 2.16 um, final                 1.922%    1.775%    -8.2 ps (sign-off),         71b6997,
+M5 and M6 at 2.16 um, whole run             1.922%    1.775%    -8.2 ps (sign-off),         71b6997,
                                                                 -8.1 ps (flat)              432c672
-final, ``+test=virus_swing``                1.979%    1.815%    not run                     3746757
+the same, ``+test=virus_swing``             1.979%    1.815%    not run                     3746757
 ==========================================  ========  ========  ==========================  ========
 
 The mesh over each SRAM had M5 and M6 straps every 1.08 um. The ``VSS``
-figure of the M5 row and the flat figure of the final grid's path were
+figure of the M5 row and the flat figure of the path on the 2.16 um grid were
 written in 3746757 and 432c672. Under ``+test=virus_swing`` the whole design
-draws 233.31 mW, of which 220.09 mW in the macros (the four partitions at
-their own virus power and the three SRAMs).
+draws 233.31 mW, of which 220.09 mW in the macros (the four partitions at the
+power of their virus runs and the three SRAMs).
 
 
 5. Failed or not checked
 ========================
 
-The ``VDD`` drop stays over the top's 1.9% under both workloads and is an
-open item of ``signoff/pending``. Not yet tried are wider or denser M8
-straps over the filter's corner, and moving the multiply array and its
-SRAMs under a bump column. Whether the runs before fc087b4 counted the
-partitions at their own power was not recorded. None of the reports of the
-trial grids was committed, and their figures stand only in commit messages,
-the comments of ``flow/pdn_top.tcl`` and ``doc/specification.rst``
-section 15.1. The ``+test=virus_swing`` run went through the power and ir
-checks only.
+On this grid the ``VDD`` drop stayed over the 1.9% of the top under both
+workloads. Wider and denser M8 straps later brought it to 1.430% on a trial
+layout (``top_m8_ir.rst``), and the row left ``signoff/pending``. Moving the
+multiply array and its SRAMs under a bump column was not tried. Whether the
+runs before fc087b4 counted the partitions at the power of their runs was not
+recorded. None of the reports of the trial grids was committed, and their
+figures stand only in commit messages, the comments of ``flow/pdn_top.tcl``
+and the Specification, section 15.1. The ``+test=virus_swing`` run went
+through the power and ir checks only.

@@ -5,22 +5,22 @@ Run edf6de4: top sign-off stopped, reset pin hold-off
 1. Run and cause
 ================
 
-A later whole run of the top ran on the final layout (M5 and M6 every
-2.16 um in the north region) with the RTL of 81dba92, and was stopped before
-its drc and levels checks. It passed 22 checks, bench (15 of 15), crossings
-(10 of 10), clocks (24 of 24) and sdc (30 of 30) among them. Four did not
-pass:
+A later whole run of the top ran on the layout with M5 and M6 every 2.16 um
+in the north region, with the RTL of 81dba92, and was stopped before its drc
+and levels checks. It passed 22 checks, bench (15 of 15), crossings (10 of
+10), clocks (24 of 24) and sdc (30 of 30) among them. The four checks listed
+below did not pass.
 
-* gate-level simulation, 0 of 22 items, from the all-ones start state, at
-  the prefetch assertion of ``hist_fetch``;
-* slack, 70 of 72 items, with ``scan_in[0]`` into ``u_group0`` 8.2 ps short
-  at SS in ``func`` and ``capture``;
-* electrical, with 5 pins of long north-region nets at a slew up to
-  0.341 ns against 0.32 ns at SS;
-* ir, with 1.92% on ``VDD`` against 1.9% and 1.77% on ``VSS``, the whole
+* Gate-level simulation passed 0 of 22 items, from the all-ones start state,
+  at the prefetch assertion of ``hist_fetch``.
+* Slack passed 70 of 72 items, with ``scan_in[0]`` into ``u_group0`` 8.2 ps
+  short at SS in ``func`` and ``capture``.
+* Electrical found 5 pins of long nets in the north region at a slew up to
+  0.341 ns against 0.32 ns at SS.
+* Ir read 1.92% on ``VDD`` against 1.9% and 1.77% on ``VSS``, the whole
   block drawing about 231 mW.
 
-The hold-off of 81dba92 judges a partition's assertions only once a
+The hold-off of 81dba92 judges the assertions of a partition only once a
 register set by its first synchronous reset reads 1. From a start of all
 ones that register is already 1, and in the cycle where the reset pipeline,
 still holding ones, looks released, ``hist_fetch`` judged its prefetch on
@@ -30,20 +30,24 @@ meaningless values.
 2. Fix
 ======
 
-Commit edf6de4 also holds the assertions off while the partition's reset
-pin (``rst_core_n``, ahead of its two pin registers) is low, which closes
-that cycle. The assertions are otherwise unchanged, and the partition's
-netlist is the same. The electrical and ir misses had no fix and entered
-``signoff/pending`` as open items in edf6de4. The slack row, there since
-fc087b4 with the flow's 1.4 ps, took sign-off's 8.2 ps in 3746757.
+Commit edf6de4 also holds the assertions off while the reset pin of the
+partition (``rst_core_n``, ahead of its two pin registers) is low, which
+closes that cycle. The assertions are otherwise unchanged, and the netlist of
+the partition is the same. The electrical and ir misses had no fix then and
+entered ``signoff/pending`` as open items in edf6de4. The slack row, there
+since fc087b4 with the 1.4 ps of the flow, took the 8.2 ps of sign-off in
+3746757. All three rows left ``signoff/pending`` after later trial layouts
+(``top_scan_ports.rst``, ``top_test_mode_slew.rst`` and ``top_m8_ir.rst``).
 
 
 3. Report lines
 ===============
 
-No line of this run's report was committed. Its misses entered
+No line of the report of this run was committed. Its misses entered
 ``signoff/pending`` in edf6de4 as below, and its other figures were written
-into ``doc/specification.rst`` section 17 in 3746757.
+into the Specification, section 17, in 3746757. The belief in the first row,
+that the extraction of sign-off reads the slew at about 1.5 times that of the
+flow, was later found wrong (``top_test_mode_slew.rst``).
 
 ::
 
@@ -54,7 +58,7 @@ into ``doc/specification.rst`` section 17 in 3746757.
 4. Before and after
 ===================
 
-The table sets this run against the top's whole run on the final RTL
+The table sets this run against the whole run of the top on the final RTL
 (``top_signoff.rst``).
 
 =======================  ======================  ======================
@@ -73,7 +77,8 @@ checks passed            22                      25
 5. Failed or not checked
 ========================
 
-The run's report was not kept, so its hold slack, router violations and
-cell area are not recorded. Its ``VSS`` drop was written as 1.77% without
+The report of the run was not kept, and its hold slack, router violations
+and cell area are not recorded. Its ``VSS`` drop was written as 1.77% without
 more digits, and the later power and ir run kept in ``runs/ir/`` reads
-1.775%.
+1.775%. The drops rest on the SRAM power figures of the requirements and are
+estimates.

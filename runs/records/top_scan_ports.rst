@@ -5,15 +5,15 @@ Run ad4d30b: top scan ports above the partitions
 1. Run and cause
 ================
 
-The top's whole sign-off of 71b6997 missed setup by 8.2 ps on the path from
-``scan_in[0]`` into ``u_group0`` in the ``func`` and ``capture`` modes at
-SS. The scan ports of the partitions' chains (0 to 31) stood on the east
-edge, while each partition's own scan pins lie on its north side. The wire
-from ``scan_in[0]`` to ``u_group0`` ran about 550 um west through the north
+The whole sign-off of the top in 71b6997 missed setup by 8.2 ps on the path
+from ``scan_in[0]`` into ``u_group0`` in the ``func`` and ``capture`` modes at
+SS. The scan ports of the partition chains (0 to 31) stood on the east edge,
+while the scan pins of each partition lie on its north side. The wire from
+``scan_in[0]`` to ``u_group0`` ran about 550 um west through the north
 region, where the dense M6 straps of the grid take its horizontal tracks.
 
 The rebuilt layout of 1067e30, with the ports still on the east edge, shows
-the same path at every stage. After the clock tree its repair was left at
+the same path at each stage. After the clock tree its repair was left at
 -188.6 ps, and the eight worst endpoints were all scan inputs of
 ``u_group0`` and ``u_group1``.
 
@@ -21,20 +21,20 @@ the same path at every stage. After the clock tree its repair was left at
 2. Fix
 ======
 
-The floorplan places each partition's chain ports (8g to 8g + 7 for
-``u_group<g>``) on the north edge straight above that partition's scan pins,
-so that each scan wire crosses only the 54 um of the north region. Ports
-that would stand over an SRAM or among the beam ports move to the nearest
-free stretch of the edge. Scan enable, test mode and the top's own chains
-(32 to 39) stay on the east edge. The pin map is in the Interface
-Specification, section 8, and in the Integration Notes.
+The floorplan places the chain ports of each partition (8g to 8g + 7 for
+``u_group<g>``) on the north edge straight above the scan pins of that
+partition, and each scan wire crosses only the 54 um of the north region.
+Ports that would stand over an SRAM or among the beam ports move to the
+nearest free stretch of the edge. Scan enable, test mode and the chains of
+the top (32 to 39) stay on the east edge. The pin map is in the Interface
+Specification, section 8, and in the Integration Notes, section 2.1.
 
 
 3. Report lines
 ===============
 
-The lines are from the flow's stage reports of the two layouts and from
-sign-off's ``slack`` and ``electrical`` checks of the new one.
+The lines are from the stage reports of the flow on the two layouts and
+from the ``slack`` and ``electrical`` checks of sign-off on the new one.
 
 ::
 
@@ -48,7 +48,7 @@ sign-off's ``slack`` and ``electrical`` checks of the new one.
 ===================
 
 The table gives setup at SS and hold at FF of the routed top, by the
-flow's extraction and by sign-off.
+extraction of the flow and by sign-off.
 
 ========================  ================  ================  =================  ================
 layout                    flow setup, ps    flow hold, ps     sign-off setup     sign-off hold
@@ -58,9 +58,12 @@ ports above partitions    +21.9             +10.5             +29.4 ps          
 ========================  ================  ================  =================  ================
 
 
-5. Not covered
-==============
+5. Failed or not checked
+========================
 
 This run left the slew of five pins on the ``test_mode`` nets over the limit
 (``top_test_mode_slew.rst``). Its grid was that of fc087b4, and its drop was
-read in a separate run (``top_m8_ir.rst``).
+read in a separate run (``top_m8_ir.rst``). It was judged by the ``slack``
+and ``electrical`` checks of sign-off only. The slack at SS and FF of paths
+through an SRAM rests on the typical SRAM timing of the kit and is an
+estimate.

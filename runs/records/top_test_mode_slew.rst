@@ -5,40 +5,41 @@ Run 584db30: slew of the nets behind test_mode
 1. Run and cause
 ================
 
-Sign-off's ``electrical`` check found five pins over the 0.32 ns slew limit
-at SS in every mode, while the flow counted no slew violation at all. On the
-layout of ad4d30b the five pins read up to 0.411 ns. The flow's ECO had
-lowered its own slew limit to 200 ps, on the belief that sign-off's
-extraction reads about 1.5 times the flow's slew on long nets.
+The ``electrical`` check of sign-off found five pins over the 0.32 ns slew
+limit at SS in each mode, while the flow counted no slew violation at all. On
+the layout of ad4d30b the five pins read up to 0.411 ns. The ECO of the flow
+had lowered its slew limit to 200 ps, on the belief that the extraction of
+sign-off reads about 1.5 times the slew of the flow on long nets.
 
 Both sessions were then compared on the same routed layout. The net behind
-``_22751_/A1`` has nearly the same parasitics in the flow's SPEF and in
-sign-off's (2,733 and 2,756 ohm, 24.9 and 24.2 fF). Over all 633 input pins
-that both timers read above 150 ps, sign-off's slew is 0.86 to 1.09 times the
-flow's (median 0.97). The five pins are the only ones apart. Each lies on a
-net that ``test_mode`` drives through an ``INVx1`` over about 80 um, and
-``test_mode`` is held constant by case analysis in every mode (0 in ``func``
-and in the flow's own mode, 1 in ``shift`` and ``capture``). The flow's
-timer reports no slew on a constant net, so its repair never saw them.
-Sign-off's timer still checks them.
+``_22751_/A1`` has nearly the same parasitics in the SPEF of the flow and in
+that of sign-off (2,733 and 2,756 ohm, 24.9 and 24.2 fF). Over all 633 input
+pins that both timers read above 150 ps, the slew of sign-off is 0.86 to 1.09
+times that of the flow (median 0.97). The five pins are the only ones apart.
+Each lies on a net that ``test_mode`` drives through an ``INVx1`` over about
+80 um. Before this fix ``test_mode`` was held constant by case analysis in
+each mode, at 0 in ``func`` and in the flow mode (``impl``) and at 1 in
+``shift`` and ``capture``. The timer of the flow reports no slew on a
+constant net, and its repair did not see those nets, while the timer of
+sign-off still checks them.
 
 
 2. Fix
 ======
 
-The flow's mode (``impl``) now leaves ``test_mode`` free, as it already left
-``scan_en``, so that placement, the clock tree stage and global routing
-repair those nets. During the routed ECO the ``func`` mode lets
-``test_mode`` go free as well. The ECO's 200 ps session limit is kept as a
-margin for the nets that it reroutes, and its comment now gives the measured
-ratio.
+The flow mode (``impl``, ``constraints/rxbf_top.sdc``) now leaves
+``test_mode`` free, as it already left ``scan_en``, so that placement, the
+clock tree stage and global routing repair those nets. During the routed ECO
+the ``func`` mode lets ``test_mode`` go free as well. The session slew limit
+of 200 ps in the ECO is kept as a margin for the nets that it reroutes, and
+its comment now gives the measured ratio.
 
 
 3. Report lines
 ===============
 
-The lines are from sign-off's ``electrical`` check before the fix and from
-the flow's ECO stage after it.
+The lines are from the ``electrical`` check of sign-off before the fix and
+from the ECO stage of the flow after it.
 
 ::
 
@@ -50,8 +51,8 @@ the flow's ECO stage after it.
 4. Before and after
 ===================
 
-The table gives sign-off's ``slack`` and ``electrical`` checks on the routed
-top.
+The table gives the ``slack`` and ``electrical`` checks of sign-off on the
+routed top.
 
 ========================  ================  ==============  =============================
 layout                    setup at SS       hold at FF      slew over 0.32 ns at SS
@@ -61,10 +62,13 @@ ad4d30b                   +29.4 ps          +9.9 ps         5 pins, worst 0.411 
 ========================  ================  ==============  =============================
 
 
-5. Not covered
-==============
+5. Failed or not checked
+========================
 
-The partition holds ``test_mode`` constant in its flow mode too. Its
-sign-off passes the ``electrical`` check, so its flow was left as it is.
-The 286 violations counted at the ECO's start are against its own 200 ps
-limit, not sign-off's 320 ps.
+The partition holds ``test_mode`` at 0 in its flow mode. Its sign-off passes
+the ``electrical`` check, and its flow was left as it is. The 286 violations
+counted at the start of the ECO are against its session limit of 200 ps, not
+the 320 ps of sign-off. This layout was judged by the ``slack`` and
+``electrical`` checks of sign-off only, and its drop was not read. The slack
+at SS and FF of paths through an SRAM rests on the typical SRAM timing of the
+kit and is an estimate.
