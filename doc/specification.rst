@@ -1344,8 +1344,8 @@ three SRAMs, about two thirds of the power of the top itself in some 80 x 45
 um. That is about 24 of the 36.2 mW that sign-off counts for the cells and
 SRAMs of the top (71b6997, ``runs/rxbf_top_signoff.txt``), some 6.7 W/mm2.
 The partition draws 2.8 W/mm2 (48.77 mW over 17,247 um2), and the north
-region thus 2.4 times as much (estimates, resting on the SRAM power figures
-of the requirements). The M5 and M6 straps there stand at twice the base
+region thus draws 2.4 times as much (estimates, resting on the SRAM power
+figures of the requirements). The M5 and M6 straps there stand at twice the base
 density of the partition for that reason.
 
 The M8 straps carry the current of each bump column sideways to the
