@@ -4,7 +4,7 @@
 
 # Level, output folder and sources
 if {[llength $argv] < 3} {
-    error "usage: gatesyn flow/synth.tcl LEVEL OUT_DIR SOURCE..."
+    error "usage: gatesyn tools/synth.tcl LEVEL OUT_DIR SOURCE..."
 }
 set level [lindex $argv 0]
 set out_dir [lindex $argv 1]
