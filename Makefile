@@ -322,7 +322,7 @@ runs/rxbf_group_routed.png: $(GROUP)/final.def flow/picture_routed_group.tcl
 signoff_group: $(GROUP)/final.def $(GROUP)/final.gds
 	$(SIGNOFF) run signoff/rxbf_group.toml -j $(THREADS) --out $(BUILD)/so_group_full \
 		|| echo "sign-off of rxbf_group did not pass"
-	$(PYTHON) scripts/signoff_excerpt.py $(BUILD)/so_group_full/report.json build/so_group_full \
+	$(PYTHON) scripts/signoff_excerpt.py $(BUILD)/so_group_full/report.json $(BUILD)/so_group_full \
 		> $(BUILD)/so_group_full/excerpt.txt
 	@cat $(BUILD)/so_group_full/excerpt.txt
 
