@@ -14,7 +14,7 @@ synthesis script choose alike where the RTL leaves a value undefined (a read
 past the end of group_sum's bank_all), which a reference of the RTL would
 leave as x.
 
---harness compares tools/eqcheck/rate_hold_harness.v (frame counter, line
+--harness compares tests/unit_group/rate_hold_harness.v (frame counter, line
 control and focus tables, rate as chan_delay reads it) instead of the whole
 partition. --hold holds an input for the whole proof. Run from the
 repository's root. Exits with eqcheck's code: only 0 is a proof.
@@ -28,7 +28,7 @@ import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
-HARNESS = os.path.join(ROOT, "tools", "eqcheck", "rate_hold_harness.v")
+HARNESS = os.path.join(ROOT, "tests", "unit_group", "rate_hold_harness.v")
 
 # Surviving mutants as RTL edits: file, text, mutated text.
 MUTANTS = {
