@@ -344,8 +344,9 @@ module tb_cmd_cdc;
     endtask
 
     // Waits, after the release of a reset pin, until cmd_ready has fallen
-    // (a core reset lowers it up to three clk_seq edges after the assertion,
-    // which may come after a short pulse ends) and risen again; records the
+    // (a core reset lowers it at the third clk_seq edge after the assertion,
+    // the fourth after a setup miss, which may come after a short pulse ends)
+    // and risen again; records the
     // number of clk_seq edges from the release to the rise.
     task automatic wait_ready(input string what);
         integer t;
