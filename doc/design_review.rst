@@ -7,8 +7,9 @@ design work, from the *Harmotome-RXBF requirements* and the plan alone and
 independently of its writing. Concrete cases were worked through the plan and
 its budgets were recomputed, and only faults that could be shown with a
 failing case were kept. The plan was then fixed. A second review of the fixed
-plan gave findings DR-13 to DR-18. Findings DR-22 and DR-23 concern the
-evidence cited in the tables and the records of runs.
+plan gave findings DR-13 to DR-18. A reading of the landed design gave findings
+DR-19 to DR-21, and DR-22 and DR-23 concern the evidence cited in the tables
+and the records of runs.
 
 The severities are defined below.
 
@@ -338,9 +339,10 @@ The findings of the second review are listed below.
        the setup window of the sender, and sender and block could disagree
        on a word and lose packet framing.
      - ``cmd_ready`` falls from a ``clk_seq`` flop after the core-reset
-       request is synchronized, within three ``clk_seq`` cycles. Framing
-       counts port handshakes and is not cleared by the core reset
-       (Interface Specification, section 7).
+       request is synchronized, at the third rising ``clk_seq`` edge after
+       the assertion, or the fourth when the first synchronizer flop misses
+       the first edge (DR-19). Framing counts port handshakes and is not
+       cleared by the core reset (Interface Specification, section 7).
      - ``+test=reset_core``, in which the testbench checks ``cmd_ready`` low
        from the fourth ``clk_seq`` edge after the assertion. ``tb_cmd_cdc``,
        with core resets at random phases and widths, one shorter than a
@@ -387,7 +389,72 @@ The findings of the second review are listed below.
        ``tb_comp_fir``.
 
 
-3. Evidence and records
+3. Findings on the landed design
+================================
+
+The findings from a reading of the RTL, the testbench and the mutant results
+of the landed design are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - DR-19
+     - medium
+     - The Interface Specification bounded the fall of ``cmd_ready`` after
+       ``rst_core_n`` to three ``clk_seq`` cycles, while the Specification
+       allowed a fourth edge. A core reset whose assertion meets the first
+       flop of ``u_sync_core_up`` inside its setup window makes
+       ``cmd_ready`` fall at the fourth edge.
+     - The bound is taken from the RTL and stated once, in the Interface
+       Specification, section 7: the third rising ``clk_seq`` edge, or the
+       fourth after a setup miss, with the words up to that edge dropped.
+       No RTL change.
+     - ``+test=reset_core``, with a transfer at the edge where ``cmd_ready``
+       falls (14 of 24 resets) and at the first edge where it is high again
+       (11 resets), and the first header after the interrupted packet
+       carried out. ``tb_cmd_cdc``, with 4 setup misses emulated and the
+       fall required at edge 4. Both bench checks failed on two broken
+       copies of ``cmd_cdc.v``.
+   * - DR-20
+     - medium
+     - The assertion hold-off of the partition relied on a start value
+       declared on ``chk_q``, which synthesis drops.
+     - The start value is set by an ``initial`` block in a simulation-only
+       region beside the assertions (``chan_delay``, ``focus_tbl``,
+       ``hist_fetch``, ``hist_mem``). The partition's netlist is
+       byte-identical before and after.
+     - ``make -C tests/unit_group asserts``: every assertion of the
+       partition must fire on an illegal case, ``illegal_table_write``
+       included, and the target fails with the hold-off never lifted.
+   * - DR-21
+     - medium
+     - Two partition mutants survived the mutants check of sign-off and
+       were read as equivalent without proof (``focus_tbl`` rate hold path,
+       ``group_ctl`` start-frame load).
+     - The start-load mutant is not equivalent. The top holds
+       ``ctl_origin`` from one start to the next, so the chip testbench
+       cannot reach it, and the partition's unit test now drives a random
+       ``ctl_origin`` outside start frames and kills it (4 of 5 cases). The
+       rate-hold mutant differs only under strobes closer than the 16
+       cycles of the interface. With ``afe_strobe`` held low the
+       equivalence checker gave no answer. On a harness that gives the rates
+       out only in the cycles where ``chan_delay`` reads them, with the
+       strobe held low, it is proved equal by property-directed
+       reachability with open tools, and a control mutant differs. The
+       first strobe after a reset is not covered by that proof. Both survivors still count
+       against the mutants score of sign-off (29 of 30, 19 of 20 in
+       control), which passes its limits.
+     - ``tests/unit_group`` (``tb_group``), ``tests/unit_group/rate_hold_proof.sh``,
+       and the equivalence jobs and log excerpts in ``tools/eqcheck/``.
+
+
+4. Evidence and records
 =======================
 
 The findings on the evidence cited in the tables above and on the records
