@@ -1,87 +1,6 @@
-// Chip testbench of rxbf_top, written from doc/interface.rst.
-//
-// Runs (plusargs; the documentation cites these names):
-//   +test=virus          the requirements' power virus: every channel toggles every
-//                        sample, rate 1.0, full-scale weights and coefficients of
-//                        alternating sign, all beams, every zone on each line,
-//                        beam_ready high; prints FIGURE beam_msps (worst per-beam
-//                        output rate over a line, samples per microsecond) and
-//                        FIGURE window_start_ns / window_end_ns (first and last sample)
-//   +test=virus_swing    the same tables; channels in runs of 8 ones and 8 zeros,
-//                        inverted where the weight is negative
-//   +test=traffic +seed=1, +seed=2
-//                        random tables, data, zone boundaries and lengths; a line
-//                        queued while another runs, one waiting behind a pending line,
-//                        a FOCUS_WR that waits, beam_ready random (5/8 high)
-//   +test=backpressure   beam_ready alternating, 0,1,1, single-cycle pulses (1 then six
-//                        0) and random; full stalls with drops (interface 6.3): across
-//                        two line ends, at the boundary of NB free entries and one
-//                        above it, and a long stall around a line's end with the next
-//                        header arriving during it
-//   +test=commands       COEF_WR before and after BANK_SWAP during a running line,
-//                        BANK_SWAP after a line with drops, FOCUS_WR while a line runs,
-//                        unknown opcodes and wrong lengths skipped, a full command queue
-//   +test=reset_core     rst_core_n at every payload position of each opcode, the
-//                        sender going on with the packet, each followed by a LINE; a
-//                        second reset during the restart after the first; words
-//                        transferred in the last clk_seq cycle before cmd_ready falls
-//                        and in the first cycle after it rises again
-//   +test=reset_seq      rst_seq_n in mid-traffic: running lines go on, partial packets
-//                        are dropped, the next header is offered from the release on
-//   +test=delays         delay law: impulses through lags covering every value of
-//                        (origin - lag) mod 8, lag codes 0 to 2047, offset codes 40, 41,
-//                        63, rate 0 and rate 1.0 over a line of 2100 frames
-//   +test=overflow       FIR saturation of both signs, CIC full scale; test_mode high
-//   +test=first_line     a LINE offered during a core reset, so that it is transferred
-//                        in the first cycle cmd_ready is high; a second line
-// +period_ns=<clk_core period in ns> (0.941) is read; clk_seq runs at 5 ns.
-//
-// Each run reads tests/cases/<run>/*.hex (<run> is traffic_<seed> for traffic),
-// written by tests/gen_cases.py from model/rxbf_model.py: the AFE word of every
-// strobe, the command words with the frame before which each is not sent,
-// resets and beam_ready patterns, and the expected samples of every line for
-// each candidate origin. The bench drives the ports, records the frame in which
-// each command word is transferred, and checks every offered sample against the
-// candidates that interface 4.3 allows (a header transferred in frame n gives
-// origin n or n+1; a line that waited behind a pending one starts from that
-// line's start frame).
-// Checks at the ports, all runs:
-//   - every expected sample arrives once, in order, none missing or extra;
-//   - beam_data, beam_index and beam_last hold while beam_valid is high and
-//     beam_ready low (interface 6.3);
-//   - beam_valid is low from the first clk_core edge after rst_core_n falls;
-//     a transfer at an edge where rst_core_n is low is not counted (interface 7);
-//   - cmd_ready is low at every clk_seq edge while rst_seq_n has been low
-//     since the previous edge, and from the fourth clk_seq edge after
-//     rst_core_n falls (interface 7: it falls at the third edge, since the
-//     simulated synchronizer has no setup window);
-//   - around each core reset, the port's own count of transfers gives the
-//     packet that the reset interrupts, taking in the word transferred at
-//     the edge where cmd_ready falls and the one transferred at the first
-//     edge where it is high again; the first header after that packet must
-//     be carried out (a LINE: all its samples arrive), while the packet
-//     itself leaves no sample (interface 7). reset_core must contain both
-//     transfers;
-//   - every command word is transferred by the end of the run, and cmd_ready
-//     falls where the case files expect a full queue (interface 4.3);
-//   - no X on beam_valid, nor on beam_data, beam_index and beam_last while
-//     beam_valid is high, nor on cmd_ready, once the resets have acted
-//     (four-state simulation only);
-//   - lines marked in the case files: samples exactly 8 cycles apart with
-//     beam_ready high (interface 6.2), and the last sample offered within the
-//     latency that the stall plans of tests/gen_cases.py assume (PIPE_MAX
-//     frames after the partitions present the line's last group sums).
-// The last line printed is BENCH PASS or BENCH FAIL.
-//
-// Build and run in two-state simulation, from the repository's root:
-//   $ verilator --binary --timing --timescale 1ns/100fs -Wno-fatal -Wno-lint -Wno-style \
-//       --top-module rxbf_tb -Irtl --Mdir build/tb/obj -j 4 -o bench \
-//       models/*.v rtl/lib/*.v rtl/group/*.v rtl/top/*.v tb/rxbf_tb.sv
-//   $ build/tb/obj/bench +test=virus +period_ns=0.941
-// Four-state, through the simulator's wrapper in tools/:
-//   $ tools/sim.sh rxbf_tb 1 +incdir+rtl +timescale+1ns/100fs models/*.v rtl/lib/*.v \
-//       rtl/group/*.v rtl/top/*.v tb/rxbf_tb.sv +test=virus +period_ns=0.941
-
+// ============================================================================
+// rxbf_tb.sv: chip testbench of rxbf_top
+// ============================================================================
 `timescale 1ns/100fs
 
 `include "rxbf_defs.vh"
@@ -97,7 +16,9 @@ module rxbf_tb;
   localparam int MAX_ERRORS_SHOWN = 25;
   localparam int FORMAT = 1;
 
-  // ------------------------------------------------------------------ ports
+  // --------------------------------------------------------------------------
+  // Ports
+  // --------------------------------------------------------------------------
   logic         clk_core = 1'b0;
   logic         clk_seq = 1'b0;
   logic         rst_core_n = 1'b0;
@@ -118,7 +39,7 @@ module rxbf_tb;
   logic [39:0]  scan_in = '0;
   wire  [39:0]  scan_out;
 
-  // The sender belongs to the clk_seq domain: its rst_seq_n clears its valid.
+  // rst_seq_n clears the valid of the sender, which sits in the clk_seq domain.
   assign cmd_valid = cmd_valid_sender & rst_seq_n;
 
   rxbf_top dut (
@@ -142,7 +63,9 @@ module rxbf_tb;
     .scan_out   (scan_out)
   );
 
-  // ------------------------------------------------------------------ case data
+  // --------------------------------------------------------------------------
+  // Case data
+  // --------------------------------------------------------------------------
   logic [127:0] afe_mem  [0:MAX_AFE-1];
   logic [95:0]  cmd_mem  [0:MAX_CMD-1];
   logic [511:0] line_mem [0:MAX_LINES-1];
@@ -165,7 +88,7 @@ module rxbf_tb;
   int    seq_release0 = 0;
   int    loaded = 0;
 
-  // events, by kind
+  // Events by kind
   int    rst_kind  [0:MAX_EV-1];   // 1 core, 2 seq
   int    rst_trig  [0:MAX_EV-1];   // 0 frame, 1 after a command word
   int    rst_value [0:MAX_EV-1];
@@ -183,8 +106,10 @@ module rxbf_tb;
   int    chk_seen  [0:MAX_EV-1];
   int    n_chk = 0;
 
-  // ------------------------------------------------------------------ state
-  longint edge_n = 0;              // clk_core rising edges so far
+  // --------------------------------------------------------------------------
+  // Bench state
+  // --------------------------------------------------------------------------
+  longint edge_n = 0;
   int     epoch = 0;               // reset periods begun (core resets)
   int     j0 = 0;                  // global strobe index of sample 0 of this period
   int     errors = 0;
@@ -193,26 +118,26 @@ module rxbf_tb;
   int     xfer_frame [0:MAX_CMD-1];
   int     xfer_epoch [0:MAX_CMD-1];
   int     xfer_state [0:MAX_CMD-1];  // 0 not yet, 1 transferred, 2 skipped after rst_seq_n
-  int     hold_headers = 0;        // clk_seq edges during which no new header is offered
+  int     hold_headers = 0;
   int     seq_low_edges = 0;
   int     core_low_seq_edges = 0;
   int     core_low_edges = 0;
   int     seq_skip = 0;
-  int     offered = -1;            // command word on offer
+  int     offered = -1;
   int     ready_x_armed = 0;
 
-  // transfers around a core reset
+  // Transfers around core resets
   int     port_left = 0;           // payload words still due in the packet at the port
   int     rw_state = 0;            // 0 idle, 1 cmd_ready not yet fallen, 2 not yet risen, 3 next header due
-  int     rw_edges = 0;            // clk_seq edges since the assertion
-  int     rw_n = 0;                // core resets recorded
+  int     rw_edges = 0;
+  int     rw_n = 0;
   int     rw_fall  [0:MAX_EV-1];   // edge after the assertion at which cmd_ready fell
   int     rw_last  [0:MAX_EV-1];   // word transferred at that edge, or -1
   int     rw_left  [0:MAX_EV-1];   // words of the interrupted packet still due then
   int     rw_first [0:MAX_EV-1];   // word transferred at the first edge with cmd_ready high again, or -1
   int     rw_next  [0:MAX_EV-1];   // first header after the interrupted packet, or -1
 
-  // expected output
+  // Expected output
   int     cl = 0;                  // line being received
   int     ci = 0;                  // its next sample
   logic [31:0] cmask = '0;         // candidates still in agreement
@@ -228,7 +153,7 @@ module rxbf_tb;
   longint window_start_edge = 0;
   longint window_end_edge = 0;
 
-  // port checker
+  // Port checker
   int     hold_prev = 0;
   logic [20:0] held_word = '0;
 
@@ -239,7 +164,9 @@ module rxbf_tb;
   logic [31:0] rdy_lfsr = 32'h1;
   int     rdy_lows = 0;
 
-  // ------------------------------------------------------------------ helpers
+  // --------------------------------------------------------------------------
+  // Helpers
+  // --------------------------------------------------------------------------
   function automatic int fld(logic [511:0] rec, int i);
     return int'(rec[32*i +: 32]);
   endfunction
@@ -248,7 +175,8 @@ module rxbf_tb;
     return int'(rec[32*i +: 32]);
   endfunction
 
-  // global frame of clk_core cycle e (the cycle sampled at rising edge e)
+  // Global frame of the cycle sampled at rising edge e. Frame 0 opens at edge
+  // 17, the edge after the one that samples strobe 0.
   function automatic int gframe_of_edge(longint e);
     longint q;
     q = e - 17;
@@ -271,10 +199,14 @@ module rxbf_tb;
     end
   endtask
 
-  // ------------------------------------------------------------------ loading
+  // --------------------------------------------------------------------------
+  // Case loading
+  // --------------------------------------------------------------------------
   initial begin : load
     int seed;
     string test;
+
+    // Run and case folder
     seed = 0;
     test = "";
     if (!$value$plusargs("test=%s", test)) begin
@@ -289,6 +221,8 @@ module rxbf_tb;
       run_name = $sformatf("traffic_%0d", seed);
     end
     case_dir = {"tests/cases/", run_name, "/"};
+
+    // Clear the memories
     for (int i = 0; i < 16; i++) begin
       meta[i] = '0;
     end
@@ -316,6 +250,8 @@ module rxbf_tb;
       first_edge[b] = 0;
       last_edge[b] = 0;
     end
+
+    // Run header
     $readmemh({case_dir, "meta.hex"}, meta);
     n_afe = int'(meta[1]);
     n_cmd = int'(meta[2]);
@@ -340,6 +276,8 @@ module rxbf_tb;
       $display("BENCH FAIL");
       $finish;
     end
+
+    // Case files
     $readmemh({case_dir, "afe.hex"}, afe_mem, 0, n_afe - 1);
     $readmemh({case_dir, "cmd.hex"}, cmd_mem, 0, n_cmd - 1);
     if (n_lines > 0) begin
@@ -351,6 +289,8 @@ module rxbf_tb;
     if (n_ev > 0) begin
       $readmemh({case_dir, "events.hex"}, ev_mem, 0, n_ev - 1);
     end
+
+    // Split the events by kind
     for (int i = 0; i < n_ev; i++) begin
       case (ev_field(ev_mem[i], 0))
         1, 2: begin
@@ -382,12 +322,15 @@ module rxbf_tb;
         end
       endcase
     end
+
     $display("run %s: %0d lines, %0d expected samples (all candidates), %0d command words, %0d events, %0d frames, period %0.4f ns",
              run_name, n_lines, n_exp, n_cmd, n_ev, end_frame, period_ns);
     loaded = 1;
   end
 
-  // ------------------------------------------------------------------ clocks
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
   initial begin : core_clock
     real p;
     p = 0.941;
@@ -398,7 +341,8 @@ module rxbf_tb;
     end
   end
 
-  // clk_seq: 5 ns, rising at 1.7003 + 5m ns, never on a clk_core edge
+  // clk_seq has a 5 ns period and rises at 1.7003 + 5m ns, which keeps its
+  // edges off every clk_core edge.
   initial begin : seq_clock
     #1.7003;
     forever begin
@@ -409,7 +353,7 @@ module rxbf_tb;
     end
   end
 
-  // watchdog: the run ends by frame end_frame; a stuck simulation does not pass
+  // Watchdog
   initial begin : watchdog
     wait (loaded == 1);
     #((real'(end_frame) + 64.0) * 16.0 * period_ns + 2000.0);
@@ -418,13 +362,16 @@ module rxbf_tb;
     $finish;
   end
 
+  // Edge count
   always @(posedge clk_core) begin
     edge_n <= edge_n + 1;
   end
 
-  // ------------------------------------------------------------------ AFE
-  // Strobe j is sampled at edge 16 (j + 1), with afe_mem[j]; the data hold
-  // until the next strobe.
+  // --------------------------------------------------------------------------
+  // AFE input
+  // --------------------------------------------------------------------------
+  // Strobe j, carrying afe_mem[j], is sampled at edge 16 (j + 1). The data
+  // hold until the next strobe.
   always @(posedge clk_core) begin : afe_drive
     longint e;
     int j;
@@ -438,9 +385,11 @@ module rxbf_tb;
     end
   end
 
-  // ------------------------------------------------------------------ resets
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+  // Falling edge after edge e
   task automatic wait_negedge_after(longint e);
-    // the negedge that follows rising edge e
     while (edge_n < e) begin
       @(negedge clk_core);
     end
@@ -448,10 +397,11 @@ module rxbf_tb;
 
   initial begin : resets
     wait (loaded == 1);
-    // initial reset: both low from the start; rst_core_n first sampled high at
-    // edge 16 (R + 1) + 2, 14 cycles before strobe R + 1, and rst_seq_n
-    // released in frame seq_release0. Every later core reset is released the
-    // same way, in the frame that its event gives.
+
+    // Both resets are low from the start. rst_core_n is first sampled high at
+    // edge 16 (R + 1) + 2, 14 cycles before strobe R + 1 (R is release0), and
+    // rst_seq_n is released in frame seq_release0. Later core resets are
+    // released the same way, in the frame that their event gives.
     fork
       begin
         wait_negedge_after(16 * (release0 + 1) + 1);
@@ -463,8 +413,10 @@ module rxbf_tb;
         rst_seq_n = 1'b1;
       end
     join
+
+    // Reset events
     for (int i = 0; i < n_rst; i++) begin
-      // assertion
+      // Assertion
       if (rst_trig[i] == 1) begin
         wait (words_done > rst_value[i]);
         #0.3;
@@ -490,8 +442,8 @@ module rxbf_tb;
         wait_negedge_after(16 * (rst_rel[i] + 1) + 1);
         rst_core_n = 1'b1;
         epoch++;
-        // the first strobe 12 or more cycles after the rise is sample 0
-        // (interface 7); here it comes 14 cycles after, and none before
+        // The release is placed so that sample 0 is the strobe 14 cycles after
+        // the rise, with no strobe in the 12 cycles in which it is uncertain.
         j0 = int'((16 * (rst_rel[i] + 1) + 2 + 12 + 15) / 16) - 1;
         if (j0 != rst_j0[i]) begin
           fail($sformatf("reset %0d: sample 0 is strobe %0d, the case files expect %0d", i, j0, rst_j0[i]));
@@ -509,8 +461,7 @@ module rxbf_tb;
     end
   end
 
-  // A core reset ends the reset period: lines not yet complete must be ones
-  // that the case files mark as possibly cut.
+  // Lines cut by a core reset
   always @(negedge rst_core_n) begin : core_reset_cut
     if (loaded == 1 && edge_n > 0) begin
       while (cl < n_lines && fld(line_mem[cl], 8) == epoch) begin
@@ -527,7 +478,9 @@ module rxbf_tb;
     end
   end
 
-  // ------------------------------------------------------------------ command sender
+  // --------------------------------------------------------------------------
+  // Command sender
+  // --------------------------------------------------------------------------
   function automatic int cmd_frame(int w);
     return int'(cmd_mem[w][95:64]);
   endfunction
@@ -544,7 +497,8 @@ module rxbf_tb;
     w = words_done;
     xw = -1;
     header_now = (port_left == 0) ? 1 : 0;
-    // transfer at this edge
+
+    // Transfer at this edge
     if (cmd_valid === 1'b1 && cmd_ready === 1'b1 && w < n_cmd) begin
       xfer_state[w] = 1;
       xfer_epoch[w] = epoch;
@@ -554,7 +508,8 @@ module rxbf_tb;
       w++;
       words_done = w;
     end
-    // the interrupted packet of a core reset, counted at the port
+
+    // Interrupted packet at the port
     case (rw_state)
       1: begin
         rw_edges++;
@@ -582,7 +537,8 @@ module rxbf_tb;
       rw_state = 0;
       rw_n++;
     end
-    // rst_seq_n: the sender restarts on a header
+
+    // Restart after rst_seq_n
     if (seq_skip == 1) begin
       port_left = 0;
       if (rw_state != 0) begin
@@ -596,12 +552,13 @@ module rxbf_tb;
       words_done = w;
       seq_skip = 0;
     end
+
+    // Offer the next word until it is transferred. No new header is offered
+    // for four clk_seq edges after rst_core_n falls, to avoid a header being
+    // transferred while cmd_ready may still be high.
     if (hold_headers > 0) begin
       hold_headers--;
     end
-    // offer the next word, or keep offering it until it is transferred; after
-    // rst_core_n falls no new header is offered for four clk_seq edges, so
-    // that none is transferred while cmd_ready may still be high (interface 7)
     if (loaded == 1 && w < n_cmd && gframe_now() >= cmd_frame(w) &&
         (offered == w || cmd_is_header(w) == 0 || hold_headers == 0)) begin
       cmd_valid_sender <= 1'b1;
@@ -612,7 +569,8 @@ module rxbf_tb;
       cmd_data <= {16'hDEAD, 16'(w)};
       offered = -1;
     end
-    // reset checks on cmd_ready
+
+    // cmd_ready during resets
     if (rst_seq_n == 1'b0) begin
       seq_low_edges++;
     end else begin
@@ -623,10 +581,13 @@ module rxbf_tb;
     end else begin
       core_low_seq_edges = 0;
     end
-    // from the first release on (the simulation's start is not judged)
+
+    // Checks after the first release
     if (cmd_ready === 1'b1 && seq_low_edges >= 2 && ready_x_armed == 1) begin
       fail("cmd_ready high while rst_seq_n is low");
     end
+    // The simulated synchronizer has no setup window, so cmd_ready falls at the
+    // third clk_seq edge after rst_core_n and must be low from the fourth.
     if (cmd_ready === 1'b1 && core_low_seq_edges >= 4 && ready_x_armed == 1) begin
       fail("cmd_ready high at the fourth clk_seq edge after rst_core_n fell");
     end
@@ -636,7 +597,8 @@ module rxbf_tb;
     if (rst_seq_n == 1'b1 && rst_core_n == 1'b1 && edge_n > 16 * (release0 + 3)) begin
       ready_x_armed = 1;
     end
-    // windows in which cmd_ready must fall with words waiting
+
+    // Full-queue windows
     rf = gframe_now();
     for (int i = 0; i < n_chk; i++) begin
       if (rf >= chk_from[i] && rf < chk_to[i] && cmd_valid === 1'b1 && cmd_ready === 1'b0 &&
@@ -646,8 +608,12 @@ module rxbf_tb;
     end
   end
 
-  // ------------------------------------------------------------------ expected samples
-  // candidates of line L allowed by interface 4.3
+  // --------------------------------------------------------------------------
+  // Expected samples
+  // --------------------------------------------------------------------------
+  // Candidate origins of line L. A header transferred in frame n gives origin n
+  // or n + 1 (Interface Specification, section 4.3). A line that waited behind
+  // a pending one follows the start frame of that line.
   function automatic logic [31:0] allowed(int L);
     logic [31:0] m;
     int kind;
@@ -690,8 +656,8 @@ module rxbf_tb;
     return m;
   endfunction
 
+  // Largest candidate origin in m
   function automatic int origin_of(int L, logic [31:0] m);
-    // the largest candidate origin in the mask
     int o;
     o = -1000000;
     for (int c = 0; c < 32; c++) begin
@@ -702,6 +668,7 @@ module rxbf_tb;
     return o;
   endfunction
 
+  // Lines dropped whole
   task automatic skip_empty_lines();
     while (cl < n_lines && fld(line_mem[cl], 7) == 0 && fld(line_mem[cl], 8) == epoch) begin
       found[cl] = allowed(cl);
@@ -725,15 +692,21 @@ module rxbf_tb;
     o = origin_of(L, cmask);
     $display("line %0d: %0d samples checked, origin %0d (candidates %b), first sample at edge %0d, last at %0d",
              L, fld(line_mem[L], 7), o, cmask[7:0], line_first_edge, e);
+
     if (fld(line_mem[L], 9) / 2 % 2 == 1) begin
       k = fld(line_mem[L], 11);
       s_off = fld(line_mem[L], 10);
+      // The last sample must come within the latency that the stall plans of
+      // tests/gen_cases.py assume, which is PIPE_MAX frames after the
+      // partitions present the last group sums of the line.
       if (s_off >= 0) begin
         bound = 16 * longint'(o + j0 + s_off + 10 + fld(line_mem[L], 12) + pipe_max) + 17;
         if (e > bound) begin
           fail($sformatf("line %0d: last sample at edge %0d, after edge %0d, the latency the stall plans assume", L, e, bound));
         end
       end
+
+      // Throughput figure
       if (k > 1) begin
         for (int b = 0; b < NB; b++) begin
           msps = real'(k - 1) / (real'(last_edge[b] - first_edge[b]) * period_ns / 1000.0);
@@ -744,6 +717,8 @@ module rxbf_tb;
         msps_lines++;
       end
     end
+
+    // Window and next line
     if (window_start_edge == 0) begin
       window_start_edge = line_first_edge;
     end
@@ -760,6 +735,7 @@ module rxbf_tb;
     int nc;
     logic [31:0] m;
     string exp_text;
+
     skip_empty_lines();
     L = cl;
     if (L >= n_lines || fld(line_mem[L], 8) != epoch) begin
@@ -769,6 +745,8 @@ module rxbf_tb;
     off = fld(line_mem[L], 6);
     cnt = fld(line_mem[L], 7);
     nc = fld(line_mem[L], 5);
+
+    // Candidates at the first sample
     if (ci == 0) begin
       cmask = allowed(L);
       line_first_edge = e;
@@ -778,6 +756,8 @@ module rxbf_tb;
         cmask = '1;
       end
     end
+
+    // Match against each candidate
     m = '0;
     exp_text = "";
     for (int c = 0; c < nc; c++) begin
@@ -794,10 +774,9 @@ module rxbf_tb;
     end else begin
       cmask = m;
     end
-    // spacing with beam_ready high (interface 6.2)
+
+    // Spacing with beam_ready high
     if (fld(line_mem[L], 9) / 2 % 2 == 1) begin
-      // beams of one k leave 8 cycles apart; beam 0 of the next k follows
-      // 64 cycles after beam 0 of this one, so 64 - 8 (NB - 1) after beam NB-1
       if (ci > 0 && e - prev_take_edge != ((ci % NB == 0) ? (64 - 8 * (NB - 1)) : 8)) begin
         fail($sformatf("line %0d sample %0d: %0d cycles after the previous one, not %0d", L, ci, e - prev_take_edge,
                        (ci % NB == 0) ? (64 - 8 * (NB - 1)) : 8));
@@ -809,6 +788,7 @@ module rxbf_tb;
         last_edge[s[19:16]] = e;
       end
     end
+
     prev_take_edge = e;
     ci++;
     if (ci == cnt) begin
@@ -816,7 +796,10 @@ module rxbf_tb;
     end
   endtask
 
-  // ------------------------------------------------------------------ beam port
+  // --------------------------------------------------------------------------
+  // Beam port
+  // --------------------------------------------------------------------------
+  // Next beam_ready value
   function automatic int next_ready();
     int v;
     case (rdy_cur)
@@ -826,7 +809,8 @@ module rxbf_tb;
       3: v = (rdy_phase % 3 == 0) ? 0 : 1;
       4: v = (rdy_phase % 7 == 0) ? 1 : 0;
       default: begin
-        // at least half high: high with probability 5/8, and never more than six lows in a row
+        // Random pattern, high with probability 5/8 and never low for more
+        // than six cycles in a row.
         v = (rdy_lfsr[2:0] < 3'd5) ? 1 : 0;
         if (rdy_lows >= 6) begin
           v = 1;
@@ -841,12 +825,15 @@ module rxbf_tb;
     logic [20:0] word;
     int v;
     e = edge_n + 1;
+
+    // Cycles in core reset
     if (rst_core_n == 1'b0) begin
       core_low_edges++;
     end else begin
       core_low_edges = 0;
     end
-    // unknown values once the reset has acted
+
+    // Unknown values after reset (four-state only)
     if (loaded == 1 && e > 16 * longint'(release0 + 2)) begin
       if ($isunknown(beam_valid)) begin
         fail("beam_valid is unknown");
@@ -854,11 +841,14 @@ module rxbf_tb;
         fail($sformatf("beam_data, beam_index or beam_last unknown while beam_valid: %b %b %b", beam_data, beam_index, beam_last));
       end
     end
+
+    // beam_valid in core reset
     if (core_low_edges >= 2 && beam_valid !== 1'b0 && e > 16 * longint'(release0 + 2)) begin
       fail("beam_valid high while rst_core_n is low");
     end
+
+    // Port held while stalled
     word = {beam_last, beam_index, beam_data};
-    // interface 6.3: nothing at the port changes while valid and not ready
     if (hold_prev == 1 && rst_core_n == 1'b1) begin
       if (beam_valid !== 1'b1 || word !== held_word) begin
         fail($sformatf("the port changed while beam_valid was high and beam_ready low: %06h, then valid %b %06h",
@@ -867,11 +857,13 @@ module rxbf_tb;
     end
     hold_prev = (rst_core_n == 1'b1 && beam_valid === 1'b1 && beam_ready == 1'b0) ? 1 : 0;
     held_word = word;
-    // a transfer
+
+    // Transfer
     if (rst_core_n == 1'b1 && beam_valid === 1'b1 && beam_ready == 1'b1 && loaded == 1) begin
       taken++;
       take_sample(word, e);
     end
+
     // beam_ready for the next cycle
     while (rdy_i < n_rdy && ((rdy_trig[rdy_i] == 0 && gframe_of_edge(e + 1) >= rdy_value[rdy_i]) ||
                              (rdy_trig[rdy_i] == 2 && taken >= longint'(rdy_value[rdy_i])))) begin
@@ -892,16 +884,18 @@ module rxbf_tb;
     rdy_lfsr = rdy_lfsr ^ (rdy_lfsr << 5);
     rdy_lows = (v == 0) ? rdy_lows + 1 : 0;
     beam_ready <= (v == 1);
-    // end of the run
+
+    // Last frame
     if (loaded == 1 && finished == 0 && gframe_of_edge(e) >= end_frame) begin
       finished = 1;
       finish_run();
     end
   end
 
-  // ------------------------------------------------------------------ end
-  // After a core reset the first header that follows the interrupted packet
-  // starts normal decoding (interface 7).
+  // --------------------------------------------------------------------------
+  // End of the run
+  // --------------------------------------------------------------------------
+  // Headers after core resets
   task automatic check_core_resets();
     int n_last;
     int n_first;
@@ -945,6 +939,7 @@ module rxbf_tb;
   endtask
 
   task automatic finish_run();
+    // Samples, words and events still due
     skip_empty_lines();
     if (cl < n_lines) begin
       fail($sformatf("missing samples: line %0d has %0d of %0d; %0d lines expected in all", cl, ci, fld(line_mem[cl], 7), n_lines));
@@ -965,7 +960,10 @@ module rxbf_tb;
         $display("cmd_ready low with a word waiting on %0d clk_seq edges between frames %0d and %0d", chk_seen[i], chk_from[i], chk_to[i]);
       end
     end
+
     check_core_resets();
+
+    // Figures and verdict
     $display("run %s: %0d samples taken, %0d lines, %0d errors", run_name, taken, cl, errors);
     if (figures != 0 && errors == 0) begin
       if (msps_lines == 0) begin
