@@ -1,30 +1,19 @@
-# Unit test of the partition rxbf_group (rtl/group/).
-#
-# tb_group.sv drives the partition's ports as the top does (strobes, ctl_*
-# frames, table-write beats) and compares grp_* frame by frame with the group
-# sums of model/rxbf_model.py (group_sums), which gen_group_vectors.py writes
-# as hex vectors at test time. Everything built goes to build/unit_group/.
-#
-#   make -C tests/unit_group              the legal cases in Verilator
-#   make -C tests/unit_group four_state   the legal cases in the four-state simulator
-#   make -C tests/unit_group asserts      three illegal schedules: each must fire
-#                                         every RTL assertion listed for it
-#   make -C tests/unit_group nb6          the legal cases at NUM_BEAMS = 6 (also nb7),
-#                                         from a copy of the header in build/
-#   make -C tests/unit_group SEED=5       another draw of the random case
-#
-# A case passes only if its log ends with UNIT_GROUP PASS; a missing log, a
-# failed build or a crash fails it.
+# ============================================================================
+# Makefile: unit tests of the rxbf_group partition
+# ============================================================================
 
 ROOT    := $(abspath ../..)
 include $(ROOT)/tools/tools.mk
 BUILD   := $(ROOT)/build/unit_group
 PYTHON  ?= python3
 export PYTHONDONTWRITEBYTECODE := 1
+
+# Cases
 SEED    ?= 1
 CASES   := random impulse extremes rate0 reset
 ILLEGAL := illegal_bound illegal_early_run illegal_table_write
 
+# Sources
 RTL     := $(wildcard $(ROOT)/rtl/group/*.v)
 MODELS  := $(ROOT)/models/fakeram_256x64.v $(ROOT)/models/fakeram7_64x256.v
 BENCH   := $(ROOT)/tests/unit_group/tb_group.sv
@@ -38,9 +27,12 @@ VL_FLAGS := --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTH -Wno-UNUSED \
 .SECONDARY:
 .SECONDEXPANSION:
 
-# The variant folder (nb_def or nbN) of a stem such as nb_def/random.
+# Variant folder of a stem
 variant = $(word 1,$(subst /, ,$(1)))
 
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
 all: verilator
 
 verilator: $(foreach c,$(CASES),$(BUILD)/nb_def/$(c).vl.pass)
@@ -55,8 +47,10 @@ asserts: $(foreach c,$(ILLEGAL),$(BUILD)/nb_def/$(c).assert.pass)
 nb%: $(foreach c,random impulse extremes,$(BUILD)/nb%/$(c).vl.pass)
 	@echo "unit_group: NUM_BEAMS $* cases passed"
 
-# ------------------------------------------------------------ headers
-# nb_def uses rtl/rxbf_defs.vh; nbN a copy with NUM_BEAMS = N.
+# ---------------------------------------------------------------------------
+# Headers
+# ---------------------------------------------------------------------------
+# nb_def reads rtl/rxbf_defs.vh, and nbN a copy with NUM_BEAMS = N.
 $(BUILD)/nb_def/inc/.stamp:
 	mkdir -p $(dir $@)
 	touch $@
@@ -67,14 +61,19 @@ $(BUILD)/nb%/inc/.stamp: $(ROOT)/rtl/rxbf_defs.vh
 	grep -q '^`define RXBF_NUM_BEAMS        $*$$' $(dir $@)rxbf_defs.vh
 	touch $@
 
+# NUM_BEAMS of a variant folder
 nb_of = $(patsubst nb%,%,$(filter-out nb_def,$(1)))
 
-# ------------------------------------------------------------ vectors
+# ---------------------------------------------------------------------------
+# Vectors
+# ---------------------------------------------------------------------------
 $(BUILD)/%/stim.hex: $(GEN_DEP)
 	$(PYTHON) $(GEN) $(notdir $*) --out $(dir $@) --seed $(SEED) \
 	    $(if $(call nb_of,$(call variant,$*)),--nb $(call nb_of,$(call variant,$*)))
 
-# ------------------------------------------------------------ Verilator
+# ---------------------------------------------------------------------------
+# Verilator
+# ---------------------------------------------------------------------------
 $(BUILD)/%/vl/tb_group: $(BUILD)/%/inc/.stamp $(RTL) $(MODELS) $(BENCH)
 	verilator $(VL_FLAGS) -I$(BUILD)/$*/inc -I$(ROOT)/rtl -I$(ROOT)/models \
 	    --Mdir $(BUILD)/$*/vl -o tb_group $(BENCH) $(RTL) $(MODELS) \
@@ -88,7 +87,9 @@ $(BUILD)/%.vl.pass: $(BUILD)/%/stim.hex $(BUILD)/$$(call variant,$$*)/vl/tb_grou
 	@grep -q "UNIT_GROUP PASS" $(BUILD)/$*.vl.log
 	touch $@
 
-# ------------------------------------------------------------ four states
+# ---------------------------------------------------------------------------
+# Four-state simulation
+# ---------------------------------------------------------------------------
 $(BUILD)/%.four_state.pass: $(BUILD)/%/stim.hex $(BUILD)/nb_def/inc/.stamp $(RTL) $(MODELS) $(BENCH)
 	rm -f $@
 	cd $(ROOT) && THREADS=4 $(SIM_FOUR_STATE) tb_group $(SEED) \
@@ -99,11 +100,13 @@ $(BUILD)/%.four_state.pass: $(BUILD)/%/stim.hex $(BUILD)/nb_def/inc/.stamp $(RTL
 	@grep -q "UNIT_GROUP PASS" $(BUILD)/$*.four_state.log
 	touch $@
 
-# ------------------------------------------------------------ assertions
-# Each illegal schedule must fire every assertion listed for it (patterns
-# separated by ;). The run goes on after a failed assertion, so that one
-# firing first does not hide the others, and the bench's own verdict is not
-# read.
+# ---------------------------------------------------------------------------
+# Assertions
+# ---------------------------------------------------------------------------
+# Each illegal schedule must fire every assertion listed for it, with the
+# patterns separated by semicolons. The run goes on after a failed assertion,
+# so that the first one to fire does not hide the others, and the verdict of
+# the bench is not read.
 ASSERT_illegal_bound        := reads block .* outside the history;chan_delay: delay .* outside the history
 ASSERT_illegal_early_run    := run frame before the preload is complete;chan_delay: channel .* shifts during its preload
 ASSERT_illegal_table_write  := focus_tbl: table write during a line's table read

@@ -1,29 +1,8 @@
 #!/usr/bin/env python3
-"""Stimulus and expected group sums for the rxbf_group unit test.
-
-Writes, for one named case, three files into the output folder:
-
-  stim.hex   one 320-bit record per frame (frame n follows sample n's strobe):
-               [31:0]    afe_data of the frame's strobe (sample n)
-               [32]      ctl_start      [33] ctl_run     [36:34] ctl_zone
-               [47:37]   ctl_origin     [48] table write in this frame
-               [49]      tbl_table      [55:50] tbl_addr [311:56] table word
-               [312]     core reset before this frame's strobe; the sample
-                         count restarts at this record
-  exp.hex    one 144-bit record per frame: [0] group sums due in this frame,
-             [17b+17:17b+1] the sum of beam b, as model/rxbf_model.py's
-             group_sums gives it for group 0
-  meta.hex   the number of frames
-
-The testbench plays the top: it drives the strobe, the frame's ctl_* levels and
-the eight table-write beats, and checks grp_* frame by frame. The line schedule
-follows doc/interface.rst, section 5.3: start frame S, run frames S+9 to
-S+8+4K, line frame f presented in frame S+11+f; table writes only outside
-lines, from the second frame after a line's last run frame.
-
-The model is evaluated for group 0 alone (GROUPS = 1, CHANNELS = 32): its
-per-channel arithmetic is unchanged by that and it runs four times faster.
-"""
+# ============================================================================
+# gen_group_vectors.py: vectors of the rxbf_group unit test
+# ============================================================================
+"""Stimulus and expected group sums for the rxbf_group unit test."""
 
 import argparse
 import os
@@ -37,6 +16,8 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import rxbf_model as model  # noqa: E402
 
+# The model is evaluated for group 0 alone. Its per-channel arithmetic does not
+# change, and it runs four times faster.
 model.GROUPS = 1
 model.CHANNELS = model.CH_PER_GROUP
 
@@ -49,6 +30,10 @@ def header_num_beams():
         m = re.search(r"`define\s+RXBF_NUM_BEAMS\s+(\d+)", fh.read())
     return int(m.group(1))
 
+
+# ---------------------------------------------------------------------------
+# Schedule
+# ---------------------------------------------------------------------------
 
 class Line:
     def __init__(self, epoch, origin, start, length, bounds, tables, cut):
@@ -79,7 +64,7 @@ class Case:
         self.last_frames = 0
         self.run_shift = 0
 
-    # ------------------------------------------------------------ epochs
+    # Epochs
     def epoch_of(self, rec):
         """Record index where the sample count of record rec started."""
         starts = [r for r in self.reset_at if r <= rec]
@@ -88,7 +73,7 @@ class Case:
     def sample(self, rec):
         return rec - self.epoch_of(rec)
 
-    # ------------------------------------------------------------ table writes
+    # Table writes
     def write(self, rec, table, addr, word):
         assert rec > self.busy_until + 1, "table write inside a line (rec %d)" % rec
         assert rec not in self.writes
@@ -96,14 +81,14 @@ class Case:
         self.tables[table][addr] = word
 
     def write_all(self, rec, word_fn):
-        """Writes all 128 words from record rec on; returns the next free record."""
+        """Writes all 128 words from record rec on and returns the next free record."""
         for table in (0, 1):
             for addr in range(64):
                 self.write(rec, table, addr, word_fn(table, addr))
                 rec += 1
         return rec
 
-    # ------------------------------------------------------------ lines
+    # Lines
     def line(self, origin_rec, start, length, bounds=None):
         """A line whose header is taken in record origin_rec, starting in record start."""
         assert start >= origin_rec + 1
@@ -127,7 +112,7 @@ class Case:
     def reset(self, rec):
         self.reset_at.add(rec)
 
-    # ------------------------------------------------------------ output
+    # Vectors
     def x_fn(self, epoch):
         data = self.data
 
@@ -138,6 +123,7 @@ class Case:
         return x
 
     def build(self):
+        # Data, table writes and resets
         stim = []
         for rec in range(self.n):
             word = self.data[rec]
@@ -150,6 +136,8 @@ class Case:
             if rec in self.reset_at:
                 word |= 1 << 312
             stim.append(word)
+
+        # Line control and group sums (Interface Specification, section 5.3)
         exp = [0] * self.n
         for ln in self.lines:
             tables = [ln.tables]
@@ -176,7 +164,9 @@ class Case:
         return stim, exp
 
 
-# ---------------------------------------------------------------- table words
+# ---------------------------------------------------------------------------
+# Table words
+# ---------------------------------------------------------------------------
 
 def word_t0(offsets, rates, lags, nb):
     return model.pack_t0(offsets, rates, lags, nb)
@@ -198,7 +188,7 @@ def random_word(rng, nb, table, rate_fn=None, lag_fn=None, off_fn=None, w_fn=Non
              rng.randrange(RATE_ONE // 2, RATE_ONE)]) for j in range(4)]
         lags = [lag_fn(j) if lag_fn else rng.randrange(2048) for j in range(4)]
         word = word_t0(offs, rates, lags, nb)
-        # Bits that the partition ignores carry noise.
+        # Noise in ignored bits
         word |= rng.getrandbits(48) << 208
         if h < 4:
             for j in range(4):
@@ -216,7 +206,9 @@ def random_word(rng, nb, table, rate_fn=None, lag_fn=None, off_fn=None, w_fn=Non
     return word
 
 
-# ---------------------------------------------------------------- cases
+# ---------------------------------------------------------------------------
+# Cases
+# ---------------------------------------------------------------------------
 
 def case_random(nb, seed):
     """Random tables and data, zone changes, back-to-back lines, table rewrites,
@@ -224,18 +216,20 @@ def case_random(nb, seed):
     c = Case(nb, seed, 2900)
     rng = c.rng
     rec = c.write_all(2, lambda t, a: random_word(rng, nb, t))
-    # Early lines: large lags read samples before sample 0 (zeros).
+    # Early lines reading zeros before sample 0
     rec = c.line(rec, rec + rng.randrange(1, 25), 40)
     rec = c.line(rec + 3, rec + 3 + 24, 61)
-    # Back to back: the next start is the earliest allowed one, and the
-    # header is taken while the previous line runs.
+    # Back-to-back line, its header taken while the previous line runs
     nxt = c.last_start + 10 + c.last_frames
     rec = c.line(nxt - 5, nxt, 33)
-    # Rewrite a few words, then lines once the history is full.
+
+    # Table rewrites
     for _ in range(12):
         t = rng.randrange(2)
         c.write(rec, t, rng.randrange(64), random_word(rng, nb, t))
         rec += 1
+
+    # Lines once the history is full
     rec = max(rec, 2100)
     for _ in range(5):
         length = rng.randrange(4, 200)
@@ -251,7 +245,7 @@ def case_random(nb, seed):
 def case_impulse(nb, seed):
     """An impulse on one channel, with the read point r = O - lag taking every
     value of r mod 8 (eight lines), on an odd and an even channel, at rates 1.0
-    and 0.75; all other channels are zero."""
+    and 0.75. All other channels are zero."""
     c = Case(nb, seed, 1500)
     rng = c.rng
     c.data = [0] * c.n
@@ -282,10 +276,11 @@ def case_impulse(nb, seed):
 
 
 def case_extremes(nb, seed):
-    """Code extremes: lags 0, 79, 80, 2000, 2047; offsets 40, 41, 63 and 0;
-    weights -128 and 127; rates 0, 0xFFFF, 1.0 and codes above it; a line that
-    starts 24 frames after its origin with lag 2000 (the history bound); a
-    one-output line; a line that starts 1500 frames after its origin."""
+    """Code extremes, with lags 0, 79, 80, 2000 and 2047, offsets 40, 41, 63
+    and 0, weights -128 and 127, and rates 0, 0xFFFF, 1.0 and codes above it.
+    One line starts 24 frames after its origin with lag 2000 (the history
+    bound), one gives a single output, and one starts 1500 frames after its
+    origin."""
     c = Case(nb, seed, 4300)
     rng = c.rng
     lags = [0, 79, 80, 2000, 2047]
@@ -307,13 +302,15 @@ def case_extremes(nb, seed):
             w_fn=lambda j: weights[(4 * q + j + zone) % len(weights)])
 
     rec = c.write_all(2, word)
-    rec = c.line(rec, rec + 1, 3)                # K = 1: four frames
+    rec = c.line(rec, rec + 1, 3)                # K = 1, four frames
     rec = c.line(rec, rec + 24, 80)              # reads before sample 0
     rec = max(rec, 2100)
     rec = c.line(rec, rec + 24, 300, bounds=[0, 0, 50, 100, 150, 200, 250])
     rec = c.line(rec + 2, rec + 3, 100)
-    # A line that starts 1500 frames after its origin: legal with lags of
-    # at most 500 while (S - O) + delay stays within 2024 (section 5.2).
+
+    # A line that starts 1500 frames after its origin stays legal with lags of
+    # at most 500, since (S - O) + delay must not exceed 2024 (Interface
+    # Specification, section 5.2).
     for addr in range(8):
         c.write(rec, 0, addr, random_word(
             rng, nb, 0, rate_fn=lambda j: RATE_ONE,
@@ -325,8 +322,8 @@ def case_extremes(nb, seed):
 
 
 def case_rate0(nb, seed):
-    """Rate 0 on most channels over a line of 2200 frames: the delay grows to
-    2000 and then every frame shifts by force."""
+    """Rate 0 on most channels over a line of 2200 frames. The delay grows to
+    2000, and then every frame shifts by force."""
     c = Case(nb, seed, 4350)
     rng = c.rng
 
@@ -359,7 +356,7 @@ def case_reset(nb, seed):
     rst = start + 9 + 37
     c.reset(rst)
     c.line(rec, start, 120)
-    # The reset ends the line; the next line counts from the new sample 0.
+    # The reset ends the line, and the next line counts from the new sample 0.
     c.busy_until = rst - 1
     c.last_start = None
     rec = c.line(rst + 3, rst + 4, 200)
@@ -370,8 +367,9 @@ def case_reset(nb, seed):
 
 
 def case_illegal_bound(nb, seed):
-    """Not a legal use: lag 2000 with the start 40 frames after the origin
-    breaks the bound of section 5.2. The history-bound assertion must fire."""
+    """Not a legal use. Lag 2000 with the start 40 frames after the origin
+    breaks the bound of the Interface Specification, section 5.2, and the
+    history-bound assertion must fire."""
     c = Case(nb, seed, 2400)
     rng = c.rng
     rec = c.write_all(2, lambda t, a: random_word(rng, nb, t, lag_fn=lambda j: 2000))
@@ -381,8 +379,9 @@ def case_illegal_bound(nb, seed):
 
 
 def case_illegal_early_run(nb, seed):
-    """Not a legal use: the run frames follow the start after two idle frames
-    instead of eight (section 5.3). The preload assertion must fire."""
+    """Not a legal use. The run frames follow the start after two idle frames
+    instead of eight (Interface Specification, section 5.3), and the preload
+    assertion must fire."""
     c = Case(nb, seed, 400)
     rng = c.rng
     rec = c.write_all(2, lambda t, a: random_word(rng, nb, t))
@@ -392,8 +391,9 @@ def case_illegal_early_run(nb, seed):
 
 
 def case_illegal_table_write(nb, seed):
-    """Not a legal use: a table write in a run frame of a line (section 9 allows
-    them only outside lines). The table-write assertion must fire."""
+    """Not a legal use. A table write comes in a run frame of a line, where
+    the Interface Specification, section 9, allows none, and the table-write
+    assertion must fire."""
     c = Case(nb, seed, 400)
     rng = c.rng
     rec = c.write_all(2, lambda t, a: random_word(rng, nb, t))
@@ -402,6 +402,10 @@ def case_illegal_table_write(nb, seed):
     c.writes[start + 12] = (0, 5, random_word(rng, nb, 0))
     return c
 
+
+# ---------------------------------------------------------------------------
+# Command line
+# ---------------------------------------------------------------------------
 
 CASES = {
     "random": case_random,
@@ -426,7 +430,7 @@ def main():
     case = CASES[args.case](nb, args.seed)
     stim, exp = case.build()
     if case.run_shift:
-        # The run frames come run_shift frames early; no sums are expected.
+        # The run frames come run_shift frames early, and no sums are expected.
         moved = [word & ~(0xF << 33) for word in stim]
         for rec, word in enumerate(stim):
             if word >> 33 & 1:

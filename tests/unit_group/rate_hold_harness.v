@@ -1,10 +1,6 @@
 // ============================================================================
 // rate_hold_harness.v: focus-table rate path as chan_delay reads it
 // ============================================================================
-// The frame counter, line control and focus tables of rxbf_group, wired as in
-// rtl/group/rxbf_group.v. chan_delay reads rate_e and rate_o only through
-// sum and shift, both under s1_run, so the harness gives them out only in
-// s1_run cycles. Every other output of focus_tbl leaves as it is.
 `include "rxbf_defs.vh"
 
 module rate_hold_harness (
@@ -43,6 +39,7 @@ module rate_hold_harness (
     wire [16:0] rate_e;
     wire [16:0] rate_o;
 
+    // Wired as in rxbf_group
     group_ctl u_ctl (
         .clk         (clk_core),
         .rst_core_n  (rst_core_n),
@@ -102,6 +99,8 @@ module rate_hold_harness (
         .w_o       (w_o)
     );
 
+    // chan_delay reads the rates only through sum and shift, both under
+    // s1_run, so they are given out only in s1_run cycles.
     assign rate_e_read = s1_run ? rate_e : 17'd0;
     assign rate_o_read = s1_run ? rate_o : 17'd0;
 

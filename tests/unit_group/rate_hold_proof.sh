@@ -2,41 +2,33 @@
 # ============================================================================
 # rate_hold_proof.sh: the focus-table rate hold mutant on the rate path
 # ============================================================================
-#   tests/unit_group/rate_hold_proof.sh [J]
-#
-# Builds a miter of rate_hold_harness.v over the partition's RTL and over a
-# copy whose word register g_j[J].rate_q clears bit 11 whenever it holds
-# (J = 1 is the mutant that sign-off's mutants check leaves alive), and asks
-# ABC's property-directed reachability whether the harness outputs can ever
-# differ. The harness gives the rates out only in s1_run cycles, the only
-# ones in which chan_delay reads them.
-#
-# afe_strobe is held low. The frame counter then runs 0 to 15 from the reset,
-# as a strobe every 16 cycles keeps it once aligned (strobe_q comes with the
-# counter at 0 and sets it to 1, as counting would), and nothing else in the
-# harness reads the strobe. Every other input is free, the reset included;
-# registers and table words start at zero in both, and a table output that
-# its model leaves unknown reads zero in both. J = 2 is the control: that
-# register is read from its held value, so a difference must be found.
-# STROBE=free leaves afe_strobe free too.
-#
-# Exit 0: proved equal; 1: a difference, with its frame; 2: no answer.
+
 set -u
 cd "$(dirname "$0")/../.."
 ROOT=$(pwd)
+
+# The first argument picks the word register J. J = 1 is the mutant that the
+# mutant check of sign-off leaves alive. J = 2 is the control, whose register
+# is read from its held value, and a difference must be found there.
 J=${1:-1}
 WORK=${WORK:-$ROOT/build/unit_group/rate_hold_proof_j$J}
 LIMIT=${LIMIT:-1200}
+
+# afe_strobe is held low unless STROBE=free. The frame counter then runs 0 to
+# 15 from the reset, as a strobe every 16 cycles keeps it once aligned
+# (strobe_q comes with the counter at 0 and sets it to 1, as counting would),
+# and nothing else in the harness reads the strobe.
 STROBE=${STROBE:-low}
 HOLD_STROBE="delete -port miter/in_afe_strobe
 connect -set in_afe_strobe 1'b0"
 [ "$STROBE" = low ] || HOLD_STROBE=""
 
+# Work folder
 rm -rf "$WORK"
 mkdir -p "$WORK"
 cp -r rtl "$WORK/rtl_mutant"
 
-# Mutated copy
+# Copy in which g_j[J].rate_q clears bit 11 whenever it holds
 python3 - "$WORK/rtl_mutant/group/focus_tbl.v" "$J" <<'EOF' || exit 2
 import sys
 path, j = sys.argv[1], sys.argv[2]
@@ -53,6 +45,9 @@ open(path, "w").write(text.replace(old, new))
 EOF
 
 # Miter, written as AIGER
+# Every other input is free, the reset included. Registers and table words
+# start at zero in both designs, and a table output that its model leaves
+# unknown reads zero in both.
 sources() {
     echo "models/fakeram7_64x256.v $1/group/afe_capture.v $1/group/group_ctl.v $1/group/focus_tbl.v tests/unit_group/rate_hold_harness.v"
 }
@@ -87,11 +82,13 @@ EOF
 yosys -q -l "$WORK/yosys.log" "$WORK/miter.ys" > /dev/null 2>&1 || {
     echo "rate_hold_proof: the miter was not built, see $WORK/yosys.log"; exit 2; }
 
-# Signal correspondence first, then PDR on what is left
+# Signal correspondence, then PDR
 (cd "$WORK" && timeout $((LIMIT + 300)) yosys-abc -c \
     "read_aiger miter.aig; print_stats; strash; &get -n; &scl; &lcorr; &scorr; &put; print_stats; pdr -T $LIMIT" \
     > abc.log 2>&1)
 sed 's/\x1b\[[0-9;]*m//g' "$WORK/abc.log" | grep -E "i/o ="
+
+# Verdict
 if grep -q "Property proved" "$WORK/abc.log"; then
     grep -E "Invariant|Verification of invariant|Property proved" "$WORK/abc.log"
     echo "rate_hold_proof j=$J: proved equal"

@@ -1,21 +1,6 @@
-// Unit bench of rxbf_group: drives the partition's ports as the top does and
-// checks grp_* frame by frame against the reference model's group sums.
-//
-// Vectors come from gen_group_vectors.py (+dir=FOLDER): stim.hex holds one
-// record a frame, exp.hex the group sums due in each frame, meta.hex the frame
-// count. Port timing follows doc/interface.rst, section 9:
-//   - afe_strobe is high in cycle T_n (one in 16) with sample n on afe_data;
-//     afe_data carries random bits in the other cycles;
-//   - the top's frame cycle 0 is T_n + 1; ctl_* change at its end and hold for
-//     the frame (cycles T_n + 2 to T_n + 17); ctl_origin carries a random
-//     value in frames without ctl_start;
-//   - a table write sends its eight beats in cycles T_n + 2 to T_n + 9;
-//   - frame n is the cycles T_n + 1 to T_n + 16; group sums due in frame n must
-//     appear there, NB consecutive cycles with grp_beam 0 to NB-1, and no
-//     grp_valid may appear in any other frame.
-// A record flagged for reset stops the strobes, holds rst_core_n low for 8
-// cycles and waits 20 before the record's strobe, which is sample 0 again.
-// The clock period is 941 ps.
+// ============================================================================
+// tb_group.sv: unit testbench of rxbf_group
+// ============================================================================
 `timescale 1ps / 1ps
 `include "rxbf_defs.vh"
 
@@ -24,6 +9,9 @@ module tb_group;
     localparam int NB = `RXBF_NUM_BEAMS;
     localparam int MAXF = 8192;
 
+    // ------------------------------------------------------------------------
+    // Partition and clock
+    // ------------------------------------------------------------------------
     logic        clk_core = 1'b0;
     logic        rst_core_n = 1'b0;
     logic [31:0] afe_data = '0;
@@ -42,6 +30,7 @@ module tb_group;
     wire  [16:0] grp_sum;
     wire  [7:0]  scan_out;
 
+    // 941 ps clock
     always begin
         #470 clk_core = 1'b1;
         #471 clk_core = 1'b0;
@@ -70,6 +59,9 @@ module tb_group;
         .scan_out   (scan_out)
     );
 
+    // ------------------------------------------------------------------------
+    // Vectors and checks
+    // ------------------------------------------------------------------------
     logic [319:0] stim [0:MAXF-1];
     logic [143:0] expv [0:MAXF-1];
     logic [31:0]  meta [0:0];
@@ -94,7 +86,7 @@ module tb_group;
         end
     endtask
 
-    // Closes the count of frame cnt_fr.
+    // Close the frame count
     task automatic close_frame();
         if (cnt_fr >= 0) begin
             if (expv[cnt_fr][0]) begin
@@ -108,18 +100,21 @@ module tb_group;
         cnt = 0;
     endtask
 
-    // Checks the outputs of the cycle now running (frame cur_fr).
+    // Check the running cycle
     task automatic check_cycle();
         logic [16:0] want;
         if (cur_fr != cnt_fr) begin
             close_frame();
             cnt_fr = cur_fr;
         end
-        // The reset acts through two pin registers and the output register:
-        // the outputs are judged from the fourth cycle on.
+
+        // The outputs are judged from the fourth cycle on, because the reset
+        // acts through two pin registers and the output register.
         if (cyc < 4) begin
             return;
         end
+
+        // Unknown values
         if ($isunknown(grp_valid)) begin
             fail("grp_valid is unknown");
             return;
@@ -131,6 +126,8 @@ module tb_group;
             fail("grp_beam or grp_sum unknown while grp_valid is high");
             return;
         end
+
+        // Frame and order
         if (cur_fr < 0 || !expv[cur_fr][0]) begin
             fail($sformatf("group sum in a frame without one due (beam %0d, sum %0d)", grp_beam, $signed(grp_sum)));
             return;
@@ -146,6 +143,8 @@ module tb_group;
         if (grp_beam != cnt) begin
             fail($sformatf("grp_beam %0d, expected %0d", grp_beam, cnt));
         end
+
+        // Sum against the model
         want = expv[cur_fr][1 + 17 * cnt +: 17];
         if (grp_sum !== want) begin
             fail($sformatf("beam %0d: grp_sum %0d, model %0d", cnt, $signed(grp_sum), $signed(want)));
@@ -154,9 +153,8 @@ module tb_group;
         cnt++;
     endtask
 
-    // One clock edge. One picosecond after it the outputs of the new cycle
-    // (of frame next_fr) are checked and the caller may change the inputs,
-    // which the design takes at the following edge.
+    // One clock edge. The outputs of the new cycle (frame next_fr) are checked
+    // 1 ps after it, and the caller then sets the inputs for the next edge.
     task automatic tick(input int next_fr);
         @(posedge clk_core);
         #1;
@@ -165,8 +163,13 @@ module tb_group;
         check_cycle();
     endtask
 
+    // ------------------------------------------------------------------------
+    // Stimulus
+    // ------------------------------------------------------------------------
     initial begin
         logic [319:0] rec;
+
+        // Vectors
         if (!$value$plusargs("dir=%s", dir)) begin
             $fatal(1, "tb_group: +dir=FOLDER with stim.hex, exp.hex and meta.hex is required");
         end
@@ -189,9 +192,12 @@ module tb_group;
             end
         end
 
+        // Frames
         repeat (10) tick(-1);
         for (int n = 0; n < nframes; n++) begin
             rec = stim[n];
+
+            // First release or core reset
             if (rec[312] || n == 0) begin
                 if (n != 0) begin
                     rst_core_n = 1'b0;
@@ -202,26 +208,34 @@ module tb_group;
                 rst_core_n = 1'b1;
                 repeat (20) tick(-1);
             end
-            // Cycle T_n: the strobe with sample n. The cycle belongs to the
-            // previous frame (or to none after a reset); tick() names the
-            // frame of the cycle that begins at its edge.
+
+            // Cycle T_n carries the strobe with sample n and still belongs to
+            // the previous frame. tick() names the frame of the cycle that
+            // begins at its edge.
             afe_strobe = 1'b1;
             afe_data = rec[31:0];
             tick(n);
-            // Cycle T_n + 1: the top's frame cycle 0.
+
+            // Cycle T_n + 1 (frame cycle 0)
             afe_strobe = 1'b0;
             afe_data = $urandom;
             tick(n);
-            // Cycles T_n + 2 to T_n + 16.
+
+            // Cycles T_n + 2 to T_n + 16
             for (int k = 2; k <= 16; k++) begin
                 afe_data = $urandom;
+
+                // Line control
                 if (k == 2) begin
                     ctl_start = rec[32];
                     ctl_run = rec[33];
                     ctl_zone = rec[36:34];
-                    // ctl_origin counts only in a start frame (section 9)
+                    // ctl_origin is read only in a start frame, so it
+                    // carries a random value in the others.
                     ctl_origin = rec[32] ? rec[47:37] : 11'($urandom);
                 end
+
+                // Table write beats
                 if (rec[48] && k <= 9) begin
                     tbl_valid = 1'b1;
                     tbl_table = rec[49];
@@ -232,12 +246,14 @@ module tb_group;
                     tbl_valid = 1'b0;
                     tbl_data = $urandom;
                 end
+
                 if (k < 16) begin
                     tick(n);
                 end
             end
         end
-        // After the last record: one more frame of cycles, then close.
+
+        // One more frame, then the verdict
         repeat (17) tick(-1);
         close_frame();
         if (frames_seen != frames_due) begin
