@@ -1,17 +1,7 @@
 #!/usr/bin/env python3
-"""Vectors for the unit tests of the top's units (tests/unit_top).
-
-Writes, into the folder given as the first argument (default
-build/unit_top/vec), stimulus and expected results computed with the
-reference model model/rxbf_model.py (interface specification, section 6):
-
-  cic_in.hex   cic_exp.hex    cic_dec against cic()
-  fir_cw.hex   fir_in.hex     fir_exp.hex   comp_fir against fir()
-  out_in.hex   out_stall.hex                out_stage against apply_drops()
-
-Each file holds one hexadecimal word a line; the bit fields are listed
-beside each writer and in the benches. The draws use a fixed seed.
-"""
+# ============================================================================
+# gen_vectors.py: vectors of the rxbf_top unit tests
+# ============================================================================
 
 import os
 import random
@@ -48,21 +38,26 @@ def tag_bits(f, k_count, bounds, bank):
     }
 
 
-# ---------------------------------------------------------------- CIC
+# ---------------------------------------------------------------------------
+# CIC
+# ---------------------------------------------------------------------------
 
 def cic_lines(rng):
     """(ysum per beam, bounds, bank) for each line of the CIC test."""
     lines = []
-    # Random sums over the full 19-bit range of four group sums.
+    # Random sums, full 19-bit range
     k_count = 5
     ys = [[rng.randint(-131072, 131072) for _ in range(4 * k_count)] for _ in range(NB)]
     lines.append((ys, [3, 7, 9, 30, 2, 11, 50], 0))
-    # A short line right after: the state must start from zero again.
+
+    # A short line follows at once, to check that the state starts from zero
+    # again.
     k_count = 2
     ys = [[rng.choice([-131072, 131072, rng.randint(-131072, 131072)])
            for _ in range(4 * k_count)] for _ in range(NB)]
     lines.append((ys, [0, 1, 2, 3, 4, 5, 6], 1))
-    # A long line at full scale: the integrators wrap at 25 bits.
+
+    # A long line at full scale makes the integrators wrap at 25 bits.
     k_count = 70
     ys = []
     for b in range(NB):
@@ -107,7 +102,9 @@ def gen_cic(folder, rng):
         out.write("localparam CIC_IN_N = %d;\nlocalparam CIC_EXP_N = %d;\n" % (len(stim), len(exp)))
 
 
-# ---------------------------------------------------------------- FIR
+# ---------------------------------------------------------------------------
+# FIR
+# ---------------------------------------------------------------------------
 
 def coef_word(h, t):
     """256-bit SRAM word t of one zone: COEF_WR payload word i = {h[8i+2t+1], h[8i+2t]}."""
@@ -120,13 +117,14 @@ def coef_word(h, t):
 
 
 def gen_fir(folder, rng):
-    # Coefficients of both banks, all zones; extremes included.
+    # Coefficients, extremes included
     coefs = [[[rng.randint(-32768, 32767) for _ in range(64)] for _ in range(8)] for _ in range(2)]
     coefs[0][0] = [32767] * 64
     coefs[0][1] = [-32768] * 64
     coefs[1][7] = [(-32768 if j % 2 else 32767) for j in range(64)]
-    # The first load writes all 64 words; the later writes (during lines)
-    # replace bank 1 zone 2 and bank 0 zone 3 with new values.
+
+    # The first load writes all 64 words. The writes during lines later
+    # replace bank 1 zone 2 and bank 0 zone 3.
     new_b1z2 = [rng.randint(-32768, 32767) for _ in range(64)]
     new_b0z3 = [rng.randint(-32768, 32767) for _ in range(64)]
 
@@ -137,27 +135,32 @@ def gen_fir(folder, rng):
                 addr = (bank << 5) | (zone << 2) | t
                 cw_first.append((addr << 256) | coef_word(coefs[bank][zone], t))
 
-    # Lines: (k_count, bounds, bank, u per beam, writes issued during the line)
+    # Lines as (k_count, bounds, bank, u per beam, writes during the line)
     lines = []
-    # 1: long line (k >= 64 reached), bank 0, all zones, full 16-bit samples.
+
+    # Line 1, long (k >= 64), bank 0, all zones, full 16-bit samples
     k_count = 70
     u = [[rng.randint(-32768, 32767) for _ in range(k_count)] for _ in range(NB)]
     u[0] = [32767] * k_count
     u[1] = [-32768] * k_count
     lines.append((k_count, [4, 40, 80, 120, 160, 200, 240], 0, u,
                   [(1, 2, new_b1z2)]))
-    # 2: short line, bank 1, uses the zone written during line 1; CIC range.
+
+    # Line 2, short, bank 1, zone written during line 1, CIC range
     k_count = 9
     u = [[rng.randint(-16384, 16384) for _ in range(k_count)] for _ in range(NB)]
     lines.append((k_count, [8, 8, 12, 40, 40, 40, 40], 1, u, [(0, 3, new_b0z3)]))
-    # 3: one output per beam, bank 0, zone 3 (written during line 2).
+
+    # Line 3, one output per beam, bank 0, zone 3 written during line 2
     u = [[rng.randint(-16384, 16384)] for _ in range(NB)]
     lines.append((1, [0, 0, 0, 100, 100, 100, 100], 0, u, []))
-    # 4: back to back with line 3's tail at the shortest line spacing.
+
+    # Line 4, after line 3 at the shortest line spacing
     k_count = 4
     u = [[rng.randint(-16384, 16384) for _ in range(k_count)] for _ in range(NB)]
     lines.append((k_count, [1, 2, 3, 4, 5, 6, 7], 1, u, []))
 
+    # Samples, outputs and later writes
     stim = []
     exp = []
     cw_later = []
@@ -178,8 +181,8 @@ def gen_fir(folder, rng):
                 e |= (1 if (k == 0 and b == 0) else 0) << 21
                 e |= bank << 22
                 exp.append(e)
-        # Writes issued while this line runs take effect for later lines;
-        # they go to the bank this line does not use.
+        # Writes issued while this line runs go to the bank that it does not
+        # use, and take effect for later lines.
         for wbank, wzone, h in writes:
             assert wbank != bank
             for t in range(4):
@@ -197,7 +200,9 @@ def gen_fir(folder, rng):
         out.write("localparam FIR_EXP_N = %d;\n" % len(exp))
 
 
-# ---------------------------------------------------------------- output stage
+# ---------------------------------------------------------------------------
+# Output stage
+# ---------------------------------------------------------------------------
 
 def out_line(rng, k_count, tag):
     """Samples of one line in port order: (data, beam, last)."""
@@ -209,9 +214,12 @@ def out_line(rng, k_count, tag):
 
 
 def write_stall_case(stall, case, drains, offered):
-    """Case record: 0x800000 | lines; per line 0x400000 | samples and its
-    samples, then 0x100000 | n where the port takes n samples before the
-    next line; then 0x200000 | offered and the samples offered after it."""
+    """Case record of out_stall.hex.
+
+    The record opens with 0x800000 | lines. Each line gives 0x400000 |
+    samples, its samples, and 0x100000 | n, the port taking n samples before
+    the next line. Then come 0x200000 | offered and the samples offered.
+    """
     stall.append(0x800000 | len(case))
     for index, samples in enumerate(case):
         stall.append(0x400000 | len(samples))
@@ -225,9 +233,11 @@ def write_stall_case(stall, case, drains, offered):
 
 def drain_rule(case, drains, depth=m.OUT_DEPTH):
     """Samples offered under a stall in which the port takes drains[i]
-    samples after line i (section 6.3: reservation at a line's first
-    sample, non-last samples beyond the reserved entries, beam_last samples
-    into their reserved entries; two registers ahead of the queue)."""
+    samples after line i.
+
+    The drop rule is that of the Interface Specification, section 6.3, with
+    two registers ahead of the queue.
+    """
     held = []
     reserved = 0
     taken = 0
@@ -252,7 +262,7 @@ def drain_rule(case, drains, depth=m.OUT_DEPTH):
 
 
 def gen_out(folder, rng):
-    # Free-flow lines (no drops under the ready patterns of the bench).
+    # Free-flow lines
     lines = [out_line(rng, kc, i + 1) for i, kc in enumerate([3, 1, 6, 2, 9])]
     stim = []
     for samples in lines:
@@ -262,8 +272,9 @@ def gen_out(folder, rng):
             stim.append((d & 0xFFFF) | (b << 16) | (last << 20) | (first << 21))
     write_hex(os.path.join(folder, "out_in.hex"), stim, 22)
 
-    # Full stall from before the first line: three cases, each a list of
-    # lines computed while beam_ready is low, then drained.
+
+    # Full stalls from before the first line. Each case is a list of lines
+    # computed while beam_ready is low, then drained.
     cases = [
         [out_line(rng, 4, 0x21), out_line(rng, 3, 0x22)],          # second line dropped whole
         [out_line(rng, 5, 0x31), out_line(rng, 2, 0x32)],          # non-last drops, then a dropped line
@@ -275,11 +286,12 @@ def gen_out(folder, rng):
         kept = m.apply_drops(case, [(0, len(case) - 1)], NB, m.OUT_DEPTH)
         offered = [s for line in kept for s in line]
         write_stall_case(stall, case, {}, offered)
-    # A stall with a partial drain: after the first line the port takes 6
-    # samples, so the second line's first sample finds exactly NB entries
-    # free (kept), and its other non-last samples are dropped. apply_drops
-    # models full stalls only, so this case follows the rule of section 6.3
-    # step by step (drain_rule below).
+
+    # A stall with a partial drain. The port takes 6 samples after the first
+    # line, so the first sample of the second line finds exactly NB entries
+    # free and the line is kept, while its other non-last samples are dropped.
+    # apply_drops models full stalls only, and drain_rule follows the rule step
+    # by step instead.
     case = [out_line(rng, 4, 0x61), out_line(rng, 2, 0x62)]
     write_stall_case(stall, case, {0: 6}, drain_rule(case, {0: 6}))
     write_hex(os.path.join(folder, "out_stall.hex"), stall, 24)

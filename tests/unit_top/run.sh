@@ -1,27 +1,25 @@
 #!/bin/sh
-# Unit tests of the top's units (rtl/top, rtl/lib).
-#
-#   tests/unit_top/run.sh [verilator|four_state|all] [bench ...]
-#
-# Runs from the repository root. Vectors are written by gen_vectors.py from
-# model/rxbf_model.py into build/unit_top/vec; the simulators build into
-# build/unit_top/<simulator>/<bench>. A bench passes when it ends with
-# "<bench> PASS"; any other end (an error, a failed assertion, a missing
-# tool or file) fails the run, and the script exits non-zero.
+# ============================================================================
+# run.sh: unit tests of the rxbf_top units
+# ============================================================================
+
 set -u
 cd "$(dirname "$0")/../.."
 ROOT=$(pwd)
 OUT=$ROOT/build/unit_top
 VEC=$OUT/vec
+
+# Simulators and benches
 SIMS=${1:-all}
 shift 2>/dev/null || true
 BENCHES=${*:-"tb_cic_dec tb_comp_fir tb_out_stage tb_cmd_decode tb_cmd_cdc"}
 PY=${PYTHON:-python3}
 
+# Vectors
 mkdir -p "$VEC"
 $PY tests/unit_top/gen_vectors.py "$VEC" || { echo "FAIL: vector generation"; exit 1; }
 
-# Design files of each bench (beside the bench itself).
+# Design files of each bench
 files_of() {
     case $1 in
         tb_cic_dec)    echo "rtl/top/cic_dec.v" ;;
@@ -33,6 +31,7 @@ files_of() {
     esac
 }
 
+# Build and run
 status=0
 summary=""
 for sim in verilator four_state; do
@@ -70,5 +69,7 @@ $sim $tb FAIL (exit $rc, see ${log#$ROOT/})"
         fi
     done
 done
+
+# Summary
 echo "$summary"
 exit $status

@@ -1,14 +1,6 @@
-// Unit test of cic_dec against cic() of model/rxbf_model.py.
-//
-// Stimulus (cic_in.hex, one beat a line): [18:0] Y, [22:19] beam,
-// [23] first, [24] comb, [25] k0, [26] klast, [32:27] kk, [33] kbig,
-// [36:34] zone, [37] bank. The NB beats of a frame are driven in NB
-// consecutive cycles, one frame every 16 cycles, with 10 idle frames
-// between lines (a line starts where first is set).
-// Expected (cic_exp.hex, one output a line): [15:0] u, [19:16] beam,
-// [20] k0, [21] klast, [27:22] kk, [28] kbig, [31:29] zone, [32] bank.
-// Lines: random sums, a short line at the extremes right after, and a
-// 280-frame line at full scale whose integrators wrap at 25 bits.
+// ============================================================================
+// tb_cic_dec.sv: unit testbench of cic_dec
+// ============================================================================
 `timescale 1ps/1ps
 `include "rxbf_defs.vh"
 
@@ -74,6 +66,7 @@ module tb_cic_dec;
         .u_bank   (u_bank)
     );
 
+    // 941 ps clock
     initial begin
         clk = 1'b0;
         forever begin
@@ -82,7 +75,7 @@ module tb_cic_dec;
         end
     end
 
-    // Output checker.
+    // Output checker
     always @(posedge clk) begin
         if (rst_n && u_valid) begin
             if (n_out >= CIC_EXP_N) begin
@@ -98,6 +91,7 @@ module tb_cic_dec;
         end
     end
 
+    // One beat of a frame
     task automatic drive_beat(input [39:0] w);
         begin
             in_valid = 1'b1;
@@ -115,6 +109,7 @@ module tb_cic_dec;
         end
     endtask
 
+    // Idle cycles
     task automatic idle(input integer cycles);
         begin
             in_valid = 1'b0;
@@ -124,11 +119,14 @@ module tb_cic_dec;
     endtask
 
     initial begin
+        // Vectors
         if (!$value$plusargs("vec=%s", vec)) begin
             vec = "build/unit_top/vec";
         end
         $readmemh({vec, "/cic_in.hex"}, stim);
         $readmemh({vec, "/cic_exp.hex"}, expv);
+
+        // Reset
         errors   = 0;
         n_out    = 0;
         rst_n    = 1'b0;
@@ -136,6 +134,8 @@ module tb_cic_dec;
         repeat (4) @(negedge clk);
         rst_n = 1'b1;
         idle(5);
+
+        // Frames of NB beats
         i = 0;
         while (i < CIC_IN_N) begin
             if (stim[i][23] && i != 0) begin
@@ -147,6 +147,8 @@ module tb_cic_dec;
             end
             idle(16 - NB);
         end
+
+        // Verdict
         idle(40);
         if (n_out != CIC_EXP_N) begin
             $display("ERROR cic: %0d outputs, expected %0d", n_out, CIC_EXP_N);

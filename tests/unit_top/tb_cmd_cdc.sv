@@ -1,36 +1,6 @@
-// Unit test of cmd_cdc: the command queue across clk_seq (5 ns) and
-// clk_core (941 ps), and its resets (interface specification, sections 4.1
-// and 7).
-//
-// The bench builds the top's reset network around the unit: rst_sync in
-// each domain, and the second rst_sync that gives the top's core reset. A
-// sender streams packets (header 0x7F, len 0 to 20, then len payload words,
-// each word carrying a sequence number) and holds cmd_valid and cmd_data
-// until each transfer; a receiver pops at random. The expected stream is modelled at the port:
-//   * every word transferred while the queue is open is received once, in
-//     order, unless a reset discards it;
-//   * core reset: words not yet received are lost; words transferred from
-//     the assertion until cmd_ready has fallen and risen again are dropped;
-//     after that, the words that complete the packet in progress (by the
-//     port's own count of transfers) are dropped, and the next header is
-//     received; cmd_ready must fall at the third clk_seq edge after the
-//     assertion, or at the fourth when the first synchronizer flop misses
-//     the first edge;
-//   * seq reset: cmd_ready is low from the assertion; the receiver may still
-//     take queued words in the first three clk_core edges after it, none
-//     after that until the restart; the sender restarts on a header, and
-//     rd_abort pulses once if the queue was open.
-// Monitors: cmd_ready changes only at clk_seq rising edges (or falls with the
-// seq reset); no transfer is accepted while rst_seq_n is low; while the core
-// side is open, the synchronized write pointer moves by at most one Gray
-// step a clk_core cycle (no jump is ever seen); the queue holds exactly 17
-// words (16 and the staging register) when the receiver stops.
-// Directed resets: core reset alone at random phases and widths (one
-// shorter than a clk_seq cycle), core reset 20 ps before a clk_seq edge while
-// the sender streams, the same with the first flop of u_sync_core_up made to
-// keep its old value at that edge (a setup miss), seq reset alone at random phases and 20 ps after a
-// clk_seq edge that wrote the FIFO, both resets overlapping; each followed by
-// traffic from the first cycle in which cmd_ready is high.
+// ============================================================================
+// tb_cmd_cdc.sv: unit testbench of cmd_cdc and its resets
+// ============================================================================
 `timescale 1ps/1ps
 `include "rxbf_defs.vh"
 
@@ -40,6 +10,9 @@ module tb_cmd_cdc;
     localparam CORE_HIGH = 471;
     localparam CORE_LOW  = 470;
 
+    // ------------------------------------------------------------------------
+    // Unit, reset network and clocks
+    // ------------------------------------------------------------------------
     reg         clk_seq;
     reg         clk_core;
     reg         rst_core_pin_n;
@@ -53,7 +26,7 @@ module tb_cmd_cdc;
     reg         rd_pop;
     wire        rd_abort;
 
-    // The top's reset network.
+    // Reset network of the top
     wire        rst_core_sync_n;
     wire        rst_seq_sync_n;
     wire        rst_core_q_n;
@@ -95,7 +68,7 @@ module tb_cmd_cdc;
         .rd_abort       (rd_abort)
     );
 
-    // Clocks: clk_seq starts 1.3 ns late so that the phases drift.
+    // clk_seq starts 1.3 ns late, so that the phases of the clocks drift.
     initial begin
         clk_seq = 1'b0;
         #1300;
@@ -113,9 +86,9 @@ module tb_cmd_cdc;
         end
     end
 
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Bench state
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     integer     errors;
     logic [31:0] expq [$];
     integer     n_xfer;
@@ -151,9 +124,10 @@ module tb_cmd_cdc;
     integer     restart_min;    // clk_seq edges from a reset release to cmd_ready
     integer     restart_max;
 
-    // ------------------------------------------------------------------
-    // Sender (clk_seq): a new word after each transfer, at a falling edge
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
+    // Sender (clk_seq)
+    // ------------------------------------------------------------------------
+    // A new word is offered after each transfer, at a falling edge.
     function automatic [31:0] next_word(input reg restart);
         reg [31:0] w;
         integer len;
@@ -197,16 +171,19 @@ module tb_cmd_cdc;
         end
     end
 
-    // ------------------------------------------------------------------
-    // Transfers at the port and the expected stream
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
+    // Port transfers and the expected stream
+    // ------------------------------------------------------------------------
+    // The expected stream follows the reset rules of the Interface
+    // Specification, section 7.
     always @(posedge clk_seq) begin
         last_seq_edge = $time;
         if (!rst_seq_pin_n && cmd_ready) begin
             $display("ERROR cdc: cmd_ready high at a clk_seq edge in the seq reset (%0t)", $time);
             errors = errors + 1;
         end
-        // Leaving the drop window of a core reset: cmd_ready fell and rose.
+
+        // End of the drop window
         if (drop_all) begin
             if (!cmd_ready) begin
                 saw_low = 1'b1;
@@ -215,6 +192,8 @@ module tb_cmd_cdc;
                 skip_b = (frm_left_b != 0);
             end
         end
+
+        // cmd_ready after a core reset
         if (core_rst_watch && cmd_ready) begin
             ready_edges = ready_edges + 1;
             if (ready_edges > (late_sync ? 4 : 3)) begin
@@ -226,6 +205,8 @@ module tb_cmd_cdc;
             core_rst_watch = 1'b0;
             fall_edge = ready_edges;
         end
+
+        // Transfer
         if (cmd_valid && cmd_ready) begin
             if (debug) begin
                 $display("%0t transfer %h drop_all=%0d skip=%0d frm=%0d", $time, cmd_data, drop_all, skip_b, frm_left_b);
@@ -251,8 +232,8 @@ module tb_cmd_cdc;
         end
     end
 
-    // cmd_ready comes from a clk_seq flop: it changes only at clk_seq edges,
-    // or falls with the seq reset.
+    // cmd_ready changes only at clk_seq edges, or falls with the seq reset,
+    // because it comes from a clk_seq flop.
     always @(cmd_ready) begin
         if ($time != last_seq_edge && !(cmd_ready == 1'b0 && !rst_seq_sync_n) && $time > 0) begin
             $display("ERROR cdc: cmd_ready changed to %0d between clk_seq edges (%0t)", cmd_ready, $time);
@@ -260,7 +241,7 @@ module tb_cmd_cdc;
         end
     end
 
-    // Core reset: everything not yet received is lost; the drop window opens.
+    // A core reset loses every word not yet received and opens the drop window.
     always @(negedge rst_core_pin_n) begin
         if (debug) begin
             $display("%0t core reset", $time);
@@ -273,8 +254,9 @@ module tb_cmd_cdc;
         n_core_resets = n_core_resets + 1;
     end
 
-    // Seq reset: cmd_ready low at once; framing restarts; the sender
-    // restarts on a header; queued words may be popped for three more edges.
+    // A seq reset lowers cmd_ready at once and restarts the framing and the
+    // sender, which starts again on a header. Queued words may still be popped
+    // for three more clk_core edges.
     always @(negedge rst_seq_pin_n) begin
         #1;
         if (cmd_ready !== 1'b0) begin
@@ -290,13 +272,15 @@ module tb_cmd_cdc;
         n_seq_resets = n_seq_resets + 1;
     end
 
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Receiver (clk_core)
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
+    // Random pops
     always @(negedge clk_core) begin
         rd_pop = ($urandom_range(99, 0) < pop_pct);
     end
 
+    // Received words
     always @(posedge clk_core) begin
         if (seq_grace_on) begin
             if (seq_grace == 0) begin
@@ -325,7 +309,8 @@ module tb_cmd_cdc;
         if (rst_core_q_n && rd_abort) begin
             n_abort = n_abort + 1;
         end
-        // No write-pointer jump is ever seen by an open core side.
+
+        // Write-pointer steps, core side
         if (open_q && dut.core_ack && rst_core_q_n && ($countones(wptr_c_q ^ dut.wptr_gray_c) > 1)) begin
             $display("ERROR cdc: the core side saw the write pointer jump from %b to %b (%0t)", wptr_c_q, dut.wptr_gray_c, $time);
             errors = errors + 1;
@@ -334,20 +319,19 @@ module tb_cmd_cdc;
         open_q = dut.core_ack && rst_core_q_n;
     end
 
-    // ------------------------------------------------------------------
-    // Sequence
-    // ------------------------------------------------------------------
+    // ------------------------------------------------------------------------
+    // Test sequence
+    // ------------------------------------------------------------------------
     task automatic run_ns(input integer ns);
         begin
             #(ns * 1000);
         end
     endtask
 
-    // Waits, after the release of a reset pin, until cmd_ready has fallen
-    // (a core reset lowers it at the third clk_seq edge after the assertion,
-    // the fourth after a setup miss, which may come after a short pulse ends)
-    // and risen again; records the
-    // number of clk_seq edges from the release to the rise.
+    // Wait for cmd_ready to fall and rise again after a reset pin is released,
+    // and record the clk_seq edges from the release to the rise. After a short
+    // pulse the fall can still be ahead, at the third clk_seq edge after the
+    // assertion or the fourth after a setup miss.
     task automatic wait_ready(input string what);
         integer t;
         begin
@@ -461,7 +445,8 @@ module tb_cmd_cdc;
         cmd_data       = 32'd0;
         rd_pop         = 1'b0;
 
-        // Power-up: both resets, released apart.
+
+        // Power-up, resets released apart
         rst_core_pin_n = 1'b0;
         rst_seq_pin_n  = 1'b0;
         run_ns(30);
@@ -474,7 +459,7 @@ module tb_cmd_cdc;
         wait_ready("power-up");
         run_ns(3000);
 
-        // The queue holds 16 words and the staging register.
+        // Full queue, 17 words
         drain("before the full-queue case");
         pop_pct = 0;
         run_ns(20);
@@ -489,21 +474,24 @@ module tb_cmd_cdc;
         pop_pct = 70;
         run_ns(1500);
 
-        // Core reset alone, mid-packet, at random phases and widths.
+        // Core resets alone, mid-packet, at random phases and widths. Every
+        // third pulse is 1.5 ns, shorter than a clk_seq cycle.
         for (r = 0; r < 12; r = r + 1) begin
             #($urandom_range(4999, 0));
             core_reset((r % 3 == 0) ? 1500 : $urandom_range(40000, 3000));
             run_ns($urandom_range(600, 150));
         end
-        // Core reset 20 ps before a clk_seq edge while the sender streams.
+
+        // Core reset 20 ps before clk_seq
         for (r = 0; r < 4; r = r + 1) begin
             before_seq_edge(20 + r * 5);
             core_reset(2000 + r * 3000);
             run_ns(300);
         end
-        // The same, with the first synchronizer flop keeping its old value
-        // at the first edge as after a setup miss: cmd_ready falls at the
-        // fourth edge, and the words up to it are dropped.
+
+        // The same with a setup miss, the first synchronizer flop keeping its
+        // old value at the first edge. cmd_ready then falls at the fourth
+        // edge, and the words up to it are dropped.
         pop_pct = 100;
         for (r = 0; r < 4; r = r + 1) begin
             before_seq_edge(20);
@@ -530,13 +518,14 @@ module tb_cmd_cdc;
         pop_pct = 70;
         run_ns(500);
 
-        // Seq reset alone, mid-packet, at random phases.
+        // Seq resets at random phases
         for (r = 0; r < 12; r = r + 1) begin
             #($urandom_range(4999, 0));
             seq_reset($urandom_range(30000, 6000));
             run_ns($urandom_range(600, 150));
         end
-        // Seq reset 20 ps after a clk_seq edge that wrote the FIFO.
+
+        // Seq reset after a FIFO write
         for (r = 0; r < 6; r = r + 1) begin
             @(posedge clk_seq);
             while (!(dut.stg_valid && !dut.fill[4] && dut.seq_state == 2'd2)) begin
@@ -552,7 +541,7 @@ module tb_cmd_cdc;
         pop_pct = 70;
         run_ns(500);
 
-        // Both resets, overlapping in both orders.
+        // Overlapping resets, both orders
         for (r = 0; r < 4; r = r + 1) begin
             #($urandom_range(4999, 0));
             if (r % 2 == 0) begin
@@ -577,6 +566,7 @@ module tb_cmd_cdc;
         end
         drain("both resets");
 
+        // Verdict
         if (n_recv == 0 || n_dropped == 0) begin
             $display("ERROR cdc: %0d words received, %0d dropped: the cases did not run", n_recv, n_dropped);
             errors = errors + 1;
@@ -589,7 +579,7 @@ module tb_cmd_cdc;
         $finish;
     end
 
-    // Watchdog.
+    // Watchdog
     initial begin
         #(400_000_000);
         $fatal(1, "tb_cmd_cdc FAIL: watchdog");

@@ -1,19 +1,6 @@
-// Unit test of cmd_decode (interface specification, sections 4.2 and 4.3).
-//
-// The bench holds the command queue (rd_valid, rd_data, rd_pop) and plays
-// line_seq (line_ok, focus_ok, desc_take) and comp_fir (coef_wr_done one
-// cycle after the request, line_done). Directed cases:
-//   1 unknown opcodes and known opcodes with another len are skipped whole;
-//   2 BANK_SWAP toggles the bank that COEF_WR writes (the shadow bank);
-//   3 LINE waits at its header for line_ok and for the previous descriptor
-//     to be copied; the descriptor fields;
-//   4 FOCUS_WR waits for focus_ok; its eight beats;
-//   5 COEF_WR waits while a line taken earlier with the shadow bank has
-//     outputs to compute, in both orders around BANK_SWAP, and does not wait
-//     for lines of the active bank;
-//   6 rd_abort cuts off a LINE (line_cancel, its bank is free again), a
-//     COEF_WR (nothing written) and a FOCUS_WR (fewer than eight beats).
-// While a header waits, the decoder must not pop it.
+// ============================================================================
+// tb_cmd_decode.sv: unit testbench of cmd_decode
+// ============================================================================
 `timescale 1ps/1ps
 `include "rxbf_defs.vh"
 
@@ -47,12 +34,12 @@ module tb_cmd_decode;
     reg          line_done;
     reg          line_done_bank;
 
-    // Command queue of the bench.
+    // Command queue of the bench
     reg  [31:0]  q [0:255];
     integer      q_head;
     integer      q_tail;
 
-    // Event counts and last values.
+    // Event counts and last values
     integer      errors;
     integer      n_take;
     integer      n_cancel;
@@ -97,6 +84,7 @@ module tb_cmd_decode;
         .line_done_bank (line_done_bank)
     );
 
+    // 941 ps clock
     initial begin
         clk = 1'b0;
         forever begin
@@ -109,6 +97,7 @@ module tb_cmd_decode;
     assign rd_valid = (q_head != q_tail) && !rd_abort;
     assign rd_data  = q[q_head[7:0]];
 
+    // Pops, events and the write acknowledge of comp_fir
     always @(posedge clk) begin
         if (rst_n) begin
             if (rd_pop && !rd_valid) begin
@@ -145,6 +134,7 @@ module tb_cmd_decode;
         end
     end
 
+    // Queue and checks
     task automatic push(input [31:0] w);
         begin
             q[q_tail[7:0]] = w;
@@ -192,6 +182,7 @@ module tb_cmd_decode;
     endtask
 
     initial begin
+        // Reset
         errors         = 0;
         n_take         = 0;
         n_cancel       = 0;
@@ -212,10 +203,12 @@ module tb_cmd_decode;
         rst_n = 1'b1;
         cycles(2);
 
-        // 1: skipped packets, then a COEF_WR into bank 1 (bank 0 is active).
+        // The cases follow the Interface Specification, sections 4.2 and 4.3.
+
+        // Case 1, skipped packets and a COEF_WR
         push(32'h7E03_0000);
         push_pay(3, 32'h0103_0000);
-        push(32'h0405_0000);            // BANK_SWAP with len 5: skipped
+        push(32'h0405_0000);            // BANK_SWAP with len 5, skipped
         push_pay(5, 32'h0405_0000);
         push(32'h0105_0000);            // LINE with len 5
         push_pay(5, 32'h0001_0000);
@@ -224,7 +217,7 @@ module tb_cmd_decode;
         push(32'h0309_0000);            // COEF_WR with len 9
         push_pay(9, 32'h0300_0000);
         push(32'h00_00_0000);           // opcode 0, len 0
-        push(32'h0308_001D);            // COEF_WR zone 7, tap group 1
+        push(32'h0308_001D);            // COEF_WR zone 7, tap group 1, into bank 1
         push_pay(8, 32'hC0EF_0000);
         cycles(60);
         expect_drained("case 1");
@@ -236,7 +229,7 @@ module tb_cmd_decode;
             expect_int("case 1: write data word", cw_data_last[32 * k +: 32], 32'hC0EF_0000 + k);
         end
 
-        // 2: BANK_SWAP makes bank 1 active; COEF_WR then writes bank 0.
+        // Case 2, COEF_WR into bank 0 after a swap
         push(32'h0400_0000);
         push(32'h0308_0002);
         push_pay(8, 32'h5A00_0000);
@@ -247,7 +240,7 @@ module tb_cmd_decode;
         push(32'h0400_0000);            // back to bank 0 active
         cycles(3);
 
-        // 3: LINE waits for line_ok, then for the previous descriptor.
+        // Case 3, LINE waiting for line_ok and the descriptor copy
         line_ok = 1'b0;
         cycles(1);
         k = n_pop;
@@ -266,7 +259,7 @@ module tb_cmd_decode;
         expect_int("case 3: length", desc_length, 16'h0123);
         expect_int("case 3: bounds", desc_bounds == {16'h0077, 16'h0066, 16'h0055, 16'h0044, 16'h0033, 16'h0022, 16'h0011}, 1);
         expect_int("case 3: bank", desc_bank, 0);
-        push(32'h0104_0000);            // second LINE: waits for desc_take
+        push(32'h0104_0000);            // second LINE, waiting for desc_take
         push_pay(4, 32'h0009_0001);
         cycles(6);
         expect_int("case 3: second take before the copy", n_take, 1);
@@ -280,11 +273,11 @@ module tb_cmd_decode;
         cycles(1);
         desc_take = 1'b0;
         expect_drained("case 3");
-        // Two lines with bank 0 are now counted until their outputs end.
+        // Both lines use bank 0, and they are counted until their outputs end.
         pulse_done(1'b0);
         pulse_done(1'b0);
 
-        // 4: FOCUS_WR waits for focus_ok, then sends eight beats.
+        // Case 4, FOCUS_WR waiting for focus_ok
         focus_ok = 1'b0;
         push(32'h0208_2A1A);            // mask 0xA, table 1, address 0x2A
         push_pay(8, 32'hF0C0_0000);
@@ -301,8 +294,8 @@ module tb_cmd_decode;
         end
         expect_drained("case 4");
 
-        // 5a: LINE A (bank 0), BANK_SWAP, LINE B (bank 1), COEF_WR into
-        // bank 0 waits for A and not for B.
+        // Case 5a. After LINE A (bank 0), BANK_SWAP and LINE B (bank 1), a
+        // COEF_WR into bank 0 waits for A and not for B.
         push(32'h0104_0000);
         push_pay(4, 32'h0000_0008);
         cycles(10);
@@ -321,14 +314,16 @@ module tb_cmd_decode;
         desc_take = 1'b0;
         cycles(20);
         expect_int("case 5a: writes while the bank is in use", n_cw, 2);
-        pulse_done(1'b1);               // line B ends: COEF_WR still waits
+        pulse_done(1'b1);               // line B ends, COEF_WR still waits
         cycles(5);
         expect_int("case 5a: writes after the other bank's line", n_cw, 2);
         pulse_done(1'b0);               // line A ends
         cycles(16);
         expect_int("case 5a: writes", n_cw, 3);
         expect_int("case 5a: write address", cw_addr_last, 6'h07);
-        // 5b: LINE (bank 1), BANK_SWAP, COEF_WR into bank 1 waits.
+
+        // Case 5b. After a LINE in bank 1 and a BANK_SWAP, a COEF_WR into bank
+        // 1 waits.
         push(32'h0104_0000);
         push_pay(4, 32'h0000_0008);
         push(32'h0400_0000);
@@ -345,7 +340,8 @@ module tb_cmd_decode;
         cycles(16);
         expect_int("case 5b: writes", n_cw, 4);
         expect_int("case 5b: write address", cw_addr_last, 6'h23);
-        // 5c: a line of the active bank does not hold COEF_WR.
+
+        // Case 5c, COEF_WR beside a line of the active bank
         push(32'h0104_0000);
         push_pay(4, 32'h0000_0008);
         push(32'h0308_0000);
@@ -359,8 +355,9 @@ module tb_cmd_decode;
         pulse_done(1'b0);
         expect_drained("case 5");
 
-        // 6: cut-off packets. A partial LINE with bank 0 is cancelled and
-        // frees bank 0 for a COEF_WR after a swap.
+        // Case 6, packets cut off by rd_abort
+        // A partial LINE with bank 0 is cancelled and frees bank 0 for a
+        // COEF_WR after a swap.
         push(32'h0104_0000);
         push_pay(2, 32'h0000_0010);
         cycles(8);
@@ -375,7 +372,8 @@ module tb_cmd_decode;
         cycles(20);
         expect_int("case 6: write after the cancel", n_cw, 6);
         expect_int("case 6: write address", cw_addr_last, 6'h01);
-        // A partial COEF_WR writes nothing; the next word is a header.
+
+        // A partial COEF_WR writes nothing, and the next word is a header.
         push(32'h0308_0002);
         push_pay(5, 32'h7700_0000);
         cycles(10);
@@ -385,6 +383,7 @@ module tb_cmd_decode;
         push(32'h0400_0000);
         cycles(10);
         expect_int("case 6: writes after a cut-off COEF_WR", n_cw, 6);
+
         // A partial FOCUS_WR stops after the beats it sent.
         push(32'h0208_0101);
         push_pay(3, 32'h8800_0000);
@@ -393,7 +392,7 @@ module tb_cmd_decode;
         cycles(1);
         rd_abort = 1'b0;
         expect_int("case 6: beats of a cut-off FOCUS_WR", n_beat, 8 + 3);
-        push(32'h0308_0003);            // bank 1 is shadow again: no line uses it
+        push(32'h0308_0003);            // bank 1 is shadow again, unused by any line
         push_pay(8, 32'h9900_0000);
         cycles(20);
         expect_int("case 6: write after a cut-off FOCUS_WR", n_cw, 7);
@@ -401,6 +400,7 @@ module tb_cmd_decode;
         expect_int("case 6: cancels", n_cancel, 1);
         expect_drained("case 6");
 
+        // Verdict
         if (errors != 0) begin
             $fatal(1, "tb_cmd_decode FAIL: %0d errors", errors);
         end

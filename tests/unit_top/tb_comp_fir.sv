@@ -1,20 +1,6 @@
-// Unit test of comp_fir against fir() of model/rxbf_model.py.
-//
-// fir_cw.hex: the 64 coefficient words, [255:0] word, [261:256] address.
-// fir_cw_line.hex: words written while a line runs (into the bank that
-// line does not use), [255:0] word, [261:256] address, [267:264] line.
-// fir_in.hex, one sample a line: [15:0] u, [19:16] beam, [20] k0,
-// [21] klast, [27:22] kk, [28] kbig, [31:29] zone, [32] bank, [33] k = 0.
-// fir_exp.hex, one output a line: [15:0] y, [19:16] beam, [20] last,
-// [21] first sample of the line, [22] bank.
-//
-// The NB samples of one k are driven in NB consecutive cycles, one k every
-// 64 cycles (as the CIC gives them). Lines: 70 outputs per beam (taps reach
-// k >= 64, every zone, full 16-bit samples and coefficients, saturation),
-// 9, 1 and 4 outputs; the last two lines follow each other at the shortest
-// spacing, 64 cycles. Coefficient writes run during lines in the odd
-// cycles; later lines use them. Also checked: one output every 8 cycles
-// while a line runs, one line_done per line with its bank.
+// ============================================================================
+// tb_comp_fir.sv: unit testbench of comp_fir
+// ============================================================================
 `timescale 1ps/1ps
 `include "rxbf_defs.vh"
 
@@ -89,6 +75,7 @@ module tb_comp_fir;
         .line_done_bank (line_done_bank)
     );
 
+    // 941 ps clock
     initial begin
         clk = 1'b0;
         forever begin
@@ -97,29 +84,33 @@ module tb_comp_fir;
         end
     end
 
+    // Cycle count
     always @(posedge clk) begin
         cycle = cycle + 1;
     end
 
-    // Output checker.
+    // Output checker
     always @(posedge clk) begin
         if (rst_n && y_valid) begin
             if (n_out >= FIR_EXP_N) begin
                 $display("ERROR fir: output %0d beyond the %0d expected", n_out, FIR_EXP_N);
                 errors = errors + 1;
             end else begin
+                // Output against the model
                 if ({y_first, y_last, y_beam, y_data} !== expv[n_out][21:0]) begin
                     $display("ERROR fir: output %0d got y=%0d beam=%0d last=%0d first=%0d, expected y=%0d beam=%0d last=%0d first=%0d",
                              n_out, $signed(y_data), y_beam, y_last, y_first,
                              $signed(expv[n_out][15:0]), expv[n_out][19:16], expv[n_out][20], expv[n_out][21]);
                     errors = errors + 1;
                 end
-                // Outputs of one k leave 8 cycles apart; beam 0 of the next k
-                // follows 64 - 8 (NB - 1) cycles after beam NB-1 of this one.
+
+                // Output spacing
                 if (!expv[n_out][21] && (cycle - last_out_cycle != ((expv[n_out][19:16] == 0) ? (64 - 8 * (NB - 1)) : 8))) begin
                     $display("ERROR fir: output %0d came %0d cycles after the previous one", n_out, cycle - last_out_cycle);
                     errors = errors + 1;
                 end
+
+                // line_done and its bank
                 if (line_done !== (expv[n_out][20] && (expv[n_out][19:16] == NB - 1))) begin
                     $display("ERROR fir: line_done=%0d at output %0d", line_done, n_out);
                     errors = errors + 1;
@@ -137,6 +128,7 @@ module tb_comp_fir;
         end
     end
 
+    // One coefficient write
     task automatic coef_write(input [5:0] addr, input [255:0] word);
         begin
             cw_req  = 1'b1;
@@ -155,6 +147,7 @@ module tb_comp_fir;
         end
     endtask
 
+    // One sample of a k
     task automatic drive_sample(input [33:0] w);
         begin
             u_valid = 1'b1;
@@ -170,6 +163,7 @@ module tb_comp_fir;
         end
     endtask
 
+    // Idle cycles
     task automatic idle(input integer cycles);
         begin
             u_valid = 1'b0;
@@ -179,7 +173,8 @@ module tb_comp_fir;
         end
     endtask
 
-    // Coefficient writes of a line, started by the driver in its second k.
+    // The coefficient writes of a line are started by the driver in its
+    // second k.
     initial begin
         writes_done = 0;
         forever begin
@@ -197,6 +192,7 @@ module tb_comp_fir;
     end
 
     initial begin
+        // Vectors
         if (!$value$plusargs("vec=%s", vec)) begin
             vec = "build/unit_top/vec";
         end
@@ -204,6 +200,8 @@ module tb_comp_fir;
         $readmemh({vec, "/fir_cw_line.hex"}, cw_line);
         $readmemh({vec, "/fir_in.hex"}, stim);
         $readmemh({vec, "/fir_exp.hex"}, expv);
+
+        // Reset
         errors         = 0;
         n_out          = 0;
         n_done         = 0;
@@ -218,16 +216,20 @@ module tb_comp_fir;
         repeat (4) @(negedge clk);
         rst_n = 1'b1;
         idle(3);
+
+        // First coefficient load
         for (i = 0; i < FIR_CW_N; i = i + 1) begin
             coef_write(cw_first[i][261:256], cw_first[i][255:0]);
         end
         idle(7);
+
+        // Lines, one k every 64 cycles
         i = 0;
         while (i < FIR_IN_N) begin
             if (stim[i][33]) begin
                 line = line + 1;
-                // Lines 1 and 2 start after a gap; lines 3 and 4 follow
-                // their predecessor at the shortest spacing.
+                // Lines 1 and 2, counted from 0, start after a gap, and line 3
+                // follows line 2 at the shortest spacing.
                 if (line == 1 || line == 2) begin
                     idle(64 * 3);
                 end
@@ -241,6 +243,8 @@ module tb_comp_fir;
             end
             idle(64 - NB);
         end
+
+        // Verdict
         idle(200);
         if (n_out != FIR_EXP_N) begin
             $display("ERROR fir: %0d outputs, expected %0d", n_out, FIR_EXP_N);

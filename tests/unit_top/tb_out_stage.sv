@@ -1,25 +1,6 @@
-// Unit test of out_stage: the port handshake under ready patterns, and the
-// drop rule of section 6.3 against apply_drops() of model/rxbf_model.py.
-//
-// out_in.hex, one sample a line: [15:0] data, [19:16] beam, [20] last,
-// [21] first sample of a line. Samples arrive one every 8 cycles (as the
-// filter gives them), lines 100 cycles apart. The stream is sent five
-// times, under beam_ready held high, alternating (1,0), repeating 0,1,1,
-// repeating 1,0,0,0 and random; each time every sample must be taken
-// exactly once and in order (no queue fills at these rates).
-//
-// out_stall.hex: cases of a stall. Per case: 0x800000 | lines, then per
-// line 0x400000 | samples and its samples as above, and 0x100000 | n: the
-// port takes n samples before the next line (0 for a full stall); then
-// 0x200000 | offered and the samples the port takes in all (apply_drops
-// for full stalls over all lines of the case; the rule of section 6.3 step
-// by step for the case with a partial drain, which meets the boundary of
-// exactly NB free entries). beam_ready is low while the lines of the case
-// are computed, but for the n samples, then high.
-//
-// A port checker runs throughout: while beam_valid is high and beam_ready
-// low, nothing at the port may change in the next cycle; a sample is taken
-// when beam_valid and beam_ready are high at a rising edge.
+// ============================================================================
+// tb_out_stage.sv: unit testbench of out_stage
+// ============================================================================
 `timescale 1ps/1ps
 `include "rxbf_defs.vh"
 
@@ -89,6 +70,7 @@ module tb_out_stage;
         .beam_ready (beam_ready)
     );
 
+    // 941 ps clock
     initial begin
         clk = 1'b0;
         forever begin
@@ -97,7 +79,7 @@ module tb_out_stage;
         end
     end
 
-    // Port checker.
+    // Port checker
     always @(posedge clk) begin
         cycle = cycle + 1;
         if (rst_n) begin
@@ -105,10 +87,14 @@ module tb_out_stage;
                 $display("ERROR out: port changed while a sample was offered and not taken (cycle %0d)", cycle);
                 errors = errors + 1;
             end
+
+            // Unknown valid
             if (beam_valid === 1'bx) begin
                 $display("ERROR out: beam_valid unknown (cycle %0d)", cycle);
                 errors = errors + 1;
             end
+
+            // Transfer, in order and spaced
             if (beam_valid && beam_ready) begin
                 if (taken >= exp_n) begin
                     $display("ERROR out: sample %h taken beyond the %0d expected", {beam_last, beam_index, beam_data}, exp_n);
@@ -129,7 +115,7 @@ module tb_out_stage;
         end
     end
 
-    // beam_ready by pattern, changed at falling edges.
+    // beam_ready by pattern, at falling edges
     always @(negedge clk) begin
         case (pattern)
             P_HIGH:   beam_ready = 1'b1;
@@ -142,6 +128,7 @@ module tb_out_stage;
         endcase
     end
 
+    // One sample, then seven idle cycles
     task automatic send(input [21:0] w);
         begin
             in_valid = 1'b1;
@@ -177,11 +164,14 @@ module tb_out_stage;
     endtask
 
     initial begin
+        // Vectors
         if (!$value$plusargs("vec=%s", vec)) begin
             vec = "build/unit_top/vec";
         end
         $readmemh({vec, "/out_in.hex"}, stim);
         $readmemh({vec, "/out_stall.hex"}, stall);
+
+        // Reset
         errors          = 0;
         cycle           = 0;
         taken           = 0;
@@ -204,7 +194,8 @@ module tb_out_stage;
         rst_n = 1'b1;
         wait_cycles(3);
 
-        // Free flow under five ready patterns.
+        // Free flow under five ready patterns. No queue fills at these rates,
+        // so every sample must be taken exactly once and in order.
         for (p = P_HIGH; p <= P_RANDOM; p = p + 1) begin
             pattern = p;
             taken   = 0;
@@ -223,7 +214,7 @@ module tb_out_stage;
             check_all_taken("free flow");
         end
 
-        // Full stalls (the queue drains at one sample every two cycles).
+        // Full stalls. The queue drains at one sample every two cycles.
         spacing = 1'b0;
         n_cases = 0;
         i = 0;
@@ -233,7 +224,9 @@ module tb_out_stage;
             pattern = P_LOW;
             taken   = 0;
             exp_n   = 0;
-            // The expected samples follow the lines in the file: load them first.
+
+            // The expected samples follow the lines in the file and are loaded
+            // first.
             j = i;
             repeat (n_lines) begin
                 j = j + stall[j][15:0] + 2;
@@ -244,6 +237,8 @@ module tb_out_stage;
                 exp_n = exp_n + 1;
             end
             wait_cycles(2);
+
+            // Lines under a stall, each followed by its drain
             for (j = 0; j < n_lines; j = j + 1) begin
                 n_samples = stall[i][15:0];
                 i = i + 1;
@@ -258,6 +253,8 @@ module tb_out_stage;
                 wait_cycles(60);
                 pattern = P_LOW;
             end
+
+            // Drain the rest
             i = i + 1 + n_offered;
             pattern = P_HIGH;
             wait_cycles(120);
@@ -265,6 +262,7 @@ module tb_out_stage;
             n_cases = n_cases + 1;
         end
 
+        // Verdict
         if (errors != 0) begin
             $fatal(1, "tb_out_stage FAIL: %0d errors", errors);
         end
