@@ -451,7 +451,7 @@ of the landed design are listed below.
        against the mutants score of sign-off (29 of 30, 19 of 20 in
        control), which passes its limits.
      - ``tests/unit_group`` (``tb_group``), ``tests/unit_group/rate_hold_proof.sh``,
-       and the equivalence jobs and log excerpts in ``tools/eqcheck/``.
+       and the equivalence jobs and their log excerpts under ``tools/``.
 
 
 4. Evidence and records
