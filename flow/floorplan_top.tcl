@@ -66,6 +66,22 @@ for {set g 0} {$g < 4} {incr g} {
     place_block [lindex $groups $g] $x $margin R0
 }
 
+# Side strips
+# The 3 um of rows between the die edge and the outer partitions take no
+# cells. Logic placed there sat up to 25 um from its drivers in the north
+# region, and the router reached it round the partition's corner, through the
+# south strip (a 250 um net whose far pins read 0.417 ns of slew at sign-off).
+set west_x1 [expr {[lindex $part_x 0] - $halo_x}]
+set east_x0 [expr {[lindex $part_x 3] + $part_w + $halo_x}]
+set strip_y0 [expr {$margin - $halo_y}]
+foreach strip [list [list $core_margin $west_x1] [list $east_x0 [expr {$die_w - $core_margin}]]] {
+    lassign $strip x0 x1
+    # Soft, so that the fixed end caps and taps in the strip stay legal
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [um2dbu $x0] [um2dbu $strip_y0] [um2dbu $x1] [um2dbu $north_y0]]
+    $blockage setSoft
+    puts [format "RXBF floorplan: no cells in the side strip %.2f to %.2f um, y %.2f to %.2f um" $x0 $x1 $strip_y0 $north_y0]
+}
+
 # ---------------------------------------------------------------------------
 # FIR SRAMs
 # ---------------------------------------------------------------------------
