@@ -31,9 +31,8 @@ module hist_fetch (
 );
 
     // Assertion enable. chk_q and rst_pin_n feed only the assertions, which
-    // wait for the first reset (specification, section 6). Synthesis drops
-    // start values, so chk_q is cleared in the simulation-only block below.
-    reg chk_q;
+    // wait for the first reset (specification, section 6).
+    reg chk_q = 1'b0;
 
     always @(posedge clk) begin
         if (srst) begin
@@ -313,11 +312,6 @@ module hist_fetch (
     assign nb_e = nb_e_r;
     assign nb_o = nb_o_r;
 
-`ifndef SYNTHESIS
-    initial begin
-        chk_q = 1'b0;
-    end
-
     // Preload done before run
     always @(posedge clk) begin
         if (chk_q && rst_pin_n && !srst && (s1_run === 1'b1)) begin
@@ -325,6 +319,5 @@ module hist_fetch (
                 else $error("hist_fetch: run frame before the preload is complete");
         end
     end
-`endif
 
 endmodule

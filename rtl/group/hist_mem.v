@@ -16,9 +16,8 @@ module hist_mem (
 );
 
     // Assertion enable. chk_q and rst_pin_n feed only the assertions, which
-    // wait for the first reset (specification, section 6). Synthesis drops
-    // start values, so chk_q is cleared in the simulation-only block below.
-    reg chk_q;
+    // wait for the first reset (specification, section 6).
+    reg chk_q = 1'b0;
 
     always @(posedge clk) begin
         if (srst) begin
@@ -46,13 +45,6 @@ module hist_mem (
                 .ce_in   (ce)
             );
 
-`ifndef SYNTHESIS
-            if (k == 0) begin : g_hold_off
-                initial begin
-                    chk_q = 1'b0;
-                end
-            end
-
             // No read while writing
             always @(posedge clk) begin
                 if (chk_q && rst_pin_n && !srst && (wr_en === 1'b1)) begin
@@ -60,7 +52,6 @@ module hist_mem (
                         else $error("hist_mem: read and write of SRAM %0d in one cycle", k);
                 end
             end
-`endif
         end
     endgenerate
 
