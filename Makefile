@@ -468,28 +468,44 @@ PLACED_CELLS = awk '/^COMPONENTS/ {on = 1; next} /^END COMPONENTS/ {on = 0} \
 	on && $$1 == "-" && $$3 !~ /^(TAPCELL|FILLER|DECAP|fakeram|fakeregfile|rxbf_group)/ {count++} \
 	END {print count + 0}'
 
-.PHONY: signoff cell_count
+.PHONY: signoff signoff_group_runs signoff_top_runs signoff_scripts signoff_verdict cell_count
 signoff:
 	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
+	$(MAKE) signoff_group_runs
+	$(MAKE) signoff_top_runs
+	$(MAKE) signoff_scripts
+	$(MAKE) signoff_verdict
+
+# Partition layout and runs
+signoff_group_runs:
+	@mkdir -p $(BUILD) && touch $(SIGNOFF_FAILED)
 	$(MAKE) group_routed group_handoff || echo "partition layout" >> $(SIGNOFF_FAILED)
-	$(MAKE) top_routed || echo "top layout" >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/rxbf_group.toml -j $(THREADS) --record || true; \
 		$(PYTHON) scripts/signoff_verdict.py --signed-off $(BUILD)/signoff/rxbf_group/report.json \
 		|| echo "sign-off of rxbf_group" >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/rxbf_group.toml -j $(THREADS) -D workload=virus_swing --only power,ir \
 		--out $(BUILD)/so_group_swing || echo "power and IR of rxbf_group on virus_swing" >> $(SIGNOFF_FAILED)
+	$(PYTHON) scripts/signoff_excerpt.py $(BUILD)/signoff/rxbf_group/report.json > runs/rxbf_group_signoff.txt \
+		|| echo "excerpt of the partition's sign-off" >> $(SIGNOFF_FAILED)
+
+# Top layout and runs, alone after a change that leaves the partition as it is
+signoff_top_runs:
+	@mkdir -p $(BUILD) && touch $(SIGNOFF_FAILED)
+	$(MAKE) top_routed || echo "top layout" >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/rxbf_top.toml -j $(THREADS) --record || true; \
 		$(PYTHON) scripts/signoff_verdict.py --signed-off $(BUILD)/signoff/rxbf_top/report.json \
 		|| echo "sign-off of rxbf_top" >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/rxbf_top.toml -j $(THREADS) -D workload=virus_swing --out $(BUILD)/so_top_swing || true; \
 		$(PYTHON) scripts/signoff_verdict.py --signed-off $(BUILD)/so_top_swing/report.json \
 		|| echo "sign-off of rxbf_top on virus_swing" >> $(SIGNOFF_FAILED)
-	$(PYTHON) scripts/signoff_excerpt.py $(BUILD)/signoff/rxbf_group/report.json > runs/rxbf_group_signoff.txt \
-		|| echo "excerpt of the partition's sign-off" >> $(SIGNOFF_FAILED)
 	$(PYTHON) scripts/signoff_excerpt.py $(BUILD)/signoff/rxbf_top/report.json > runs/rxbf_top_signoff.txt \
 		|| echo "excerpt of the top's sign-off" >> $(SIGNOFF_FAILED)
 	$(PYTHON) scripts/signoff_excerpt.py $(BUILD)/so_top_swing/report.json > runs/rxbf_top_swing_signoff.txt \
 		|| echo "excerpt of the top's sign-off on virus_swing" >> $(SIGNOFF_FAILED)
+
+# Own scripts, pictures and hand-off views
+signoff_scripts:
+	@mkdir -p $(BUILD) && touch $(SIGNOFF_FAILED)
 	$(MAKE) scan_flush || echo "scan flush" >> $(SIGNOFF_FAILED)
 	$(MAKE) reset_x || echo "four-state reset" >> $(SIGNOFF_FAILED)
 	$(MAKE) flat_timing || echo "flat timing" >> $(SIGNOFF_FAILED)
@@ -511,6 +527,8 @@ signoff:
 	done
 	$(MAKE) runs/rxbf_group_routed.png runs/rxbf_top_routed.png || echo "layout pictures" >> $(SIGNOFF_FAILED)
 	$(MAKE) handoff || echo "hand-off views" >> $(SIGNOFF_FAILED)
+
+signoff_verdict:
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
 	@echo "make signoff: every step passed"
 

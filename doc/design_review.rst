@@ -426,9 +426,13 @@ of the landed design are listed below.
      - The assertion hold-off of the partition relied on a start value
        declared on ``chk_q``, which synthesis drops.
      - The start value is set by an ``initial`` block in a simulation-only
-       region beside the assertions (``chan_delay``, ``focus_tbl``,
-       ``hist_fetch``, ``hist_mem``). The partition's netlist is
-       byte-identical before and after.
+       region beside the assertions of ``chan_delay`` and ``focus_tbl``. The
+       partition's netlist is byte-identical before and after. The same
+       change to ``hist_fetch`` and ``hist_mem`` also left the netlist
+       byte-identical but was taken back, because the partition's sign-off
+       run of this release judged the RTL without it. Those two modules
+       still rely on the declared start value, which only the assertions
+       read (open).
      - ``make -C tests/unit_group asserts``: every assertion of the
        partition must fire on an illegal case, ``illegal_table_write``
        included, and the target fails with the hold-off never lifted.
