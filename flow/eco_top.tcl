@@ -19,8 +19,8 @@ stage_note $stage "routed, extracted, before the ECO: [scenes_note]"
 # Session slew limit
 # The limit is 200 ps on every pin, below the libraries' 320. On 633 pins
 # above 150 ps sign-off's timer read 0.86 to 1.09 times this session's slew
-# (median 0.97), and the margin is kept for the long nets that the ECO
-# reroutes.
+# (median 0.97), but on a 250 um resistive net 1.29 times, so the margin
+# stays.
 set eco_max_slew 200
 foreach mode $modes {
     set_mode $mode

@@ -396,3 +396,25 @@ not kept.
      - 0
      - 4238.3
      - ``records/top_m8_ir.rst``
+   * - make signoff on a clean checkout, stopped
+     - a45c2f5
+     - both
+     - partition SIGNOFF PASS; top: 5 slew pins over (0.417 ns), ir passed, stopped before drc
+     - +9.2 / met
+     - 0
+     - +6.0 / met
+     - 0
+     - 0
+     - 3557.5 / 4220.3
+     - ``records/top_side_strips.rst``
+   * - flow to final, sign-off slack and electrical
+     - b4fe768
+     - rxbf_top
+     - side strips kept free; slack and electrical passed
+     - +19.6
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - not recorded
+     - ``records/top_side_strips.rst``
