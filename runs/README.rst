@@ -416,5 +416,5 @@ not kept.
      - +10.3
      - 0
      - 0
-     - not recorded
+     - 4238.9
      - ``records/top_side_strips.rst``
