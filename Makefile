@@ -429,12 +429,7 @@ flat_timing: $(BUILD)/flat/flat_timing_slow.txt $(BUILD)/flat/flat_timing_fast.t
 # run. A level that is not signed off is reported and the build goes on, so
 # that every result is made.
 .PHONY: results
-results:
-	$(MAKE) group_routed group_handoff group_measures runs/rxbf_group_routed.png THREADS=$(THREADS)
-	$(SIGNOFF) run signoff/rxbf_group.toml -j $(THREADS) || echo "rxbf_group: not signed off"
-	$(MAKE) top_routed runs/rxbf_top_routed.png THREADS=$(THREADS)
-	$(MAKE) -k top_skew flat_timing THREADS=$(THREADS) || echo "a measurement failed its limit: see build/rxbf_top/reports and build/flat"
-	$(SIGNOFF) run signoff/rxbf_top.toml -j $(THREADS) || echo "rxbf_top: not signed off"
+results: signoff
 
 # Bump feed points for sign-off's IR
 # The file is committed and must be remade whenever the top's floorplan moves
