@@ -11,12 +11,14 @@ normative and is cited here rather than repeated.
 
 Figures marked *estimate* come from the plan or from a calculation on
 measured figures, or rest on the typical-only SRAM timing of the kit or on the
-SRAM power figures of the requirements. Figures marked *to be measured* have
-no value yet. Each measured figure names the run that gave it, by commit or
-by its record in ``runs/records/``. The layouts were first built at ``NB`` =
-8, before the size rule of section 19 set ``NB`` = 7, and figures from those
-runs are marked *NB = 8 layout*. Frame cycles, register stages and latencies
-are those of the RTL in ``rtl/``.
+SRAM power figures of the requirements. Figures marked *not yet measured*
+have no value yet. Each measured figure names the run that gave it, by commit
+or by its record in ``runs/records/``. The final figures come from ``make
+signoff`` on a clean checkout, with the layout and runs of the partition at
+a45c2f5 and those of the top at 4f53d96 (section 17). The layouts were first
+built at ``NB`` = 8, before the size rule of section 19 set ``NB`` = 7, and
+figures from those runs are marked *NB = 8 layout*. Frame cycles, register
+stages and latencies are those of the RTL in ``rtl/``.
 
 
 1. Overview
@@ -1100,9 +1102,10 @@ pass: the 8 chains of the partition, and at the top all 40 chains with
 3746757). The test was seen to fail on a cut chain, on two swapped flops and
 on a flop moved to the other clock (``tests/scan/break_chain.py``). The
 netlist of the top that it read is that of a layout before the final power
-grid (section 15.1). The stitching step of later layouts gives the same chain
-lengths. The flush of their netlists, the present floorplan included, has
-not been run. This flow produces no test patterns for faults.
+grid (section 15.1). The stitching step of the final layouts (a45c2f5 and
+4f53d96) gives the same chain lengths. ``make signoff`` flushes the final
+netlists after the runs of the top, and that result is *not yet measured*.
+This flow produces no test patterns for faults.
 
 
 14. Floorplan
@@ -1178,13 +1181,21 @@ are those of the plan, and the built ones follow them.
   and below the 1.08 um core margin this leaves a north region of 51.84 um.
   It holds the 46.8 um coefficient SRAM with its 1.08 um halos (48.96 um).
 * Fill. The size of the top is set by the partitions and the bumps rather
-  than by its own logic. Its cells and taps (4,075 um2) take 11.7% of the
+  than by its own logic. Its cells and taps (4,238.9 um2) take 12.1% of the
   core that the partitions and SRAMs (71,105 um2) leave, and the core is
-  70.9% full (stage ``10_final`` of the layout judged in 71b6997).
+  71.1% full (stage ``10_final`` at 4f53d96, before the fillers).
 * Partitions. The four partitions stand R0 in a row 4.32 um above the south
   edge, at x = 5.184, 146.880, 288.576 and 430.272 um. The strip below them
   holds the AFE wires and strobe buffers of the top. The channels between
   partitions are plain channels.
+* Side strips. The rows between the die edge and the outer partitions, about
+  3 um wide, are covered by soft placement blockages from the south strip up
+  to the north region. Logic placed there sat up to 25 um from its drivers
+  in the north region, and the router reached it round the corner of the
+  partition, through the south strip. One such net of about 250 um read a
+  slew of 0.417 ns at sign-off (a45c2f5). The blockages are soft, so that
+  the fixed end caps and taps in those rows stay legal
+  (``runs/records/top_side_strips.rst``).
 * North region. The region is 51.84 um tall (estimate 59 um). From west to
   east it holds the items below.
 
@@ -1259,9 +1270,10 @@ repair (stages 1 to 6). The later stages of the partition
 The later stages of the top (``make top_routed``) are listed below.
 
 * ``7_cts`` (``flow/cts_top.tcl``). A ``BUFx4`` is placed at each port that
-  meets a cell other than a buffer (207 ports). The ``clk_core`` and
-  ``clk_seq`` trees are built from RVT buffers of drive 4 to 24 (``BUFx24``
-  root), with a 30 ps skew bound and a 60 ps slew bound. The tree balances
+  meets a cell other than a buffer (252 ports at 4f53d96). The
+  ``clk_core`` and ``clk_seq`` trees are built from RVT buffers of drive 4
+  to 24 (``BUFx24`` root), with a 30 ps skew bound and a 60 ps slew bound.
+  The tree balances
   each partition clock pin with the insertion delay of the Liberty view of
   the partition. The clock pins of the SRAMs are taken off the net while the
   tree is built and then hung on it, each SRAM behind a buffer fed from the
@@ -1341,12 +1353,14 @@ and the early IR estimate read 1.051% (``VDD``) and 2.269% (``VSS``) against
 
 The north region holds the multiply array of the compression filter and its
 three SRAMs, about two thirds of the power of the top itself in some 80 x 45
-um. That is about 24 of the 36.2 mW that sign-off counts for the cells and
-SRAMs of the top (71b6997, ``runs/rxbf_top_signoff.txt``), some 6.7 W/mm2.
-The partition draws 2.8 W/mm2 (48.77 mW over 17,247 um2), and the north
-region thus draws 2.4 times as much (estimates, resting on the SRAM power
-figures of the requirements). The M5 and M6 straps there stand at twice the base
-density of the partition for that reason.
+um. That is about 24 of the 36.4 mW that sign-off counts for the cells and
+SRAMs of the top, some 6.7 W/mm2. The whole block draws 231.49 mW, of which
+the four partitions take 4 x 48.77 mW (4f53d96 and a45c2f5,
+``runs/rxbf_top_signoff.txt``). The partition draws 2.8 W/mm2 (48.77 mW over
+17,247 um2), and the north region thus draws 2.4 times as much (estimates,
+resting on the SRAM power figures of the requirements). The M5 and M6
+straps there stand at twice the base density of the partition for that
+reason.
 
 The M8 straps carry the current of each bump column sideways to the
 beam-history SRAMs, about 25 um from the nearest column of either net. At
@@ -1359,8 +1373,8 @@ carries no signals at the top, and no track is lost
 The grids tried for the north region are listed below, with the static drop
 that the power and ir checks of sign-off read under ``+test=virus``. The
 drops rest on the SRAM power figures of the requirements and are estimates.
-The present grid is the one of e09b009. Its drop comes from a trial layout,
-and the figures of a whole run on the final layout are to be measured.
+The final grid is the one of e09b009, and the last row gives the whole run
+of the final layout.
 
 .. list-table::
    :header-rows: 1
@@ -1396,7 +1410,7 @@ and the figures of a whole run on the final layout are to be measured.
      - 1.879%
      - 1.776%
      - ad4d30b, ``runs/records/top_m8_ir.rst``
-   * - 2.16 um (trial layout, present grid)
+   * - 2.16 um (trial layout)
      - 1.8 um, 6 um
      - 1.430%
      - 1.368%
@@ -1406,6 +1420,11 @@ and the figures of a whole run on the final layout are to be measured.
      - 2.035%
      - 1.899%
      - e09b009, ``runs/records/top_m8_ir.rst``, not kept
+   * - 2.16 um (final layout, whole run)
+     - 1.8 um, 6 um
+     - 1.4254%
+     - 1.3724%
+     - 4f53d96, ``make signoff``, ``runs/rxbf_top_signoff.txt``
 
 A run that read 1.85% on the 2.16 um grid in fc087b4 counted the partitions
 without their power (36.18 mW in all against about 231 mW) and is not a
@@ -1437,7 +1456,7 @@ sum           2.4%             16.8 mV (21.0 mV = 3% at
 The top takes the larger share because its grid carries the current of the
 whole block from the bumps down to the pins of each partition, while the
 grid of a partition carries only the current of that partition over 131 um.
-At the virus power that sign-off measured (231.3 mW in all, 48.77 mW a
+At the virus power that sign-off measured (231.49 mW in all, 48.77 mW a
 partition, below) that is about 330 mA at the top, some 14 mA through each
 of the 24 ``VDD`` bumps, against about 70 mA in each partition.
 
@@ -1477,16 +1496,17 @@ The analyses run are listed below.
        final grid, and it does not foresee the drop that sign-off reads at
        the beam-history SRAMs.
    * - sign-off, partition, ``+test=virus`` (``signoff run
-       signoff/rxbf_group.toml``, instance ``u_group0``)
-     - Power 48.77 mW, 36.07 mW of it in the six SRAMs. Static drop 0.188%
-       ``VDD`` and 0.187% ``VSS`` (1.31 mV) against 0.5%, worst at history
-       SRAM 2, PASS (71b6997, ``runs/rxbf_group_signoff.txt``, maps
-       ``runs/ir/rxbf_group_virus_VDD.png`` and ``_VSS.png``).
+       signoff/rxbf_group.toml --record``, instance ``u_group0``), final
+       layout
+     - Power 48.77 mW, 36.07 mW of it in the six SRAMs. Static drop
+       0.1876% ``VDD`` and 0.1873% ``VSS`` (1.31 mV) against 0.5%, worst at
+       history SRAM 2 (``u_hmem.g_sram[2]``), PASS (a45c2f5, ``make
+       signoff``, ``runs/rxbf_group_signoff.txt``).
    * - sign-off, partition, ``+test=virus_swing`` (the same configuration
-       with ``-D workload=virus_swing``, power and ir checks)
-     - Power 46.60 mW, 36.06 mW of it in the SRAMs. Static drop 0.188%
-       ``VDD`` and 0.187% ``VSS`` against 0.5%, PASS (3746757,
-       ``runs/records/group_signoff_pass.rst``).
+       with ``-D workload=virus_swing``, power and ir checks), final layout
+     - Power 46.60 mW, 36.06 mW of it in the SRAMs. Static drop 0.1876%
+       ``VDD`` and 0.1873% ``VSS`` against 0.5%, at the same SRAM, PASS
+       (a45c2f5, ``make signoff``).
    * - sign-off, top, ``+test=virus`` (``signoff run
        signoff/rxbf_top.toml``), layout of 71b6997 with M8 1.6 um every
        10 um
@@ -1509,6 +1529,19 @@ The analyses run are listed below.
        partitions at the power of their runs (about 231 mW in all)
        (``runs/records/top_m8_ir.rst``). ``+test=virus_swing`` was not run
        on this layout.
+   * - sign-off, top, ``+test=virus`` (``signoff run signoff/rxbf_top.toml
+       --record``), final layout with M8 1.8 um every 6 um
+     - Power 231.49 mW for the whole block, 220.08 mW of it in the macros
+       (the four partitions, each at the 48.77 mW of its own run, and the
+       three SRAMs). Static drop 1.4254% ``VDD`` (9.98 mV) at the
+       beam-history SRAM ``u_comp_fir.u_hist_lo.u_macro`` (340.708,
+       170.304 um) and 1.3724% ``VSS`` (9.61 mV) at
+       ``u_comp_fir.u_hist_hi.u_macro``, against 1.9%, PASS (4f53d96,
+       ``make signoff``, ``runs/rxbf_top_signoff.txt``).
+   * - sign-off, top, ``+test=virus_swing`` (``signoff run
+       signoff/rxbf_top.toml -D workload=virus_swing``, whole run), final
+       layout
+     - *Not yet measured* (4f53d96, ``make signoff``).
 
 The worst drop of the partition is the same under both workloads. It lies
 at a history SRAM, whose power is the fixed figure of the SRAM power list
@@ -1636,10 +1669,10 @@ in section 19.
 SLVT is at most 32% of the cells of each level. RVT is the default and LVT
 the next choice. Synthesis uses RVT and LVT only, the flow adds LVT clock
 buffers in the partition, and no level has an SLVT cell.
-``scripts/vt_share.py`` on the netlists of the layouts judged in 71b6997 gives
-94.1% RVT and 5.9% LVT in the partition (22,576 cells). At the top it gives
-84.8% RVT, 15.2% LVT and no SLVT of 148,182 cells, a count that includes the
-filler, decap and tap cells listed in ``build/rxbf_top/final.v``.
+``scripts/vt_share.py`` on the final netlists gives 94.1% RVT and 5.9% LVT
+in the partition (22,576 standard cells, a45c2f5) and 73.0% RVT and 27.0%
+LVT at the top (25,678 standard cells, 4f53d96). Macros, taps, fillers and
+decaps are not counted.
 
 Constraints are written per mode (``func``, ``shift``, ``capture``) and
 level, and the shift mode times each port at 40% of the 10 ns period. The
@@ -1694,13 +1727,12 @@ read its report.
        SPEF of each partition, including the ``afe_*`` paths into the pin
        flops of the partitions and the ``beam_ready`` paths.
 
-The measured values are listed below, at ``NB`` = 7. The partition figures
-come from its signed-off layout. The top figures come from the layout of
-71b6997, whose scan ports of chains 0 to 31 stood on the east edge and whose
-M8 straps were 1.6 um wide every 10 um. The top has since been rebuilt as
-the trial layouts listed after this table. Slack figures at SS and FF of
-paths through an SRAM rest on its typical timing (section 3) and are
-estimates.
+The measured values are listed below, at ``NB`` = 7. They come from ``make
+signoff`` on a clean checkout. The layout and runs of the partition were
+made at a45c2f5. Those of the top were made in the same checkout at
+4f53d96, after the floorplan change of b4fe768 (section 14.2,
+``runs/records/top_side_strips.rst``). Slack figures at SS and FF of paths
+through an SRAM rest on its typical timing (section 3) and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1710,22 +1742,35 @@ estimates.
      - value
      - run
    * - partition, whole sign-off
-     - Verdict PASS on the final RTL. 27 checks passed and no item failed.
-       Lock, design, bench, coverage, mutants, gate-level simulation, size,
-       equivalence, structure, crossings, grid, routing, power, ir, drc,
-       lvs, slack, clocks and sdc are among them.
-     - 71b6997, ``signoff run signoff/rxbf_group.toml --record``,
+     - Verdict PASS. 28 checks passed and no item failed, and six checks do
+       not apply (frozen, antenna, rebuilt, levels, faults and record). Bench
+       (14 of 14 items), gate-level simulation (22 of 22), slack (54 of 54),
+       clocks (15 of 15), lvs and drc (0 violations of 258 rules) are among
+       them. Coverage is 100% of lines (281 of 281) and of branches (139 of
+       139). The mutants check caught 29 of 30 mutants and 19 of 20 in
+       control (Design Review, DR-21).
+     - a45c2f5, ``signoff run signoff/rxbf_group.toml --record``,
        ``runs/rxbf_group_signoff.txt``
+   * - partition, release run
+     - Verdict PASS, 29 checks passed, the record check among them.
+     - a45c2f5, ``signoff run signoff/rxbf_group.toml --release``
    * - partition timing
-     - Sign-off reads setup +9.2 ps (SS) and hold +6.0 ps (FF) over
-       ``func``, ``shift`` and ``capture`` at SS, TT and FF, a clock latency
-       of 188.7 ps, a skew of 10.5 ps, and port registers 4.1 ps off the
-       mean. The flow reads setup +8.6 ps (SS) and hold +6.7 ps (FF) on the
-       same layout (stage ``11_eco``).
-     - 71b6997 (sign-off), ``make group_routed``
+     - Sign-off reads setup +9.249 ps (SS, ``afe_strobe`` into its pin
+       register) and hold +6.009 ps (FF) and +25.5 ps (SS) over ``func``,
+       ``shift`` and ``capture``, a clock latency of 188.7 ps (SS), a skew
+       of 10.5 ps, port registers 4.1 ps off the mean and a clock slew of
+       27.2 ps. The flow reads setup +8.6 ps (SS) and hold +6.7 ps (FF) on
+       the same layout (stage ``11_eco``).
+     - a45c2f5, sign-off and ``make group_routed``
    * - partition size
-     - 22,576 placed cells, utilization 57.2%, no router violation.
-     - 71b6997, ``scripts/utilization.py``
+     - 22,576 placed cells (978 HB delay cells, 143 clock buffers), 3,557.5
+       um2 of cells, utilization 57.2%, no router violation.
+     - a45c2f5, sign-off
+   * - partition power
+     - 48.77 mW under ``+test=virus`` and 46.60 mW under
+       ``+test=virus_swing``, with a static drop of 0.1876% ``VDD`` and
+       0.1873% ``VSS`` under both (section 15.2).
+     - a45c2f5, sign-off
    * - partition clock tree (extracted wires)
      - At SS the insertion is 185.1 / 188.7 / 191.9 ps (least / mean /
        greatest) at 5,062 registers, with a skew of 6.8 ps, port registers
@@ -1734,61 +1779,66 @@ estimates.
        port registers within 3.5 ps.
      - ``make group_measures`` (``scripts/clock_tree.tcl``), figures of
        ae871ac
-   * - top timing, flow
-     - On extracted wires in ``func``, ``shift`` and ``capture``, setup
-       -1.4 ps (SS, ``func``) and -2.1 ps (SS, ``capture``) on one path,
-       ``scan_in[0]`` into ``u_group0``, counted through the Liberty view of
-       the partition. Hold +31.5 ps (SS) and +6.7 ps (FF). No slew,
-       capacitance or fanout violation and no router violation.
-     - ``make top_routed``, figures of 3746757
-   * - top size
-     - 24,210 standard cells (208 clock buffers, 687 HB delay cells), and
-       33,041 with the 8,831 taps. Utilization (cells and macros over the
-       core) 70.9%.
-     - ``make top_routed``, figures of 3746757, and sign-off in 71b6997
    * - top, whole sign-off
-     - Verdict FAIL. 25 checks passed, gate-level simulation (22 of 22),
-       bench (15 of 15), crossings (10 of 10), clocks (24 of 24), drc and
-       lvs among them. Slack passed 70 of 72 items, with setup -8.2 ps at
-       SS in ``func`` and ``capture`` on ``scan_in[0]`` into ``u_group0``.
-       Electrical passed 16 of 19, with 5 pins at a slew up to 0.3407 ns
-       against 0.32 ns at SS. Levels and ir failed because the run of the
-       partition was being redone at the same time. A later run of the
-       levels, power and ir checks passed levels and read 1.9217% ``VDD``
-       (section 15.2).
-     - 71b6997 and 82807ce, ``runs/records/top_signoff.rst``
+     - Verdict PASS. 29 checks passed and no item failed, and five checks do
+       not apply (frozen, antenna, rebuilt, faults and record). Levels
+       passed against the run of the partition above. Bench (15 of 15
+       items), gate-level simulation (22 of 22), crossings (10 of 10), slack
+       (72 of 72), electrical (19 of 19), clocks (24 of 24), lvs and drc (0
+       violations of 258 rules) are among them. Coverage is 99.776% of lines
+       (891 of 893) and 99.25% of branches (397 of 400). The mutants check
+       caught 30 of 30 and 20 of 20 in control. The goals passed with
+       ``bench_beam_msps`` 16.605 and a die of 107,652.2 um2.
+     - 4f53d96, ``signoff run signoff/rxbf_top.toml --record``,
+       ``runs/rxbf_top_signoff.txt``
+   * - top timing, sign-off
+     - Setup +19.617 ps (SS, ``beam_ready`` into the output register) and
+       hold +10.307 ps (FF) and +31.0 ps (SS) over ``func``, ``shift`` and
+       ``capture``. Clock latency 421.5 ps (mean arrival at SS), skew 29.4
+       ps, port registers within 7.0 ps of the mean in ``func`` and
+       ``capture`` and 15.5 ps in ``shift``, clock slew 41.3 ps. No pin over
+       the slew limit, the worst at 0.201 ns against 0.32 ns (SS).
+     - 4f53d96, sign-off
+   * - top timing, flow
+     - On extracted wires after the fillers, setup +16.0 ps (SS, ``func``)
+       and +18.0 ps (SS, ``capture``), hold +31.5 ps (SS) and +10.5 ps (FF).
+       No slew, capacitance or fanout violation and no router violation.
+     - 4f53d96, ``make top_routed`` (stage ``10_final``)
+   * - top size
+     - 25,678 placed cells (193 clock buffers, 1,120 HB delay cells), and
+       34,509 with the 8,831 taps. 3,981.3 um2 of cells in sign-off.
+       Utilization (cells and macros over the core) 71.1%. 363,563 um of
+       signal wire.
+     - 4f53d96, sign-off and stage ``10_final``
+   * - top power
+     - 231.49 mW under ``+test=virus``, each partition at the 48.77 mW of
+       its own run. Static drop 1.4254% ``VDD`` and 1.3724% ``VSS`` against
+       1.9% (section 15.2).
+     - 4f53d96, sign-off
+   * - top, ``+test=virus_swing``
+     - *Not yet measured.*
+     - 4f53d96, ``signoff run signoff/rxbf_top.toml -D
+       workload=virus_swing``
+   * - top, release run
+     - *Not yet measured.*
+     - 4f53d96, ``signoff run signoff/rxbf_top.toml --release``
    * - ``clk_core`` skew across the hierarchy (limit 100 ps)
-     - 41.6 ps (SS) and 33.1 ps (FF). The 4,497 registers of the top have a
-       mean of 436.7 ps and range from 421.5 to 452.1 ps (SS). The register
-       means of the partitions lie -22.5 to +1.1 ps (SS) and +4.6 to +16.2
-       ps (FF) from that of the top. The port registers of the top lie
-       within 9.7 ps (SS) and 8.4 ps (FF) of its mean, and its SRAM clock
-       pins up to +15.8 ps from it (SS, stage ``10_final``).
-     - ``make top_skew`` (``flow/skew.tcl``, partitions flat), 432c672,
-       ``runs/flat/skew_slow.txt`` and ``skew_fast.txt``
+     - *Not yet measured.*
+     - 4f53d96, ``make top_skew`` (``flow/skew.tcl``, partitions flat)
    * - flat timing, ``func``
-     - At SS, setup -8.1 ps at one endpoint, ``scan_in[0]`` into the first
-       scan flop of ``u_group0`` (the path of the top timing row, here
-       through the netlist and SPEF of the partition), and hold +25.8 ps.
-       ``afe_strobe`` setup into ``u_group0`` and ``u_group3`` +134.4 and
-       +146.7 ps, ``afe_data`` +138.4 and +150.9 ps. ``beam_ready`` setup
-       +37.3 ps and hold +26.9 ps. Other paths into and out of the
-       partitions have a worst setup of +21.4 ps (out of ``u_group1``) and a
-       worst hold of +51.5 ps (into ``u_group2``). At FF, setup +150.9 ps and
-       hold +6.7 ps.
-     - ``make flat_timing`` (``scripts/flat_timing.tcl``), 432c672 (SS) and
-       3746757 (FF), ``runs/flat/flat_timing_slow_summary.txt`` and
-       ``flat_timing_fast_summary.txt``
+     - *Not yet measured.*
+     - 4f53d96, ``make flat_timing`` (``scripts/flat_timing.tcl``)
    * - utilization of the partition
      - 53.7% at the floorplan, 57.2% placed.
-     - stage ``1_floorplan``, ``scripts/utilization.py``
+     - a45c2f5, stage ``1_floorplan`` and sign-off
    * - SLVT share
      - 0% at both levels (section 16).
-     - ``scripts/vt_share.py``
+     - a45c2f5 and 4f53d96, ``scripts/vt_share.py``
 
-The trial layouts of the top built after 71b6997 are listed below. Each was
-judged by some checks of sign-off only, as the table shows. The drops are
-estimates (section 15.2).
+The layouts of the top built after the whole run of 71b6997 are listed
+below. Each trial was judged by some checks of sign-off only. The whole run
+of a45c2f5 was stopped once its slew fault was known, and the last row is
+the final run. The drops are estimates (section 15.2).
 
 .. list-table::
    :header-rows: 1
@@ -1800,45 +1850,64 @@ estimates (section 15.2).
      - hold at FF
      - slew over 0.32 ns
      - drop ``VDD`` / ``VSS``
-   * - ad4d30b
+   * - ad4d30b (trial)
      - scan ports of chains 0 to 31 above the partitions
      - +29.4 ps
      - +9.9 ps
      - 5 pins, worst 0.411 ns
      - 1.879% / 1.776%
-   * - 584db30
+   * - 584db30 (trial)
      - ``test_mode`` free in ``impl`` and in the routed ECO
      - +24.6 ps
      - +8.5 ps
      - none
      - not run
-   * - e09b009
+   * - e09b009 (trial)
      - M8 1.8 um every 6 um
      - +23.0 ps (flow)
      - +9.4 ps (flow)
      - not run
      - 1.430% / 1.368%
+   * - a45c2f5 (whole run, stopped)
+     - ``make signoff`` on a clean checkout
+     - met
+     - met
+     - 5 pins, worst 0.417 ns
+     - passed, not recorded
+   * - b4fe768 (trial)
+     - no cells in the side strips
+     - +19.6 ps
+     - +10.3 ps
+     - none
+     - not run
+   * - 4f53d96 (final)
+     - whole run of the final layout
+     - +19.617 ps
+     - +10.307 ps
+     - none
+     - 1.4254% / 1.3724%
 
 The records are ``runs/records/top_scan_ports.rst``,
-``runs/records/top_test_mode_slew.rst`` and ``runs/records/top_m8_ir.rst``.
-After these trials ``signoff/pending`` holds no row for the top. The setup
-and slew rows left it in ba31fa6 and the ir row in 83fb84a.
+``runs/records/top_test_mode_slew.rst``, ``runs/records/top_m8_ir.rst`` and
+``runs/records/top_side_strips.rst``. ``signoff/pending`` holds no row. The
+setup and slew rows of the top left it in ba31fa6 and the ir row in 83fb84a.
 
 The ``scan_in[0]`` path missed setup on the layout of 71b6997 because it ran
 about 550 um from the scan ports on the east edge to ``u_group0``, through
 the horizontal tracks that the dense M6 of section 15.1 takes. The scan port
 budget of the partition counts 280 ps of top wire for it (section 16). With
 the ports above the partitions the wire is about 54 um, and the path met
-setup on each trial layout.
+setup on each later layout and in the final run.
 
-The spread of the ``clk_core`` registers of the top is 30.7 ps at SS, within
-the 100 ps limit and just over the 30 ps bound of the tree. The reports of
-the flow show it growing from 12.5 ps after the tree and its repair (stage
-``7_cts``, estimated wires) to 30.8 ps on the routed and extracted wires
-(stage ``9_eco``). Across the hierarchy the spread is 41.6 ps at SS, from
-the registers of ``u_group1`` to those of the top
-(432c672, ``runs/flat/skew_slow.txt``). The spread within the top is a
-figure of 3746757.
+The reports of the flow give the spread of the 4,497 ``clk_core`` registers
+of the top on the final layout (4f53d96). It is 39.6 ps when the tree is
+built and 36.1 ps after its repair (stage ``7_cts``, estimated wires), and
+55.9 ps on the routed and extracted wires (stage ``10_final``, 404.0 to
+459.9 ps at SS, 22.2 ps at FF). That is over the 30 ps bound given to the
+tree, and within the 100 ps limit. The clock pins of the partitions lie
+-12.3 to +8.3 ps (SS) from the mean of the top, each counted with the
+insertion delay of the Liberty view of the partition. The spread across the
+hierarchy, with the partitions flat, is the ``make top_skew`` row above.
 
 Earlier whole runs of the top are recorded in ``runs/records/``. The first,
 on the layout before the denser M5 of the north region (81dba92), passed 26
@@ -1849,11 +1918,24 @@ starts before the reset, which the hold-off of section 6 addresses. The
 levels check failed because the RTL of the partition had changed since its
 recorded sign-off. A later run (edf6de4) was stopped before its drc and
 levels checks, with gate-level simulation at 0 of 22 from the all-ones start
-(``runs/records/top_reset_pin.rst``).
+(``runs/records/top_reset_pin.rst``). The run of 71b6997 failed on setup of
+``scan_in[0]``, slew and the ``VDD`` drop (``runs/records/top_signoff.rst``),
+and that of a45c2f5 on slew (``runs/records/top_side_strips.rst``).
 
-Not run on the present layout of the top: a whole sign-off, flat timing and
-skew across the hierarchy, the scan flush of its netlist and the IR maps. No
-fault simulation has been run.
+The items that stay open after the final runs are listed below.
+
+* ``hist_fetch`` and ``hist_mem`` still declare a start value on the
+  register that holds off their assertions (Design Review, DR-20).
+* The rate-hold mutant of ``focus_tbl`` survives the mutants check. It is
+  proved equal only on a harness with the strobe held low (Design Review,
+  DR-21).
+* The SRAM macros of the kit have no layout, and both GDS files hold empty
+  cells where they stand. The drc and lvs checks take them as their LEF
+  pins.
+* The crossings of the top beyond its reset synchronizers are listed with a
+  reason in ``signoff/rxbf_top.toml`` and are not verified by sign-off.
+* The scan flush of the final netlists and the IR maps of the final runs
+  are *not yet measured*. No fault simulation has been run.
 
 
 18. Verification
@@ -1918,16 +2000,18 @@ The scan chain flush test of both final netlists (section 13) runs in
    * - testbench, partition sign-off
      - Bench 14 of 14 items, all eleven runs ending ``BENCH PASS`` with the
        partitions in the top and ``FIGURE beam_msps`` 16.6047 against at
-       least 16.6. Coverage, mutants (2 of 2) and gate-level simulation (22
-       of 22) passed.
-     - 71b6997, ``runs/rxbf_group_signoff.txt``
+       least 16.6. Coverage (100% of lines and branches), mutants (2 of 2)
+       and gate-level simulation (22 of 22) passed.
+     - a45c2f5, ``runs/rxbf_group_signoff.txt``
    * - testbench, top sign-off
      - Bench 15 of 15 items and gate-level simulation 22 of 22, on the
-       layout of 71b6997.
-     - 71b6997, ``runs/rxbf_top_signoff.txt``
+       final layout. Coverage 99.776% of lines and 99.25% of branches, and
+       mutants 30 of 30.
+     - 4f53d96, ``runs/rxbf_top_signoff.txt``
    * - scan chain flush
-     - Passes at both levels (section 13).
-     - 61ff0e8
+     - Passes at both levels on the netlists of an earlier layout (section
+       13). On the final netlists *not yet measured*.
+     - 61ff0e8, and 4f53d96 (``make signoff``)
 
 
 19. Size and NUM_BEAMS
@@ -1993,12 +2077,15 @@ array of the filter is busy 56 of every 64 cycles. ``rtl/rxbf_defs.vh`` sets
 7, and the model, the generated cases and the testbenches follow the header.
 
 The counts at ``NB`` = 7, the design as now sized, are listed below. They
-come from the runs of 71b6997 (``make group_routed group_handoff`` and
-``make top_routed``, the logs ``synth.log``, ``7_cts.log`` and
-``11_eco.log`` or ``10_final.log`` of each level).
-``scripts/utilization.py`` on the ``final.def`` of the partition counts the
-same 22,576. The estimate of 114,070 made before the runs was 0.4% under the
-measured 114,514.
+come from the final runs, the partition at a45c2f5 and the top at 4f53d96
+(``make group_routed group_handoff`` and ``make top_routed`` in ``make
+signoff``, the logs ``synth.log``, ``7_cts.log`` and ``11_eco.log`` or
+``10_final.log`` of each level). The estimate of 114,070 made before the
+runs is 1.6% under the measured 115,982. The top held 24,210 placed cells at
+71b6997, and its count rose with the slew repairs of the nets behind
+``test_mode`` and of the routed ECO (section 16,
+``runs/records/top_test_mode_slew.rst``). It now holds 1,120 HB delay cells
+against 687 then.
 
 .. list-table::
    :header-rows: 1
@@ -2016,16 +2103,16 @@ measured 114,514.
        with the taps
      - 22,576
    * - ``rxbf_top`` (without partitions)
-     - 20,470 (5,080 registers)
-     - 23,477, of them 233 HB delay cells
-     - 24,210, of them 687 HB delay cells and 208 clock buffers, and 33,041
-       with the 8,831 taps
-     - 24,210
+     - 20,151 (5,080 registers)
+     - 24,768, of them 572 HB delay cells
+     - 25,678, of them 1,120 HB delay cells and 193 clock buffers, and
+       34,509 with the 8,831 taps
+     - 25,678
    * - whole design
-     - 101,594 (4 x 20,281 + 20,470)
-     - 112,549 (4 x 22,268 + 23,477)
-     - 114,514 (4 x 22,576 + 24,210), 1.3% over 113,000
-     - 114,514
+     - 101,275 (4 x 20,281 + 20,151)
+     - 113,840 (4 x 22,268 + 24,768)
+     - 115,982 (4 x 22,576 + 25,678), 2.6% over 113,000
+     - 115,982
 
 The locked limits give ``cells`` = 48,000 for ``rxbf_group`` and 34,000 for
 ``rxbf_top``, and the size check of sign-off allows 1.5 times that in the
@@ -2070,8 +2157,8 @@ That is 824 inputs in each partition (4 x 74 + 2 x 264) and 552 at the top
 input, hold repair adds about 5,800 cells (estimate). At ``NB`` = 8 the first
 hold repair added 3,317 HB delay cells (724 in each partition and 421 at the
 top), all hold paths included. At ``NB`` = 7 the first hold repair added 676
-in each partition and 233 at the top, and the final layouts hold 978 in each
-partition and 687 at the top.
+in each partition and 572 at the top, and the final layouts hold 978 in each
+partition and 1,120 at the top.
 
 
 20. References
