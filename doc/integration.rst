@@ -12,15 +12,13 @@ edge on M4 and M5, and its supply pins are M9 straps under a bump array of
 specified in the Interface Specification, and the architecture, floorplan,
 clocking and power grid in the Specification.
 
-The partition is signed off (``SIGNOFF PASS``, ``runs/rxbf_group_signoff.txt``).
-The top is not signed off. Its committed figures come from the layout of
-71b6997 (``runs/rxbf_top_signoff.txt``, ``runs/flat/``, ``runs/ir/``), on
-which the scan ports of chains 0 to 31 stood on the east edge and the M8
-straps were 1.6 um wide every 10 um. The pin map and grid below are those of
-the present floorplan (``flow/floorplan_top.tcl``, ``flow/pdn_top.tcl``). The
-present floorplan has been built only as trial layouts, whose figures are in
-the run records named beside them. A figure without a committed excerpt or
-record is marked *not measured*.
+Both levels are signed off by ``make signoff`` on a clean checkout, the
+partition at a45c2f5 and the top at 4f53d96 (``SIGNOFF PASS``,
+``runs/rxbf_group_signoff.txt`` and ``runs/rxbf_top_signoff.txt``). The pin
+map and grid below are those of the final layout (``flow/floorplan_top.tcl``,
+``flow/pdn_top.tcl``). Each figure names the run that gave it. A figure
+whose run had not ended is marked *not yet measured*, and one that no run
+gives is marked *not measured*.
 
 
 1. Outline and placement
@@ -209,10 +207,11 @@ Specification, section 16.
 =========
 
 The two clocks and their insertion delay from the pin to the registers are
-listed below. The figures come from flat timing of the whole design on
+listed below. The mean arrivals at the registers of the top come from the
+whole sign-off of the top (4f53d96, ``runs/rxbf_top_signoff.txt``). The
+figures across the partitions come from flat timing of the whole design on
 extracted wires, with the netlist and SPEF of the partition under each
-instance (432c672, ``runs/flat/skew_slow.txt`` and ``skew_fast.txt``), on the
-layout with the scan ports of chains 0 to 31 on the east edge.
+instance (``make top_skew`` in ``make signoff``).
 
 .. list-table::
    :header-rows: 1
@@ -226,22 +225,23 @@ layout with the scan ports of chains 0 to 31 on the east edge.
    * - ``clk_core``
      - 941 ps
      - 10 ns
-     - top registers 421.5 to 452.1 (mean 436.7), register means of the
-       partitions 414.2 to 437.8
-     - top registers 238.5 to 266.2 (mean 250.7), register means of the
-       partitions 255.3 to 267.0
+     - top registers, mean 421.5. Register means of the partitions *not yet
+       measured*.
+     - top registers, mean 241.2. Register means of the partitions *not yet
+       measured*.
    * - ``clk_seq``
      - 5.0 ns
      - 10 ns
-     - not measured
-     - not measured
+     - mean 142.0
+     - mean 79.8
 
-The ``clk_core`` skew across the hierarchy is 41.6 ps at SS and 33.1 ps at FF,
-against the 100 ps of the requirements. The registers of the top on port
-paths lie within 9.7 ps (SS) and 8.4 ps (FF) of the mean arrival. Sign-off of
-the top reads a mean latency of 441.2 ps and a skew of 28.4 ps over its
-registers at SS (``runs/rxbf_top_signoff.txt``). The tree of the partition
-adds 188.7 ps at SS with 10.5 ps of skew (``runs/rxbf_group_signoff.txt``).
+The ``clk_core`` skew across the hierarchy is *not yet measured* on the final
+layouts, against the 100 ps of the requirements. Sign-off of the top reads a
+skew of 29.4 ps over its registers and a clock slew of 41.3 ps at SS, and
+finds the registers of the top on port paths within 7.0 ps (SS) and 3.3 ps
+(FF) of the mean arrival in ``func``. The tree of the partition adds
+188.7 ps at SS with 10.5 ps of skew (a45c2f5,
+``runs/rxbf_group_signoff.txt``).
 
 The clock tree of the chip must balance each clock pin to the insertion that
 the Liberty views of the top carry as ``min_clock_tree_path`` and
@@ -327,36 +327,34 @@ In the north region and the channels M5 and M6 straps stand in pairs every
 
 The power and drop figures rest on the SRAM power figures of the
 requirements and are estimates. Power at the virus workload (TT, 0.70 V) is
-48.77 mW in each partition, of which 36.07 mW is in its six SRAMs
-(``runs/rxbf_group_signoff.txt``). The whole block draws 231.3 mW, each
-partition counted at the power of its run (``runs/records/top_signoff.rst``).
-Under ``+test=virus_swing`` the partition draws 46.60 mW
-(``runs/records/group_signoff_pass.rst``) and the whole block 233.31 mW
-(``runs/records/top_grid_ir.rst``). The block draws about 330 mA from the
-supply at the virus power.
+48.77 mW in each partition, of which 36.07 mW is in its six SRAMs (a45c2f5,
+``runs/rxbf_group_signoff.txt``). The whole block draws 231.49 mW, each
+partition counted at the power of its own run, and 220.08 mW of it is in the
+partitions and the three SRAMs of the top (4f53d96,
+``runs/rxbf_top_signoff.txt``). Under ``+test=virus_swing`` the partition
+draws 46.60 mW (a45c2f5), and the power of the whole block is *not yet
+measured*. The block draws about 330 mA from the supply at the virus power.
 
 The static drop limit of 3% per rail at 1.25 times the virus power is split
 between the levels, whose drops add (Specification, section 15.2). The drops
-that the power and ir checks of sign-off read are listed below. The
-partition row is that of its signed-off layout. The first top row is that of
-the layout of 71b6997, with M8 straps of 1.6 um every 10 um (``runs/ir/``,
-maps and tables of each rail). The second top row is that of a trial layout
-of the present grid (e09b009, ``runs/records/top_m8_ir.rst``). The drops of a
-whole run on the final layout of the top are *not measured*.
+that the power and ir checks of the final sign-off runs read are listed
+below, the partition at a45c2f5 and the top at 4f53d96.
 
-==============================  ======  ====================  ====================
-level                           limit   ``+test=virus``       ``+test=virus_swing``
-                                        VDD / VSS             VDD / VSS
-==============================  ======  ====================  ====================
-partition                       0.5%    0.188% / 0.187%       0.188% / 0.187%
-top, layout of 71b6997          1.9%    1.922% / 1.775%       1.979% / 1.815%
-top, trial layout of e09b009    1.9%    1.430% / 1.368%       not measured
-==============================  ======  ====================  ====================
+==========  ======  ====================  ====================
+level       limit   ``+test=virus``       ``+test=virus_swing``
+                    VDD / VSS             VDD / VSS
+==========  ======  ====================  ====================
+partition   0.5%    0.1876% / 0.1873%     0.1876% / 0.1873%
+top         1.9%    1.4254% / 1.3724%     *not yet measured*
+==========  ======  ====================  ====================
 
-On the layout of 71b6997 the ``VDD`` drop of the top was over its share under
-both workloads, at the beam-history SRAMs of the compression filter (334.0,
-173.1 um). On the trial layout with the denser M8 it is within its share.
-The drop in the package and the bumps is not part of these figures.
+The worst drop of the top lies at the beam-history SRAMs of the compression
+filter, 9.98 mV on ``VDD`` at ``u_comp_fir.u_hist_lo.u_macro`` (340.7,
+170.3 um) and 9.61 mV on ``VSS`` at ``u_comp_fir.u_hist_hi.u_macro``. With
+M8 straps of 1.6 um every 10 um the ``VDD`` drop there was 1.922%, over the
+share of the top (71b6997, ``runs/records/top_signoff.rst``), and the straps
+were widened to 1.8 um every 6 um (Specification, section 15.1). The drop
+in the package and the bumps is not part of these figures.
 
 
 7. Views
@@ -445,10 +443,10 @@ LEF. It marks both GDS files as abstract-only where the SRAM macros of the kit
 stand. These are empty cells, to be replaced by the layouts of the memories
 at chip assembly.
 
-The recipe was run with the signed-off layout of the partition and its whole
-sign-off run, with a trial layout of the top, and with runs of the power and
-ir checks for the other three pairs of level and workload. The trial is not
-the final layout of the top, and its figures are not quoted here.
+``make signoff`` ends with ``make handoff`` on the final layouts and runs,
+the partition of a45c2f5 and the top of 4f53d96. The result of that step is
+*not yet measured*. An earlier run of the recipe used a trial layout of the
+top, and its figures are not quoted here.
 
 
 8. Scan and test
@@ -497,8 +495,9 @@ Specification, section 8. A test pattern is applied as follows.
 
 The chain flush test (``make scan_flush``, ``tests/scan/``) traces each chain
 through the final netlists and shifts a pseudo-random stream through all 40
-chains in simulation (Specification, section 13). It has not been run on a
-layout of the present floorplan. This flow produces no fault patterns.
+chains in simulation (Specification, section 13). It passed on the netlists
+of an earlier layout. ``make signoff`` runs it on the final netlists, and
+that result is *not yet measured*. This flow produces no fault patterns.
 
 
 9. Known limitations
@@ -506,18 +505,15 @@ layout of the present floorplan. This flow produces no fault patterns.
 
 The known limitations of the block are listed below.
 
-* The top is not signed off, and no whole sign-off run of the present
-  floorplan has been made. ``signoff/pending`` holds no row. The whole run of
-  71b6997, with the scan ports of chains 0 to 31 on the east edge, found
-  setup of ``scan_in[0]`` into ``u_group0`` 8.2 ps short at SS in ``func``
-  and ``capture``, slew on 5 pins up to 0.341 ns against 0.32 ns at SS, and
-  a ``VDD`` drop of 1.922% against 1.9% (``runs/rxbf_top_signoff.txt``,
-  ``runs/records/top_signoff.rst``). Those rows left ``signoff/pending``
-  after trial layouts of the present floorplan, recorded in
-  ``runs/records/top_scan_ports.rst``,
-  ``runs/records/top_test_mode_slew.rst`` and
-  ``runs/records/top_m8_ir.rst``.
-* The SRAMs of the kit have no layout and typical timing only (section 7).
+* The SRAMs of the kit have typical timing only, and slack at SS and FF
+  on paths through them is an estimate (section 7). They have no layout,
+  and both GDS files hold empty cells where they stand.
+* ``hist_fetch`` and ``hist_mem`` still declare a start value on the
+  register that holds off their assertions, which synthesis drops and only
+  the assertions read (Design Review, DR-20).
+* The rate-hold mutant of ``focus_tbl`` survives the mutants check of
+  sign-off. It is proved equal only on a harness with ``afe_strobe`` held
+  low (Design Review, DR-21).
 * The kit has one set of extraction rules, and the SPEF of each corner holds
   the same wires.
 * The Liberty views of the top leave out the exceptions that name an
@@ -530,21 +526,21 @@ The known limitations of the block are listed below.
 * The clock-domain crossings of the top beyond its two reset synchronizers
   are listed with a reason in ``signoff/rxbf_top.toml`` and are not verified
   by sign-off.
-* No fault patterns are produced, and the scan chains of a layout of the
-  present floorplan have not been flushed in simulation.
+* No fault patterns are produced.
 
 
 10. What was run
 ================
 
-The figures above come from the committed excerpts and records named beside
-them. These cover the whole sign-off of each level on the layouts of 71b6997,
-the later run of the levels, power and ir checks of the top (82807ce), flat
-timing and skew across the hierarchy (``make top_skew flat_timing``), the IR
-maps of both workloads, and the trial layouts of the present floorplan of the
-top. ``make handoff`` was run on the layouts named in section 7.
+The figures above come from ``make signoff`` on a clean checkout. The
+layout and the whole sign-off of the partition (``--record``, 28 checks
+passed), its release run (29 passed) and its power and ir run under
+``+test=virus_swing`` were made at a45c2f5. The layout and the whole
+sign-off of the top (``--record``, 29 checks passed) were made in the same
+checkout at 4f53d96, after the floorplan change of b4fe768
+(``runs/records/top_side_strips.rst``). ``signoff/pending`` holds no row.
 
-Not run: a whole sign-off of a top layout of the present floorplan, with its
-flat timing, skew and IR maps, a committed figure of the ``clk_seq``
-insertion delay, the scan flush of a netlist of the present floorplan, and
-any fault simulation.
+The following were *not yet measured*: the whole run of the top under
+``+test=virus_swing``, its release run, flat timing and skew across the
+hierarchy, the scan flush of the final netlists, the IR maps and the views
+of ``make handoff``. No fault simulation has been run.
