@@ -33,10 +33,10 @@ the unit tests in ``tests/unit_group/`` (``tb_group.sv``, cases ``random``,
 ``flow/skew.tcl``, ``make ir_early`` with ``flow/ir.tcl``) and the checks of
 sign-off. Each run cited is listed in the table of runs (Runs, section 1) by
 the commit that recorded its figures, and the runs that decided something
-have a record in ``runs/records/``. The whole sign-off of the partition
-(verdict PASS) is excerpted in ``runs/rxbf_group_signoff.txt``. The whole
-sign-off of the top, on the layout of 71b6997 (verdict FAIL, with slack and
-electrical open), is excerpted in ``runs/rxbf_top_signoff.txt``.
+have a record in ``runs/records/``. The final whole runs come from ``make
+signoff`` on a clean checkout. That of the partition (a45c2f5, verdict PASS)
+is excerpted in ``runs/rxbf_group_signoff.txt``, and that of the top
+(4f53d96, verdict PASS) in ``runs/rxbf_top_signoff.txt``.
 
 Figures from the layouts built at ``NB`` = 8, before the size rule set ``NB``
 = 7, are marked *NB = 8 layout*. The others come from the ``NB`` = 7 layouts
@@ -79,10 +79,12 @@ The findings of the first review are listed below.
        (5 ready patterns, 5 stall cases). ``make flat_timing`` gives
        ``beam_ready`` setup +37.3 ps and hold +26.9 ps at SS
        (``runs/flat/flat_timing_slow_summary.txt``), and setup +150.9 ps and
-       hold +13.1 ps at FF (``runs/flat/flat_timing_fast_summary.txt``). The
-       whole sign-off of the top passed clocks (24 of 24 items), and slack
-       found no ``beam_ready`` path short, its one failing endpoint being
-       ``scan_in[0]`` (``runs/rxbf_top_signoff.txt``).
+       hold +13.1 ps at FF (``runs/flat/flat_timing_fast_summary.txt``), on
+       the layouts of 432c672 and 3746757. On the final layouts it is *not
+       yet measured*. The whole sign-off of the top at 4f53d96 passed clocks
+       (24 of 24 items) and slack (72 of 72). Its worst setup path is
+       ``beam_ready`` into the output register, +19.617 ps at SS
+       (``runs/rxbf_top_signoff.txt``).
    * - DR-2
      - high
      - A ``LINE`` waited for the last output of the previous line to enter
@@ -168,8 +170,11 @@ The findings of the first review are listed below.
        ``runs/rxbf_top_signoff.txt``), failing on ``VDD``. With M8 straps of
        1.8 um every 6 um, a trial layout read 1.430% (``VDD``) and 1.368%
        (``VSS``) under ``+test=virus`` (``runs/records/top_m8_ir.rst``). The
-       drop of a whole run on the final layout is to be measured. The early
-       estimate does not foresee the drop at the filter corner.
+       whole sign-off of the final layout (4f53d96) read 1.4254% (``VDD``)
+       and 1.3724% (``VSS``) under ``+test=virus``, passed, at the
+       beam-history SRAMs (``runs/rxbf_top_signoff.txt``). Under
+       ``+test=virus_swing`` it is *not yet measured*. The early estimate
+       does not foresee the drop at the filter corner.
    * - DR-7
      - medium
      - A 16-bit rate with 16 fraction bits cannot hold 1.0. ``0xFFFF`` from
@@ -201,12 +206,12 @@ The findings of the first review are listed below.
        cells), and 117,667 were placed (4 x 23,210 + 24,827), 4.1% over
        113,000. Trial synthesis at ``NB`` = 7 and 6 with the ratios measured
        at 8 gives about 114,070 and 111,116 placed (estimates), and ``NB`` =
-       7 was chosen. The ``NB`` = 7 layouts place 114,514 cells (4 x 22,576
-       + 24,210), 1.3% over 113,000, the counts of sign-off at both levels
-       (``runs/rxbf_group_signoff.txt``, ``runs/rxbf_top_signoff.txt``). The
-       throughput figure ``FIGURE beam_msps`` of the testbench is 16.6047 at
-       ``NB`` = 7, against a goal of at least 16.6 (``bench_beam_msps`` in
-       ``runs/signoff.csv``).
+       7 was chosen. The final ``NB`` = 7 layouts place 115,982 cells (4 x
+       22,576 + 25,678), 2.6% over 113,000, the counts of sign-off at both
+       levels (a45c2f5 and 4f53d96, ``runs/rxbf_group_signoff.txt``,
+       ``runs/rxbf_top_signoff.txt``). The throughput figure ``FIGURE
+       beam_msps`` of the testbench is 16.6047 at ``NB`` = 7, against a goal
+       of at least 16.6 (``bench_beam_msps`` in ``runs/signoff.csv``).
    * - DR-9
      - medium
      - ``afe_strobe`` as the load enable of 128 capture flops over about
@@ -215,14 +220,14 @@ The findings of the first review are listed below.
      - Each partition registers ``afe_data`` and ``afe_strobe`` in each
        cycle in 33 pin flops and loads the sample from the registered strobe
        a cycle later.
-     - ``make flat_timing`` on the routed layouts gives, at SS,
+     - ``make flat_timing`` on the layouts of 432c672 gives, at SS,
        ``afe_strobe`` setup into the pin flops of ``u_group0`` and
        ``u_group3`` of +134.4 and +146.7 ps, and ``afe_data`` +138.4 and
-       +150.9 ps (``runs/flat/flat_timing_slow_summary.txt``). The sign-off
-       of the partition with its ``afe_*`` budgets (760 ps strobe, 590 ps
-       data) gives a worst setup of +9.2 ps (SS)
-       (``runs/rxbf_group_signoff.txt``), on ``afe_strobe`` into its pin
-       register (``runs/records/group_signoff_pass.rst``).
+       +150.9 ps (``runs/flat/flat_timing_slow_summary.txt``). On the final
+       layouts it is *not yet measured*. The sign-off of the partition with
+       its ``afe_*`` budgets (760 ps strobe, 590 ps data) gives a worst setup
+       of +9.249 ps (SS) on ``afe_strobe`` into its pin register (a45c2f5,
+       ``runs/rxbf_group_signoff.txt``).
    * - DR-10
      - medium
      - History, CIC and beam history were not cleared. A ``LINE`` right
@@ -260,7 +265,8 @@ The findings of the first review are listed below.
        the gate-level simulation of sign-off at the top failed from that
        start at the prefetch assertion of ``hist_fetch``, 0 of 22 items
        (``runs/records/top_reset_pin.rst``). With the pin it passed 22 of 22
-       items in the whole run of the top (``runs/rxbf_top_signoff.txt``).
+       items in the whole runs of the top at 71b6997 and at 4f53d96
+       (``runs/rxbf_top_signoff.txt``).
    * - DR-12
      - medium
      - The virus of the requirements (alternating bits on each channel)
@@ -282,7 +288,10 @@ The findings of the first review are listed below.
        233.31 mW and a drop of 1.979% (``VDD``) against 1.9%, failed, and
        1.815% (``VSS``) (``runs/records/top_grid_ir.rst``,
        ``runs/ir/rxbf_top_virus_swing_VDD.txt`` and ``_VSS.txt``). On the
-       trial layout with the denser M8 only ``+test=virus`` was run (DR-6).
+       final layout (4f53d96) ``+test=virus`` read 231.49 mW and a drop of
+       1.4254% (``VDD``) and 1.3724% (``VSS``), passed
+       (``runs/rxbf_top_signoff.txt``). ``+test=virus_swing`` on that layout
+       is *not yet measured* (DR-6).
 
 Checked and found to hold were the 16-cycle frame at 66.4 MS/s, history
 capacity and bandwidth, the use of the focus-table word and its read timing,
@@ -358,12 +367,14 @@ The findings of the second review are listed below.
        The output registers are clocked within 30 ps of the mean arrival,
        which the clocks check of sign-off enforces. The ``clk_core`` pin
        stays where the floorplan puts it.
-     - ``make flat_timing`` gives ``beam_ready`` setup +37.3 ps (SS). ``make
-       top_skew`` puts the registers of the top on port paths within 9.7 ps
-       (SS) and 8.4 ps (FF) of the mean, against a limit of 30 ps
-       (``runs/flat/``). The clocks check of sign-off at the top passed, 24
-       of 24 items, with port registers 8.4 ps off the mean
-       (``runs/rxbf_top_signoff.txt``).
+     - ``make flat_timing`` gives ``beam_ready`` setup +37.3 ps (SS), and
+       ``make top_skew`` puts the registers of the top on port paths within
+       9.7 ps (SS) and 8.4 ps (FF) of the mean, against a limit of 30 ps, on
+       the layouts of 432c672 and 3746757 (``runs/flat/``). On the final
+       layouts both are *not yet measured*. The clocks check of the final
+       sign-off of the top passed, 24 of 24 items, with port registers
+       within 7.0 ps of the mean at SS in ``func`` (4f53d96,
+       ``runs/rxbf_top_signoff.txt``).
    * - DR-17
      - high
      - A ``clk_seq`` reset could make the core pop a stale command word. The
