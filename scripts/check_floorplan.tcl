@@ -73,6 +73,7 @@ if {$level eq "rxbf_group"} {
         {afe_data\[\d+\]|afe_strobe|clk_core|rst_core_n}  south M5
         {beam_.*}                                         north M5
         {cmd_.*|clk_seq|rst_seq_n}                        west  M4
+        {scan_(in|out)\[([0-9]|[12][0-9]|3[01])\]}        north M5
         {scan_en|test_mode|scan_in\[\d+\]|scan_out\[\d+\]} east  M4
     }
     set orientations {
