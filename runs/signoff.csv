@@ -17,16 +17,16 @@ rxbf_group,wire_length_um,154600
 rxbf_top,bench_beam_msps,16.6047
 rxbf_top,bench_window_end_ns,19474.5
 rxbf_top,bench_window_start_ns,7625.39
-rxbf_top,cell_area_um2,3817.15
+rxbf_top,cell_area_um2,3981.35
 rxbf_top,core_area_um2,106023
 rxbf_top,die_area_um2,107652
 rxbf_top,excepted_endpoints,2946
 rxbf_top,exceptions,13
-rxbf_top,hold_slack_ns,0.005763
+rxbf_top,hold_slack_ns,0.010307
 rxbf_top,max_delays_ns,10.941
 rxbf_top,period_ns,0.941
-rxbf_top,power_mw,36.2022
-rxbf_top,setup_slack_ns,-0.008196
-rxbf_top,synth_cells,20463
+rxbf_top,power_mw,231.489
+rxbf_top,setup_slack_ns,0.019617
+rxbf_top,synth_cells,20144
 rxbf_top,timed_endpoints,33485
-rxbf_top,wire_length_um,354695
+rxbf_top,wire_length_um,363563
