@@ -418,3 +418,58 @@ not kept.
      - 0
      - 4238.9
      - ``records/top_side_strips.rst``
+   * - whole sign-off with record (make signoff)
+     - a45c2f5
+     - rxbf_group
+     - SIGNOFF PASS, 28 checks passed
+     - +9.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 3557.5
+     - ``rxbf_group_signoff.txt``
+   * - power and ir on virus_swing
+     - a45c2f5
+     - rxbf_group
+     - 0.188% (VDD), 0.187% (VSS), 46.6 mW
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``rxbf_group_signoff.txt``
+   * - whole sign-off with record (make signoff_top_runs)
+     - 4f53d96
+     - rxbf_top
+     - SIGNOFF PASS, 29 checks passed; 1.425% (VDD), 1.372% (VSS)
+     - +19.6
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 3981.3
+     - ``rxbf_top_signoff.txt``, ``records/top_side_strips.rst``
+   * - whole sign-off on virus_swing
+     - 4f53d96
+     - rxbf_top
+     - stopped in drc; every earlier check passed; 1.461% (VDD), 1.414% (VSS)
+     - +19.6
+     - 0
+     - +10.3
+     - 0
+     - not run
+     - 3981.3
+     - ``rxbf_top_swing_signoff.txt``
+   * - flat timing and skew
+     - 4f53d96
+     - both
+     - setup +18.4 ps (SS), hold +6.7 ps (FF); skew 55.9 ps (SS), 33.7 ps (FF)
+     - +18.4
+     - 0
+     - +6.7
+     - not run
+     - not run
+     - not run
+     - ``flat/``
