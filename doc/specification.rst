@@ -1097,15 +1097,13 @@ stitching step, the limit of 800 flops, the single clock and the polarity.
 It then shifts a pseudo-random stream through all chains in Verilator, with
 cell models built from the Liberty of the kit, and checks that each
 ``scan_out`` shows the stream after the length of the chain. Both levels
-pass: the 8 chains of the partition, and at the top all 40 chains with
-25,290 flops, each of the length in the table above (61ff0e8, figures of
-3746757). The test was seen to fail on a cut chain, on two swapped flops and
-on a flop moved to the other clock (``tests/scan/break_chain.py``). The
-netlist of the top that it read is that of a layout before the final power
-grid (section 15.1). The stitching step of the final layouts (a45c2f5 and
-4f53d96) gives the same chain lengths. ``make signoff`` flushes the final
-netlists after the runs of the top, and that result is *not yet measured*.
-This flow produces no test patterns for faults.
+pass on the final netlists: the 8 chains of the partition with 5,062 flops,
+and at the top all 40 chains with 25,290 flops, each of the length in the
+table above (4f53d96, ``make scan_flush``). The test passed in the same way
+on the netlists of an earlier layout (61ff0e8), and it was seen to fail on a
+cut chain, on two swapped flops and on a flop moved to the other clock
+(``tests/scan/break_chain.py``). This flow produces no test patterns for
+faults.
 
 
 14. Floorplan
@@ -1752,14 +1750,15 @@ through an SRAM rest on its typical timing (section 3) and are estimates.
      - a45c2f5, ``signoff run signoff/rxbf_group.toml --record``,
        ``runs/rxbf_group_signoff.txt``
    * - partition, release run
-     - Verdict PASS, 29 checks passed, the record check among them.
-     - a45c2f5, ``signoff run signoff/rxbf_group.toml --release``
+     - Verdict PASS, 29 checks passed, the record check among them, on the
+       layout and RTL of a45c2f5.
+     - 4f53d96, ``signoff run signoff/rxbf_group.toml --release``
    * - partition timing
      - Sign-off reads setup +9.249 ps (SS, ``afe_strobe`` into its pin
        register) and hold +6.009 ps (FF) and +25.5 ps (SS) over ``func``,
        ``shift`` and ``capture``, a clock latency of 188.7 ps (SS), a skew
-       of 10.5 ps, port registers 4.1 ps off the mean and a clock slew of
-       27.2 ps. The flow reads setup +8.6 ps (SS) and hold +6.7 ps (FF) on
+       of 10.5 ps, port registers within 4.1 ps of the mean and a clock slew
+       of 27.2 ps (TT). The flow reads setup +8.6 ps (SS) and hold +6.7 ps (FF) on
        the same layout (stage ``11_eco``).
      - a45c2f5, sign-off and ``make group_routed``
    * - partition size
@@ -1794,10 +1793,10 @@ through an SRAM rest on its typical timing (section 3) and are estimates.
    * - top timing, sign-off
      - Setup +19.617 ps (SS, ``beam_ready`` into the output register) and
        hold +10.307 ps (FF) and +31.0 ps (SS) over ``func``, ``shift`` and
-       ``capture``. Clock latency 421.5 ps (mean arrival at SS), skew 29.4
-       ps, port registers within 7.0 ps of the mean in ``func`` and
-       ``capture`` and 15.5 ps in ``shift``, clock slew 41.3 ps. No pin over
-       the slew limit, the worst at 0.201 ns against 0.32 ns (SS).
+       ``capture``. Clock latency 421.5 ps (mean arrival at SS), skew
+       29.4 ps, port registers within 7.0 ps of the mean in ``func`` and
+       ``capture`` and 15.5 ps in ``shift``, clock slew 41.3 ps (TT). No pin
+       over the slew limit, the worst at 0.201 ns against 0.32 ns (SS).
      - 4f53d96, sign-off
    * - top timing, flow
      - On extracted wires after the fillers, setup +16.0 ps (SS, ``func``)
@@ -1823,11 +1822,25 @@ through an SRAM rest on its typical timing (section 3) and are estimates.
      - *Not yet measured.*
      - 4f53d96, ``signoff run signoff/rxbf_top.toml --release``
    * - ``clk_core`` skew across the hierarchy (limit 100 ps)
-     - *Not yet measured.*
-     - 4f53d96, ``make top_skew`` (``flow/skew.tcl``, partitions flat)
+     - 55.9 ps (SS) and 33.7 ps (FF). The 4,497 registers of the top have a
+       mean of 420.2 ps and range from 404.0 to 459.9 ps (SS), and the
+       spread at SS lies within the top. The register means of the
+       partitions lie -12.5 to +8.1 ps (SS) and +10.4 to +21.2 ps (FF) from
+       that of the top. The port registers of the top lie within 6.6 ps (SS)
+       and 3.9 ps (FF) of its mean.
+     - 4f53d96, ``make top_skew`` (``flow/skew.tcl``, partitions flat),
+       ``skew_slow.txt`` and ``skew_fast.txt``
    * - flat timing, ``func``
-     - *Not yet measured.*
-     - 4f53d96, ``make flat_timing`` (``scripts/flat_timing.tcl``)
+     - At SS, setup +18.4 ps (``beam_ready`` into the output register) and
+       hold +25.8 ps. ``afe_strobe`` setup into ``u_group0`` and
+       ``u_group3`` +135.9 and +142.4 ps, ``afe_data`` +140.9 and +127.7 ps.
+       ``beam_ready`` hold +57.8 ps. Other paths into and out of the
+       partitions have a worst setup of +42.7 ps (a table beat from
+       ``line_seq`` into ``u_group3``) and a worst hold of +63.1 ps (out of
+       ``u_group1``). At FF, setup +141.1 ps and hold +6.7 ps, and +16.5 ps
+       on paths into the partitions.
+     - 4f53d96, ``make flat_timing`` (``scripts/flat_timing.tcl``),
+       ``flat_timing_slow.txt`` and ``flat_timing_fast.txt``
    * - utilization of the partition
      - 53.7% at the floorplan, 57.2% placed.
      - a45c2f5, stage ``1_floorplan`` and sign-off
@@ -1906,8 +1919,9 @@ built and 36.1 ps after its repair (stage ``7_cts``, estimated wires), and
 459.9 ps at SS, 22.2 ps at FF). That is over the 30 ps bound given to the
 tree, and within the 100 ps limit. The clock pins of the partitions lie
 -12.3 to +8.3 ps (SS) from the mean of the top, each counted with the
-insertion delay of the Liberty view of the partition. The spread across the
-hierarchy, with the partitions flat, is the ``make top_skew`` row above.
+insertion delay of the Liberty view of the partition. With the partitions
+flat (``make top_skew``) their registers lie inside the spread of the top,
+and the skew across the hierarchy is the same 55.9 ps at SS.
 
 Earlier whole runs of the top are recorded in ``runs/records/``. The first,
 on the layout before the denser M5 of the north region (81dba92), passed 26
@@ -1934,8 +1948,8 @@ The items that stay open after the final runs are listed below.
   pins.
 * The crossings of the top beyond its reset synchronizers are listed with a
   reason in ``signoff/rxbf_top.toml`` and are not verified by sign-off.
-* The scan flush of the final netlists and the IR maps of the final runs
-  are *not yet measured*. No fault simulation has been run.
+* The IR maps of the final runs are *not yet measured*. No fault
+  simulation has been run.
 
 
 18. Verification
@@ -2009,9 +2023,13 @@ The scan chain flush test of both final netlists (section 13) runs in
        mutants 30 of 30.
      - 4f53d96, ``runs/rxbf_top_signoff.txt``
    * - scan chain flush
-     - Passes at both levels on the netlists of an earlier layout (section
-       13). On the final netlists *not yet measured*.
-     - 61ff0e8, and 4f53d96 (``make signoff``)
+     - Passes at both levels on the final netlists, 40 chains with 25,290
+       flops at the top, the longest of 640 (section 13).
+     - 4f53d96, ``make scan_flush``
+   * - four-state reset test
+     - ``RESET_X PASS``, with ``cmd_ready`` and ``beam_valid`` known at all
+       2,014 clock edges.
+     - 4f53d96, ``make reset_x``
 
 
 19. Size and NUM_BEAMS
