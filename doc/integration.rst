@@ -16,9 +16,8 @@ Both levels are signed off by ``make signoff`` on a clean checkout, the
 partition at a45c2f5 and the top at 4f53d96 (``SIGNOFF PASS``,
 ``runs/rxbf_group_signoff.txt`` and ``runs/rxbf_top_signoff.txt``). The pin
 map and grid below are those of the final layout (``flow/floorplan_top.tcl``,
-``flow/pdn_top.tcl``). Each figure names the run that gave it. A figure
-whose run had not ended is marked *not yet measured*, and one that no run
-gives is marked *not measured*.
+``flow/pdn_top.tcl``). Each figure names the run that gave it, and a figure
+whose run had not ended is marked *not yet measured*.
 
 
 1. Outline and placement
@@ -207,11 +206,11 @@ Specification, section 16.
 =========
 
 The two clocks and their insertion delay from the pin to the registers are
-listed below. The mean arrivals at the registers of the top come from the
-whole sign-off of the top (4f53d96, ``runs/rxbf_top_signoff.txt``). The
-figures across the partitions come from flat timing of the whole design on
-extracted wires, with the netlist and SPEF of the partition under each
-instance (``make top_skew`` in ``make signoff``).
+listed below. The ``clk_core`` figures come from flat timing of the whole
+design on extracted wires, with the netlist and SPEF of the partition under
+each instance (4f53d96, ``make top_skew``, ``skew_slow.txt`` and
+``skew_fast.txt``). The ``clk_seq`` figures are the mean arrivals that the
+whole sign-off of the top reads (4f53d96, ``runs/rxbf_top_signoff.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -225,22 +224,24 @@ instance (``make top_skew`` in ``make signoff``).
    * - ``clk_core``
      - 941 ps
      - 10 ns
-     - top registers, mean 421.5. Register means of the partitions *not yet
-       measured*.
-     - top registers, mean 241.2. Register means of the partitions *not yet
-       measured*.
+     - top registers 404.0 to 459.9 (mean 420.2), register means of the
+       partitions 407.7 to 428.3
+     - top registers 231.7 to 254.0 (mean 239.6), register means of the
+       partitions 250.0 to 260.8
    * - ``clk_seq``
      - 5.0 ns
      - 10 ns
      - mean 142.0
      - mean 79.8
 
-The ``clk_core`` skew across the hierarchy is *not yet measured* on the final
-layouts, against the 100 ps of the requirements. Sign-off of the top reads a
-skew of 29.4 ps over its registers and a clock slew of 41.3 ps at SS, and
-finds the registers of the top on port paths within 7.0 ps (SS) and 3.3 ps
-(FF) of the mean arrival in ``func``. The tree of the partition adds
-188.7 ps at SS with 10.5 ps of skew (a45c2f5,
+The ``clk_core`` skew across the hierarchy is 55.9 ps at SS and 33.7 ps at
+FF, against the 100 ps of the requirements, and at SS it lies within the
+registers of the top. The registers of the top on port paths lie within
+6.6 ps (SS) and 3.9 ps (FF) of the mean arrival. Sign-off of the top reads a
+mean latency of 421.5 ps (SS), a skew of 29.4 ps over its registers and a
+clock slew of 41.3 ps (TT), with the port registers within 7.0 ps of the
+mean (4f53d96, ``runs/rxbf_top_signoff.txt``). The tree of the partition
+adds 188.7 ps at SS with 10.5 ps of skew (a45c2f5,
 ``runs/rxbf_group_signoff.txt``).
 
 The clock tree of the chip must balance each clock pin to the insertion that
@@ -495,9 +496,9 @@ Specification, section 8. A test pattern is applied as follows.
 
 The chain flush test (``make scan_flush``, ``tests/scan/``) traces each chain
 through the final netlists and shifts a pseudo-random stream through all 40
-chains in simulation (Specification, section 13). It passed on the netlists
-of an earlier layout. ``make signoff`` runs it on the final netlists, and
-that result is *not yet measured*. This flow produces no fault patterns.
+chains in simulation (Specification, section 13). It passes on the final
+netlists, with 25,290 flops in the 40 chains of the top (4f53d96, ``make
+scan_flush``). This flow produces no fault patterns.
 
 
 9. Known limitations
@@ -534,13 +535,16 @@ The known limitations of the block are listed below.
 
 The figures above come from ``make signoff`` on a clean checkout. The
 layout and the whole sign-off of the partition (``--record``, 28 checks
-passed), its release run (29 passed) and its power and ir run under
-``+test=virus_swing`` were made at a45c2f5. The layout and the whole
-sign-off of the top (``--record``, 29 checks passed) were made in the same
-checkout at 4f53d96, after the floorplan change of b4fe768
-(``runs/records/top_side_strips.rst``). ``signoff/pending`` holds no row.
+passed) and its power and ir run under ``+test=virus_swing`` were made at
+a45c2f5. The layout and the whole sign-off of the top (``--record``, 29
+checks passed) were made in the same checkout at 4f53d96, after the
+floorplan change of b4fe768 (``runs/records/top_side_strips.rst``), and so
+was the release run of the partition (29 passed) on its layout of a45c2f5.
+``signoff/pending`` holds no row.
 
-The following were *not yet measured*: the whole run of the top under
-``+test=virus_swing``, its release run, flat timing and skew across the
-hierarchy, the scan flush of the final netlists, the IR maps and the views
-of ``make handoff``. No fault simulation has been run.
+Flat timing, the skew across the hierarchy, the scan flush and the
+four-state reset test were run on the final layouts at 4f53d96 (``make
+flat_timing top_skew scan_flush reset_x``). The following were *not yet
+measured*: the whole run of the top under ``+test=virus_swing``, its release
+run, the IR maps and the views of ``make handoff``. No fault simulation has
+been run.
