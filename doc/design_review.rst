@@ -76,15 +76,12 @@ The findings of the first review are listed below.
      - ``+test=backpressure``, whose port checker checks that each sample is
        taken once and held while ready is low, under ready
        alternating, 0, 1, 1, single-cycle pulses and random. ``tb_out_stage``
-       (5 ready patterns, 5 stall cases). ``make flat_timing`` gives
-       ``beam_ready`` setup +37.3 ps and hold +26.9 ps at SS
-       (``runs/flat/flat_timing_slow_summary.txt``), and setup +150.9 ps and
-       hold +13.1 ps at FF (``runs/flat/flat_timing_fast_summary.txt``), on
-       the layouts of 432c672 and 3746757. On the final layouts it is *not
-       yet measured*. The whole sign-off of the top at 4f53d96 passed clocks
-       (24 of 24 items) and slack (72 of 72). Its worst setup path is
-       ``beam_ready`` into the output register, +19.617 ps at SS
-       (``runs/rxbf_top_signoff.txt``).
+       (5 ready patterns, 5 stall cases). ``make flat_timing`` on the final
+       layouts (4f53d96) gives ``beam_ready`` setup +18.4 ps and hold
+       +57.8 ps at SS, and setup +141.1 ps and hold +30.1 ps at FF. The whole
+       sign-off of the top at 4f53d96 passed clocks (24 of 24 items) and
+       slack (72 of 72), and its worst setup path is ``beam_ready`` into the
+       output register, +19.617 ps at SS (``runs/rxbf_top_signoff.txt``).
    * - DR-2
      - high
      - A ``LINE`` waited for the last output of the previous line to enter
@@ -220,13 +217,12 @@ The findings of the first review are listed below.
      - Each partition registers ``afe_data`` and ``afe_strobe`` in each
        cycle in 33 pin flops and loads the sample from the registered strobe
        a cycle later.
-     - ``make flat_timing`` on the layouts of 432c672 gives, at SS,
+     - ``make flat_timing`` on the final layouts (4f53d96) gives, at SS,
        ``afe_strobe`` setup into the pin flops of ``u_group0`` and
-       ``u_group3`` of +134.4 and +146.7 ps, and ``afe_data`` +138.4 and
-       +150.9 ps (``runs/flat/flat_timing_slow_summary.txt``). On the final
-       layouts it is *not yet measured*. The sign-off of the partition with
-       its ``afe_*`` budgets (760 ps strobe, 590 ps data) gives a worst setup
-       of +9.249 ps (SS) on ``afe_strobe`` into its pin register (a45c2f5,
+       ``u_group3`` of +135.9 and +142.4 ps, and ``afe_data`` +140.9 and
+       +127.7 ps. The sign-off of the partition with its ``afe_*`` budgets
+       (760 ps strobe, 590 ps data) gives a worst setup of +9.249 ps (SS) on
+       ``afe_strobe`` into its pin register (a45c2f5,
        ``runs/rxbf_group_signoff.txt``).
    * - DR-10
      - medium
@@ -367,14 +363,13 @@ The findings of the second review are listed below.
        The output registers are clocked within 30 ps of the mean arrival,
        which the clocks check of sign-off enforces. The ``clk_core`` pin
        stays where the floorplan puts it.
-     - ``make flat_timing`` gives ``beam_ready`` setup +37.3 ps (SS), and
-       ``make top_skew`` puts the registers of the top on port paths within
-       9.7 ps (SS) and 8.4 ps (FF) of the mean, against a limit of 30 ps, on
-       the layouts of 432c672 and 3746757 (``runs/flat/``). On the final
-       layouts both are *not yet measured*. The clocks check of the final
+     - On the final layouts (4f53d96) ``make flat_timing`` gives
+       ``beam_ready`` setup +18.4 ps (SS), and ``make top_skew`` puts the
+       registers of the top on port paths within 6.6 ps (SS) and 3.9 ps (FF)
+       of the mean, against a limit of 30 ps. The clocks check of the final
        sign-off of the top passed, 24 of 24 items, with port registers
-       within 7.0 ps of the mean at SS in ``func`` (4f53d96,
-       ``runs/rxbf_top_signoff.txt``).
+       within 7.0 ps of the mean at SS in ``func``
+       (``runs/rxbf_top_signoff.txt``).
    * - DR-17
      - high
      - A ``clk_seq`` reset could make the core pop a stale command word. The
