@@ -1499,7 +1499,8 @@ The analyses run are listed below.
      - Power 48.77 mW, 36.07 mW of it in the six SRAMs. Static drop
        0.1876% ``VDD`` and 0.1873% ``VSS`` (1.31 mV) against 0.5%, worst at
        history SRAM 2 (``u_hmem.g_sram[2]``), PASS (a45c2f5, ``make
-       signoff``, ``runs/rxbf_group_signoff.txt``).
+       signoff``, ``runs/rxbf_group_signoff.txt``, maps
+       ``runs/ir/rxbf_group_virus_VDD.png`` and ``_VSS.png``).
    * - sign-off, partition, ``+test=virus_swing`` (the same configuration
        with ``-D workload=virus_swing``, power and ir checks), final layout
      - Power 46.60 mW, 36.06 mW of it in the SRAMs. Static drop 0.1876%
@@ -1535,11 +1536,18 @@ The analyses run are listed below.
        beam-history SRAM ``u_comp_fir.u_hist_lo.u_macro`` (340.708,
        170.304 um) and 1.3724% ``VSS`` (9.61 mV) at
        ``u_comp_fir.u_hist_hi.u_macro``, against 1.9%, PASS (4f53d96,
-       ``make signoff``, ``runs/rxbf_top_signoff.txt``).
+       ``make signoff``, ``runs/rxbf_top_signoff.txt``, maps
+       ``runs/ir/rxbf_top_virus_VDD.png`` and ``_VSS.png``).
    * - sign-off, top, ``+test=virus_swing`` (``signoff run
        signoff/rxbf_top.toml -D workload=virus_swing``, whole run), final
        layout
-     - *Not yet measured* (4f53d96, ``make signoff``).
+     - Static drop 1.461% ``VDD`` (10.23 mV) at
+       ``u_comp_fir.u_hist_lo.u_macro`` and 1.414% ``VSS`` (9.90 mV) at
+       ``u_comp_fir.u_hist_hi.u_macro`` against 1.9%, with about 234 mW in
+       all (the total of its IR analysis). The power and ir checks passed.
+       The run was stopped during its drc check and wrote no report, so it
+       has no verdict (4f53d96, ``make signoff``,
+       ``runs/rxbf_top_swing_signoff.txt``).
 
 The worst drop of the partition is the same under both workloads. It lies
 at a history SRAM, whose power is the fixed figure of the SRAM power list
@@ -1815,9 +1823,12 @@ through an SRAM rest on its typical timing (section 3) and are estimates.
        1.9% (section 15.2).
      - 4f53d96, sign-off
    * - top, ``+test=virus_swing``
-     - *Not yet measured.*
+     - 26 checks passed before the run was stopped during its drc check,
+       ir among them with a static drop of 1.461% ``VDD`` and 1.414% ``VSS``
+       (section 15.2). The run has no verdict, and drc, levels, goals and
+       record did not run in it.
      - 4f53d96, ``signoff run signoff/rxbf_top.toml -D
-       workload=virus_swing``
+       workload=virus_swing``, ``runs/rxbf_top_swing_signoff.txt``
    * - top, release run
      - *Not yet measured.*
      - 4f53d96, ``signoff run signoff/rxbf_top.toml --release``
@@ -1829,7 +1840,7 @@ through an SRAM rest on its typical timing (section 3) and are estimates.
        that of the top. The port registers of the top lie within 6.6 ps (SS)
        and 3.9 ps (FF) of its mean.
      - 4f53d96, ``make top_skew`` (``flow/skew.tcl``, partitions flat),
-       ``skew_slow.txt`` and ``skew_fast.txt``
+       ``runs/flat/skew_slow.txt`` and ``skew_fast.txt``
    * - flat timing, ``func``
      - At SS, setup +18.4 ps (``beam_ready`` into the output register) and
        hold +25.8 ps. ``afe_strobe`` setup into ``u_group0`` and
@@ -1840,7 +1851,8 @@ through an SRAM rest on its typical timing (section 3) and are estimates.
        ``u_group1``). At FF, setup +141.1 ps and hold +6.7 ps, and +16.5 ps
        on paths into the partitions.
      - 4f53d96, ``make flat_timing`` (``scripts/flat_timing.tcl``),
-       ``flat_timing_slow.txt`` and ``flat_timing_fast.txt``
+       ``runs/flat/flat_timing_slow_summary.txt`` and
+       ``flat_timing_fast_summary.txt``
    * - utilization of the partition
      - 53.7% at the floorplan, 57.2% placed.
      - a45c2f5, stage ``1_floorplan`` and sign-off
@@ -1948,8 +1960,9 @@ The items that stay open after the final runs are listed below.
   pins.
 * The crossings of the top beyond its reset synchronizers are listed with a
   reason in ``signoff/rxbf_top.toml`` and are not verified by sign-off.
-* The IR maps of the final runs are *not yet measured*. No fault
-  simulation has been run.
+* The whole run of the top under ``+test=virus_swing`` has no verdict, and
+  the release run of the top is *not yet measured*.
+* No fault simulation has been run.
 
 
 18. Verification
