@@ -208,7 +208,7 @@ Specification, section 16.
 The two clocks and their insertion delay from the pin to the registers are
 listed below. The ``clk_core`` figures come from flat timing of the whole
 design on extracted wires, with the netlist and SPEF of the partition under
-each instance (4f53d96, ``make top_skew``, ``skew_slow.txt`` and
+each instance (4f53d96, ``make top_skew``, ``runs/flat/skew_slow.txt`` and
 ``skew_fast.txt``). The ``clk_seq`` figures are the mean arrivals that the
 whole sign-off of the top reads (4f53d96, ``runs/rxbf_top_signoff.txt``).
 
@@ -333,29 +333,34 @@ requirements and are estimates. Power at the virus workload (TT, 0.70 V) is
 partition counted at the power of its own run, and 220.08 mW of it is in the
 partitions and the three SRAMs of the top (4f53d96,
 ``runs/rxbf_top_signoff.txt``). Under ``+test=virus_swing`` the partition
-draws 46.60 mW (a45c2f5), and the power of the whole block is *not yet
-measured*. The block draws about 330 mA from the supply at the virus power.
+draws 46.60 mW (a45c2f5) and the whole block about 234 mW, the total of the
+IR analysis of its run (4f53d96, ``runs/rxbf_top_swing_signoff.txt``). The
+block draws about 330 mA from the supply at the virus power.
 
 The static drop limit of 3% per rail at 1.25 times the virus power is split
 between the levels, whose drops add (Specification, section 15.2). The drops
 that the power and ir checks of the final sign-off runs read are listed
-below, the partition at a45c2f5 and the top at 4f53d96.
+below, the partition at a45c2f5 and the top at 4f53d96 (``runs/ir/``, maps
+and tables of each rail). The run of the top under ``+test=virus_swing``
+passed its power and ir checks and was stopped later, during its drc check,
+without a verdict.
 
 ==========  ======  ====================  ====================
 level       limit   ``+test=virus``       ``+test=virus_swing``
                     VDD / VSS             VDD / VSS
 ==========  ======  ====================  ====================
 partition   0.5%    0.1876% / 0.1873%     0.1876% / 0.1873%
-top         1.9%    1.4254% / 1.3724%     *not yet measured*
+top         1.9%    1.4254% / 1.3724%     1.461% / 1.414%
 ==========  ======  ====================  ====================
 
 The worst drop of the top lies at the beam-history SRAMs of the compression
-filter, 9.98 mV on ``VDD`` at ``u_comp_fir.u_hist_lo.u_macro`` (340.7,
-170.3 um) and 9.61 mV on ``VSS`` at ``u_comp_fir.u_hist_hi.u_macro``. With
-M8 straps of 1.6 um every 10 um the ``VDD`` drop there was 1.922%, over the
-share of the top (71b6997, ``runs/records/top_signoff.rst``), and the straps
-were widened to 1.8 um every 6 um (Specification, section 15.1). The drop
-in the package and the bumps is not part of these figures.
+filter under both workloads. Under ``+test=virus`` it is 9.98 mV on ``VDD``
+at ``u_comp_fir.u_hist_lo.u_macro`` (340.7, 170.3 um) and 9.61 mV on
+``VSS`` at ``u_comp_fir.u_hist_hi.u_macro``. With M8 straps of 1.6 um every
+10 um the ``VDD`` drop there was 1.922%, over the share of the top (71b6997,
+``runs/records/top_signoff.rst``), and the straps were widened to 1.8 um
+every 6 um (Specification, section 15.1). The drop in the package and the
+bumps is not part of these figures.
 
 
 7. Views
@@ -544,7 +549,9 @@ was the release run of the partition (29 passed) on its layout of a45c2f5.
 
 Flat timing, the skew across the hierarchy, the scan flush and the
 four-state reset test were run on the final layouts at 4f53d96 (``make
-flat_timing top_skew scan_flush reset_x``). The following were *not yet
-measured*: the whole run of the top under ``+test=virus_swing``, its release
-run, the IR maps and the views of ``make handoff``. No fault simulation has
-been run.
+flat_timing top_skew scan_flush reset_x``), and the IR maps were drawn from
+the final runs. The whole run of the top under ``+test=virus_swing`` passed
+26 checks, power and ir among them, and was stopped during its drc check
+without a verdict (``runs/rxbf_top_swing_signoff.txt``). The release run of
+the top and the views of ``make handoff`` are *not yet measured*. No fault
+simulation has been run.
