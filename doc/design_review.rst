@@ -78,10 +78,12 @@ The findings of the first review are listed below.
        alternating, 0, 1, 1, single-cycle pulses and random. ``tb_out_stage``
        (5 ready patterns, 5 stall cases). ``make flat_timing`` on the final
        layouts (4f53d96) gives ``beam_ready`` setup +18.4 ps and hold
-       +57.8 ps at SS, and setup +141.1 ps and hold +30.1 ps at FF. The whole
-       sign-off of the top at 4f53d96 passed clocks (24 of 24 items) and
-       slack (72 of 72), and its worst setup path is ``beam_ready`` into the
-       output register, +19.617 ps at SS (``runs/rxbf_top_signoff.txt``).
+       +57.8 ps at SS, and setup +141.1 ps and hold +30.1 ps at FF
+       (``runs/flat/flat_timing_slow_summary.txt`` and
+       ``flat_timing_fast_summary.txt``). The whole sign-off of the top at
+       4f53d96 passed clocks (24 of 24 items) and slack (72 of 72), and its
+       worst setup path is ``beam_ready`` into the output register,
+       +19.617 ps at SS (``runs/rxbf_top_signoff.txt``).
    * - DR-2
      - high
      - A ``LINE`` waited for the last output of the previous line to enter
@@ -149,29 +151,32 @@ The findings of the first review are listed below.
        the top against 1.9% it read 2.269% (``VSS``) on a die of 11 bump
        columns, 1.238% and 1.173% once widened to 12, and 1.201% and 1.087%
        with M5 every 2.16 um (``runs/records/top_bump_columns.rst``). The
-       power and ir checks of sign-off at the partition read 48.77 mW and
-       0.188% (``VDD``) and 0.187% (``VSS``) under ``+test=virus``, passed
-       (``runs/rxbf_group_signoff.txt``, ``runs/ir/rxbf_group_virus_VDD.txt``
-       and ``_VSS.txt``). Under ``+test=virus_swing`` they read 46.60 mW,
-       0.188% and 0.187%, passed (``runs/ir/rxbf_group_virus_swing_VDD.txt``
-       and ``_VSS.txt``, the power in
-       ``runs/records/group_signoff_pass.rst``). At the compression filter
+       power and ir checks of the final sign-off at the partition (a45c2f5)
+       read 48.77 mW and 0.1876% (``VDD``) and 0.1873% (``VSS``) under
+       ``+test=virus``, passed (``runs/rxbf_group_signoff.txt``,
+       ``runs/ir/rxbf_group_virus_VDD.txt`` and ``_VSS.txt``). Under
+       ``+test=virus_swing`` they read 46.60 mW and the same drops, passed
+       (``runs/ir/rxbf_group_virus_swing_VDD.txt`` and ``_VSS.txt``). At the
+       compression filter
        corner of the north region of the top, against 1.9%, sign-off read
        2.66% (``VDD``) with M5 and M6 every 4.32 um
        (``runs/records/top_first_signoff.rst``) and 2.30% with M5 every 2.16
        um. With both every 2.16 um, on the layout of 71b6997, it read 1.922%
        (``VDD``) and 1.775% (``VSS``) with ``+test=virus``, and 1.979%
        (``VDD``) and 1.815% (``VSS``) with ``+test=virus_swing``
-       (``runs/records/top_grid_ir.rst``, ``runs/ir/rxbf_top_virus_VDD.txt``,
-       ``_VSS.txt``, ``_swing_VDD.txt`` and ``_swing_VSS.txt``,
-       ``runs/rxbf_top_signoff.txt``), failing on ``VDD``. With M8 straps of
+       (``runs/records/top_signoff.rst`` and
+       ``runs/records/top_grid_ir.rst``), failing on ``VDD``. With M8 straps
+       of
        1.8 um every 6 um, a trial layout read 1.430% (``VDD``) and 1.368%
        (``VSS``) under ``+test=virus`` (``runs/records/top_m8_ir.rst``). The
        whole sign-off of the final layout (4f53d96) read 1.4254% (``VDD``)
        and 1.3724% (``VSS``) under ``+test=virus``, passed, at the
-       beam-history SRAMs (``runs/rxbf_top_signoff.txt``). Under
-       ``+test=virus_swing`` it is *not yet measured*. The early estimate
-       does not foresee the drop at the filter corner.
+       beam-history SRAMs (``runs/rxbf_top_signoff.txt``,
+       ``runs/ir/rxbf_top_virus_VDD.txt`` and ``_VSS.txt``). Under
+       ``+test=virus_swing`` its run read 1.461% and 1.414% and passed the
+       ir check, and was stopped later in its drc check
+       (``runs/rxbf_top_swing_signoff.txt``). The early estimate does not
+       foresee the drop at the filter corner.
    * - DR-7
      - medium
      - A 16-bit rate with 16 fraction bits cannot hold 1.0. ``0xFFFF`` from
@@ -220,10 +225,10 @@ The findings of the first review are listed below.
      - ``make flat_timing`` on the final layouts (4f53d96) gives, at SS,
        ``afe_strobe`` setup into the pin flops of ``u_group0`` and
        ``u_group3`` of +135.9 and +142.4 ps, and ``afe_data`` +140.9 and
-       +127.7 ps. The sign-off of the partition with its ``afe_*`` budgets
-       (760 ps strobe, 590 ps data) gives a worst setup of +9.249 ps (SS) on
-       ``afe_strobe`` into its pin register (a45c2f5,
-       ``runs/rxbf_group_signoff.txt``).
+       +127.7 ps (``runs/flat/flat_timing_slow_summary.txt``). The sign-off
+       of the partition with its ``afe_*`` budgets (760 ps strobe, 590 ps
+       data) gives a worst setup of +9.249 ps (SS) on ``afe_strobe`` into its
+       pin register (a45c2f5, ``runs/rxbf_group_signoff.txt``).
    * - DR-10
      - medium
      - History, CIC and beam history were not cleared. A ``LINE`` right
@@ -262,7 +267,7 @@ The findings of the first review are listed below.
        start at the prefetch assertion of ``hist_fetch``, 0 of 22 items
        (``runs/records/top_reset_pin.rst``). With the pin it passed 22 of 22
        items in the whole runs of the top at 71b6997 and at 4f53d96
-       (``runs/rxbf_top_signoff.txt``).
+       (``runs/records/top_signoff.rst``, ``runs/rxbf_top_signoff.txt``).
    * - DR-12
      - medium
      - The virus of the requirements (alternating bits on each channel)
@@ -278,16 +283,16 @@ The findings of the first review are listed below.
        drop of 0.188% under both, passed (DR-6). At the top on the layout of
        71b6997, ``+test=virus`` read 231.3 mW and a drop of 1.922% (``VDD``)
        against 1.9%, failed, and 1.775% (``VSS``)
-       (``runs/records/top_signoff.rst``, ``runs/ir/rxbf_top_virus_VDD.txt``
-       and ``_VSS.txt``). ``+test=virus_swing`` (``signoff run
-       signoff/rxbf_top.toml -D workload=virus_swing``, power and ir) read
-       233.31 mW and a drop of 1.979% (``VDD``) against 1.9%, failed, and
-       1.815% (``VSS``) (``runs/records/top_grid_ir.rst``,
-       ``runs/ir/rxbf_top_virus_swing_VDD.txt`` and ``_VSS.txt``). On the
+       (``runs/records/top_signoff.rst``). ``+test=virus_swing`` (``signoff
+       run signoff/rxbf_top.toml -D workload=virus_swing``, power and ir)
+       read 233.31 mW and a drop of 1.979% (``VDD``) against 1.9%, failed,
+       and 1.815% (``VSS``) (``runs/records/top_grid_ir.rst``). On the
        final layout (4f53d96) ``+test=virus`` read 231.49 mW and a drop of
        1.4254% (``VDD``) and 1.3724% (``VSS``), passed
        (``runs/rxbf_top_signoff.txt``). ``+test=virus_swing`` on that layout
-       is *not yet measured* (DR-6).
+       read about 234 mW and 1.461% (``VDD``) and 1.414% (``VSS``), passed
+       (``runs/rxbf_top_swing_signoff.txt``,
+       ``runs/ir/rxbf_top_virus_swing_VDD.txt`` and ``_VSS.txt``, DR-6).
 
 Checked and found to hold were the 16-cycle frame at 66.4 MS/s, history
 capacity and bandwidth, the use of the focus-table word and its read timing,
@@ -366,9 +371,9 @@ The findings of the second review are listed below.
      - On the final layouts (4f53d96) ``make flat_timing`` gives
        ``beam_ready`` setup +18.4 ps (SS), and ``make top_skew`` puts the
        registers of the top on port paths within 6.6 ps (SS) and 3.9 ps (FF)
-       of the mean, against a limit of 30 ps. The clocks check of the final
-       sign-off of the top passed, 24 of 24 items, with port registers
-       within 7.0 ps of the mean at SS in ``func``
+       of the mean, against a limit of 30 ps (``runs/flat/``). The clocks
+       check of the final sign-off of the top passed, 24 of 24 items, with
+       port registers within 7.0 ps of the mean at SS in ``func``
        (``runs/rxbf_top_signoff.txt``).
    * - DR-17
      - high
