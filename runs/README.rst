@@ -439,7 +439,7 @@ not kept.
      - not run
      - not run
      - not run
-     - ``rxbf_group_signoff.txt``
+     - ``ir/rxbf_group_virus_swing_VDD.txt``, ``_VSS.txt``
    * - whole sign-off with record (make signoff_top_runs)
      - 4f53d96
      - rxbf_top
