@@ -40,7 +40,7 @@ and `runs/README.rst` holds the table of runs.
 | SLVT share per level | at most 32% | 0.0% in both (partition RVT 94.1%, LVT 5.9%; top RVT 73.0%, LVT 27.0%) | `scripts/vt_share.py` on each final netlist |
 | clk_core skew across the hierarchy | within 100 ps | 55.9 ps (SS), 33.7 ps (FF) | `make top_skew` (`runs/flat/skew_*.txt`) |
 | static IR drop at the virus power, shared between levels (3% at 1.25x) | partition 0.5%, top 1.9% | partition 0.188% VDD, 0.187% VSS; top 1.425% VDD, 1.372% VSS | signoff `ir` of each whole run; maps in `runs/ir/` |
-| the same with `+test=virus_swing` | same | partition 0.188% VDD, 0.187% VSS; top 1.461% VDD, 1.414% VSS (234 mW) | signoff `power,ir` (partition); the top's whole run on `virus_swing`, stopped in its `drc` check (`runs/rxbf_top_swing_signoff.txt`) |
+| the same with `+test=virus_swing` | same | partition 0.188% VDD, 0.187% VSS; top 1.461% VDD, 1.414% VSS (233.8 mW) | signoff `power,ir` (partition); the top's whole run on `virus_swing`, stopped in its `drc` check, and its `power,ir` checks again alone (`runs/rxbf_top_swing_signoff.txt`) |
 | IR and timing from the same final routed databases | same files | yes: `build/<level>/final.def` and `final.gds` of each run | the whole sign-off runs |
 | cells, as placed | about 113,000 | 115,982 (4 x 22,576 + 25,678; taps and fill left out), 2.6% over | signoff `placement` of each level |
 | SRAMs | 27 | 27 (16 x 256x64, 9 x 64x256, 2 x 128x64) | netlists |
@@ -76,7 +76,9 @@ cells (`top_side_strips.rst`).
 Open or not done:
 
 * the top's whole run with `virus_swing` stopped in its `drc` check, as
-  above; its drops were read in full;
+  above; its `power` and `ir` checks passed, and passed again in a run of
+  their own (233.8 mW, 1.461% VDD, 1.414% VSS), whose IR maps the hand-off
+  views take (`make handoff HANDOFF_IR_TOP_SWING=...`);
 * two modules of the partition (`hist_fetch`, `hist_mem`) still give their
   assertion enable a declared start value, which synthesis drops; only the
   assertions read it (Design Review, DR-20);
