@@ -473,3 +473,25 @@ not kept.
      - not run
      - not run
      - ``flat/``
+   * - power and ir on virus_swing
+     - 4f53d96
+     - rxbf_top
+     - power 233.8 mW; 1.461% (VDD), 1.414% (VSS)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``rxbf_top_swing_signoff.txt``
+   * - release run (signoff --release)
+     - 4f53d96
+     - rxbf_group
+     - SIGNOFF PASS, 29 checks passed
+     - +9.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 3557.5
+     - none
