@@ -494,4 +494,15 @@ not kept.
      - 0
      - 0
      - 3557.5
-     - none
+     - ``release_signoff.txt``
+   * - release run (signoff --release)
+     - 4f53d96
+     - rxbf_top
+     - SIGNOFF PASS, 30 checks passed
+     - +19.6
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 3981.3
+     - ``release_signoff.txt``

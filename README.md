@@ -100,10 +100,13 @@ design came to 117,667 cells, 4.1% over 113,000.
 
 ## Release
 
-The release runs of `signoff run --release` were made in the checkout of the
-final runs at commit `4f53d96`. The partition's ended `SIGNOFF PASS` (29
-checks passed, `build/so_group_release`). The top's had not ended when this
-commit was made, so no release is declared yet.
+Release 1.0 of Harmotome-RXBF is the design of commit `4f53d96`. Its
+release runs (`signoff run --release`) were made in the checkout of the
+final runs, with the sign-off record `runs/signoff.csv` as committed in
+`46c3325`, and both ended `SIGNOFF PASS`: the partition with 29 checks
+passed and the top with 30, its `record` check holding every figure to the
+recorded run (`runs/release_signoff.txt`). Later commits change only
+comments, documents and run records.
 
 
 ## How to build and test
