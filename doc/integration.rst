@@ -449,10 +449,12 @@ LEF. It marks both GDS files as abstract-only where the SRAM macros of the kit
 stand. These are empty cells, to be replaced by the layouts of the memories
 at chip assembly.
 
-``make signoff`` ends with ``make handoff`` on the final layouts and runs,
-the partition of a45c2f5 and the top of 4f53d96. The result of that step is
-*not yet measured*. An earlier run of the recipe used a trial layout of the
-top, and its figures are not quoted here.
+``make handoff`` was run on the final layouts and runs, the partition of
+a45c2f5 and the top of 4f53d96, and listed 60 files in
+``build/handoff/README.txt``. Its IR maps of the top under
+``+test=virus_swing`` come from a run of the power and ir checks alone
+(``HANDOFF_IR_TOP_SWING``), because the whole run on that workload was
+stopped before its verdict.
 
 
 8. Scan and test
@@ -552,6 +554,6 @@ four-state reset test were run on the final layouts at 4f53d96 (``make
 flat_timing top_skew scan_flush reset_x``), and the IR maps were drawn from
 the final runs. The whole run of the top under ``+test=virus_swing`` passed
 26 checks, power and ir among them, and was stopped during its drc check
-without a verdict (``runs/rxbf_top_swing_signoff.txt``). The release run of
-the top and the views of ``make handoff`` are *not yet measured*. No fault
-simulation has been run.
+without a verdict (``runs/rxbf_top_swing_signoff.txt``). The release runs of
+both levels ended SIGNOFF PASS (``runs/release_signoff.txt``), and ``make
+handoff`` built the views listed above. No fault simulation has been run.

@@ -1960,8 +1960,9 @@ The items that stay open after the final runs are listed below.
   pins.
 * The crossings of the top beyond its reset synchronizers are listed with a
   reason in ``signoff/rxbf_top.toml`` and are not verified by sign-off.
-* The whole run of the top under ``+test=virus_swing`` has no verdict, and
-  the release run of the top is *not yet measured*.
+* The whole run of the top under ``+test=virus_swing`` has no verdict. Its
+  power and ir checks passed, and passed again in a run of their own. The
+  release runs of both levels ended SIGNOFF PASS (``runs/release_signoff.txt``).
 * No fault simulation has been run.
 
 
