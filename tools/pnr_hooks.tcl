@@ -40,3 +40,15 @@ proc pnr_noise_cures_off {} {
 proc pnr_write_gds {tech cell_gds allow_empty out} {
     write_gds -tech $tech -cells $cell_gds -allow_empty $allow_empty $out
 }
+
+# Functional ECO: the routed design takes on a new netlist, keeping the cells
+# that still serve, and returns the number of nets with other pins
+proc pnr_take_netlist {netlist} {
+    return [update_netlist $netlist]
+}
+
+# Placement and routing of the cells and nets that an ECO changed; the first
+# call opens the session that global_route -end_incremental closes
+proc pnr_place_route_edits {args} {
+    return [follow_edits {*}$args]
+}
