@@ -453,7 +453,7 @@ scan_flush: group_handoff top_routed
 # Every step runs even after one has failed, and the failed ones are listed
 # at the end and fail the target. Only SIGNOFF PASS passes a whole run. The
 # partition's run comes first because the top's levels check reads it, and
-# each whole run runs alone.
+# each whole run runs alone. ECO 1 follows release 1.0 (eco/eco1/eco1.mk).
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 SUPPLY_V := 0.7
@@ -464,11 +464,15 @@ PLACED_CELLS = awk '/^COMPONENTS/ {on = 1; next} /^END COMPONENTS/ {on = 0} \
 	END {print count + 0}'
 
 .PHONY: signoff signoff_group_runs signoff_top_runs signoff_scripts signoff_verdict cell_count
+.PHONY: signoff_eco1_runs signoff_eco1_scripts
 signoff:
 	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
 	$(MAKE) signoff_group_runs
 	$(MAKE) signoff_top_runs
 	$(MAKE) signoff_scripts
+	$(MAKE) signoff_eco1_runs
+	$(MAKE) signoff_eco1_scripts
+	$(MAKE) handoff || echo "hand-off views" >> $(SIGNOFF_FAILED)
 	$(MAKE) signoff_verdict
 
 # Partition layout and runs
@@ -498,7 +502,7 @@ signoff_top_runs:
 	$(PYTHON) scripts/signoff_excerpt.py $(BUILD)/so_top_swing/report.json > runs/rxbf_top_swing_signoff.txt \
 		|| echo "excerpt of the top's sign-off on virus_swing" >> $(SIGNOFF_FAILED)
 
-# Own scripts, pictures and hand-off views
+# Own scripts and pictures
 signoff_scripts:
 	@mkdir -p $(BUILD) && touch $(SIGNOFF_FAILED)
 	$(MAKE) scan_flush || echo "scan flush" >> $(SIGNOFF_FAILED)
@@ -521,7 +525,6 @@ signoff_scripts:
 		|| echo "IR map of $$net" >> $(SIGNOFF_FAILED); \
 	done
 	$(MAKE) runs/rxbf_group_routed.png runs/rxbf_top_routed.png || echo "layout pictures" >> $(SIGNOFF_FAILED)
-	$(MAKE) handoff || echo "hand-off views" >> $(SIGNOFF_FAILED)
 
 signoff_verdict:
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
@@ -533,3 +536,4 @@ cell_count: $(GROUP)/final.def $(TOP)/final.def
 	echo "placed cells: $$((4 * group + top)) (4 x $$group + $$top)"
 
 include handoff.mk
+include eco/eco1/eco1.mk

@@ -1,0 +1,131 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eco_scan_netlist.py: scan of a routed netlist onto a new synthesis
+# ============================================================================
+"""Usage: eco_scan_netlist.py ROUTED.v SYNTH.v OUT.v
+
+Gives each register of SYNTH.v that is a scan flop in ROUTED.v the routed
+netlist's cell, scan enable and scan input, and has the buffer of each scan output
+port take the register that ends its chain in ROUTED.v. The layout's ECO then
+takes OUT.v as its new netlist, so that only the function changes and the
+chains stay as they are. Buffers and delay cells between scan flops are seen
+through. Registers that are new in SYNTH.v are left as synthesized.
+"""
+import re
+import sys
+
+BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_[RLS]$")
+INVERTER = re.compile(r"^INV\w*_ASAP7_75t_[RLS]$")
+SCAN_FLOP = re.compile(r"^SDFH\w*_ASAP7_75t_[RLS]$")
+INSTANCE = re.compile(r"\n(\s*)(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S)
+PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+KEYWORDS = {"module", "wire", "input", "output", "inout", "assign", "reg"}
+
+
+def parse(text):
+    """Instances as name: (cell, {pin: net}), and drivers as net: (name, pin)."""
+    instances = {}
+    drivers = {}
+    for _, cell, name, body in INSTANCE.findall(text):
+        if cell in KEYWORDS:
+            continue
+        pins = {pin: net.strip() for pin, net in PIN.findall(body)}
+        instances[name.lstrip("\\")] = (cell, pins)
+        for pin, net in pins.items():
+            if pin in ("Y", "QN", "Q", "CON", "SN", "H", "L"):
+                drivers[net] = (name.lstrip("\\"), pin)
+    return instances, drivers
+
+
+def source(net, instances, drivers):
+    """The register output or port behind a chain of buffers and inverter
+    pairs."""
+    start = net
+    inverted = False
+    seen = 0
+    while net in drivers:
+        name, pin = drivers[net]
+        cell, pins = instances[name]
+        if BUFFER.match(cell) or INVERTER.match(cell):
+            inverted ^= bool(INVERTER.match(cell))
+            net = pins["A"]
+            seen += 1
+            if seen > 100:
+                raise SystemExit(f"buffer loop at {net}")
+            continue
+        if pin == "QN" and not inverted:
+            return ("register", name)
+        raise SystemExit(f"{start} comes from {cell} {name} {'inverted' if inverted else ''}, not a scan flop or a buffer")
+    if inverted:
+        raise SystemExit(f"{start} is an inverted port")
+    return ("port", net)
+
+
+def main():
+    if len(sys.argv) != 4:
+        raise SystemExit(__doc__)
+    routed_text = open(sys.argv[1]).read()
+    synth_text = open(sys.argv[2]).read()
+    routed, routed_drivers = parse(routed_text)
+    synth, _ = parse(synth_text)
+
+    # Scan structure of the routed netlist
+    scan = {}
+    for name, (cell, pins) in routed.items():
+        if SCAN_FLOP.match(cell):
+            enable = source(pins["SE"], routed, routed_drivers)
+            if enable != ("port", "scan_en"):
+                raise SystemExit(f"{name}: scan enable from {enable}, not the port scan_en")
+            scan[name] = (cell, source(pins["SI"], routed, routed_drivers))
+    chain_ends = {}
+    for port_net, net in re.findall(r"assign\s+(scan_out\[\d+\])\s*=\s*(\S+)\s*;", routed_text):
+        kind, name = source(net, routed, routed_drivers)
+        if kind == "register":
+            chain_ends[port_net] = name
+
+    # Registers of the new synthesis
+    missing = [name for name in scan if name not in synth]
+    if missing:
+        raise SystemExit(f"{len(missing)} scan flops of the routed netlist are not in the synthesis, first {missing[0]}")
+    output_net = {}
+    for name, (cell, pins) in synth.items():
+        if "QN" in pins:
+            output_net[name] = pins["QN"]
+
+    def scan_input(kind, name):
+        if kind == "port":
+            return name
+        return output_net[name]
+
+    # Rewrite of the synthesis
+    swapped = 0
+    tied = 0
+
+    def rewrite(match):
+        nonlocal swapped, tied
+        indent, cell, raw_name, body = match.groups()
+        name = raw_name.lstrip("\\")
+        if name in scan and cell not in KEYWORDS:
+            new_cell, (kind, chain_source) = scan[name]
+            swapped += 1
+            body = body.rstrip() + f",\n    .SE(scan_en),\n    .SI({scan_input(kind, chain_source)})"
+            return f"\n{indent}{new_cell} {raw_name} ({body});"
+        pins = {pin: net.strip() for pin, net in PIN.findall(body)}
+        if BUFFER.match(cell) and pins.get("Y") in chain_ends:
+            tied += 1
+            end = output_net[chain_ends[pins["Y"]]]
+            return f"\n{indent}{cell} {raw_name} (.A({end}), .Y({pins['Y']}));"
+        return match.group(0)
+
+    out = INSTANCE.sub(rewrite, synth_text)
+    if tied != len(chain_ends):
+        raise SystemExit(f"{len(chain_ends)} chain ends in the routed netlist, {tied} scan output buffers in the synthesis")
+    with open(sys.argv[3], "w") as f:
+        f.write("// generated by scripts/eco_scan_netlist.py from " + sys.argv[2] + " and " + sys.argv[1] + "\n")
+        f.write(out)
+    new = sorted(name for name, (cell, pins) in synth.items() if "QN" in pins and name not in routed)
+    print(f"scan flops: {swapped} of {len(scan)}; chain ends: {tied}; new registers: {len(new)} {' '.join(new)}")
+
+
+if __name__ == "__main__":
+    main()
