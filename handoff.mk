@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.mk: hand-off views of both levels (make handoff)
+# handoff.mk: hand-off views of releases 1.0 and 1.1 (make handoff)
 # ============================================================================
 
 # Folders and source databases
@@ -16,14 +16,21 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift capture
 HANDOFF_GROUP_LIBS := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_GROUP)/rxbf_group_$(c).lib)
 
+# Top of release 1.1 (ECO 1), with the partitions of release 1.0
+HANDOFF_ECO1 ?= $(BUILD)/eco1/rxbf_top
+HANDOFF_ECO1_DB := $(HANDOFF_ECO1)/12_final.odb
+HANDOFF_ECO1_OUT := $(HANDOFF)/rxbf_top_eco1
+
 # Sign-off runs for the IR maps
 HANDOFF_IR_GROUP ?= $(BUILD)/signoff/rxbf_group
 HANDOFF_IR_TOP ?= $(BUILD)/signoff/rxbf_top
 HANDOFF_IR_GROUP_SWING ?= $(BUILD)/so_group_swing
 HANDOFF_IR_TOP_SWING ?= $(BUILD)/so_top_swing
+HANDOFF_IR_TOP_ECO1 ?= $(BUILD)/signoff/rxbf_top_eco1
 
-# Environment of a level's session
-HANDOFF_ENV = RXBF_BUILD=$(HANDOFF_WORK)/$(1) RXBF_BLOCK=$(HANDOFF_GROUP) RXBF_LEVEL=$(1)
+# Environment of a level's session, $(2) naming its work folder where it is
+# not the level's
+HANDOFF_ENV = RXBF_BUILD=$(HANDOFF_WORK)/$(or $(2),$(1)) RXBF_BLOCK=$(HANDOFF_GROUP) RXBF_LEVEL=$(1)
 
 # ---------------------------------------------------------------------------
 # Partition views
@@ -79,6 +86,43 @@ HANDOFF_FILES += $(HANDOFF)/rxbf_top/rxbf_top.lef \
 	$(foreach m,$(HANDOFF_MODES),$(HANDOFF)/rxbf_top/rxbf_top_$(m).sdc)
 
 # ---------------------------------------------------------------------------
+# Top views of release 1.1
+# ---------------------------------------------------------------------------
+# The ECO's top keeps the cell name rxbf_top, so its views carry the names of
+# release 1.0's, in a folder of their own.
+$(eval $(call handoff_copy,$(HANDOFF_ECO1_OUT)/rxbf_top.gds,$(HANDOFF_ECO1)/final.gds,make eco1_routed))
+$(eval $(call handoff_copy,$(HANDOFF_ECO1_OUT)/rxbf_top.v,$(HANDOFF_ECO1)/final.v,make eco1_routed))
+
+$(HANDOFF_WORK)/top_eco1_views.stamp: FORCE
+	@test -f $(HANDOFF_ECO1_DB) || { echo "handoff: $(HANDOFF_ECO1_DB) is missing (make eco1_routed writes it)"; exit 1; }
+	@$(STAMP) $@ $(FLOW_COMMON) $(SDC_rxbf_top) flow/abstract_top.tcl flow/views_sdc_top.tcl \
+		$(HANDOFF_ECO1_DB) $(HANDOFF_GROUP)/rxbf_group.lef $(HANDOFF_GROUP_LIBS)
+
+# One corner a session
+$(HANDOFF_ECO1_OUT)/rxbf_top_%.lib: $(HANDOFF_WORK)/top_eco1_views.stamp
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@echo "handoff: rxbf_top views of release 1.1, corner $*"
+	$(call HANDOFF_ENV,rxbf_top,rxbf_top_eco1) RXBF_CORNER=$* RXBF_VIEWS_ODB=$(HANDOFF_ECO1_DB) RXBF_VIEWS_OUT=$(@D) \
+		$(PNR_RUN) flow/abstract_top.tcl > $(HANDOFF_WORK)/logs/abstract_top_eco1_$*.log 2>&1 \
+		|| { tail -30 $(HANDOFF_WORK)/logs/abstract_top_eco1_$*.log; exit 1; }
+
+$(HANDOFF_ECO1_OUT)/rxbf_top.lef: $(HANDOFF_ECO1_OUT)/rxbf_top_slow.lib
+	@test -f $@
+$(HANDOFF_ECO1_OUT)/rxbf_top_%.spef: $(HANDOFF_ECO1_OUT)/rxbf_top_%.lib
+	@test -f $@
+
+$(HANDOFF_ECO1_OUT)/rxbf_top_%.sdc: $(HANDOFF_WORK)/top_eco1_views.stamp
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@echo "handoff: rxbf_top constraints of release 1.1, mode $*"
+	$(call HANDOFF_ENV,rxbf_top,rxbf_top_eco1) RXBF_MODE=$* RXBF_VIEWS_ODB=$(HANDOFF_ECO1_DB) RXBF_VIEWS_OUT=$(@D) \
+		$(PNR_RUN) flow/views_sdc_top.tcl > $(HANDOFF_WORK)/logs/sdc_top_eco1_$*.log 2>&1 \
+		|| { tail -30 $(HANDOFF_WORK)/logs/sdc_top_eco1_$*.log; exit 1; }
+
+HANDOFF_FILES += $(HANDOFF_ECO1_OUT)/rxbf_top.lef \
+	$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_ECO1_OUT)/rxbf_top_$(c).lib $(HANDOFF_ECO1_OUT)/rxbf_top_$(c).spef) \
+	$(foreach m,$(HANDOFF_MODES),$(HANDOFF_ECO1_OUT)/rxbf_top_$(m).sdc)
+
+# ---------------------------------------------------------------------------
 # Timing reports
 # ---------------------------------------------------------------------------
 $(HANDOFF_WORK)/timing.stamp: FORCE
@@ -87,40 +131,54 @@ $(HANDOFF_WORK)/timing.stamp: FORCE
 	@$(STAMP) $@ $(FLOW_COMMON) $(SDC_rxbf_group) $(SDC_rxbf_top) scripts/level_timing.tcl \
 		$(HANDOFF_GROUP_DB) $(HANDOFF_TOP_DB) $(HANDOFF_GROUP)/rxbf_group.lef $(HANDOFF_GROUP_LIBS)
 
-# $(1) level, $(2) its final database, $(3) mode, $(4) corner
+# $(1) level, $(2) its final database, $(3) mode, $(4) corner, $(5) name of the
+# views, $(6) stamp of the sources
 define handoff_timing
-$(HANDOFF)/timing/$(1)_$(3)_$(4).txt: $(HANDOFF_WORK)/timing.stamp
+$(HANDOFF)/timing/$(5)_$(3)_$(4).txt: $(6)
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs
-	$(call HANDOFF_ENV,$(1)) RXBF_MODE=$(3) RXBF_CORNER=$(4) RXBF_TIMING_ODB=$(2) RXBF_OUT=$$@ \
-		$(PNR_RUN) scripts/level_timing.tcl > $(HANDOFF_WORK)/logs/timing_$(1)_$(3)_$(4).log 2>&1 \
-		|| { tail -20 $(HANDOFF_WORK)/logs/timing_$(1)_$(3)_$(4).log; exit 1; }
+	$(call HANDOFF_ENV,$(1),$(5)) RXBF_MODE=$(3) RXBF_CORNER=$(4) RXBF_TIMING_ODB=$(2) RXBF_OUT=$$@ \
+		$(PNR_RUN) scripts/level_timing.tcl > $(HANDOFF_WORK)/logs/timing_$(5)_$(3)_$(4).log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/logs/timing_$(5)_$(3)_$(4).log; exit 1; }
 
-HANDOFF_FILES += $(HANDOFF)/timing/$(1)_$(3)_$(4).txt
+HANDOFF_FILES += $(HANDOFF)/timing/$(5)_$(3)_$(4).txt
 endef
 $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),\
-	$(eval $(call handoff_timing,rxbf_group,$(HANDOFF_GROUP_DB),$(m),$(c)))\
-	$(eval $(call handoff_timing,rxbf_top,$(HANDOFF_TOP_DB),$(m),$(c)))))
+	$(eval $(call handoff_timing,rxbf_group,$(HANDOFF_GROUP_DB),$(m),$(c),rxbf_group,$(HANDOFF_WORK)/timing.stamp))\
+	$(eval $(call handoff_timing,rxbf_top,$(HANDOFF_TOP_DB),$(m),$(c),rxbf_top,$(HANDOFF_WORK)/timing.stamp))\
+	$(eval $(call handoff_timing,rxbf_top,$(HANDOFF_ECO1_DB),$(m),$(c),rxbf_top_eco1,$(HANDOFF_WORK)/timing_eco1.stamp))))
 
-$(HANDOFF_WORK)/flat.stamp: FORCE
-	@$(STAMP) $@ $(FLOW_COMMON) $(SDC_rxbf_top) scripts/flat_timing.tcl flow/skew_util.tcl flow/skew_flat.tcl \
-		$(HANDOFF_TOP)/final.v $(HANDOFF_TOP)/final.spef $(HANDOFF_GROUP)/rxbf_group_final.v \
-		$(foreach c,slow fast,$(HANDOFF_GROUP)/rxbf_group_$(c).spef) $(HANDOFF_GROUP)/rxbf_group.lef $(HANDOFF_GROUP_LIBS)
+$(HANDOFF_WORK)/timing_eco1.stamp: FORCE
+	@test -f $(HANDOFF_ECO1_DB) || { echo "handoff: $(HANDOFF_ECO1_DB) is missing (make eco1_routed writes it)"; exit 1; }
+	@$(STAMP) $@ $(FLOW_COMMON) $(SDC_rxbf_top) scripts/level_timing.tcl \
+		$(HANDOFF_ECO1_DB) $(HANDOFF_GROUP)/rxbf_group.lef $(HANDOFF_GROUP_LIBS)
 
 # The flat script stops with an error after writing its report where setup
 # at SS or hold fails. That is a result for the hand-off, so only a run that
 # wrote no report or stopped for another reason fails here.
-$(HANDOFF)/timing/flat_func_%.txt: $(HANDOFF_WORK)/flat.stamp
-	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
-	@rm -f $@
-	$(call HANDOFF_ENV,rxbf_top) RXBF_CORNER=$* RXBF_OUT=$@ \
-		RXBF_TOP_NETLIST=$(HANDOFF_TOP)/final.v RXBF_TOP_SPEF=$(HANDOFF_TOP)/final.spef \
-		RXBF_GROUP_NETLIST=$(HANDOFF_GROUP)/rxbf_group_final.v RXBF_GROUP_SPEF=$(HANDOFF_GROUP)/rxbf_group_$*.spef \
-		$(PNR_RUN) scripts/flat_timing.tcl > $(HANDOFF_WORK)/logs/flat_func_$*.log 2>&1 \
-		|| grep -q "flat_timing.tcl: the whole design fails at" $(HANDOFF_WORK)/logs/flat_func_$*.log \
-		|| { tail -20 $(HANDOFF_WORK)/logs/flat_func_$*.log; exit 1; }
-	@test -s $@
+# $(1) name of the reports, $(2) the top's build folder, $(3) its work folder,
+# $(4) the target that writes its netlist and SPEF
+define handoff_flat
+$(HANDOFF_WORK)/$(1).stamp: FORCE
+	@test -f $(2)/final.v -a -f $(2)/final.spef || { echo "handoff: $(2)/final.v or final.spef is missing ($(4) writes them)"; exit 1; }
+	@$$(STAMP) $$@ $(FLOW_COMMON) $(SDC_rxbf_top) scripts/flat_timing.tcl flow/skew_util.tcl flow/skew_flat.tcl \
+		$(2)/final.v $(2)/final.spef $(HANDOFF_GROUP)/rxbf_group_final.v \
+		$(foreach c,slow fast,$(HANDOFF_GROUP)/rxbf_group_$(c).spef) $(HANDOFF_GROUP)/rxbf_group.lef $(HANDOFF_GROUP_LIBS)
 
-HANDOFF_FILES += $(foreach c,slow fast,$(HANDOFF)/timing/flat_func_$(c).txt)
+$(HANDOFF)/timing/$(1)_func_%.txt: $(HANDOFF_WORK)/$(1).stamp
+	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs
+	@rm -f $$@
+	$(call HANDOFF_ENV,rxbf_top,$(3)) RXBF_CORNER=$$* RXBF_OUT=$$@ \
+		RXBF_TOP_NETLIST=$(2)/final.v RXBF_TOP_SPEF=$(2)/final.spef \
+		RXBF_GROUP_NETLIST=$(HANDOFF_GROUP)/rxbf_group_final.v RXBF_GROUP_SPEF=$(HANDOFF_GROUP)/rxbf_group_$$*.spef \
+		$(PNR_RUN) scripts/flat_timing.tcl > $(HANDOFF_WORK)/logs/$(1)_func_$$*.log 2>&1 \
+		|| grep -q "flat_timing.tcl: the whole design fails at" $(HANDOFF_WORK)/logs/$(1)_func_$$*.log \
+		|| { tail -20 $(HANDOFF_WORK)/logs/$(1)_func_$$*.log; exit 1; }
+	@test -s $$@
+
+HANDOFF_FILES += $(foreach c,slow fast,$(HANDOFF)/timing/$(1)_func_$(c).txt)
+endef
+$(eval $(call handoff_flat,flat,$(HANDOFF_TOP),rxbf_top,make top_routed))
+$(eval $(call handoff_flat,flat_eco1,$(HANDOFF_ECO1),rxbf_top_eco1,make eco1_routed))
 
 # ---------------------------------------------------------------------------
 # IR maps by rail and workload
@@ -145,7 +203,8 @@ $(foreach n,VDD VSS,\
 	$(eval $(call handoff_ir,rxbf_group,virus,$(HANDOFF_IR_GROUP),0.5,0.5,$(n),HANDOFF_IR_GROUP))\
 	$(eval $(call handoff_ir,rxbf_group,virus_swing,$(HANDOFF_IR_GROUP_SWING),0.5,0.5,$(n),HANDOFF_IR_GROUP_SWING))\
 	$(eval $(call handoff_ir,rxbf_top,virus,$(HANDOFF_IR_TOP),1.9,2.0,$(n),HANDOFF_IR_TOP))\
-	$(eval $(call handoff_ir,rxbf_top,virus_swing,$(HANDOFF_IR_TOP_SWING),1.9,2.0,$(n),HANDOFF_IR_TOP_SWING)))
+	$(eval $(call handoff_ir,rxbf_top,virus_swing,$(HANDOFF_IR_TOP_SWING),1.9,2.0,$(n),HANDOFF_IR_TOP_SWING))\
+	$(eval $(call handoff_ir,rxbf_top_eco1,virus,$(HANDOFF_IR_TOP_ECO1),1.9,2.0,$(n),HANDOFF_IR_TOP_ECO1)))
 
 # ---------------------------------------------------------------------------
 # Manifest
@@ -153,7 +212,8 @@ $(foreach n,VDD VSS,\
 $(HANDOFF)/README.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --group $(HANDOFF_GROUP) --top $(HANDOFF_TOP) \
 		--ir rxbf_group:virus:$(HANDOFF_IR_GROUP) --ir rxbf_group:virus_swing:$(HANDOFF_IR_GROUP_SWING) \
-		--ir rxbf_top:virus:$(HANDOFF_IR_TOP) --ir rxbf_top:virus_swing:$(HANDOFF_IR_TOP_SWING)
+		--ir rxbf_top:virus:$(HANDOFF_IR_TOP) --ir rxbf_top:virus_swing:$(HANDOFF_IR_TOP_SWING) \
+		--eco1 $(HANDOFF_ECO1) --ir rxbf_top_eco1:virus:$(HANDOFF_IR_TOP_ECO1)
 
 .PHONY: handoff
 handoff: $(HANDOFF)/README.txt

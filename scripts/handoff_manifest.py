@@ -2,8 +2,8 @@
 # ============================================================================
 # handoff_manifest.py: checks the hand-off folder and writes its README
 # ============================================================================
-"""Usage: handoff_manifest.py --handoff DIR --group DIR --top DIR
-                              --ir LEVEL:WORKLOAD:RUN ...
+"""Usage: handoff_manifest.py --handoff DIR --group DIR --top DIR [--eco1 DIR]
+                              --ir NAME:WORKLOAD:RUN ...
 """
 import argparse
 import datetime
@@ -17,8 +17,13 @@ LEVELS = ("rxbf_group", "rxbf_top")
 CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift", "capture")
 NETS = ("VDD", "VSS")
-FINAL_DB = {"rxbf_group": "11_eco.odb", "rxbf_top": "10_final.odb"}
-IR_LIMIT = {"rxbf_group": 0.5, "rxbf_top": 1.9}
+
+# Views by name: the two levels of release 1.0 and the top of release 1.1
+FINAL_DB = {"rxbf_group": "11_eco.odb", "rxbf_top": "10_final.odb", "rxbf_top_eco1": "12_final.odb"}
+STAGE_BEFORE = {"rxbf_top": "9_eco.odb", "rxbf_top_eco1": "11_eco1.odb"}
+FLAT = {"rxbf_top": "flat", "rxbf_top_eco1": "flat_eco1"}
+IR_LIMIT = {"rxbf_group": 0.5, "rxbf_top": 1.9, "rxbf_top_eco1": 1.9}
+WORKLOADS = {"rxbf_group": ("virus", "virus_swing"), "rxbf_top": ("virus", "virus_swing"), "rxbf_top_eco1": ("virus",)}
 SRAMS = ("fakeram_256x64", "fakeram7_64x256", "fakeregfile_128x64")
 
 SRAM_TIMING = ("estimate on paths through an SRAM: the kit's SRAM timing is "
@@ -131,6 +136,59 @@ def ir_source(run_dir, level, level_dir):
     return report.get("verdict", "unknown"), power
 
 
+def top_views(out, name, top, group, top_db):
+    """Entries of the top's views in the folder NAME of the hand-off, after
+    checking each against the top's build folder TOP."""
+    stage = FINAL_DB[name][:-len(".odb")]
+    entries = []
+    for view, source_name in (("rxbf_top.gds", "final.gds"), ("rxbf_top.v", "final.v")):
+        source = need(top / source_name, name)
+        copy = need(out / name / view, "hand-off")
+        if source.stat().st_mtime < need(top / STAGE_BEFORE[name], name).stat().st_mtime:
+            raise Fault("%s is older than the stage before %s" % (source, top_db))
+        if digest(source) != digest(copy):
+            raise Fault("%s differs from %s" % (copy, source))
+        mark = ""
+        if view.endswith(".gds"):
+            cells = gds_cells(source, ["rxbf_top", "rxbf_group"])
+            top_count, _, top_empty = cells["rxbf_top"]
+            part_count, _, part_empty = cells["rxbf_group"]
+            components, _ = def_outline(top / "final.def")
+            if top_count != components:
+                raise Fault("%s GDS: %d instances, %d components in %s" % (name, top_count, components, top / "final.def"))
+            part_components, _ = def_outline(group / "final.def")
+            if part_count != part_components:
+                raise Fault("%s GDS: its rxbf_group cell has %d instances, %s has %d components" % (
+                    name, part_count, group / "final.def", part_components))
+            empty = sorted(set(top_empty + part_empty) & set(SRAMS))
+            mark = SRAM_LAYOUT.format(cells=", ".join(empty) or "none")
+            origin = "%s (stage %s), partition layout merged (%d instances, as in %s)" % (
+                source, stage, part_count, group / "final.def")
+        else:
+            origin = "%s (stage %s)" % (source, stage)
+        entries.append((name + "/" + view, origin, mark))
+
+    # Views of the timing model, abstract and constraints
+    # Each must be newer than the database, or it was written from another.
+    written = []
+    for corner in CORNERS:
+        for suffix in ("lib", "spef"):
+            view = "rxbf_top_%s.%s" % (corner, suffix)
+            origin = "from %s by flow/abstract_top.tcl" % top_db
+            if suffix == "lib":
+                origin += ", partitions as %s" % (group / ("rxbf_group_%s.lib" % corner))
+            written.append((view, origin))
+    written.append(("rxbf_top.lef", "from %s by flow/abstract_top.tcl" % top_db))
+    for mode in MODES:
+        written.append(("rxbf_top_%s.sdc" % mode, "from %s by flow/views_sdc_top.tcl" % top_db))
+    for view, origin in written:
+        path = need(out / name / view, "hand-off")
+        if path.stat().st_mtime < top_db.stat().st_mtime:
+            raise Fault("%s is older than %s: make handoff writes it again" % (path, top_db))
+        entries.append((name + "/" + view, origin, ""))
+    return entries
+
+
 def first_line(path, pattern):
     with open(path) as handle:
         for line in handle:
@@ -145,18 +203,22 @@ def main(argv):
     parser.add_argument("--handoff", required=True, type=pathlib.Path)
     parser.add_argument("--group", required=True, type=pathlib.Path)
     parser.add_argument("--top", required=True, type=pathlib.Path)
+    parser.add_argument("--eco1", type=pathlib.Path)
     parser.add_argument("--ir", action="append", default=[])
     args = parser.parse_args(argv[1:])
     out = args.handoff
     level_dir = {"rxbf_group": args.group, "rxbf_top": args.top}
+    names = list(LEVELS)
+    if args.eco1:
+        level_dir["rxbf_top_eco1"] = args.eco1
+        names.append("rxbf_top_eco1")
     readme = out / "README.txt"
     if readme.exists():
         readme.unlink()
 
     # Source databases
-    databases = {level: need(level_dir[level] / FINAL_DB[level], level) for level in LEVELS}
+    databases = {name: need(level_dir[name] / FINAL_DB[name], name) for name in names}
     group_db = databases["rxbf_group"]
-    top_db = databases["rxbf_top"]
     entries = []
 
     # Partition views, copied from its own build folder
@@ -189,47 +251,9 @@ def main(argv):
         entries.append(("rxbf_group/" + name, origin, mark))
 
     # Top views, written here from its final database
-    top = args.top
-    for name, source_name in (("rxbf_top.gds", "final.gds"), ("rxbf_top.v", "final.v")):
-        source = need(top / source_name, "rxbf_top")
-        copy = need(out / "rxbf_top" / name, "hand-off")
-        if source.stat().st_mtime < need(top / "9_eco.odb", "rxbf_top").stat().st_mtime:
-            raise Fault("%s is older than the stage before %s" % (source, top_db))
-        if digest(source) != digest(copy):
-            raise Fault("%s differs from %s" % (copy, source))
-        mark = ""
-        if name.endswith(".gds"):
-            cells = gds_cells(source, ["rxbf_top", "rxbf_group"])
-            top_count, _, top_empty = cells["rxbf_top"]
-            part_count, _, part_empty = cells["rxbf_group"]
-            components, _ = def_outline(top / "final.def")
-            if top_count != components:
-                raise Fault("rxbf_top GDS: %d instances, %d components in %s" % (top_count, components, top / "final.def"))
-            part_components, _ = def_outline(group / "final.def")
-            if part_count != part_components:
-                raise Fault("rxbf_top GDS: its rxbf_group cell has %d instances, %s has %d components" % (
-                    part_count, group / "final.def", part_components))
-            empty = sorted(set(top_empty + part_empty) & set(SRAMS))
-            mark = SRAM_LAYOUT.format(cells=", ".join(empty) or "none")
-            origin = "%s (stage 10_final), partition layout merged (%d instances, as in %s)" % (
-                source, part_count, group / "final.def")
-        else:
-            origin = "%s (stage 10_final)" % source
-        entries.append(("rxbf_top/" + name, origin, mark))
-    for corner in CORNERS:
-        for suffix in ("lib", "spef"):
-            name = "rxbf_top_%s.%s" % (corner, suffix)
-            need(out / "rxbf_top" / name, "hand-off")
-            origin = "from %s by flow/abstract_top.tcl" % top_db
-            if suffix == "lib":
-                origin += ", partitions as %s" % (group / ("rxbf_group_%s.lib" % corner))
-            entries.append(("rxbf_top/" + name, origin, ""))
-    need(out / "rxbf_top" / "rxbf_top.lef", "hand-off")
-    entries.append(("rxbf_top/rxbf_top.lef", "from %s by flow/abstract_top.tcl" % top_db, ""))
-    for mode in MODES:
-        name = "rxbf_top_%s.sdc" % mode
-        need(out / "rxbf_top" / name, "hand-off")
-        entries.append(("rxbf_top/" + name, "from %s by flow/views_sdc_top.tcl" % top_db, ""))
+    tops = ["rxbf_top"] + (["rxbf_top_eco1"] if args.eco1 else [])
+    for name in tops:
+        entries += top_views(out, name, level_dir[name], args.group, databases[name])
 
     # IR maps
     ir_rows = []
@@ -237,8 +261,8 @@ def main(argv):
     for spec in args.ir:
         level, workload, run = spec.split(":", 2)
         ir_runs[(level, workload)] = pathlib.Path(run)
-    for level in LEVELS:
-        for workload in ("virus", "virus_swing"):
+    for level in names:
+        for workload in WORKLOADS[level]:
             run = ir_runs.get((level, workload))
             if run is None:
                 raise Fault("no --ir run given for %s, %s" % (level, workload))
@@ -257,7 +281,7 @@ def main(argv):
 
     # Timing reports
     timing_rows = []
-    for level in LEVELS:
+    for level in names:
         for mode in MODES:
             for corner in CORNERS:
                 name = "timing/%s_%s_%s.txt" % (level, mode, corner)
@@ -266,14 +290,16 @@ def main(argv):
                 timing_rows.append((level, mode, corner, float(summary.group(4)), float(summary.group(5)), int(summary.group(6))))
                 entries.append((name, "scripts/level_timing.tcl on %s" % databases[level],
                                 SRAM_TIMING if corner != "typical" else ""))
-    for corner in ("slow", "fast"):
-        name = "timing/flat_func_%s.txt" % corner
-        report = need(out / name, "hand-off")
-        setup = first_line(report, r"^whole design, setup\s+(-?[0-9.]+)")
-        hold = first_line(report, r"^whole design, hold\s+(-?[0-9.]+)")
-        timing_rows.append(("flat", "func", corner, float(setup.group(1)), float(hold.group(1)), None))
-        entries.append((name, "scripts/flat_timing.tcl on %s and %s, with %s under each partition" % (
-            top / "final.v", top / "final.spef", group / "rxbf_group_final.v"), SRAM_TIMING))
+    for top_name in names[1:]:
+        top = level_dir[top_name]
+        for corner in ("slow", "fast"):
+            name = "timing/%s_func_%s.txt" % (FLAT[top_name], corner)
+            report = need(out / name, "hand-off")
+            setup = first_line(report, r"^whole design, setup\s+(-?[0-9.]+)")
+            hold = first_line(report, r"^whole design, hold\s+(-?[0-9.]+)")
+            timing_rows.append((FLAT[top_name], "func", corner, float(setup.group(1)), float(hold.group(1)), None))
+            entries.append((name, "scripts/flat_timing.tcl on %s and %s, with %s under each partition" % (
+                top / "final.v", top / "final.spef", group / "rxbf_group_final.v"), SRAM_TIMING))
 
     # Nothing else in the folder
     listed = {path for path, _, _ in entries}
@@ -291,25 +317,33 @@ def main(argv):
     lines.append("A mark names a view that rests on the kit's typical-only SRAM timing or on")
     lines.append("its SRAM macros, which have no layout. The kit has one set of extraction")
     lines.append("rules, so every corner's SPEF holds the same wires.")
+    if args.eco1:
+        lines.append("")
+        lines.append("The top of release 1.1 (ECO 1, the gap flag on beam_index[3]) is in")
+        lines.append("rxbf_top_eco1/, under the cell name rxbf_top, and its timing reports and")
+        lines.append("IR maps carry the name rxbf_top_eco1 (flat_eco1 for flat timing). It holds")
+        lines.append("the partitions of release 1.0, whose views are in rxbf_group/.")
     lines.append("")
     lines.append("Source databases")
     lines.append("")
     lines.append("  %-44s %12s  %-23s  %s" % ("file", "bytes", "modified", "sha256 (first 16)"))
-    for level in LEVELS:
+    for level in names:
         for path in (databases[level], level_dir[level] / "final.def"):
             lines.append("  %-44s %12d  %-23s  %s" % (path, path.stat().st_size, stamp(path), digest(path)[:16]))
     lines.append("")
     lines.append("Timing (ps; worst setup and hold slack, slew, capacitance and fanout violations)")
     lines.append("")
-    lines.append("  %-11s %-8s %-8s %9s %9s %7s" % ("level", "mode", "corner", "setup", "hold", "limits"))
+    width = max(11, max(len(row[0]) for row in timing_rows))
+    lines.append("  %-*s %-8s %-8s %9s %9s %7s" % (width, "level", "mode", "corner", "setup", "hold", "limits"))
     for level, mode, corner, setup, hold, limits in timing_rows:
-        lines.append("  %-11s %-8s %-8s %9.1f %9.1f %7s" % (level, mode, corner, setup, hold, "-" if limits is None else limits))
+        lines.append("  %-*s %-8s %-8s %9.1f %9.1f %7s" % (width, level, mode, corner, setup, hold, "-" if limits is None else limits))
     lines.append("")
     lines.append("Static IR drop at 0.70 V (worst pin, against the level's share of the limit)")
     lines.append("")
-    lines.append("  %-11s %-12s %-4s %9s %7s %6s  %-18s  %s" % ("level", "workload", "net", "mV", "%", "limit", "at (um)", "run"))
+    width = max(11, max(len(row[0]) for row in ir_rows))
+    lines.append("  %-*s %-12s %-4s %9s %7s %6s  %-18s  %s" % (width, "level", "workload", "net", "mV", "%", "limit", "at (um)", "run"))
     for level, workload, net, mv, percent, limit, where, run, power in ir_rows:
-        lines.append("  %-11s %-12s %-4s %9.3f %7.3f %6.2f  %-18s  %s" % (level, workload, net, mv, percent, limit, where, run))
+        lines.append("  %-*s %-12s %-4s %9.3f %7.3f %6.2f  %-18s  %s" % (width, level, workload, net, mv, percent, limit, where, run))
     powers = sorted({(str(run), power) for _, _, _, _, _, _, _, run, power in ir_rows})
     for run, power in powers:
         lines.append("  power of %s: %s" % (run, power))
