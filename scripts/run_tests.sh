@@ -73,6 +73,13 @@ signoff_step() {
 # The top's mutants take longest, so its function checks run in the background.
 step cases      bash -c 'python3 tests/gen_cases.py && git diff --exit-code --stat -- tests/cases'
 background_step function_top signoff_step build/so_function_top signoff/rxbf_top.toml --only lock,design,bench,coverage,mutants
+
+# ECO 1 on its patched copy of the sources
+eco1_function() {
+    make eco1_src eco1_unit THREADS="$THREADS" || return 1
+    signoff_step build/so_function_eco1 signoff/rxbf_top_eco1.toml --only lock,design,bench,coverage,mutants
+}
+background_step function_eco1 eco1_function
 step unit_group make -C tests/unit_group all four_state asserts
 step unit_top   tests/unit_top/run.sh all
 
