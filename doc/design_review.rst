@@ -441,9 +441,10 @@ of the landed design are listed below.
        partition's netlist is byte-identical before and after. The same
        change to ``hist_fetch`` and ``hist_mem`` also left the netlist
        byte-identical but was taken back, because the partition's sign-off
-       run of this release judged the RTL without it. Those two modules
-       still rely on the declared start value, which only the assertions
-       read (open).
+       run of release 1.0 judged the RTL without it. The RTL of release 1.0
+       is now frozen, and ECO 1 does not touch the partition, so those two
+       modules still rely on the declared start value, which only the
+       assertions read (open).
      - ``make -C tests/unit_group asserts``: every assertion of the
        partition must fire on an illegal case, ``illegal_table_write``
        included, and the target fails with the hold-off never lifted.
@@ -461,12 +462,22 @@ of the landed design are listed below.
        equivalence checker gave no answer. On a harness that gives the rates
        out only in the cycles where ``chan_delay`` reads them, with the
        strobe held low, it is proved equal by property-directed
-       reachability with open tools, and a control mutant differs. The
-       first strobe after a reset is not covered by that proof. Both survivors still count
-       against the mutants score of sign-off (29 of 30, 19 of 20 in
-       control), which passes its limits.
-     - ``tests/unit_group`` (``tb_group``), ``tests/unit_group/rate_hold_proof.sh``,
-       and the equivalence jobs and their log excerpts under ``tools/``.
+       reachability with open tools, and a control mutant differs. From a
+       reset asserted at the start, with the strobe once every 16 cycles at
+       any phase against the release (Interface Specification, section 2),
+       the mutant is also proved equal by property-directed reachability,
+       and a bounded check of the whole miter finds no difference in 64
+       cycles. With repeated resets the proof holds when the line controls
+       follow the timing of sections 7 and 9, and fails when they are free.
+       The control mutant differs in every setting, with strobes after the
+       reset in its counterexample. The proofs start the registers and
+       table words at zero. Both survivors still count against the mutants
+       score of sign-off (29 of 30, 19 of 20 in control), which passes its
+       limits.
+     - ``tests/unit_group`` (``tb_group``), ``tests/unit_group/rate_hold_proof.sh``
+       (``STROBE=interface`` with ``RESET=once`` or ``any`` and
+       ``CTL=free`` or ``interface``, ``rate_hold_env.v``), and the
+       equivalence jobs and their log excerpts under ``tools/``.
 
 
 4. Evidence and records
