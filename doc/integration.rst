@@ -12,9 +12,14 @@ edge on M4 and M5, and its supply pins are M9 straps under a bump array of
 specified in the Interface Specification, and the architecture, floorplan,
 clocking and power grid in the Specification.
 
-Both levels are signed off by ``make signoff`` on a clean checkout, the
-partition at a45c2f5 and the top at 4f53d96 (``SIGNOFF PASS``,
-``runs/rxbf_group_signoff.txt`` and ``runs/rxbf_top_signoff.txt``). The pin
+Both levels of release 1.0 and the top of release 1.1 (release 1.0 with
+ECO 1, the gap flag on ``beam_index[3]``) are signed off by one ``make
+signoff`` on a clean checkout at 380e0ae (``SIGNOFF PASS``,
+``runs/rxbf_group_signoff.txt``, ``runs/rxbf_top_signoff.txt`` and
+``runs/rxbf_top_eco1_signoff.txt``). The layout of release 1.1 differs from
+that of release 1.0 by three cells near (235, 165) um and ten nets, with the
+ports, pins, outline and every other cell in place, so the pin map, grid
+and timing below hold for both. The pin
 map and grid below are those of the final layout (``flow/floorplan_top.tcl``,
 ``flow/pdn_top.tcl``). Each figure names the run that gave it, and a figure
 whose run had not ended is marked *not yet measured*.
@@ -294,6 +299,12 @@ Both streams are valid/ready ports (Interface Specification, sections 4 and
   high. When it stays low until the 32-entry queue is full, samples and then
   whole lines are dropped by the rule of the Interface Specification, section
   6.3.
+* In release 1.1 ``beam_index[3]`` is the gap flag of ECO 1. It is high on
+  the first sample offered after one or more computed samples were dropped,
+  and a receiver that sees it knows that the line has holes before that
+  sample. A core reset clears it. In release 1.0 the bit is always low. The
+  rule is section 6.3 of the Interface Specification as patched by
+  ``eco/eco1/interface.patch``.
 
 
 6. Power
@@ -368,7 +379,10 @@ bumps is not part of these figures.
 
 ``make handoff`` writes the views of both levels into ``build/handoff/``,
 from the final routed databases whose ``final.def`` sign-off reads,
-``build/rxbf_group/11_eco.odb`` and ``build/rxbf_top/10_final.odb``. It runs
+``build/rxbf_group/11_eco.odb`` and ``build/rxbf_top/10_final.odb``. The
+views of the top of release 1.1 come the same way from
+``build/eco1/rxbf_top/12_final.odb`` into ``build/handoff/rxbf_top_eco1/``,
+with their timing reports and the IR maps of the ECO's run. It runs
 no layout stage. It copies the views of the partition, which ``make
 group_handoff`` writes, and writes the views of the top from its database,
 one corner a session. It stops when a database, a view or a sign-off run is
@@ -520,8 +534,9 @@ The known limitations of the block are listed below.
   register that holds off their assertions, which synthesis drops and only
   the assertions read (Design Review, DR-20).
 * The rate-hold mutant of ``focus_tbl`` survives the mutants check of
-  sign-off. It is proved equal only on a harness with ``afe_strobe`` held
-  low (Design Review, DR-21).
+  sign-off. It is proved equal on a harness of the rate path, from a reset
+  and with ``afe_strobe`` as the interface gives it, not on the whole
+  partition (Design Review, DR-21).
 * The kit has one set of extraction rules, and the SPEF of each corner holds
   the same wires.
 * The Liberty views of the top leave out the exceptions that name an
@@ -540,20 +555,16 @@ The known limitations of the block are listed below.
 10. What was run
 ================
 
-The figures above come from ``make signoff`` on a clean checkout. The
-layout and the whole sign-off of the partition (``--record``, 28 checks
-passed) and its power and ir run under ``+test=virus_swing`` were made at
-a45c2f5. The layout and the whole sign-off of the top (``--record``, 29
-checks passed) were made in the same checkout at 4f53d96, after the
-floorplan change of b4fe768 (``runs/records/top_side_strips.rst``), and so
-was the release run of the partition (29 passed) on its layout of a45c2f5.
-``signoff/pending`` holds no row.
-
-Flat timing, the skew across the hierarchy, the scan flush and the
-four-state reset test were run on the final layouts at 4f53d96 (``make
-flat_timing top_skew scan_flush reset_x``), and the IR maps were drawn from
-the final runs. The whole run of the top under ``+test=virus_swing`` passed
-26 checks, power and ir among them, and was stopped during its drc check
-without a verdict (``runs/rxbf_top_swing_signoff.txt``). The release runs of
-both levels ended SIGNOFF PASS (``runs/release_signoff.txt``), and ``make
-handoff`` built the views listed above. No fault simulation has been run.
+The figures above come from ``make signoff`` on a clean checkout at
+380e0ae. It rebuilt both levels of release 1.0 from RTL to GDS and signed
+them off: the partition's whole run (``--record``, 28 checks passed) and its
+power and ir under ``+test=virus_swing``, and the top's whole runs under
+``+test=virus`` (``--record``, 29 passed) and ``+test=virus_swing`` (30
+passed). It then made ECO 1 on the routed top and signed it off (whole run
+with ``--record``, 30 passed, and power and ir under ``+test=virus_swing``).
+Flat timing, the skew across the hierarchy, the scan flush, the four-state
+reset test, the floorplan check, SLVT share, utilization and the cell count
+ran on both tops, and ``make handoff`` built the views of both releases.
+``signoff/pending`` holds no row. The release runs of release 1.0 ended
+SIGNOFF PASS at 4f53d96 (``runs/release_signoff.txt``). No fault simulation
+has been run.

@@ -13,9 +13,11 @@ Figures marked *estimate* come from the plan or from a calculation on
 measured figures, or rest on the typical-only SRAM timing of the kit or on the
 SRAM power figures of the requirements. Figures marked *not yet measured*
 have no value yet. Each measured figure names the run that gave it, by commit
-or by its record in ``runs/records/``. The final figures come from ``make
-signoff`` on a clean checkout, with the layout and runs of the partition at
-a45c2f5 and those of the top at 4f53d96 (section 17). The layouts were first
+or by its record in ``runs/records/``. The final figures of release 1.0 come
+from ``make signoff`` on a clean checkout, with the layout and runs of the
+partition at a45c2f5 and those of the top at 4f53d96 (section 17). One
+``make signoff`` on a clean checkout at 380e0ae gave the same figures again
+and those of release 1.1, which adds ECO 1 (section 20). The layouts were first
 built at ``NB`` = 8, before the size rule of section 19 set ``NB`` = 7, and
 figures from those runs are marked *NB = 8 layout*. Frame cycles, register
 stages and latencies are those of the RTL in ``rtl/``.
@@ -39,7 +41,7 @@ before the boxcar is applied, and the history therefore stores single bits.
 After the sum, a third-order CIC decimator and an FIR filter reconstruct the
 signal, as in the repeat-sample beamformer of Deng et al. (section 2.3). Here
 the FIR is a 64-tap compression filter for the coded excitation, whose
-coefficients follow the depth zone. Both papers are listed in section 20.
+coefficients follow the depth zone. Both papers are listed in section 21.
 
 The design has the two levels listed below.
 
@@ -1739,6 +1741,10 @@ made at a45c2f5. Those of the top were made in the same checkout at
 4f53d96, after the floorplan change of b4fe768 (section 14.2,
 ``runs/records/top_side_strips.rst``). Slack figures at SS and FF of paths
 through an SRAM rest on its typical timing (section 3) and are estimates.
+The ``make signoff`` at 380e0ae rebuilt both levels and gave the same
+sign-off figures (its record left the rows of ``runs/signoff.csv`` for both
+levels as they were), the same flat timing and skew, and the verdict of the
+whole run of the top under ``+test=virus_swing``.
 
 .. list-table::
    :header-rows: 1
@@ -1823,15 +1829,18 @@ through an SRAM rest on its typical timing (section 3) and are estimates.
        1.9% (section 15.2).
      - 4f53d96, sign-off
    * - top, ``+test=virus_swing``
-     - 26 checks passed before the run was stopped during its drc check,
-       ir among them with a static drop of 1.461% ``VDD`` and 1.414% ``VSS``
-       (section 15.2). The run has no verdict, and drc, levels, goals and
-       record did not run in it.
-     - 4f53d96, ``signoff run signoff/rxbf_top.toml -D
-       workload=virus_swing``, ``runs/rxbf_top_swing_signoff.txt``
+     - Verdict PASS, 30 checks passed, with 233.85 mW and a static drop of
+       1.461% ``VDD`` and 1.414% ``VSS`` (section 15.2). At 4f53d96 the run
+       had been stopped in its drc check, with the 26 checks before it
+       passed.
+     - 380e0ae, ``make signoff`` on a clean checkout (``signoff run
+       signoff/rxbf_top.toml -D workload=virus_swing``),
+       ``runs/rxbf_top_swing_signoff.txt``
    * - top, release run
-     - *Not yet measured.*
-     - 4f53d96, ``signoff run signoff/rxbf_top.toml --release``
+     - Verdict PASS, 30 checks passed, the record check holding every
+       figure to the recorded run.
+     - 4f53d96, ``signoff run signoff/rxbf_top.toml --release``,
+       ``runs/release_signoff.txt``
    * - ``clk_core`` skew across the hierarchy (limit 100 ps)
      - 55.9 ps (SS) and 33.7 ps (FF). The 4,497 registers of the top have a
        mean of 420.2 ps and range from 404.0 to 459.9 ps (SS), and the
@@ -1953,8 +1962,9 @@ The items that stay open after the final runs are listed below.
 * ``hist_fetch`` and ``hist_mem`` still declare a start value on the
   register that holds off their assertions (Design Review, DR-20).
 * The rate-hold mutant of ``focus_tbl`` survives the mutants check. It is
-  proved equal only on a harness with the strobe held low (Design Review,
-  DR-21).
+  proved equal on a harness of the rate path, from a reset and with the
+  strobe as the interface gives it, not on the whole partition (Design
+  Review, DR-21).
 * The SRAM macros of the kit have no layout, and both GDS files hold empty
   cells where they stand. The drc and lvs checks take them as their LEF
   pins.
@@ -2193,7 +2203,213 @@ in each partition and 572 at the top, and the final layouts hold 978 in each
 partition and 1,120 at the top.
 
 
-20. References
+20. ECO 1: gap flag
+===================
+
+Release 1.1 is release 1.0 with ECO 1. The ECO gives ``beam_index[3]``, which
+is always low in release 1.0, the meaning of a gap flag. The flag is high on
+an offered sample when a computed sample was dropped after the previous
+sample that entered the output queue (Interface Specification, section 6.3,
+as patched by ECO 1). The RTL, constraints and flow of release 1.0 stay as
+they are, and ``make`` still builds release 1.0 from them. The RTL, model,
+testbench, unit test and interface changes are patches in ``eco/eco1/``,
+which ``make eco1_src`` applies to a copy of the sources in
+``build/eco1/src``.
+
+20.1 Logic
+----------
+
+The pending register ``gap_pend`` of ``out_stage`` is cleared by the
+synchronous core reset of the top and takes ``~enq`` in every cycle in
+which the filter offers a sample. A dropped sample sets it and a queued one
+clears it. The queued sample takes the old value into bit 19 of its entry, in
+place of bit 3 of the beam number, which is always 0 because ``NB`` is at
+most 8. From there the bit moves through the staging register to
+``beam_index[3]`` with the rest of the entry.
+
+The flag costs the storage listed below. Release 1.0 already holds every bit
+but the pending register, because its queue entries, staging register and
+output register keep the 4-bit beam number, whose bit 3 comes from a
+register of ``comp_fir`` that is 0 in use but not constant to synthesis.
+
+====================================  ===========  ==============  =====
+storage                               bits in RTL  in release 1.0  added
+====================================  ===========  ==============  =====
+queue entries, bit 19                 32           32              0
+staging register, bit 19              1            1               0
+output register, ``beam_index[3]``    1            1               0
+pending register ``gap_pend``         1            0               1
+====================================  ===========  ==============  =====
+
+Bit 19 of the queue takes its data from the flag instead of the beam
+number's bit 3, and the pending register needs its next-state logic. The
+``beam_ready`` path is unchanged. ``beam_ready`` drives the load enable of
+the output register (``~beam_valid | beam_ready``), and ``beam_index[3]``
+hangs on that enable in release 1.0 already, with its data from the staging
+register. Sign-off reads the same slack on the path before and after the
+ECO, listed below for ``func`` at SS.
+
+===================================  ===========  ==========
+endpoint (from ``beam_ready``)       release 1.0  ECO 1
+===================================  ===========  ==========
+``u_out_stage.beam_data[11]``        +19.6 ps     +19.6 ps
+``u_out_stage.beam_index[3]``        +20.0 ps     +20.0 ps
+===================================  ===========  ==========
+
+The figures come from the ``func`` SS setup reports of the whole runs of
+the top and of the ECO in ``make signoff`` on a clean checkout at 380e0ae
+(``runs/records/eco1.rst``).
+
+20.2 ECO stage
+--------------
+
+The ECO is made by two stages on the routed database of release 1.0
+(``build/rxbf_top/10_final.odb``), ``eco/eco1/eco1_top.tcl`` (stage
+``11_eco1``) and ``eco/eco1/eco1_final.tcl`` (stage ``12_final``). The patched
+RTL is synthesized with the script and settings of the release. The
+synthesis has plain flops, so ``scripts/eco_scan_netlist.py`` lays the scan
+flops, scan enables, scan inputs and chain ends of the release's netlist
+onto it, and the layout then takes on that netlist. Cells and wires that
+still serve stay. Every cell of the release is locked, the new cells are
+placed in free sites next to the nets they join, and the changed nets are
+routed. The new register becomes a scan flop, takes the clock-tree leaf
+that clocks most registers within 10 um of it, and joins the chain of its
+nearest scan flop, ahead of that flop. Repair may then touch only the new
+cells and the nets that the change touched, and the stage fails if a cell of
+the release moved or changed size. The second stage puts the fillers back
+and writes the DEF, GDS, netlist and SPEF.
+
+The result is listed below.
+
+=============================  ===============================================
+item                           result
+=============================  ===============================================
+cells added                    3: the scan flop ``gap_pend``, an inverter
+                               that drives the flag net, and an ``OA21`` of
+                               next-state logic, within 2 um of each other
+                               near (235, 165) um
+cells moved, removed, resized  0, 0, 0
+pins moved                     32 data inputs of the queue's bit 19 gates,
+                               from the beam number's bit 3 to the flag
+nets rerouted                  10
+clock                          ``clknet_leaf_61_clk_core``, which clocks 26
+                               of the 93 registers within 10 um
+scan                           chain 37 (``clk_core``), 640 flops after the
+                               ECO, ahead of ``u_out_stage.mem[27][5]``
+=============================  ===============================================
+
+20.3 Sign-off of the ECO
+------------------------
+
+``signoff/rxbf_top_eco1.toml`` includes the top's locked limits and bump
+feed points unchanged. Its design file (``eco/eco1/design.json``) names the
+patched copy of the RTL and testbench, ``files.synth`` is the patched RTL's
+synthesis, and its ``[frozen]`` table starts from the release's final DEF
+and keeps ports, pins, pin order, outline and placement. Fillers are taken
+out and put back by the ECO, and the placement check passes with them. The
+targets of the ECO are goals on the frozen figures, each bound with its
+reason in the configuration: no cell moved, removed or resized, at most 6
+cells added and at most 12 nets rerouted. The partition's run of release 1.0
+stands for the levels check, because the partition is not touched. The
+testbench's runs check the flag on every offered sample (section 20.4).
+
+The results of ``make signoff`` on a clean checkout at 380e0ae are listed
+below, beside those of release 1.0 from the same run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 30 14
+
+   * - figure
+     - release 1.0
+     - release 1.1 (ECO 1)
+     - run
+   * - whole sign-off, ``+test=virus``
+     - PASS, 29 checks passed
+     - PASS, 30 checks passed (frozen and goals with the frozen figures
+       among them, record not applicable at the first record)
+     - ``runs/rxbf_top_signoff.txt``, ``runs/rxbf_top_eco1_signoff.txt``
+   * - ``+test=virus_swing``
+     - whole run, PASS, 30 checks passed, 233.85 mW, 1.461% ``VDD``
+     - power and ir only, both passed, 233.85 mW, 1.461% ``VDD``,
+       1.414% ``VSS``
+     - ``runs/rxbf_top_swing_signoff.txt``, ``make signoff``
+   * - setup, hold
+     - +19.617 ps (SS), +10.307 ps (FF)
+     - +19.617 ps (SS), +10.307 ps (FF)
+     - sign-off
+   * - power and static drop, ``+test=virus``
+     - 231.49 mW, 1.4254% ``VDD``, 1.3724% ``VSS``
+     - 231.49 mW, 1.4254% ``VDD``, 1.3724% ``VSS``
+     - sign-off
+   * - placed cells of the top
+     - 25,678
+     - 25,681
+     - sign-off
+   * - coverage, mutants
+     - 99.776% of lines, 99.25% of branches, 30 of 30, 20 of 20
+     - 99.777% of lines (896 of 898), 99.256% of branches (400 of 403),
+       30 of 30, 20 of 20
+     - sign-off
+   * - frozen figures
+     - (start)
+     - 3 cells added, 0 moved, 0 removed, 0 resized, 10 nets rerouted
+     - sign-off
+
+20.4 Verification of the ECO
+----------------------------
+
+The model's drop rule gives each kept sample its flag (``eco/eco1/model.patch``),
+and the generated cases carry it in bit 19 of each expected sample, with the
+count of flagged samples of each line and run (``cases.patch``). The
+testbench compares all 21 bits of every taken sample, counts the flagged
+samples of each line against the cases, and fails a run that drops no
+sample at its first flagged one. Its named checks and their runs are listed
+below.
+
+==================  ==============================================================
+run                 checks
+==================  ==============================================================
+``backpressure``    After drops in a long stall, the first ``beam_last`` sample
+                    that enters carries the flag and the next one does not. A
+                    line dropped whole flags the first sample of the next line
+                    only. With ``beam_ready`` toggling every cycle before and
+                    after a stall, the flagged sample and the one after it.
+``first_line``      A flag pending when the core reset comes, the first sample
+                    after the reset carrying 0, and a transfer in the first
+                    cycle that ``cmd_ready`` is high after the reset.
+``virus``,          No sample is dropped, and a flagged sample fails the run.
+``virus_swing``
+==================  ==============================================================
+
+The unit test ``tb_out_stage`` compares bit 19 with the model in every
+section. A further section numbers every sample from the last reset and
+checks each taken sample's flag against the gaps in the numbers. It drops
+samples while ``beam_ready`` toggles every cycle and right after a reset,
+and ends with 80 random lines under random ready patterns and resets.
+
+Two cases are reached only by the unit test. At the chip, samples come every
+8 cycles and a toggling ``beam_ready`` drains the queue faster, so no drop
+happens while it toggles. The first line after a reset always enters an
+empty queue, so no drop comes between a reset and the first queued sample.
+In ``first_line`` the flagged sample is still queued when the reset clears
+it, and the run's count of flagged samples is held only as an upper bound.
+
+Six wrong versions of the RTL patch were run through the testbench and the
+unit test: the flag never set, not cleared when a sample is queued, not
+cleared by the reset, updated in every cycle, set only by whole lines, and
+set only by drops within kept lines. Each failed the unit test and at least
+one run of the testbench (the reset case in ``first_line``, the others in
+``backpressure`` and ``commands``, and the every-cycle case in all eleven).
+These runs were made on copies of the patched sources and are not kept.
+
+The scan flush test and the four-state reset test run on the ECO's netlist
+(``make eco1_scan_flush eco1_reset_x``). The gate-level reset test reads the
+kit's RVT cell models in place, with LVT and SLVT names written over them by
+``tests/reset_x/flavour_cells.py``, and the partitions' final netlist.
+
+
+21. References
 ==============
 
 The documents cited are listed below.

@@ -506,3 +506,58 @@ not kept.
      - 0
      - 3981.3
      - ``release_signoff.txt``
+   * - whole sign-off with record (make signoff, clean checkout)
+     - 380e0ae
+     - rxbf_group
+     - SIGNOFF PASS, 28 checks passed; 0.188% (VDD), 0.187% (VSS)
+     - +9.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 3557.5
+     - ``rxbf_group_signoff.txt``
+   * - whole sign-off with record (make signoff, clean checkout)
+     - 380e0ae
+     - rxbf_top
+     - SIGNOFF PASS, 29 checks passed; 1.425% (VDD), 1.372% (VSS)
+     - +19.6
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 3981.3
+     - ``rxbf_top_signoff.txt``
+   * - whole sign-off on virus_swing (make signoff)
+     - 380e0ae
+     - rxbf_top
+     - SIGNOFF PASS, 30 checks passed; 233.8 mW; 1.461% (VDD), 1.414% (VSS)
+     - +19.6
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 3981.3
+     - ``rxbf_top_swing_signoff.txt``
+   * - ECO 1 stage and whole sign-off with record (make signoff)
+     - 380e0ae
+     - rxbf_top with ECO 1
+     - SIGNOFF PASS, 30 checks passed; 3 cells added, 0 moved, 10 nets rerouted; 1.425% (VDD), 1.372% (VSS)
+     - +19.6
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 3981.9
+     - ``rxbf_top_eco1_signoff.txt``, ``records/eco1.rst``
+   * - power and ir on virus_swing (make signoff)
+     - 380e0ae
+     - rxbf_top with ECO 1
+     - power 233.9 mW; 1.461% (VDD), 1.414% (VSS)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``ir/rxbf_top_eco1_virus_swing_VDD.txt``, ``_VSS.txt``
