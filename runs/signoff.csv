@@ -30,3 +30,19 @@ rxbf_top,setup_slack_ns,0.019617
 rxbf_top,synth_cells,20144
 rxbf_top,timed_endpoints,33485
 rxbf_top,wire_length_um,363563
+rxbf_top_eco1,bench_beam_msps,16.6047
+rxbf_top_eco1,bench_window_end_ns,19474.5
+rxbf_top_eco1,bench_window_start_ns,7625.39
+rxbf_top_eco1,cell_area_um2,3981.86
+rxbf_top_eco1,core_area_um2,106023
+rxbf_top_eco1,die_area_um2,107652
+rxbf_top_eco1,excepted_endpoints,2946
+rxbf_top_eco1,exceptions,13
+rxbf_top_eco1,hold_slack_ns,0.010307
+rxbf_top_eco1,max_delays_ns,10.941
+rxbf_top_eco1,period_ns,0.941
+rxbf_top_eco1,power_mw,231.491
+rxbf_top_eco1,setup_slack_ns,0.019617
+rxbf_top_eco1,synth_cells,19762
+rxbf_top_eco1,timed_endpoints,33491
+rxbf_top_eco1,wire_length_um,363610
