@@ -2355,6 +2355,10 @@ below, beside those of release 1.0 from the same run.
      - (start)
      - 3 cells added, 0 moved, 0 removed, 0 resized, 10 nets rerouted
      - sign-off
+   * - release run (``--release``)
+     - PASS, 30 checks passed (at 4f53d96)
+     - PASS, 31 checks passed, the record check among them
+     - ``runs/release_signoff.txt``
 
 20.4 Verification of the ECO
 ----------------------------

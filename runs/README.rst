@@ -561,3 +561,14 @@ not kept.
      - not run
      - not run
      - ``ir/rxbf_top_eco1_virus_swing_VDD.txt``, ``_VSS.txt``
+   * - release run (signoff --release)
+     - 380e0ae
+     - rxbf_top with ECO 1
+     - SIGNOFF PASS, 31 checks passed
+     - +19.6
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 3981.9
+     - ``release_signoff.txt``
