@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] variant.tcl]
 source tools/pnr_hooks.tcl
 
 # Environment of a stage

@@ -3,9 +3,9 @@
 # ============================================================================
 
 # Die settings
-set utilization 0.54
+set utilization $outline(group_utilization)
 set core_margin 1.08
-set north_band 6.48
+set north_band $outline(group_north_band)
 set column_gap 2.16
 set halo_x 2.16
 set halo_y 1.08
@@ -15,8 +15,8 @@ set halo_y 1.08
 # ---------------------------------------------------------------------------
 set area [design_area_summary]
 set total [expr {[dict get $area std_area] + [dict get $area macro_area]}]
-set side [expr {sqrt($total / $utilization)}]
-set core_w [snap_up $side $grid_x]
+set side [expr {sqrt($total / $utilization / $outline(group_aspect))}]
+set core_w [snap_up [expr {$side * $outline(group_aspect)}] $grid_x]
 set core_h [snap_up $side $grid_y]
 set die_w [expr {$core_w + 2 * $core_margin}]
 set die_h [expr {$core_h + 2 * $core_margin}]

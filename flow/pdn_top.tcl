@@ -34,7 +34,8 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$top_m7_pitch /
 # carried most of the 13 mV drop there. At 1.8 um every 6 um, 1.2 um apart
 # (above the kit's 1.0 um for wide M8 and under its 2.0 um width limit), the
 # VDD drop fell from 1.88% to 1.43%.
-add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $outline(top_m8_width) -spacing [expr {3.0 - $outline(top_m8_width)}] \
+    -pitch 6.0 -offset 2.0
 
 # M9 under the bump columns
 # Four 1.6 um straps under each 16 um pad let the bump feed M9 across its
