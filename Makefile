@@ -41,7 +41,7 @@ SDC_rxbf_group := constraints/rxbf_group.sdc $(foreach m,func shift capture impl
 SDC_rxbf_top := constraints/rxbf_top.sdc $(foreach m,func shift capture impl,constraints/rxbf_top_$(m).sdc)
 
 # Stage scripts
-FLOW_COMMON := flow/kit.tcl flow/common.tcl tools/pnr_hooks.tcl
+FLOW_COMMON := flow/kit.tcl flow/variant.tcl flow/common.tcl tools/pnr_hooks.tcl
 SCRIPTS_1_floorplan = flow/floorplan.tcl flow/floorplan_util.tcl flow/floorplan_$(1:rxbf_%=%).tcl
 SCRIPTS_2_pdn = flow/pdn.tcl flow/floorplan_util.tcl flow/pdn_$(1:rxbf_%=%).tcl $(if $(filter rxbf_top,$(1)),flow/bumps.tcl)
 SCRIPTS_3_scan_swap = flow/scan_swap.tcl
@@ -452,9 +452,12 @@ scan_flush: group_handoff top_routed
 # ---------------------------------------------------------------------------
 # Every step runs even after one has failed, and the failed ones are listed
 # at the end and fail the target. Only SIGNOFF PASS passes a whole run. The
-# partition's run comes first because the top's levels check reads it, and
-# each whole run runs alone. ECO 1 follows release 1.0 (eco/eco1/eco1.mk).
+# partition's run comes first because the top's levels check reads it. Two
+# chains run side by side: release 1.0 and then ECO 1 (eco/eco1/eco1.mk),
+# and release 2.0 (compact.mk). Their whole runs wait for each other through
+# a lock, so that each runs alone.
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
+SIGNOFF_ALONE := flock $(BUILD)/signoff.lock
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 SUPPLY_V := 0.7
 
@@ -467,19 +470,30 @@ PLACED_CELLS = awk '/^COMPONENTS/ {on = 1; next} /^END COMPONENTS/ {on = 0} \
 .PHONY: signoff_eco1_runs signoff_eco1_scripts
 signoff:
 	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
+	@date +"make signoff: started %F %T"
+	$(MAKE) eco1_src eco1_synth || echo "patched copy and its synthesis" >> $(SIGNOFF_FAILED)
+	$(MAKE) signoff_release > $(BUILD)/signoff_release.log 2>&1 & release=$$!; \
+		$(MAKE) signoff_compact > $(BUILD)/signoff_compact.log 2>&1; \
+		wait $$release || true
+	@grep -h -E "^(PASS|FAIL|SIGNOFF|make)" $(BUILD)/signoff_release.log $(BUILD)/signoff_compact.log || true
+	$(MAKE) handoff || echo "hand-off views" >> $(SIGNOFF_FAILED)
+	@date +"make signoff: ended %F %T"
+	$(MAKE) signoff_verdict
+
+# The chain of releases 1.0 and 1.1
+.PHONY: signoff_release
+signoff_release:
 	$(MAKE) signoff_group_runs
 	$(MAKE) signoff_top_runs
 	$(MAKE) signoff_scripts
 	$(MAKE) signoff_eco1_runs
 	$(MAKE) signoff_eco1_scripts
-	$(MAKE) handoff || echo "hand-off views" >> $(SIGNOFF_FAILED)
-	$(MAKE) signoff_verdict
 
 # Partition layout and runs
 signoff_group_runs:
 	@mkdir -p $(BUILD) && touch $(SIGNOFF_FAILED)
 	$(MAKE) group_routed group_handoff || echo "partition layout" >> $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/rxbf_group.toml -j $(THREADS) --record || true; \
+	$(SIGNOFF_ALONE) $(SIGNOFF) run signoff/rxbf_group.toml -j $(THREADS) --record || true; \
 		$(PYTHON) scripts/signoff_verdict.py --signed-off $(BUILD)/signoff/rxbf_group/report.json \
 		|| echo "sign-off of rxbf_group" >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/rxbf_group.toml -j $(THREADS) -D workload=virus_swing --only power,ir \
@@ -491,10 +505,10 @@ signoff_group_runs:
 signoff_top_runs:
 	@mkdir -p $(BUILD) && touch $(SIGNOFF_FAILED)
 	$(MAKE) top_routed || echo "top layout" >> $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/rxbf_top.toml -j $(THREADS) --record || true; \
+	$(SIGNOFF_ALONE) $(SIGNOFF) run signoff/rxbf_top.toml -j $(THREADS) --record || true; \
 		$(PYTHON) scripts/signoff_verdict.py --signed-off $(BUILD)/signoff/rxbf_top/report.json \
 		|| echo "sign-off of rxbf_top" >> $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/rxbf_top.toml -j $(THREADS) -D workload=virus_swing --out $(BUILD)/so_top_swing || true; \
+	$(SIGNOFF_ALONE) $(SIGNOFF) run signoff/rxbf_top.toml -j $(THREADS) -D workload=virus_swing --out $(BUILD)/so_top_swing || true; \
 		$(PYTHON) scripts/signoff_verdict.py --signed-off $(BUILD)/so_top_swing/report.json \
 		|| echo "sign-off of rxbf_top on virus_swing" >> $(SIGNOFF_FAILED)
 	$(PYTHON) scripts/signoff_excerpt.py $(BUILD)/signoff/rxbf_top/report.json > runs/rxbf_top_signoff.txt \
@@ -537,3 +551,4 @@ cell_count: $(GROUP)/final.def $(TOP)/final.def
 
 include handoff.mk
 include eco/eco1/eco1.mk
+include compact.mk

@@ -45,7 +45,8 @@ set grid_x 0.432
 set grid_y 2.160
 
 if {$level eq "rxbf_group"} {
-    set utilization_target 0.54
+    set utilization_target $outline(group_utilization)
+    set utilization_tol $outline(group_utilization_tol)
     set halo_x 2.16
     set halo_y 1.08
     set max_routing_layer 6
@@ -120,6 +121,11 @@ if {$level eq "rxbf_group"} {
     }
     if {$start eq ""} {
         verdict 0 "starting utilization: no figure in $report"
+    } elseif {$utilization_tol > 0} {
+        # Compact outline: the target within a tolerance, either side
+        verdict [expr {abs($start / 100.0 - $utilization_target) <= $utilization_tol + 1e-9}] \
+            [format "starting utilization %.1f%% (target %.0f%% within %.0f%%, release %s)" \
+                 $start [expr {100 * $utilization_target}] [expr {100 * $utilization_tol}] $variant]
     } else {
         verdict [expr {$start / 100.0 >= $lowest && $start / 100.0 <= $utilization_target}] \
             [format "starting utilization %.1f%% (target %.0f%%, snapping allows down to %.1f%%)" \

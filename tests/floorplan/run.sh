@@ -8,13 +8,19 @@ set -u
 cd "$(dirname "$0")/../.."
 source_build=$1
 placed=$2
+variant=${3:-release}
+export RXBF_VARIANT=$variant
 pnr=${PNR_RUN:?PNR_RUN is set by the Makefile}
 work=$source_build/floorplan_test
 rm -rf "$work"
 mkdir -p "$work/reports"
 
-# Starting utilization over the target
-sed 's|utilization (cells + macros) / core [0-9.]*%|utilization (cells + macros) / core 61.0%|' \
+# Starting utilization off the release's target
+# 61% lies over the 54% of releases 1.0 and 1.1, and 54% far under the 70% of
+# the compact outline.
+spoiled=61.0
+[ "$variant" = compact ] && spoiled=54.0
+sed "s|utilization (cells + macros) / core [0-9.]*%|utilization (cells + macros) / core $spoiled%|" \
     "$source_build/reports/1_floorplan.txt" > "$work/reports/1_floorplan.txt"
 cp "$source_build/reports/scan_chains.txt" "$work/reports/"
 
@@ -38,7 +44,7 @@ fi
 # Every fault caught
 status=0
 for fault in \
-    'FAIL  starting utilization 61.0%' \
+    "FAIL  starting utilization $spoiled%" \
     'FAIL  macro u_tbl.u_tbl1: orientation R0' \
     'FAIL  keep-outs .*: 1 cells inside' \
     'FAIL  pin edges and layers: .*afe_strobe on {M5 north}' \
