@@ -98,13 +98,16 @@ eco1_routed: $(ECO1_TOP)/final.def $(ECO1_TOP)/final.gds $(ECO1_TOP)/final.v $(E
 # Tests of the patched copy
 # ---------------------------------------------------------------------------
 # The copy's unit tests of the top run on its own RTL and model, from its
-# root; the four-state simulator script is taken from this tree.
+# root; the four-state simulator script is taken from this tree. Results go
+# to a folder of their own, emptied first, so that none of an earlier copy's
+# is read.
 .PHONY: eco1_unit
 eco1_unit: $(ECO1_SRC)/done
 	@mkdir -p $(ECO1)/logs
 	@echo "eco1: unit tests of the patched top"
-	SIM_FOUR_STATE=$(SIM_FOUR_STATE) PYTHON=$(PYTHON) $(ECO1_SRC)/tests/unit_top/run.sh all \
-		2>&1 | tee $(ECO1)/logs/unit_top.log
+	rm -rf $(ECO1)/unit_top
+	UNIT_TOP_OUT=$(abspath $(ECO1)/unit_top) SIM_FOUR_STATE=$(SIM_FOUR_STATE) PYTHON=$(PYTHON) \
+		$(ECO1_SRC)/tests/unit_top/run.sh all 2>&1 | tee $(ECO1)/logs/unit_top.log
 
 # ---------------------------------------------------------------------------
 # Checks of the ECO's top
@@ -183,7 +186,7 @@ eco1_reset_x: $(ECO1_RESET_X)/cells_flavours.v
 signoff_eco1_runs:
 	@mkdir -p $(BUILD) && touch $(SIGNOFF_FAILED)
 	$(MAKE) eco1_src eco1_routed || echo "ECO 1 layout" >> $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/rxbf_top_eco1.toml -j $(THREADS) --record || true; \
+	$(SIGNOFF_ALONE) $(SIGNOFF) run signoff/rxbf_top_eco1.toml -j $(THREADS) --record || true; \
 		$(PYTHON) scripts/signoff_verdict.py --signed-off $(BUILD)/signoff/rxbf_top_eco1/report.json \
 		|| echo "sign-off of rxbf_top with ECO 1" >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/rxbf_top_eco1.toml -j $(THREADS) -D workload=virus_swing --only power,ir \

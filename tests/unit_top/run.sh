@@ -6,7 +6,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 ROOT=$(pwd)
-OUT=$ROOT/build/unit_top
+OUT=${UNIT_TOP_OUT:-$ROOT/build/unit_top}
 VEC=$OUT/vec
 
 # Simulators and benches
