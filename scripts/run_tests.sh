@@ -74,12 +74,19 @@ signoff_step() {
 step cases      bash -c 'python3 tests/gen_cases.py && git diff --exit-code --stat -- tests/cases'
 background_step function_top signoff_step build/so_function_top signoff/rxbf_top.toml --only lock,design,bench,coverage,mutants
 
+# Patched copy of the sources, read by ECO 1 and release 2.0
+step eco1_src make eco1_src THREADS="$THREADS"
+
 # ECO 1 on its patched copy of the sources
 eco1_function() {
-    make eco1_src eco1_unit THREADS="$THREADS" || return 1
+    make eco1_unit THREADS="$THREADS" || return 1
     signoff_step build/so_function_eco1 signoff/rxbf_top_eco1.toml --only lock,design,bench,coverage,mutants
 }
 background_step function_eco1 eco1_function
+
+# Release 2.0: the compact partition through placement, beside release 1.0's
+# The compact top's function is release 1.1's, which function_eco1 checks.
+background_step compact make ci_compact THREADS="$THREADS"
 step unit_group make -C tests/unit_group all four_state asserts
 step unit_top   tests/unit_top/run.sh all
 
