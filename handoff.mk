@@ -1,36 +1,52 @@
 # ============================================================================
-# handoff.mk: hand-off views of releases 1.0 and 1.1 (make handoff)
+# handoff.mk: hand-off views of releases 1.0 to 2.0 (make handoff)
 # ============================================================================
 
 # Folders and source databases
 # Nothing here runs a layout stage. Databases and views are read as they are,
 # through stamps of their content, and a missing one stops the build with the
 # target that writes it.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/ho_work
-HANDOFF_GROUP ?= $(BUILD)/rxbf_group
-HANDOFF_TOP ?= $(BUILD)/rxbf_top
-HANDOFF_GROUP_DB := $(HANDOFF_GROUP)/11_eco.odb
-HANDOFF_TOP_DB := $(HANDOFF_TOP)/10_final.odb
-HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODES := func shift capture
+HANDOFF            := $(BUILD)/handoff
+HANDOFF_WORK       := $(BUILD)/ho_work
+HANDOFF_GROUP      ?= $(BUILD)/rxbf_group
+HANDOFF_TOP        ?= $(BUILD)/rxbf_top
+HANDOFF_GROUP_DB   := $(HANDOFF_GROUP)/11_eco.odb
+HANDOFF_TOP_DB     := $(HANDOFF_TOP)/10_final.odb
+HANDOFF_CORNERS    := slow typical fast
+HANDOFF_MODES      := func shift capture
 HANDOFF_GROUP_LIBS := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_GROUP)/rxbf_group_$(c).lib)
 
 # Top of release 1.1 (ECO 1), with the partitions of release 1.0
-HANDOFF_ECO1 ?= $(BUILD)/eco1/rxbf_top
-HANDOFF_ECO1_DB := $(HANDOFF_ECO1)/12_final.odb
+HANDOFF_ECO1     ?= $(BUILD)/eco1/rxbf_top
+HANDOFF_ECO1_DB  := $(HANDOFF_ECO1)/12_final.odb
 HANDOFF_ECO1_OUT := $(HANDOFF)/rxbf_top_eco1
 
+# Release 2.0, the compact derivative
+HANDOFF_COMPACT_GROUP      ?= $(BUILD)/rxbf_group_compact
+HANDOFF_COMPACT_TOP        ?= $(BUILD)/rxbf_top_compact
+HANDOFF_COMPACT_GROUP_DB   := $(HANDOFF_COMPACT_GROUP)/11_eco.odb
+HANDOFF_COMPACT_TOP_DB     := $(HANDOFF_COMPACT_TOP)/10_final.odb
+HANDOFF_COMPACT_GROUP_LIBS := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_COMPACT_GROUP)/rxbf_group_$(c).lib)
+HANDOFF_COMPACT_OUT        := $(HANDOFF)/rxbf_top_compact
+
 # Sign-off runs for the IR maps
-HANDOFF_IR_GROUP ?= $(BUILD)/signoff/rxbf_group
-HANDOFF_IR_TOP ?= $(BUILD)/signoff/rxbf_top
-HANDOFF_IR_GROUP_SWING ?= $(BUILD)/so_group_swing
-HANDOFF_IR_TOP_SWING ?= $(BUILD)/so_top_swing
-HANDOFF_IR_TOP_ECO1 ?= $(BUILD)/signoff/rxbf_top_eco1
+HANDOFF_IR_GROUP               ?= $(BUILD)/signoff/rxbf_group
+HANDOFF_IR_TOP                 ?= $(BUILD)/signoff/rxbf_top
+HANDOFF_IR_GROUP_SWING         ?= $(BUILD)/so_group_swing
+HANDOFF_IR_TOP_SWING           ?= $(BUILD)/so_top_swing
+HANDOFF_IR_TOP_ECO1            ?= $(BUILD)/signoff/rxbf_top_eco1
+HANDOFF_IR_COMPACT_GROUP       ?= $(BUILD)/signoff/rxbf_group_compact
+HANDOFF_IR_COMPACT_GROUP_SWING ?= $(BUILD)/so_group_compact_swing
+HANDOFF_IR_COMPACT_TOP         ?= $(BUILD)/signoff/rxbf_top_compact
+HANDOFF_IR_COMPACT_TOP_SWING   ?= $(BUILD)/so_top_compact_swing
 
 # Environment of a level's session, $(2) naming its work folder where it is
 # not the level's
 HANDOFF_ENV = RXBF_BUILD=$(HANDOFF_WORK)/$(or $(2),$(1)) RXBF_BLOCK=$(HANDOFF_GROUP) RXBF_LEVEL=$(1)
+
+# Sessions of release 2.0 read the compact partition's views, and
+# RXBF_VARIANT selects the compact outline settings in flow/variant.tcl.
+HANDOFF_COMPACT_ENV = RXBF_VARIANT=compact RXBF_BUILD=$(HANDOFF_WORK)/$(2) RXBF_BLOCK=$(HANDOFF_COMPACT_GROUP) RXBF_LEVEL=$(1)
 
 # ---------------------------------------------------------------------------
 # Partition views
@@ -123,6 +139,48 @@ HANDOFF_FILES += $(HANDOFF_ECO1_OUT)/rxbf_top.lef \
 	$(foreach m,$(HANDOFF_MODES),$(HANDOFF_ECO1_OUT)/rxbf_top_$(m).sdc)
 
 # ---------------------------------------------------------------------------
+# Partition views of release 2.0
+# ---------------------------------------------------------------------------
+# The compact levels keep the cell names rxbf_group and rxbf_top, so their
+# views carry the names of release 1.0's, in folders of their own.
+$(foreach pair,$(HANDOFF_GROUP_COPIES),$(eval $(call handoff_copy,$(HANDOFF)/rxbf_group_compact/$(word 1,$(subst =, ,$(pair))),$(HANDOFF_COMPACT_GROUP)/$(word 2,$(subst =, ,$(pair))),make compact_group_handoff)))
+
+# ---------------------------------------------------------------------------
+# Top views of release 2.0
+# ---------------------------------------------------------------------------
+$(eval $(call handoff_copy,$(HANDOFF_COMPACT_OUT)/rxbf_top.gds,$(HANDOFF_COMPACT_TOP)/final.gds,make compact_top_routed))
+$(eval $(call handoff_copy,$(HANDOFF_COMPACT_OUT)/rxbf_top.v,$(HANDOFF_COMPACT_TOP)/final.v,make compact_top_routed))
+
+$(HANDOFF_WORK)/top_compact_views.stamp: FORCE
+	@test -f $(HANDOFF_COMPACT_TOP_DB) || { echo "handoff: $(HANDOFF_COMPACT_TOP_DB) is missing (make compact_top_routed writes it)"; exit 1; }
+	@$(STAMP) $@ $(FLOW_COMMON) $(SDC_rxbf_top) flow/abstract_top.tcl flow/views_sdc_top.tcl \
+		$(HANDOFF_COMPACT_TOP_DB) $(HANDOFF_COMPACT_GROUP)/rxbf_group.lef $(HANDOFF_COMPACT_GROUP_LIBS)
+
+# One corner a session
+$(HANDOFF_COMPACT_OUT)/rxbf_top_%.lib: $(HANDOFF_WORK)/top_compact_views.stamp
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@echo "handoff: rxbf_top views of release 2.0, corner $*"
+	$(call HANDOFF_COMPACT_ENV,rxbf_top,rxbf_top_compact) RXBF_CORNER=$* RXBF_VIEWS_ODB=$(HANDOFF_COMPACT_TOP_DB) RXBF_VIEWS_OUT=$(@D) \
+		$(PNR_RUN) flow/abstract_top.tcl > $(HANDOFF_WORK)/logs/abstract_top_compact_$*.log 2>&1 \
+		|| { tail -30 $(HANDOFF_WORK)/logs/abstract_top_compact_$*.log; exit 1; }
+
+$(HANDOFF_COMPACT_OUT)/rxbf_top.lef: $(HANDOFF_COMPACT_OUT)/rxbf_top_slow.lib
+	@test -f $@
+$(HANDOFF_COMPACT_OUT)/rxbf_top_%.spef: $(HANDOFF_COMPACT_OUT)/rxbf_top_%.lib
+	@test -f $@
+
+$(HANDOFF_COMPACT_OUT)/rxbf_top_%.sdc: $(HANDOFF_WORK)/top_compact_views.stamp
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@echo "handoff: rxbf_top constraints of release 2.0, mode $*"
+	$(call HANDOFF_COMPACT_ENV,rxbf_top,rxbf_top_compact) RXBF_MODE=$* RXBF_VIEWS_ODB=$(HANDOFF_COMPACT_TOP_DB) RXBF_VIEWS_OUT=$(@D) \
+		$(PNR_RUN) flow/views_sdc_top.tcl > $(HANDOFF_WORK)/logs/sdc_top_compact_$*.log 2>&1 \
+		|| { tail -30 $(HANDOFF_WORK)/logs/sdc_top_compact_$*.log; exit 1; }
+
+HANDOFF_FILES += $(HANDOFF_COMPACT_OUT)/rxbf_top.lef \
+	$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_COMPACT_OUT)/rxbf_top_$(c).lib $(HANDOFF_COMPACT_OUT)/rxbf_top_$(c).spef) \
+	$(foreach m,$(HANDOFF_MODES),$(HANDOFF_COMPACT_OUT)/rxbf_top_$(m).sdc)
+
+# ---------------------------------------------------------------------------
 # Timing reports
 # ---------------------------------------------------------------------------
 $(HANDOFF_WORK)/timing.stamp: FORCE
@@ -132,44 +190,53 @@ $(HANDOFF_WORK)/timing.stamp: FORCE
 		$(HANDOFF_GROUP_DB) $(HANDOFF_TOP_DB) $(HANDOFF_GROUP)/rxbf_group.lef $(HANDOFF_GROUP_LIBS)
 
 # $(1) level, $(2) its final database, $(3) mode, $(4) corner, $(5) name of the
-# views, $(6) stamp of the sources
+# views, $(6) stamp of the sources, $(7) the variable of the environment
 define handoff_timing
 $(HANDOFF)/timing/$(5)_$(3)_$(4).txt: $(6)
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs
-	$(call HANDOFF_ENV,$(1),$(5)) RXBF_MODE=$(3) RXBF_CORNER=$(4) RXBF_TIMING_ODB=$(2) RXBF_OUT=$$@ \
+	$(call $(7),$(1),$(5)) RXBF_MODE=$(3) RXBF_CORNER=$(4) RXBF_TIMING_ODB=$(2) RXBF_OUT=$$@ \
 		$(PNR_RUN) scripts/level_timing.tcl > $(HANDOFF_WORK)/logs/timing_$(5)_$(3)_$(4).log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/logs/timing_$(5)_$(3)_$(4).log; exit 1; }
 
 HANDOFF_FILES += $(HANDOFF)/timing/$(5)_$(3)_$(4).txt
 endef
 $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),\
-	$(eval $(call handoff_timing,rxbf_group,$(HANDOFF_GROUP_DB),$(m),$(c),rxbf_group,$(HANDOFF_WORK)/timing.stamp))\
-	$(eval $(call handoff_timing,rxbf_top,$(HANDOFF_TOP_DB),$(m),$(c),rxbf_top,$(HANDOFF_WORK)/timing.stamp))\
-	$(eval $(call handoff_timing,rxbf_top,$(HANDOFF_ECO1_DB),$(m),$(c),rxbf_top_eco1,$(HANDOFF_WORK)/timing_eco1.stamp))))
+	$(eval $(call handoff_timing,rxbf_group,$(HANDOFF_GROUP_DB),$(m),$(c),rxbf_group,$(HANDOFF_WORK)/timing.stamp,HANDOFF_ENV))\
+	$(eval $(call handoff_timing,rxbf_top,$(HANDOFF_TOP_DB),$(m),$(c),rxbf_top,$(HANDOFF_WORK)/timing.stamp,HANDOFF_ENV))\
+	$(eval $(call handoff_timing,rxbf_top,$(HANDOFF_ECO1_DB),$(m),$(c),rxbf_top_eco1,$(HANDOFF_WORK)/timing_eco1.stamp,HANDOFF_ENV))\
+	$(eval $(call handoff_timing,rxbf_group,$(HANDOFF_COMPACT_GROUP_DB),$(m),$(c),rxbf_group_compact,$(HANDOFF_WORK)/timing_compact.stamp,HANDOFF_COMPACT_ENV))\
+	$(eval $(call handoff_timing,rxbf_top,$(HANDOFF_COMPACT_TOP_DB),$(m),$(c),rxbf_top_compact,$(HANDOFF_WORK)/timing_compact.stamp,HANDOFF_COMPACT_ENV))))
 
 $(HANDOFF_WORK)/timing_eco1.stamp: FORCE
 	@test -f $(HANDOFF_ECO1_DB) || { echo "handoff: $(HANDOFF_ECO1_DB) is missing (make eco1_routed writes it)"; exit 1; }
 	@$(STAMP) $@ $(FLOW_COMMON) $(SDC_rxbf_top) scripts/level_timing.tcl \
 		$(HANDOFF_ECO1_DB) $(HANDOFF_GROUP)/rxbf_group.lef $(HANDOFF_GROUP_LIBS)
 
+$(HANDOFF_WORK)/timing_compact.stamp: FORCE
+	@test -f $(HANDOFF_COMPACT_GROUP_DB) || { echo "handoff: $(HANDOFF_COMPACT_GROUP_DB) is missing (make compact_group_routed writes it)"; exit 1; }
+	@test -f $(HANDOFF_COMPACT_TOP_DB) || { echo "handoff: $(HANDOFF_COMPACT_TOP_DB) is missing (make compact_top_routed writes it)"; exit 1; }
+	@$(STAMP) $@ $(FLOW_COMMON) $(SDC_rxbf_group) $(SDC_rxbf_top) scripts/level_timing.tcl \
+		$(HANDOFF_COMPACT_GROUP_DB) $(HANDOFF_COMPACT_TOP_DB) $(HANDOFF_COMPACT_GROUP)/rxbf_group.lef $(HANDOFF_COMPACT_GROUP_LIBS)
+
 # The flat script stops with an error after writing its report where setup
 # at SS or hold fails. That is a result for the hand-off, so only a run that
 # wrote no report or stopped for another reason fails here.
 # $(1) name of the reports, $(2) the top's build folder, $(3) its work folder,
-# $(4) the target that writes its netlist and SPEF
+# $(4) the target that writes its netlist and SPEF, $(5) the partition's build
+# folder, $(6) the variable of the environment
 define handoff_flat
 $(HANDOFF_WORK)/$(1).stamp: FORCE
 	@test -f $(2)/final.v -a -f $(2)/final.spef || { echo "handoff: $(2)/final.v or final.spef is missing ($(4) writes them)"; exit 1; }
 	@$$(STAMP) $$@ $(FLOW_COMMON) $(SDC_rxbf_top) scripts/flat_timing.tcl flow/skew_util.tcl flow/skew_flat.tcl \
-		$(2)/final.v $(2)/final.spef $(HANDOFF_GROUP)/rxbf_group_final.v \
-		$(foreach c,slow fast,$(HANDOFF_GROUP)/rxbf_group_$(c).spef) $(HANDOFF_GROUP)/rxbf_group.lef $(HANDOFF_GROUP_LIBS)
+		$(2)/final.v $(2)/final.spef $(5)/rxbf_group_final.v \
+		$(foreach c,slow fast,$(5)/rxbf_group_$(c).spef) $(5)/rxbf_group.lef $(foreach c,$(HANDOFF_CORNERS),$(5)/rxbf_group_$(c).lib)
 
 $(HANDOFF)/timing/$(1)_func_%.txt: $(HANDOFF_WORK)/$(1).stamp
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs
 	@rm -f $$@
-	$(call HANDOFF_ENV,rxbf_top,$(3)) RXBF_CORNER=$$* RXBF_OUT=$$@ \
+	$(call $(6),rxbf_top,$(3)) RXBF_CORNER=$$* RXBF_OUT=$$@ \
 		RXBF_TOP_NETLIST=$(2)/final.v RXBF_TOP_SPEF=$(2)/final.spef \
-		RXBF_GROUP_NETLIST=$(HANDOFF_GROUP)/rxbf_group_final.v RXBF_GROUP_SPEF=$(HANDOFF_GROUP)/rxbf_group_$$*.spef \
+		RXBF_GROUP_NETLIST=$(5)/rxbf_group_final.v RXBF_GROUP_SPEF=$(5)/rxbf_group_$$*.spef \
 		$(PNR_RUN) scripts/flat_timing.tcl > $(HANDOFF_WORK)/logs/$(1)_func_$$*.log 2>&1 \
 		|| grep -q "flat_timing.tcl: the whole design fails at" $(HANDOFF_WORK)/logs/$(1)_func_$$*.log \
 		|| { tail -20 $(HANDOFF_WORK)/logs/$(1)_func_$$*.log; exit 1; }
@@ -177,8 +244,9 @@ $(HANDOFF)/timing/$(1)_func_%.txt: $(HANDOFF_WORK)/$(1).stamp
 
 HANDOFF_FILES += $(foreach c,slow fast,$(HANDOFF)/timing/$(1)_func_$(c).txt)
 endef
-$(eval $(call handoff_flat,flat,$(HANDOFF_TOP),rxbf_top,make top_routed))
-$(eval $(call handoff_flat,flat_eco1,$(HANDOFF_ECO1),rxbf_top_eco1,make eco1_routed))
+$(eval $(call handoff_flat,flat,$(HANDOFF_TOP),rxbf_top,make top_routed,$(HANDOFF_GROUP),HANDOFF_ENV))
+$(eval $(call handoff_flat,flat_eco1,$(HANDOFF_ECO1),rxbf_top_eco1,make eco1_routed,$(HANDOFF_GROUP),HANDOFF_ENV))
+$(eval $(call handoff_flat,flat_compact,$(HANDOFF_COMPACT_TOP),rxbf_top_compact,make compact_top_routed,$(HANDOFF_COMPACT_GROUP),HANDOFF_COMPACT_ENV))
 
 # ---------------------------------------------------------------------------
 # IR maps by rail and workload
@@ -204,7 +272,11 @@ $(foreach n,VDD VSS,\
 	$(eval $(call handoff_ir,rxbf_group,virus_swing,$(HANDOFF_IR_GROUP_SWING),0.5,0.5,$(n),HANDOFF_IR_GROUP_SWING))\
 	$(eval $(call handoff_ir,rxbf_top,virus,$(HANDOFF_IR_TOP),1.9,2.0,$(n),HANDOFF_IR_TOP))\
 	$(eval $(call handoff_ir,rxbf_top,virus_swing,$(HANDOFF_IR_TOP_SWING),1.9,2.0,$(n),HANDOFF_IR_TOP_SWING))\
-	$(eval $(call handoff_ir,rxbf_top_eco1,virus,$(HANDOFF_IR_TOP_ECO1),1.9,2.0,$(n),HANDOFF_IR_TOP_ECO1)))
+	$(eval $(call handoff_ir,rxbf_top_eco1,virus,$(HANDOFF_IR_TOP_ECO1),1.9,2.0,$(n),HANDOFF_IR_TOP_ECO1))\
+	$(eval $(call handoff_ir,rxbf_group_compact,virus,$(HANDOFF_IR_COMPACT_GROUP),0.5,0.5,$(n),HANDOFF_IR_COMPACT_GROUP))\
+	$(eval $(call handoff_ir,rxbf_group_compact,virus_swing,$(HANDOFF_IR_COMPACT_GROUP_SWING),0.5,0.5,$(n),HANDOFF_IR_COMPACT_GROUP_SWING))\
+	$(eval $(call handoff_ir,rxbf_top_compact,virus,$(HANDOFF_IR_COMPACT_TOP),1.9,2.0,$(n),HANDOFF_IR_COMPACT_TOP))\
+	$(eval $(call handoff_ir,rxbf_top_compact,virus_swing,$(HANDOFF_IR_COMPACT_TOP_SWING),1.9,2.0,$(n),HANDOFF_IR_COMPACT_TOP_SWING)))
 
 # ---------------------------------------------------------------------------
 # Manifest
@@ -213,7 +285,10 @@ $(HANDOFF)/README.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --group $(HANDOFF_GROUP) --top $(HANDOFF_TOP) \
 		--ir rxbf_group:virus:$(HANDOFF_IR_GROUP) --ir rxbf_group:virus_swing:$(HANDOFF_IR_GROUP_SWING) \
 		--ir rxbf_top:virus:$(HANDOFF_IR_TOP) --ir rxbf_top:virus_swing:$(HANDOFF_IR_TOP_SWING) \
-		--eco1 $(HANDOFF_ECO1) --ir rxbf_top_eco1:virus:$(HANDOFF_IR_TOP_ECO1)
+		--eco1 $(HANDOFF_ECO1) --ir rxbf_top_eco1:virus:$(HANDOFF_IR_TOP_ECO1) \
+		--compact-group $(HANDOFF_COMPACT_GROUP) --compact-top $(HANDOFF_COMPACT_TOP) \
+		--ir rxbf_group_compact:virus:$(HANDOFF_IR_COMPACT_GROUP) --ir rxbf_group_compact:virus_swing:$(HANDOFF_IR_COMPACT_GROUP_SWING) \
+		--ir rxbf_top_compact:virus:$(HANDOFF_IR_COMPACT_TOP) --ir rxbf_top_compact:virus_swing:$(HANDOFF_IR_COMPACT_TOP_SWING)
 
 .PHONY: handoff
 handoff: $(HANDOFF)/README.txt

@@ -3,6 +3,7 @@
 # handoff_manifest.py: checks the hand-off folder and writes its README
 # ============================================================================
 """Usage: handoff_manifest.py --handoff DIR --group DIR --top DIR [--eco1 DIR]
+                              [--compact-group DIR --compact-top DIR]
                               --ir NAME:WORKLOAD:RUN ...
 """
 import argparse
@@ -18,12 +19,16 @@ CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift", "capture")
 NETS = ("VDD", "VSS")
 
-# Views by name: the two levels of release 1.0 and the top of release 1.1
-FINAL_DB = {"rxbf_group": "11_eco.odb", "rxbf_top": "10_final.odb", "rxbf_top_eco1": "12_final.odb"}
-STAGE_BEFORE = {"rxbf_top": "9_eco.odb", "rxbf_top_eco1": "11_eco1.odb"}
-FLAT = {"rxbf_top": "flat", "rxbf_top_eco1": "flat_eco1"}
-IR_LIMIT = {"rxbf_group": 0.5, "rxbf_top": 1.9, "rxbf_top_eco1": 1.9}
-WORKLOADS = {"rxbf_group": ("virus", "virus_swing"), "rxbf_top": ("virus", "virus_swing"), "rxbf_top_eco1": ("virus",)}
+# Views by name: the two levels of release 1.0, the top of release 1.1 and
+# the two compact levels of release 2.0
+FINAL_DB = {"rxbf_group": "11_eco.odb", "rxbf_top": "10_final.odb", "rxbf_top_eco1": "12_final.odb",
+            "rxbf_group_compact": "11_eco.odb", "rxbf_top_compact": "10_final.odb"}
+STAGE_BEFORE = {"rxbf_top": "9_eco.odb", "rxbf_top_eco1": "11_eco1.odb", "rxbf_top_compact": "9_eco.odb"}
+FLAT = {"rxbf_top": "flat", "rxbf_top_eco1": "flat_eco1", "rxbf_top_compact": "flat_compact"}
+IR_LIMIT = {"rxbf_group": 0.5, "rxbf_top": 1.9, "rxbf_top_eco1": 1.9, "rxbf_group_compact": 0.5, "rxbf_top_compact": 1.9}
+WORKLOADS = {"rxbf_group": ("virus", "virus_swing"), "rxbf_top": ("virus", "virus_swing"), "rxbf_top_eco1": ("virus",),
+             "rxbf_group_compact": ("virus", "virus_swing"), "rxbf_top_compact": ("virus", "virus_swing")}
+VIEWS_TARGET = {"rxbf_group": "make group_handoff", "rxbf_group_compact": "make compact_group_handoff"}
 SRAMS = ("fakeram_256x64", "fakeram7_64x256", "fakeregfile_128x64")
 
 SRAM_TIMING = ("estimate on paths through an SRAM: the kit's SRAM timing is "
@@ -136,6 +141,39 @@ def ir_source(run_dir, level, level_dir):
     return report.get("verdict", "unknown"), power
 
 
+def group_views(out, name, group, group_db):
+    """Entries of the partition's views in the folder NAME of the hand-off,
+    each a copy of its file in the partition's build folder GROUP."""
+    copies = {"rxbf_group.gds": "final.gds", "rxbf_group.v": "rxbf_group_final.v", "rxbf_group.lef": "rxbf_group.lef"}
+    for corner in CORNERS:
+        copies["rxbf_group_%s.lib" % corner] = "rxbf_group_%s.lib" % corner
+        copies["rxbf_group_%s.spef" % corner] = "rxbf_group_%s.spef" % corner
+    for mode in MODES:
+        copies["rxbf_group_%s.sdc" % mode] = "rxbf_group_%s.sdc" % mode
+    for corner in CORNERS:
+        note = need(group / "reports" / ("abstract_%s.txt" % corner), "%s views" % name)
+        if "views of %s (extracted wires" % FINAL_DB[name] not in note.read_text():
+            raise Fault("%s: the %s views were not written from the routed %s" % (note, corner, FINAL_DB[name]))
+    entries = []
+    for view, source_name in copies.items():
+        source = need(group / source_name, name)
+        copy = need(out / name / view, "hand-off")
+        if view.endswith(".gds"):
+            empty = check_gds(source, "rxbf_group", group / "final.def", "%s GDS" % name)
+            origin = "%s, streamed from %s" % (source, group / "final.def")
+            mark = SRAM_LAYOUT.format(cells=", ".join(c for c in empty if c in SRAMS) or "none")
+        else:
+            if source.stat().st_mtime < group_db.stat().st_mtime:
+                raise Fault("%s is older than %s: %s writes it again" % (source, group_db, VIEWS_TARGET[name]))
+            script = "flow/views_sdc_group.tcl" if view.endswith(".sdc") else "flow/abstract.tcl"
+            origin = "%s, from %s by %s" % (source, group_db, script)
+            mark = ""
+        if digest(source) != digest(copy):
+            raise Fault("%s differs from %s" % (copy, source))
+        entries.append((name + "/" + view, origin, mark))
+    return entries
+
+
 def top_views(out, name, top, group, top_db):
     """Entries of the top's views in the folder NAME of the hand-off, after
     checking each against the top's build folder TOP."""
@@ -204,56 +242,45 @@ def main(argv):
     parser.add_argument("--group", required=True, type=pathlib.Path)
     parser.add_argument("--top", required=True, type=pathlib.Path)
     parser.add_argument("--eco1", type=pathlib.Path)
+    parser.add_argument("--compact-group", type=pathlib.Path)
+    parser.add_argument("--compact-top", type=pathlib.Path)
     parser.add_argument("--ir", action="append", default=[])
     args = parser.parse_args(argv[1:])
+    if (args.compact_group is None) != (args.compact_top is None):
+        parser.error("--compact-group and --compact-top must be given together")
     out = args.handoff
     level_dir = {"rxbf_group": args.group, "rxbf_top": args.top}
     names = list(LEVELS)
+    groups = ["rxbf_group"]
+    tops = ["rxbf_top"]
+    partition = {"rxbf_top": args.group}
     if args.eco1:
         level_dir["rxbf_top_eco1"] = args.eco1
         names.append("rxbf_top_eco1")
+        tops.append("rxbf_top_eco1")
+        partition["rxbf_top_eco1"] = args.group
+    if args.compact_group:
+        level_dir["rxbf_group_compact"] = args.compact_group
+        level_dir["rxbf_top_compact"] = args.compact_top
+        names += ["rxbf_group_compact", "rxbf_top_compact"]
+        groups.append("rxbf_group_compact")
+        tops.append("rxbf_top_compact")
+        partition["rxbf_top_compact"] = args.compact_group
     readme = out / "README.txt"
     if readme.exists():
         readme.unlink()
 
     # Source databases
     databases = {name: need(level_dir[name] / FINAL_DB[name], name) for name in names}
-    group_db = databases["rxbf_group"]
     entries = []
 
     # Partition views, copied from its own build folder
-    group = args.group
-    copies = {"rxbf_group.gds": "final.gds", "rxbf_group.v": "rxbf_group_final.v", "rxbf_group.lef": "rxbf_group.lef"}
-    for corner in CORNERS:
-        copies["rxbf_group_%s.lib" % corner] = "rxbf_group_%s.lib" % corner
-        copies["rxbf_group_%s.spef" % corner] = "rxbf_group_%s.spef" % corner
-    for mode in MODES:
-        copies["rxbf_group_%s.sdc" % mode] = "rxbf_group_%s.sdc" % mode
-    for corner in CORNERS:
-        note = need(group / "reports" / ("abstract_%s.txt" % corner), "rxbf_group views")
-        if "views of %s (extracted wires" % FINAL_DB["rxbf_group"] not in note.read_text():
-            raise Fault("%s: the %s views were not written from the routed %s" % (note, corner, FINAL_DB["rxbf_group"]))
-    for name, source_name in copies.items():
-        source = need(group / source_name, "rxbf_group")
-        copy = need(out / "rxbf_group" / name, "hand-off")
-        if name.endswith(".gds"):
-            empty = check_gds(source, "rxbf_group", group / "final.def", "rxbf_group GDS")
-            origin = "%s, streamed from %s" % (source, group / "final.def")
-            mark = SRAM_LAYOUT.format(cells=", ".join(c for c in empty if c in SRAMS) or "none")
-        else:
-            if source.stat().st_mtime < group_db.stat().st_mtime:
-                raise Fault("%s is older than %s: make group_handoff writes it again" % (source, group_db))
-            script = "flow/views_sdc_group.tcl" if name.endswith(".sdc") else "flow/abstract.tcl"
-            origin = "%s, from %s by %s" % (source, group_db, script)
-            mark = ""
-        if digest(source) != digest(copy):
-            raise Fault("%s differs from %s" % (copy, source))
-        entries.append(("rxbf_group/" + name, origin, mark))
+    for name in groups:
+        entries += group_views(out, name, level_dir[name], databases[name])
 
     # Top views, written here from its final database
-    tops = ["rxbf_top"] + (["rxbf_top_eco1"] if args.eco1 else [])
     for name in tops:
-        entries += top_views(out, name, level_dir[name], args.group, databases[name])
+        entries += top_views(out, name, level_dir[name], partition[name], databases[name])
 
     # IR maps
     ir_rows = []
@@ -290,7 +317,7 @@ def main(argv):
                 timing_rows.append((level, mode, corner, float(summary.group(4)), float(summary.group(5)), int(summary.group(6))))
                 entries.append((name, "scripts/level_timing.tcl on %s" % databases[level],
                                 SRAM_TIMING if corner != "typical" else ""))
-    for top_name in names[1:]:
+    for top_name in tops:
         top = level_dir[top_name]
         for corner in ("slow", "fast"):
             name = "timing/%s_func_%s.txt" % (FLAT[top_name], corner)
@@ -299,7 +326,7 @@ def main(argv):
             hold = first_line(report, r"^whole design, hold\s+(-?[0-9.]+)")
             timing_rows.append((FLAT[top_name], "func", corner, float(setup.group(1)), float(hold.group(1)), None))
             entries.append((name, "scripts/flat_timing.tcl on %s and %s, with %s under each partition" % (
-                top / "final.v", top / "final.spef", group / "rxbf_group_final.v"), SRAM_TIMING))
+                top / "final.v", top / "final.spef", partition[top_name] / "rxbf_group_final.v"), SRAM_TIMING))
 
     # Nothing else in the folder
     listed = {path for path, _, _ in entries}
@@ -323,6 +350,12 @@ def main(argv):
         lines.append("rxbf_top_eco1/, under the cell name rxbf_top, and its timing reports and")
         lines.append("IR maps carry the name rxbf_top_eco1 (flat_eco1 for flat timing). It holds")
         lines.append("the partitions of release 1.0, whose views are in rxbf_group/.")
+    if args.compact_group:
+        lines.append("")
+        lines.append("The compact derivative of release 2.0 is in rxbf_group_compact/ and")
+        lines.append("rxbf_top_compact/, under the cell names rxbf_group and rxbf_top. Its timing")
+        lines.append("reports and IR maps carry the names rxbf_group_compact and rxbf_top_compact")
+        lines.append("(flat_compact for flat timing), and its top holds the compact partitions.")
     lines.append("")
     lines.append("Source databases")
     lines.append("")
