@@ -572,3 +572,91 @@ not kept.
      - 0
      - 3981.9
      - ``release_signoff.txt``
+   * - compact partition to global route, four arrangements of the table band (make rxbf_group_compact-8_grt)
+     - 6e11f64 (trials A to C on the working tree before it)
+     - rxbf_group_compact
+     - global route; overflow 1, 0, 1 and 0 tracks (A to D); D routed with no violation
+     - +0.5 (D)
+     - 0
+     - +10.3 (D)
+     - 0 (D)
+     - 0 (D)
+     - not recorded
+     - ``records/compact_table_band.rst``, ``rxbf_group_compact_congestion.png``
+   * - compact top, early IR estimate of the first floorplan (flow/ir.tcl)
+     - 6e11f64 (M8 1.8 um on the working tree before it)
+     - rxbf_top_compact
+     - placement; 1.789% and 1.741% with M8 at 1.8 um, 1.671% and 1.623% at 2.0 um, worst at the row ends
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``records/compact_row_ends.rst``
+   * - compact partition, whole sign-off with record
+     - d258916
+     - rxbf_group_compact
+     - SIGNOFF PASS, 28 checks passed; 0.253% (VDD), 0.281% (VSS); 48.6 mW
+     - +1.2
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 3573.3
+     - ``rxbf_group_compact_signoff.txt``, ``records/compact_signoff.rst``
+   * - power and ir on virus_swing
+     - d258916
+     - rxbf_group_compact
+     - power 46.4 mW; 0.253% (VDD), 0.274% (VSS)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``ir/rxbf_group_compact_virus_swing_VDD.txt``, ``_VSS.txt``
+   * - compact top, whole sign-off with record
+     - d258916
+     - rxbf_top_compact
+     - SIGNOFF PASS, 29 checks passed (levels reads the compact partition's run); 1.360% (VDD), 1.423% (VSS); 231.05 mW
+     - +20.8
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 4000.7
+     - ``rxbf_top_compact_signoff.txt``, ``records/compact_signoff.rst``, ``records/compact_row_ends.rst``
+   * - power and ir on virus_swing
+     - d258916
+     - rxbf_top_compact
+     - power 233.4 mW; 1.394% (VDD), 1.465% (VSS)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``ir/rxbf_top_compact_virus_swing_VDD.txt``, ``_VSS.txt``
+   * - flat timing, skew, scan flush, four-state reset and cell count of release 2.0
+     - d258916
+     - whole design, compact
+     - flat +17.3 ps setup (SS), +9.7 ps hold (FF); skew 62.7 ps (SS), 39.4 ps (FF); 48 chains flushed; 114,748 cells
+     - +17.3
+     - 0
+     - +9.7
+     - not run
+     - not run
+     - not run
+     - ``flat/compact_flat_timing_slow_summary.txt``, ``flat/compact_skew_slow.txt``
+   * - CI on a clean clone with an empty HOME (.ci/run)
+     - 24f4e73
+     - both releases
+     - 15 of 15 steps passed in 1,138 s, beside the compact top's whole run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - none

@@ -14,6 +14,21 @@ rxbf_group,setup_slack_ns,0.009249
 rxbf_group,synth_cells,20275
 rxbf_group,timed_endpoints,32646
 rxbf_group,wire_length_um,154600
+rxbf_group_compact,bench_beam_msps,16.6047
+rxbf_group_compact,bench_window_end_ns,19474.5
+rxbf_group_compact,bench_window_start_ns,7625.39
+rxbf_group_compact,cell_area_um2,3573.31
+rxbf_group_compact,core_area_um2,12809.9
+rxbf_group_compact,die_area_um2,13303.5
+rxbf_group_compact,excepted_endpoints,0
+rxbf_group_compact,exceptions,6
+rxbf_group_compact,hold_slack_ns,0.007483
+rxbf_group_compact,period_ns,0.941
+rxbf_group_compact,power_mw,48.6064
+rxbf_group_compact,setup_slack_ns,0.001226
+rxbf_group_compact,synth_cells,20275
+rxbf_group_compact,timed_endpoints,32646
+rxbf_group_compact,wire_length_um,147742
 rxbf_top,bench_beam_msps,16.6047
 rxbf_top,bench_window_end_ns,19474.5
 rxbf_top,bench_window_start_ns,7625.39
@@ -30,6 +45,22 @@ rxbf_top,setup_slack_ns,0.019617
 rxbf_top,synth_cells,20144
 rxbf_top,timed_endpoints,33485
 rxbf_top,wire_length_um,363563
+rxbf_top_compact,bench_beam_msps,16.6047
+rxbf_top_compact,bench_window_end_ns,19474.5
+rxbf_top_compact,bench_window_start_ns,7625.39
+rxbf_top_compact,cell_area_um2,4000.74
+rxbf_top_compact,core_area_um2,84865.4
+rxbf_top_compact,die_area_um2,86322
+rxbf_top_compact,excepted_endpoints,2946
+rxbf_top_compact,exceptions,13
+rxbf_top_compact,hold_slack_ns,0.010937
+rxbf_top_compact,max_delays_ns,10.941
+rxbf_top_compact,period_ns,0.941
+rxbf_top_compact,power_mw,231.047
+rxbf_top_compact,setup_slack_ns,0.020827
+rxbf_top_compact,synth_cells,19762
+rxbf_top_compact,timed_endpoints,33491
+rxbf_top_compact,wire_length_um,347820
 rxbf_top_eco1,bench_beam_msps,16.6047
 rxbf_top_eco1,bench_window_end_ns,19474.5
 rxbf_top_eco1,bench_window_start_ns,7625.39
