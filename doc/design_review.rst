@@ -9,7 +9,8 @@ its budgets were recomputed, and only faults that could be shown with a
 failing case were kept. The plan was then fixed. A second review of the fixed
 plan gave findings DR-13 to DR-18. A reading of the landed design gave findings
 DR-19 to DR-21, and DR-22 and DR-23 concern the evidence cited in the tables
-and the records of runs.
+and the records of runs. A review of the plan of the compact derivative
+(release 2.0) gave findings DR-24 to DR-26.
 
 The severities are defined below.
 
@@ -531,3 +532,81 @@ kept in ``runs/`` are listed below.
      - The table of runs and the records in ``runs/records/``. The overflow
        of the global route was not recorded before ad4d30b, and that column
        reads not recorded or not run in the rows before it.
+
+
+5. Compact derivative (release 2.0)
+===================================
+
+Release 2.0 lays out the function of release 1.1 in outlines about a fifth
+smaller (Specification, section 21). The plan of the derivative was reviewed
+in the same way, from the requirements and the whole plan, hunting across
+floorplan arithmetic, bumps and IR, timing, goals, modes and build time. Its
+findings are listed below. The review found the width and height
+arithmetic of the 3:1 top, the 10-column width limit of 516 um, the macro
+sizes and pin edges, the pin counts per edge, the partition's drop, the
+shorter top wires with unchanged port budgets, scan, skew and cell counts to
+be sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - DR-24
+     - high
+     - Ten bump columns span 450 um of the 505.872 um die, and the
+       columns alternate, so the west edge of ``u_group0`` lies 73.6 um from
+       the nearest ``VSS`` column and the east edge of ``u_group3`` 73.6 um
+       from the nearest ``VDD`` column (53.0 um at release 1.0). The lateral
+       drop grows with the square of that length and with the higher power
+       density over the partitions, so an end instance can pass 1.9% while
+       a whole-die estimate reads under it.
+     - The array is centred and keeps 4 rows (rows at y = 10.32 + 50k um).
+       An eleventh column needs a 516 um die, over the area goal, and an
+       offset brings one end closer only by moving the other away. M8, the
+       only horizontal strap layer over the partitions, is drawn at the
+       kit's width limit (2.0 um every 6 um). The first floorplan's grid was
+       analysed with the partitions at their power before placement was
+       tuned, and its worst points of both rails lay at the row ends.
+     - Early estimate on the first floorplan (1.789% and 1.741%, then 1.671%
+       and 1.623% with the wider M8), ``runs/records/compact_row_ends.rst``.
+       Sign-off's ``ir`` on the compact top, whole run under ``+test=virus``
+       (1.360% and 1.423%) and power and ir under ``+test=virus_swing``
+       (1.394% and 1.465%), worst at the beam-history SRAMs in the north
+       region and about 0.8% at the row ends, with the per-rail maps
+       ``runs/ir/rxbf_top_compact_virus_VDD.png`` and ``_VSS.png`` and
+       their tables.
+   * - DR-25
+     - medium
+     - In the compact core the history columns (84.0 um) and the focus
+       tables (46.8 um) overlap in height by about 29 um (1.2 um at release
+       1.0), and each table's pin edge faces the upper history SRAM's across
+       7.26 um (west) or 6.06 um (east). The tables' 208 shared write nets
+       and their read nets meet the SRAM's pins there.
+     - Judged at the first global route. The plan's arrangement left one
+       track of overflow at the top end of table 0's write pins. Keeping M5
+       pairs out of the gaps cleared it but starved the rows there (1.9% in
+       the early estimate), and dropping only the dense pairs did not clear
+       it. The tables were moved up by one row pair (north band 4.32 um), so
+       that their write nets turn above the history SRAMs.
+     - First global route of the compact partition with no overflow and its
+       congestion map ``runs/rxbf_group_compact_congestion.png``, the trials
+       in ``runs/records/compact_table_band.rst``, and sign-off's ``drc``
+       and ``routing`` in the whole run of the partition
+       (``runs/rxbf_group_compact_signoff.txt``).
+   * - DR-26
+     - medium
+     - The requirements' 54% starting utilization cannot hold at 13,400 um2
+       (the core alone would be 16,466 um2), so a floorplan check held to
+       54% fails, and one quietly given 70% relaxes a target.
+     - 70% is release 2.0's own requirement, stated with its reason in the
+       Specification, section 21.1. The floorplan check holds each release
+       to its own target from ``flow/variant.tcl`` (54%, with snapping, for
+       releases 1.0 and 1.1, 70% within 1% for release 2.0).
+     - ``make floorplan_check-rxbf_group_compact`` (69.8%), and
+       ``make floorplan_check_test_compact``, which fails a spoiled copy at
+       54.0% with its other spoiled items, in CI.

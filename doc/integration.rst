@@ -568,3 +568,122 @@ ran on both tops, and ``make handoff`` built the views of both releases.
 ``signoff/pending`` holds no row. The release runs of release 1.0 ended
 SIGNOFF PASS at 4f53d96 (``runs/release_signoff.txt``). No fault simulation
 has been run.
+
+
+11. Release 2.0
+===============
+
+Release 2.0 is the function of release 1.1 in smaller outlines
+(Specification, section 21). Its ports, port timing, resets, scan rules and
+kinds of views are those of release 1.1, and the rules of sections 2.2, 4, 5,
+7 and 8 hold for it. Its outline, pins, clock insertion, bumps and power are
+listed below. Its views are built by
+``make handoff`` beside those of releases 1.0 and 1.1, in
+``build/handoff/rxbf_group_compact/`` and ``build/handoff/rxbf_top_compact/``
+under the cell names ``rxbf_group`` and ``rxbf_top``.
+
+11.1 Outline and partitions
+---------------------------
+
+The sizes of the abstracts are listed below.
+
+==================  ======================  =============  ================
+view                size (um)               area (um2)     release 1.0
+==================  ======================  =============  ================
+``rxbf_top``        505.872 x 170.640       86,322.0       566.352 x 190.080
+``rxbf_group``      116.208 x 114.480       13,303.5       130.896 x 131.760
+==================  ======================  =============  ================
+
+The four partitions stand R0 at x = 4.320, 131.328, 258.336 and 385.344 um,
+y = 4.320 um, with channels of 10.8 um. The beam-history SRAMs of the top
+stand MY at (293.328, 133.920) and (306.288, 133.920) um and the coefficient
+SRAM R0 at (354.672, 120.960) um.
+
+11.2 Partition pins
+-------------------
+
+The pins of the compact partition are on M5 and follow the rules of release
+1.0. Their positions from the west edge are listed below.
+
+=====  ============================================================================
+edge   ports and positions (um)
+=====  ============================================================================
+south  ``afe_data[31:0]`` from 21.8 to 94.0 in channel order, ``afe_strobe``
+       58.1
+north  ``tbl_*`` from 26.1 to 46.1, ``ctl_*`` from 48.1 to 56.1, ``scan_en``
+       57.6, ``clk_core`` 58.1, ``test_mode`` 58.6, ``rst_core_n`` 59.1,
+       ``grp_*`` from 61.1 to 91.0, and the eight ``scan_in`` and ``scan_out``
+       pairs from 7.9 to 108.3
+=====  ============================================================================
+
+The top's pins keep the edges and rules of release 1.0, at positions that
+follow the compact partitions (``flow/floorplan_top.tcl``, report of stage
+``1_floorplan``).
+
+11.3 Clock
+----------
+
+The ``clk_core`` insertion of the compact block comes from flat timing of the
+whole design on extracted wires, with the compact partition's netlist and
+SPEF under each instance (``make compact_skew``,
+``runs/flat/compact_skew_slow.txt`` and ``compact_skew_fast.txt``). It is
+listed below.
+
+==========  ============================  =======================================
+corner      top registers (ps)            register means of the partitions (ps)
+==========  ============================  =======================================
+SS          356.4 to 410.8 (mean 370.9)   357.7 to 387.6
+FF          203.8 to 233.3 (mean 211.2)   220.4 to 236.7
+==========  ============================  =======================================
+
+The skew across the hierarchy is 62.7 ps at SS and 39.4 ps at FF. Sign-off
+of the compact top reads a mean latency of 372.4 ps (SS) and a skew of
+33.8 ps over its registers, and that of the compact partition 158.8 ps with
+17.6 ps of skew.
+
+11.4 Bumps and grid
+-------------------
+
+The bumps stand in 10 columns and 4 rows at 50 um pitch, centred on the die,
+with 16 um pads, as listed below. That is 20 ``VDD`` and 20 ``VSS`` bumps.
+
+=====  ===================================  ==================================
+net    columns (centre x, um)               rows (centre y, um)
+=====  ===================================  ==================================
+VDD    27.936, 127.936, 227.936, 327.936,   10.32, 60.32, 110.32, 160.32
+       427.936
+VSS    77.936, 177.936, 277.936, 377.936,   10.32, 60.32, 110.32, 160.32
+       477.936
+=====  ===================================  ==================================
+
+The supply pins are the M9 straps under the columns, as at release 1.0. M8
+straps are 2.0 um wide, a ``VDD`` and ``VSS`` pair every 6 um, 1.0 um apart.
+M7, M5 and M6 are as at release 1.0.
+
+11.5 Power and IR drop
+----------------------
+
+The power and drop figures rest on the SRAM power figures of the
+requirements and are estimates. Power at the virus workload (TT, 0.70 V) is
+48.61 mW in each compact partition and 231.05 mW in the whole block, each
+partition counted at the power of its own run. Under ``+test=virus_swing``
+the partition draws 46.44 mW and the whole block 233.43 mW. The figures come
+from the whole runs of both compact levels and their power and ir runs on
+``+test=virus_swing`` at d258916 (``runs/rxbf_group_compact_signoff.txt``,
+``runs/rxbf_top_compact_signoff.txt``, ``runs/ir/``).
+
+The drops that sign-off read are listed below.
+
+==========  ======  ====================  ====================
+level       limit   ``+test=virus``       ``+test=virus_swing``
+                    VDD / VSS             VDD / VSS
+==========  ======  ====================  ====================
+partition   0.5%    0.253% / 0.281%       0.253% / 0.274%
+top         1.9%    1.360% / 1.423%       1.394% / 1.465%
+==========  ======  ====================  ====================
+
+The worst drop of the top lies at the beam-history SRAMs of the compression
+filter under both workloads, 9.52 mV on ``VDD`` at
+``u_comp_fir.u_hist_hi.u_macro`` and 9.96 mV on ``VSS`` at
+``u_comp_fir.u_hist_lo.u_macro`` under ``+test=virus``. The row ends, 73.6 um
+from the nearest column of the missing rail, read about 0.8%.

@@ -41,7 +41,7 @@ before the boxcar is applied, and the history therefore stores single bits.
 After the sum, a third-order CIC decimator and an FIR filter reconstruct the
 signal, as in the repeat-sample beamformer of Deng et al. (section 2.3). Here
 the FIR is a 64-tap compression filter for the coded excitation, whose
-coefficients follow the depth zone. Both papers are listed in section 21.
+coefficients follow the depth zone. Both papers are listed in section 22.
 
 The design has the two levels listed below.
 
@@ -2413,7 +2413,256 @@ kit's RVT cell models in place, with LVT and SLVT names written over them by
 ``tests/reset_x/flavour_cells.py``, and the partitions' final netlist.
 
 
-21. References
+21. Release 2.0: compact derivative
+===================================
+
+Release 2.0 is the function of release 1.1 laid out again from synthesis in
+outlines about a fifth smaller. The RTL is the patched copy of ``make
+eco1_src`` (``rtl/`` with ``eco/eco1/rtl.patch``), synthesized afresh with
+the script and settings of release 1.0, with no ECO stage. The interface,
+ports, clocks, modes, constraints, port budgets and limits are those of
+release 1.1 and the Interface Specification as patched by ECO 1, except the
+die area. The levels are signed off as ``rxbf_group_compact`` (module
+``rxbf_group``) and ``rxbf_top_compact`` (module ``rxbf_top``), each with a
+locked limits file of its own name. Releases 1.0 and 1.1 stay buildable from
+the same checkout.
+
+The stages of release 1.0 build both compact levels (``compact.mk``), run
+with ``RXBF_VARIANT=compact``. Every setting that differs between the
+releases stands in ``flow/variant.tcl`` and is listed below. The scripts
+derive the rest from the design, as at release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - setting
+     - releases 1.0 and 1.1
+     - release 2.0
+     - used by
+   * - ``group_utilization``
+     - 0.54
+     - 0.70
+     - partition core size (section 21.1), floorplan check
+   * - ``group_utilization_tol``
+     - none (snapping only)
+     - 0.01
+     - floorplan check
+   * - ``group_aspect`` (core width / height)
+     - 1.0
+     - 1.02
+     - partition core size
+   * - ``group_north_band``
+     - 6.48 um
+     - 4.32 um
+     - focus table height (section 21.3)
+   * - ``top_m8_width``
+     - 1.8 um
+     - 2.0 um
+     - top M8 straps every 6 um (section 21.4)
+
+21.1 Partition outline
+----------------------
+
+Starting utilization is 70% at release 2.0, against 54% at releases 1.0 and
+1.1. This is a requirement of release 2.0 and not a relaxed target. The
+die-area goal of 13,400 um2 cannot be met at 54%, because the core alone
+would take 8,892 / 0.54 = 16,466 um2, so the compact outline is sized by its
+own target and the floorplan check holds each release to its own.
+
+Synthesis of the patched partition gives 2,970.6 um2 of cells, and the six
+SRAMs take 5,921.2 um2, 8,891.8 um2 in all. At 70% the core needs
+12,703 um2. The top sets the partition's height (section 21.2), so the core
+is made a little wider than tall. With an aspect of 1.02 the height is
+sqrt(12,703 / 1.02) = 111.6 um, snapped up to 112.320 um on the 2.16 um row
+grid, and the width 113.8 um, snapped up to 114.048 um on the 0.432 um site
+grid. With the 1.08 um margin the die is 116.208 x 114.480 um (13,303.5
+um2). The floorplan report reads 69.8% starting utilization, taps included.
+
+The history columns (2 x 16.72 um) and the tables back to back (2 x 33.25
+um) take 99.9 um of the 114.048 um core width. The tables stand 7.26 um
+from the west column and 6.06 um from the east one, the difference coming
+from the 0.432 um grid.
+
+21.2 Top outline and bump array
+-------------------------------
+
+The top's width is W = 2 x 4.32 + 4 x 116.208 + 3 x 10.8 = 505.872 um and
+its height W / 3 = 168.624 um, snapped up to 170.640 um. The die is 505.872
+x 170.640 um (86,322.0 um2, 2.965:1), under the goal of 87,000 um2. The
+north region must hold the 46.8 um coefficient SRAM with its 1.08 um halos,
+so the partition's die may be at most 170.640 - 1.08 - 4.32 - 1.08 - 48.96 =
+115.20 um tall, and 114.480 um leaves 49.68 um to the north region. A
+square partition of the same area would be 115.3 um tall, which is why the
+aspect is 1.02.
+
+The bump array keeps the 50 um pitch and the 16 um pads, centred on the die
+(``flow/bumps.tcl``). The width holds floor((505.872 - 16) / 50) + 1 = 10
+columns, an even count, so no widening is needed and W stays under the
+516 um at which an eleventh column would fit. The height holds
+floor((170.640 - 16) / 50) + 1 = 4 rows. The array is listed below.
+
+=======  ===================================  ==================================
+net      columns (centre x, um)               rows (centre y, um)
+=======  ===================================  ==================================
+VDD      27.936, 127.936, 227.936, 327.936,   10.32, 60.32, 110.32, 160.32
+         427.936
+VSS      77.936, 177.936, 277.936, 377.936,   the same
+         477.936
+=======  ===================================  ==================================
+
+There are 20 bumps of each net, against 24 at release 1.0.
+
+21.3 Focus tables and history SRAMs
+-----------------------------------
+
+In the compact core the history columns (84.0 um) and the focus tables
+(46.8 um) overlap in height by about 29 um, against 1.2 um at release 1.0.
+Each table's pin edge faces the upper history SRAM's across 7.26 um (west)
+or 6.06 um (east). The
+tables' write pins (``wd_in``) carry 208 nets that are shared by both tables
+and run from the write assembly registers to the west edge of table 0 and
+the east edge of table 1. With the tables 6.48 um below the north edge, as
+at release 1.0, their write pins ended at the top edge of the history SRAMs,
+and the first global route left one track of overflow there. Keeping M5
+supply pairs out of the gaps cleared it, but starved the rows in the gaps
+(1.9% in the early estimate). The tables were moved up by one row pair
+instead (``group_north_band`` 4.32 um): they stand at y = 60.48 um, and the
+write nets turn in the open corner above the history SRAMs. The global route
+then has no overflow and the partition routes with no violation
+(``runs/records/compact_table_band.rst``, congestion map
+``runs/rxbf_group_compact_congestion.png``). The grid of the partition is
+that of release 1.0.
+
+21.4 Row ends
+-------------
+
+Ten columns span 450 um of the 505.872 um die, and VDD and VSS alternate, so
+the west end has no VSS column and the east end no VDD column closer than
+the second. The west edge of ``u_group0`` lies 73.6 um from the nearest VSS
+column (x = 77.936 um) and the east edge of ``u_group3`` 73.6 um from the
+nearest VDD column (x = 427.936 um), against 53.0 um at release 1.0. Over the
+partitions the top's only horizontal strap layer is M8, so the lateral drop
+to the row ends grows with that length and with M8's share of the die. An
+eleventh column would need a 516 um die, over the area goal, and an offset
+of the array brings one end closer only by moving the other away. M8 is
+therefore drawn at the kit's width limit, 2.0 um every 6 um with 1.0 um
+spacing, which gives each rail a third of the layer.
+
+The first floorplan's grid was analysed with each partition at the plan's
+55 mW and the top's logic at 35 mW (``make`` of
+``build/rxbf_top_compact/reports/ir.txt``, ``flow/ir.tcl``). The worst points
+of both rails were at the row ends, ``VDD`` at the east end and ``VSS`` at the
+west end. The results are listed below (``runs/records/compact_row_ends.rst``).
+
+=========================  ==============  ==============
+early estimate              M8 1.8 um      M8 2.0 um
+=========================  ==============  ==============
+``VDD``, worst              1.789%          1.671%
+``VSS``, worst              1.741%          1.623%
+=========================  ==============  ==============
+
+Sign-off, with each partition at the power of its own run, read less at
+the ends. Its worst points lie at the beam-history SRAMs of the compression
+filter in the north region, as at release 1.0 (1.360% on ``VDD`` and 1.423%
+on ``VSS`` under ``+test=virus``). The rail that has no column at an end
+reads about 0.8% there (section 21.6, ``runs/ir/rxbf_top_compact_virus_VDD.txt``
+and ``_VSS.txt``).
+
+21.5 Clock and scan
+-------------------
+
+The partition's tree is built by the stage of release 1.0 and gives
+158.9 to 167.5 ps of latency at SS on estimated wires (stage ``7_cts``). The
+top balances its four partition pins and its SRAMs against the insertion
+delay of the compact partition's Liberty views (140.3 to 143.7 ps at SS,
+91.3 to 93.1 ps at FF). Scan uses 8 chains a partition of 632 and 633 flops
+(5,062 flops) and the top's chains 32 (``clk_seq``, 567 flops) and 33 to 39
+(639 and 640 flops), with the scan ports placed by the rules of release 1.0.
+
+21.6 Results
+------------
+
+The results of the runs of release 2.0 are listed below. The whole runs
+were made on the tree of d258916 (``signoff/rxbf_group_compact.toml`` and
+``signoff/rxbf_top_compact.toml``, each with ``--record``), the partition
+first, and the project's scripts ran on the same final files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - figure
+     - limit
+     - release 2.0, and its run
+   * - whole sign-off, ``+test=virus``
+     - SIGNOFF PASS
+     - partition PASS, 28 checks passed; top PASS, 29 checks passed, its ``levels`` check reading the partition's run
+       (``runs/rxbf_group_compact_signoff.txt``,
+       ``runs/rxbf_top_compact_signoff.txt``)
+   * - setup at SS, 5% OCV
+     - slack >= 0
+     - partition +1.2 ps (``afe_strobe`` input path); top +20.8 ps; whole design
+       flat +17.3 ps (``make compact_flat_timing``)
+   * - hold at FF and SS
+     - slack >= 0
+     - partition +7.5 ps (FF), +38.7 ps (SS); top +10.9 ps (FF), +30.8 ps (SS); flat +9.7 ps
+       (FF), +31.7 ps (SS)
+   * - static drop, ``+test=virus``
+     - partition 0.5%, top 1.9%
+     - partition 0.253% (``VDD``), 0.281% (``VSS``); top 1.360%, 1.423%
+       (``ir`` of the whole runs, ``runs/ir/``)
+   * - static drop, ``+test=virus_swing``
+     - the same
+     - partition 0.253%, 0.274%; top 1.394%, 1.465% (``power`` and ``ir``
+       runs)
+   * - power, ``+test=virus`` (TT)
+     - none
+     - partition 48.6 mW; whole design 231.05 mW, each partition at its own run's power
+   * - die area
+     - 13,400 and 87,000 um2
+     - 13,303.5 and 86,322.0 um2 (``goals``)
+   * - starting utilization of the partition
+     - 70% within 1%
+     - 69.8% (``make floorplan_check-rxbf_group_compact``)
+   * - first global route of the partition
+     - no overflow
+     - 0 tracks of overflow, routed with no violation
+   * - SLVT share
+     - at most 32%
+     - 0.0% at both levels (``scripts/vt_share.py``)
+   * - ``clk_core`` skew across the hierarchy
+     - within 100 ps
+     - 62.7 ps (SS), 39.4 ps (FF) (``make compact_skew``)
+   * - scan chains
+     - at most 800 flops, one clock
+     - 8 a partition (632 and 633 flops) and 40 at the top (25,291 flops,
+       longest 640), all flushed (``make compact_scan_flush``)
+   * - four-state reset
+     - no control output unknown
+     - PASS, ``cmd_ready`` and ``beam_valid`` known at all 2,014 edges
+       (``make compact_reset_x``)
+   * - placed cells
+     - about 113,000
+     - 114,748 (4 x 22,429 + 25,032), 1.5% over (``make compact_cell_count``)
+   * - SRAMs
+     - 27
+     - 27
+   * - ``bench_beam_msps``
+     - at least 16.6
+     - 16.605
+   * - bench coverage and mutants
+     - the locked limits
+     - partition 100% of lines and branches, mutants 29 of 30 (19 of 20 in
+       control); top 99.78% of lines and 99.26% of branches, mutants 30 of 30 (20 of
+       20)
+
+The clean-checkout ``make signoff`` that builds and signs off all five
+configurations together, and the release runs of the compact levels, have
+not been run.
+
+
+22. References
 ==============
 
 The documents cited are listed below.
