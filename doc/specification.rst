@@ -2543,9 +2543,10 @@ the second. The west edge of ``u_group0`` lies 73.6 um from the nearest VSS
 column (x = 77.936 um) and the east edge of ``u_group3`` 73.6 um from the
 nearest VDD column (x = 427.936 um), against 53.0 um at release 1.0. Over the
 partitions the top's only horizontal strap layer is M8, so the lateral drop
-to the row ends grows with that length and with M8's share of the die. An
-eleventh column would need a 516 um die, over the area goal, and an offset
-of the array brings one end closer only by moving the other away. M8 is
+to the row ends grows with that length and falls as M8's share of the layer
+rises. An eleventh column would need a 516 um die, over the area goal, and
+an offset of the array brings one end closer only by moving the other away.
+M8 is
 therefore drawn at the kit's width limit, 2.0 um every 6 um with 1.0 um
 spacing, which gives each rail a third of the layer.
 
