@@ -660,3 +660,14 @@ not kept.
      - not run
      - not run
      - none
+   * - CI on a clean clone with an empty HOME (.ci/run)
+     - 23a2143
+     - both releases
+     - 15 of 15 steps passed in 992 s, beside a whole sign-off run of the ECO's top
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - none

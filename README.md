@@ -185,7 +185,7 @@ that they are there and installs the Debian packages and NumPy it needs.
 
 | command | what it does |
 | --- | --- |
-| `make test` | the test command (CI runs it; on a clean checkout with an empty HOME it took 12.7 minutes at `c0aff35` on an idle machine and 20 minutes at `380e0ae` beside a sign-off run): generated cases up to date, unit tests of both levels in Verilator and the four-state simulator, signoff's lock, design, bench, coverage and mutants at both levels, the partition's flow through placement held to its constraints in every mode, a legal placement, connected supplies and the floorplan and scan targets (that check also seen to fail on a spoiled copy), its placed netlist checked against the RTL by the equivalence checker, `signoff --early` on the placed partition and on the top's synthesized netlist, the four-state reset test of the top, the ECO's patched copy through its unit tests and signoff's lock, design, bench, coverage and mutants, and, beside the partition's flow, the compact partition through placement (flow checks in every mode, floorplan check and its spoiled copy, `signoff --early`, equivalence of the placed netlist) with signoff's lock of both compact configurations; at `24f4e73` on a clean clone with an empty HOME it took 19 minutes beside a sign-off run |
+| `make test` | the test command (CI runs it; on a clean checkout with an empty HOME it took 12.7 minutes at `c0aff35` on an idle machine and 20 minutes at `380e0ae` beside a sign-off run): generated cases up to date, unit tests of both levels in Verilator and the four-state simulator, signoff's lock, design, bench, coverage and mutants at both levels, the partition's flow through placement held to its constraints in every mode, a legal placement, connected supplies and the floorplan and scan targets (that check also seen to fail on a spoiled copy), its placed netlist checked against the RTL by the equivalence checker, `signoff --early` on the placed partition and on the top's synthesized netlist, the four-state reset test of the top, the ECO's patched copy through its unit tests and signoff's lock, design, bench, coverage and mutants, and, beside the partition's flow, the compact partition through placement (flow checks in every mode, floorplan check and its spoiled copy, `signoff --early`, equivalence of the placed netlist) with signoff's lock of both compact configurations; on a clean clone with an empty HOME it took 19 minutes at `24f4e73` and 16.5 minutes at `23a2143`, each beside a sign-off run |
 | `make group_routed group_handoff` | the partition from RTL to its routed layout and hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode) in `build/rxbf_group/` |
 | `make top_routed` | the top from RTL to its routed layout in `build/rxbf_top/` (reads the partition's views) |
 | `make group_measures top_skew flat_timing` | the project's own measurements: clock tree and skew, SLVT share, utilization, clk_core skew across the hierarchy, flat timing of the whole design |
