@@ -671,3 +671,14 @@ not kept.
      - not run
      - not run
      - none
+   * - whole sign-off on virus_swing, configuration of 468a937 on the layouts of the 380e0ae build (byte-identical to those that 468a937 rebuilds)
+     - 468a937
+     - rxbf_top with ECO 1
+     - SIGNOFF PASS, 31 checks passed (record 18 of 18); 1.461% (VDD), 1.414% (VSS); 233.85 mW
+     - +19.6
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 3981.9
+     - ``rxbf_top_eco1_swing_signoff.txt``

@@ -53,7 +53,7 @@ in `runs/`, and `runs/README.rst` holds the table of runs.
 | SLVT share per level | at most 32% | 0.0% in both | 0.0% | 0.0% in both | `scripts/vt_share.py` on each final netlist |
 | clk_core skew across the hierarchy | within 100 ps | 55.9 ps (SS), 33.7 ps (FF) | 55.9 ps (SS), 33.7 ps (FF) | 62.7 ps (SS), 39.4 ps (FF) | `make top_skew eco1_skew compact_skew` |
 | static IR drop at the virus power, shared between levels (3% at 1.25x) | partition 0.5%, top 1.9% | partition 0.188% VDD, 0.187% VSS; top 1.425% VDD, 1.372% VSS | top 1.425% VDD, 1.372% VSS | partition 0.253% VDD, 0.281% VSS; top 1.360% VDD, 1.423% VSS, worst at the beam-history SRAMs, row ends about 0.8% | signoff `ir` of each whole run; maps in `runs/ir/` |
-| the same with `+test=virus_swing` | same | partition 0.188%, 0.187%; top 1.461% VDD, 1.414% VSS (233.8 mW), whole run PASS | top 1.461% VDD, 1.414% VSS (233.9 mW), power and ir PASS | partition 0.253%, 0.274% (46.4 mW); top 1.394% VDD, 1.465% VSS (233.4 mW), power and ir PASS at both levels | signoff `power,ir` (partition, ECO); the top's whole run on `virus_swing` (`runs/rxbf_top_swing_signoff.txt`) |
+| the same with `+test=virus_swing` | same | partition 0.188%, 0.187%; top 1.461% VDD, 1.414% VSS (233.8 mW), whole run PASS | top 1.461% VDD, 1.414% VSS (233.9 mW), power and ir PASS in `make signoff`, and a whole run PASS (31 checks, `runs/rxbf_top_eco1_swing_signoff.txt`) | partition 0.253%, 0.274% (46.4 mW); top 1.394% VDD, 1.465% VSS (233.4 mW), power and ir PASS at both levels | signoff `power,ir` (partition, ECO); the top's whole run on `virus_swing` (`runs/rxbf_top_swing_signoff.txt`) |
 | IR and timing from the same final routed databases | same files | yes | yes | yes | the whole sign-off runs |
 | cells, as placed | about 113,000 | 115,982 (4 x 22,576 + 25,678; taps and fill left out), 2.6% over | 115,985 (4 x 22,576 + 25,681), 2.6% over | 114,748 (4 x 22,429 + 25,032), 1.5% over | signoff `placement` of each level; `make compact_cell_count` |
 | SRAMs | 27 | 27 (16 x 256x64, 9 x 64x256, 2 x 128x64) | 27 | 27 | netlists |
@@ -87,7 +87,10 @@ passed after 4 h 4 min (`THREADS=8`, with CI beside it for 20 minutes).
 
 The ECO is recorded in `runs/records/eco1.rst`, and the closure runs of
 release 1.0 in `runs/records/` (scan ports, `test_mode` slew, M8 straps,
-side strips).
+side strips). The ECO's top has since also passed a whole run on
+`+test=virus_swing` (31 checks, `runs/rxbf_top_eco1_swing_signoff.txt`),
+with the configuration of `468a937` on the layouts of the `380e0ae` build,
+which that commit rebuilds byte-identically.
 
 Release 2.0: both compact levels reached `SIGNOFF PASS` in whole runs with
 `--record` on the tree of `d258916`, the partition (`rxbf_group_compact`,
@@ -105,8 +108,6 @@ release 1.1's, which CI runs on the ECO's patched copy.
 
 Open or not done:
 
-* the ECO's run on `+test=virus_swing` is a power and ir run, not a whole
-  run;
 * at the chip, no drop can happen while `beam_ready` toggles, and none
   between a core reset and the first queued sample, so those two cases of
   the flag are tested by the unit test of `out_stage` only (Specification,
