@@ -682,3 +682,36 @@ not kept.
      - 0
      - 3981.9
      - ``rxbf_top_eco1_swing_signoff.txt``
+   * - clean-checkout make signoff (THREADS=12) of all five configurations, with an empty HOME
+     - 9c251ff
+     - releases 1.0, 1.1 and 2.0
+     - every step passed; whole runs with record of rxbf_group (28 checks), rxbf_top (29), rxbf_top with ECO 1 (30), rxbf_group_compact (28) and rxbf_top_compact (29), rxbf_top on virus_swing (30); final DEF and GDS equal to the earlier builds, recorded figures equal to runs/signoff.csv
+     - as at 380e0ae and d258916
+     - 0
+     - as at 380e0ae and d258916
+     - 0
+     - 0
+     - as at 380e0ae and d258916
+     - ``records/compact_signoff.rst`` (section 5)
+   * - release run (signoff --release)
+     - 9c251ff
+     - rxbf_group_compact
+     - SIGNOFF PASS, 29 checks passed (record 17 of 17)
+     - +1.2
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 3573.3
+     - ``release_signoff.txt``
+   * - release run (signoff --release)
+     - 9c251ff
+     - rxbf_top_compact
+     - SIGNOFF PASS, 30 checks passed (record 18 of 18)
+     - +20.8
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 4000.7
+     - ``release_signoff.txt``
