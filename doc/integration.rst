@@ -669,8 +669,10 @@ requirements and are estimates. Power at the virus workload (TT, 0.70 V) is
 partition counted at the power of its own run. Under ``+test=virus_swing``
 the partition draws 46.44 mW and the whole block 233.43 mW. The figures come
 from the whole runs of both compact levels and their power and ir runs on
-``+test=virus_swing`` at d258916 (``runs/rxbf_group_compact_signoff.txt``,
-``runs/rxbf_top_compact_signoff.txt``, ``runs/ir/``).
+``+test=virus_swing`` at d258916, which the clean-checkout ``make signoff``
+at 9c251ff repeated with the same figures
+(``runs/rxbf_group_compact_signoff.txt``, ``runs/rxbf_top_compact_signoff.txt``,
+``runs/ir/``).
 
 The drops that sign-off read are listed below.
 

@@ -2584,10 +2584,13 @@ delay of the compact partition's Liberty views (140.3 to 143.7 ps at SS,
 21.6 Results
 ------------
 
-The results of the runs of release 2.0 are listed below. The whole runs
-were made on the tree of d258916 (``signoff/rxbf_group_compact.toml`` and
-``signoff/rxbf_top_compact.toml``, each with ``--record``), the partition
-first, and the project's scripts ran on the same final files.
+The results of the runs of release 2.0 are listed below. They come from
+the clean-checkout ``make signoff`` at 9c251ff, which signed off all five
+configurations of releases 1.0, 1.1 and 2.0: the whole runs of
+``signoff/rxbf_group_compact.toml`` and ``signoff/rxbf_top_compact.toml``,
+each with ``--record``, the partition first, and the project's scripts on
+the same final files. The layouts and recorded figures of that run equal
+those of the first sign-off runs, made on the tree of d258916.
 
 .. list-table::
    :header-rows: 1
@@ -2658,9 +2661,10 @@ first, and the project's scripts ran on the same final files.
        control); top 99.78% of lines and 99.26% of branches, mutants 30 of 30 (20 of
        20)
 
-The clean-checkout ``make signoff`` that builds and signs off all five
-configurations together, and the release runs of the compact levels, have
-not been run.
+The release runs (``signoff run --release``) of both compact levels, made
+in the checkout of that ``make signoff``, ended SIGNOFF PASS: 29 checks
+passed for the partition and 30 for the top, with every recorded figure
+held by their ``record`` checks (``runs/release_signoff.txt``).
 
 
 22. References

@@ -35,16 +35,17 @@ Picture from `make signoff` (openroad read_def, save_image).*
 
 ## Targets and measured results
 
-The figures of releases 1.0 and 1.1 come from one `make signoff` on a clean
-checkout at commit `380e0ae`, which rebuilt both levels of release 1.0 from
-RTL to GDS, signed them off, made the ECO on the routed top and signed it
-off, and ran the project's scripts on both tops. Release 1.0's figures are
-those of its release, unchanged. The figures of release 2.0 come from the
-whole sign-off runs of both compact levels (with `--record`, the partition
-first), their power and ir runs on `virus_swing`, and the project's scripts
-on the same final files, all on the tree of `d258916`; the clean-checkout
-`make signoff` of all five configurations has not yet been run. Excerpts are
-in `runs/`, and `runs/README.rst` holds the table of runs.
+The figures of all three releases come from one `make signoff` on a clean
+checkout at commit `9c251ff` (`THREADS=12`; the layout stages run at a pinned
+4 threads), which rebuilt every level from RTL to GDS, made the ECO on the
+routed top of release 1.0, and signed off the five configurations with the
+project's scripts, release 1.0 and then the ECO in one chain and release 2.0
+in a second chain beside it. Its final DEF and GDS files are byte-identical
+to those of the earlier builds that the figures were first taken from
+(`380e0ae` for releases 1.0 and 1.1, the tree of `d258916` for release 2.0;
+the partition GDS with its dates cleared), and its recorded figures equal
+the committed ones (`runs/records/compact_signoff.rst`, section 5). Excerpts
+are in `runs/`, and `runs/README.rst` holds the table of runs.
 
 | target (requirements) | limit | release 1.0 | release 1.1 (ECO 1) | release 2.0 (compact) | run |
 | --- | --- | --- | --- | --- | --- |
@@ -78,12 +79,15 @@ typical only.
 ## What is signed off and what is open
 
 Signed off (`SIGNOFF PASS`, no pending row), all in the `make signoff` at
-`380e0ae`: the partition `rxbf_group` (whole run with `--record`), the top
+`9c251ff`: the partition `rxbf_group` (whole run with `--record`), the top
 `rxbf_top` of release 1.0 (whole runs on `+test=virus` with `--record` and
-on `+test=virus_swing`), and the top with ECO 1 (`signoff/rxbf_top_eco1.toml`,
-whole run with `--record`, `runs/rxbf_top_eco1_signoff.txt`). The project's
-own scripts passed on both tops, and `make signoff` ended with every step
-passed after 4 h 4 min (`THREADS=8`, with CI beside it for 20 minutes).
+on `+test=virus_swing`), the top with ECO 1 (`signoff/rxbf_top_eco1.toml`,
+whole run with `--record`, `runs/rxbf_top_eco1_signoff.txt`), and release
+2.0's partition `rxbf_group_compact` and top `rxbf_top_compact` (whole runs
+with `--record`, the partition first). The project's own scripts passed on
+all three tops, and `make signoff` ended with every step passed after
+2 h 47 min (`THREADS=12`). The same configurations passed in the `make
+signoff` at `380e0ae` (releases 1.0 and 1.1, 4 h 4 min at `THREADS=8`).
 
 The ECO is recorded in `runs/records/eco1.rst`, and the closure runs of
 release 1.0 in `runs/records/` (scan ports, `test_mode` slew, M8 straps,
@@ -92,12 +96,13 @@ side strips). The ECO's top has since also passed a whole run on
 with the configuration of `468a937` on the layouts of the `380e0ae` build,
 which that commit rebuilds byte-identically.
 
-Release 2.0: both compact levels reached `SIGNOFF PASS` in whole runs with
-`--record` on the tree of `d258916`, the partition (`rxbf_group_compact`,
-28 checks passed) and then the top (`rxbf_top_compact`, 29 passed, its
-`levels` check reading the partition's run), and power and ir passed on
-`virus_swing` at both levels. The project's scripts passed on the same final
-files. The compact partition's table and history pin band (DR-25) is
+Release 2.0: both compact levels reached `SIGNOFF PASS` in the `make
+signoff` at `9c251ff`, the partition (`rxbf_group_compact`, 28 checks
+passed) and then the top (`rxbf_top_compact`, 29 passed, its `levels` check
+reading the partition's run), and power and ir passed on `virus_swing` at
+both levels. The project's scripts passed on the same final files. Their
+release runs passed in the same checkout (section Release).
+The compact partition's table and history pin band (DR-25) is
 recorded in `runs/records/compact_table_band.rst` with its congestion map
 (`runs/rxbf_group_compact_congestion.png`), the row ends of the bump array
 (DR-24) in `runs/records/compact_row_ends.rst` and the runs in
@@ -125,10 +130,6 @@ Open or not done:
   cells, and sign-off's DRC and LVS take them as their LEF pins;
 * the top's crossings beyond the reset synchronizers are listed with a
   reason in `signoff/rxbf_top.toml` and not verified by sign-off;
-* release 2.0 is not yet declared: the clean-checkout `make signoff` that
-  signs off all five configurations together (the two chains side by side)
-  and the release runs (`signoff run --release`) of both compact
-  configurations have not been run;
 * the compact partition meets setup by +1.2 ps at SS, on the `afe_strobe`
   input path, whose hold buffers at FF take the margin (+9.2 ps at release
   1.0);
@@ -166,11 +167,16 @@ holding every figure to the recorded run (`runs/release_signoff.txt`).
 Release 1.0 stays buildable from the same checkout, and `make signoff`
 rebuilds both.
 
-Release 2.0 (the compact derivative) is signed off level by level, as listed
-above, and is not yet declared: it waits for the clean-checkout `make
-signoff` in which all five configurations reach `SIGNOFF PASS`, and for the
-release runs of `signoff/rxbf_group_compact.toml` and
-`signoff/rxbf_top_compact.toml`.
+Release 2.0, the compact derivative, is the design of commit `9c251ff`
+(`compact.mk`, `flow/variant.tcl`, Specification, section 21). Its two
+levels were signed off in the `make signoff` above, and their release runs
+(`signoff run --release`, each with its own `--out`) were made in the same
+checkout, each started once its level's whole run had recorded its figures
+and taking its turn for the sign-off lock, while `make signoff` went on with
+the other runs. Both ended `SIGNOFF PASS`: the partition with 29 checks
+passed and the top with 30, their `record` checks holding every figure to
+the recorded runs (`runs/release_signoff.txt`). Releases 1.0 and 1.1 stay
+buildable from the same checkout, and `make signoff` rebuilds all three.
 
 
 ## How to build and test
