@@ -715,3 +715,14 @@ not kept.
      - 0
      - 4000.7
      - ``release_signoff.txt``
+   * - CI on a clean clone with an empty HOME (.ci/run)
+     - 1e5a4d9
+     - all three releases
+     - 15 of 15 steps passed in 516 s, alone on the machine
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - none
