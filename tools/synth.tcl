@@ -17,15 +17,17 @@ set threads 4
 if {[info exists ::env(RXBF_THREADS)]} {
     set threads [expr {min(4, $::env(RXBF_THREADS))}]
 }
-# SS libraries, RVT first and LVT beside it
-# SLVT is left out while the placed timing does not need it.
-set vts {RVT LVT}
+# Kit views and the release's settings (RXBF_VARIANT)
+source flow/kit.tcl
+source flow/variant.tcl
+
+# SS libraries, RVT first
+# Releases 1.0 to 2.0 take LVT beside it, and the speed grade SLVT as well
+# (flow/variant.tcl).
+set vts $grade(vts)
 if {[info exists ::env(RXBF_VTS)]} {
     set vts $::env(RXBF_VTS)
 }
-
-# Kit views
-source flow/kit.tcl
 file mkdir $out_dir
 
 set_thread_count $threads
@@ -55,7 +57,7 @@ if {$level eq "rxbf_top"} {
 }
 
 # Functional constraints with scan_en free
-read_sdc -read_dir /opt/signoff constraints/${level}_impl.sdc
+read_sdc -read_dir /opt/signoff constraints/${level}$grade(sdc_tag)_impl.sdc
 
 # Synthesis, with inner stages for eqcheck
 synthesize -stages [file join $out_dir stages]
