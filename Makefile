@@ -68,7 +68,7 @@ FORCE:
 # ---------------------------------------------------------------------------
 define synth_rules
 $(BUILD)/$(1)/synth/synth.stamp: FORCE
-	@$$(STAMP) $$@ tools/synth.tcl flow/kit.tcl $$(SDC_$(1)) $(RTL_HEADER) $$(SOURCES_$(1))
+	@$$(STAMP) $$@ tools/synth.tcl flow/kit.tcl flow/variant.tcl $$(SDC_$(1)) $(RTL_HEADER) $$(SOURCES_$(1))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/synth.stamp
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -552,3 +552,4 @@ cell_count: $(GROUP)/final.def $(TOP)/final.def
 include handoff.mk
 include eco/eco1/eco1.mk
 include compact.mk
+include grade.mk

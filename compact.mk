@@ -22,7 +22,7 @@ COMPACT_NETLIST_rxbf_top_compact := $(ECO1)/synth/rxbf_top.v
 # eco1.mk, the same RTL, script and settings.
 $(CGROUP)/synth/synth.stamp: $(ECO1_SRC)/done FORCE
 	@mkdir -p $(CGROUP)/synth
-	@$(STAMP) $@ tools/synth.tcl flow/kit.tcl $(SDC_rxbf_group) $(RTL_HEADER) $(COMPACT_GROUP_RTL)
+	@$(STAMP) $@ tools/synth.tcl flow/kit.tcl flow/variant.tcl $(SDC_rxbf_group) $(RTL_HEADER) $(COMPACT_GROUP_RTL)
 
 $(CGROUP)/synth/rxbf_group.v: $(CGROUP)/synth/synth.stamp
 	@mkdir -p $(CGROUP)/logs

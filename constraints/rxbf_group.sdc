@@ -11,10 +11,16 @@ if {![info exists rxbf_mode] || $rxbf_mode ni {func shift capture impl}} {
 # Clock
 # ---------------------------------------------------------------------------
 # Period by mode (ps)
+# A speed grade's mode files set rxbf_core_period (and the other rxbf_grade_*
+# settings below) before reading this file; without them these are release
+# 1.0's.
+if {![info exists rxbf_core_period]} {
+    set rxbf_core_period 941.0
+}
 if {$rxbf_mode eq "shift"} {
     set core_period 10000.0
 } else {
-    set core_period 941.0
+    set core_period $rxbf_core_period
 }
 # Clock, uncertainty and tree
 create_clock -name clk_core -period $core_period [get_ports clk_core]
@@ -78,6 +84,9 @@ set core_edge [at_mean_arrival clk_core]
 # The top's AFE ports have 470 ps outside, or 40% of the period in shift.
 set boundary_share 0.55
 set strobe_wire 290.0
+if {[info exists rxbf_grade_strobe_wire]} {
+    set strobe_wire $rxbf_grade_strobe_wire
+}
 set afe_bit_wire 120.0
 set scan_wire 280.0
 if {$rxbf_mode eq "shift"} {

@@ -11,11 +11,16 @@ if {![info exists rxbf_mode] || $rxbf_mode ni {func shift capture impl}} {
 # Clocks
 # ---------------------------------------------------------------------------
 # Periods by mode (ps)
+# A speed grade's mode files set rxbf_core_period before reading this file;
+# without it the period is release 1.0's.
+if {![info exists rxbf_core_period]} {
+    set rxbf_core_period 941.0
+}
 if {$rxbf_mode eq "shift"} {
     set core_period 10000.0
     set seq_period 10000.0
 } else {
-    set core_period 941.0
+    set core_period $rxbf_core_period
     set seq_period 5000.0
 }
 # Clocks, uncertainty and tree
@@ -182,7 +187,7 @@ if {$rxbf_mode in {func impl}} {
     # registers' asynchronous pins is bounded by one core period. With test_mode
     # low the ports' other paths, through the synchronizers' bypass gates, carry
     # no change and are not timed.
-    set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_core_n rst_seq_n}] -to [all_registers -async_pins]
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_seq_n}] -to [all_registers -async_pins]
     # Hold from an asynchronous reset port is no functional check, and the bound above keeps setup.
     set_false_path -hold -from [get_ports {rst_core_n rst_seq_n}]
 }

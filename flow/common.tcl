@@ -33,7 +33,7 @@ file mkdir $report_dir
 # Placeable flavours, RVT first
 # RVT must come first because the flip-flops, clock buffers and taps are
 # taken from the first flavour.
-set flow_vts {RVT LVT}
+set flow_vts $grade(vts)
 if {[info exists ::env(RXBF_VTS)]} {
     set flow_vts $::env(RXBF_VTS)
 }
@@ -92,8 +92,8 @@ proc set_wire_values {} {
 
 # Constraints of one mode
 proc read_constraints {mode} {
-    global level
-    read_sdc constraints/${level}_${mode}.sdc
+    global level grade
+    read_sdc constraints/${level}$grade(sdc_tag)_${mode}.sdc
 }
 
 # Open an earlier stage

@@ -132,10 +132,11 @@ if {!$part_view_has_tree} {
 # ---------------------------------------------------------------------------
 # Clock trees
 # ---------------------------------------------------------------------------
-# Clock buffers come from the first flavour (RVT). The 30 ps skew limit is the
+# Clock buffers come from one flavour, RVT in releases 1.0 to 2.0 and the
+# partition's LVT in the speed grade (flow/variant.tcl). The 30 ps skew limit is the
 # bound that registers on port paths keep from the mean arrival, and a small
 # share of the 100 ps budget across the hierarchy.
-set vt [kit_vt_tag [lindex $flow_vts 0]]
+set vt [kit_vt_tag $grade(top_clock_vt)]
 set clock_buffers [lmap size {4 6f 8 12f 16f 24} { format BUFx%s_ASAP7_75t_%s $size $vt }]
 set max_skew 30
 set max_slew 60

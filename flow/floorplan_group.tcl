@@ -18,6 +18,11 @@ set total [expr {[dict get $area std_area] + [dict get $area macro_area]}]
 set side [expr {sqrt($total / $utilization / $outline(group_aspect))}]
 set core_w [snap_up [expr {$side * $outline(group_aspect)}] $grid_x]
 set core_h [snap_up $side $grid_y]
+# A release that keeps an earlier outline gives the core's sides.
+if {$outline(group_core_w) ne ""} {
+    set core_w $outline(group_core_w)
+    set core_h $outline(group_core_h)
+}
 set die_w [expr {$core_w + 2 * $core_margin}]
 set die_h [expr {$core_h + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \

@@ -68,10 +68,11 @@ proc corner_libs {corner} {
 # MODE_slow and MODE_fast. Parasitics must be there before the constraints
 # are read (at_mean_arrival) and be taken again after.
 proc load_signoff_modes {modes} {
+    global grade
     set ::clock_tree_built 1
     set first [lindex $modes 0]
     foreach mode $modes {
-        read_sdc -mode $mode constraints/rxbf_top_$mode.sdc
+        read_sdc -mode $mode constraints/rxbf_top$grade(sdc_tag)_$mode.sdc
         if {$mode ne $first} {
             define_scene ${mode}_slow -mode $mode -liberty [corner_libs slow]
             define_scene ${mode}_fast -mode $mode -liberty [corner_libs fast]

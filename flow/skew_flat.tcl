@@ -82,7 +82,7 @@ proc link_whole_design {mode corner} {
     # after them for the loads that the SDC sets.
     read_spefs $spefs
     set ::clock_tree_built 1
-    read_sdc constraints/rxbf_top_func.sdc
+    read_sdc constraints/rxbf_top$::grade(sdc_tag)_func.sdc
     set_propagated_clock [all_clocks]
     read_spefs $spefs
     return $parts

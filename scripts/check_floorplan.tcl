@@ -107,6 +107,13 @@ if {$level eq "rxbf_group"} {
     verdict [expr {abs($core_w - $core_h) <= $limit}] \
         [format "near-square core %.3f x %.3f um (sides within %.3f um)" $core_w $core_h $limit]
 
+    # A release that keeps an earlier outline gives the core's sides.
+    if {$outline(group_core_w) ne ""} {
+        verdict [expr {abs($core_w - $outline(group_core_w)) < 0.001 && abs($core_h - $outline(group_core_h)) < 0.001}] \
+            [format "core %.3f x %.3f um (release %s keeps %.3f x %.3f um)" $core_w $core_h $variant \
+                 $outline(group_core_w) $outline(group_core_h)]
+    }
+
     # Starting utilization
     # The floorplan report gives the figure. Each side is snapped up by at most
     # one grid step, which sets the lowest utilization allowed.

@@ -97,11 +97,21 @@ foreach {side label} {max setup min hold} {
     lappend sections [paths_text $title -path_delay $side -from [get_ports beam_ready] -group_path_count 3]
 }
 
+# Output register to beam_*, reported beside beam_ready: the same flops
+# capture beam_ready and launch the beam outputs.
+set beam_outputs [get_ports {beam_data[*] beam_index[*] beam_last beam_valid}]
+foreach {side label} {max setup min hold} {
+    set title "output register to beam_*, $label"
+    set slack [paths_slack -path_delay $side -to $beam_outputs -group_path_count 1]
+    lappend summary [format "%-58s %10.1f" $title $slack]
+    lappend sections [paths_text $title -path_delay $side -to $beam_outputs -group_path_count 3]
+}
+
 # Report
 set setup_wns [worst_slack -max]
 set hold_wns [worst_slack -min]
 set f [open $out_file w]
-puts $f "Flat timing of the whole design, $corner corner, func mode (constraints/rxbf_top_func.sdc)"
+puts $f "Flat timing of the whole design, $corner corner, func mode (constraints/rxbf_top$grade(sdc_tag)_func.sdc)"
 puts $f "top: $::env(RXBF_TOP_NETLIST), $::env(RXBF_TOP_SPEF)"
 puts $f "partition under [join $parts {, }]: $::env(RXBF_GROUP_NETLIST), $::env(RXBF_GROUP_SPEF)"
 puts $f ""

@@ -106,6 +106,9 @@ if {$level eq "rxbf_top"} {
         lappend named "afe_strobe into $part" [list -from [get_ports afe_strobe] -to [get_pins $part/afe_strobe]]
     }
     lappend named "beam_ready" [list -from [get_ports beam_ready]]
+    # The output register that captures beam_ready also launches beam_*, so
+    # both sides are reported together (Specification, release 3.0 section).
+    lappend named "output register to beam_*" [list -to [get_ports {beam_data[*] beam_index[*] beam_last beam_valid}]]
 } else {
     set named [list "afe_strobe" [list -from [get_ports afe_strobe]]]
 }
@@ -122,7 +125,7 @@ set setup [worst_slack -max]
 set hold [worst_slack -min]
 set f [open $out_file w]
 puts $f [format "summary %s %s %s setup %.1f hold %.1f limits %d" $level $mode $corner $setup $hold $limits]
-puts $f "Timing of $level, $mode mode, $corner corner: $db_file, wires extracted with the kit's rules, constraints/${level}_$mode.sdc"
+puts $f "Timing of $level, $mode mode, $corner corner: $db_file, wires extracted with the kit's rules, constraints/${level}$grade(sdc_tag)_$mode.sdc"
 if {$level eq "rxbf_top"} {
     puts $f "Partitions as their Liberty view [block_lib $corner]"
 }

@@ -43,7 +43,7 @@ ECO1_RTL = $(sort $(wildcard $(ECO1_SRC)/rtl/lib/*.v)) $(sort $(wildcard $(ECO1_
 # is not patched.
 $(ECO1)/synth/synth.stamp: $(ECO1_SRC)/done FORCE
 	@mkdir -p $(ECO1)/synth
-	@$(STAMP) $@ tools/synth.tcl flow/kit.tcl $(SDC_rxbf_top) $(RTL_HEADER) $(ECO1_RTL)
+	@$(STAMP) $@ tools/synth.tcl flow/kit.tcl flow/variant.tcl $(SDC_rxbf_top) $(RTL_HEADER) $(ECO1_RTL)
 
 $(ECO1)/synth/rxbf_top.v: $(ECO1)/synth/synth.stamp
 	@mkdir -p $(ECO1)/logs
