@@ -252,6 +252,30 @@ if {!$part_view_has_tree} {
     stage_note $stage "the partitions' clock buffers fed from [get_full_name $feeder], beside the clk_core port"
 }
 
+# Output register of a speed grade
+# The flops that capture beam_ready also launch beam_*, so in the speed grade
+# they take SLVT, whose setup and clock to output are both shorter.
+if {$grade(output_slvt)} {
+    set output_flops 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^u_out_stage\.beam_(data|index|last|valid)} [$inst getName]]} continue
+        if {[$inst findITerm CLK] eq "NULL"} continue
+        set master_name [[$inst getMaster] getName]
+        if {![regsub {_ASAP7_75t_(R|L|SL)$} $master_name _ASAP7_75t_SL slvt_name]} {
+            error "cts_top: the output flop [$inst getName] is a $master_name"
+        }
+        set slvt [[ord::get_db] findMaster $slvt_name]
+        if {$slvt eq "NULL" || ![$inst swapMaster $slvt]} {
+            error "cts_top: no SLVT twin $slvt_name for [$inst getName]"
+        }
+        incr output_flops
+    }
+    if {$output_flops != 22} {
+        error "cts_top: expected the 22 flops of the output register, found $output_flops"
+    }
+    stage_note $stage "output register: 22 flops on SLVT"
+}
+
 # ---------------------------------------------------------------------------
 # Constraints on the tree
 # ---------------------------------------------------------------------------

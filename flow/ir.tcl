@@ -24,15 +24,16 @@ estimate_parasitics -placement
 # Workload
 # This estimates the power virus at TT (0.7 V) and is not the virus run. A
 # partition draws about 55 mW and the top's own logic 35 mW, with the SRAMs at
-# their specified figures. One activity for all nets is scaled to reach the
-# cells' share, so that power spreads with the cells' loads.
+# their specified figures, all scaled with the clock in a speed grade
+# (flow/variant.tcl). One activity for all nets is scaled to reach the cells'
+# share, so that power spreads with the cells' loads.
 set block [ord::get_db_block]
-set sram_mw [dict create fakeram_256x64 2.5 fakeram7_64x256 4.0 fakeregfile_128x64 3.0]
+set sram_mw $grade(sram_mw)
 if {$level eq "rxbf_group"} {
-    set target_mw 55.0
+    set target_mw [expr {55.0 * $grade(logic_scale)}]
 } else {
-    set target_mw 35.0
-    set block_mw 55.0
+    set target_mw [expr {35.0 * $grade(logic_scale)}]
+    set block_mw [expr {55.0 * $grade(logic_scale)}]
 }
 
 # Fixed powers, SRAMs and partitions

@@ -25,6 +25,9 @@ array set grade {
     sdc_tag        {}
     vts            {RVT LVT}
     top_clock_vt   RVT
+    sram_mw        {fakeram_256x64 2.5 fakeram7_64x256 4.0 fakeregfile_128x64 3.0}
+    logic_scale    1.0
+    output_slvt    0
 }
 
 # Release 2.0, compact derivative
@@ -44,7 +47,9 @@ if {$variant eq "compact"} {
 # Release 1.0's outline, fixed: the partition's core is release 1.0's
 # 128.736 x 129.600 um, which its netlist filled to 54% at the floorplan. The
 # stages may take SLVT cells too, the top's clock buffers take the partition's
-# LVT, and the grade's constraint files carry its period.
+# LVT, and the grade's constraint files carry its period. The early IR
+# estimate takes the SRAM powers of the grade's limits and scales the logic
+# with the clock (0.941 / 0.869).
 if {$variant eq "grade"} {
     set outline(group_core_w) 128.736
     set outline(group_core_h) 129.600
@@ -53,5 +58,8 @@ if {$variant eq "grade"} {
         sdc_tag        _1150
         vts            {RVT LVT SLVT}
         top_clock_vt   LVT
+        sram_mw        {fakeram_256x64 2.71 fakeram7_64x256 4.34 fakeregfile_128x64 3.25}
+        logic_scale    1.083
+        output_slvt    1
     }
 }
