@@ -452,10 +452,10 @@ scan_flush: group_handoff top_routed
 # ---------------------------------------------------------------------------
 # Every step runs even after one has failed, and the failed ones are listed
 # at the end and fail the target. Only SIGNOFF PASS passes a whole run. The
-# partition's run comes first because the top's levels check reads it. Two
+# partition's run comes first because the top's levels check reads it. Three
 # chains run side by side: release 1.0 and then ECO 1 (eco/eco1/eco1.mk),
-# and release 2.0 (compact.mk). Their whole runs wait for each other through
-# a lock, so that each runs alone.
+# release 2.0 (compact.mk) and release 3.0 (grade.mk). Their whole runs wait
+# for each other through a lock, so that each runs alone.
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 SIGNOFF_ALONE := flock $(BUILD)/signoff.lock
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -471,11 +471,13 @@ PLACED_CELLS = awk '/^COMPONENTS/ {on = 1; next} /^END COMPONENTS/ {on = 0} \
 signoff:
 	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
 	@date +"make signoff: started %F %T"
-	$(MAKE) eco1_src eco1_synth || echo "patched copy and its synthesis" >> $(SIGNOFF_FAILED)
+	$(MAKE) eco1_src eco1_synth grade_src || echo "patched copies and the ECO's synthesis" >> $(SIGNOFF_FAILED)
 	$(MAKE) signoff_release > $(BUILD)/signoff_release.log 2>&1 & release=$$!; \
-		$(MAKE) signoff_compact > $(BUILD)/signoff_compact.log 2>&1; \
-		wait $$release || true
-	@grep -h -E "^(PASS|FAIL|SIGNOFF|make)" $(BUILD)/signoff_release.log $(BUILD)/signoff_compact.log || true
+		$(MAKE) signoff_compact > $(BUILD)/signoff_compact.log 2>&1 & compact=$$!; \
+		$(MAKE) signoff_grade > $(BUILD)/signoff_grade.log 2>&1; \
+		wait $$release || true; wait $$compact || true
+	@grep -h -E "^(PASS|FAIL|SIGNOFF|make)" $(BUILD)/signoff_release.log $(BUILD)/signoff_compact.log \
+		$(BUILD)/signoff_grade.log || true
 	$(MAKE) handoff || echo "hand-off views" >> $(SIGNOFF_FAILED)
 	@date +"make signoff: ended %F %T"
 	$(MAKE) signoff_verdict

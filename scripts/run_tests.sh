@@ -74,7 +74,7 @@ signoff_step() {
 step cases      bash -c 'python3 tests/gen_cases.py && git diff --exit-code --stat -- tests/cases'
 background_step function_top signoff_step build/so_function_top signoff/rxbf_top.toml --only lock,design,bench,coverage,mutants
 
-# Patched copy of the sources, read by ECO 1 and release 2.0
+# Patched copy of the sources, read by ECO 1 and releases 2.0 and 3.0
 step eco1_src make eco1_src THREADS="$THREADS"
 
 # ECO 1 on its patched copy of the sources
@@ -87,6 +87,9 @@ background_step function_eco1 eco1_function
 # Release 2.0: the compact partition through placement, beside release 1.0's
 # The compact top's function is release 1.1's, which function_eco1 checks.
 background_step compact make ci_compact THREADS="$THREADS"
+
+# Release 3.0: the grade's partition through placement, also beside release 1.0's
+background_step grade make ci_grade THREADS="$THREADS"
 step unit_group make -C tests/unit_group all four_state asserts
 step unit_top   tests/unit_top/run.sh all
 

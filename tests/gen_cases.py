@@ -4,6 +4,7 @@
 # ============================================================================
 
 import json
+import math
 import re
 import sys
 from pathlib import Path
@@ -50,6 +51,7 @@ def core_period_ns():
 
 
 P_NS = core_period_ns()
+REFERENCE_PERIOD_NS = 0.941  # release 1.0's period, for which the frame counts are written
 
 
 def frame_start_ns(j):
@@ -176,6 +178,12 @@ class Case:
 
     # Data
     def set_frames(self, n):
+        # The counts are written for release 1.0's period. The commands run on
+        # clk_seq, so at a shorter clk_core period (a speed grade) the same
+        # commands span more frames, and the count grows in proportion; at
+        # 0.941 ns it is as written.
+        if P_NS < REFERENCE_PERIOD_NS:
+            n = int(math.ceil(n * REFERENCE_PERIOD_NS / P_NS))
         self.frames = n
         self.x = np.zeros((n, M.CHANNELS), dtype=np.uint8)
 

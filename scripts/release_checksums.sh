@@ -1,0 +1,44 @@
+#!/bin/bash
+# ============================================================================
+# release_checksums.sh: checksums of the final layouts and constraint views
+# ============================================================================
+# Usage: scripts/release_checksums.sh [BUILD]
+#
+# Prints the MD5 of the final DEF and GDS of releases 1.0, 1.1 (the ECO's
+# top) and 2.0 and of the SDC views of make handoff, and the SHA-256 of each
+# partition GDS with its dates cleared (scripts/gds_checksum.py), so that a
+# rebuild after a change to the flow, constraints, tools or Makefile can be
+# compared with an earlier one. A missing file fails the script.
+set -eu -o pipefail
+build=${1:-build}
+cd "$(dirname "$0")/.."
+files=(
+    rxbf_group/final.def rxbf_top/final.def rxbf_top/final.gds
+    eco1/rxbf_top/final.def eco1/rxbf_top/final.gds
+    rxbf_group_compact/final.def rxbf_top_compact/final.def rxbf_top_compact/final.gds
+)
+for level in rxbf_group rxbf_top rxbf_top_eco1 rxbf_group_compact rxbf_top_compact; do
+    module=${level%%_eco1}
+    module=${module%%_compact}
+    for mode in func shift capture; do
+        files+=("handoff/$level/${module}_$mode.sdc")
+    done
+done
+status=0
+for f in "${files[@]}"; do
+    if [ ! -f "$build/$f" ]; then
+        echo "MISSING  $f"
+        status=1
+        continue
+    fi
+    printf '%s  %s\n' "$(md5sum < "$build/$f" | cut -c1-32)" "$f"
+done
+for f in rxbf_group/final.gds rxbf_group_compact/final.gds; do
+    if [ ! -f "$build/$f" ]; then
+        echo "MISSING  $f"
+        status=1
+        continue
+    fi
+    printf '%s  %s, dates cleared\n' "$(python3 scripts/gds_checksum.py "$build/$f" | cut -d' ' -f1)" "$f"
+done
+exit $status
