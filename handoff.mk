@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.mk: hand-off views of releases 1.0 to 2.0 (make handoff)
+# handoff.mk: hand-off views of releases 1.0 to 3.0 (make handoff)
 # ============================================================================
 
 # Folders and source databases
@@ -29,6 +29,14 @@ HANDOFF_COMPACT_TOP_DB     := $(HANDOFF_COMPACT_TOP)/10_final.odb
 HANDOFF_COMPACT_GROUP_LIBS := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_COMPACT_GROUP)/rxbf_group_$(c).lib)
 HANDOFF_COMPACT_OUT        := $(HANDOFF)/rxbf_top_compact
 
+# Release 3.0, the 1.15 GHz speed grade
+HANDOFF_GRADE_GROUP      ?= $(BUILD)/rxbf_group_1150
+HANDOFF_GRADE_TOP        ?= $(BUILD)/rxbf_top_1150
+HANDOFF_GRADE_GROUP_DB   := $(HANDOFF_GRADE_GROUP)/11_eco.odb
+HANDOFF_GRADE_TOP_DB     := $(HANDOFF_GRADE_TOP)/10_final.odb
+HANDOFF_GRADE_GROUP_LIBS := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_GRADE_GROUP)/rxbf_group_$(c).lib)
+HANDOFF_GRADE_OUT        := $(HANDOFF)/rxbf_top_1150
+
 # Sign-off runs for the IR maps
 HANDOFF_IR_GROUP               ?= $(BUILD)/signoff/rxbf_group
 HANDOFF_IR_TOP                 ?= $(BUILD)/signoff/rxbf_top
@@ -39,6 +47,10 @@ HANDOFF_IR_COMPACT_GROUP       ?= $(BUILD)/signoff/rxbf_group_compact
 HANDOFF_IR_COMPACT_GROUP_SWING ?= $(BUILD)/so_group_compact_swing
 HANDOFF_IR_COMPACT_TOP         ?= $(BUILD)/signoff/rxbf_top_compact
 HANDOFF_IR_COMPACT_TOP_SWING   ?= $(BUILD)/so_top_compact_swing
+HANDOFF_IR_GRADE_GROUP         ?= $(BUILD)/signoff/rxbf_group_1150
+HANDOFF_IR_GRADE_GROUP_SWING   ?= $(BUILD)/so_group_grade_swing
+HANDOFF_IR_GRADE_TOP           ?= $(BUILD)/signoff/rxbf_top_1150
+HANDOFF_IR_GRADE_TOP_SWING     ?= $(BUILD)/so_top_grade_swing
 
 # Environment of a level's session, $(2) naming its work folder where it is
 # not the level's
@@ -47,6 +59,10 @@ HANDOFF_ENV = RXBF_BUILD=$(HANDOFF_WORK)/$(or $(2),$(1)) RXBF_BLOCK=$(HANDOFF_GR
 # Sessions of release 2.0 read the compact partition's views, and
 # RXBF_VARIANT selects the compact outline settings in flow/variant.tcl.
 HANDOFF_COMPACT_ENV = RXBF_VARIANT=compact RXBF_BUILD=$(HANDOFF_WORK)/$(2) RXBF_BLOCK=$(HANDOFF_COMPACT_GROUP) RXBF_LEVEL=$(1)
+
+# Sessions of release 3.0 read the grade's partition views, and RXBF_VARIANT
+# selects the grade's constraint files in flow/variant.tcl.
+HANDOFF_GRADE_ENV = RXBF_VARIANT=grade RXBF_BUILD=$(HANDOFF_WORK)/$(2) RXBF_BLOCK=$(HANDOFF_GRADE_GROUP) RXBF_LEVEL=$(1)
 
 # ---------------------------------------------------------------------------
 # Partition views
@@ -181,6 +197,47 @@ HANDOFF_FILES += $(HANDOFF_COMPACT_OUT)/rxbf_top.lef \
 	$(foreach m,$(HANDOFF_MODES),$(HANDOFF_COMPACT_OUT)/rxbf_top_$(m).sdc)
 
 # ---------------------------------------------------------------------------
+# Partition views of release 3.0
+# ---------------------------------------------------------------------------
+# The grade's levels keep the cell names too, in folders named for the grade.
+$(foreach pair,$(HANDOFF_GROUP_COPIES),$(eval $(call handoff_copy,$(HANDOFF)/rxbf_group_1150/$(word 1,$(subst =, ,$(pair))),$(HANDOFF_GRADE_GROUP)/$(word 2,$(subst =, ,$(pair))),make grade_group_handoff)))
+
+# ---------------------------------------------------------------------------
+# Top views of release 3.0
+# ---------------------------------------------------------------------------
+$(eval $(call handoff_copy,$(HANDOFF_GRADE_OUT)/rxbf_top.gds,$(HANDOFF_GRADE_TOP)/final.gds,make grade_top_routed))
+$(eval $(call handoff_copy,$(HANDOFF_GRADE_OUT)/rxbf_top.v,$(HANDOFF_GRADE_TOP)/final.v,make grade_top_routed))
+
+$(HANDOFF_WORK)/top_grade_views.stamp: FORCE
+	@test -f $(HANDOFF_GRADE_TOP_DB) || { echo "handoff: $(HANDOFF_GRADE_TOP_DB) is missing (make grade_top_routed writes it)"; exit 1; }
+	@$(STAMP) $@ $(FLOW_COMMON) $(GRADE_SDC_rxbf_top) flow/abstract_top.tcl flow/views_sdc_top.tcl \
+		$(HANDOFF_GRADE_TOP_DB) $(HANDOFF_GRADE_GROUP)/rxbf_group.lef $(HANDOFF_GRADE_GROUP_LIBS)
+
+# One corner a session
+$(HANDOFF_GRADE_OUT)/rxbf_top_%.lib: $(HANDOFF_WORK)/top_grade_views.stamp
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@echo "handoff: rxbf_top views of release 3.0, corner $*"
+	$(call HANDOFF_GRADE_ENV,rxbf_top,rxbf_top_1150) RXBF_CORNER=$* RXBF_VIEWS_ODB=$(HANDOFF_GRADE_TOP_DB) RXBF_VIEWS_OUT=$(@D) \
+		$(PNR_RUN) flow/abstract_top.tcl > $(HANDOFF_WORK)/logs/abstract_top_1150_$*.log 2>&1 \
+		|| { tail -30 $(HANDOFF_WORK)/logs/abstract_top_1150_$*.log; exit 1; }
+
+$(HANDOFF_GRADE_OUT)/rxbf_top.lef: $(HANDOFF_GRADE_OUT)/rxbf_top_slow.lib
+	@test -f $@
+$(HANDOFF_GRADE_OUT)/rxbf_top_%.spef: $(HANDOFF_GRADE_OUT)/rxbf_top_%.lib
+	@test -f $@
+
+$(HANDOFF_GRADE_OUT)/rxbf_top_%.sdc: $(HANDOFF_WORK)/top_grade_views.stamp
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@echo "handoff: rxbf_top constraints of release 3.0, mode $*"
+	$(call HANDOFF_GRADE_ENV,rxbf_top,rxbf_top_1150) RXBF_MODE=$* RXBF_VIEWS_ODB=$(HANDOFF_GRADE_TOP_DB) RXBF_VIEWS_OUT=$(@D) \
+		$(PNR_RUN) flow/views_sdc_top.tcl > $(HANDOFF_WORK)/logs/sdc_top_1150_$*.log 2>&1 \
+		|| { tail -30 $(HANDOFF_WORK)/logs/sdc_top_1150_$*.log; exit 1; }
+
+HANDOFF_FILES += $(HANDOFF_GRADE_OUT)/rxbf_top.lef \
+	$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_GRADE_OUT)/rxbf_top_$(c).lib $(HANDOFF_GRADE_OUT)/rxbf_top_$(c).spef) \
+	$(foreach m,$(HANDOFF_MODES),$(HANDOFF_GRADE_OUT)/rxbf_top_$(m).sdc)
+
+# ---------------------------------------------------------------------------
 # Timing reports
 # ---------------------------------------------------------------------------
 $(HANDOFF_WORK)/timing.stamp: FORCE
@@ -205,7 +262,9 @@ $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),\
 	$(eval $(call handoff_timing,rxbf_top,$(HANDOFF_TOP_DB),$(m),$(c),rxbf_top,$(HANDOFF_WORK)/timing.stamp,HANDOFF_ENV))\
 	$(eval $(call handoff_timing,rxbf_top,$(HANDOFF_ECO1_DB),$(m),$(c),rxbf_top_eco1,$(HANDOFF_WORK)/timing_eco1.stamp,HANDOFF_ENV))\
 	$(eval $(call handoff_timing,rxbf_group,$(HANDOFF_COMPACT_GROUP_DB),$(m),$(c),rxbf_group_compact,$(HANDOFF_WORK)/timing_compact.stamp,HANDOFF_COMPACT_ENV))\
-	$(eval $(call handoff_timing,rxbf_top,$(HANDOFF_COMPACT_TOP_DB),$(m),$(c),rxbf_top_compact,$(HANDOFF_WORK)/timing_compact.stamp,HANDOFF_COMPACT_ENV))))
+	$(eval $(call handoff_timing,rxbf_top,$(HANDOFF_COMPACT_TOP_DB),$(m),$(c),rxbf_top_compact,$(HANDOFF_WORK)/timing_compact.stamp,HANDOFF_COMPACT_ENV))\
+	$(eval $(call handoff_timing,rxbf_group,$(HANDOFF_GRADE_GROUP_DB),$(m),$(c),rxbf_group_1150,$(HANDOFF_WORK)/timing_grade.stamp,HANDOFF_GRADE_ENV))\
+	$(eval $(call handoff_timing,rxbf_top,$(HANDOFF_GRADE_TOP_DB),$(m),$(c),rxbf_top_1150,$(HANDOFF_WORK)/timing_grade.stamp,HANDOFF_GRADE_ENV))))
 
 $(HANDOFF_WORK)/timing_eco1.stamp: FORCE
 	@test -f $(HANDOFF_ECO1_DB) || { echo "handoff: $(HANDOFF_ECO1_DB) is missing (make eco1_routed writes it)"; exit 1; }
@@ -218,16 +277,25 @@ $(HANDOFF_WORK)/timing_compact.stamp: FORCE
 	@$(STAMP) $@ $(FLOW_COMMON) $(SDC_rxbf_group) $(SDC_rxbf_top) scripts/level_timing.tcl \
 		$(HANDOFF_COMPACT_GROUP_DB) $(HANDOFF_COMPACT_TOP_DB) $(HANDOFF_COMPACT_GROUP)/rxbf_group.lef $(HANDOFF_COMPACT_GROUP_LIBS)
 
+$(HANDOFF_WORK)/timing_grade.stamp: FORCE
+	@test -f $(HANDOFF_GRADE_GROUP_DB) || { echo "handoff: $(HANDOFF_GRADE_GROUP_DB) is missing (make grade_group_routed writes it)"; exit 1; }
+	@test -f $(HANDOFF_GRADE_TOP_DB) || { echo "handoff: $(HANDOFF_GRADE_TOP_DB) is missing (make grade_top_routed writes it)"; exit 1; }
+	@$(STAMP) $@ $(FLOW_COMMON) $(GRADE_SDC_rxbf_group) $(GRADE_SDC_rxbf_top) scripts/level_timing.tcl \
+		$(HANDOFF_GRADE_GROUP_DB) $(HANDOFF_GRADE_TOP_DB) $(HANDOFF_GRADE_GROUP)/rxbf_group.lef $(HANDOFF_GRADE_GROUP_LIBS)
+
 # The flat script stops with an error after writing its report where setup
 # at SS or hold fails. That is a result for the hand-off, so only a run that
 # wrote no report or stopped for another reason fails here.
 # $(1) name of the reports, $(2) the top's build folder, $(3) its work folder,
 # $(4) the target that writes its netlist and SPEF, $(5) the partition's build
-# folder, $(6) the variable of the environment
+# folder, $(6) the variable of the environment, $(7) the variable of the
+# top's constraints where it is not SDC_rxbf_top
+# The constraints are named, not expanded, at the call. grade.mk is included
+# after this file, so its lists are only set when the recipe runs.
 define handoff_flat
 $(HANDOFF_WORK)/$(1).stamp: FORCE
 	@test -f $(2)/final.v -a -f $(2)/final.spef || { echo "handoff: $(2)/final.v or final.spef is missing ($(4) writes them)"; exit 1; }
-	@$$(STAMP) $$@ $(FLOW_COMMON) $(SDC_rxbf_top) scripts/flat_timing.tcl flow/skew_util.tcl flow/skew_flat.tcl \
+	@$$(STAMP) $$@ $(FLOW_COMMON) $$($(or $(7),SDC_rxbf_top)) scripts/flat_timing.tcl flow/skew_util.tcl flow/skew_flat.tcl \
 		$(2)/final.v $(2)/final.spef $(5)/rxbf_group_final.v \
 		$(foreach c,slow fast,$(5)/rxbf_group_$(c).spef) $(5)/rxbf_group.lef $(foreach c,$(HANDOFF_CORNERS),$(5)/rxbf_group_$(c).lib)
 
@@ -247,6 +315,7 @@ endef
 $(eval $(call handoff_flat,flat,$(HANDOFF_TOP),rxbf_top,make top_routed,$(HANDOFF_GROUP),HANDOFF_ENV))
 $(eval $(call handoff_flat,flat_eco1,$(HANDOFF_ECO1),rxbf_top_eco1,make eco1_routed,$(HANDOFF_GROUP),HANDOFF_ENV))
 $(eval $(call handoff_flat,flat_compact,$(HANDOFF_COMPACT_TOP),rxbf_top_compact,make compact_top_routed,$(HANDOFF_COMPACT_GROUP),HANDOFF_COMPACT_ENV))
+$(eval $(call handoff_flat,flat_grade,$(HANDOFF_GRADE_TOP),rxbf_top_1150,make grade_top_routed,$(HANDOFF_GRADE_GROUP),HANDOFF_GRADE_ENV,GRADE_SDC_rxbf_top))
 
 # ---------------------------------------------------------------------------
 # IR maps by rail and workload
@@ -276,7 +345,11 @@ $(foreach n,VDD VSS,\
 	$(eval $(call handoff_ir,rxbf_group_compact,virus,$(HANDOFF_IR_COMPACT_GROUP),0.5,0.5,$(n),HANDOFF_IR_COMPACT_GROUP))\
 	$(eval $(call handoff_ir,rxbf_group_compact,virus_swing,$(HANDOFF_IR_COMPACT_GROUP_SWING),0.5,0.5,$(n),HANDOFF_IR_COMPACT_GROUP_SWING))\
 	$(eval $(call handoff_ir,rxbf_top_compact,virus,$(HANDOFF_IR_COMPACT_TOP),1.9,2.0,$(n),HANDOFF_IR_COMPACT_TOP))\
-	$(eval $(call handoff_ir,rxbf_top_compact,virus_swing,$(HANDOFF_IR_COMPACT_TOP_SWING),1.9,2.0,$(n),HANDOFF_IR_COMPACT_TOP_SWING)))
+	$(eval $(call handoff_ir,rxbf_top_compact,virus_swing,$(HANDOFF_IR_COMPACT_TOP_SWING),1.9,2.0,$(n),HANDOFF_IR_COMPACT_TOP_SWING))\
+	$(eval $(call handoff_ir,rxbf_group_1150,virus,$(HANDOFF_IR_GRADE_GROUP),0.5,0.5,$(n),HANDOFF_IR_GRADE_GROUP))\
+	$(eval $(call handoff_ir,rxbf_group_1150,virus_swing,$(HANDOFF_IR_GRADE_GROUP_SWING),0.5,0.5,$(n),HANDOFF_IR_GRADE_GROUP_SWING))\
+	$(eval $(call handoff_ir,rxbf_top_1150,virus,$(HANDOFF_IR_GRADE_TOP),1.9,2.0,$(n),HANDOFF_IR_GRADE_TOP))\
+	$(eval $(call handoff_ir,rxbf_top_1150,virus_swing,$(HANDOFF_IR_GRADE_TOP_SWING),1.9,2.0,$(n),HANDOFF_IR_GRADE_TOP_SWING)))
 
 # ---------------------------------------------------------------------------
 # Manifest
@@ -288,7 +361,10 @@ $(HANDOFF)/README.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 		--eco1 $(HANDOFF_ECO1) --ir rxbf_top_eco1:virus:$(HANDOFF_IR_TOP_ECO1) \
 		--compact-group $(HANDOFF_COMPACT_GROUP) --compact-top $(HANDOFF_COMPACT_TOP) \
 		--ir rxbf_group_compact:virus:$(HANDOFF_IR_COMPACT_GROUP) --ir rxbf_group_compact:virus_swing:$(HANDOFF_IR_COMPACT_GROUP_SWING) \
-		--ir rxbf_top_compact:virus:$(HANDOFF_IR_COMPACT_TOP) --ir rxbf_top_compact:virus_swing:$(HANDOFF_IR_COMPACT_TOP_SWING)
+		--ir rxbf_top_compact:virus:$(HANDOFF_IR_COMPACT_TOP) --ir rxbf_top_compact:virus_swing:$(HANDOFF_IR_COMPACT_TOP_SWING) \
+		--grade-group $(HANDOFF_GRADE_GROUP) --grade-top $(HANDOFF_GRADE_TOP) \
+		--ir rxbf_group_1150:virus:$(HANDOFF_IR_GRADE_GROUP) --ir rxbf_group_1150:virus_swing:$(HANDOFF_IR_GRADE_GROUP_SWING) \
+		--ir rxbf_top_1150:virus:$(HANDOFF_IR_GRADE_TOP) --ir rxbf_top_1150:virus_swing:$(HANDOFF_IR_GRADE_TOP_SWING)
 
 .PHONY: handoff
 handoff: $(HANDOFF)/README.txt

@@ -4,6 +4,7 @@
 # ============================================================================
 """Usage: handoff_manifest.py --handoff DIR --group DIR --top DIR [--eco1 DIR]
                               [--compact-group DIR --compact-top DIR]
+                              [--grade-group DIR --grade-top DIR]
                               --ir NAME:WORKLOAD:RUN ...
 """
 import argparse
@@ -19,16 +20,23 @@ CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift", "capture")
 NETS = ("VDD", "VSS")
 
-# Views by name: the two levels of release 1.0, the top of release 1.1 and
-# the two compact levels of release 2.0
+# Views by name: the two levels of release 1.0, the top of release 1.1, the
+# two compact levels of release 2.0 and the two levels of the 1.15 GHz grade
+# of release 3.0
 FINAL_DB = {"rxbf_group": "11_eco.odb", "rxbf_top": "10_final.odb", "rxbf_top_eco1": "12_final.odb",
-            "rxbf_group_compact": "11_eco.odb", "rxbf_top_compact": "10_final.odb"}
-STAGE_BEFORE = {"rxbf_top": "9_eco.odb", "rxbf_top_eco1": "11_eco1.odb", "rxbf_top_compact": "9_eco.odb"}
-FLAT = {"rxbf_top": "flat", "rxbf_top_eco1": "flat_eco1", "rxbf_top_compact": "flat_compact"}
-IR_LIMIT = {"rxbf_group": 0.5, "rxbf_top": 1.9, "rxbf_top_eco1": 1.9, "rxbf_group_compact": 0.5, "rxbf_top_compact": 1.9}
+            "rxbf_group_compact": "11_eco.odb", "rxbf_top_compact": "10_final.odb",
+            "rxbf_group_1150": "11_eco.odb", "rxbf_top_1150": "10_final.odb"}
+STAGE_BEFORE = {"rxbf_top": "9_eco.odb", "rxbf_top_eco1": "11_eco1.odb", "rxbf_top_compact": "9_eco.odb",
+                "rxbf_top_1150": "9_eco.odb"}
+FLAT = {"rxbf_top": "flat", "rxbf_top_eco1": "flat_eco1", "rxbf_top_compact": "flat_compact",
+        "rxbf_top_1150": "flat_grade"}
+IR_LIMIT = {"rxbf_group": 0.5, "rxbf_top": 1.9, "rxbf_top_eco1": 1.9, "rxbf_group_compact": 0.5, "rxbf_top_compact": 1.9,
+            "rxbf_group_1150": 0.5, "rxbf_top_1150": 1.9}
 WORKLOADS = {"rxbf_group": ("virus", "virus_swing"), "rxbf_top": ("virus", "virus_swing"), "rxbf_top_eco1": ("virus",),
-             "rxbf_group_compact": ("virus", "virus_swing"), "rxbf_top_compact": ("virus", "virus_swing")}
-VIEWS_TARGET = {"rxbf_group": "make group_handoff", "rxbf_group_compact": "make compact_group_handoff"}
+             "rxbf_group_compact": ("virus", "virus_swing"), "rxbf_top_compact": ("virus", "virus_swing"),
+             "rxbf_group_1150": ("virus", "virus_swing"), "rxbf_top_1150": ("virus", "virus_swing")}
+VIEWS_TARGET = {"rxbf_group": "make group_handoff", "rxbf_group_compact": "make compact_group_handoff",
+                "rxbf_group_1150": "make grade_group_handoff"}
 SRAMS = ("fakeram_256x64", "fakeram7_64x256", "fakeregfile_128x64")
 
 SRAM_TIMING = ("estimate on paths through an SRAM: the kit's SRAM timing is "
@@ -244,10 +252,14 @@ def main(argv):
     parser.add_argument("--eco1", type=pathlib.Path)
     parser.add_argument("--compact-group", type=pathlib.Path)
     parser.add_argument("--compact-top", type=pathlib.Path)
+    parser.add_argument("--grade-group", type=pathlib.Path)
+    parser.add_argument("--grade-top", type=pathlib.Path)
     parser.add_argument("--ir", action="append", default=[])
     args = parser.parse_args(argv[1:])
     if (args.compact_group is None) != (args.compact_top is None):
         parser.error("--compact-group and --compact-top must be given together")
+    if (args.grade_group is None) != (args.grade_top is None):
+        parser.error("--grade-group and --grade-top must be given together")
     out = args.handoff
     level_dir = {"rxbf_group": args.group, "rxbf_top": args.top}
     names = list(LEVELS)
@@ -266,6 +278,13 @@ def main(argv):
         groups.append("rxbf_group_compact")
         tops.append("rxbf_top_compact")
         partition["rxbf_top_compact"] = args.compact_group
+    if args.grade_group:
+        level_dir["rxbf_group_1150"] = args.grade_group
+        level_dir["rxbf_top_1150"] = args.grade_top
+        names += ["rxbf_group_1150", "rxbf_top_1150"]
+        groups.append("rxbf_group_1150")
+        tops.append("rxbf_top_1150")
+        partition["rxbf_top_1150"] = args.grade_group
     readme = out / "README.txt"
     if readme.exists():
         readme.unlink()
@@ -356,6 +375,12 @@ def main(argv):
         lines.append("rxbf_top_compact/, under the cell names rxbf_group and rxbf_top. Its timing")
         lines.append("reports and IR maps carry the names rxbf_group_compact and rxbf_top_compact")
         lines.append("(flat_compact for flat timing), and its top holds the compact partitions.")
+    if args.grade_group:
+        lines.append("")
+        lines.append("The 1.15 GHz speed grade of release 3.0 is in rxbf_group_1150/ and")
+        lines.append("rxbf_top_1150/, under the cell names rxbf_group and rxbf_top. Its timing")
+        lines.append("reports and IR maps carry the names rxbf_group_1150 and rxbf_top_1150")
+        lines.append("(flat_grade for flat timing), and its top holds the grade's partitions.")
     lines.append("")
     lines.append("Source databases")
     lines.append("")
