@@ -28,7 +28,7 @@ GRADE_NETLIST_rxbf_top_1150 := $(GTOP)/synth/rxbf_top.v
 # recipe fails if any other line differs.
 GRADE_SRC := $(BUILD)/grade_src
 $(BUILD)/grade_src.stamp: $(ECO1_SRC)/done FORCE
-	@$(STAMP) $@ $(ECO1)/src.stamp designs/rxbf_top_1150.json scripts/grade_design_json.py grade.mk
+	@$(STAMP) $@ $(ECO1)/src.stamp designs/rxbf_top_1150.json scripts/grade_design_json.py
 
 $(GRADE_SRC)/done: $(BUILD)/grade_src.stamp
 	@echo "release 3.0: the grade's copy of the patched sources"
@@ -229,6 +229,45 @@ $(GTOP)/reports/skew_%.txt: $(GTOP)/final.v $(GTOP)/final.spef flow/skew.tcl flo
 grade_flat_timing: $(BUILD)/grade_flat/flat_timing_slow.txt $(BUILD)/grade_flat/flat_timing_fast.txt
 grade_skew: $(GTOP)/reports/skew_slow.txt $(GTOP)/reports/skew_fast.txt
 
+# Flavour shares at each stage that changes them
+# Synthesis, placement repair, the tree and its repair, the repairs on global
+# and detailed routes, and the final database, each read from its own DEF.
+GRADE_VT_STAGES_rxbf_group := 6_placed 7_cts 8_grt 9_route 11_eco
+GRADE_VT_STAGES_rxbf_top := 6_placed 7_cts 8_route 9_eco 10_final
+GRADE_VT := $(BUILD)/grade_vt
+
+.PHONY: grade_vt_stages
+grade_vt_stages: $(GGROUP)/11_eco.odb $(GTOP)/10_final.odb scripts/vt_share.py scripts/write_stage_def.tcl
+	@mkdir -p $(GRADE_VT)
+	@rm -f $(GRADE_VT)/shares.txt
+	@for module in rxbf_group rxbf_top; do \
+		folder=$(BUILD)/$${module}_1150; \
+		$(PYTHON) scripts/vt_share.py --max-slvt 32 $$folder/synth/$$module.v | sed "s|^|synthesis: |" >> $(GRADE_VT)/shares.txt; \
+		stages="$(GRADE_VT_STAGES_rxbf_group)"; [ $$module = rxbf_top ] && stages="$(GRADE_VT_STAGES_rxbf_top)"; \
+		for stage in $$stages; do \
+			$(GRADE_ENV) RXBF_LEVEL=$$module RXBF_BUILD=$(GRADE_VT) RXBF_BLOCK=$(GGROUP) \
+				RXBF_DEF_ODB=$$folder/$$stage.odb RXBF_DEF_OUT=$(GRADE_VT)/$${module}_$$stage.def \
+				$(PNR_RUN) scripts/write_stage_def.tcl > $(GRADE_VT)/$${module}_$$stage.log 2>&1 \
+				|| { tail -20 $(GRADE_VT)/$${module}_$$stage.log; exit 1; }; \
+			$(PYTHON) scripts/vt_share.py --max-slvt 32 $(GRADE_VT)/$${module}_$$stage.def | sed "s|^|$$stage: |" >> $(GRADE_VT)/shares.txt; \
+			rm -f $(GRADE_VT)/$${module}_$$stage.def; \
+		done; \
+	done
+	@cat $(GRADE_VT)/shares.txt
+
+# Flavours of the flops that feed the partition's SRAM inputs, against
+# release 1.0's partition
+.PHONY: grade_sram_flops
+grade_sram_flops: $(GGROUP)/11_eco.odb $(GROUP)/11_eco.odb scripts/sram_input_flops.tcl
+	@mkdir -p $(GRADE_VT)
+	$(GRADE_ENV) RXBF_LEVEL=rxbf_group RXBF_BUILD=$(GRADE_VT) RXBF_BLOCK=$(GGROUP) RXBF_FLOPS_ODB=$(GGROUP)/11_eco.odb \
+		RXBF_OUT=$(GRADE_VT)/sram_flops_grade.txt $(PNR_RUN) scripts/sram_input_flops.tcl > $(GRADE_VT)/sram_flops_grade.log 2>&1 \
+		|| { tail -20 $(GRADE_VT)/sram_flops_grade.log; exit 1; }
+	RXBF_LEVEL=rxbf_group RXBF_BUILD=$(GRADE_VT) RXBF_BLOCK=$(GROUP) RXBF_FLOPS_ODB=$(GROUP)/11_eco.odb \
+		RXBF_OUT=$(GRADE_VT)/sram_flops_release.txt $(PNR_RUN) scripts/sram_input_flops.tcl > $(GRADE_VT)/sram_flops_release.log 2>&1 \
+		|| { tail -20 $(GRADE_VT)/sram_flops_release.log; exit 1; }
+	@cat $(GRADE_VT)/sram_flops_grade.txt $(GRADE_VT)/sram_flops_release.txt
+
 # Scan chains of both levels of the grade
 grade_scan_flush: grade_group_handoff grade_top_routed
 	$(PYTHON) tests/scan/scan_flush.py rxbf_group rxbf_top \
@@ -312,6 +351,7 @@ signoff_grade_scripts:
 	$(PYTHON) scripts/utilization.py $(GTOP)/final.def $(KIT_LEF) $(GGROUP)/rxbf_group.lef \
 		|| echo "utilization of rxbf_top_1150" >> $(SIGNOFF_FAILED)
 	$(MAKE) grade_cell_count || echo "placed cell count of release 3.0" >> $(SIGNOFF_FAILED)
+	$(MAKE) grade_vt_stages grade_sram_flops || echo "flavour shares of release 3.0" >> $(SIGNOFF_FAILED)
 	@mkdir -p runs/ir
 	for net in VDD VSS; do \
 		$(PYTHON) scripts/ir_map.py $(BUILD)/signoff/rxbf_group_1150/ir $$net $(SUPPLY_V) 0.5 runs/ir/rxbf_group_1150_virus_$$net \
