@@ -255,18 +255,24 @@ grade_vt_stages: $(GGROUP)/11_eco.odb $(GTOP)/10_final.odb scripts/vt_share.py s
 	done
 	@cat $(GRADE_VT)/shares.txt
 
-# Flavours of the flops that feed the partition's SRAM inputs, against
-# release 1.0's partition
-.PHONY: grade_sram_flops
-grade_sram_flops: $(GGROUP)/11_eco.odb $(GROUP)/11_eco.odb scripts/sram_input_flops.tcl
+# Flavours of the flops that feed the partition's SRAM inputs
+# make sram_flops_release gives release 1.0's for comparison. It is kept out of
+# the grade's chain of make signoff, which must not build release 1.0's
+# partition beside the chain that does.
+.PHONY: grade_sram_flops sram_flops_release
+grade_sram_flops: $(GGROUP)/11_eco.odb scripts/sram_input_flops.tcl
 	@mkdir -p $(GRADE_VT)
 	$(GRADE_ENV) RXBF_LEVEL=rxbf_group RXBF_BUILD=$(GRADE_VT) RXBF_BLOCK=$(GGROUP) RXBF_FLOPS_ODB=$(GGROUP)/11_eco.odb \
 		RXBF_OUT=$(GRADE_VT)/sram_flops_grade.txt $(PNR_RUN) scripts/sram_input_flops.tcl > $(GRADE_VT)/sram_flops_grade.log 2>&1 \
 		|| { tail -20 $(GRADE_VT)/sram_flops_grade.log; exit 1; }
+	@cat $(GRADE_VT)/sram_flops_grade.txt
+
+sram_flops_release: $(GROUP)/11_eco.odb scripts/sram_input_flops.tcl
+	@mkdir -p $(GRADE_VT)
 	RXBF_LEVEL=rxbf_group RXBF_BUILD=$(GRADE_VT) RXBF_BLOCK=$(GROUP) RXBF_FLOPS_ODB=$(GROUP)/11_eco.odb \
 		RXBF_OUT=$(GRADE_VT)/sram_flops_release.txt $(PNR_RUN) scripts/sram_input_flops.tcl > $(GRADE_VT)/sram_flops_release.log 2>&1 \
 		|| { tail -20 $(GRADE_VT)/sram_flops_release.log; exit 1; }
-	@cat $(GRADE_VT)/sram_flops_grade.txt $(GRADE_VT)/sram_flops_release.txt
+	@cat $(GRADE_VT)/sram_flops_release.txt
 
 # Scan chains of both levels of the grade
 grade_scan_flush: grade_group_handoff grade_top_routed
