@@ -9,7 +9,7 @@ foreach name {RXBF_DEF RXBF_PNG FLOW_HOME} {
 # Views and layout
 set lef_dir [file join $::env(FLOW_HOME) platforms asap7 lef]
 read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
-foreach vt {R L} {
+foreach vt {R L SL} {
     read_lef [file join $lef_dir asap7sc7p5t_28_${vt}_1x_220121a.lef]
 }
 foreach m {fakeram_256x64 fakeram7_64x256} {
