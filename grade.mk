@@ -274,6 +274,14 @@ sram_flops_release: $(GROUP)/11_eco.odb scripts/sram_input_flops.tcl
 		|| { tail -20 $(GRADE_VT)/sram_flops_release.log; exit 1; }
 	@cat $(GRADE_VT)/sram_flops_release.txt
 
+# Current through each bump of the grade's top, from its whole run
+.PHONY: grade_bump_currents
+grade_bump_currents: scripts/bump_currents.py
+	@test -f $(BUILD)/signoff/rxbf_top_1150/ir/VDD.current.csv \
+		|| { echo "grade_bump_currents: no IR run of rxbf_top_1150 (signoff run signoff/rxbf_top_1150.toml)"; exit 1; }
+	$(PYTHON) scripts/bump_currents.py signoff/rxbf_top_sources.toml $(BUILD)/signoff/rxbf_top_1150/ir VDD | tail -1
+	$(PYTHON) scripts/bump_currents.py signoff/rxbf_top_sources.toml $(BUILD)/signoff/rxbf_top_1150/ir VSS | tail -1
+
 # Scan chains of both levels of the grade
 grade_scan_flush: grade_group_handoff grade_top_routed
 	$(PYTHON) tests/scan/scan_flush.py rxbf_group rxbf_top \
