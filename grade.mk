@@ -274,6 +274,19 @@ sram_flops_release: $(GROUP)/11_eco.odb scripts/sram_input_flops.tcl
 		|| { tail -20 $(GRADE_VT)/sram_flops_release.log; exit 1; }
 	@cat $(GRADE_VT)/sram_flops_release.txt
 
+# Worst setup path of each path class on the grade's final layouts
+.PHONY: grade_path_classes
+grade_path_classes: $(GGROUP)/11_eco.odb $(GTOP)/10_final.odb $(GTOP)/final.spef scripts/path_classes.tcl
+	@mkdir -p $(GRADE_VT)
+	$(GRADE_ENV) RXBF_LEVEL=rxbf_group RXBF_BUILD=$(GRADE_VT) RXBF_BLOCK=$(GGROUP) RXBF_CLASSES_ODB=$(GGROUP)/11_eco.odb \
+		RXBF_OUT=$(GRADE_VT)/path_classes_group.txt $(PNR_RUN) scripts/path_classes.tcl > $(GRADE_VT)/path_classes_group.log 2>&1 \
+		|| { tail -20 $(GRADE_VT)/path_classes_group.log; exit 1; }
+	$(GRADE_ENV) RXBF_LEVEL=rxbf_top RXBF_BUILD=$(GRADE_VT) RXBF_BLOCK=$(GGROUP) RXBF_CLASSES_ODB=$(GTOP)/10_final.odb \
+		RXBF_CLASSES_SPEF=$(GTOP)/final.spef RXBF_OUT=$(GRADE_VT)/path_classes_top.txt \
+		$(PNR_RUN) scripts/path_classes.tcl > $(GRADE_VT)/path_classes_top.log 2>&1 \
+		|| { tail -20 $(GRADE_VT)/path_classes_top.log; exit 1; }
+	@cat $(GRADE_VT)/path_classes_group.txt $(GRADE_VT)/path_classes_top.txt
+
 # Current through each bump of the grade's top, from its whole run
 .PHONY: grade_bump_currents
 grade_bump_currents: scripts/bump_currents.py
