@@ -10,7 +10,8 @@ failing case were kept. The plan was then fixed. A second review of the fixed
 plan gave findings DR-13 to DR-18. A reading of the landed design gave findings
 DR-19 to DR-21, and DR-22 and DR-23 concern the evidence cited in the tables
 and the records of runs. A review of the plan of the compact derivative
-(release 2.0) gave findings DR-24 to DR-26.
+(release 2.0) gave findings DR-24 to DR-26, and one of the plan of the 1.15 GHz
+speed grade (release 3.0) findings DR-27 to DR-30.
 
 The severities are defined below.
 
@@ -610,3 +611,80 @@ be sound.
      - ``make floorplan_check-rxbf_group_compact`` (69.8%), and
        ``make floorplan_check_test_compact``, which fails a spoiled copy at
        54.0% with its other spoiled items, in CI.
+
+Release 3.0 is the function of release 1.1 laid out afresh for ``clk_core``
+at 0.869 ns in release 1.0's outline (Specification, section 22). The plan of
+the grade was reviewed from the requirements and the whole plan, with the
+kit's Liberty files for cell figures, hunting across normal operation,
+limits, mode changes and the budgets. Its findings are listed below. The
+review found the 369 ps and 227 ps left inside the top, the projections of
+the worst paths, the OCV on the capture clock, the 55% wire share, the
+strobe's wire, the flavours' speeds, the SRAM timing and power scaling, the
+leakage, the IR split, the die areas and the thread budget to be sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - DR-27
+     - high
+     - The 22 output flops capture ``beam_ready`` and launch ``beam_*``,
+       each side with 227 ps less 21 ps of OCV. With the register clocked x
+       after the mean, the ready slack is 206 + 0.95x - R and the output
+       slack 206 - 1.05x - O, so a later clock only moves the failure: both
+       pass only if R + O <= 412 ps. At release 1.0 R is about 266 ps and O
+       155 to 188 ps.
+     - The register is budgeted as one pair. The 22 flops go to SLVT at the
+       top's tree stage, and the repairs take SLVT on the ready path. The
+       input's hold at FF puts delay cells on the same path, so a register
+       clocked before the mean was tried as well; the routed repairs moved
+       it past the 30 ps from the mean that the port registers are held to, and the
+       register stays on the tree (``runs/records/grade_closure.rst``,
+       section 4). No RTL change was needed.
+     - Sign-off's SS setup and ``output_setup`` items of the whole top run
+       (``runs/rxbf_top_1150_signoff.txt``), both sides in the flat timing
+       of the whole design (``make grade_flat_timing``, rows ``beam_ready``
+       and ``output register to beam_*``) and in the hand-off's timing
+       reports.
+   * - DR-28
+     - medium
+     - An SLVT flop that feeds an SRAM input has 31 to 35 ps of clock to
+       output at FF against 46 to 51 ps in RVT, with the SRAM's 50 ps hold
+       unchanged, so each such input needs about 15 ps more hold delay,
+       which costs about 27 ps of setup at SS through HB cells and 1,100 to
+       2,700 more HB cells over the SRAM inputs.
+     - RVT stays the first flavour, so synthesis and the scan swap give the
+       flops RVT unless a path needs more, and no stage moves them to SLVT
+       for hold. Cells are counted again after the first hold repair.
+     - Hold at FF and setup at SS on the SRAM input paths in the partition's
+       sign-off; ``make grade_sram_flops`` (flavours of the flops behind the
+       SRAM inputs against release 1.0's); HB cell and placed cell counts
+       after the first hold repair and at the final layout (Specification,
+       section 22.6).
+   * - DR-29
+     - medium
+     - Clock trees of different flavours at the two levels drift apart
+       between corners (BUFx4 slows by 1.90 from FF to SS in RVT, 1.80 in
+       LVT, 1.72 in SLVT). Balanced at SS with an RVT top tree over the LVT
+       partition tree, the partition's flops arrive 8 to 14 ps off at FF,
+       against about 10 ps of top hold at FF on the ``grp_*`` paths.
+     - The top's tree takes LVT buffers, as the partition's
+       (``top_clock_vt`` in ``flow/variant.tcl``), so both levels keep one
+       flavour.
+     - Flat timing with hold at FF on paths into and out of each partition
+       (``make grade_flat_timing``) and the skew across the hierarchy at SS
+       and FF (``make grade_skew``).
+   * - DR-30
+     - low
+     - A throughput goal of 17.96 MS/s would lie 0.11% under release 1.1's
+       16.6 scaled to 0.869 ns (17.975), against 0.03% at release 1.1, and
+       relax the target.
+     - The locked goal is 17.97 MS/s.
+     - Bench ``+test=virus`` at ``+period_ns=0.869`` in the grade's
+       sign-off, ``bench_beam_msps`` in the ``goals`` check of the top.
+

@@ -689,3 +689,104 @@ filter under both workloads, 9.52 mV on ``VDD`` at
 ``u_comp_fir.u_hist_hi.u_macro`` and 9.96 mV on ``VSS`` at
 ``u_comp_fir.u_hist_lo.u_macro`` under ``+test=virus``. The row ends, 73.6 um
 from the nearest column of the missing rail, read about 0.8%.
+
+
+12. Release 3.0
+===============
+
+Release 3.0 is the function of release 1.1 laid out afresh for ``clk_core``
+at 869 ps (1.1507 GHz) in the outline of release 1.0 (Specification, section
+22). Its outline, macro places, pins, bump array, grid, ports, resets, scan
+rules and kinds of views are those of release 1.0 (sections 1, 2, 4, 5, 6.1,
+7 and 8), with the interface of release 1.1. Only the clock, the timing inside
+the block and the power change. The AFE then delivers one sample every 16
+cycles (71.9 MS/s a channel) and the block one beam sample every 8 cycles
+(17.97 MS/s a beam). Its views are built by ``make handoff`` in
+``build/handoff/rxbf_group_1150/`` and ``build/handoff/rxbf_top_1150/``,
+under the cell names ``rxbf_group`` and ``rxbf_top``. The figures below come
+from the clean-checkout ``make signoff`` at 79718b0
+(``runs/rxbf_group_1150_signoff.txt``, ``runs/rxbf_top_1150_signoff.txt``).
+
+12.1 Clock
+----------
+
+``clk_core`` runs at 869 ps in ``func`` and ``capture``. ``clk_seq`` (5 ns)
+and scan shift (10 ns) are unchanged, as are the uncertainties (30 ps setup,
+10 ps hold). The insertion of the block from flat timing of the whole design
+(``make grade_skew``) is listed below.
+
+==========  ============================  =======================================
+corner      top registers (ps)            register means of the partitions (ps)
+==========  ============================  =======================================
+SS          320.2 to 365.8 (mean 333.4)   337.3 to 348.8
+FF          198.1 to 219.6 (mean 204.2)   218.2 to 222.1
+==========  ============================  =======================================
+
+The skew across the hierarchy is 45.6 ps at SS and 30.6 ps at FF, and the
+registers of the top on port paths lie within 6.1 ps (SS) and 3.0 ps (FF) of
+the mean arrival. Both levels' clock trees are LVT. Sign-off of the top
+reads a mean latency of 334.4 ps (SS), a skew of 20.2 ps over its registers
+and a clock slew of 43.5 ps (TT), and that of the partition 170.4 ps with
+17.1 ps of skew.
+
+12.2 Port timing as delivered
+-----------------------------
+
+The budgets outside the block are those of section 2.2 in ns, because they
+are the neighbours' delays and the wire across the die. The scan ports of
+``clk_core`` chains have 40% of the period (347.6 ps), and the reset
+assertion reaches each asynchronous register pin within 869 ps in ``func``.
+Inside the block the AFE bus keeps 369 ps, and ``beam_ready`` and the
+``beam_*`` outputs 227 ps each. The 22 output flops that capture
+``beam_ready`` and launch ``beam_*`` are SLVT. The worst slacks of the
+block's port paths at SS are listed below.
+
+=======================================  =============================
+path                                     setup slack at SS
+=======================================  =============================
+``beam_ready`` to the output register    +17.3 ps (sign-off of the top)
+output register to ``beam_*``            +80.7 ps (sign-off of the top)
+``afe_*`` to the partitions' pin flops   +77.6 ps (flat timing)
+=======================================  =============================
+
+12.3 Timing views
+-----------------
+
+The Liberty views of both levels are written one corner a session, as at
+release 1.0 (section 7), from the grade's ``impl`` constraints. The
+partition's view carries its clock tree (insertion 151 to 155 ps at SS and
+98 to 100 ps at FF at its pin), and the top's view the insertion of section
+12.1. The SDC files of each mode name the 869 ps period.
+
+12.4 Power, drop and bumps
+--------------------------
+
+The power and drop figures rest on the SRAM power figures of the
+requirements scaled with the clock (2.71, 4.34 and 3.25 mW) and are
+estimates. They are listed below.
+
+=================  =====  ============================  ===============  ==========================
+level              limit  power, ``+test=virus``        drop VDD / VSS   ``+test=virus_swing``
+=================  =====  ============================  ===============  ==========================
+partition          0.5%   52.66 mW (39.02 mW in SRAMs)  0.232% / 0.229%  50.30 mW, 0.230% / 0.233%
+top (whole block)  1.9%   249.70 mW                     1.542% / 1.485%  252.09 mW, 1.581% / 1.530%
+=================  =====  ============================  ===============  ==========================
+
+The worst drop of the top lies at the beam-history SRAMs of the compression
+filter under both workloads, 10.80 mV on ``VDD`` at
+``u_comp_fir.u_hist_lo.u_macro`` and 10.40 mV on ``VSS`` at
+``u_comp_fir.u_hist_hi.u_macro`` under ``+test=virus``. The partition's worst
+drop lies at (13.8, 94.8) um, just above its upper west history SRAM.
+
+The current through each bump under ``+test=virus`` is the sum of the grid
+segments that leave the M9 under its pad in the top's whole run (``make
+grade_bump_currents``, ``scripts/bump_currents.py``), and is listed below.
+The totals come to 2% over the block's 249.70 mW at 0.70 V, because the
+segments at a pad's edge are counted whole.
+
+===  =====  =======  ========  =========================  ========
+net  bumps  least    mean      greatest                   total
+===  =====  =======  ========  =========================  ========
+VDD  24     1.58 mA  15.15 mA  24.40 mA at (208, 20) um   363.6 mA
+VSS  24     0.60 mA  14.94 mA  31.47 mA at (358, 120) um  358.5 mA
+===  =====  =======  ========  =========================  ========

@@ -41,7 +41,7 @@ before the boxcar is applied, and the history therefore stores single bits.
 After the sum, a third-order CIC decimator and an FIR filter reconstruct the
 signal, as in the repeat-sample beamformer of Deng et al. (section 2.3). Here
 the FIR is a 64-tap compression filter for the coded excitation, whose
-coefficients follow the depth zone. Both papers are listed in section 22.
+coefficients follow the depth zone. Both papers are listed in section 23.
 
 The design has the two levels listed below.
 
@@ -2667,7 +2667,347 @@ passed for the partition and 30 for the top, with every recorded figure
 held by their ``record`` checks (``runs/release_signoff.txt``).
 
 
-22. References
+22. Release 3.0: 1.15 GHz speed grade
+======================================
+
+Release 3.0 is the function of release 1.1 synthesized and laid out afresh
+for ``clk_core`` at 0.869 ns (1.1507 GHz), in the outline of release 1.0, so
+that it takes the same place on the chip. The RTL is the patched copy of
+``make eco1_src``, with no ECO stage. The interface is that of the Interface
+Specification as patched by ECO 1, unchanged but for the clock and the
+rates: the AFE delivers one sample every 16 cycles (71.9 MS/s a channel) and
+the output carries one beam sample every 8 cycles (17.97 MS/s a beam at
+NUM_BEAMS 7). ``clk_seq`` (5 ns), scan shift (10 ns), the uncertainties (30
+ps setup, 10 ps hold), the 5% OCV derates and the port budgets of the top in
+ns are those of release 1.0. The levels are signed off as
+``rxbf_group_1150`` (module ``rxbf_group``) and ``rxbf_top_1150`` (module
+``rxbf_top``), each with a locked limits file of its own name that scales
+the SRAM powers with the clock (2.71, 4.34 and 3.25 mW) and asks for at
+least 17.97 MS/s from the bench run at ``+period_ns=0.869``.
+
+The stages of release 1.0 build both levels (``grade.mk``), run with
+``RXBF_VARIANT=grade``. The settings that differ stand in
+``flow/variant.tcl`` and ``constraints/rxbf_1150.sdc`` and are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - setting
+     - releases 1.0 and 1.1
+     - release 3.0
+     - used by
+   * - ``clk_core`` period (``rxbf_core_period``)
+     - 941 ps
+     - 869 ps
+     - constraints of every level and mode
+   * - top wire to ``afe_strobe`` (``rxbf_grade_strobe_wire``)
+     - 290 ps
+     - 180 ps
+     - partition constraints (section 22.1)
+   * - partition core
+     - from 54% utilization
+     - 128.736 x 129.600 um, release 1.0's
+     - floorplan, floorplan check
+   * - cell flavours of synthesis and repair
+     - RVT, LVT
+     - RVT, LVT, SLVT
+     - every stage (section 22.2)
+   * - top clock buffers
+     - RVT
+     - LVT, as the partition's
+     - top tree (section 22.4)
+   * - output register
+     - as synthesized
+     - 22 flops on SLVT
+     - top tree stage (section 22.1)
+   * - power of the early IR estimate
+     - SRAMs 2.5, 4.0, 3.0 mW
+     - SRAMs 2.71, 4.34, 3.25 mW, logic x 1.083
+     - ``flow/ir.tcl`` (section 22.3)
+
+The bench's expected samples depend on the period, because the command
+stream runs on ``clk_seq``, asynchronous to ``clk_core``. The grade's copy of
+the sources (``make grade_src``) is the patched copy with the grade's period
+in its ``design.json``. Its cases are made again by the model, and
+``tests/gen_cases.py`` lengthens each case in proportion below 0.941 ns
+(1,800 AFE words become 1,950 in ``reset_seq``), which leaves the cases of
+release 1.0 as committed. The copy's bench differs from the patched bench
+only in the folder it reads its cases from.
+
+22.1 Budgets
+------------
+
+Every path loses 72 ps of period against release 1.0. The budgets were
+derived again from the measured paths of release 1.0 and are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - path
+     - budget at 0.869 ns
+   * - ``clk_core`` stage
+     - 869 - 30 = 839 ps less setup, with 5% OCV at SS. About 530 ps of cell
+       delay, 12% less than at release 1.0, which LVT (about 21% faster than
+       RVT at SS) and SLVT (about 33%) on the critical cones give. The
+       channel delay update stays one cycle.
+   * - SRAM output to its first register
+     - 869 - 30 - 218 = 621 ps less that register's setup. The SRAMs do not
+       speed up with the flavours.
+   * - ``afe_*`` in, at the top
+     - 869 - 470 - 30 = 369 ps inside the top.
+   * - ``beam_ready`` in and ``beam_*`` out
+     - 869 - 612 - 30 = 227 ps each inside the top. The 22 flops that
+       capture ``beam_ready`` also launch ``beam_*``, so the register is
+       budgeted as one pair (below).
+
+The partition's port budgets are the project's own and were derived again
+for 0.869 ns. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ports
+     - outside the partition
+   * - ``ctl_*``, ``tbl_*`` and ``rst_core_n`` in, ``grp_*`` out
+     - 55% of the period, 478 ps, for the wires of the top. 361 ps are
+       left inside.
+   * - ``afe_strobe`` in
+     - 650 ps, the 470 ps input delay of the top and 180 ps of top wire.
+       The final top of release 1.0 drives the strobe from its port to the
+       farthest partition pin in 132 ps at SS with the derates
+       (``u_group3``, 70 to 78 ps to the others). With the 290 ps of
+       release 1.0 the partition would keep 79 ps inside, so the wire's
+       allowance follows the measured wire with a margin, and 189 ps are
+       left inside.
+   * - ``afe_data`` in
+     - 590 ps, as at release 1.0. 249 ps are left inside.
+   * - ``scan_in``, ``scan_out``
+     - 627.6 ps, 40% of the period and 280 ps of top wire.
+
+In ``shift`` the strobe has 4.18 ns outside, and the other ports keep the
+figures of release 1.0.
+
+The output register captures ``beam_ready`` through its load enable and
+launches ``beam_*``. With R the ready path plus setup and O the clock to
+output plus the pin driver, and the register clocked x after the mean, the
+ready slack is 206 + 0.95x - R and the output slack 206 - 1.05x - O, so both
+pass only if R + O is at most about 412 ps, whatever x. The 22 flops are set
+to SLVT at the top's tree stage (shorter setup and clock to output), and the
+repair stages take SLVT cells on the ready path where they need them. The
+input's hold at FF (min input delay 0) is the other side of the same path:
+it takes delay cells in front of the register's D pins, which cost setup at
+SS. A register clocked earlier than the mean would need fewer of them, but a
+leaf of its own moved the register 31 to 34 ps before the mean after the
+routed repairs, past the 30 ps of section 16
+(``runs/records/grade_closure.rst``), so the register stays on the tree as
+built. Both slacks are reported together in the flat timing and the
+hand-off's timing reports.
+
+22.2 Cell flavours
+------------------
+
+RVT is the first flavour, so the flops, taps and port buffers of synthesis
+and the scan swap are RVT unless synthesis chose otherwise. Synthesis reads
+the SS libraries of all three flavours and takes LVT and SLVT where a path
+needs them, and every repair stage may change a cell's flavour for setup.
+The partition's clock tree is LVT, as at release 1.0, and the top's is LVT
+too (section 22.4). The flops that feed SRAM inputs are left to synthesis and
+repair: an SLVT flop there would need about 15 ps more hold delay at FF.
+``make grade_sram_flops`` counts the flavours of those flops, and ``make
+grade_vt_stages`` the shares of each level at every stage that changes them
+(section 22.6).
+
+22.3 Power grid and IR
+----------------------
+
+The grid is release 1.0's at both levels. Logic and clock power grow with
+the clock (x 0.941 / 0.869 = 1.083) and the SRAMs take the scaled powers of
+the locked limits. The early estimate (``flow/ir.tcl``) on the grade's
+first placement and the first floorplan's grid, before any change to either,
+read 0.386% on ``VDD``
+and 0.240% on ``VSS`` in the partition (59.6 mW) and 0.808% and 0.807% at
+the top (37.9 mW of the top's own cells and SRAMs, each partition at 59.6
+mW). In the partition the worst points lie in the rows at the west end of
+the focus tables, under the north band (x = 30 to 36 um, y = 118 to 124 um).
+At the top they lie at the row ends, on the partition pin of ``u_group3``
+(``VDD``) and ``u_group0`` (``VSS``) and the end rows beside them, where the
+early estimate reads about twice as high as sign-off (section 21.4).
+
+22.4 Clock tree
+---------------
+
+The partition's tree is built as at release 1.0 (LVT buffers of drive 8 to
+16, 20 ps skew limit). The top's tree takes LVT buffers as well, so that both
+levels keep one flavour: BUFx4 slows by 1.90 from FF to SS in RVT and by
+1.80 in LVT, and trees of different flavours balanced at SS would drift
+apart at FF by 8 to 14 ps against the top's hold on the ``grp_*`` paths.
+The top's pin balancing is derived again from the grade partition's views
+(insertion 151 to 155 ps at SS, 98 to 100 ps at FF), and the clock slew
+limits are those of release 1.0. Skew and boundary hold are measured flat at
+SS and FF (``make grade_skew grade_flat_timing``).
+
+22.5 Sign-off and checks
+------------------------
+
+The grade's levels are signed off with ``signoff/rxbf_group_1150.toml`` and
+``signoff/rxbf_top_1150.toml``, the partition first, each whole run with
+``--record``, and power and ir again on ``+test=virus_swing``. The project's
+scripts run on the grade's final files: the scan flush of both netlists, the
+four-state reset test of the gate-level netlists, flat timing with the
+grade's partition SPEF (setup and hold at SS, hold at FF), the skew across
+the hierarchy at SS and FF, the floorplan checks (54% within 1% and the fixed
+core for the partition, with the spoiled copy that must fail), SLVT share,
+cell count, the flavours by stage and behind the SRAM inputs, and the IR
+maps (``make signoff_grade``).
+
+22.6 Results
+------------
+
+The flavour shares of each level at every stage that changes them (``make
+grade_vt_stages``) are listed below. Macros, taps, fillers and decaps are not
+counted.
+
+==========================  ==========================  =====================
+stage                       partition RVT / LVT / SLVT  top RVT / LVT / SLVT
+==========================  ==========================  =====================
+synthesis                   93.7% / 3.4% / 2.9%         74.5% / 14.7% / 10.8%
+placement repair            88.5% / 7.5% / 4.0%         72.3% / 10.2% / 17.5%
+tree and first hold repair  89.0% / 8.1% / 2.8%         72.2% / 13.8% / 14.0%
+repair on global routes     89.2% / 8.0% / 2.8%         73.0% / 14.0% / 13.0%
+final                       89.2% / 8.0% / 2.8%         72.8% / 13.7% / 13.6%
+==========================  ==========================  =====================
+
+The flops behind the partition's 824 SRAM inputs stay RVT: 777 of 785 are
+RVT, 7 LVT and 1 SLVT (``make grade_sram_flops``), against 780 RVT and 5 LVT
+at release 1.0 (``make sram_flops_release``). The cell counts after the first
+hold repair at 0.869 ns and at the final layout are listed below, with the
+HB delay cells among them.
+
+======================================  =================  ===============
+count                                   release 1.0        release 3.0
+======================================  =================  ===============
+partition, after the first hold repair  22,268 (676 HB)    22,255 (727 HB)
+partition, final                        22,576 (978 HB)    22,483 (957 HB)
+top, after the first hold repair        24,768 (572 HB)    23,040 (395 HB)
+top, final                              25,678 (1,120 HB)  23,657 (807 HB)
+placed cells of the block               115,982            113,589
+======================================  =================  ===============
+
+The grade needs fewer hold cells than release 1.0. Its faster cells shorten
+the minimum paths, but synthesis and the repairs took fewer buffers at the top
+for setup, and the top's LVT tree is 30 ps shorter than release 1.0's RVT
+tree. The placed count is 0.5% over the estimate of 113,000.
+
+The results of the grade's runs are listed below. They come from the
+clean-checkout ``make signoff`` at 79718b0 (``runs/records/grade_signoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - figure
+     - limit
+     - release 3.0, and its run
+   * - whole sign-off, ``+test=virus``
+     - SIGNOFF PASS
+     - partition PASS, 28 checks passed; top PASS, 29 checks passed, its
+       ``levels`` check reading the partition's run
+       (``runs/rxbf_group_1150_signoff.txt``, ``runs/rxbf_top_1150_signoff.txt``)
+   * - setup at SS, 5% OCV, 869 ps
+     - slack >= 0
+     - partition +25.9 ps (``afe_strobe`` input path); top +17.3 ps
+       (``beam_ready`` into ``u_out_stage.beam_data[7]``); whole design flat
+       +7.3 ps (``beam_ready`` into ``beam_valid``) (``make grade_flat_timing``)
+   * - output register (DR-27)
+     - both sides >= 0
+     - ``beam_ready`` side +17.3 ps, ``beam_*`` side +80.7 ps at sign-off of
+       the top; +7.3 ps and +44.9 ps in flat timing
+   * - hold at FF and SS
+     - slack >= 0
+     - partition +4.7 ps (FF), +22.5 ps (SS); top +7.5 ps (FF), +23.0 ps
+       (SS); flat +6.6 ps (FF), +22.5 ps (SS)
+   * - static drop, ``+test=virus``
+     - partition 0.5%, top 1.9%
+     - partition 0.232% (``VDD``), 0.229% (``VSS``); top 1.542%, 1.485%,
+       worst at the beam-history SRAMs (``ir`` of the whole runs, ``runs/ir/``)
+   * - static drop, ``+test=virus_swing``
+     - the same
+     - partition 0.230%, 0.233% (50.30 mW); top 1.581%, 1.530% (252.09 mW)
+       (``power`` and ``ir`` runs)
+   * - power, ``+test=virus`` (TT)
+     - none
+     - partition 52.66 mW, 39.02 mW of it in its six SRAMs; whole design
+       249.70 mW, each partition at its own run's power
+   * - die area
+     - 17,247 and 107,653 um2
+     - 17,246.9 and 107,652.2 um2 (``goals``)
+   * - starting utilization of the partition
+     - 54% within 1%, core 128.736 x 129.600 um
+     - 53.7%, the same core (``make floorplan_check-rxbf_group_1150``)
+   * - SLVT share
+     - at most 32%
+     - partition 2.8%, top 13.6% (``scripts/vt_share.py``)
+   * - ``clk_core`` skew across the hierarchy
+     - within 100 ps; port registers within 30 ps of the mean
+     - 45.6 ps (SS), 30.6 ps (FF); port registers -6.1 ps at most at SS
+       (``make grade_skew``)
+   * - scan chains
+     - at most 800 flops, one clock
+     - 8 a partition (632 and 633 flops) and 40 at the top (25,291 flops,
+       longest 640), all flushed (``make grade_scan_flush``)
+   * - four-state reset
+     - no control output unknown
+     - PASS, ``cmd_ready`` and ``beam_valid`` known at all 2,014 edges
+       (``make grade_reset_x``)
+   * - placed cells
+     - about 113,000
+     - 113,589 (4 x 22,483 + 23,657), 0.5% over (``make grade_cell_count``)
+   * - SRAMs
+     - 27
+     - 27
+   * - ``bench_beam_msps`` at ``+period_ns=0.869``
+     - at least 17.97
+     - 17.980
+   * - bench coverage and mutants
+     - the locked limits
+     - partition 100% of lines and branches, mutants 29 of 30 (19 of 20 in
+       control); top 99.78% of lines and 99.26% of branches, mutants 30 of 30
+       (20 of 20)
+
+22.7 Toward 1.2 GHz
+-------------------
+
+At 1.2 GHz (833 ps) every path loses another 36 ps. The worst paths of each
+class at 0.869 ns, read from the final layouts at SS with the flow's timer
+(``make grade_path_classes``), are listed below.
+
+================================================  ==================  ===============================
+class                                             slack at 869 ps     at 833 ps
+================================================  ==================  ===============================
+partition ``afe_strobe`` to its pin flop          +24.2 ps            about -12 ps
+partition scan ports (40% of the period outside)  +32.1 ps            about +10 ps
+partition ``afe_data`` to its pin flops           +40.8 ps            about +5 ps
+partition register to register (boxcar products)  +45.9 ps            about +10 ps
+top ``beam_ready`` and ``beam_*`` (one register)  +14.9 and +52.2 ps  R + O over 382 ps by about 5 ps
+top coefficient SRAM write data                   +40.5 ps            about +4 ps
+top ``afe_*`` into the partitions                 +97.3 ps            about +61 ps
+SRAM outputs to registers (partition, top)        +425.5, +143.7 ps   positive
+================================================  ==================  ===============================
+
+The output register limits first: with 382 ps for R + O, the ``beam_ready``
+path with its hold cells and the pin driver no longer fit, and the load
+enable's restructuring (section 22.1) or a faster pin driver is the next
+step. The partition's ``afe_strobe`` budget comes next. It is the project's
+own, and the top's strobe wire leaves about 83 ps of its own slack at 0.869
+ns, so the split can move again. The scan ports scale with the period and
+keep about 10 ps. The datapath of the partition (boxcar products, group
+sums), the ``afe_data`` pin flops and the coefficient write data follow,
+within about 10 ps of the limit.
+
+23. References
 ==============
 
 The documents cited are listed below.

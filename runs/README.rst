@@ -726,3 +726,86 @@ not kept.
      - not run
      - not run
      - none
+   * - first layout at 0.869 ns, flow to the ECO stage
+     - 82195e6
+     - rxbf_group_1150
+     - routed, extracted wires (SS setup, FF hold)
+     - +24.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 3599.3
+     - ``records/grade_closure.rst`` (section 1)
+
+   * - first whole sign-off, bench cases made at 0.941 ns
+     - 82195e6
+     - rxbf_group_1150
+     - SIGNOFF FAIL: bench 5 of 14 (expected samples of the wrong period), coverage and mutants not run
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - 3538.4
+     - ``records/grade_closure.rst`` (section 3)
+
+   * - whole sign-off with the grade's cases
+     - 82195e6
+     - rxbf_group_1150
+     - SIGNOFF FAIL on record only (no recorded run yet); 28 other checks passed
+     - +25.9
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 3538.4
+     - ``records/grade_closure.rst`` (section 1)
+
+   * - first top at 0.869 ns, flow to the ECO stage (trial A)
+     - 82195e6
+     - rxbf_top_1150
+     - routed, extracted wires; flat timing -0.1 ps on beam_ready
+     - +5.4
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - not recorded
+     - ``records/grade_closure.rst`` (section 4)
+
+   * - output register trials B to E, 7_cts to 9_eco
+     - e834cdf
+     - rxbf_top_1150
+     - routed; trial E kept (22 output flops SLVT)
+     - +13.0
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - not recorded
+     - ``records/grade_closure.rst`` (section 4)
+
+   * - whole sign-off of trial E (partition GDS streamed again after its run)
+     - e834cdf
+     - rxbf_top_1150
+     - SIGNOFF FAIL on levels and record only; 28 checks passed, drc clean
+     - +17.3
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 3835.3
+     - ``records/grade_closure.rst`` (section 5)
+
+   * - CI on a clean clone with an empty HOME (.ci/run)
+     - 79718b0
+     - all four releases
+     - 16 of 16 steps passed in 894 s, beside make signoff
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - none
