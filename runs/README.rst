@@ -809,3 +809,86 @@ not kept.
      - not run
      - not run
      - none
+   * - whole sign-off with record, in the clean-checkout make signoff
+     - 79718b0
+     - rxbf_group_1150
+     - SIGNOFF PASS, 28 checks passed; 0.232% (VDD), 0.229% (VSS); 52.66 mW
+     - +25.9
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 3538.4
+     - ``rxbf_group_1150_signoff.txt``, ``records/grade_signoff.rst``
+
+   * - whole sign-off with record, in the clean-checkout make signoff
+     - 79718b0
+     - rxbf_top_1150
+     - SIGNOFF PASS, 29 checks passed; 1.542% (VDD), 1.485% (VSS); 249.70 mW
+     - +17.3
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 3835.3
+     - ``rxbf_top_1150_signoff.txt``, ``records/grade_signoff.rst``
+
+   * - power and ir on virus_swing, in the same make signoff
+     - 79718b0
+     - rxbf_group_1150 and rxbf_top_1150
+     - PASS; partition 0.230%, 0.233% (50.30 mW); top 1.581%, 1.530% (252.09 mW)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``ir/rxbf_*_1150_virus_swing_*.txt``
+
+   * - flat timing, skew, scan flush, four-state reset and cell count of release 3.0
+     - 79718b0
+     - whole design, grade
+     - flat +7.3 ps setup (SS), +6.6 ps hold (FF); skew 45.6 ps (SS), 30.6 ps (FF); 48 chains flushed; 113,589 cells
+     - +7.3
+     - 0
+     - +6.6
+     - not run
+     - not run
+     - not run
+     - ``flat/grade_flat_timing_slow_summary.txt``, ``flat/grade_skew_slow.txt``
+
+   * - release run (signoff --release)
+     - 79718b0
+     - rxbf_group_1150
+     - SIGNOFF PASS, 29 checks passed (record 17 of 17)
+     - +25.9
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 3538.4
+     - ``release_signoff.txt``
+
+   * - release run (signoff --release)
+     - 79718b0
+     - rxbf_top_1150
+     - SIGNOFF PASS, 30 checks passed (record 18 of 18)
+     - +17.3
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 3835.3
+     - ``release_signoff.txt``
+
+   * - clean-checkout make signoff (THREADS=12) of all seven configurations, with an empty HOME
+     - 79718b0
+     - releases 1.0, 1.1, 2.0 and 3.0
+     - every step passed in 3 h 26 min; whole runs with record of all seven configurations SIGNOFF PASS, rxbf_top on virus_swing PASS; final DEF, GDS and SDC views of releases 1.0 to 2.0 equal to the 9c251ff build; hand-off 207 files
+     - as at 380e0ae, d258916 and above
+     - 0
+     - as at 380e0ae, d258916 and above
+     - 0
+     - 0
+     - as at 380e0ae, d258916 and above
+     - ``records/grade_signoff.rst``

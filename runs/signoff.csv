@@ -14,6 +14,21 @@ rxbf_group,setup_slack_ns,0.009249
 rxbf_group,synth_cells,20275
 rxbf_group,timed_endpoints,32646
 rxbf_group,wire_length_um,154600
+rxbf_group_1150,bench_beam_msps,17.9804
+rxbf_group_1150,bench_window_end_ns,18526.6
+rxbf_group_1150,bench_window_start_ns,7584.2
+rxbf_group_1150,cell_area_um2,3538.45
+rxbf_group_1150,core_area_um2,16684.2
+rxbf_group_1150,die_area_um2,17246.9
+rxbf_group_1150,excepted_endpoints,0
+rxbf_group_1150,exceptions,6
+rxbf_group_1150,hold_slack_ns,0.004717
+rxbf_group_1150,period_ns,0.869
+rxbf_group_1150,power_mw,52.6578
+rxbf_group_1150,setup_slack_ns,0.025936
+rxbf_group_1150,synth_cells,20247
+rxbf_group_1150,timed_endpoints,32646
+rxbf_group_1150,wire_length_um,152866
 rxbf_group_compact,bench_beam_msps,16.6047
 rxbf_group_compact,bench_window_end_ns,19474.5
 rxbf_group_compact,bench_window_start_ns,7625.39
@@ -45,6 +60,22 @@ rxbf_top,setup_slack_ns,0.019617
 rxbf_top,synth_cells,20144
 rxbf_top,timed_endpoints,33485
 rxbf_top,wire_length_um,363563
+rxbf_top_1150,bench_beam_msps,17.9804
+rxbf_top_1150,bench_window_end_ns,18526.6
+rxbf_top_1150,bench_window_start_ns,7584.2
+rxbf_top_1150,cell_area_um2,3835.27
+rxbf_top_1150,core_area_um2,106023
+rxbf_top_1150,die_area_um2,107652
+rxbf_top_1150,excepted_endpoints,2946
+rxbf_top_1150,exceptions,13
+rxbf_top_1150,hold_slack_ns,0.007526
+rxbf_top_1150,max_delays_ns,10.869
+rxbf_top_1150,period_ns,0.869
+rxbf_top_1150,power_mw,249.702
+rxbf_top_1150,setup_slack_ns,0.017293
+rxbf_top_1150,synth_cells,19311
+rxbf_top_1150,timed_endpoints,33491
+rxbf_top_1150,wire_length_um,337511
 rxbf_top_compact,bench_beam_msps,16.6047
 rxbf_top_compact,bench_window_end_ns,19474.5
 rxbf_top_compact,bench_window_start_ns,7625.39
