@@ -892,3 +892,14 @@ not kept.
      - 0
      - as at 380e0ae, d258916 and above
      - ``records/grade_signoff.rst``
+   * - CI on a clean clone with an empty HOME (.ci/run)
+     - e502c47
+     - all four releases
+     - 16 of 16 steps passed in 544 s, alone on the machine
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - none
