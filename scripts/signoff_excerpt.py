@@ -4,7 +4,8 @@
 # ============================================================================
 """Usage: signoff_excerpt.py REPORT.json [LABEL]
 
-A figure that the report lacks is printed as "not in the report".
+A figure that the report lacks is printed as "not in the report". Each N/A
+check is followed by its reason from the report.
 """
 import json
 import pathlib
@@ -72,6 +73,10 @@ def main(argv):
         items = check.get("items", [])
         passed = sum(1 for item in items if item.get("status") == "pass")
         print(f"  {check.get('status', '?').upper():<5} {name:<12} {passed} of {len(items)} items passed")
+        # A check that was not judged gives its reason in its notes.
+        if check.get("status") == "n/a":
+            for reason in check.get("notes") or ["none given in the report"]:
+                print(f"{'':21}reason: {reason}")
 
     # Items that did not pass
     print()

@@ -9,9 +9,9 @@ cd "$(dirname "$0")/../.."
 source_build=$1
 placed=$2
 variant=${3:-release}
+work=${4:-$source_build/floorplan_test}
 export RXBF_VARIANT=$variant
 pnr=${PNR_RUN:?PNR_RUN is set by the Makefile}
-work=$source_build/floorplan_test
 rm -rf "$work"
 mkdir -p "$work/reports"
 
@@ -42,6 +42,9 @@ if RXBF_LEVEL=rxbf_group RXBF_BUILD=$work RXBF_CHECK_ODB=$work/spoiled.odb RXBF_
 fi
 
 # Every fault caught
+# The spoiled copy of the speed grade also has a core one grid step wider.
+core_fault=
+[ "$variant" = grade ] && core_fault='FAIL  core 129.168 x 129.600 um (release grade keeps 128.736 x 129.600 um)'
 status=0
 for fault in \
     "FAIL  starting utilization $spoiled%" \
@@ -55,7 +58,8 @@ for fault in \
     'FAIL  scan flops on the chains' \
     'FAIL  impl: check_setup' \
     'FAIL  legal placement' \
-    'FAIL  supply pins on their rail: 1 off it'
+    'FAIL  supply pins on their rail: 1 off it' \
+    ${core_fault:+"$core_fault"}
 do
     if grep -q -- "$fault" "$work/check.log"; then
         echo "caught: $fault"

@@ -29,6 +29,14 @@ set die [$block getDieArea]
 place_pin -pin_name afe_strobe -layer M5 -force_to_die_boundary \
     -location [list [dbu2um [expr {[$die xMax] / 2}]] [dbu2um [$die yMax]]]
 
+# Fixed core one grid step wider
+# Only a release that keeps a fixed core is given this fault. The core grows
+# east, so every macro stays inside it and on its grid.
+if {$outline(group_core_w) ne ""} {
+    set core [$block getCoreArea]
+    $block setCoreArea [odb::Rect [$core xMin] [$core yMin] [expr {[$core xMax] + [um2dbu 0.432]}] [$core yMax]]
+}
+
 # Signals allowed up to M7
 $block setMaxRoutingLayer 7
 
