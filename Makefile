@@ -452,10 +452,12 @@ scan_flush: group_handoff top_routed
 # ---------------------------------------------------------------------------
 # Every step runs even after one has failed, and the failed ones are listed
 # at the end and fail the target. Only SIGNOFF PASS passes a whole run. The
-# partition's run comes first because the top's levels check reads it. Three
+# partition's run comes first because the top's levels check reads it. Four
 # chains run side by side: release 1.0 and then ECO 1 (eco/eco1/eco1.mk),
-# release 2.0 (compact.mk) and release 3.0 (grade.mk). Their whole runs wait
-# for each other through a lock, so that each runs alone.
+# release 2.0 (compact.mk), release 3.0 (grade.mk) and release 3.1
+# (spare.mk), which lays out the grade's netlists, synthesized before the
+# chains start. Their whole runs wait for each other through a lock, so that
+# each runs alone.
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 SIGNOFF_ALONE := flock $(BUILD)/signoff.lock
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -471,13 +473,14 @@ PLACED_CELLS = awk '/^COMPONENTS/ {on = 1; next} /^END COMPONENTS/ {on = 0} \
 signoff:
 	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
 	@date +"make signoff: started %F %T"
-	$(MAKE) eco1_src eco1_synth grade_src || echo "patched copies and the ECO's synthesis" >> $(SIGNOFF_FAILED)
+	$(MAKE) eco1_src eco1_synth grade_src grade_synth || echo "patched copies and the ECO's and the grade's synthesis" >> $(SIGNOFF_FAILED)
 	$(MAKE) signoff_release > $(BUILD)/signoff_release.log 2>&1 & release=$$!; \
 		$(MAKE) signoff_compact > $(BUILD)/signoff_compact.log 2>&1 & compact=$$!; \
+		$(MAKE) signoff_spare > $(BUILD)/signoff_spare.log 2>&1 & spare=$$!; \
 		$(MAKE) signoff_grade > $(BUILD)/signoff_grade.log 2>&1; \
-		wait $$release || true; wait $$compact || true
+		wait $$release || true; wait $$compact || true; wait $$spare || true
 	@grep -h -E "^(PASS|FAIL|SIGNOFF|make)" $(BUILD)/signoff_release.log $(BUILD)/signoff_compact.log \
-		$(BUILD)/signoff_grade.log || true
+		$(BUILD)/signoff_grade.log $(BUILD)/signoff_spare.log || true
 	$(MAKE) handoff || echo "hand-off views" >> $(SIGNOFF_FAILED)
 	@date +"make signoff: ended %F %T"
 	$(MAKE) signoff_verdict
@@ -555,3 +558,4 @@ include handoff.mk
 include eco/eco1/eco1.mk
 include compact.mk
 include grade.mk
+include spare.mk

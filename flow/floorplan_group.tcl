@@ -72,9 +72,19 @@ set tbl0_x [snap_near [expr {$cx - $tbl_w}] $grid_x]
 # obstructions fill M1 to M4 to the macro edges, and the 14 nm gap left by
 # snapping the abutting position breaks the metal spacing rules.
 set tbl1_x [snap_up [expr {$tbl0_x + $tbl_w + 0.1}] $grid_x]
-place_block [lindex $tables 0] $tbl0_x $tbl_y R0
-place_block [lindex $tables 1] $tbl1_x $tbl_y MY
-if {$tbl0_x < $west_x + $hist_w + $halo_x + 2.0 || $tbl1_x + $tbl_w > $east_x - $halo_x - 2.0} {
+# With spare islands (RXBF_SPARES=1, release 3.1) the tables stand 8.64 um
+# further apart, so that an island between them reaches the pin registers in
+# the north band above them. The pins keep the places that the abutting
+# tables give them.
+set tbl0_place $tbl0_x
+set tbl1_place $tbl1_x
+if {[info exists ::env(RXBF_SPARES)] && $::env(RXBF_SPARES)} {
+    set tbl0_place [expr {$tbl0_x - 4.32}]
+    set tbl1_place [expr {$tbl1_x + 4.32}]
+}
+place_block [lindex $tables 0] $tbl0_place $tbl_y R0
+place_block [lindex $tables 1] $tbl1_place $tbl_y MY
+if {$tbl0_place < $west_x + $hist_w + $halo_x + 2.0 || $tbl1_place + $tbl_w > $east_x - $halo_x - 2.0} {
     error "rxbf_group: the focus tables do not fit between the history columns"
 }
 if {$tbl_y < $high_y + $hist_h + $halo_y} {

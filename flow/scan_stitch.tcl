@@ -4,7 +4,13 @@
 
 source [file join [file dirname [info script]] common.tcl]
 stage_begin 5_scan_stitch
-open_stage [file join $build_dir 4_global_place.odb]
+# Spare islands (RXBF_SPARES=1, release 3.1) stand between global placement
+# and the stitching, so that their flops join the chains of their clocks.
+if {[info exists ::env(RXBF_SPARES)] && $::env(RXBF_SPARES)} {
+    open_stage [file join $build_dir 4_spares.odb]
+} else {
+    open_stage [file join $build_dir 4_global_place.odb]
+}
 
 # Chains and pin edge by level
 # A chain never mixes clocks, so it needs no lock-up latch.

@@ -35,6 +35,7 @@ background_step() {
     local name=$1
     shift
     echo "== $name (in the background): $*"
+    rm -f "$LOGS/$name.status"
     ( start=$SECONDS; "$@" > "$LOGS/$name.log" 2>&1; echo "$? $((SECONDS - start))" > "$LOGS/$name.status" ) &
     background="$background $name:$!"
 }
@@ -90,6 +91,14 @@ background_step compact make ci_compact THREADS="$THREADS"
 
 # Release 3.0: the grade's partition through placement, also beside release 1.0's
 background_step grade make ci_grade THREADS="$THREADS"
+# Release 3.1: the partition with spare islands, laid out from the grade's
+# netlist. It waits for the grade's step, which makes that netlist and the
+# grade's copy of the sources.
+spare_after_grade() {
+    while [ ! -f "$LOGS/grade.status" ]; do sleep 5; done
+    make ci_spare THREADS="$THREADS"
+}
+background_step spare spare_after_grade
 step unit_group make -C tests/unit_group all four_state asserts
 step unit_top   tests/unit_top/run.sh all
 
