@@ -297,7 +297,15 @@ spare_spoil: $(SGROUP)/final.def $(STOP)/final.def
 		$(foreach s,$(SPARE_STAGES_rxbf_top_spare),$(SPARE_DUMPS)/rxbf_top_spare/$(s).txt)
 
 # Detour budget of a metal-only fix, in a scratch session on the routed top
+# The session edits the routed database in memory and writes no database.
 .PHONY: spare_detour_budget
+spare_detour_budget: $(STOP)/10_final.odb $(STOP)/final.spef $(SPARE_VIEWS) scripts/detour_budget.tcl
+	@mkdir -p $(BUILD)/spare_detour
+	$(SPARE_ENV) RXBF_LEVEL=rxbf_top RXBF_BUILD=$(BUILD)/spare_detour RXBF_BLOCK=$(SGROUP) \
+		RXBF_DETOUR_ODB=$(STOP)/10_final.odb RXBF_DETOUR_SPEF=$(STOP)/final.spef \
+		$(PNR_RUN) scripts/detour_budget.tcl > $(BUILD)/spare_detour/detour_budget.log 2>&1 \
+		|| { tail -5 $(BUILD)/spare_detour/detour_budget.log; exit 1; }
+	@cat $(BUILD)/spare_detour/detour_budget.txt
 
 # Routed pictures
 runs/rxbf_group_spare_routed.png: $(SGROUP)/final.def flow/picture_routed_group.tcl
