@@ -25,12 +25,17 @@ GRADE_NETLIST_rxbf_top_1150 := $(GTOP)/synth/rxbf_top.v
 # with the grade's period in its design.json (from designs/rxbf_top_1150.json)
 # and its cases made again by its own model. The patched bench names its case
 # folder; in the grade's copy that one line names the grade's folder, and the
-# recipe fails if any other line differs.
+# recipe fails if any other line differs. Like the patched copy, it is made
+# under the sign-off lock.
 GRADE_SRC := $(BUILD)/grade_src
 $(BUILD)/grade_src.stamp: $(ECO1_SRC)/done FORCE
 	@$(STAMP) $@ $(ECO1)/src.stamp designs/rxbf_top_1150.json scripts/grade_design_json.py
 
 $(GRADE_SRC)/done: $(BUILD)/grade_src.stamp
+	$(SIGNOFF_ALONE) $(MAKE) --no-print-directory grade_copy
+
+.PHONY: grade_copy
+grade_copy:
 	@echo "release 3.0: the grade's copy of the patched sources"
 	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
 	cd $(ECO1_SRC) && cp -r $(ECO1_COPIED) $(abspath $(GRADE_SRC))/
@@ -41,7 +46,7 @@ $(GRADE_SRC)/done: $(BUILD)/grade_src.stamp
 		|| { echo "grade_src: the bench's case folder is not one line"; exit 1; }
 	$(PYTHON) $(GRADE_SRC)/tests/gen_cases.py > $(BUILD)/grade_gen_cases.log 2>&1 \
 		|| { tail -20 $(BUILD)/grade_gen_cases.log; exit 1; }
-	touch $@
+	touch $(GRADE_SRC)/done
 
 .PHONY: grade_src
 grade_src: $(GRADE_SRC)/done

@@ -20,7 +20,13 @@ $(ECO1)/src.stamp: FORCE
 	@mkdir -p $(ECO1)
 	@$(STAMP) $@ $(ECO1_PATCHES) $(ECO1_COPIED_FILES) eco/eco1/eco1.mk
 
+# The copy is made again under the sign-off lock, so that no whole run reads
+# it while it is removed and written.
 $(ECO1_SRC)/done: $(ECO1)/src.stamp
+	$(SIGNOFF_ALONE) $(MAKE) --no-print-directory eco1_copy
+
+.PHONY: eco1_copy
+eco1_copy:
 	@echo "eco1: patched copy of the sources"
 	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
 	cp -r $(ECO1_COPIED) $(ECO1_SRC)/
@@ -28,7 +34,7 @@ $(ECO1_SRC)/done: $(ECO1)/src.stamp
 	rm -rf $(ECO1_SRC)/tests/cases
 	$(PYTHON) $(ECO1_SRC)/tests/gen_cases.py > $(ECO1)/gen_cases.log 2>&1 \
 		|| { tail -20 $(ECO1)/gen_cases.log; exit 1; }
-	touch $@
+	touch $(ECO1_SRC)/done
 
 .PHONY: eco1_src
 eco1_src: $(ECO1_SRC)/done
