@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.mk: hand-off views of releases 1.0 to 3.0 (make handoff)
+# handoff.mk: hand-off views of releases 1.0 to 3.1 (make handoff)
 # ============================================================================
 
 # Folders and source databases
@@ -37,6 +37,14 @@ HANDOFF_GRADE_TOP_DB     := $(HANDOFF_GRADE_TOP)/10_final.odb
 HANDOFF_GRADE_GROUP_LIBS := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_GRADE_GROUP)/rxbf_group_$(c).lib)
 HANDOFF_GRADE_OUT        := $(HANDOFF)/rxbf_top_1150
 
+# Release 3.1, the grade with spare-cell islands
+HANDOFF_SPARE_GROUP      ?= $(BUILD)/rxbf_group_spare
+HANDOFF_SPARE_TOP        ?= $(BUILD)/rxbf_top_spare
+HANDOFF_SPARE_GROUP_DB   := $(HANDOFF_SPARE_GROUP)/11_eco.odb
+HANDOFF_SPARE_TOP_DB     := $(HANDOFF_SPARE_TOP)/10_final.odb
+HANDOFF_SPARE_GROUP_LIBS := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_SPARE_GROUP)/rxbf_group_$(c).lib)
+HANDOFF_SPARE_OUT        := $(HANDOFF)/rxbf_top_spare
+
 # Sign-off runs for the IR maps
 HANDOFF_IR_GROUP               ?= $(BUILD)/signoff/rxbf_group
 HANDOFF_IR_TOP                 ?= $(BUILD)/signoff/rxbf_top
@@ -51,6 +59,10 @@ HANDOFF_IR_GRADE_GROUP         ?= $(BUILD)/signoff/rxbf_group_1150
 HANDOFF_IR_GRADE_GROUP_SWING   ?= $(BUILD)/so_group_grade_swing
 HANDOFF_IR_GRADE_TOP           ?= $(BUILD)/signoff/rxbf_top_1150
 HANDOFF_IR_GRADE_TOP_SWING     ?= $(BUILD)/so_top_grade_swing
+HANDOFF_IR_SPARE_GROUP         ?= $(BUILD)/signoff/rxbf_group_spare
+HANDOFF_IR_SPARE_GROUP_SWING   ?= $(BUILD)/so_group_spare_swing
+HANDOFF_IR_SPARE_TOP           ?= $(BUILD)/signoff/rxbf_top_spare
+HANDOFF_IR_SPARE_TOP_SWING     ?= $(BUILD)/so_top_spare_swing
 
 # Environment of a level's session, $(2) naming its work folder where it is
 # not the level's
@@ -63,6 +75,11 @@ HANDOFF_COMPACT_ENV = RXBF_VARIANT=compact RXBF_BUILD=$(HANDOFF_WORK)/$(2) RXBF_
 # Sessions of release 3.0 read the grade's partition views, and RXBF_VARIANT
 # selects the grade's constraint files in flow/variant.tcl.
 HANDOFF_GRADE_ENV = RXBF_VARIANT=grade RXBF_BUILD=$(HANDOFF_WORK)/$(2) RXBF_BLOCK=$(HANDOFF_GRADE_GROUP) RXBF_LEVEL=$(1)
+
+# Sessions of release 3.1 read the spare partition's views with the grade's
+# constraints. RXBF_SPARES=1 is set as in spare.mk, although only the
+# floorplan and the chain stitching read it.
+HANDOFF_SPARE_ENV = RXBF_VARIANT=grade RXBF_SPARES=1 RXBF_BUILD=$(HANDOFF_WORK)/$(2) RXBF_BLOCK=$(HANDOFF_SPARE_GROUP) RXBF_LEVEL=$(1)
 
 # ---------------------------------------------------------------------------
 # Partition views
@@ -238,6 +255,53 @@ HANDOFF_FILES += $(HANDOFF_GRADE_OUT)/rxbf_top.lef \
 	$(foreach m,$(HANDOFF_MODES),$(HANDOFF_GRADE_OUT)/rxbf_top_$(m).sdc)
 
 # ---------------------------------------------------------------------------
+# Partition views of release 3.1
+# ---------------------------------------------------------------------------
+# The spare levels keep the cell names as well, in folders of their own.
+$(foreach pair,$(HANDOFF_GROUP_COPIES),$(eval $(call handoff_copy,$(HANDOFF)/rxbf_group_spare/$(word 1,$(subst =, ,$(pair))),$(HANDOFF_SPARE_GROUP)/$(word 2,$(subst =, ,$(pair))),make spare_group_handoff)))
+
+# ---------------------------------------------------------------------------
+# Top views of release 3.1
+# ---------------------------------------------------------------------------
+$(eval $(call handoff_copy,$(HANDOFF_SPARE_OUT)/rxbf_top.gds,$(HANDOFF_SPARE_TOP)/final.gds,make spare_top_routed))
+$(eval $(call handoff_copy,$(HANDOFF_SPARE_OUT)/rxbf_top.v,$(HANDOFF_SPARE_TOP)/final.v,make spare_top_routed))
+
+$(HANDOFF_WORK)/top_spare_views.stamp: FORCE
+	@test -f $(HANDOFF_SPARE_TOP_DB) || { echo "handoff: $(HANDOFF_SPARE_TOP_DB) is missing (make spare_top_routed writes it)"; exit 1; }
+	@$(STAMP) $@ $(FLOW_COMMON) $(GRADE_SDC_rxbf_top) flow/abstract_top.tcl flow/views_sdc_top.tcl \
+		$(HANDOFF_SPARE_TOP_DB) $(HANDOFF_SPARE_GROUP)/rxbf_group.lef $(HANDOFF_SPARE_GROUP_LIBS)
+
+# One corner a session
+$(HANDOFF_SPARE_OUT)/rxbf_top_%.lib: $(HANDOFF_WORK)/top_spare_views.stamp
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@echo "handoff: rxbf_top views of release 3.1, corner $*"
+	$(call HANDOFF_SPARE_ENV,rxbf_top,rxbf_top_spare) RXBF_CORNER=$* RXBF_VIEWS_ODB=$(HANDOFF_SPARE_TOP_DB) RXBF_VIEWS_OUT=$(@D) \
+		$(PNR_RUN) flow/abstract_top.tcl > $(HANDOFF_WORK)/logs/abstract_top_spare_$*.log 2>&1 \
+		|| { tail -30 $(HANDOFF_WORK)/logs/abstract_top_spare_$*.log; exit 1; }
+
+$(HANDOFF_SPARE_OUT)/rxbf_top.lef: $(HANDOFF_SPARE_OUT)/rxbf_top_slow.lib
+	@test -f $@
+$(HANDOFF_SPARE_OUT)/rxbf_top_%.spef: $(HANDOFF_SPARE_OUT)/rxbf_top_%.lib
+	@test -f $@
+
+$(HANDOFF_SPARE_OUT)/rxbf_top_%.sdc: $(HANDOFF_WORK)/top_spare_views.stamp
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@echo "handoff: rxbf_top constraints of release 3.1, mode $*"
+	$(call HANDOFF_SPARE_ENV,rxbf_top,rxbf_top_spare) RXBF_MODE=$* RXBF_VIEWS_ODB=$(HANDOFF_SPARE_TOP_DB) RXBF_VIEWS_OUT=$(@D) \
+		$(PNR_RUN) flow/views_sdc_top.tcl > $(HANDOFF_WORK)/logs/sdc_top_spare_$*.log 2>&1 \
+		|| { tail -30 $(HANDOFF_WORK)/logs/sdc_top_spare_$*.log; exit 1; }
+
+HANDOFF_FILES += $(HANDOFF_SPARE_OUT)/rxbf_top.lef \
+	$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_SPARE_OUT)/rxbf_top_$(c).lib $(HANDOFF_SPARE_OUT)/rxbf_top_$(c).spef) \
+	$(foreach m,$(HANDOFF_MODES),$(HANDOFF_SPARE_OUT)/rxbf_top_$(m).sdc)
+
+# ---------------------------------------------------------------------------
+# Spare maps of release 3.1
+# ---------------------------------------------------------------------------
+$(eval $(call handoff_copy,$(HANDOFF)/rxbf_group_spare/spare_map.tsv,$(HANDOFF_SPARE_GROUP)/spare_map.tsv,make spare_maps))
+$(eval $(call handoff_copy,$(HANDOFF_SPARE_OUT)/spare_map.tsv,$(HANDOFF_SPARE_TOP)/spare_map.tsv,make spare_maps))
+
+# ---------------------------------------------------------------------------
 # Timing reports
 # ---------------------------------------------------------------------------
 $(HANDOFF_WORK)/timing.stamp: FORCE
@@ -264,7 +328,9 @@ $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),\
 	$(eval $(call handoff_timing,rxbf_group,$(HANDOFF_COMPACT_GROUP_DB),$(m),$(c),rxbf_group_compact,$(HANDOFF_WORK)/timing_compact.stamp,HANDOFF_COMPACT_ENV))\
 	$(eval $(call handoff_timing,rxbf_top,$(HANDOFF_COMPACT_TOP_DB),$(m),$(c),rxbf_top_compact,$(HANDOFF_WORK)/timing_compact.stamp,HANDOFF_COMPACT_ENV))\
 	$(eval $(call handoff_timing,rxbf_group,$(HANDOFF_GRADE_GROUP_DB),$(m),$(c),rxbf_group_1150,$(HANDOFF_WORK)/timing_grade.stamp,HANDOFF_GRADE_ENV))\
-	$(eval $(call handoff_timing,rxbf_top,$(HANDOFF_GRADE_TOP_DB),$(m),$(c),rxbf_top_1150,$(HANDOFF_WORK)/timing_grade.stamp,HANDOFF_GRADE_ENV))))
+	$(eval $(call handoff_timing,rxbf_top,$(HANDOFF_GRADE_TOP_DB),$(m),$(c),rxbf_top_1150,$(HANDOFF_WORK)/timing_grade.stamp,HANDOFF_GRADE_ENV))\
+	$(eval $(call handoff_timing,rxbf_group,$(HANDOFF_SPARE_GROUP_DB),$(m),$(c),rxbf_group_spare,$(HANDOFF_WORK)/timing_spare.stamp,HANDOFF_SPARE_ENV))\
+	$(eval $(call handoff_timing,rxbf_top,$(HANDOFF_SPARE_TOP_DB),$(m),$(c),rxbf_top_spare,$(HANDOFF_WORK)/timing_spare.stamp,HANDOFF_SPARE_ENV))))
 
 $(HANDOFF_WORK)/timing_eco1.stamp: FORCE
 	@test -f $(HANDOFF_ECO1_DB) || { echo "handoff: $(HANDOFF_ECO1_DB) is missing (make eco1_routed writes it)"; exit 1; }
@@ -282,6 +348,12 @@ $(HANDOFF_WORK)/timing_grade.stamp: FORCE
 	@test -f $(HANDOFF_GRADE_TOP_DB) || { echo "handoff: $(HANDOFF_GRADE_TOP_DB) is missing (make grade_top_routed writes it)"; exit 1; }
 	@$(STAMP) $@ $(FLOW_COMMON) $(GRADE_SDC_rxbf_group) $(GRADE_SDC_rxbf_top) scripts/level_timing.tcl \
 		$(HANDOFF_GRADE_GROUP_DB) $(HANDOFF_GRADE_TOP_DB) $(HANDOFF_GRADE_GROUP)/rxbf_group.lef $(HANDOFF_GRADE_GROUP_LIBS)
+
+$(HANDOFF_WORK)/timing_spare.stamp: FORCE
+	@test -f $(HANDOFF_SPARE_GROUP_DB) || { echo "handoff: $(HANDOFF_SPARE_GROUP_DB) is missing (make spare_group_routed writes it)"; exit 1; }
+	@test -f $(HANDOFF_SPARE_TOP_DB) || { echo "handoff: $(HANDOFF_SPARE_TOP_DB) is missing (make spare_top_routed writes it)"; exit 1; }
+	@$(STAMP) $@ $(FLOW_COMMON) $(GRADE_SDC_rxbf_group) $(GRADE_SDC_rxbf_top) scripts/level_timing.tcl \
+		$(HANDOFF_SPARE_GROUP_DB) $(HANDOFF_SPARE_TOP_DB) $(HANDOFF_SPARE_GROUP)/rxbf_group.lef $(HANDOFF_SPARE_GROUP_LIBS)
 
 # The flat script stops with an error after writing its report where setup
 # at SS or hold fails. That is a result for the hand-off, so only a run that
@@ -316,6 +388,7 @@ $(eval $(call handoff_flat,flat,$(HANDOFF_TOP),rxbf_top,make top_routed,$(HANDOF
 $(eval $(call handoff_flat,flat_eco1,$(HANDOFF_ECO1),rxbf_top_eco1,make eco1_routed,$(HANDOFF_GROUP),HANDOFF_ENV))
 $(eval $(call handoff_flat,flat_compact,$(HANDOFF_COMPACT_TOP),rxbf_top_compact,make compact_top_routed,$(HANDOFF_COMPACT_GROUP),HANDOFF_COMPACT_ENV))
 $(eval $(call handoff_flat,flat_grade,$(HANDOFF_GRADE_TOP),rxbf_top_1150,make grade_top_routed,$(HANDOFF_GRADE_GROUP),HANDOFF_GRADE_ENV,GRADE_SDC_rxbf_top))
+$(eval $(call handoff_flat,flat_spare,$(HANDOFF_SPARE_TOP),rxbf_top_spare,make spare_top_routed,$(HANDOFF_SPARE_GROUP),HANDOFF_SPARE_ENV,GRADE_SDC_rxbf_top))
 
 # ---------------------------------------------------------------------------
 # IR maps by rail and workload
@@ -349,7 +422,11 @@ $(foreach n,VDD VSS,\
 	$(eval $(call handoff_ir,rxbf_group_1150,virus,$(HANDOFF_IR_GRADE_GROUP),0.5,0.5,$(n),HANDOFF_IR_GRADE_GROUP))\
 	$(eval $(call handoff_ir,rxbf_group_1150,virus_swing,$(HANDOFF_IR_GRADE_GROUP_SWING),0.5,0.5,$(n),HANDOFF_IR_GRADE_GROUP_SWING))\
 	$(eval $(call handoff_ir,rxbf_top_1150,virus,$(HANDOFF_IR_GRADE_TOP),1.9,2.0,$(n),HANDOFF_IR_GRADE_TOP))\
-	$(eval $(call handoff_ir,rxbf_top_1150,virus_swing,$(HANDOFF_IR_GRADE_TOP_SWING),1.9,2.0,$(n),HANDOFF_IR_GRADE_TOP_SWING)))
+	$(eval $(call handoff_ir,rxbf_top_1150,virus_swing,$(HANDOFF_IR_GRADE_TOP_SWING),1.9,2.0,$(n),HANDOFF_IR_GRADE_TOP_SWING))\
+	$(eval $(call handoff_ir,rxbf_group_spare,virus,$(HANDOFF_IR_SPARE_GROUP),0.5,0.5,$(n),HANDOFF_IR_SPARE_GROUP))\
+	$(eval $(call handoff_ir,rxbf_group_spare,virus_swing,$(HANDOFF_IR_SPARE_GROUP_SWING),0.5,0.5,$(n),HANDOFF_IR_SPARE_GROUP_SWING))\
+	$(eval $(call handoff_ir,rxbf_top_spare,virus,$(HANDOFF_IR_SPARE_TOP),1.9,2.0,$(n),HANDOFF_IR_SPARE_TOP))\
+	$(eval $(call handoff_ir,rxbf_top_spare,virus_swing,$(HANDOFF_IR_SPARE_TOP_SWING),1.9,2.0,$(n),HANDOFF_IR_SPARE_TOP_SWING)))
 
 # ---------------------------------------------------------------------------
 # Manifest
@@ -364,7 +441,10 @@ $(HANDOFF)/README.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 		--ir rxbf_top_compact:virus:$(HANDOFF_IR_COMPACT_TOP) --ir rxbf_top_compact:virus_swing:$(HANDOFF_IR_COMPACT_TOP_SWING) \
 		--grade-group $(HANDOFF_GRADE_GROUP) --grade-top $(HANDOFF_GRADE_TOP) \
 		--ir rxbf_group_1150:virus:$(HANDOFF_IR_GRADE_GROUP) --ir rxbf_group_1150:virus_swing:$(HANDOFF_IR_GRADE_GROUP_SWING) \
-		--ir rxbf_top_1150:virus:$(HANDOFF_IR_GRADE_TOP) --ir rxbf_top_1150:virus_swing:$(HANDOFF_IR_GRADE_TOP_SWING)
+		--ir rxbf_top_1150:virus:$(HANDOFF_IR_GRADE_TOP) --ir rxbf_top_1150:virus_swing:$(HANDOFF_IR_GRADE_TOP_SWING) \
+		--spare-group $(HANDOFF_SPARE_GROUP) --spare-top $(HANDOFF_SPARE_TOP) \
+		--ir rxbf_group_spare:virus:$(HANDOFF_IR_SPARE_GROUP) --ir rxbf_group_spare:virus_swing:$(HANDOFF_IR_SPARE_GROUP_SWING) \
+		--ir rxbf_top_spare:virus:$(HANDOFF_IR_SPARE_TOP) --ir rxbf_top_spare:virus_swing:$(HANDOFF_IR_SPARE_TOP_SWING)
 
 .PHONY: handoff
 handoff: $(HANDOFF)/README.txt

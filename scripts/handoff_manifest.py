@@ -5,6 +5,7 @@
 """Usage: handoff_manifest.py --handoff DIR --group DIR --top DIR [--eco1 DIR]
                               [--compact-group DIR --compact-top DIR]
                               [--grade-group DIR --grade-top DIR]
+                              [--spare-group DIR --spare-top DIR]
                               --ir NAME:WORKLOAD:RUN ...
 """
 import argparse
@@ -21,22 +22,25 @@ MODES = ("func", "shift", "capture")
 NETS = ("VDD", "VSS")
 
 # Views by name: the two levels of release 1.0, the top of release 1.1, the
-# two compact levels of release 2.0 and the two levels of the 1.15 GHz grade
-# of release 3.0
+# two compact levels of release 2.0, the two levels of the 1.15 GHz grade of
+# release 3.0 and the two spare levels of release 3.1
 FINAL_DB = {"rxbf_group": "11_eco.odb", "rxbf_top": "10_final.odb", "rxbf_top_eco1": "12_final.odb",
             "rxbf_group_compact": "11_eco.odb", "rxbf_top_compact": "10_final.odb",
-            "rxbf_group_1150": "11_eco.odb", "rxbf_top_1150": "10_final.odb"}
+            "rxbf_group_1150": "11_eco.odb", "rxbf_top_1150": "10_final.odb",
+            "rxbf_group_spare": "11_eco.odb", "rxbf_top_spare": "10_final.odb"}
 STAGE_BEFORE = {"rxbf_top": "9_eco.odb", "rxbf_top_eco1": "11_eco1.odb", "rxbf_top_compact": "9_eco.odb",
-                "rxbf_top_1150": "9_eco.odb"}
+                "rxbf_top_1150": "9_eco.odb", "rxbf_top_spare": "9_eco.odb"}
 FLAT = {"rxbf_top": "flat", "rxbf_top_eco1": "flat_eco1", "rxbf_top_compact": "flat_compact",
-        "rxbf_top_1150": "flat_grade"}
+        "rxbf_top_1150": "flat_grade", "rxbf_top_spare": "flat_spare"}
 IR_LIMIT = {"rxbf_group": 0.5, "rxbf_top": 1.9, "rxbf_top_eco1": 1.9, "rxbf_group_compact": 0.5, "rxbf_top_compact": 1.9,
-            "rxbf_group_1150": 0.5, "rxbf_top_1150": 1.9}
+            "rxbf_group_1150": 0.5, "rxbf_top_1150": 1.9, "rxbf_group_spare": 0.5, "rxbf_top_spare": 1.9}
 WORKLOADS = {"rxbf_group": ("virus", "virus_swing"), "rxbf_top": ("virus", "virus_swing"), "rxbf_top_eco1": ("virus",),
              "rxbf_group_compact": ("virus", "virus_swing"), "rxbf_top_compact": ("virus", "virus_swing"),
-             "rxbf_group_1150": ("virus", "virus_swing"), "rxbf_top_1150": ("virus", "virus_swing")}
+             "rxbf_group_1150": ("virus", "virus_swing"), "rxbf_top_1150": ("virus", "virus_swing"),
+             "rxbf_group_spare": ("virus", "virus_swing"), "rxbf_top_spare": ("virus", "virus_swing")}
 VIEWS_TARGET = {"rxbf_group": "make group_handoff", "rxbf_group_compact": "make compact_group_handoff",
-                "rxbf_group_1150": "make grade_group_handoff"}
+                "rxbf_group_1150": "make grade_group_handoff", "rxbf_group_spare": "make spare_group_handoff"}
+SPARE_MAP_COLUMNS = ("instance", "master", "island", "x_um", "y_um", "domain", "unit", "unit_um")
 SRAMS = ("fakeram_256x64", "fakeram7_64x256", "fakeregfile_128x64")
 
 SRAM_TIMING = ("estimate on paths through an SRAM: the kit's SRAM timing is "
@@ -126,6 +130,50 @@ def check_gds(gds_file, cell, def_file, what):
     if any(abs(a - b) > 0.01 for a, b in zip(box, die)):
         raise Fault("%s: box %s of %s is not the die %s of %s" % (what, box, gds_file, die, def_file))
     return empty
+
+
+def def_spares(def_file):
+    """Names of the spare cells (spare_*) among the COMPONENTS of a DEF."""
+    names = set()
+    inside = False
+    with open(def_file) as handle:
+        for line in handle:
+            if not inside:
+                inside = line.startswith("COMPONENTS ")
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            match = re.match(r"\s*- (spare_\S+) ", line)
+            if match:
+                names.add(match.group(1))
+    return names
+
+
+def spare_map(out, name, level_dir):
+    """Entry of the spare map in the folder NAME of the hand-off, after
+    checking it against the spares of the level's final.def."""
+    source = need(level_dir / "spare_map.tsv", "%s spare map" % name)
+    copy = need(out / name / "spare_map.tsv", "hand-off")
+    layout = need(level_dir / "final.def", name)
+    if source.stat().st_mtime < layout.stat().st_mtime:
+        raise Fault("%s is older than %s: make spare_maps writes it again" % (source, layout))
+    rows = [line.split("\t") for line in source.read_text().splitlines()]
+    if not rows or tuple(rows[0]) != SPARE_MAP_COLUMNS:
+        raise Fault("%s: the header is not %s" % (source, " ".join(SPARE_MAP_COLUMNS)))
+    for number, row in enumerate(rows[1:], 2):
+        if len(row) != len(SPARE_MAP_COLUMNS):
+            raise Fault("%s, line %d: %d columns, not %d" % (source, number, len(row), len(SPARE_MAP_COLUMNS)))
+    untraced = [row[0] for row in rows[1:] if row[5] == "untraced"]
+    if untraced:
+        raise Fault("%s: no clock traced for %s" % (source, ", ".join(untraced)))
+    listed = {row[0] for row in rows[1:]}
+    placed = def_spares(layout)
+    if listed != placed:
+        raise Fault("%s does not list the spares of %s (%d listed, %d placed, %d in one only)" % (
+            source, layout, len(listed), len(placed), len(listed ^ placed)))
+    if digest(source) != digest(copy):
+        raise Fault("%s differs from %s" % (copy, source))
+    return (name + "/spare_map.tsv", "scripts/spare_check.py map on %s (%d spares)" % (layout, len(listed)), "")
 
 
 def ir_source(run_dir, level, level_dir):
@@ -254,12 +302,16 @@ def main(argv):
     parser.add_argument("--compact-top", type=pathlib.Path)
     parser.add_argument("--grade-group", type=pathlib.Path)
     parser.add_argument("--grade-top", type=pathlib.Path)
+    parser.add_argument("--spare-group", type=pathlib.Path)
+    parser.add_argument("--spare-top", type=pathlib.Path)
     parser.add_argument("--ir", action="append", default=[])
     args = parser.parse_args(argv[1:])
     if (args.compact_group is None) != (args.compact_top is None):
         parser.error("--compact-group and --compact-top must be given together")
     if (args.grade_group is None) != (args.grade_top is None):
         parser.error("--grade-group and --grade-top must be given together")
+    if (args.spare_group is None) != (args.spare_top is None):
+        parser.error("--spare-group and --spare-top must be given together")
     out = args.handoff
     level_dir = {"rxbf_group": args.group, "rxbf_top": args.top}
     names = list(LEVELS)
@@ -285,6 +337,15 @@ def main(argv):
         groups.append("rxbf_group_1150")
         tops.append("rxbf_top_1150")
         partition["rxbf_top_1150"] = args.grade_group
+    spares = []
+    if args.spare_group:
+        level_dir["rxbf_group_spare"] = args.spare_group
+        level_dir["rxbf_top_spare"] = args.spare_top
+        names += ["rxbf_group_spare", "rxbf_top_spare"]
+        groups.append("rxbf_group_spare")
+        tops.append("rxbf_top_spare")
+        partition["rxbf_top_spare"] = args.spare_group
+        spares = ["rxbf_group_spare", "rxbf_top_spare"]
     readme = out / "README.txt"
     if readme.exists():
         readme.unlink()
@@ -300,6 +361,10 @@ def main(argv):
     # Top views, written here from its final database
     for name in tops:
         entries += top_views(out, name, level_dir[name], partition[name], databases[name])
+
+    # Spare maps
+    for name in spares:
+        entries.append(spare_map(out, name, level_dir[name]))
 
     # IR maps
     ir_rows = []
@@ -381,6 +446,15 @@ def main(argv):
         lines.append("rxbf_top_1150/, under the cell names rxbf_group and rxbf_top. Its timing")
         lines.append("reports and IR maps carry the names rxbf_group_1150 and rxbf_top_1150")
         lines.append("(flat_grade for flat timing), and its top holds the grade's partitions.")
+    if args.spare_group:
+        lines.append("")
+        lines.append("Release 3.1 is release 3.0 laid out again with spare-cell islands. It is in")
+        lines.append("rxbf_group_spare/ and rxbf_top_spare/, under the cell names rxbf_group and")
+        lines.append("rxbf_top, and its timing reports and IR maps carry the names")
+        lines.append("rxbf_group_spare and rxbf_top_spare (flat_spare for flat timing). Both")
+        lines.append("folders also hold spare_map.tsv, which gives every spare cell of the level")
+        lines.append("with its instance, cell, island, place and nearest control unit, for a")
+        lines.append("metal-only fix.")
     lines.append("")
     lines.append("Source databases")
     lines.append("")
