@@ -779,14 +779,14 @@ filter under both workloads, 10.80 mV on ``VDD`` at
 drop lies at (13.8, 94.8) um, just above its upper west history SRAM.
 
 The current through each bump under ``+test=virus`` is the sum of the grid
-segments that leave the M9 under its pad in the top's whole run (``make
-grade_bump_currents``, ``scripts/bump_currents.py``), and is listed below.
-The totals come to 2% over the block's 249.70 mW at 0.70 V, because the
-segments at a pad's edge are counted whole.
+segments that leave the nodes held at the supply under its pad in the top's
+whole run (``make grade_bump_currents``, ``scripts/bump_currents.py``), so
+that each segment's current is counted once. It is listed below. The totals
+equal the block's 249.70 mW at 0.70 V (356.72 mA).
 
 ===  =====  =======  ========  =========================  ========
 net  bumps  least    mean      greatest                   total
 ===  =====  =======  ========  =========================  ========
-VDD  24     1.58 mA  15.15 mA  24.40 mA at (208, 20) um   363.6 mA
-VSS  24     0.60 mA  14.94 mA  31.47 mA at (358, 120) um  358.5 mA
+VDD  24     1.48 mA  14.86 mA  23.83 mA at (208, 20) um   356.7 mA
+VSS  24     0.60 mA  14.86 mA  31.43 mA at (358, 120) um  356.7 mA
 ===  =====  =======  ========  =========================  ========
