@@ -65,6 +65,27 @@ set port_buffers [buffer_bare_ports BUFx4_ASAP7_75t_[kit_vt_tag [lindex $flow_vt
 detailed_placement
 stage_note $stage "ports given a buffer: $port_buffers"
 
+# Port nets kept
+# With spare islands (RXBF_SPARES=1, release 3.1) the repairs after the tree
+# moved a load of beam_ready ahead of its port buffer, which sign-off's
+# electrical check fails, so the nets between the ports and their buffers are
+# set dont_touch there.
+if {[info exists ::env(RXBF_SPARES)] && $::env(RXBF_SPARES)} {
+    set kept_nets 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set buffered 1
+        foreach iterm [$net getITerms] {
+            if {![is_buffer_inst [$iterm getInst]]} { set buffered 0 }
+        }
+        if {!$buffered || ![llength [$net getITerms]]} continue
+        $net setDoNotTouch 1
+        incr kept_nets
+    }
+    stage_note $stage "port nets set dont_touch: $kept_nets"
+}
+
 # ---------------------------------------------------------------------------
 # Partition insertion delay
 # ---------------------------------------------------------------------------
