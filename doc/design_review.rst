@@ -10,8 +10,9 @@ failing case were kept. The plan was then fixed. A second review of the fixed
 plan gave findings DR-13 to DR-18. A reading of the landed design gave findings
 DR-19 to DR-21, and DR-22 and DR-23 concern the evidence cited in the tables
 and the records of runs. A review of the plan of the compact derivative
-(release 2.0) gave findings DR-24 to DR-26, and one of the plan of the 1.15 GHz
-speed grade (release 3.0) findings DR-27 to DR-30.
+(release 2.0) gave findings DR-24 to DR-26, one of the plan of the 1.15 GHz
+speed grade (release 3.0) findings DR-27 to DR-30, and one of the plan of
+the spare-cell islands (release 3.1) findings DR-31 to DR-35.
 
 The severities are defined below.
 
@@ -688,3 +689,79 @@ leakage, the IR split, the die areas and the thread budget to be sound.
      - Bench ``+test=virus`` at ``+period_ns=0.869`` in the grade's
        sign-off, ``bench_beam_msps`` in the ``goals`` check of the top.
 
+The review of the spare-cell plan (release 3.1) worked a metal-only fix
+through each kind of spare: a flop or a two-flop synchronizer on
+``clk_seq``, a flop behind a clock gate, a gate inserted between two
+registers at the reach, and a fix into an SRAM control input. It found the
+island contents, the insertion stage and the dont_touch rule to be sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - DR-31
+     - high
+     - With every spare flop on ``clk_core``, a fix in the command
+       interface's ``clk_seq`` logic (packet framing, skid register,
+       ``cmd_ready``) needing a flop or a two-flop synchronizer would move a
+       spare's clock pin to a ``clk_seq`` leaf in metal. The flop would then
+       sit on a ``clk_core`` chain, both trees would change load, and a reach
+       check of distance and type alone would still pass.
+     - Islands beside the ``clk_seq`` registers carry their flops on the
+       ``clk_seq`` tree and a ``clk_seq`` chain (4 of the top's 33 islands),
+       and the reach rule asks for an island whose flops are in the
+       register's own clock domain.
+     - ``make spare_reach`` on both final DEFs, by domain, and its spoiled
+       copies, one of them an island near the ``clk_seq`` registers with its
+       flops on ``clk_core`` (``make spare_spoil``); ``make
+       spare_scan_flush``; the floorplan check's one-clock-a-chain item
+       (``make floorplan_check-rxbf_top_spare``).
+   * - DR-32
+     - high
+     - The nearest leaf can be a clock gate's output. A spare flop there
+       clocks only when an unrelated enable is on, so a fix that needs a
+       free-running flop fails equivalence with the resynthesized RTL, and
+       moving its clock pin changes two leaves' loads.
+     - Spare flops join their domain's root net ahead of the tree, so the
+       tree builder puts them only on ungated leaves.
+     - ``make spare_clocks`` (each spare flop's leaf driver, gated or not,
+       and the spare flops per tree), with spoiled copies on a clock gate's
+       output and on the other domain (``make spare_spoil``).
+   * - DR-33
+     - medium
+     - The reach budget counted a 30 um leg as a few ps. An inserted gate
+       adds a leg out and a leg back, each about 1.5 kohm and 5 fF. The
+       outbound leg loads the tapped driver, possibly an LVT or SLVT cell on
+       a path closed by flavour swaps, and an RVT spare of drive 1 at SS
+       drives the return leg: tens of ps.
+     - ECO 2's reach is stated as setup slack at SS over both legs, with
+       their load on the actual drivers, and long legs are driven from the
+       island's BUFx4.
+     - ``make spare_detour_budget`` on the routed top of release 3.1,
+       recorded in the Specification, section 23.4.
+   * - DR-34
+     - medium
+     - A fix that qualifies an SRAM control input from a spare flop gives
+       46 to 51 ps of RVT clock to output and a few ps of gate against 50 ps
+       of SRAM hold and 10 ps of uncertainty at FF, and an island without a
+       delay cell leaves a metal-only fix no way to add one.
+     - Every island carries two HB1xp67 cells, the hold cell that repair
+       puts on SRAM inputs, and ECO 2's budget includes hold at FF.
+     - Island contents on the final netlists (``make spare_reach``, which
+       fails an incomplete island); the SRAM case of ``make
+       spare_detour_budget``; hold at FF in ECO 2's sign-off.
+   * - DR-35
+     - medium
+     - At a 30 um grid the top's north region (about 557 x 53 um less three
+       SRAMs) needs about 30 islands, not 16, and the plan counted the spares
+       apart from the cells while quoting the sum against the estimate.
+     - The top takes islands beside its control units as the reach rule
+       needs and a 40 um grid where none stands within 30 um, 33 in all.
+       Function cells, spares and placed cells are counted apart and summed.
+     - ``make spare_cell_count`` and ``make spare_reach`` (Specification,
+       section 23.6).
