@@ -903,3 +903,58 @@ not kept.
      - not run
      - not run
      - none
+   * - spare partition, first insertion, flow to final layout (release 3.0's floorplan)
+     - before d3c864f
+     - rxbf_group_spare
+     - stage 11_eco; 12 islands, 43 control registers in the north band beyond every island place
+     - +18.6
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - not recorded
+     - ``records/spare_closure.rst``
+   * - spare partition with the focus tables 8.64 um apart, whole run with record
+     - d3c864f
+     - rxbf_group_spare
+     - SIGNOFF PASS, 28 checks; reach of every control register within 26.6 um
+     - +22.5
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 3586.6
+     - ``records/spare_closure.rst``
+   * - spare top, first whole run
+     - 78f6583
+     - rxbf_top_spare
+     - stopped after FAIL electrical (``beam_ready`` meets logic without its port buffer)
+     - +7.4 (flow)
+     - 0
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+     - ``records/spare_closure.rst``
+   * - spare top with its port nets kept, electrical, slack and clocks, then a whole run without record
+     - e746785
+     - rxbf_top_spare
+     - electrical, slack, clocks PASS; the whole run 29 checks passed, record not asked for
+     - +11.8
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 3908.4
+     - ``records/spare_closure.rst``
+   * - CI on a clean clone with an empty HOME (.ci/run)
+     - e746785
+     - all five releases
+     - 17 of 17 steps passed in 784 s, beside make signoff
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - none
