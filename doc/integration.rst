@@ -790,3 +790,82 @@ net  bumps  least    mean      greatest                   total
 VDD  24     1.48 mA  14.86 mA  23.83 mA at (208, 20) um   356.7 mA
 VSS  24     0.60 mA  14.86 mA  31.43 mA at (358, 120) um  356.7 mA
 ===  =====  =======  ========  =========================  ========
+
+13. Release 3.1
+===============
+
+Release 3.1 is release 3.0 laid out again with islands of spare cells at
+both levels (Specification, section 23). It drops into the same place as
+release 3.0: the outline, pins, bump array, grid, ports, clocks, port timing
+and interface are those of section 12, and its views are of the same kinds,
+built by ``make handoff`` in ``build/handoff/rxbf_group_spare/`` and
+``build/handoff/rxbf_top_spare/`` under the cell names ``rxbf_group`` and
+``rxbf_top``. The partition's focus tables stand 4.32 um further apart each
+way than in release 3.0, inside the partition, so its abstract's pins are
+unchanged. Each level's folder also holds its spare map.
+
+13.1 Spare map
+--------------
+
+``spare_map.tsv`` lists every spare cell of the level, one a row, with the
+columns below. A fix in the partition uses the partition's map, whose places
+are in the partition's own coordinates.
+
+==========  ==============================================================
+column      contents
+==========  ==============================================================
+instance    the spare's instance name, ``spare_<island>_<type><n>``
+master      its cell (RVT)
+island      ``c`` (flops on ``clk_core``) or ``s`` (``clk_seq``) and a number
+x_um, y_um  the cell's origin
+domain      the clock of a spare flop, ``-`` for a gate
+unit        the control unit of the nearest control register
+unit_um     the distance to that register, Manhattan
+==========  ==============================================================
+
+13.2 Making a metal-only fix
+----------------------------
+
+A fix is made on the routed databases of release 3.1. Every cell stays where
+it is, and only wires and vias change, so the base layers of release 3.1 are
+reused. A spare gate is taken off its island's tie-low net and wired to the
+nets of the fix. A spare flop keeps its clock, scan enable and chain: its D
+and the net of QN that it drives in the fix are rewired, and its scan output
+stays on its chain, so the scan chains, the clock trees and their loads are
+those of release 3.1. Spares left unused stay on their tie net.
+
+Every register of the control units has a complete island of its own clock
+within 30 um (Specification, section 23.3). The budget to choose a fix
+against is that of the Specification, section 23.4: a tap 30 um from its
+island costs the tapped flop's other paths about 60 to 70 ps of setup at SS,
+and a fix from a spare flop into an SRAM control input needs both of the
+island's HB1xp67 cells for hold at FF. A fix on the output register or on a
+partition's port path is beyond a metal-only change. A fix in the partition
+is made on its routed database, and its new GDS and abstract then enter the
+top in the same place, with the top's routes unchanged.
+
+13.3 Timing, power and drop
+---------------------------
+
+The clock, port budgets and timing views are those of sections 12.1 to
+12.3. The figures of release 3.1 that differ from release 3.0's are listed
+below. They come from the clean-checkout ``make signoff`` at e746785
+(``runs/rxbf_group_spare_signoff.txt``, ``runs/rxbf_top_spare_signoff.txt``).
+
+=============================================  ==========================  ==========================
+figure                                         release 3.0                 release 3.1
+=============================================  ==========================  ==========================
+``beam_ready`` to the output register, SS      +17.3 ps                    +11.8 ps
+output register to ``beam_*``, SS              +80.7 ps                    +66.7 ps
+hold at FF, partition / top                    +4.7 / +7.5 ps              +5.6 / +8.5 ps
+skew across the hierarchy, SS / FF             45.6 / 30.6 ps              47.6 / 24.7 ps
+power, partition / whole block                 52.66 / 249.70 mW           52.86 / 250.79 mW
+drop, partition, VDD / VSS                     0.232% / 0.229%             0.217% / 0.203%
+drop, top, VDD / VSS                           1.542% / 1.485%             1.546% / 1.489%
+drop, top, ``+test=virus_swing``               1.581% / 1.530%             1.584% / 1.532%
+=============================================  ==========================  ==========================
+
+The worst drop of the top lies at the beam-history SRAMs, as in release 3.0.
+The block draws 1.1 mW more than release 3.0. The spares leak and the 162
+spare flops' clock pins toggle, and the layout's repair cells differ as well,
+so the share of the spares was not measured apart.

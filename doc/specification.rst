@@ -41,7 +41,7 @@ before the boxcar is applied, and the history therefore stores single bits.
 After the sum, a third-order CIC decimator and an FIR filter reconstruct the
 signal, as in the repeat-sample beamformer of Deng et al. (section 2.3). Here
 the FIR is a 64-tap compression filter for the coded excitation, whose
-coefficients follow the depth zone. Both papers are listed in section 23.
+coefficients follow the depth zone. Both papers are listed in section 24.
 
 The design has the two levels listed below.
 
@@ -3007,7 +3007,353 @@ keep about 10 ps. The datapath of the partition (boxcar products, group
 sums), the ``afe_data`` pin flops and the coefficient write data follow,
 within about 10 ps of the limit.
 
-23. References
+23. Release 3.1: spare-cell islands
+===================================
+
+Release 3.1 is release 3.0 laid out again at both levels with islands of
+spare gates and flops in its base layers. A block whose cells all serve the
+function can only be fixed after tapeout with every mask made again. With
+spares in place, a later functional fix (ECO 2, release 3.2) can rewire them
+in metal alone and leave every base layer as it is. The function, netlists,
+constraints, outline, pins, bump array and grid are release 3.0's (section
+22), and the levels are signed off as ``rxbf_group_spare`` (module
+``rxbf_group``) and ``rxbf_top_spare`` (module ``rxbf_top``) under release
+3.0's locked limits. The spares are added by the layout flow and are not in
+the RTL.
+
+``spare.mk`` lays out release 3.0's synthesized netlists with the grade's
+settings and ``RXBF_SPARES=1``, which adds the stage ``4_spares``
+(``flow/spares.tcl``) between global placement and the chain stitching. With
+the variable unset, every stage of the earlier releases runs as before.
+
+23.1 Island contents
+--------------------
+
+Each island holds the 17 RVT cells listed below, in three rows about 2.8 um
+wide, every cell on whole sites.
+
+=========  ===================  =====  =========================================
+type       cell                 count  use in a metal-only fix
+=========  ===================  =====  =========================================
+``sdff``   SDFHx1_ASAP7_75t_R   2      a register or a two-flop synchronizer
+``inv``    INVx1_ASAP7_75t_R    2      inversion
+``buf``    BUFx4_ASAP7_75t_R    1      drives a long return leg
+``nand``   NAND2x1_ASAP7_75t_R  2      logic
+``nor``    NOR2x1_ASAP7_75t_R   2      logic
+``and``    AND2x2_ASAP7_75t_R   1      logic
+``or``     OR2x2_ASAP7_75t_R    1      logic
+``xor``    XOR2x1_ASAP7_75t_R   1      compare, toggle
+``aoi``    AOI22x1_ASAP7_75t_R  1      mux, enable
+``oai``    OAI22x1_ASAP7_75t_R  1      mux, enable
+``hb``     HB1xp67_ASAP7_75t_R  2      hold delay into an SRAM input
+``tie``    TIELOx1_ASAP7_75t_R  1      holds every spare input low
+=========  ===================  =====  =========================================
+
+Every spare is named ``spare_<island>_<type><n>``, the island being ``c``
+or ``s`` for the clock of its flops (``clk_core`` or ``clk_seq``) and a
+number (``spare_c05_nand1``). Every input of a spare gate and the flops' D
+sit on the island's tie-low net (``spare_<island>_tie``), and the gates'
+outputs are left open. The flops take the scan enable on SE and join the
+chains of their clock through SI and QN, so that a fix rewires D and QN in
+metal and the flop stays on its tree and chain. Every spare but the flops is
+``dont_touch``, and every spare is fixed where it stands, so no later stage
+sizes, moves or removes it. The tree builder stops at a ``dont_touch`` flop,
+so the flops are left free.
+
+23.2 Placement
+--------------
+
+The islands are placed after global placement, when the registers of the
+control units stand near their final places, and before legalization. The
+stage finds by query the rows (cut at the macro halos by the taps), the
+macros, the blockages, the ports and the registers of the control units
+(``flow/spare_units.txt``), and places each island's cells on free sites
+around a chosen centre. An island never stands in a macro halo, in the
+partition's north band above its highest macro (the focus tables), below the
+top's north region (so never in a channel between partitions), or within 8
+um of a port or of the top's output register (5 um in the rule, with room
+for the port buffers and flops that legalization moves).
+
+The reach rule (section 23.3) decides most places. The registers of each
+clock domain that no island of that domain reaches within 25 um get an
+island at the candidate that reaches the most of them, and the remainder are
+tried again at 30 um. The 25 um leave room for the few um by which
+legalization and repair move a register after global placement. The
+command interface's ``clk_seq`` registers get two islands at least. The
+partition then takes further islands where they are farthest from every
+island, up to 12, and the top takes an island at each point of a 40 um grid
+over its north region that has none within 30 um.
+
+The rule first left 43 of the partition's 323 control registers beyond
+every place: the pin registers of ``u_tbl`` and ``u_ctl`` in the north band
+above the back-to-back focus tables (x = 50 to 76 um, y = 124 to 130 um) lie
+more than 30 um from any row outside the band and the tables' halos (the
+worst 50.3 um). In release 3.1 the tables stand 4.32 um further apart each
+way (a gap of 9.07 um, 4.75 um of rows between the halos), and the islands
+in that gap reach the band. The partition's pins keep the places that the
+abutting tables give them, so its abstract's pins equal release 3.0's.
+
+The island counts are listed below (``reports/spare_islands.txt`` of the
+stage ``4_spares``).
+
+===========  =======  ===================  ======  =====  ======  ==========
+level        islands  by the reach rule    spread  grid   spares  spare flops
+===========  =======  ===================  ======  =====  ======  ==========
+partition    12       9                    3       --     204     24
+top          33       16 (4 on clk_seq)    --      17     561     66
+block        81       --                   --      --     1,377   162
+===========  =======  ===================  ======  =====  ======  ==========
+
+The top needs more islands than the 24 that the plan estimated, because its
+output stage (743 registers) and command interface (1,027) spread over the
+north region, and 16 islands are needed to reach all 2,269 control
+registers before the grid fills the rest.
+
+23.3 Reach and clocking
+-----------------------
+
+Every register of a control unit must have an island within 30 um
+(Manhattan, from the register's origin to the island's centre) that holds
+every spare type and whose flops are on the register's own clock. The units
+are listed in ``flow/spare_units.txt``: at the top the command interface
+(``u_cmd_cdc``, ``u_cmd_decode``, on both clocks), the line sequencer, the
+zone and coefficient control of the compression filter (its sequence, issue
+and history-write registers) and the output stage, and in the partition the
+group control (``u_ctl``) and the focus-table control (``u_tbl`` less its
+word registers). ``scripts/spare_check.py reach`` measures the rule on the
+final DEF and fails on an incomplete island or a register out of reach. The
+results on the final layouts are listed below (``make spare_reach``).
+
+=================================  =========  ===========  =================
+unit                               registers  clock        farthest (um)
+=================================  =========  ===========  =================
+partition group control            71         clk_core     24.7
+partition focus-table control      252        clk_core     26.6
+top command interface              1,027      both         24.2
+top line sequencer                 324        clk_core     24.5
+top zone and coefficient control   175        clk_core     25.1
+top output stage                   743        clk_core     23.1
+=================================  =========  ===========  =================
+
+The spare flops join their domain's root net before the tree is built, so
+that the tree builder clusters them onto the nearest leaves of that tree and
+balances it with them. A leaf behind a clock gate would make a spare an
+enabled register, and neither level has a clock gate on the roots that the
+spares join. ``scripts/spare_check.py clocks`` lists each spare flop's leaf
+driver and fails on a gated path or a domain other than its island's. On
+the final layouts the partition's 24 spare flops sit on ``clk_core`` leaves
+among 5,086 registers, and the top's 58 and 8 on ``clk_core`` (4,553
+registers) and ``clk_seq`` (594), all ungated. The chain stitching puts each
+spare flop on a chain of its own clock (section 23.5).
+
+23.4 Timing budget of a metal-only fix
+--------------------------------------
+
+A fix through a spare adds a leg out to the island and a leg back. The
+budget was estimated on the routed top of release 3.1 in a scratch session
+(``make spare_detour_budget``, ``scripts/detour_budget.tcl``). For each top
+unit a register 24 to 31 um from an island is tapped by the island's NAND2
+(both inputs on the tapped net), and the NAND2 drives the D of a second
+register of the unit (a) directly or (b) through the island's BUFx4. A fifth
+case drives the coefficient SRAM's write enable from the island's spare flop
+through the NAND2 with none, one or both HB1xp67 cells. The edits are made
+in memory and never written. New nets have no routed wires, so each slack is
+timed on placement estimates before and after the edit, and the change is
+added to the routed slack. The results are listed below (ps, setup at SS,
+hold at FF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 14 14 20 14
+
+   * - unit (tap leg, return leg)
+     - case
+     - detour setup
+     - detour hold (estimated)
+     - other loads of the tapped net, change (to)
+     - SRAM pin hold (estimated)
+   * - command interface (26 um, 24 um)
+     - a / b
+     - +511 / +526
+     - +85.5 / +88.0
+     - -65.4 (+483.0)
+     - --
+   * - line sequencer (24 um, 25 um)
+     - a / b
+     - +563 / +559
+     - +63.9 / +70.0
+     - -57.3 (+97.0)
+     - --
+   * - zone and coefficient control (31 um, 27 um)
+     - a / b
+     - +434 / +439
+     - +71.7 / +74.1
+     - -59.7 (+324.2)
+     - --
+   * - output stage (28 um, 27 um)
+     - a / b
+     - +522 / +531
+     - +68.5 / +72.7
+     - -66.8 (+263.0)
+     - --
+   * - coefficient SRAM write enable, from the spare flop (1 um, 11 um)
+     - i / ii / iii
+     - +652 / +603 / +578
+     - --
+     - -24.3 (+685.2)
+     - -14.1 / +10.0 / +20.3
+
+The detours themselves keep hundreds of ps of setup, because each is a
+single stage from a flop. The cost falls on the tapped driver: every
+launching flop is an RVT SDFHx1, whose QN drives the extra 7 fF of two gate
+inputs and 24 to 31 um of wire, and the other paths from that flop lose 57
+to 67 ps at SS. The BUFx4 helps only the return leg. The reach budget that
+ECO 2 is chosen against is therefore:
+
+* a net tapped at up to 30 um from its island must have at least 70 ps of
+  setup slack on its other paths at SS, or be tapped nearer the island or
+  at a stronger driver;
+* the return leg to a register costs nothing that matters at this reach,
+  and the BUFx4 is for legs beyond it or for several loads;
+* a spare flop that drives an SRAM control input needs both HB1xp67 cells:
+  hold at FF is -14.1 ps with the NAND2 alone, +10.0 ps with one and +20.3
+  ps with both (estimated wires). Adding the difference between the routed
+  and the estimated slack of the pin's present path, which belongs to that
+  path and not to the detour, gives -4.0 ps with both, so such a fix must be
+  checked for hold at FF on its own routes in ECO 2's sign-off and may need
+  the BUFx4 as a third delay.
+
+Hold at FF stays above +63 ps on every register detour. Slew and load limits
+after the edit, and the shift and capture modes, are not estimated.
+
+23.5 Sign-off and checks
+------------------------
+
+Both levels are signed off with ``signoff/rxbf_group_spare.toml`` and
+``signoff/rxbf_top_spare.toml``, the partition first, each whole run with
+``--record``, and power and ir again on ``+test=virus_swing``. No structure
+exception was needed for the spares: sign-off's ``structure`` check passed
+without an entry for them. The project's scripts of release 3.0 run on the
+final files (scan flush, four-state reset, flat timing, skew across the
+hierarchy, floorplan checks with the spoiled copy, SLVT share, IR maps), and
+with them the checks of the spares, each seen to fail on spoiled copies of
+the final layouts (``make spare_spoil``, ``tests/spares/``):
+
+* reach by domain and island contents (``make spare_reach``);
+* the spare flops' leaves (``make spare_clocks``);
+* function cells, spares and placed cells against the estimate (``make
+  spare_cell_count``);
+* the spares of every stage against those of ``4_spares``: the same cells,
+  masters, places, orientations and fixed status, ``dont_touch`` on all but
+  the flops, and the placement rules on the last stage (``make
+  spare_stages-rxbf_group_spare spare_stages-rxbf_top_spare``,
+  ``scripts/spare_stages.py``);
+* the spare map of each level for the hand-off (``make spare_maps``).
+
+23.6 Results
+------------
+
+The results of release 3.1 are listed below beside those of release 3.0.
+They come from the clean-checkout ``make signoff`` at e746785
+(``runs/records/spare_signoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 29 29
+
+   * - figure
+     - limit
+     - release 3.0
+     - release 3.1, and its run
+   * - whole sign-off, ``+test=virus``
+     - SIGNOFF PASS
+     - partition PASS (28 checks), top PASS (29)
+     - partition PASS (28 checks), top PASS (29), its ``levels`` check
+       reading the partition's run (``runs/rxbf_group_spare_signoff.txt``,
+       ``runs/rxbf_top_spare_signoff.txt``)
+   * - setup at SS, 869 ps
+     - slack >= 0
+     - partition +25.9 ps, top +17.3 ps, flat +7.3 ps
+     - partition +22.5 ps (``scan_in[3]`` into a pin flop's scan input),
+       top +11.8 ps (``beam_ready`` into ``beam_index[0]``), flat +13.5 ps
+       (``make spare_flat_timing``)
+   * - output register (DR-27)
+     - both sides >= 0
+     - ``beam_ready`` +17.3 ps, ``beam_*`` +80.7 ps; flat +7.3 ps and
+       +44.9 ps
+     - ``beam_ready`` +11.8 ps, ``beam_*`` +66.7 ps at sign-off of the top;
+       +13.5 ps and +26.8 ps in flat timing
+   * - hold at FF and SS
+     - slack >= 0
+     - partition +4.7 ps (FF), top +7.5 ps (FF)
+     - partition +5.6 ps (FF), +24.2 ps (SS); top +8.5 ps (FF), +23.5 ps
+       (SS); flat +6.8 ps (FF), +23.5 ps (SS)
+   * - static drop, ``+test=virus``
+     - partition 0.5%, top 1.9%
+     - partition 0.232%, 0.229%; top 1.542%, 1.485%
+     - partition 0.217% (``VDD``), 0.203% (``VSS``); top 1.546%, 1.489%,
+       worst at the beam-history SRAMs (``runs/ir/``)
+   * - static drop, ``+test=virus_swing``
+     - the same
+     - partition 0.230%, 0.233%; top 1.581%, 1.530%
+     - partition 0.211%, 0.202% (50.49 mW); top 1.584%, 1.532% (253.2 mW)
+   * - power, ``+test=virus`` (TT)
+     - none
+     - partition 52.66 mW, whole design 249.70 mW
+     - partition 52.86 mW, whole design 250.79 mW
+   * - SLVT share
+     - at most 32%
+     - partition 2.8%, top 13.6%
+     - partition 1.6%, top 14.9% (``scripts/vt_share.py``)
+   * - ``clk_core`` skew across the hierarchy
+     - within 100 ps; port registers within 30 ps of the mean
+     - 45.6 ps (SS), 30.6 ps (FF)
+     - 47.6 ps (SS), 24.7 ps (FF); port registers within 15.7 ps (SS) and
+       8.3 ps (FF) of the mean (``make spare_skew``)
+   * - scan chains
+     - at most 800 flops, one clock
+     - 8 a partition, 40 at the top (25,291 flops)
+     - 8 a partition (635 and 636 flops with the 24 spare flops), 40 at the
+       top (25,453 flops, longest 648), all flushed (``make
+       spare_scan_flush``)
+   * - four-state reset
+     - no control output unknown
+     - PASS
+     - PASS, ``cmd_ready`` and ``beam_valid`` known at all 2,014 edges
+       (``make spare_reset_x``)
+   * - cells
+     - about 113,000
+     - 113,589 placed, 0.5% over
+     - function cells 113,994 (4 x 22,592 + 23,626), 0.9% over; spares
+       1,377 (4 x 204 + 561); placed 115,371 (``make spare_cell_count``)
+   * - reach of the control registers
+     - 30 um, every spare type, own clock
+     - --
+     - every register of the six units, farthest 26.6 um (``make
+       spare_reach``)
+   * - spares through the stages
+     - none sized, moved or removed
+     - --
+     - 204 and 561 spares with the masters, places and orientations of
+       ``4_spares`` at every later stage (``make spare_stages-*``)
+   * - ``bench_beam_msps`` at ``+period_ns=0.869``
+     - at least 17.97
+     - 17.980
+     - 17.980
+   * - bench coverage and mutants
+     - the locked limits
+     - partition 100%, 100%, mutants 29 of 30 (19 of 20); top 99.78%,
+       99.26%, 30 of 30 (20 of 20)
+     - the same figures (the RTL and bench are release 3.0's)
+
+Hold at FF is 0.9 ps better in the partition and 1.0 ps better at the top
+than in release 3.0, so the spares did not take the thin margins of
+release 3.0. The ``beam_ready`` side lost 5.5 ps and the output side 14.0 ps
+at sign-off, while the flat ``beam_ready`` path gained 6.2 ps and the flat
+output side lost 18.1 ps. The nearest island stands 6.3 um from the output
+register.
+
+24. References
 ==============
 
 The documents cited are listed below.
