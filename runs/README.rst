@@ -958,3 +958,14 @@ not kept.
      - not run
      - not run
      - none
+   * - clean-checkout make signoff (THREADS=12) of all nine configurations, with an empty HOME
+     - e746785
+     - releases 1.0, 1.1, 2.0, 3.0 and 3.1
+     - every step passed in 2 h 47 min; whole runs with record of all nine configurations SIGNOFF PASS, rxbf_top on virus_swing PASS, release runs of both 3.1 levels PASS; final DEF, GDS and SDC views of releases 1.0 to 3.0 equal to the 79718b0 build; hand-off 269 files
+     - partition +22.5, top +11.8 (3.1); the others as at 79718b0
+     - 0
+     - partition +5.6, top +8.5 (3.1); the others as at 79718b0
+     - 0
+     - 0
+     - 3586.6 and 3908.4 (3.1)
+     - ``records/spare_signoff.rst``

@@ -44,6 +44,21 @@ rxbf_group_compact,setup_slack_ns,0.001226
 rxbf_group_compact,synth_cells,20275
 rxbf_group_compact,timed_endpoints,32646
 rxbf_group_compact,wire_length_um,147742
+rxbf_group_spare,bench_beam_msps,17.9804
+rxbf_group_spare,bench_window_end_ns,18526.6
+rxbf_group_spare,bench_window_start_ns,7584.2
+rxbf_group_spare,cell_area_um2,3586.58
+rxbf_group_spare,core_area_um2,16684.2
+rxbf_group_spare,die_area_um2,17246.9
+rxbf_group_spare,excepted_endpoints,0
+rxbf_group_spare,exceptions,6
+rxbf_group_spare,hold_slack_ns,0.005551
+rxbf_group_spare,period_ns,0.869
+rxbf_group_spare,power_mw,52.8561
+rxbf_group_spare,setup_slack_ns,0.0225
+rxbf_group_spare,synth_cells,20247
+rxbf_group_spare,timed_endpoints,32718
+rxbf_group_spare,wire_length_um,157922
 rxbf_top,bench_beam_msps,16.6047
 rxbf_top,bench_window_end_ns,19474.5
 rxbf_top,bench_window_start_ns,7625.39
@@ -108,3 +123,19 @@ rxbf_top_eco1,setup_slack_ns,0.019617
 rxbf_top_eco1,synth_cells,19762
 rxbf_top_eco1,timed_endpoints,33491
 rxbf_top_eco1,wire_length_um,363610
+rxbf_top_spare,bench_beam_msps,17.9804
+rxbf_top_spare,bench_window_end_ns,18526.6
+rxbf_top_spare,bench_window_start_ns,7584.2
+rxbf_top_spare,cell_area_um2,3908.37
+rxbf_top_spare,core_area_um2,106023
+rxbf_top_spare,die_area_um2,107652
+rxbf_top_spare,excepted_endpoints,2946
+rxbf_top_spare,exceptions,13
+rxbf_top_spare,hold_slack_ns,0.008498
+rxbf_top_spare,max_delays_ns,10.869
+rxbf_top_spare,period_ns,0.869
+rxbf_top_spare,power_mw,250.792
+rxbf_top_spare,setup_slack_ns,0.011766
+rxbf_top_spare,synth_cells,19311
+rxbf_top_spare,timed_endpoints,33689
+rxbf_top_spare,wire_length_um,347787
