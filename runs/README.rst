@@ -969,3 +969,14 @@ not kept.
      - 0
      - 3586.6 and 3908.4 (3.1)
      - ``records/spare_signoff.rst``
+   * - CI on a clean clone with an empty HOME (.ci/run)
+     - 6169de1
+     - all five releases
+     - 17 of 17 steps passed in 377 s, alone on the machine
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - none

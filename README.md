@@ -111,7 +111,7 @@ and NumPy it needs.
 
 | command | what it does |
 | --- | --- |
-| `make test` | the test command, which CI runs: generated cases, unit tests, signoff's lock, design, bench, coverage and mutants at both levels and on the ECO's copy, and the partitions of releases 1.0, 2.0, 3.0 and 3.1 through placement with flow checks in every mode, floorplan checks (and a spoiled copy that must fail), equivalence of the placed netlist and `signoff --early` (17 of 17 steps in 784 s at `e746785` on a clean clone with an empty HOME, beside `make signoff`) |
+| `make test` | the test command, which CI runs: generated cases, unit tests, signoff's lock, design, bench, coverage and mutants at both levels and on the ECO's copy, and the partitions of releases 1.0, 2.0, 3.0 and 3.1 through placement with flow checks in every mode, floorplan checks (and a spoiled copy that must fail), equivalence of the placed netlist and `signoff --early` (17 of 17 steps on a clean clone with an empty HOME: 784 s at `e746785` beside `make signoff`, 377 s at `6169de1` alone) |
 | `make group_handoff top_routed` | release 1.0's levels, in `build/rxbf_group/` and `build/rxbf_top/` |
 | `make eco1_routed` | ECO 1 on the routed top of release 1.0 |
 | `make compact_group_handoff compact_top_routed` | release 2.0's levels |
