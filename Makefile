@@ -559,3 +559,4 @@ include eco/eco1/eco1.mk
 include compact.mk
 include grade.mk
 include spare.mk
+include eco/eco2/eco2.mk
