@@ -275,7 +275,8 @@ listed below.
    power-up and kept across both resets, before the first ``LINE`` that uses
    them.
 
-Either reset may be applied alone in operation. In functional use
+Either reset may be applied alone in operation. They may also overlap for
+any time. Only power-up needs the three cycles together. In functional use
 ``scan_en`` and ``test_mode`` are held low.
 
 

@@ -276,19 +276,25 @@ opcodes are listed below.
   moment. If a line is pending, the decoder waits and takes the header in the
   frame in which the pending line starts. A ``LINE`` does not wait for the
   output queue.
-* Start. A taken line starts in frame ``S = max(O + 1, S' + 10 + 4K')``,
-  where ``S'`` and ``K'`` are the start frame and length of the line before it
-  (section 5.3).
+* Start. A taken line starts in frame ``S = max(O + 1, R' + 1 + 4K')``,
+  where ``R'`` and ``K'`` are the first run frame and length of the line
+  before it (``R' = S' + 9`` for its start frame ``S'``, unless moved as in
+  section 5.3).
 * ``FOCUS_WR`` waits until no line is pending or running in the partitions.
   It then writes the word into table ``[4]`` at the address in each partition
   of the mask. Lines taken after it use the new word, and no line in the
-  partitions sees a table written under it.
+  partitions sees a table written under it. One that waits for a line is
+  taken in frame cycle 1 of the second frame after that line's last run
+  frame.
 * ``BANK_SWAP`` swaps the active and the shadow coefficient bank at once.
   Lines whose headers come after it use the new active bank, and lines
   before it keep theirs to their last output.
 * ``COEF_WR`` writes the word into the shadow bank, which is the bank that is
   not active when the decoder takes its header. It waits while a line taken
-  earlier that uses that bank has outputs still to compute.
+  earlier that uses that bank has outputs still to compute. One that waits
+  for a line is taken in the cycle after the filter computes that line's
+  last sample, two cycles before that sample is offered when ``beam_ready``
+  is high and the queue empty.
 * After a core reset the active bank is bank 0.
 
 Uncertainty of the origin. If the transfer of the header at the ``cmd_``
@@ -329,8 +335,7 @@ when the line starts. Each channel has a read point ``r_c`` and a 16-bit phase
 The samples of a line are in the history when ``(S - O) + (O + f - r_c) <=
 2024`` for each channel and frame, where ``S`` is the start frame of the
 line. With lags clamped as in section 3 this holds whenever the line starts
-at most 24 frames after its origin. Beyond it the bits read are unspecified
-(older or newer samples of the same channel), and nothing else is affected.
+at most 24 frames after its origin. A line must meet this bound.
 
 5.3 Schedule
 ------------
@@ -408,7 +413,9 @@ samples are dropped by the rules below.
 * A ``beam_last`` sample of a kept line enters its reserved entry.
 
 A sample moves from the queue to the staging register, and from there to the
-output register, as soon as each is free. Under a full stall the block
+output register, as soon as each is free. While a backlog drains with
+``beam_ready`` held high, a sample is offered every second cycle. Under a full
+stall the block
 therefore holds the output register, the staging register and 32 queued
 samples.
 
@@ -422,7 +429,9 @@ synchronizers. The effect of each reset is described below.
 
 * ``rst_core_n`` alone clears the core domain, the partitions included. It
   clears any running or pending line, the output queue, the CIC and filter
-  state, the partial packet of the decoder and the queued command words.
+  state, the partial packet of the decoder and the queued command words. A
+  ``FOCUS_WR`` or ``COEF_WR`` whose last word the decoder has read may or may
+  not be written.
   ``beam_valid`` is low from the assertion. The written-sample count
   restarts, and samples before the reset read as zero (section 2).
 
@@ -444,13 +453,19 @@ synchronizers. The effect of each reset is described below.
   any partial packet in the decoder. A packet whose last word the decoder has
   not read when the queue is flushed is not carried out, a packet whose
   header waits in the decoder included. No table or coefficient word of it is
-  written, and no line of it runs. The sender restarts on a header. A running
-  or pending line, the output queue and the beam port go on undisturbed.
+  written, and no line of it runs. A cancelled line that had reached its
+  start frame ``S_c`` delays the next start to frame ``S_c + 10`` at the
+  earliest. The sender restarts on a header. A running or pending line, the
+  output queue and the beam port go on undisturbed.
 * ``cmd_ready`` rises only when both domains are out of reset and the queue
   has been restarted. The first word transferred then is taken as the rest of
   an interrupted packet (after a core reset alone) or as a header.
 * No port accepts a transfer while the logic behind it is in reset.
 * Table and coefficient SRAM contents are kept across both resets.
+* Packets still queued at a reset of either domain are lost, and the ports
+  do not show which. Every packet ahead of a ``LINE`` whose samples were
+  offered has been carried out, so the sender writes again the table and
+  coefficient words that it sent after the last such ``LINE``.
 
 
 8. Test

@@ -419,9 +419,10 @@ still in the history write cycle. The unit works as follows.
   Specification, section 2).
 * Assertions. A read that addresses the block being staged or the one after
   it (a sample not yet written, or one 2,048 or more samples old) fails an
-  assertion. With lags clamped to 80 or more this cannot happen (section
-  10), and the assertion guards the clamp. Other assertions check that B is
-  full when A needs it and that a run frame finds the preload complete.
+  assertion. This cannot happen for a line within the bound of section 10,
+  and the assertion guards the lag clamp and that bound. Other assertions
+  check that B is full when A needs it and that a run frame finds the
+  preload complete.
 
 6.5 chan_delay
 --------------
@@ -618,9 +619,9 @@ SRAM cycle is still written.
 ------------
 
 The line sequencer holds the frame counter, driven from its pin register of
-the strobe, the pending and running line, and the start frame ``S = max(O +
-1, S' + 10 + 4K')``. Its states are no line, start and preload, run, and the
-idle frame after the last run frame. It finds the zone of each line frame
+the strobe, the pending and running line, and the start frame ``S``
+(Interface Specification, section 4.3). Its states are no line, start and
+preload, run, and the idle frame after the last run frame. It finds the zone of each line frame
 (the number of boundaries ``B_i <= f``, over two cycles) and of each
 decimated sample (the zone of frame ``4k``). It drives ``ctl_start``,
 ``ctl_run``, ``ctl_zone`` and ``ctl_origin`` from one set of registers to the
@@ -823,9 +824,10 @@ Lag codes are clamped to 80 to 2,000 (Interface Specification, section 3).
   the start. With lags clamped to 2,000 the bound holds whenever ``S - O <=
   24``.
 * Queued lines. A ``LINE`` taken while the previous line is pending is taken
-  in the start frame ``S'`` of that line and starts at ``S' + 10 + 4K'``,
-  and ``S - O`` can reach ``10 + 4K'``. Such a line keeps its samples only
-  while ``(S - O) + delay <= 2024``. A line whose header is taken no earlier
+  in the start frame ``S'`` of that line and starts in frame ``R' + 1 +
+  4K'`` (Interface Specification, section 4.3), so ``S - O`` is ``10 + 4K'``
+  or more. Such a line meets the bound only while ``(S - O) + delay <=
+  2024``. A line whose header is taken no earlier
   than 22 frames before the last run frame of the previous line has ``S - O
   <= 24`` and the whole lag range. In normal use a ``LINE`` is sent at its
   transmit event, and transmits are spaced by at least the duration of a
@@ -2392,10 +2394,14 @@ checks each taken sample's flag against the gaps in the numbers. It drops
 samples while ``beam_ready`` toggles every cycle and right after a reset,
 and ends with 80 random lines under random ready patterns and resets.
 
-Two cases are reached only by the unit test. At the chip, samples come every
-8 cycles and a toggling ``beam_ready`` drains the queue faster, so no drop
-happens while it toggles. The first line after a reset always enters an
-empty queue, so no drop comes between a reset and the first queued sample.
+Two cases are reached only by the unit test. A drop while ``beam_ready``
+toggles happens at the chip when the receiver takes fewer than ``NB`` samples
+in 64 cycles (for example with ``beam_ready`` high one cycle in 16), because
+the queue then fills. The interface puts no bound on ``beam_ready``. The
+testbench toggles ``beam_ready`` high at least one cycle in seven, which
+drains the queue, so its runs drop no sample while it toggles. The first line
+after a reset always enters an empty queue, so no drop comes between a reset
+and the first queued sample.
 In ``first_line`` the flagged sample is still queued when the reset clears
 it, and the run's count of flagged samples is held only as an upper bound.
 

@@ -62,10 +62,12 @@ table of runs.
 
 Open or not done:
 
-* two cases of the gap flag cannot happen at the chip (a drop while
-  `beam_ready` toggles, a drop between a core reset and the first queued
-  sample), so only the unit test of `out_stage` covers them (Specification,
-  section 20.4);
+* two cases of the gap flag are covered only by the unit test of
+  `out_stage` (Specification, section 20.4): a drop between a core reset and
+  the first queued sample, which cannot happen at the chip, and a drop while
+  `beam_ready` toggles, which does happen at the chip when the receiver
+  takes fewer than NUM_BEAMS samples in 64 cycles (for example with
+  `beam_ready` high one cycle in 16);
 * `hist_fetch` and `hist_mem` give their assertion enable a declared start
   value that synthesis drops; only the assertions read it, and the RTL is
   locked (Design Review, DR-20);
