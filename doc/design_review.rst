@@ -739,9 +739,9 @@ island contents, the insertion stage and the dont_touch rule to be sound.
        outbound leg loads the tapped driver, possibly an LVT or SLVT cell on
        a path closed by flavour swaps, and an RVT spare of drive 1 at SS
        drives the return leg: tens of ps.
-     - ECO 2's reach is stated as setup slack at SS over both legs, with
-       their load on the actual drivers, and long legs are driven from the
-       island's BUFx4.
+     - A metal-only fix's reach is stated as setup slack at SS over both
+       legs, with their load on the actual drivers, and long legs are driven
+       from the island's BUFx4.
      - ``make spare_detour_budget`` on the routed top of release 3.1,
        recorded in the Specification, section 23.4.
    * - DR-34
@@ -751,10 +751,11 @@ island contents, the insertion stage and the dont_touch rule to be sound.
        of SRAM hold and 10 ps of uncertainty at FF, and an island without a
        delay cell leaves a metal-only fix no way to add one.
      - Every island carries two HB1xp67 cells, the hold cell that repair
-       puts on SRAM inputs, and ECO 2's budget includes hold at FF.
+       puts on SRAM inputs, and a metal-only fix's budget includes hold at
+       FF.
      - Island contents on the final netlists (``make spare_reach``, which
        fails an incomplete island); the SRAM case of ``make
-       spare_detour_budget``; hold at FF in ECO 2's sign-off.
+       spare_detour_budget``; hold at FF in the fix's sign-off.
    * - DR-35
      - medium
      - At a 30 um grid the top's north region (about 557 x 53 um less three

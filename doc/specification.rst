@@ -41,7 +41,7 @@ before the boxcar is applied, and the history therefore stores single bits.
 After the sum, a third-order CIC decimator and an FIR filter reconstruct the
 signal, as in the repeat-sample beamformer of Deng et al. (section 2.3). Here
 the FIR is a 64-tap compression filter for the coded excitation, whose
-coefficients follow the depth zone. Both papers are listed in section 24.
+coefficients follow the depth zone. Both papers are listed in section 25.
 
 The design has the two levels listed below.
 
@@ -1002,9 +1002,11 @@ After a seq reset alone, events follow in the order below.
 
 1. The synchronized seq reset asserts with the pin and clears ``cmd_ready``
    at once.
-2. At the next ``clk_seq`` edge the ``clk_seq`` side returns to its closed
-   state and drops the staging word and the framing count, and ``seq_req``
-   falls.
+2. From the assertion ``stay_open`` is low, so no word moves into the
+   queue and the write pointer holds. At the next ``clk_seq`` edge the
+   ``clk_seq`` side returns to its closed state and drops the staging word
+   and the framing count, and ``seq_req`` falls. Releases 1.0 to 3.1 lack
+   the first sentence (section 24).
 3. In ``clk_core``, ``u_sync_seq_up`` closes the queue two or three
    ``clk_core`` edges after the assertion. The decoder may still take queued
    words at the first two or three ``clk_core`` edges after it, and a packet
@@ -3019,8 +3021,8 @@ within about 10 ps of the limit.
 Release 3.1 is release 3.0 laid out again at both levels with islands of
 spare gates and flops in its base layers. A block whose cells all serve the
 function can only be fixed after tapeout with every mask made again. With
-spares in place, a later functional fix (ECO 2, release 3.2) can rewire them
-in metal alone and leave every base layer as it is. The function, netlists,
+spares in place, a later functional fix (such as ECO 2, section 24) can
+rewire them in metal alone and leave every base layer as it is. The function, netlists,
 constraints, outline, pins, bump array and grid are release 3.0's (section
 22), and the levels are signed off as ``rxbf_group_spare`` (module
 ``rxbf_group``) and ``rxbf_top_spare`` (module ``rxbf_top``) under release
@@ -3214,7 +3216,7 @@ single stage from a flop. The cost falls on the tapped driver: every
 launching flop is an RVT SDFHx1, whose QN drives the extra 7 fF of two gate
 inputs and 24 to 31 um of wire, and the other paths from that flop lose 57
 to 67 ps at SS. The BUFx4 helps only the return leg. The reach budget that
-ECO 2 is chosen against is therefore:
+a metal-only fix is chosen against is therefore:
 
 * a net tapped at up to 30 um from its island must have at least 70 ps of
   setup slack on its other paths at SS, or be tapped nearer the island or
@@ -3226,7 +3228,7 @@ ECO 2 is chosen against is therefore:
   ps with both (estimated wires). Adding the difference between the routed
   and the estimated slack of the pin's present path, which belongs to that
   path and not to the detour, gives -4.0 ps with both, so such a fix must be
-  checked for hold at FF on its own routes in ECO 2's sign-off and may need
+  checked for hold at FF on its own routes in its sign-off and may need
   the BUFx4 as a third delay.
 
 Hold at FF stays above +63 ps on every register detour. Slew and load limits
@@ -3359,7 +3361,135 @@ at sign-off, while the flat ``beam_ready`` path gained 6.2 ps and the flat
 output side lost 18.1 ps. The nearest island stands 6.3 um from the output
 register.
 
-24. References
+24. ECO 2: command queue at a seq reset
+=======================================
+
+Release 3.2 is release 3.1 with ECO 2, which mends the command queue of
+``cmd_cdc`` at a seq reset. Releases 1.0 to 3.1 have the fault below, and
+release 3.2 alone carries the mend. The RTL, constraints and flow of the
+earlier releases stay as they are. The RTL, unit test, testbench and case
+changes are patches in ``eco/eco2/``, which ``make eco2_src`` applies to the
+grade's copy of the sources (release 3.0's, with ECO 1) in
+``build/eco2/src``.
+
+24.1 Fault and mend
+-------------------
+
+The synchronized seq reset clears the ``clk_seq`` synchronizers of
+``core_ack`` and of the read pointer (``u_sync_core_ack`` to 1,
+``u_sync_rptr`` to 0) at its assertion. The state and staging registers
+clear only at the next ``clk_seq`` edge. In releases 1.0 to 3.1,
+``stay_open`` is still high until that edge, and with the synchronized read
+pointer at 0 ``fifo_full`` is bit 4 of the write pointer. A staged word then
+moves into the queue at that edge whenever that bit is 0 or the queue has
+room, and the write pointer advances. With a full queue, the word lands in
+the entry of the unread head. The core side closes two or three
+``clk_core`` edges after the assertion (section 12), so the decoder can
+still read the new word. A ``BANK_SWAP`` staged behind a ``LINE`` header
+that waits for a pending line is then carried out ahead of that header, and
+the next payload word is taken as a header. Every later line uses the other
+bank until the next ``BANK_SWAP`` or core reset, and nothing at the ports
+shows it.
+
+ECO 2 gives ``stay_open`` the synchronized seq reset
+(``eco/eco2/rtl.patch``). At every ``clk_seq`` edge that samples it low, no
+word moves from the staging register, none is taken in, and the write
+pointer holds. Every other use of the two cleared synchronizers on the
+``clk_seq`` side is behind a register that the seq reset clears at that
+edge (``seq_state``, ``seq_req``, ``stg_valid``) or behind ``cmd_ready_q``,
+which it clears at once.
+
+24.2 ECO stage
+--------------
+
+The change is made by two stages on the routed database of release 3.1
+(``build/rxbf_top_spare/10_final.odb``), ``eco/eco2/eco2_top.tcl`` (stage
+``11_eco2``) and ``eco/eco2/eco2_final.tcl`` (stage ``12_final``). In the
+netlist of release 3.1 the term that ``stay_open`` shares with the restart
+logic (``core_ack_s & seq_state[1] & core_up_s``) is the output of an
+``OR3`` (inverted) and of the inverter after it. Of their loads, an ``OR3``
+builds ``stay_open & stg_valid`` inverted, which drives the queue write, the
+write pointer, ``stg_valid`` and ``cmd_ready``, and an ``AND2`` builds
+``stay_open`` for the staging register's load. The stage checks each of
+these cells for its master and nets, and fails on any other layout. The
+``AND2`` and a ``NAND2`` of the nearest island with both unused take the
+term and the synchronized seq reset and drive the two pins. The restart
+logic keeps the term as the RTL has it. The spares' ``dont_touch`` is
+lifted for the edit and set again, and the changed nets are routed
+incrementally with the fillers in place. The result is listed below.
+
+=============================  ===============================================
+item                           result
+=============================  ===============================================
+cells used                     ``spare_s00_and0`` (``AND2x2``) and
+                               ``spare_s00_nand0`` (``NAND2x1``) of island
+                               ``s00``, 12.4 and 13.2 um from the farthest
+                               cell they join
+cells added, moved, removed,   0, 0, 0, 0
+resized
+nets rerouted                  6: the two new nets, the term and its
+                               complement, the synchronized seq reset and
+                               the island's tie net
+router violations              0, and 0 faults in the wiring check
+=============================  ===============================================
+
+24.3 Sign-off of the ECO
+------------------------
+
+``signoff/rxbf_top_eco2.toml`` includes release 3.1's locked limits and
+bump feed points unchanged. Its design file (``eco/eco2/design.json``) names
+the patched copy of the RTL and testbench, ``files.synth`` is the patched
+RTL's synthesis, and its ``[frozen]`` table starts from release 3.1's final
+DEF and keeps ports, pins, pin order, outline and base layers. The targets of
+the ECO are goals on the frozen figures, each bound with its reason in the
+configuration: no cell added, moved, removed or resized, and at most 6 nets
+rerouted. The spare partition's whole run stands for the levels check,
+because the partition is not touched. The crossing entries of the command
+queue and the seq reset state what the mended queue does.
+
+24.4 Verification of the ECO
+----------------------------
+
+The unit test of ``cmd_cdc`` (``eco/eco2/unit.patch``) fills the queue
+behind a head word that its receiver holds, as the decoder holds a waiting
+``LINE`` header, with one more word staged, and asserts the seq reset
+0.1 to 3 ns before a ``clk_seq`` edge: ten cases in the lap where bit 4 of
+the write pointer is 0 and four in the other. The receiver takes any other
+head word, which then fails the expected stream. At every ``clk_seq`` edge
+that samples the synchronized seq reset low, it checks that no queue word,
+the staged word and the write pointer change, the clear of both resets
+apart.
+
+The testbench takes a reset a given number of ``clk_seq`` edges after a
+word's transfer and a given time before the next edge
+(``eco/eco2/tb.patch``). The run ``+test=reset_seq_full``
+(``eco/eco2/cases.patch``) writes different coefficients into the two banks
+and repeats the case of section 24.1 eight times: a running line, a pending
+one, a ``LINE`` header waiting at the head with its payload and an 11-word
+packet of an unknown opcode filling the queue, a ``BANK_SWAP`` staged, and
+``rst_seq_n`` asserted four ``clk_seq`` cycles later, 0.15 to 1.9 ns before
+an edge in the lap where bit 4 is 0 and 0.5 and 1.5 ns in the other. A
+``LINE`` sent after the release waits for the pending line, and its
+expected samples use bank 0.
+
+``eco/eco2/unmended.sh`` (``make eco2_unmended``) runs both on the copy with
+the RTL patch taken out, and passes only when both fail with the faults
+that the patch removes. The results are listed below.
+
+==========================  ================================================  ================================
+test                        mended (release 3.2)                              unmended (releases 1.0 to 3.1)
+==========================  ================================================  ================================
+unit test, Verilator        PASS, 36 seq resets, 14 against a full queue,     FAIL, 15 queue entries changed,
+                            the queue held at 191 ``clk_seq`` edges           15 write-pointer moves, 5 wrong
+                                                                              words received
+unit test, four-state       PASS, 37 seq resets, 14 against a full queue,     not run
+                            held at 199 edges
+``+test=reset_seq_full``    PASS, 2,555 samples of 24 lines                   FAIL, 662 errors from the first
+                                                                              line after the first reset
+==========================  ================================================  ================================
+
+
+25. References
 ==============
 
 The documents cited are listed below.
