@@ -453,11 +453,11 @@ scan_flush: group_handoff top_routed
 # Every step runs even after one has failed, and the failed ones are listed
 # at the end and fail the target. Only SIGNOFF PASS passes a whole run. The
 # partition's run comes first because the top's levels check reads it. Four
-# chains run side by side: release 1.0 and then ECO 1 (eco/eco1/eco1.mk),
-# release 2.0 (compact.mk), release 3.0 (grade.mk) and release 3.1
-# (spare.mk), which lays out the grade's netlists, synthesized before the
-# chains start. Their whole runs wait for each other through a lock, so that
-# each runs alone.
+# chains run side by side: release 1.0, release 2.0 (compact.mk), release 3.0
+# (grade.mk), and release 3.1 (spare.mk), which lays out the grade's
+# netlists, synthesized before the chains start, followed by ECO 2 on its top
+# (eco/eco2/eco2.mk). Their whole runs wait for each other through a lock,
+# so that each runs alone.
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 SIGNOFF_ALONE := flock $(BUILD)/signoff.lock
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -469,14 +469,13 @@ PLACED_CELLS = awk '/^COMPONENTS/ {on = 1; next} /^END COMPONENTS/ {on = 0} \
 	END {print count + 0}'
 
 .PHONY: signoff signoff_group_runs signoff_top_runs signoff_scripts signoff_verdict cell_count
-.PHONY: signoff_eco1_runs signoff_eco1_scripts
 signoff:
 	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
 	@date +"make signoff: started %F %T"
-	$(MAKE) eco1_src eco1_synth grade_src grade_synth || echo "patched copies and the ECO's and the grade's synthesis" >> $(SIGNOFF_FAILED)
+	$(MAKE) eco1_src grade_src grade_synth eco2_src eco2_synth || echo "patched copies and the grade's and ECO 2's synthesis" >> $(SIGNOFF_FAILED)
 	$(MAKE) signoff_release > $(BUILD)/signoff_release.log 2>&1 & release=$$!; \
 		$(MAKE) signoff_compact > $(BUILD)/signoff_compact.log 2>&1 & compact=$$!; \
-		$(MAKE) signoff_spare > $(BUILD)/signoff_spare.log 2>&1 & spare=$$!; \
+		{ $(MAKE) signoff_spare; $(MAKE) signoff_eco2; } > $(BUILD)/signoff_spare.log 2>&1 & spare=$$!; \
 		$(MAKE) signoff_grade > $(BUILD)/signoff_grade.log 2>&1; \
 		wait $$release || true; wait $$compact || true; wait $$spare || true
 	@grep -h -E "^(PASS|FAIL|SIGNOFF|make)" $(BUILD)/signoff_release.log $(BUILD)/signoff_compact.log \
@@ -485,14 +484,12 @@ signoff:
 	@date +"make signoff: ended %F %T"
 	$(MAKE) signoff_verdict
 
-# The chain of releases 1.0 and 1.1
+# The chain of release 1.0
 .PHONY: signoff_release
 signoff_release:
 	$(MAKE) signoff_group_runs
 	$(MAKE) signoff_top_runs
 	$(MAKE) signoff_scripts
-	$(MAKE) signoff_eco1_runs
-	$(MAKE) signoff_eco1_scripts
 
 # Partition layout and runs
 signoff_group_runs:

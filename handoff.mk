@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.mk: hand-off views of releases 1.0 to 3.1 (make handoff)
+# handoff.mk: hand-off views of the releases (make handoff)
 # ============================================================================
 
 # Folders and source databases
@@ -15,11 +15,6 @@ HANDOFF_TOP_DB     := $(HANDOFF_TOP)/10_final.odb
 HANDOFF_CORNERS    := slow typical fast
 HANDOFF_MODES      := func shift capture
 HANDOFF_GROUP_LIBS := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_GROUP)/rxbf_group_$(c).lib)
-
-# Top of release 1.1 (ECO 1), with the partitions of release 1.0
-HANDOFF_ECO1     ?= $(BUILD)/eco1/rxbf_top
-HANDOFF_ECO1_DB  := $(HANDOFF_ECO1)/12_final.odb
-HANDOFF_ECO1_OUT := $(HANDOFF)/rxbf_top_eco1
 
 # Release 2.0, the compact derivative
 HANDOFF_COMPACT_GROUP      ?= $(BUILD)/rxbf_group_compact
@@ -45,12 +40,16 @@ HANDOFF_SPARE_TOP_DB     := $(HANDOFF_SPARE_TOP)/10_final.odb
 HANDOFF_SPARE_GROUP_LIBS := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_SPARE_GROUP)/rxbf_group_$(c).lib)
 HANDOFF_SPARE_OUT        := $(HANDOFF)/rxbf_top_spare
 
+# Top of release 3.2 (ECO 2), with the partitions of release 3.1
+HANDOFF_ECO2     ?= $(BUILD)/eco2/rxbf_top
+HANDOFF_ECO2_DB  := $(HANDOFF_ECO2)/12_final.odb
+HANDOFF_ECO2_OUT := $(HANDOFF)/rxbf_top_eco2
+
 # Sign-off runs for the IR maps
 HANDOFF_IR_GROUP               ?= $(BUILD)/signoff/rxbf_group
 HANDOFF_IR_TOP                 ?= $(BUILD)/signoff/rxbf_top
 HANDOFF_IR_GROUP_SWING         ?= $(BUILD)/so_group_swing
 HANDOFF_IR_TOP_SWING           ?= $(BUILD)/so_top_swing
-HANDOFF_IR_TOP_ECO1            ?= $(BUILD)/signoff/rxbf_top_eco1
 HANDOFF_IR_COMPACT_GROUP       ?= $(BUILD)/signoff/rxbf_group_compact
 HANDOFF_IR_COMPACT_GROUP_SWING ?= $(BUILD)/so_group_compact_swing
 HANDOFF_IR_COMPACT_TOP         ?= $(BUILD)/signoff/rxbf_top_compact
@@ -63,6 +62,8 @@ HANDOFF_IR_SPARE_GROUP         ?= $(BUILD)/signoff/rxbf_group_spare
 HANDOFF_IR_SPARE_GROUP_SWING   ?= $(BUILD)/so_group_spare_swing
 HANDOFF_IR_SPARE_TOP           ?= $(BUILD)/signoff/rxbf_top_spare
 HANDOFF_IR_SPARE_TOP_SWING     ?= $(BUILD)/so_top_spare_swing
+HANDOFF_IR_TOP_ECO2            ?= $(BUILD)/signoff/rxbf_top_eco2
+HANDOFF_IR_TOP_ECO2_SWING      ?= $(BUILD)/so_eco2_swing
 
 # Environment of a level's session, $(2) naming its work folder where it is
 # not the level's
@@ -133,43 +134,6 @@ $(HANDOFF)/rxbf_top/rxbf_top_%.sdc: $(HANDOFF_WORK)/top_views.stamp
 HANDOFF_FILES += $(HANDOFF)/rxbf_top/rxbf_top.lef \
 	$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/rxbf_top/rxbf_top_$(c).lib $(HANDOFF)/rxbf_top/rxbf_top_$(c).spef) \
 	$(foreach m,$(HANDOFF_MODES),$(HANDOFF)/rxbf_top/rxbf_top_$(m).sdc)
-
-# ---------------------------------------------------------------------------
-# Top views of release 1.1
-# ---------------------------------------------------------------------------
-# The ECO's top keeps the cell name rxbf_top, so its views carry the names of
-# release 1.0's, in a folder of their own.
-$(eval $(call handoff_copy,$(HANDOFF_ECO1_OUT)/rxbf_top.gds,$(HANDOFF_ECO1)/final.gds,make eco1_routed))
-$(eval $(call handoff_copy,$(HANDOFF_ECO1_OUT)/rxbf_top.v,$(HANDOFF_ECO1)/final.v,make eco1_routed))
-
-$(HANDOFF_WORK)/top_eco1_views.stamp: FORCE
-	@test -f $(HANDOFF_ECO1_DB) || { echo "handoff: $(HANDOFF_ECO1_DB) is missing (make eco1_routed writes it)"; exit 1; }
-	@$(STAMP) $@ $(FLOW_COMMON) $(SDC_rxbf_top) flow/abstract_top.tcl flow/views_sdc_top.tcl \
-		$(HANDOFF_ECO1_DB) $(HANDOFF_GROUP)/rxbf_group.lef $(HANDOFF_GROUP_LIBS)
-
-# One corner a session
-$(HANDOFF_ECO1_OUT)/rxbf_top_%.lib: $(HANDOFF_WORK)/top_eco1_views.stamp
-	@mkdir -p $(HANDOFF_WORK)/logs
-	@echo "handoff: rxbf_top views of release 1.1, corner $*"
-	$(call HANDOFF_ENV,rxbf_top,rxbf_top_eco1) RXBF_CORNER=$* RXBF_VIEWS_ODB=$(HANDOFF_ECO1_DB) RXBF_VIEWS_OUT=$(@D) \
-		$(PNR_RUN) flow/abstract_top.tcl > $(HANDOFF_WORK)/logs/abstract_top_eco1_$*.log 2>&1 \
-		|| { tail -30 $(HANDOFF_WORK)/logs/abstract_top_eco1_$*.log; exit 1; }
-
-$(HANDOFF_ECO1_OUT)/rxbf_top.lef: $(HANDOFF_ECO1_OUT)/rxbf_top_slow.lib
-	@test -f $@
-$(HANDOFF_ECO1_OUT)/rxbf_top_%.spef: $(HANDOFF_ECO1_OUT)/rxbf_top_%.lib
-	@test -f $@
-
-$(HANDOFF_ECO1_OUT)/rxbf_top_%.sdc: $(HANDOFF_WORK)/top_eco1_views.stamp
-	@mkdir -p $(HANDOFF_WORK)/logs
-	@echo "handoff: rxbf_top constraints of release 1.1, mode $*"
-	$(call HANDOFF_ENV,rxbf_top,rxbf_top_eco1) RXBF_MODE=$* RXBF_VIEWS_ODB=$(HANDOFF_ECO1_DB) RXBF_VIEWS_OUT=$(@D) \
-		$(PNR_RUN) flow/views_sdc_top.tcl > $(HANDOFF_WORK)/logs/sdc_top_eco1_$*.log 2>&1 \
-		|| { tail -30 $(HANDOFF_WORK)/logs/sdc_top_eco1_$*.log; exit 1; }
-
-HANDOFF_FILES += $(HANDOFF_ECO1_OUT)/rxbf_top.lef \
-	$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_ECO1_OUT)/rxbf_top_$(c).lib $(HANDOFF_ECO1_OUT)/rxbf_top_$(c).spef) \
-	$(foreach m,$(HANDOFF_MODES),$(HANDOFF_ECO1_OUT)/rxbf_top_$(m).sdc)
 
 # ---------------------------------------------------------------------------
 # Partition views of release 2.0
@@ -302,6 +266,45 @@ $(eval $(call handoff_copy,$(HANDOFF)/rxbf_group_spare/spare_map.tsv,$(HANDOFF_S
 $(eval $(call handoff_copy,$(HANDOFF_SPARE_OUT)/spare_map.tsv,$(HANDOFF_SPARE_TOP)/spare_map.tsv,make spare_maps))
 
 # ---------------------------------------------------------------------------
+# Top views of release 3.2
+# ---------------------------------------------------------------------------
+# The ECO's top keeps the cell name rxbf_top, in a folder of its own. Its
+# partitions are release 3.1's, whose views are in rxbf_group_spare/. Its
+# unused spares are those of release 3.1's map but the two that ECO 2 takes,
+# so it has no map of its own.
+$(eval $(call handoff_copy,$(HANDOFF_ECO2_OUT)/rxbf_top.gds,$(HANDOFF_ECO2)/final.gds,make eco2_routed))
+$(eval $(call handoff_copy,$(HANDOFF_ECO2_OUT)/rxbf_top.v,$(HANDOFF_ECO2)/final.v,make eco2_routed))
+
+$(HANDOFF_WORK)/top_eco2_views.stamp: FORCE
+	@test -f $(HANDOFF_ECO2_DB) || { echo "handoff: $(HANDOFF_ECO2_DB) is missing (make eco2_routed writes it)"; exit 1; }
+	@$(STAMP) $@ $(FLOW_COMMON) $(GRADE_SDC_rxbf_top) flow/abstract_top.tcl flow/views_sdc_top.tcl \
+		$(HANDOFF_ECO2_DB) $(HANDOFF_SPARE_GROUP)/rxbf_group.lef $(HANDOFF_SPARE_GROUP_LIBS)
+
+# One corner a session
+$(HANDOFF_ECO2_OUT)/rxbf_top_%.lib: $(HANDOFF_WORK)/top_eco2_views.stamp
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@echo "handoff: rxbf_top views of release 3.2, corner $*"
+	$(call HANDOFF_SPARE_ENV,rxbf_top,rxbf_top_eco2) RXBF_CORNER=$* RXBF_VIEWS_ODB=$(HANDOFF_ECO2_DB) RXBF_VIEWS_OUT=$(@D) \
+		$(PNR_RUN) flow/abstract_top.tcl > $(HANDOFF_WORK)/logs/abstract_top_eco2_$*.log 2>&1 \
+		|| { tail -30 $(HANDOFF_WORK)/logs/abstract_top_eco2_$*.log; exit 1; }
+
+$(HANDOFF_ECO2_OUT)/rxbf_top.lef: $(HANDOFF_ECO2_OUT)/rxbf_top_slow.lib
+	@test -f $@
+$(HANDOFF_ECO2_OUT)/rxbf_top_%.spef: $(HANDOFF_ECO2_OUT)/rxbf_top_%.lib
+	@test -f $@
+
+$(HANDOFF_ECO2_OUT)/rxbf_top_%.sdc: $(HANDOFF_WORK)/top_eco2_views.stamp
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@echo "handoff: rxbf_top constraints of release 3.2, mode $*"
+	$(call HANDOFF_SPARE_ENV,rxbf_top,rxbf_top_eco2) RXBF_MODE=$* RXBF_VIEWS_ODB=$(HANDOFF_ECO2_DB) RXBF_VIEWS_OUT=$(@D) \
+		$(PNR_RUN) flow/views_sdc_top.tcl > $(HANDOFF_WORK)/logs/sdc_top_eco2_$*.log 2>&1 \
+		|| { tail -30 $(HANDOFF_WORK)/logs/sdc_top_eco2_$*.log; exit 1; }
+
+HANDOFF_FILES += $(HANDOFF_ECO2_OUT)/rxbf_top.lef \
+	$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_ECO2_OUT)/rxbf_top_$(c).lib $(HANDOFF_ECO2_OUT)/rxbf_top_$(c).spef) \
+	$(foreach m,$(HANDOFF_MODES),$(HANDOFF_ECO2_OUT)/rxbf_top_$(m).sdc)
+
+# ---------------------------------------------------------------------------
 # Timing reports
 # ---------------------------------------------------------------------------
 $(HANDOFF_WORK)/timing.stamp: FORCE
@@ -324,18 +327,13 @@ endef
 $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),\
 	$(eval $(call handoff_timing,rxbf_group,$(HANDOFF_GROUP_DB),$(m),$(c),rxbf_group,$(HANDOFF_WORK)/timing.stamp,HANDOFF_ENV))\
 	$(eval $(call handoff_timing,rxbf_top,$(HANDOFF_TOP_DB),$(m),$(c),rxbf_top,$(HANDOFF_WORK)/timing.stamp,HANDOFF_ENV))\
-	$(eval $(call handoff_timing,rxbf_top,$(HANDOFF_ECO1_DB),$(m),$(c),rxbf_top_eco1,$(HANDOFF_WORK)/timing_eco1.stamp,HANDOFF_ENV))\
 	$(eval $(call handoff_timing,rxbf_group,$(HANDOFF_COMPACT_GROUP_DB),$(m),$(c),rxbf_group_compact,$(HANDOFF_WORK)/timing_compact.stamp,HANDOFF_COMPACT_ENV))\
 	$(eval $(call handoff_timing,rxbf_top,$(HANDOFF_COMPACT_TOP_DB),$(m),$(c),rxbf_top_compact,$(HANDOFF_WORK)/timing_compact.stamp,HANDOFF_COMPACT_ENV))\
 	$(eval $(call handoff_timing,rxbf_group,$(HANDOFF_GRADE_GROUP_DB),$(m),$(c),rxbf_group_1150,$(HANDOFF_WORK)/timing_grade.stamp,HANDOFF_GRADE_ENV))\
 	$(eval $(call handoff_timing,rxbf_top,$(HANDOFF_GRADE_TOP_DB),$(m),$(c),rxbf_top_1150,$(HANDOFF_WORK)/timing_grade.stamp,HANDOFF_GRADE_ENV))\
 	$(eval $(call handoff_timing,rxbf_group,$(HANDOFF_SPARE_GROUP_DB),$(m),$(c),rxbf_group_spare,$(HANDOFF_WORK)/timing_spare.stamp,HANDOFF_SPARE_ENV))\
-	$(eval $(call handoff_timing,rxbf_top,$(HANDOFF_SPARE_TOP_DB),$(m),$(c),rxbf_top_spare,$(HANDOFF_WORK)/timing_spare.stamp,HANDOFF_SPARE_ENV))))
-
-$(HANDOFF_WORK)/timing_eco1.stamp: FORCE
-	@test -f $(HANDOFF_ECO1_DB) || { echo "handoff: $(HANDOFF_ECO1_DB) is missing (make eco1_routed writes it)"; exit 1; }
-	@$(STAMP) $@ $(FLOW_COMMON) $(SDC_rxbf_top) scripts/level_timing.tcl \
-		$(HANDOFF_ECO1_DB) $(HANDOFF_GROUP)/rxbf_group.lef $(HANDOFF_GROUP_LIBS)
+	$(eval $(call handoff_timing,rxbf_top,$(HANDOFF_SPARE_TOP_DB),$(m),$(c),rxbf_top_spare,$(HANDOFF_WORK)/timing_spare.stamp,HANDOFF_SPARE_ENV))\
+	$(eval $(call handoff_timing,rxbf_top,$(HANDOFF_ECO2_DB),$(m),$(c),rxbf_top_eco2,$(HANDOFF_WORK)/timing_eco2.stamp,HANDOFF_SPARE_ENV))))
 
 $(HANDOFF_WORK)/timing_compact.stamp: FORCE
 	@test -f $(HANDOFF_COMPACT_GROUP_DB) || { echo "handoff: $(HANDOFF_COMPACT_GROUP_DB) is missing (make compact_group_routed writes it)"; exit 1; }
@@ -354,6 +352,11 @@ $(HANDOFF_WORK)/timing_spare.stamp: FORCE
 	@test -f $(HANDOFF_SPARE_TOP_DB) || { echo "handoff: $(HANDOFF_SPARE_TOP_DB) is missing (make spare_top_routed writes it)"; exit 1; }
 	@$(STAMP) $@ $(FLOW_COMMON) $(GRADE_SDC_rxbf_group) $(GRADE_SDC_rxbf_top) scripts/level_timing.tcl \
 		$(HANDOFF_SPARE_GROUP_DB) $(HANDOFF_SPARE_TOP_DB) $(HANDOFF_SPARE_GROUP)/rxbf_group.lef $(HANDOFF_SPARE_GROUP_LIBS)
+
+$(HANDOFF_WORK)/timing_eco2.stamp: FORCE
+	@test -f $(HANDOFF_ECO2_DB) || { echo "handoff: $(HANDOFF_ECO2_DB) is missing (make eco2_routed writes it)"; exit 1; }
+	@$(STAMP) $@ $(FLOW_COMMON) $(GRADE_SDC_rxbf_top) scripts/level_timing.tcl \
+		$(HANDOFF_ECO2_DB) $(HANDOFF_SPARE_GROUP)/rxbf_group.lef $(HANDOFF_SPARE_GROUP_LIBS)
 
 # The flat script stops with an error after writing its report where setup
 # at SS or hold fails. That is a result for the hand-off, so only a run that
@@ -385,10 +388,10 @@ $(HANDOFF)/timing/$(1)_func_%.txt: $(HANDOFF_WORK)/$(1).stamp
 HANDOFF_FILES += $(foreach c,slow fast,$(HANDOFF)/timing/$(1)_func_$(c).txt)
 endef
 $(eval $(call handoff_flat,flat,$(HANDOFF_TOP),rxbf_top,make top_routed,$(HANDOFF_GROUP),HANDOFF_ENV))
-$(eval $(call handoff_flat,flat_eco1,$(HANDOFF_ECO1),rxbf_top_eco1,make eco1_routed,$(HANDOFF_GROUP),HANDOFF_ENV))
 $(eval $(call handoff_flat,flat_compact,$(HANDOFF_COMPACT_TOP),rxbf_top_compact,make compact_top_routed,$(HANDOFF_COMPACT_GROUP),HANDOFF_COMPACT_ENV))
 $(eval $(call handoff_flat,flat_grade,$(HANDOFF_GRADE_TOP),rxbf_top_1150,make grade_top_routed,$(HANDOFF_GRADE_GROUP),HANDOFF_GRADE_ENV,GRADE_SDC_rxbf_top))
 $(eval $(call handoff_flat,flat_spare,$(HANDOFF_SPARE_TOP),rxbf_top_spare,make spare_top_routed,$(HANDOFF_SPARE_GROUP),HANDOFF_SPARE_ENV,GRADE_SDC_rxbf_top))
+$(eval $(call handoff_flat,flat_eco2,$(HANDOFF_ECO2),rxbf_top_eco2,make eco2_routed,$(HANDOFF_SPARE_GROUP),HANDOFF_SPARE_ENV,GRADE_SDC_rxbf_top))
 
 # ---------------------------------------------------------------------------
 # IR maps by rail and workload
@@ -414,7 +417,6 @@ $(foreach n,VDD VSS,\
 	$(eval $(call handoff_ir,rxbf_group,virus_swing,$(HANDOFF_IR_GROUP_SWING),0.5,0.5,$(n),HANDOFF_IR_GROUP_SWING))\
 	$(eval $(call handoff_ir,rxbf_top,virus,$(HANDOFF_IR_TOP),1.9,2.0,$(n),HANDOFF_IR_TOP))\
 	$(eval $(call handoff_ir,rxbf_top,virus_swing,$(HANDOFF_IR_TOP_SWING),1.9,2.0,$(n),HANDOFF_IR_TOP_SWING))\
-	$(eval $(call handoff_ir,rxbf_top_eco1,virus,$(HANDOFF_IR_TOP_ECO1),1.9,2.0,$(n),HANDOFF_IR_TOP_ECO1))\
 	$(eval $(call handoff_ir,rxbf_group_compact,virus,$(HANDOFF_IR_COMPACT_GROUP),0.5,0.5,$(n),HANDOFF_IR_COMPACT_GROUP))\
 	$(eval $(call handoff_ir,rxbf_group_compact,virus_swing,$(HANDOFF_IR_COMPACT_GROUP_SWING),0.5,0.5,$(n),HANDOFF_IR_COMPACT_GROUP_SWING))\
 	$(eval $(call handoff_ir,rxbf_top_compact,virus,$(HANDOFF_IR_COMPACT_TOP),1.9,2.0,$(n),HANDOFF_IR_COMPACT_TOP))\
@@ -426,7 +428,9 @@ $(foreach n,VDD VSS,\
 	$(eval $(call handoff_ir,rxbf_group_spare,virus,$(HANDOFF_IR_SPARE_GROUP),0.5,0.5,$(n),HANDOFF_IR_SPARE_GROUP))\
 	$(eval $(call handoff_ir,rxbf_group_spare,virus_swing,$(HANDOFF_IR_SPARE_GROUP_SWING),0.5,0.5,$(n),HANDOFF_IR_SPARE_GROUP_SWING))\
 	$(eval $(call handoff_ir,rxbf_top_spare,virus,$(HANDOFF_IR_SPARE_TOP),1.9,2.0,$(n),HANDOFF_IR_SPARE_TOP))\
-	$(eval $(call handoff_ir,rxbf_top_spare,virus_swing,$(HANDOFF_IR_SPARE_TOP_SWING),1.9,2.0,$(n),HANDOFF_IR_SPARE_TOP_SWING)))
+	$(eval $(call handoff_ir,rxbf_top_spare,virus_swing,$(HANDOFF_IR_SPARE_TOP_SWING),1.9,2.0,$(n),HANDOFF_IR_SPARE_TOP_SWING))\
+	$(eval $(call handoff_ir,rxbf_top_eco2,virus,$(HANDOFF_IR_TOP_ECO2),1.9,2.0,$(n),HANDOFF_IR_TOP_ECO2))\
+	$(eval $(call handoff_ir,rxbf_top_eco2,virus_swing,$(HANDOFF_IR_TOP_ECO2_SWING),1.9,2.0,$(n),HANDOFF_IR_TOP_ECO2_SWING)))
 
 # ---------------------------------------------------------------------------
 # Manifest
@@ -435,7 +439,6 @@ $(HANDOFF)/README.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --group $(HANDOFF_GROUP) --top $(HANDOFF_TOP) \
 		--ir rxbf_group:virus:$(HANDOFF_IR_GROUP) --ir rxbf_group:virus_swing:$(HANDOFF_IR_GROUP_SWING) \
 		--ir rxbf_top:virus:$(HANDOFF_IR_TOP) --ir rxbf_top:virus_swing:$(HANDOFF_IR_TOP_SWING) \
-		--eco1 $(HANDOFF_ECO1) --ir rxbf_top_eco1:virus:$(HANDOFF_IR_TOP_ECO1) \
 		--compact-group $(HANDOFF_COMPACT_GROUP) --compact-top $(HANDOFF_COMPACT_TOP) \
 		--ir rxbf_group_compact:virus:$(HANDOFF_IR_COMPACT_GROUP) --ir rxbf_group_compact:virus_swing:$(HANDOFF_IR_COMPACT_GROUP_SWING) \
 		--ir rxbf_top_compact:virus:$(HANDOFF_IR_COMPACT_TOP) --ir rxbf_top_compact:virus_swing:$(HANDOFF_IR_COMPACT_TOP_SWING) \
@@ -444,7 +447,9 @@ $(HANDOFF)/README.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 		--ir rxbf_top_1150:virus:$(HANDOFF_IR_GRADE_TOP) --ir rxbf_top_1150:virus_swing:$(HANDOFF_IR_GRADE_TOP_SWING) \
 		--spare-group $(HANDOFF_SPARE_GROUP) --spare-top $(HANDOFF_SPARE_TOP) \
 		--ir rxbf_group_spare:virus:$(HANDOFF_IR_SPARE_GROUP) --ir rxbf_group_spare:virus_swing:$(HANDOFF_IR_SPARE_GROUP_SWING) \
-		--ir rxbf_top_spare:virus:$(HANDOFF_IR_SPARE_TOP) --ir rxbf_top_spare:virus_swing:$(HANDOFF_IR_SPARE_TOP_SWING)
+		--ir rxbf_top_spare:virus:$(HANDOFF_IR_SPARE_TOP) --ir rxbf_top_spare:virus_swing:$(HANDOFF_IR_SPARE_TOP_SWING) \
+		--eco2 $(HANDOFF_ECO2) \
+		--ir rxbf_top_eco2:virus:$(HANDOFF_IR_TOP_ECO2) --ir rxbf_top_eco2:virus_swing:$(HANDOFF_IR_TOP_ECO2_SWING)
 
 .PHONY: handoff
 handoff: $(HANDOFF)/README.txt

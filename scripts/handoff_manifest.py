@@ -2,10 +2,10 @@
 # ============================================================================
 # handoff_manifest.py: checks the hand-off folder and writes its README
 # ============================================================================
-"""Usage: handoff_manifest.py --handoff DIR --group DIR --top DIR [--eco1 DIR]
+"""Usage: handoff_manifest.py --handoff DIR --group DIR --top DIR
                               [--compact-group DIR --compact-top DIR]
                               [--grade-group DIR --grade-top DIR]
-                              [--spare-group DIR --spare-top DIR]
+                              [--spare-group DIR --spare-top DIR [--eco2 DIR]]
                               --ir NAME:WORKLOAD:RUN ...
 """
 import argparse
@@ -21,20 +21,21 @@ CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift", "capture")
 NETS = ("VDD", "VSS")
 
-# Views by name: the two levels of release 1.0, the top of release 1.1, the
-# two compact levels of release 2.0, the two levels of the 1.15 GHz grade of
-# release 3.0 and the two spare levels of release 3.1
-FINAL_DB = {"rxbf_group": "11_eco.odb", "rxbf_top": "10_final.odb", "rxbf_top_eco1": "12_final.odb",
+# Views by name: the two levels of release 1.0, the two compact levels of
+# release 2.0, the two levels of the 1.15 GHz grade of release 3.0, the two
+# spare levels of release 3.1 and the top of release 3.2
+FINAL_DB = {"rxbf_group": "11_eco.odb", "rxbf_top": "10_final.odb", "rxbf_top_eco2": "12_final.odb",
             "rxbf_group_compact": "11_eco.odb", "rxbf_top_compact": "10_final.odb",
             "rxbf_group_1150": "11_eco.odb", "rxbf_top_1150": "10_final.odb",
             "rxbf_group_spare": "11_eco.odb", "rxbf_top_spare": "10_final.odb"}
-STAGE_BEFORE = {"rxbf_top": "9_eco.odb", "rxbf_top_eco1": "11_eco1.odb", "rxbf_top_compact": "9_eco.odb",
+STAGE_BEFORE = {"rxbf_top": "9_eco.odb", "rxbf_top_eco2": "11_eco2.odb", "rxbf_top_compact": "9_eco.odb",
                 "rxbf_top_1150": "9_eco.odb", "rxbf_top_spare": "9_eco.odb"}
-FLAT = {"rxbf_top": "flat", "rxbf_top_eco1": "flat_eco1", "rxbf_top_compact": "flat_compact",
+FLAT = {"rxbf_top": "flat", "rxbf_top_eco2": "flat_eco2", "rxbf_top_compact": "flat_compact",
         "rxbf_top_1150": "flat_grade", "rxbf_top_spare": "flat_spare"}
-IR_LIMIT = {"rxbf_group": 0.5, "rxbf_top": 1.9, "rxbf_top_eco1": 1.9, "rxbf_group_compact": 0.5, "rxbf_top_compact": 1.9,
+IR_LIMIT = {"rxbf_group": 0.5, "rxbf_top": 1.9, "rxbf_top_eco2": 1.9, "rxbf_group_compact": 0.5, "rxbf_top_compact": 1.9,
             "rxbf_group_1150": 0.5, "rxbf_top_1150": 1.9, "rxbf_group_spare": 0.5, "rxbf_top_spare": 1.9}
-WORKLOADS = {"rxbf_group": ("virus", "virus_swing"), "rxbf_top": ("virus", "virus_swing"), "rxbf_top_eco1": ("virus",),
+WORKLOADS = {"rxbf_group": ("virus", "virus_swing"), "rxbf_top": ("virus", "virus_swing"),
+             "rxbf_top_eco2": ("virus", "virus_swing"),
              "rxbf_group_compact": ("virus", "virus_swing"), "rxbf_top_compact": ("virus", "virus_swing"),
              "rxbf_group_1150": ("virus", "virus_swing"), "rxbf_top_1150": ("virus", "virus_swing"),
              "rxbf_group_spare": ("virus", "virus_swing"), "rxbf_top_spare": ("virus", "virus_swing")}
@@ -297,13 +298,13 @@ def main(argv):
     parser.add_argument("--handoff", required=True, type=pathlib.Path)
     parser.add_argument("--group", required=True, type=pathlib.Path)
     parser.add_argument("--top", required=True, type=pathlib.Path)
-    parser.add_argument("--eco1", type=pathlib.Path)
     parser.add_argument("--compact-group", type=pathlib.Path)
     parser.add_argument("--compact-top", type=pathlib.Path)
     parser.add_argument("--grade-group", type=pathlib.Path)
     parser.add_argument("--grade-top", type=pathlib.Path)
     parser.add_argument("--spare-group", type=pathlib.Path)
     parser.add_argument("--spare-top", type=pathlib.Path)
+    parser.add_argument("--eco2", type=pathlib.Path)
     parser.add_argument("--ir", action="append", default=[])
     args = parser.parse_args(argv[1:])
     if (args.compact_group is None) != (args.compact_top is None):
@@ -312,17 +313,14 @@ def main(argv):
         parser.error("--grade-group and --grade-top must be given together")
     if (args.spare_group is None) != (args.spare_top is None):
         parser.error("--spare-group and --spare-top must be given together")
+    if args.eco2 and args.spare_group is None:
+        parser.error("--eco2 needs --spare-group, whose partitions its top holds")
     out = args.handoff
     level_dir = {"rxbf_group": args.group, "rxbf_top": args.top}
     names = list(LEVELS)
     groups = ["rxbf_group"]
     tops = ["rxbf_top"]
     partition = {"rxbf_top": args.group}
-    if args.eco1:
-        level_dir["rxbf_top_eco1"] = args.eco1
-        names.append("rxbf_top_eco1")
-        tops.append("rxbf_top_eco1")
-        partition["rxbf_top_eco1"] = args.group
     if args.compact_group:
         level_dir["rxbf_group_compact"] = args.compact_group
         level_dir["rxbf_top_compact"] = args.compact_top
@@ -346,6 +344,11 @@ def main(argv):
         tops.append("rxbf_top_spare")
         partition["rxbf_top_spare"] = args.spare_group
         spares = ["rxbf_group_spare", "rxbf_top_spare"]
+    if args.eco2:
+        level_dir["rxbf_top_eco2"] = args.eco2
+        names.append("rxbf_top_eco2")
+        tops.append("rxbf_top_eco2")
+        partition["rxbf_top_eco2"] = args.spare_group
     readme = out / "README.txt"
     if readme.exists():
         readme.unlink()
@@ -428,12 +431,6 @@ def main(argv):
     lines.append("A mark names a view that rests on the kit's typical-only SRAM timing or on")
     lines.append("its SRAM macros, which have no layout. The kit has one set of extraction")
     lines.append("rules, so every corner's SPEF holds the same wires.")
-    if args.eco1:
-        lines.append("")
-        lines.append("The top of release 1.1 (ECO 1, the gap flag on beam_index[3]) is in")
-        lines.append("rxbf_top_eco1/, under the cell name rxbf_top, and its timing reports and")
-        lines.append("IR maps carry the name rxbf_top_eco1 (flat_eco1 for flat timing). It holds")
-        lines.append("the partitions of release 1.0, whose views are in rxbf_group/.")
     if args.compact_group:
         lines.append("")
         lines.append("The compact derivative of release 2.0 is in rxbf_group_compact/ and")
@@ -455,6 +452,14 @@ def main(argv):
         lines.append("folders also hold spare_map.tsv, which gives every spare cell of the level")
         lines.append("with its instance, cell, island, place and nearest control unit, for a")
         lines.append("metal-only fix.")
+    if args.eco2:
+        lines.append("")
+        lines.append("The top of release 3.2 (ECO 2, the command queue at a seq reset) is in")
+        lines.append("rxbf_top_eco2/, under the cell name rxbf_top, and its timing reports and")
+        lines.append("IR maps carry the name rxbf_top_eco2 (flat_eco2 for flat timing). It holds")
+        lines.append("the partitions of release 3.1, whose views are in rxbf_group_spare/. Its")
+        lines.append("unused spares are those of rxbf_top_spare/spare_map.tsv but")
+        lines.append("spare_s00_and0 and spare_s00_nand0, which ECO 2 uses.")
     lines.append("")
     lines.append("Source databases")
     lines.append("")

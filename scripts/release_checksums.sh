@@ -4,8 +4,8 @@
 # ============================================================================
 # Usage: scripts/release_checksums.sh [BUILD]
 #
-# Prints the MD5 of the final DEF and GDS of releases 1.0 to 3.1 (the ECO's
-# top for 1.1) and of the SDC views of make handoff, and the SHA-256 of each
+# Prints the MD5 of the final DEF and GDS of releases 1.0, 2.0, 3.0, 3.1 and
+# 3.2 (the ECO's top for 3.2) and of the SDC views of make handoff, and the SHA-256 of each
 # partition GDS with its dates cleared (scripts/gds_checksum.py), so that a
 # rebuild after a change to the flow, constraints, tools or Makefile can be
 # compared with an earlier one. A missing file fails the script.
@@ -14,14 +14,14 @@ build=${1:-build}
 cd "$(dirname "$0")/.."
 files=(
     rxbf_group/final.def rxbf_top/final.def rxbf_top/final.gds
-    eco1/rxbf_top/final.def eco1/rxbf_top/final.gds
     rxbf_group_compact/final.def rxbf_top_compact/final.def rxbf_top_compact/final.gds
     rxbf_group_1150/final.def rxbf_top_1150/final.def rxbf_top_1150/final.gds
     rxbf_group_spare/final.def rxbf_top_spare/final.def rxbf_top_spare/final.gds
+    eco2/rxbf_top/final.def eco2/rxbf_top/final.gds
 )
-for level in rxbf_group rxbf_top rxbf_top_eco1 rxbf_group_compact rxbf_top_compact \
-        rxbf_group_1150 rxbf_top_1150 rxbf_group_spare rxbf_top_spare; do
-    module=${level%%_eco1}
+for level in rxbf_group rxbf_top rxbf_group_compact rxbf_top_compact \
+        rxbf_group_1150 rxbf_top_1150 rxbf_group_spare rxbf_top_spare rxbf_top_eco2; do
+    module=${level%%_eco2}
     module=${module%%_compact}
     module=${module%%_1150}
     module=${module%%_spare}

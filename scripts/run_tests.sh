@@ -75,15 +75,9 @@ signoff_step() {
 step cases      bash -c 'python3 tests/gen_cases.py && git diff --exit-code --stat -- tests/cases'
 background_step function_top signoff_step build/so_function_top signoff/rxbf_top.toml --only lock,design,bench,coverage,mutants
 
-# Patched copy of the sources, read by ECO 1 and releases 2.0 and 3.0
+# Patched copy of the sources with ECO 1, from which the grade's copy and
+# ECO 2's are made
 step eco1_src make eco1_src THREADS="$THREADS"
-
-# ECO 1 on its patched copy of the sources
-eco1_function() {
-    make eco1_unit THREADS="$THREADS" || return 1
-    signoff_step build/so_function_eco1 signoff/rxbf_top_eco1.toml --only lock,design,bench,coverage,mutants
-}
-background_step function_eco1 eco1_function
 
 # Release 2.0: the compact partition through placement, beside release 1.0's
 # The compact top's function is release 1.1's, which function_eco1 checks.
@@ -99,6 +93,17 @@ spare_after_grade() {
     make ci_spare THREADS="$THREADS"
 }
 background_step spare spare_after_grade
+
+# Release 3.2: ECO 2 on its patched copy of the grade's sources. Its unit
+# tests and sign-off's function checks pass on it, and its tests fail on the
+# copy without its RTL patch. It also waits for the grade's copy.
+eco2_function() {
+    while [ ! -f "$LOGS/grade.status" ]; do sleep 5; done
+    make eco2_unit THREADS="$THREADS" || return 1
+    make eco2_unmended THREADS="$THREADS" || return 1
+    signoff_step build/so_function_eco2 signoff/rxbf_top_eco2.toml --only lock,design,bench,coverage,mutants
+}
+background_step function_eco2 eco2_function
 step unit_group make -C tests/unit_group all four_state asserts
 step unit_top   tests/unit_top/run.sh all
 
