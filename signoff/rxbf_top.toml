@@ -73,7 +73,7 @@ reason = "command queue Gray pointers, the restart request and acknowledge, and 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cmd_cdc.mem"]
-reason = "command queue words, written on clk_seq and read on clk_core only at entries that the synchronized Gray write pointer shows written"
+reason = "command queue words, written on clk_seq and read on clk_core only at entries that the synchronized Gray write pointer shows written. An entry is written only while the synchronized read pointer shows it read, except at the clk_seq edge that ends with the synchronized seq reset low: that reset clears the synchronized read pointer at once, and the edge can write a staged word into the entry of the unread head while the core side still reads (doc/specification.rst section 24, mended by ECO 2 in release 3.2)"
 
 [[crossing]]
 scheme = "reset"
@@ -93,10 +93,10 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_seq_n"]
 to = ["u_rst_seq.stage*", "u_cmd_cdc.u_sync_core_ack.stage*", "u_cmd_cdc.u_sync_rptr.stage*", "u_cmd_cdc.u_sync_seq_up.stage*"]
-reason = "the seq reset pin is asserted asynchronously and released through its two-flop reset synchronizer u_rst_seq (rtl/lib/rst_sync.v), whose output also clears the clk_seq synchronizers and the seq-side-up synchronizer"
+reason = "the seq reset pin is asserted asynchronously and released through its two-flop reset synchronizer u_rst_seq (rtl/lib/rst_sync.v). Its output clears the clk_seq synchronizers of core_ack and of the read pointer (u_sync_core_ack, u_sync_rptr), and it is the data input of u_sync_seq_up, a clk_core synchronizer cleared by the core reset, which closes the queue on the clk_core side"
 
 [[crossing]]
 scheme = "other"
 modes = ["func"]
 from = ["rst_seq_n"]
-reason = "beyond the seq reset synchronizer u_rst_seq: its assertion passes the synchronizer's clear asynchronously, its release is synchronous to clk_seq. The clk_seq side's framing, staging and write-pointer registers use it as a synchronous reset; cmd_ready is cleared by it asynchronously (doc/interface.rst section 7: low while rst_seq_n is low) and is released while its input holds 0, since the restart handshake keeps the queue closed for several clk_seq cycles after the release"
+reason = "beyond the seq reset synchronizer u_rst_seq: its assertion passes the synchronizer's clear asynchronously, its release is synchronous to clk_seq. The clk_seq side's state, framing and staging-valid registers use it as a synchronous reset; the write pointer is cleared only while both resets are asserted; cmd_ready is cleared by it asynchronously (doc/interface.rst section 7: low while rst_seq_n is low) and is released while its input holds 0, since the restart handshake keeps the queue closed for several clk_seq cycles after the release"
