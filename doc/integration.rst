@@ -870,3 +870,27 @@ The worst drop of the top lies at the beam-history SRAMs, as in release 3.0.
 The block draws 1.1 mW more than release 3.0. The spares leak and the 162
 spare flops' clock pins toggle, and the layout's repair cells differ as well,
 so the share of the spares was not measured apart.
+
+
+14. Release 3.2
+===============
+
+Release 3.2 is release 3.1 with ECO 2 on its top, a change in metal only
+(Specification, section 24). Its partitions are release 3.1's, and its
+outline, pins, bump array, grid, ports, clocks, port timing and kinds of
+views are those of section 13. Its top views are built by ``make handoff``
+in ``build/handoff/rxbf_top_eco2/`` under the cell name ``rxbf_top``, with
+the partition views of ``build/handoff/rxbf_group_spare/``.
+
+In releases 1.0 to 3.1 a seq reset asserted while the command queue is full,
+with a word staged behind it, can carry out the staged word ahead of the
+queued ones and take the next queued word as a header (Specification,
+section 24.1). A ``BANK_SWAP`` carried out that way leaves every later line
+on the other bank until the next ``BANK_SWAP`` or core reset. Release 3.2
+behaves at a seq reset as the Interface Specification, section 7, states.
+
+ECO 2 uses ``spare_s00_and0`` and ``spare_s00_nand0`` of the top. Every
+other spare of release 3.1's maps (section 13.1) is still unused. The
+figures of section 13.3 hold for release 3.2 as well: setup and hold in
+every corner of the ``func`` mode, power and drop are those of release 3.1
+at sign-off (``runs/rxbf_top_eco2_signoff.txt``).

@@ -3489,6 +3489,52 @@ unit test, four-state       PASS, 37 seq resets, 14 against a full queue,     no
 ==========================  ================================================  ================================
 
 
+24.5 Results
+------------
+
+The results of release 3.2 are listed below beside those of release 3.1.
+Release 3.1's come from the clean-checkout ``make signoff`` at e746785, and
+release 3.2's from the ECO's sign-off and scripts at 9a3bcfd
+(``runs/records/eco2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - figure
+     - release 3.1
+     - release 3.2, and its run
+   * - whole sign-off, ``+test=virus``
+     - PASS (29 checks)
+     - PASS (30 checks, frozen and goals with the frozen figures among them)
+       (``runs/rxbf_top_eco2_signoff.txt``)
+   * - setup at SS, ``func``; hold at FF
+     - +11.8 ps; +8.5 ps
+     - +11.8 ps; +8.5 ps
+   * - setup at SS, ``shift``
+     - +5,097.6 ps
+     - +4,726.0 ps, from the ``rst_seq_n`` port through the new ``NAND2``
+   * - flat timing, setup at SS; hold at FF
+     - +13.5 ps; +6.8 ps
+     - +13.5 ps; +6.8 ps (``make eco2_flat_timing``)
+   * - static drop, ``+test=virus`` and ``+test=virus_swing``
+     - 1.546%, 1.584% (``VDD``)
+     - 1.546%, 1.584% (``VDD``)
+   * - power, ``+test=virus`` (TT)
+     - 250.79 mW
+     - 250.79 mW
+   * - frozen figures
+     - (start)
+     - 0 cells added, moved, removed or resized, 6 nets rerouted, no port,
+       pin, outline or base-layer change
+   * - bench coverage and mutants
+     - 99.78% of lines, 99.26% of branches, 30 of 30 (20 of 20)
+     - 99.777% of lines (896 of 898), 99.256% of branches (400 of 403), 30
+       of 30 (20 of 20)
+   * - scan flush, four-state reset
+     - PASS
+     - PASS (``make eco2_scan_flush eco2_reset_x``)
+
 25. References
 ==============
 

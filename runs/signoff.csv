@@ -123,6 +123,22 @@ rxbf_top_eco1,setup_slack_ns,0.019617
 rxbf_top_eco1,synth_cells,19762
 rxbf_top_eco1,timed_endpoints,33491
 rxbf_top_eco1,wire_length_um,363610
+rxbf_top_eco2,bench_beam_msps,17.9804
+rxbf_top_eco2,bench_window_end_ns,18526.6
+rxbf_top_eco2,bench_window_start_ns,7584.2
+rxbf_top_eco2,cell_area_um2,3908.37
+rxbf_top_eco2,core_area_um2,106023
+rxbf_top_eco2,die_area_um2,107652
+rxbf_top_eco2,excepted_endpoints,2946
+rxbf_top_eco2,exceptions,13
+rxbf_top_eco2,hold_slack_ns,0.008498
+rxbf_top_eco2,max_delays_ns,10.869
+rxbf_top_eco2,period_ns,0.869
+rxbf_top_eco2,power_mw,250.792
+rxbf_top_eco2,setup_slack_ns,0.011766
+rxbf_top_eco2,synth_cells,19635
+rxbf_top_eco2,timed_endpoints,33689
+rxbf_top_eco2,wire_length_um,347822
 rxbf_top_spare,bench_beam_msps,17.9804
 rxbf_top_spare,bench_window_end_ns,18526.6
 rxbf_top_spare,bench_window_start_ns,7584.2
