@@ -472,7 +472,7 @@ PLACED_CELLS = awk '/^COMPONENTS/ {on = 1; next} /^END COMPONENTS/ {on = 0} \
 signoff:
 	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
 	@date +"make signoff: started %F %T"
-	$(MAKE) eco1_src grade_src grade_synth eco2_src eco2_synth || echo "patched copies and the grade's and ECO 2's synthesis" >> $(SIGNOFF_FAILED)
+	$(MAKE) eco1_src eco1_synth grade_src grade_synth eco2_src eco2_synth || echo "patched copies and their synthesis" >> $(SIGNOFF_FAILED)
 	$(MAKE) signoff_release > $(BUILD)/signoff_release.log 2>&1 & release=$$!; \
 		$(MAKE) signoff_compact > $(BUILD)/signoff_compact.log 2>&1 & compact=$$!; \
 		{ $(MAKE) signoff_spare; $(MAKE) signoff_eco2; } > $(BUILD)/signoff_spare.log 2>&1 & spare=$$!; \

@@ -317,13 +317,6 @@ grade_cell_count: $(GGROUP)/final.def $(GTOP)/final.def
 # are.
 GRADE_RESET_X := $(BUILD)/grade_reset_x
 
-# Kit cell models
-# The kit models RVT cells alone, so the LVT and SLVT cells of the netlists
-# are written as wrappers of them. dff.v is left out because it redefines
-# the kit's flops without their unknown states.
-KIT_CELL_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
-	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
-
 $(GRADE_RESET_X)/cells_flavours.v: tests/reset_x/flavour_cells.py $(KIT_CELL_MODELS)
 	@mkdir -p $(@D)
 	$(PYTHON) tests/reset_x/flavour_cells.py $@ $(KIT_CELL_MODELS)
