@@ -980,3 +980,47 @@ not kept.
      - not run
      - not run
      - none
+   * - ECO 2 tests with and without the RTL patch (make eco2_unit eco2_unmended)
+     - 3b8e207
+     - command queue unit and bench run reset_seq_full
+     - mended: unit test PASS in both simulators, every bench run PASS; unmended: unit test FAIL (15 entries changed, 15 pointer moves, 5 wrong words), reset_seq_full FAIL (662 errors)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``records/eco2.rst``
+   * - ECO 2 on the routed top of release 3.1, whole sign-off with record (run at 9a3bcfd)
+     - 3b8e207
+     - rxbf_top_eco2
+     - SIGNOFF PASS, 30 checks; 0 cells added, moved, removed or resized, 6 nets rerouted; power and ir on virus_swing passed
+     - +11.8
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 3908.4
+     - ``records/eco2.rst``
+   * - CI on a clean clone with an empty HOME (.ci/run)
+     - 3b8e207
+     - releases 1.0, 2.0, 3.0, 3.1 and 3.2
+     - 17 of 17 steps passed in 797 s, beside make signoff; function_eco2 773 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - none
+   * - clean-checkout make signoff (THREADS=12) with an empty HOME, release 2.0's top chain and make handoff again after 5dad126
+     - faa9b4e
+     - releases 1.0, 2.0, 3.0, 3.1 and 3.2
+     - every step passed after the rerun (2 h 12 min, then 38 min); whole runs with record SIGNOFF PASS at all nine configurations, rxbf_top on virus_swing PASS; final DEF, GDS and SDC views of releases 1.0 to 3.0 equal to the 79718b0 build; hand-off 273 files
+     - top +11.8 (3.2); the others as at e746785
+     - 0
+     - top +8.5 (3.2); the others as at e746785
+     - 0
+     - 0
+     - 3908.4 (3.2)
+     - ``records/eco2.rst``

@@ -119,7 +119,42 @@ test mode, through ``spare_s00_nand0`` to the enables of the queue words
 +6.8 ps hold at FF) and the skew across the hierarchy (24.7 ps at FF) are
 those of release 3.1.
 
-5. Not checked
+5. Clean-checkout make signoff
+==============================
+
+``make signoff`` on a clean checkout at faa9b4e with an empty HOME
+(``THREADS=12``) rebuilt releases 1.0, 2.0, 3.0 and 3.1, made ECO 2 on the
+rebuilt top of 3.1 and signed it off again: ``rxbf_top_eco2`` SIGNOFF PASS
+with 30 checks, its excerpt, IR maps and picture equal to the committed
+files, and its recorded figures equal to the rows committed in 3b8e207.
+Release 2.0's top stopped at its floorplan, because faa9b4e had taken ECO
+1's synthesis, its netlist, out of ``eco1.mk``. With 5dad126 pulled into
+the same checkout and build, its chain from the top's layout on and ``make
+handoff`` ran, and the verdict read every step passed. The release run of
+``rxbf_top_eco2`` (``signoff run --release``) then passed in the same
+checkout with 31 checks, the record check 18 of 18
+(``runs/release_signoff.txt``).
+
+``scripts/release_checksums.sh`` gave the checksums of releases 1.0 to 3.0
+listed in ``spare_signoff.rst``, so those layouts and views are unchanged.
+Those of releases 3.1 and 3.2 are listed below. They are equal in this
+build and in the separate build folder of section 4.
+
+==============================================  ================================
+file                                            MD5
+==============================================  ================================
+``rxbf_group_spare/final.def``                  0e599b7e107b1e3d9e0399f2d2b7c730
+``rxbf_top_spare/final.def``                    87098fc970191913bd3f62eac2119990
+``rxbf_top_spare/final.gds``                    c97b280505d2ea6f274e725941186b4a
+``eco2/rxbf_top/final.def``                     5badd965a1b2a9ba1889ea0467363e87
+``eco2/rxbf_top/final.gds``                     d6835154859bc6092ebbebc8aebde90e
+``handoff/rxbf_top_eco2/rxbf_top_func.sdc``     6a4c6ff31f5e016ce947baa77914b8a2
+==============================================  ================================
+
+The hand-off SDC views of release 3.2 equal those of release 3.1 in every
+mode.
+
+6. Not checked
 ==============
 
 * The unmended unit test ran in Verilator only.
